@@ -1,0 +1,310 @@
+Gopalganj-TREX design plan
+==========================
+
+Gopalganj-TREX carries the trigger tracks of one endcap sector through eight
+calorimeter layers. At every layer a track is predicted along a straight line with
+process noise, the hits of its predicted bin are gated by chi-square, and the track is
+updated with the nearest compatible hit. The x and y planes are decoupled, and every
+quantity is 16-bit fixed point. An event arrives every 18 bunch crossings, which at
+24 times the 40.08 MHz crossing rate is 432 cycles of ``clk`` (961.92 MHz, period
+1039.58 ps). The chip carries six such subsystems, one for each sector.
+
+The subsystem is built in ASAP7 as a top with two hardened partitions:
+
+=================== ========== ================== ================= ===========================
+level               module     instances          estimated cells   SRAMs
+=================== ========== ================== ================= ===========================
+top                 ``trex``   one                11,000 (own)      none
+engine partition    ``trex_engine`` ``u_engine``  24,000            one ``fakeram7_64x256``
+bank partition      ``trex_bank``   ``u_bank0`` .. ``u_bank3`` 20,000 each four ``fakeram_256x128``
+=================== ========== ================== ================= ===========================
+
+As placed that is about 115,000 cells (55,000 unique) and 17 SRAMs. The ports, records
+and the cycle rules seen at them are specified in the interface document
+(``interface.rst``); this plan gives the schedule, the arithmetic, the units and the
+physical plan behind them.
+
+Event and track schedule
+------------------------
+
+We number events with 4 bits. ``hit_evt`` at edge ``H(N)`` opens window N. Each bank
+layer has two buffers, selected by bit 0 of the event number, so event N fills its
+buffer during window N, is gated from it during window N+1 while event N+1 fills the
+other buffer, and the buffer is refilled by event N+2 from ``H(N+2)``.
+
+- 24 tracks of 8 layers make 192 steps an event. At one step every 2 cycles they take
+  384 of the 432 cycles.
+- The engine keeps 12 tracks in flight in 12 slots. Slot s issues on the edges where
+  the engine's cycle count is 2 s modulo 24, so each track steps exactly every 24
+  cycles (the specification allows 32), and an event runs as two rounds of 12 tracks.
+  Sixteen slots would give a 32-cycle cadence but need 2 x 8 x 32 = 512 cycles for 24
+  tracks, more than the window.
+- Fill close: at ``H(N+1)`` each bank layer queue keeps at most 15 hits of event N.
+  They drain at one hit every 2 cycles behind the fixed path from the link to the bank
+  (about 6 cycles), so every bank has written event N within 6 + 2 x 15 = 36 cycles
+  of ``H(N+1)``. The top then raises the gate pulse of event N.
+- The first issue of event N, T0, follows the gate pulse within one 24-cycle turn of
+  the first free slot, and in normal traffic within 8 cycles, so T0 <= H(N+1) + 44.
+- Admission deadline: a track is admitted only if its eighth step issues by
+  H(N+1) + 426, so its first step must issue by H(N+1) + 258. The deadline counts
+  from the pulse and not from T0, so a late first issue never pushes an event's reads
+  past its buffer's refill. Two full rounds fit: the second round starts at
+  T0 + 192 <= H(N+1) + 236.
+- The last gate read of event N is 7 cycles after its last issue, at most
+  H(N+1) + 433, which is one cycle after ``H(N+2)`` at the nominal spacing. Event
+  N+2's first hit reaches the buffer later than that (the fill path is longer), and a
+  request that arrives after the buffer has been reopened is answered stale. So a read
+  never returns hits of another crossing.
+- Requests carry the event number, and a bank answers stale when the buffer holds
+  another event or is not closed yet. A late or misnumbered track is flagged and never
+  gated against a neighbouring crossing.
+- A track is returned late at once, without steps, when it misses the deadline, when
+  its event is neither the one now gating (the event before the latest ``hit_evt``)
+  nor the one now filling, and before the first ``hit_evt`` after reset. A track of the
+  event now filling waits in the seed register until its gate pulse. This way a track
+  of an event that was never opened (its pulse lost in a reset) cannot block the input
+  and cannot wait 16 events for its number to come round again.
+- The first issue of an event waits until no step of the previous event is left in the
+  pipeline.
+
+Arithmetic
+----------
+
+The arithmetic is exactly that of the reference model (``model/kalman.py``). Positions
+count in units of a quarter of a hit coordinate, so the bin of a position is its top 4
+bits, the same as the top 4 bits of a 14-bit hit coordinate.
+
+=============== ======== ==================================== ==========================
+quantity        format   unit                                 notes
+=============== ======== ==================================== ==========================
+``p``           u16      1 position unit                      hit ``h`` stands for 4 h
+``t``           s16      2^-8 units per z unit                slope
+``c00``         u16      1 unit^2                             position variance
+``c01``         s16      2^-8 unit^2 per z unit               covariance
+``c11``         u16      2^-16 unit^2 per z unit^2            slope variance
+``DZ``          u16      Q8.8 z units                         layer distance
+``dz2``         u16      2^-4 z unit^2                        ``min(DZ^2 >> 12, 65535)``
+``Q``           u16      as ``c11``                           added to ``c11``
+``R``, ``S``    u16      as ``c00``                           ``S`` is at least 1
+``CUT``         u16      Q8.8                                 chi-square cut
+=============== ======== ==================================== ==========================
+
+Shifts below are arithmetic, ``sat`` clamps to the format's range, and each plane is
+treated alike.
+
+Predict, with ``F = [[1, DZ], [0, 1]]`` and process noise on the slope only::
+
+    p'   = sat(p + (DZ * t >> 16))
+    c01' = sat(c01 + (DZ * c11 >> 16))
+    c00' = sat(c00 + (DZ * c01 >> 15) + (dz2 * c11 >> 20))
+    c11' = sat(c11 + Q)
+    S    = max(1, sat(c00' + R))
+
+The four products of a plane are independent, so predict takes two register stages.
+``dz2`` is formed when ``DZ`` is written, which keeps a second, dependent product out
+of the recursion.
+
+Gate, in the bank, for each stored hit ``(hx, hy)`` of the predicted bin::
+
+    dx = 4 hx - x',   dy = 4 hy - y'
+    N  = dx^2 S_y + dy^2 S_x
+    pass when 256 N <= CUT * S_x * S_y
+
+This is ``dx^2 / S_x + dy^2 / S_y <= CUT`` multiplied out, so the bank needs no
+division. Since the hit lies in the predicted bin, ``|dx| < 4096`` and N fits in 41
+bits. The passing hit of least N is taken; a tie goes to the hit stored first.
+
+Reciprocal and gain, in the engine. S is normalized, ``S_n = S << l`` with ``l`` its
+count of leading zeros, and ``m = min(2^31 / S_n, 65535)`` so that
+``1/S = m * 2^(l - 31)``::
+
+    k0 = min(c00' * m >> (15 - l), 65535)      # c00'/S in Q0.16
+    k1 = sat(c01' * m >> (23 - l))             # c01'/S in c01 units per 2^8 unit^2
+
+Update with a hit, ``r = 4 h - p'``::
+
+    p''   = sat(p' + (k0 * r >> 16))
+    t''   = sat(t  + (k1 * r >> 8))
+    c00'' = c00' - (k0 * c00' >> 16)
+    c01'' = sat(c01' - (k0 * c01' >> 16))
+    c11'' = sat(c11' - (k1 * c01' >> 8))
+
+Without a hit, or with a stale answer, the prediction is kept. The covariance update
+needs only the prediction, so it runs while the gate request is out.
+
+Engine recursion
+~~~~~~~~~~~~~~~~
+
+Edges count from a slot's issue. The recursion has no spare cycle.
+
+====== ===================================================================
+edge   step
+====== ===================================================================
+0      context SRAM read (even edges); a first step takes the seed register
+1      track state registered
+2, 3   predict, two-stage products
+4      gate request in the engine's port register
+5-17   normalize, reciprocal, gains and covariance update
+18     gate response in the engine's port register (14-cycle access)
+19-22  residual, gain times residual, state select
+23     context SRAM write (odd edges); a last step sends its result instead
+24     the slot's next read
+====== ===================================================================
+
+A context delay line carries the slot, layer and prediction for exactly the access
+latency, and the response's slot tag is checked against it. A missing response or a
+wrong tag counts as a stale answer. Seeds need no SRAM cycle, since a first step reads
+the seed register and its write stores the updated state.
+
+Gate access
+~~~~~~~~~~~
+
+====== ========================================================
+cycles where
+====== ========================================================
+1      top request station at the crossbar centre
+1      bank request port register
+8      bank: buffer check and SRAM read, read data register,
+       squares, products, cut test, nearest hit
+1      bank response port register
+2      top response station and matching stage
+1      engine response port register
+====== ========================================================
+
+The four banks' ports meet at the crossbar centre, so every bank has the same top
+pipeline and the bank pipeline is one design. The access is therefore 14 cycles at
+every bank by construction, which the engine's context delay line relies on. Responses
+never collide, because at most one request leaves the engine every 2 cycles and every
+bank answers after the same latency.
+
+Units
+-----
+
+Engine (``trex_engine``):
+
+- seed queue of two entries, the head being the seed register, fed with credits;
+- scheduler: 12 slots, admission by the rules above, a result reservation for every
+  track in flight;
+- context SRAM wrapper (64 x 256, addressed by event parity and track index);
+- predict, request formatter, reciprocal, gain and covariance update, state update,
+  context delay line;
+- result queue of 16 entries with credits toward the top, and the end-of-event record;
+- configuration register set and two event copies selected by the step's event number.
+
+Bank (``trex_bank``, parameter ``COMPARATORS``, 2 to 4):
+
+- fill port with one 16-entry queue for each of its two layers, credit-based;
+- fill engine for each layer: read-modify-write of the bin word, one hit every 2
+  cycles, written flags in flip-flops (256 a buffer) cleared when a buffer opens;
+- four SRAM wrappers (256 x 128), two buffers for each layer;
+- gate pipeline with ``COMPARATORS`` chi-square units and the nearest-hit select, the
+  stale check by event number, the cut in two event copies.
+
+A bin word holds four hits of 28 bits (x and y) and a 3-bit count.
+
+Top (``trex``):
+
+- track input buffer and configuration decoder, with a registered configuration bus to
+  the engine and the banks;
+- four hit link receivers, link queues, the layer router and a per-bank arbiter, drop
+  counters, the event pulse distribution and its 432-cycle check, the gate pulse;
+- request and response stations at the crossbar centre;
+- result buffer toward the east edge, credit-based, which completes each event status
+  record with the event's counters;
+- reset distribution and scan.
+
+Configuration
+~~~~~~~~~~~~~
+
+Packets write one register set at every level. Each event works on a copy of the whole
+set, loaded in every level at the event's gate pulse, so every step of an event sees
+one configuration and a write holds for every event whose gating starts later. Two
+copies, selected by bit 0 of the event number, are enough, because an event's last
+step issues before the next event's gate pulse.
+
+Reset
+~~~~~
+
+``rst_n`` is registered twice at the top and once in each partition, so every level
+leaves reset in the same cycle. The reset opens every clock gate, so a gated register
+never misses it. A reset drops tracks in flight, queued hits and queued results.
+
+Sizes and margins
+-----------------
+
+Area
+~~~~
+
+We size each partition for 54% utilization of the area left by its SRAMs, counting
+standard cells, buffers, the clock tree and taps. The first estimate, at 0.15 um2 a
+cell, is redone from the first synthesis and frozen with the outline.
+
+=========== ========= ============ ============== ================ ===================
+level       cells     cell area    SRAM area      partition area   outline (estimate)
+=========== ========= ============ ============== ================ ===================
+bank        20,000    3,000 um2    4 x 1,404 um2  11,170 um2       107 x 108 um
+engine      24,000    3,600 um2    1,556 um2      8,220 um2        60 x 140 um
+=========== ========= ============ ============== ================ ===================
+
+The die follows from the 2 x 2 bank array east of the engine with 11.88 um channels:
+60 + 11.88 + 2 x 107 + 11.88 = 298 um wide, and 2 x 108 + 11.88 = 228 um high, so
+about 298 x 229 um at 1.30:1. Heights are even numbers of 0.27 um rows, and x origins
+and widths fall on 0.432 um (sites of 0.054 um and M4/M5 tracks of 0.048 um), so the
+mirrored banks keep their rails and their pins stay on track.
+
+Clock
+~~~~~
+
+``clk`` enters at the south-west corner. A top trunk on M7 and M6 runs north in the
+channel east of the engine and then east along the horizontal channel to a tap at the
+crossbar centre, which feeds the four banks' clock pins at their inner corners. The
+engine's clock pin lies on its east edge where the trunk passes, and its branch is
+padded to match the banks'. Top registers hang on branches balanced to the partitions'
+mean internal latency.
+
+=============================== ========= =============
+budget at the slow corner       value     limit
+=============================== ========= =============
+top trunk to a partition pin    250 ps
+inside a partition              300 ps
+insertion to any flop or SRAM   550 ps    595 ps
+skew over both levels, flat               100 ps
+=============================== ========= =============
+
+The far banks' SRAMs set the insertion delay, since the clock enters at one corner.
+Hold at the crossbar stations is closed against both the earliest and the latest bank.
+
+Power
+~~~~~
+
+VDD and VSS. Banks have M1 and M2 rails and straps up to M5 over the SRAMs' M4 supply
+pins, with pins on M5. The engine has straps on M5 and M6 and pins on M6. The top has
+M6 straps over the banks and in the channels and M7 straps everywhere, fed at M7 under
+the chip's M8 straps at a 20 um pitch.
+
+The levels' drops add, so the 2.5% static limit per rail is shared out: 1.0% inside
+each partition and 1.5% on the top grid. SRAM power is 2.0 mW for each 256x128 and
+1.6 mW for the 64x256, 33.6 mW for the 17 macros.
+
+Test
+~~~~
+
+Scan flops replace every functional flop after the floorplan, and chains are stitched
+by placement inside each level, with lockup latches where a chain leaves a partition.
+Scan ports stand in the RTL of every level: two chains in each partition and six at
+the top, where chains 0 to 3 run through the banks and chain 4 through the engine.
+Clock gates are ICG cells behind a wrapper with their test enable on ``scan_en``.
+ASAP7's scan flop has no asynchronous reset, so every flop resets synchronously. The
+shift mode runs at 100 MHz with ``scan_en`` held 1.
+
+Planning method
+~~~~~~~~~~~~~~~
+
+We plan top-down, as the reference documents advise. Following "Hierarchical ASIC
+Design at Three Million Gates and Above" (section "Hierarchical design methodology"),
+the partitions are fixed before block design and their ports are registered, so that
+each block is timed on its own against budgets set at the top. Following "Design
+Planning Methodology for Rapid Chip Deployment" (sections "High-level Floorplanning"
+and "Clock Planning and Detailed Floorplanning"), the floorplan, pin placement and
+clock structure are drawn from the data flow before the blocks are placed, and the
+bank's pins are placed once for all four instances.
