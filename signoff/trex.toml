@@ -1,0 +1,41 @@
+include = "signoff/trex.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/trex/synth.v"
+def = "build/flow/trex/final.def"
+gds = "build/flow/trex/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/trex.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trex.shift.sdc"]
+
+[[macro]]
+name = "trex_engine"
+lef = "build/flow/trex_engine/trex_engine.lef"
+gds = "build/flow/trex_engine/final.gds"
+lib = { slow = "build/flow/trex_engine/trex_engine_slow.lib", fast = "build/flow/trex_engine/trex_engine_fast.lib", typical = "build/flow/trex_engine/trex_engine_typical.lib" }
+
+[[macro]]
+name = "trex_bank"
+lef = "build/flow/trex_bank/trex_bank.lef"
+gds = "build/flow/trex_bank/final.gds"
+lib = { slow = "build/flow/trex_bank/trex_bank_slow.lib", fast = "build/flow/trex_bank/trex_bank_fast.lib", typical = "build/flow/trex_bank/trex_bank_typical.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the functional flops after the floorplan, and placement stitches the chains"

@@ -1,0 +1,25 @@
+include = ["signoff/trex_engine.limits.toml", "signoff/trex_engine.ports.toml"]
+design = "designs/trex_engine.json"
+
+[files]
+synth = "build/synth/trex_engine/synth.v"
+def = "build/flow/trex_engine/final.def"
+gds = "build/flow/trex_engine/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/trex_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trex_engine.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the functional flops after the floorplan, and placement stitches the chains"
