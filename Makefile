@@ -1,0 +1,111 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := all
+.SECONDEXPANSION:
+
+include tools/tools.mk
+
+# LEVELS
+# The top is built with the partitions as black boxes, and each partition on its own.
+LEVELS := trex trex_engine trex_bank
+design_trex := design.json
+design_trex_engine := designs/trex_engine.json
+design_trex_bank := designs/trex_bank.json
+boxes_trex := trex_engine,trex_bank
+# In a recipe, $(call rtl,LEVEL) sets the shell variable files, and fails where a named file is missing.
+rtl = files=$$(python3 scripts/design_files.py $(design_$(1)))
+
+# The layout stages name levels by their short names.
+short_trex := top
+short_trex_engine := engine
+short_trex_bank := bank
+
+all: synth
+
+# SYNTHESIS
+synth: $(foreach level,$(LEVELS),build/synth/$(level)/synth.v)
+
+synth-%: build/synth/%/synth.v ;
+
+build/synth/%/inputs.stamp: FORCE
+	@$(call rtl,$*) && scripts/stamp $@ $(TOOL_VERSIONS) $* $(boxes_$*) -- $$files $(design_$*) constraints/$*.func.sdc tools/synth.tcl $(SLOW_LIBS)
+
+build/synth/%/synth.v: build/synth/%/inputs.stamp
+	$(call rtl,$*) && $(call synthesize,$*,build/synth/$*,constraints/$*.func.sdc,$(boxes_$*),$$files) > build/synth/$*/synth.log 2>&1 \
+	  || { tail -n 30 build/synth/$*/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|PROOF-001' build/synth/$*/synth.log
+
+# One row a level for the synthesis record, with the commit of the RTL.
+synthesis-record: synth
+	python3 scripts/synthesis_record.py runs/synthesis.csv $(LEVELS)
+
+# LAYOUT
+SYNTH_NETLIST_bank := build/synth/trex_bank/synth.v
+SYNTH_NETLIST_engine := build/synth/trex_engine/synth.v
+SYNTH_NETLIST_top := build/synth/trex/synth.v
+SDC_FILE_bank := constraints/trex_bank.flow.sdc
+SDC_FILE_engine := constraints/trex_engine.flow.sdc
+SDC_FILE_top := constraints/trex.flow.sdc
+-include flow/flow.mk
+
+# The placed layout as DEF and netlist, for the early sign-off run and for equivalence.
+build/pnr-%/4_place.def build/pnr-%/4_place.v: build/pnr-%/4_place.odb scripts/export_layout.tcl
+	LAYOUT=build/pnr-$*/4_place $(PNR) -threads $(THREADS) -exit scripts/export_layout.tcl > build/pnr-$*/4_place_export.log 2>&1 \
+	  || { tail -n 30 build/pnr-$*/4_place_export.log; exit 1; }
+
+# The placed layout under each sign-off mode: an unconstrained end, a name that matches
+# nothing, an illegal macro or an unconnected supply fails.
+placement-check-%: build/pnr-%/4_place.odb scripts/check_placed.tcl
+	for mode in func shift; do \
+	  log=build/pnr-$*/4_place_check_$$mode.log; \
+	  $(pnr_env) SDC=constraints/$(DESIGN_NAME_$*).$$mode.sdc LAYOUT=build/pnr-$*/4_place \
+	    $(PNR) -threads $(THREADS) -exit scripts/check_placed.tcl > $$log 2>&1 || { tail -n 30 $$log; exit 1; }; \
+	  if grep -E 'not found|does nothing|matches nothing' $$log; then exit 1; fi; \
+	done
+
+# EQUIVALENCE
+# The last netlist of the layout flow against the RTL, with scan held off.
+equivalence-%: build/pnr-$$(short_$$*)/4_place.v
+	rm -rf build/equivalence/$*
+	mkdir -p build/equivalence/$*/in/net
+	$(call rtl,$*) && $(call equivalence_reference,$*,build/equivalence/$*/in/ref.v,$$files) > build/equivalence/$*/reference.log 2>&1 \
+	  || { tail -n 30 build/equivalence/$*/reference.log; exit 1; }
+	python3 scripts/strip_ports.py $< build/equivalence/$*/in/net/net.v $* scan_out
+	cp -r build/synth/$*/hints build/equivalence/$*/in/hints
+	$(call equivalence_job,$*,build/equivalence/$*)
+	$(call equivalence,build/equivalence/$*) > build/equivalence/$*/run.log 2>&1 \
+	  || { tail -n 30 build/equivalence/$*/run.log; exit 1; }
+	tail -n 3 build/equivalence/$*/run.log
+
+# SIGN-OFF
+# Early runs judge each level's constraints: the bank on its placed DEF, the others on their netlists.
+early: early-trex early-trex_engine early-trex_bank
+
+early-trex_bank: build/pnr-bank/4_place.def
+	signoff run signoff/trex_bank.toml --early $<
+
+early-%: build/synth/%/synth.v
+	signoff run signoff/$*.toml --early $<
+
+design-check:
+	signoff run signoff/trex.toml --only lock,design
+
+bench-check:
+	signoff run signoff/trex.toml --only lock,design,bench
+
+lock:
+	signoff lock
+
+# TESTS
+-include tests/tests.mk
+
+# CI
+ci:
+	scripts/ci_steps.sh
+
+FORCE:
+
+.PRECIOUS: build/synth/%/synth.v build/synth/%/inputs.stamp build/pnr-%/4_place.def build/pnr-%/4_place.v
+.PHONY: all synth synthesis-record early design-check bench-check lock ci FORCE
