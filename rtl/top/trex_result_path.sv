@@ -1,0 +1,114 @@
+// Result buffer toward res_out, with the completion of event status records.
+module trex_result_path (
+  input  logic        clk,
+  input  logic        reset,
+
+  input  logic        res_valid,
+  input  logic [95:0] res_data,
+  output logic        res_credit,
+
+  output logic [3:0]  read_number,
+  input  logic [11:0] read_received,
+  input  logic [11:0] read_crossbar,
+  input  logic [9:0]  read_late,
+  input  logic [9:0]  read_full,
+  input  logic [3:0]  early_count,
+  input  logic [3:0]  missing_count,
+
+  output logic        res_out_valid,
+  output logic [95:0] res_out_data,
+  input  logic        res_out_ready
+);
+
+  // COUNTER READ
+  logic        arrival_valid;
+  logic [95:0] arrival_record;
+  logic [11:0] arrival_received;
+  logic [11:0] arrival_crossbar;
+  logic [9:0]  arrival_late;
+  logic [9:0]  arrival_full;
+
+  assign read_number = res_data[93:90];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arrival_valid <= 1'b0;
+    end else begin
+      arrival_valid <= res_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrival_record <= res_data;
+    arrival_received <= read_received;
+    arrival_crossbar <= read_crossbar;
+    arrival_late <= read_late;
+    arrival_full <= read_full;
+  end
+
+  // STATUS COMPLETION
+  logic [12:0] crossbar_total;
+  logic [11:0] crossbar_field;
+  logic [95:0] completed;
+
+  assign crossbar_total = {1'b0, arrival_crossbar} + {3'd0, arrival_late};
+  assign crossbar_field = crossbar_total[12] ? 12'hfff : crossbar_total[11:0];
+
+  always_comb begin
+    completed = arrival_record;
+    if (arrival_record[95:94] == 2'b11) begin
+      completed[89:78] = arrival_received;
+      completed[77:66] = crossbar_field;
+      completed[65:54] = {2'b00, arrival_full};
+      completed[47:44] = early_count;
+      completed[43:40] = missing_count;
+      completed[39:0] = 40'd0;
+    end
+  end
+
+  // RESULT BUFFER
+  // Four entries match the engine's four credits, so a push always finds room.
+  logic [95:0] entries [4];
+  logic [1:0]  write_pointer;
+  logic [1:0]  read_pointer;
+  logic [2:0]  count;
+  logic        pop;
+
+  assign pop = count != 3'd0 && (!res_out_valid || res_out_ready);
+
+  always_ff @(posedge clk) begin
+    if (arrival_valid) begin
+      entries[write_pointer] <= completed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
+      count <= 3'd0;
+    end else begin
+      write_pointer <= write_pointer + {1'b0, arrival_valid};
+      read_pointer <= read_pointer + {1'b0, pop};
+      count <= count + {2'b00, arrival_valid} - {2'b00, pop};
+    end
+  end
+
+  // OUTPUT REGISTER
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      res_out_valid <= 1'b0;
+      res_credit <= 1'b0;
+    end else begin
+      res_out_valid <= pop || (res_out_valid && !res_out_ready);
+      res_credit <= pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      res_out_data <= entries[read_pointer];
+    end
+  end
+
+endmodule

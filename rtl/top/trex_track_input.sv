@@ -1,0 +1,112 @@
+// Track input buffer, configuration decoder and the registered configuration bus.
+module trex_track_input (
+  input  logic        clk,
+  input  logic        reset,
+
+  input  logic        trk_in_valid,
+  input  logic [95:0] trk_in_data,
+  output logic        trk_in_ready,
+
+  output logic        trk_valid,
+  output logic [75:0] trk_data,
+  input  logic        trk_credit,
+
+  output logic        cfg_valid,
+  output logic [5:0]  cfg_addr,
+  output logic [15:0] cfg_data,
+  output logic [3:0]  cfg_bank_valid
+);
+
+  localparam logic [1:0] TYPE_TRACK = 2'b00;
+  localparam logic [1:0] TYPE_CONFIG = 2'b01;
+  localparam logic [2:0] CUT_KIND = 3'b011;
+
+  // INPUT BUFFER
+  // An entry keeps the type and the fields that a track or a packet uses.
+  logic [77:0] entries [2];
+  logic        write_pointer;
+  logic        read_pointer;
+  logic [1:0]  count;
+  logic [1:0]  count_next;
+  logic        push;
+  logic        pop;
+  logic [77:0] head;
+
+  assign push = trk_in_valid && trk_in_ready;
+  assign head = entries[read_pointer];
+  assign count_next = count + {1'b0, push} - {1'b0, pop};
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entries[write_pointer] <= {trk_in_data[95:94], trk_in_data[91:80], trk_in_data[63:0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      count <= 2'd0;
+      trk_in_ready <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer ^ push;
+      read_pointer <= read_pointer ^ pop;
+      count <= count_next;
+      trk_in_ready <= count_next != 2'd2;
+    end
+  end
+
+  // DECODE
+  logic       head_track;
+  logic       head_config;
+  logic [1:0] credits;
+  logic       send_track;
+
+  assign head_track = count != 2'd0 && head[77:76] == TYPE_TRACK;
+  assign head_config = count != 2'd0 && head[77:76] == TYPE_CONFIG;
+  assign send_track = head_track && credits != 2'd0;
+
+  // Types 10 and 11 leave the buffer without effect.
+  assign pop = count != 2'd0 && (!head_track || send_track);
+
+  // TRACK CREDITS
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credits <= 2'd2;
+    end else begin
+      credits <= credits + {1'b0, trk_credit} - {1'b0, send_track};
+    end
+  end
+
+  // TRACK REGISTER
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      trk_valid <= 1'b0;
+    end else begin
+      trk_valid <= send_track;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    trk_data <= head[75:0];
+  end
+
+  // CONFIGURATION BUS
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cfg_valid <= 1'b0;
+      cfg_bank_valid <= 4'b0000;
+    end else begin
+      cfg_valid <= head_config;
+      for (int bank = 0; bank < 4; bank++) begin
+        cfg_bank_valid[bank] <= head_config && head[21:19] == CUT_KIND && head[18:17] == bank[1:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cfg_addr <= head[21:16];
+    cfg_data <= head[15:0];
+  end
+
+endmodule
