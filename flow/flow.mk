@@ -1,0 +1,100 @@
+# Layout stages of the bank, the engine and the top, each in build/pnr-LEVEL, with PNR and
+# OPENROAD_GUI from tools/tools.mk.
+
+THREADS ?= 4
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# LEVELS
+DESIGN_NAME_bank := trex_bank
+DESIGN_NAME_engine := trex_engine
+DESIGN_NAME_top := trex
+
+SYNTH_NETLIST_bank ?= build/synth/trex_bank/synth.v
+SYNTH_NETLIST_engine ?= build/synth/trex_engine/synth.v
+SYNTH_NETLIST_top ?= build/synth/trex/synth.v
+
+SDC_FILE_bank ?= constraints/trex_bank.flow.sdc
+SDC_FILE_engine ?= constraints/trex_engine.flow.sdc
+SDC_FILE_top ?= constraints/trex.flow.sdc
+
+# FLOORPLAN
+# Partitions are sized for CORE_UTILIZATION of the area beside their SRAMs once scan, the
+# clock tree and repair have grown the synthesized cells by CELL_GROWTH. A partition's
+# CORE_ASPECT_RATIO is height over width, the top's DIE_ASPECT width over height.
+CORE_UTILIZATION := 54
+CELL_GROWTH := 1.15
+CORE_ASPECT_RATIO_bank := 1.0
+CORE_ASPECT_RATIO_engine := 2.3
+DIE_ASPECT := 1.3
+CHANNEL_WIDTH := 11.88
+MACRO_HALO := 2.16 1.08
+
+# ROUTING LAYERS
+MIN_ROUTING_LAYER := M2
+MIN_CLK_ROUTING_LAYER := M4
+MAX_ROUTING_LAYER_bank := M5
+MAX_ROUTING_LAYER_engine := M6
+MAX_ROUTING_LAYER_top := M7
+
+# PLACEMENT
+PLACE_DENSITY_bank := 0.70
+PLACE_DENSITY_engine := 0.70
+PLACE_DENSITY_top := 0.60
+
+pnr_env = LEVEL=$* DESIGN_NAME=$(DESIGN_NAME_$*) RESULTS_DIR=build/pnr-$* \
+  SYNTH_NETLIST=$(SYNTH_NETLIST_$*) SDC_FILE=$(SDC_FILE_$*) \
+  CORE_UTILIZATION=$(CORE_UTILIZATION) CELL_GROWTH=$(CELL_GROWTH) \
+  CORE_ASPECT_RATIO=$(CORE_ASPECT_RATIO_$*) DIE_ASPECT=$(DIE_ASPECT) CHANNEL_WIDTH=$(CHANNEL_WIDTH) MACRO_HALO="$(MACRO_HALO)" \
+  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) \
+  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER_$*) PLACE_DENSITY=$(PLACE_DENSITY_$*)
+
+# $(call pnr_stage,SCRIPT,LOG): runs one stage of the level $* and keeps its log.
+pnr_stage = mkdir -p build/pnr-$* && $(pnr_env) $(PNR) -threads $(THREADS) -exit $(1) > build/pnr-$*/$(2).log 2>&1 \
+  || { tail -n 30 build/pnr-$*/$(2).log; exit 1; }
+
+# The top is floorplanned around the placed partitions' abstracts.
+build/pnr-top/1_floorplan.odb: build/pnr-bank/5_abstract.stamp build/pnr-engine/5_abstract.stamp
+
+# STAGES
+build/pnr-%/1_floorplan.odb: $$(SYNTH_NETLIST_$$*) $$(SDC_FILE_$$*) flow/setup.tcl flow/floorplan.tcl
+	$(call pnr_stage,flow/floorplan.tcl,1_floorplan)
+	grep '^floorplan:' build/pnr-$*/1_floorplan.log
+
+build/pnr-%/2_scan.odb: build/pnr-%/1_floorplan.odb flow/scan.tcl
+	$(call pnr_stage,flow/scan.tcl,2_scan)
+	grep '^scan:' build/pnr-$*/2_scan.log
+
+build/pnr-%/3_pdn.odb: build/pnr-%/2_scan.odb flow/pdn.tcl
+	$(call pnr_stage,flow/pdn.tcl,3_pdn)
+
+build/pnr-%/4_place.odb: build/pnr-%/3_pdn.odb flow/place.tcl
+	$(call pnr_stage,flow/place.tcl,4_place)
+	grep -E '^scan:|^worst slack|^tns|^Design area' build/pnr-$*/4_place.log
+
+# Timing views are written one corner a session, so the fast view never takes slow arcs.
+build/pnr-%/5_abstract.stamp: build/pnr-%/4_place.odb flow/abstract.tcl
+	$(call pnr_stage,flow/abstract.tcl,5_abstract_slow)
+	CORNER=fast $(call pnr_stage,flow/abstract.tcl,5_abstract_fast)
+	touch $@
+
+runs/placement-%.png: build/pnr-%/4_place.def flow/image.tcl
+	$(pnr_env) QT_QPA_PLATFORM=offscreen $(OPENROAD_GUI) -exit flow/image.tcl > build/pnr-$*/4_place_image.log 2>&1 \
+	  || { tail -n 30 build/pnr-$*/4_place_image.log; exit 1; }
+
+pnr-floorplan-%: build/pnr-%/3_pdn.odb ;
+
+pnr-place-%: build/pnr-%/4_place.odb ;
+
+pnr-abstract-%: build/pnr-%/5_abstract.stamp ;
+
+pnr-images: $(foreach level,bank engine top,runs/placement-$(level).png)
+
+# CHECKS
+# CI places the bank alone; each placed level has a check of its own.
+check-floorplan: check-floorplan-bank
+
+check-floorplan-%: build/pnr-%/4_place.def scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py $*
+
+.PRECIOUS: build/pnr-%/1_floorplan.odb build/pnr-%/2_scan.odb build/pnr-%/3_pdn.odb build/pnr-%/4_place.odb build/pnr-%/5_abstract.stamp
+.PHONY: pnr-images check-floorplan

@@ -1,0 +1,150 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $results/3_pdn.odb
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# SETTINGS
+# Repair takes no fractional-drive cell, as in synthesis.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# SCAN CHAINS
+# A chain whose scan_out the netlist holds low by a tie, straight or through a port
+# buffer, takes this level's flops; a chain that the netlist runs through the partitions
+# is left as it is. Flops are ordered in bands of 5.4 um, west to east and back, cut into
+# equal parts, and joined from scan_in, QN to SI, to scan_out.
+proc tie_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      set master [[$driver getMaster] getName]
+      if {[string match "TIE*" $master]} {
+        return $iterm
+      }
+      if {[string match "BUF*" $master] && [tie_driver [[$driver findITerm A] getNet]] ne ""} {
+        return [$driver findITerm A]
+      }
+    }
+  }
+  return ""
+}
+
+set free_chains {}
+foreach port [get_ports scan_out*] {
+  set name [get_full_name $port]
+  set bterm [$block findBTerm $name]
+  if {[tie_driver [$bterm getNet]] ne ""} {
+    regexp {\[([0-9]+)\]} $name -> chain
+    lappend free_chains $chain
+  }
+}
+
+set band 5.4
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match "SDF*" [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    set row [expr {int($y / ($band * $dbu))}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend flops [list $row $key $inst]
+  }
+}
+set flops [lsort -integer -index 1 $flops]
+set flops [lsort -integer -index 0 $flops]
+if {[llength $flops] > 0 && [llength $free_chains] == 0} {
+  error "scan: [llength $flops] flops and no free chain"
+}
+set length [expr {int(ceil([llength $flops] / double(max(1, [llength $free_chains]))))}]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+
+# A tie at the end of a chain is replaced by a buffer; a port buffer behind a tie is
+# kept and fed from the chain.
+foreach chain $free_chains {
+  set index [lsearch $free_chains $chain]
+  set members [lrange $flops [expr {$index * $length}] [expr {($index + 1) * $length - 1}]]
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach member $members {
+    set inst [lindex $member 2]
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+
+  set output [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set tied [tie_driver $output]
+  set driver [$tied getInst]
+  if {[string match "TIE*" [[$driver getMaster] getName]]} {
+    odb::dbInst_destroy $driver
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $output
+    lassign [[lindex $members end 2] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  } else {
+    $tied disconnect
+    $tied connect $previous
+  }
+  puts "scan: chain $chain has [llength $members] flops"
+}
+
+# LOCKUP LATCHES
+# Where a chain leaves a partition, a latch open while the clock is low holds the bit for
+# half a cycle, so the next partition or port, clocked earlier or later, takes it safely.
+set clock_net [[$block findBTerm clk] getNet]
+set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [string match "fakeram*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![string match "scan_out*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set chain_net [$iterm getNet]
+    set name [string map {/ _ [ _ ] {}} "[$inst getName]_[[$iterm getMTerm] getName]"]
+    set partition_net [odb::dbNet_create $block "${name}_lockup"]
+    $iterm disconnect
+    $iterm connect $partition_net
+    set latch [odb::dbInst_create $block $latch_master "${name}_lockup_latch"]
+    [$latch findITerm D] connect $partition_net
+    [$latch findITerm Q] connect $chain_net
+    [$latch findITerm CLK] connect $clock_net
+    set box [$iterm getBBox]
+    $latch setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $latch setPlacementStatus PLACED
+    puts "scan: lockup latch after [$inst getName]/[[$iterm getMTerm] getName]"
+  }
+}
+global_connect
+
+# DESIGN REPAIR
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+set report $results/4_place.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -fields {fanout capacitance slew input_pin} -digits 1 > $report
+report_worst_slack -max -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_design_area >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+puts [exec cat $report]
+
+write_db $results/4_place.odb
+write_def $results/4_place.def

@@ -1,0 +1,35 @@
+# Scripts that only read a saved layout may leave out the level and its folder.
+set platform $::env(PLATFORM_DIR)
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : ""}]
+set design [expr {[info exists ::env(DESIGN_NAME)] ? $::env(DESIGN_NAME) : ""}]
+set results [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : ""}]
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+
+# TECHNOLOGY AND CELLS
+# Synthesis maps to RVT and LVT cells.
+set flavors {R L}
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor $flavors {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeram7_64x256.lef
+
+set process [dict get {slow SS fast FF} $corner]
+foreach flavor $flavors {
+  set vt [dict get {R RVT L LVT} $flavor]
+  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_$date.lib*]
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+
+# PARTITIONS
+if {$level eq "top"} {
+  set views [file dirname $results]
+  foreach partition {bank engine} {
+    read_lef $views/pnr-$partition/trex_$partition.lef
+    read_liberty $views/pnr-$partition/trex_${partition}_$corner.lib
+  }
+}
