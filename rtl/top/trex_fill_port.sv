@@ -17,6 +17,7 @@ module trex_fill_port (
 );
 
   logic [4:0] credits [2];
+  logic [1:0] available;   // credits of the layer are nonzero
   logic [3:0] eligible;
   logic [1:0] selected;
   logic [1:0] spent;
@@ -24,7 +25,7 @@ module trex_fill_port (
   // ELIGIBLE HEADS
   always_comb begin
     for (int link = 0; link < 4; link++) begin
-      eligible[link] = request[link] && credits[head_layer[link]] != 5'd0;
+      eligible[link] = request[link] && available[head_layer[link]];
     end
   end
 
@@ -45,9 +46,16 @@ module trex_fill_port (
     if (reset) begin
       credits[0] <= 5'd16;
       credits[1] <= 5'd16;
+      available <= 2'b11;
     end else begin
-      credits[0] <= credits[0] + {4'd0, fill_credit[0]} - {4'd0, spent[0]};
-      credits[1] <= credits[1] + {4'd0, fill_credit[1]} - {4'd0, spent[1]};
+      for (int layer = 0; layer < 2; layer++) begin
+        if (fill_credit[layer] && !spent[layer]) begin
+          credits[layer] <= credits[layer] + 5'd1;
+        end else if (spent[layer] && !fill_credit[layer]) begin
+          credits[layer] <= credits[layer] - 5'd1;
+        end
+        available[layer] <= fill_credit[layer] || credits[layer] != (spent[layer] ? 5'd1 : 5'd0);
+      end
     end
   end
 

@@ -25,7 +25,7 @@ module trex_hit_links (
 
   // INPUT REGISTERS
   logic [3:0]       link_valid;
-  logic [3:0][30:0] link_hit;
+  logic [3:0][32:0] link_hit;      // bank (one-hot), local layer, x, y
   logic             pulse;
   logic [3:0]       pulse_number;
 
@@ -41,7 +41,7 @@ module trex_hit_links (
 
   always_ff @(posedge clk) begin
     for (int link = 0; link < 4; link++) begin
-      link_hit[link] <= {hit_data[link][31:29], hit_data[link][27:0]};
+      link_hit[link] <= {4'b0001 << hit_data[link][31:30], hit_data[link][29], hit_data[link][27:0]};
     end
     pulse_number <= hit_evt_num;
   end
@@ -84,9 +84,9 @@ module trex_hit_links (
   logic [3:0]       overflow;
   logic [3:0]       pop;
   logic [3:0]       head_valid;
-  logic [3:0][30:0] head_data;
+  logic [3:0][32:0] head_data;
   logic [3:0]       full;
-  logic [3:0][2:0]  count;
+  logic [3:0][3:0]  occupied;
 
   // Hits before the first hit_evt after reset belong to no event and are not counted.
   assign taken = link_valid & {4{pulse || started}};
@@ -104,7 +104,7 @@ module trex_hit_links (
       .head_valid (head_valid[link]),
       .head_data  (head_data[link]),
       .full       (full[link]),
-      .count      (count[link])
+      .occupied   (occupied[link])
     );
   end
 
@@ -121,7 +121,9 @@ module trex_hit_links (
   always_comb begin
     flushed_count = 5'd0;
     for (int link = 0; link < 4; link++) begin
-      flushed_count = flushed_count + {2'b00, count[link]};
+      for (int index = 0; index < 4; index++) begin
+        flushed_count = flushed_count + {4'd0, occupied[link][index]};
+      end
     end
     if (!window_close) begin
       flushed_count = 5'd0;
@@ -131,7 +133,8 @@ module trex_hit_links (
   // LAYER ROUTER
   // Every queued hit belongs to current_event, because a pulse empties the queues. No
   // head is granted in the pulse cycle, so nothing of the closed event reaches a bank
-  // after its evt_open.
+  // after its evt_open. The bank of a hit is decoded before its queue, to keep the
+  // arbiters short.
   logic [3:0][3:0]  request;
   logic [3:0][3:0]  grant;
   logic [3:0]       head_layer;
@@ -149,7 +152,7 @@ module trex_hit_links (
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       for (int link = 0; link < 4; link++) begin
-        request[bank][link] = head_valid[link] && !pulse && head_data[link][30:29] == bank[1:0];
+        request[bank][link] = head_valid[link] && !pulse && head_data[link][29 + bank];
       end
     end
   end

@@ -1,47 +1,55 @@
-// Four-entry queue of one hit link.
+// Four-entry queue of one hit link, with its head always in the first entry.
 module trex_link_queue (
   input  logic        clk,
   input  logic        reset,
   input  logic        flush,
   input  logic        push,
-  input  logic [30:0] push_data,   // layer, x, y
+  input  logic [32:0] push_data,   // bank (one-hot), local layer, x, y
   input  logic        pop,
   output logic        head_valid,
-  output logic [30:0] head_data,
+  output logic [32:0] head_data,
   output logic        full,
-  output logic [2:0]  count
+  output logic [3:0]  occupied     // one bit an entry, filled from entry 0
 );
 
-  logic [30:0] entries [4];
-  logic [1:0]  write_pointer;
-  logic [1:0]  read_pointer;
+  logic [32:0] entries [4];
+  logic [3:0]  remaining;   // occupied after this cycle's pop
+  logic [3:0]  target;      // entry that takes the pushed hit
 
-  assign head_valid = count != 3'd0;
-  assign head_data = entries[read_pointer];
-  assign full = count == 3'd4;
+  assign head_valid = occupied[0];
+  assign head_data = entries[0];
+  assign full = occupied[3];
 
-  // STORAGE
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= push_data;
+  assign remaining = pop ? {1'b0, occupied[3:1]} : occupied;
+
+  // The pushed hit goes to the first entry left free, and to entry 0 after a flush.
+  always_comb begin
+    if (flush) begin
+      target = 4'b0001;
+    end else begin
+      target = ~remaining & {remaining[2:0], 1'b1};
     end
   end
 
-  // POINTERS
+  // ENTRIES
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 4; index++) begin
+      if (push && target[index]) begin
+        entries[index] <= push_data;
+      end else if (pop && index < 3) begin
+        entries[index] <= entries[(index + 1) % 4];
+      end
+    end
+  end
+
+  // OCCUPANCY
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_pointer <= 2'd0;
-      read_pointer <= 2'd0;
-      count <= 3'd0;
+      occupied <= 4'b0000;
     end else if (flush) begin
-      // Everything queued is dropped, and a hit pushed in the same cycle stays.
-      write_pointer <= write_pointer + {1'b0, push};
-      read_pointer <= write_pointer;
-      count <= {2'b00, push};
+      occupied <= {3'b000, push};
     end else begin
-      write_pointer <= write_pointer + {1'b0, push};
-      read_pointer <= read_pointer + {1'b0, pop};
-      count <= count + {2'b00, push} - {2'b00, pop};
+      occupied <= remaining | (push ? target : 4'b0000);
     end
   end
 

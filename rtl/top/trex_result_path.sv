@@ -106,7 +106,7 @@ module trex_result_path (
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (!res_out_valid || res_out_ready) begin
       res_out_data <= entries[read_pointer];
     end
   end

@@ -22,35 +22,36 @@ module trex_track_input (
   localparam logic [2:0] CUT_KIND = 3'b011;
 
   // INPUT BUFFER
-  // An entry keeps the type and the fields that a track or a packet uses.
+  // Entry 0 is the head. An entry keeps the type and the fields that a track or a
+  // packet uses. A free entry samples the port in every cycle, so the late
+  // trk_in_valid moves only the count.
   logic [77:0] entries [2];
-  logic        write_pointer;
-  logic        read_pointer;
+  logic [77:0] arriving;
   logic [1:0]  count;
   logic [1:0]  count_next;
   logic        push;
   logic        pop;
   logic [77:0] head;
 
+  assign arriving = {trk_in_data[95:94], trk_in_data[91:80], trk_in_data[63:0]};
   assign push = trk_in_valid && trk_in_ready;
-  assign head = entries[read_pointer];
+  assign head = entries[0];
   assign count_next = count + {1'b0, push} - {1'b0, pop};
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= {trk_in_data[95:94], trk_in_data[91:80], trk_in_data[63:0]};
+    if (pop || count == 2'd0) begin
+      entries[0] <= count == 2'd2 ? entries[1] : arriving;
+    end
+    if (pop || count != 2'd2) begin
+      entries[1] <= arriving;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
       count <= 2'd0;
       trk_in_ready <= 1'b0;
     end else begin
-      write_pointer <= write_pointer ^ push;
-      read_pointer <= read_pointer ^ pop;
       count <= count_next;
       trk_in_ready <= count_next != 2'd2;
     end
