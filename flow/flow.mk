@@ -17,6 +17,11 @@ SDC_FILE_bank ?= constraints/trex_bank.flow.sdc
 SDC_FILE_engine ?= constraints/trex_engine.flow.sdc
 SDC_FILE_top ?= constraints/trex.flow.sdc
 
+# Placement is judged in functional mode, with scan_en held low.
+FUNC_SDC_FILE_bank ?= constraints/trex_bank.func.sdc
+FUNC_SDC_FILE_engine ?= constraints/trex_engine.func.sdc
+FUNC_SDC_FILE_top ?= constraints/trex.func.sdc
+
 # FLOORPLAN
 # Partitions are sized for CORE_UTILIZATION of the area beside their SRAMs once scan, the
 # clock tree and repair have grown the synthesized cells by CELL_GROWTH. A partition's
@@ -42,7 +47,7 @@ PLACE_DENSITY_engine := 0.70
 PLACE_DENSITY_top := 0.60
 
 pnr_env = LEVEL=$* DESIGN_NAME=$(DESIGN_NAME_$*) RESULTS_DIR=build/pnr-$* \
-  SYNTH_NETLIST=$(SYNTH_NETLIST_$*) SDC_FILE=$(SDC_FILE_$*) \
+  SYNTH_NETLIST=$(SYNTH_NETLIST_$*) SDC_FILE=$(SDC_FILE_$*) FUNC_SDC_FILE=$(FUNC_SDC_FILE_$*) \
   CORE_UTILIZATION=$(CORE_UTILIZATION) CELL_GROWTH=$(CELL_GROWTH) \
   CORE_ASPECT_RATIO=$(CORE_ASPECT_RATIO_$*) DIE_ASPECT=$(DIE_ASPECT) CHANNEL_WIDTH=$(CHANNEL_WIDTH) MACRO_HALO="$(MACRO_HALO)" \
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) \
@@ -67,9 +72,9 @@ build/pnr-%/2_scan.odb: build/pnr-%/1_floorplan.odb flow/scan.tcl
 build/pnr-%/3_pdn.odb: build/pnr-%/2_scan.odb flow/pdn.tcl
 	$(call pnr_stage,flow/pdn.tcl,3_pdn)
 
-build/pnr-%/4_place.odb: build/pnr-%/3_pdn.odb flow/place.tcl
+build/pnr-%/4_place.odb: build/pnr-%/3_pdn.odb flow/place.tcl $$(FUNC_SDC_FILE_$$*)
 	$(call pnr_stage,flow/place.tcl,4_place)
-	grep -E '^scan:|^worst slack|^tns|^Design area' build/pnr-$*/4_place.log
+	grep -E '^scan:|^worst slack|^tns|^Design area|^mode' build/pnr-$*/4_place.log
 
 # Timing views are written one corner a session, so the fast view never takes slow arcs.
 build/pnr-%/5_abstract.stamp: build/pnr-%/4_place.odb flow/abstract.tcl

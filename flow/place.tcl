@@ -97,8 +97,10 @@ foreach chain $free_chains {
 }
 
 # LOCKUP LATCHES
-# Where a chain leaves a partition, a latch open while the clock is low holds the bit for
-# half a cycle, so the next partition or port, clocked earlier or later, takes it safely.
+# Where a chain leaves a partition for another clocked end, a latch open while the clock
+# is low holds the bit for half a cycle, so that end takes it safely however early or late
+# its clock comes. A hop to a port gets none, because a port takes no clock on the die and
+# the latch would only launch it on the falling edge.
 set clock_net [[$block findBTerm clk] getNet]
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
 foreach inst [$block getInsts] {
@@ -110,6 +112,16 @@ foreach inst [$block getInsts] {
       continue
     }
     set chain_net [$iterm getNet]
+    set clocked 0
+    foreach load [$chain_net getITerms] {
+      set load_master [[$load getInst] getMaster]
+      if {[$load isInputSignal] && ([$load_master isBlock] || [string match "SDF*" [$load_master getName]])} {
+        set clocked 1
+      }
+    }
+    if {!$clocked} {
+      continue
+    }
     set name [string map {/ _ [ _ ] {}} "[$inst getName]_[[$iterm getMTerm] getName]"]
     set partition_net [odb::dbNet_create $block "${name}_lockup"]
     $iterm disconnect
@@ -136,15 +148,27 @@ optimize_mirroring
 check_placement -verbose
 
 # REPORTS
+# Repair saw the flow's constraints, with scan_en free; the functional mode, with scan_en
+# held low, is reported after them.
 estimate_parasitics -placement
 set report $results/4_place.rpt
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-  -fields {fanout capacitance slew input_pin} -digits 1 > $report
-report_worst_slack -max -digits 1 >> $report
-report_tns -digits 1 >> $report
-report_design_area >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-puts [exec cat $report]
+set summary $results/4_place_summary.rpt
+file delete $report $summary
+foreach {mode constraints} [list flow $::env(SDC_FILE) func $::env(FUNC_SDC_FILE)] {
+  read_sdc $constraints
+  set channel [open $report a]
+  puts $channel "MODE $mode ($constraints)"
+  close $channel
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -fields {fanout capacitance slew input_pin} -digits 1 >> $report
+  set channel [open $summary a]
+  puts $channel [format "mode %s: worst slack %.1f ps, total negative slack %.1f ps" \
+    $mode [sta::worst_slack -max] [sta::total_negative_slack -max]]
+  close $channel
+}
+report_design_area >> $summary
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary
+puts [exec cat $summary]
 
 write_db $results/4_place.odb
 write_def $results/4_place.def
