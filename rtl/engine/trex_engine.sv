@@ -48,10 +48,232 @@ module trex_engine (
     reset <= ~rst_n;
   end
 
+  // INPUT REGISTERS
+  logic        cfg_valid_q;
+  logic [5:0]  cfg_addr_q;
+  logic [15:0] cfg_data_q;
+  logic        evt_open_q;
+  logic [3:0]  evt_open_num_q;
+  logic        evt_gate_q;
+  logic [3:0]  evt_gate_num_q;
+  logic        rsp_valid_q;
+  logic        rsp_stale_q;
+  logic        rsp_found_q;
+  logic [13:0] rsp_x_q;
+  logic [13:0] rsp_y_q;
+  logic [3:0]  rsp_tag_q;
+  logic        res_credit_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cfg_valid_q <= 1'b0;
+      evt_open_q <= 1'b0;
+      evt_gate_q <= 1'b0;
+      rsp_valid_q <= 1'b0;
+      res_credit_q <= 1'b0;
+    end else begin
+      cfg_valid_q <= cfg_valid;
+      evt_open_q <= evt_open;
+      evt_gate_q <= evt_gate;
+      rsp_valid_q <= rsp_valid;
+      res_credit_q <= res_credit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cfg_addr_q <= cfg_addr;
+    cfg_data_q <= cfg_data;
+    evt_open_num_q <= evt_open_num;
+    evt_gate_num_q <= evt_gate_num;
+    rsp_stale_q <= rsp_stale;
+    rsp_found_q <= rsp_found;
+    rsp_x_q <= rsp_x;
+    rsp_y_q <= rsp_y;
+    rsp_tag_q <= rsp_tag;
+  end
+
+  // CLOCK GATES
+  // Steps issue on even edges only, so every pipeline register is clocked on
+  // the edges of its own parity and holds its value for two cycles. A
+  // register of edge k can thus feed logic ending at edge k + 2, and a pure
+  // delay needs one register for every two edges.
+  logic issue_edge;
+  logic clk_even;
+  logic clk_odd;
+
+  trex_clock_gate u_even_gate (
+    .clk         (clk),
+    .enable      (issue_edge | reset),
+    .test_enable (scan_en),
+    .gated_clk   (clk_even)
+  );
+
+  trex_clock_gate u_odd_gate (
+    .clk         (clk),
+    .enable      (~issue_edge | reset),
+    .test_enable (scan_en),
+    .gated_clk   (clk_odd)
+  );
+
+  // SEEDS
+  logic        seed_pop;
+  logic        head_valid;
+  logic [75:0] head;
+
+  trex_engine_seed_queue u_seed_queue (
+    .clk        (clk),
+    .reset      (reset),
+    .trk_valid  (trk_valid),
+    .trk_data   (trk_data),
+    .trk_credit (trk_credit),
+    .pop        (seed_pop),
+    .head_valid (head_valid),
+    .head       (head)
+  );
+
+  // EVENTS
+  logic       late_return;
+  logic       status_taken;
+  logic       filling;
+  logic [3:0] filling_event;
+  logic       gating;
+  logic [3:0] gating_event;
+  logic       gate_seen;
+  logic       status_ready;
+  logic [3:0] status_event;
+  logic [5:0] status_late;
+
+  trex_engine_events u_events (
+    .clk           (clk),
+    .reset         (reset),
+    .open          (evt_open_q),
+    .open_event    (evt_open_num_q),
+    .gate          (evt_gate_q),
+    .gate_event    (evt_gate_num_q),
+    .late_return   (late_return),
+    .late_event    (head[67:64]),
+    .status_taken  (status_taken),
+    .filling       (filling),
+    .filling_event (filling_event),
+    .gating        (gating),
+    .gating_event  (gating_event),
+    .gate_seen     (gate_seen),
+    .status_ready  (status_ready),
+    .status_event  (status_event),
+    .status_late   (status_late)
+  );
+
+  // SCHEDULE
+  logic [4:0]  queued;
+  logic        result_push;
+  logic [7:0]  count;
+  logic        issue_valid;
+  logic        issue_first;
+  logic [3:0]  issue_slot;
+  logic [2:0]  issue_layer;
+  logic [3:0]  issue_event;
+  logic        context_enable;
+  logic        context_write;
+  logic [5:0]  context_address;
+
+  // Step control, index i holds edge 2 i.
+  logic        step_valid [11];
+  logic [3:0]  step_slot [11];
+  logic [2:0]  step_layer [11];
+  logic [3:0]  step_event [2];
+  logic        step_first;
+
+  trex_engine_schedule u_schedule (
+    .clk             (clk),
+    .reset           (reset),
+    .head_valid      (head_valid),
+    .head_event      (head[67:64]),
+    .filling         (filling),
+    .filling_event   (filling_event),
+    .gating          (gating),
+    .gating_event    (gating_event),
+    .gate_seen       (gate_seen),
+    .status_ready    (status_ready),
+    .status_event    (status_event),
+    .queued          (queued),
+    .result_push     (result_push),
+    .step20_valid    (step_valid[10]),
+    .step20_slot     (step_slot[10]),
+    .step20_layer    (step_layer[10]),
+    .count           (count),
+    .issue_edge      (issue_edge),
+    .issue_valid     (issue_valid),
+    .issue_first     (issue_first),
+    .issue_slot      (issue_slot),
+    .issue_layer     (issue_layer),
+    .issue_event     (issue_event),
+    .late_return     (late_return),
+    .status_taken    (status_taken),
+    .context_enable  (context_enable),
+    .context_write   (context_write),
+    .context_address (context_address)
+  );
+
+  // A seed leaves the head at the odd edge after its first issue, once the
+  // first step has taken it into the state register.
+  assign seed_pop = late_return | (step_valid[0] & step_first & ~issue_edge);
+
+  always_ff @(posedge clk_even) begin
+    if (reset) begin
+      for (int i = 0; i < 11; i++) begin
+        step_valid[i] <= 1'b0;
+      end
+    end else begin
+      step_valid[0] <= issue_valid;
+      for (int i = 1; i < 11; i++) begin
+        step_valid[i] <= step_valid[i - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_even) begin
+    step_first <= issue_first;
+    step_slot[0] <= issue_slot;
+    step_layer[0] <= issue_layer;
+    step_event[0] <= issue_event;
+    step_event[1] <= step_event[0];
+    for (int i = 1; i < 11; i++) begin
+      step_slot[i] <= step_slot[i - 1];
+      step_layer[i] <= step_layer[i - 1];
+    end
+  end
+
+  // CONFIGURATION
+  logic [15:0] seed_c00;
+  logic [15:0] seed_c11;
+  logic [15:0] step_dz;
+  logic [15:0] step_dz2;
+  logic [15:0] step_q;
+  logic [15:0] step_r;
+
+  trex_engine_config u_config (
+    .clk        (clk),
+    .clk_odd    (clk_odd),
+    .reset      (reset),
+    .write      (cfg_valid_q),
+    .address    (cfg_addr_q),
+    .data       (cfg_data_q),
+    .load       (evt_gate_q),
+    .load_copy  (evt_gate_num_q[0]),
+    .step_copy  (step_event[0][0]),
+    .step_layer (step_layer[0]),
+    .seed_c00   (seed_c00),
+    .seed_c11   (seed_c11),
+    .step_dz    (step_dz),
+    .step_dz2   (step_dz2),
+    .step_q     (step_q),
+    .step_r     (step_r)
+  );
+
   // CONTEXT SRAM
-  logic         context_enable;
-  logic         context_write;
-  logic [5:0]   context_address;
+  // Word: x plane [79:0] and y plane [159:80], each p, t, c00, c01, c11 from
+  // the bottom; hit mask of layers 0 to 6 [166:160], stale [167], track
+  // [175:168], first stamp [182:176].
   logic [255:0] context_write_data;
   logic [255:0] context_read_data;
 
@@ -64,7 +286,200 @@ module trex_engine (
     .read_data  (context_read_data)
   );
 
-  // Scan chains are stitched after synthesis.
+  // STATE REGISTER
+  logic [79:0] x_state_1;
+  logic [79:0] y_state_1;
+
+  // Track context, index i holds edge 1 + 2 i.
+  logic [6:0]  track_mask [11];
+  logic        track_stale [11];
+  logic [7:0]  track_number [11];
+  logic [6:0]  track_stamp [11];
+
+  always_ff @(posedge clk_odd) begin
+    if (step_first) begin
+      x_state_1 <= {seed_c11, 16'h0000, seed_c00, head[47:32], head[63:48]};
+      y_state_1 <= {seed_c11, 16'h0000, seed_c00, head[15:0], head[31:16]};
+      track_mask[0] <= 7'd0;
+      track_stale[0] <= 1'b0;
+      track_number[0] <= head[75:68];
+      track_stamp[0] <= count[7:1];
+    end else begin
+      x_state_1 <= context_read_data[79:0];
+      y_state_1 <= context_read_data[159:80];
+      track_mask[0] <= context_read_data[166:160];
+      track_stale[0] <= context_read_data[167];
+      track_number[0] <= context_read_data[175:168];
+      track_stamp[0] <= context_read_data[182:176];
+    end
+    for (int i = 1; i < 11; i++) begin
+      track_mask[i] <= track_mask[i - 1];
+      track_stale[i] <= track_stale[i - 1];
+      track_number[i] <= track_number[i - 1];
+      track_stamp[i] <= track_stamp[i - 1];
+    end
+  end
+
+  // REQUEST
+  logic [15:0] x_request_position;
+  logic [15:0] y_request_position;
+  logic [15:0] x_request_variance;
+  logic [15:0] y_request_variance;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      req_valid <= 1'b0;
+    end else begin
+      req_valid <= step_valid[1] & issue_edge;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    req_layer <= step_layer[1];
+    req_evt <= step_event[1];
+    req_tag <= step_slot[1];
+  end
+
+  assign req_x = x_request_position;
+  assign req_y = y_request_position;
+  assign req_sx = x_request_variance;
+  assign req_sy = y_request_variance;
+
+  // RESPONSE
+  // A response missing at edge 18, or carrying another slot, counts as stale.
+  logic answer_matched;
+  logic hit_19;
+  logic stale_19;
+  logic hit_21;
+  logic stale_21;
+
+  assign answer_matched = rsp_valid_q & (rsp_tag_q == step_slot[9]);
+
+  always_ff @(posedge clk_odd) begin
+    hit_19 <= answer_matched & ~rsp_stale_q & rsp_found_q;
+    stale_19 <= ~answer_matched | rsp_stale_q;
+    hit_21 <= hit_19;
+    stale_21 <= stale_19;
+  end
+
+  // PLANES
+  logic [15:0] x_position;
+  logic [15:0] x_slope;
+  logic [15:0] x_c00;
+  logic [15:0] x_c01;
+  logic [15:0] x_c11;
+  logic [15:0] y_position;
+  logic [15:0] y_slope;
+  logic [15:0] y_c00;
+  logic [15:0] y_c01;
+  logic [15:0] y_c11;
+
+  trex_engine_plane u_x_plane (
+    .clk              (clk),
+    .clk_even         (clk_even),
+    .clk_odd          (clk_odd),
+    .position         (x_state_1[15:0]),
+    .slope            (x_state_1[31:16]),
+    .c00              (x_state_1[47:32]),
+    .c01              (x_state_1[63:48]),
+    .c11              (x_state_1[79:64]),
+    .dz               (step_dz),
+    .dz2              (step_dz2),
+    .noise_q          (step_q),
+    .noise_r          (step_r),
+    .request_position (x_request_position),
+    .request_variance (x_request_variance),
+    .hit_coordinate   (rsp_x_q),
+    .hit              (hit_21),
+    .updated_position (x_position),
+    .updated_slope    (x_slope),
+    .updated_c00      (x_c00),
+    .updated_c01      (x_c01),
+    .updated_c11      (x_c11)
+  );
+
+  trex_engine_plane u_y_plane (
+    .clk              (clk),
+    .clk_even         (clk_even),
+    .clk_odd          (clk_odd),
+    .position         (y_state_1[15:0]),
+    .slope            (y_state_1[31:16]),
+    .c00              (y_state_1[47:32]),
+    .c01              (y_state_1[63:48]),
+    .c11              (y_state_1[79:64]),
+    .dz               (step_dz),
+    .dz2              (step_dz2),
+    .noise_q          (step_q),
+    .noise_r          (step_r),
+    .request_position (y_request_position),
+    .request_variance (y_request_variance),
+    .hit_coordinate   (rsp_y_q),
+    .hit              (hit_21),
+    .updated_position (y_position),
+    .updated_slope    (y_slope),
+    .updated_c00      (y_c00),
+    .updated_c01      (y_c01),
+    .updated_c11      (y_c11)
+  );
+
+  // WRITE-BACK
+  logic       valid_22;
+  logic       last_22;
+  logic [7:0] mask_22;
+  logic       stale_22;
+  logic [7:0] number_22;
+  logic [6:0] stamp_22;
+
+  always_ff @(posedge clk_even) begin
+    if (reset) begin
+      valid_22 <= 1'b0;
+    end else begin
+      valid_22 <= step_valid[10];
+    end
+  end
+
+  always_ff @(posedge clk_even) begin
+    last_22 <= (step_layer[10] == 3'd7);
+    mask_22 <= {1'b0, track_mask[10]} | (8'(hit_21) << step_layer[10]);
+    stale_22 <= track_stale[10] | stale_21;
+    number_22 <= track_number[10];
+    stamp_22 <= track_stamp[10];
+  end
+
+  assign context_write_data = {73'd0, stamp_22, number_22, stale_22, mask_22[6:0], y_c11, y_c01, y_c00, y_slope, y_position, x_c11, x_c01, x_c00, x_slope, x_position};
+
+  // RESULTS
+  // Results of last steps are pushed on odd edges, late seeds and status
+  // records on even edges, so the queue takes one record an edge.
+  logic [7:0]  last_stamp;
+  logic [95:0] record;
+
+  assign last_stamp = count - 8'd23;
+  assign result_push = valid_22 & last_22 & ~issue_edge;
+
+  always_comb begin
+    if (~issue_edge) begin
+      record = {stale_22, 1'b0, number_22, mask_22, stamp_22, last_stamp[7:1], x_position, x_slope, y_position, y_slope};
+    end else if (late_return) begin
+      record = {2'b01, head[75:68], 8'd0, 14'd0, head[63:0]};
+    end else begin
+      record = {2'b11, status_event, 36'd0, status_late, 48'd0};
+    end
+  end
+
+  trex_engine_result_queue u_result_queue (
+    .clk        (clk),
+    .reset      (reset),
+    .push       (result_push | late_return | status_taken),
+    .record     (record),
+    .queued     (queued),
+    .res_valid  (res_valid),
+    .res_data   (res_data),
+    .res_credit (res_credit_q)
+  );
+
+  // SCAN
+  // Chains are stitched after synthesis.
   assign scan_out = 2'b00;
 
 endmodule

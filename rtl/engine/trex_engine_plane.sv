@@ -1,0 +1,149 @@
+// One plane of the layer step, from the registered state to the updated state.
+module trex_engine_plane (
+  input  logic        clk,
+  input  logic        clk_even,
+  input  logic        clk_odd,
+
+  input  logic [15:0] position,          // edge 1
+  input  logic [15:0] slope,
+  input  logic [15:0] c00,
+  input  logic [15:0] c01,
+  input  logic [15:0] c11,
+  input  logic [15:0] dz,
+  input  logic [15:0] dz2,
+  input  logic [15:0] noise_q,
+  input  logic [15:0] noise_r,
+
+  output logic [15:0] request_position,  // edge 4, port register
+  output logic [15:0] request_variance,  // edge 4, port register
+
+  input  logic [13:0] hit_coordinate,    // edge 18, port register
+  input  logic        hit,               // edge 21
+
+  output logic [15:0] updated_position,  // edge 22
+  output logic [15:0] updated_slope,
+  output logic [15:0] updated_c00,
+  output logic [15:0] updated_c01,
+  output logic [15:0] updated_c11
+);
+
+  // PREDICTION DELAY LINE
+  // Index i of an odd line holds edge 3 + 2 i, of the c00 line edge 4 + 2 i,
+  // of the c11 line edge 2 + 2 i. Each register moves every second edge.
+  logic [15:0] position_line [10];
+  logic [15:0] slope_line [10];
+  logic [15:0] c01_line [10];
+  logic [15:0] c00_line [9];
+  logic [15:0] c11_line [10];
+
+  always_ff @(posedge clk_odd) begin
+    for (int i = 1; i < 10; i++) begin
+      position_line[i] <= position_line[i - 1];
+      slope_line[i] <= slope_line[i - 1];
+      c01_line[i] <= c01_line[i - 1];
+    end
+  end
+
+  always_ff @(posedge clk_even) begin
+    for (int i = 1; i < 9; i++) begin
+      c00_line[i] <= c00_line[i - 1];
+    end
+    for (int i = 1; i < 10; i++) begin
+      c11_line[i] <= c11_line[i - 1];
+    end
+  end
+
+  // PREDICT
+  trex_engine_predict u_predict (
+    .clk                (clk),
+    .clk_even           (clk_even),
+    .clk_odd            (clk_odd),
+    .position           (position),
+    .slope              (slope),
+    .c00                (c00),
+    .c01                (c01),
+    .c11                (c11),
+    .dz                 (dz),
+    .dz2                (dz2),
+    .noise_q            (noise_q),
+    .noise_r            (noise_r),
+    .request_position   (request_position),
+    .request_variance   (request_variance),
+    .predicted_c11      (c11_line[0]),
+    .predicted_position (position_line[0]),
+    .predicted_slope    (slope_line[0]),
+    .predicted_c01      (c01_line[0]),
+    .predicted_c00      (c00_line[0])
+  );
+
+  // GAIN
+  logic [15:0] mantissa;
+  logic [3:0]  shift;
+  logic [15:0] k0;
+  logic [15:0] k1;
+
+  trex_engine_reciprocal u_reciprocal (
+    .clk_even (clk_even),
+    .clk_odd  (clk_odd),
+    .variance (request_variance),
+    .mantissa (mantissa),
+    .shift    (shift)
+  );
+
+  trex_engine_gain u_gain (
+    .clk_even (clk_even),
+    .clk_odd  (clk_odd),
+    .mantissa (mantissa),
+    .shift    (shift),
+    .c00      (c00_line[5]),
+    .c01      (c01_line[6]),
+    .k0       (k0),
+    .k1       (k1)
+  );
+
+  // UPDATE
+  logic [15:0] covariance_c00;
+  logic [15:0] covariance_c01;
+  logic [15:0] covariance_c11;
+
+  trex_engine_covariance u_covariance (
+    .clk_even    (clk_even),
+    .clk_odd     (clk_odd),
+    .k0          (k0),
+    .k1          (k1),
+    .c00_18      (c00_line[7]),
+    .c01_17      (c01_line[7]),
+    .c00_20      (c00_line[8]),
+    .c01_19      (c01_line[8]),
+    .c11_20      (c11_line[9]),
+    .updated_c00 (covariance_c00),
+    .updated_c01 (covariance_c01),
+    .updated_c11 (covariance_c11)
+  );
+
+  trex_engine_update u_update (
+    .clk_even       (clk_even),
+    .clk_odd        (clk_odd),
+    .hit_coordinate (hit_coordinate),
+    .k0             (k0),
+    .k1             (k1),
+    .position_17    (position_line[7]),
+    .position_19    (position_line[8]),
+    .slope_19       (slope_line[8]),
+    .hit            (hit),
+    .position_21    (position_line[9]),
+    .slope_21       (slope_line[9]),
+    .c00_20         (c00_line[8]),
+    .c01_21         (c01_line[9]),
+    .c11_20         (c11_line[9]),
+    .updated_c00    (covariance_c00),
+    .updated_c01    (covariance_c01),
+    .updated_c11    (covariance_c11),
+    .position       (updated_position),
+    .slope          (updated_slope),
+    .c00            (updated_c00),
+    .c01            (updated_c01),
+    .c11            (updated_c11)
+  );
+
+endmodule

@@ -1,0 +1,50 @@
+// Result queue toward the top, sent on credits.
+module trex_engine_result_queue (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        push,
+  input  logic [95:0] record,
+  output logic [4:0]  queued,
+  output logic        res_valid,
+  output logic [95:0] res_data,
+  input  logic        res_credit     // input register
+);
+
+  logic [95:0] entry [16];
+  logic [3:0]  write_pointer;
+  logic [3:0]  read_pointer;
+  logic [2:0]  credits;
+  logic        send;
+
+  assign send = (queued != 5'd0) & (credits != 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_pointer] <= record;
+    end
+    if (send) begin
+      res_data <= entry[read_pointer];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= 4'd0;
+      read_pointer <= 4'd0;
+      queued <= 5'd0;
+      credits <= 3'd4;
+      res_valid <= 1'b0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 4'd1;
+      end
+      if (send) begin
+        read_pointer <= read_pointer + 4'd1;
+      end
+      queued <= queued + 5'(push) - 5'(send);
+      credits <= credits + 3'(res_credit) - 3'(send);
+      res_valid <= send;
+    end
+  end
+
+endmodule
