@@ -58,50 +58,73 @@ puts [format "floorplan: %s cells %.1f um2, %d flops, macros %.1f um2, routed es
   $design $cell_area $flops $macro_area $routed_area]
 
 # OUTLINE
-if {$level ne "top"} {
-  # The SRAMs and logic channels of 10.8 um beside them set the least outline.
-  set logic_channel 10.8
-  if {$level eq "bank"} {
-    set least_width [expr {4 * 16.72 + 2 * $logic_channel + 2 * $core_margin_x}]
-    set least_height [expr {84.0 + $logic_channel + 2 * $core_margin_y}]
-  } else {
-    set least_width [expr {33.25 + $logic_channel + 2 * $core_margin_x}]
-    set least_height [expr {46.8 + 2 * $core_margin_y}]
-  }
-  # Taps come about every 12.5 um of a row, so a second pass adds them.
-  set aspect $::env(CORE_ASPECT_RATIO)
-  set area [expr {$macro_area + $routed_area / $utilization}]
-  for {set pass 0} {$pass < 2} {incr pass} {
-    set width [snap_up [expr {max(sqrt($area / $aspect), $least_width)}] $x_grid]
-    set height [snap_up [expr {max($area / $width, $least_height)}] $y_grid]
-    set taps [expr {($height / $row) * ($width / 12.5 + 2)}]
-    set area [expr {$macro_area + ($routed_area + $taps * $tap_area * $::env(CELL_GROWTH)) / $utilization}]
-  }
-  initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 $width $height] \
-    -core_area [list $core_margin_x $core_margin_y [expr {$width - $core_margin_x}] [expr {$height - $core_margin_y}]]
-} else {
-  # The 2 x 2 bank array sits east of the engine, with channels of CHANNEL_WIDTH between
-  # all partitions. The bank row starts 4 rows up, so the mirrored rows' M4 pins land on
-  # the top's tracks, and the die is DIE_ASPECT wide for its height.
-  set bank_master [$db findMaster trex_bank]
-  set engine_master [$db findMaster trex_engine]
-  set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
-  set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
-  set engine_width [expr {double([$engine_master getWidth]) / $dbu}]
-  set engine_height [expr {double([$engine_master getHeight]) / $dbu}]
-  set die_margin_y 1.08
+set die_margin_y 1.08
+
+# The die holds the 2 x 2 bank array east of the engine, with channels of CHANNEL_WIDTH
+# between all partitions, and is DIE_ASPECT wide for its height. The bank row starts 4 rows
+# up, so the mirrored banks' M4 pins land on the top's tracks. The engine fills the column
+# west of the banks, so its width follows from the banks' outline.
+proc die_outline {bank_width bank_height} {
+  global die_margin_y channel core_margin_x x_grid
   set height [expr {2 * $die_margin_y + 2 * $bank_height + $channel}]
   set bank_west [snap_up [expr {$::env(DIE_ASPECT) * $height - 2 * $bank_width - $channel - $core_margin_x}] $x_grid]
   set width [expr {$bank_west + 2 * $bank_width + $channel + $core_margin_x}]
-  set engine_west [expr {$bank_west - $channel - $engine_width}]
-  if {$engine_west < $core_margin_x || $engine_height > $height - 2 * $core_margin_y} {
-    error "floorplan: the engine ($engine_width x $engine_height um) does not fit west of the banks at aspect $::env(DIE_ASPECT)"
-  }
-  initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 $width $height] \
-    -core_area [list $core_margin_x $core_margin_y [expr {$width - $core_margin_x}] [expr {$height - $core_margin_y}]]
+  return [list $width $height $bank_west]
 }
+
+# Taps come about every 12.5 um of a row, so a second pass adds them. The SRAMs and logic
+# channels of 10.8 um beside them set the least outline.
+set logic_channel 10.8
+set area [expr {$macro_area + $routed_area / $utilization}]
+switch $level {
+  bank {
+    set least_width [expr {4 * 16.72 + 2 * $logic_channel + 2 * $core_margin_x}]
+    set least_height [expr {84.0 + $logic_channel + 2 * $core_margin_y}]
+    set aspect $::env(CORE_ASPECT_RATIO)
+    for {set pass 0} {$pass < 2} {incr pass} {
+      set width [snap_up [expr {max(sqrt($area / $aspect), $least_width)}] $x_grid]
+      set height [snap_up [expr {max($area / $width, $least_height)}] $y_grid]
+      set taps [expr {($height / $row) * ($width / 12.5 + 2)}]
+      set area [expr {$macro_area + ($routed_area + $taps * $tap_area * $::env(CELL_GROWTH)) / $utilization}]
+    }
+    set outline [open $results/1_floorplan_outline.tcl w]
+    puts $outline "set bank_width $width"
+    puts $outline "set bank_height $height"
+    close $outline
+  }
+  engine {
+    source [file dirname $results]/pnr-bank/1_floorplan_outline.tcl
+    lassign [die_outline $bank_width $bank_height] die_width die_height bank_west
+    set width [snap_down [expr {$bank_west - $channel - $core_margin_x}] $x_grid]
+    if {$width < 33.25 + $logic_channel + 2 * $core_margin_x} {
+      error "floorplan: the column west of the banks is $width um wide, too narrow for the engine's SRAM"
+    }
+    for {set pass 0} {$pass < 2} {incr pass} {
+      set height [snap_up [expr {$area / $width}] $y_grid]
+      set taps [expr {($height / $row) * ($width / 12.5 + 2)}]
+      set area [expr {$macro_area + ($routed_area + $taps * $tap_area * $::env(CELL_GROWTH)) / $utilization}]
+    }
+    if {$height > $die_height - 2 * $core_margin_y} {
+      error "floorplan: the engine needs $height um, more than the die's $die_height um"
+    }
+  }
+  top {
+    set bank_master [$db findMaster trex_bank]
+    set engine_master [$db findMaster trex_engine]
+    set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
+    set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
+    set engine_width [expr {double([$engine_master getWidth]) / $dbu}]
+    set engine_height [expr {double([$engine_master getHeight]) / $dbu}]
+    lassign [die_outline $bank_width $bank_height] width height bank_west
+    set engine_west [expr {$bank_west - $channel - $engine_width}]
+    if {$engine_west < $core_margin_x - 1e-6 || $engine_height > $height - 2 * $core_margin_y} {
+      error "floorplan: the engine ($engine_width x $engine_height um) does not fit west of the banks"
+    }
+  }
+}
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $width $height] \
+  -core_area [list $core_margin_x $core_margin_y [expr {$width - $core_margin_x}] [expr {$height - $core_margin_y}]]
 source $platform/openRoad/make_tracks.tcl
 puts [format "floorplan: %s outline %.3f x %.3f um" $design $width $height]
 

@@ -24,12 +24,12 @@ FUNC_SDC_FILE_top ?= constraints/trex.func.sdc
 
 # FLOORPLAN
 # Partitions are sized for CORE_UTILIZATION of the area beside their SRAMs once scan, the
-# clock tree and repair have grown the synthesized cells by CELL_GROWTH. A partition's
-# CORE_ASPECT_RATIO is height over width, the top's DIE_ASPECT width over height.
+# clock tree and repair have grown the synthesized cells by CELL_GROWTH. The bank's
+# CORE_ASPECT_RATIO is height over width, the die's DIE_ASPECT width over height, and the
+# engine takes the width of the column west of the banks.
 CORE_UTILIZATION := 54
 CELL_GROWTH := 1.15
 CORE_ASPECT_RATIO_bank := 1.0
-CORE_ASPECT_RATIO_engine := 2.3
 DIE_ASPECT := 1.3
 CHANNEL_WIDTH := 11.88
 MACRO_HALO := 2.16 1.08
@@ -61,6 +61,8 @@ pnr_stage = mkdir -p build/pnr-$* && $(pnr_env) $(PNR) -threads $(THREADS) -exit
 build/pnr-top/1_floorplan.odb: build/pnr-bank/5_abstract.stamp build/pnr-engine/5_abstract.stamp
 
 # STAGES
+build/pnr-engine/1_floorplan.odb: build/pnr-bank/1_floorplan.odb
+
 build/pnr-%/1_floorplan.odb: $$(SYNTH_NETLIST_$$*) $$(SDC_FILE_$$*) flow/setup.tcl flow/floorplan.tcl
 	$(call pnr_stage,flow/floorplan.tcl,1_floorplan)
 	grep '^floorplan:' build/pnr-$*/1_floorplan.log

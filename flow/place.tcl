@@ -71,6 +71,17 @@ set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 foreach chain $free_chains {
   set index [lsearch $free_chains $chain]
   set members [lrange $flops [expr {$index * $length}] [expr {($index + 1) * $length - 1}]]
+
+  # The chain ends at the flop nearer its scan_out pin, which keeps the functional-mode
+  # path to the port short.
+  set port_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  lassign [[lindex $members 0 2] getLocation] first_x first_y
+  lassign [[lindex $members end 2] getLocation] last_x last_y
+  if {abs($first_x - $port_x) + abs($first_y - $port_y) < abs($last_x - $port_x) + abs($last_y - $port_y)} {
+    set members [lreverse $members]
+  }
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
   foreach member $members {
     set inst [lindex $member 2]
