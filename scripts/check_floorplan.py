@@ -268,12 +268,13 @@ def check_macros(checker, design, sizes, macro_boxes, lef_pins):
         checker.expect(components[engine]["orient"] == "R0", f"macro: {engine} is {components[engine]['orient']}, not R0")
         checker.expect(macro_boxes[engine][2] < boxes[0][0], "macro: the engine is not west of the banks")
 
-        # One pin placement for all four banks: every bank pin lands on the top's tracks.
-        for bank in banks:
+        # One pin placement for all four banks: every partition pin lands on the top's tracks.
+        for bank in banks + [engine]:
             x0, y0, x1, y1 = macro_boxes[bank]
-            width, height = sizes["trex_bank"]
+            master = components[bank]["master"]
+            width, height = sizes[master]
             off = []
-            for pin, shapes in lef_pins.get("trex_bank", {}).items():
+            for pin, shapes in lef_pins.get(master, {}).items():
                 for layer, px, py in shapes:
                     orient = components[bank]["orient"]
                     tx = x0 + (width - px if orient in ("MY", "R180") else px)
