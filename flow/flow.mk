@@ -53,8 +53,8 @@ pnr_env = LEVEL=$* DESIGN_NAME=$(DESIGN_NAME_$*) RESULTS_DIR=build/pnr-$* \
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) \
   MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER_$*) PLACE_DENSITY=$(PLACE_DENSITY_$*)
 
-# $(call pnr_stage,SCRIPT,LOG): runs one stage of the level $* and keeps its log.
-pnr_stage = mkdir -p build/pnr-$* && $(pnr_env) $(PNR) -threads $(THREADS) -exit $(1) > build/pnr-$*/$(2).log 2>&1 \
+# $(call pnr_stage,SCRIPT,LOG[,VARIABLES]): runs one stage of the level $* and keeps its log.
+pnr_stage = mkdir -p build/pnr-$* && $(pnr_env) $(3) $(PNR) -threads $(THREADS) -exit $(1) > build/pnr-$*/$(2).log 2>&1 \
   || { tail -n 30 build/pnr-$*/$(2).log; exit 1; }
 
 # The top is floorplanned around the placed partitions' abstracts.
@@ -76,12 +76,12 @@ build/pnr-%/3_pdn.odb: build/pnr-%/2_scan.odb flow/pdn.tcl
 
 build/pnr-%/4_place.odb: build/pnr-%/3_pdn.odb flow/place.tcl $$(FUNC_SDC_FILE_$$*)
 	$(call pnr_stage,flow/place.tcl,4_place)
-	grep -E '^scan:|^worst slack|^tns|^Design area|^mode' build/pnr-$*/4_place.log
+	grep -E '^scan:|^mode|^Design area' build/pnr-$*/4_place.log
 
 # Timing views are written one corner a session, so the fast view never takes slow arcs.
 build/pnr-%/5_abstract.stamp: build/pnr-%/4_place.odb flow/abstract.tcl
 	$(call pnr_stage,flow/abstract.tcl,5_abstract_slow)
-	CORNER=fast $(call pnr_stage,flow/abstract.tcl,5_abstract_fast)
+	$(call pnr_stage,flow/abstract.tcl,5_abstract_fast,CORNER=fast)
 	touch $@
 
 runs/placement-%.png: build/pnr-%/4_place.def flow/image.tcl
