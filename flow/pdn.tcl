@@ -41,7 +41,7 @@ switch $level {
   top {
     # M7 straps everywhere, fed from above, and M6 straps over the banks and the channels.
     # The top's own rows reach M6 through M5 straps, which stop at the partitions. Cuts
-    # between M6 and M7 are spread to 0.34 um, since the default array breaks the V6
+    # between M6 and M7 stand at a 0.078 um pitch, since the default array breaks the V6
     # spacing rule.
     define_pdn_grid -name core -pins M7
     add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -52,12 +52,12 @@ switch $level {
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
     add_pdn_connect -grid core -layers {M5 M6}
-    add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+    add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 
     define_pdn_grid -name bank -macro -cells trex_bank -halo {0 0}
     add_pdn_connect -grid bank -layers {M5 M6}
     define_pdn_grid -name engine -macro -cells trex_engine -halo {0 0}
-    add_pdn_connect -grid engine -layers {M6 M7} -cut_pitch {0.34 0.08}
+    add_pdn_connect -grid engine -layers {M6 M7} -cut_pitch 0.078
   }
 }
 pdngen
