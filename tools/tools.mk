@@ -38,7 +38,7 @@ equivalence_job = sed -e 's|@TOP@|$(1)|g' -e 's|@THREADS@|$(THREADS)|g' \
   tools/equivalence.yaml > $(2)/job.yaml
 
 # $(call equivalence,FOLDER): proves; only exit 0 passes. It must run in the real folder.
-equivalence = cd $$(realpath $(1)) && eqcheck --config job.yaml
+equivalence = (cd $$(realpath $(1)) && eqcheck --config job.yaml)
 
 # SIMULATION
 # $(call simulate,TOP,FILES,WORDS): four-state simulation, exit 1 on an error or a failed assertion.
