@@ -42,12 +42,6 @@ synthesis-record: synth
 	python3 scripts/synthesis_record.py runs/synthesis.csv $(LEVELS)
 
 # LAYOUT
-SYNTH_NETLIST_bank := build/synth/trex_bank/synth.v
-SYNTH_NETLIST_engine := build/synth/trex_engine/synth.v
-SYNTH_NETLIST_top := build/synth/trex/synth.v
-SDC_FILE_bank := constraints/trex_bank.flow.sdc
-SDC_FILE_engine := constraints/trex_engine.flow.sdc
-SDC_FILE_top := constraints/trex.flow.sdc
 -include flow/flow.mk
 
 # The placed layout as DEF and netlist, for the early sign-off run and for equivalence.

@@ -10,7 +10,6 @@
     "inc": [],
     "data": ["tests/cases"],
     "instance": "dut.u_bank0",
-    "seconds": 40,
     "plusargs": []
   },
   "spec": "doc/interface.rst",

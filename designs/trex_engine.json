@@ -10,7 +10,6 @@
     "inc": [],
     "data": ["tests/cases"],
     "instance": "dut.u_engine",
-    "seconds": 40,
     "plusargs": []
   },
   "spec": "doc/interface.rst",

@@ -7,9 +7,10 @@ source $platform/setRC.tcl
 estimate_parasitics -placement
 
 # CONSTRAINTS
-check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $layout.setup_check.rpt
-if {[file size $layout.setup_check.rpt] > 0} {
-  error "check_setup found gaps in $::env(SDC): see $layout.setup_check.rpt"
+set report $layout.[file rootname [file tail $::env(SDC)]].rpt
+check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $report
+if {[file size $report] > 0} {
+  error "check_setup found gaps in $::env(SDC): see $report"
 }
 
 # PLACEMENT AND MACROS

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/trex/synth.v"
-def = "build/flow/trex/final.def"
-gds = "build/flow/trex/final.gds"
+def = "build/pnr-top/6_final.def"
+gds = "build/pnr-top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -16,15 +16,15 @@ sdc = ["constraints/trex.shift.sdc"]
 
 [[macro]]
 name = "trex_engine"
-lef = "build/flow/trex_engine/trex_engine.lef"
-gds = "build/flow/trex_engine/final.gds"
-lib = { slow = "build/flow/trex_engine/trex_engine_slow.lib", fast = "build/flow/trex_engine/trex_engine_fast.lib", typical = "build/flow/trex_engine/trex_engine_typical.lib" }
+lef = "build/pnr-engine/trex_engine.lef"
+gds = "build/pnr-engine/6_final.gds"
+lib = { slow = "build/pnr-engine/trex_engine_slow.lib", fast = "build/pnr-engine/trex_engine_fast.lib", typical = "build/pnr-engine/trex_engine_typical.lib" }
 
 [[macro]]
 name = "trex_bank"
-lef = "build/flow/trex_bank/trex_bank.lef"
-gds = "build/flow/trex_bank/final.gds"
-lib = { slow = "build/flow/trex_bank/trex_bank_slow.lib", fast = "build/flow/trex_bank/trex_bank_fast.lib", typical = "build/flow/trex_bank/trex_bank_typical.lib" }
+lef = "build/pnr-bank/trex_bank.lef"
+gds = "build/pnr-bank/6_final.gds"
+lib = { slow = "build/pnr-bank/trex_bank_slow.lib", fast = "build/pnr-bank/trex_bank_fast.lib", typical = "build/pnr-bank/trex_bank_typical.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

@@ -3,8 +3,8 @@ design = "designs/trex_bank.json"
 
 [files]
 synth = "build/synth/trex_bank/synth.v"
-def = "build/flow/trex_bank/final.def"
-gds = "build/flow/trex_bank/final.gds"
+def = "build/pnr-bank/6_final.def"
+gds = "build/pnr-bank/6_final.gds"
 
 [[mode]]
 name = "func"

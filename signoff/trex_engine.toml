@@ -3,8 +3,8 @@ design = "designs/trex_engine.json"
 
 [files]
 synth = "build/synth/trex_engine/synth.v"
-def = "build/flow/trex_engine/final.def"
-gds = "build/flow/trex_engine/final.gds"
+def = "build/pnr-engine/6_final.def"
+gds = "build/pnr-engine/6_final.gds"
 
 [[mode]]
 name = "func"
