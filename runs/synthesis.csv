@@ -1,0 +1,6 @@
+commit,level,comparators,cells,logic_cells,registers,macros,area_um2,lvt_pct,slvt_pct,slack_ps,settings
+b4c71a2,trex,,10802,10795,3045,5,1615.581,4.5,0.0,2,"SS RVT+LVT, registers kept by name and polarity, reset gates where needed, medium effort"
+b4c71a2,trex_engine,,36931,36926,8441,1,7102.484,17.4,0.0,1,"SS RVT+LVT, registers kept by name and polarity, reset gates where needed, medium effort"
+b4c71a2,trex_bank,4,23684,23677,5049,4,9139.622,18.9,0.0,10,"SS RVT+LVT, registers kept by name and polarity, reset gates where needed, medium effort"
+b4c71a2,trex_bank,2,19068,19061,4305,4,8370.557,19.8,0.0,12,"SS RVT+LVT, registers kept by name and polarity, reset gates where needed, medium effort, COMPARATORS default set to 2 in a trial copy of the bank RTL"
+b4c71a2,trex_bank,3,22074,22067,4801,4,8816.515,19.8,0.0,2,"SS RVT+LVT, registers kept by name and polarity, reset gates where needed, medium effort, COMPARATORS default set to 3 in a trial copy of the bank RTL"
