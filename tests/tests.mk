@@ -1,0 +1,49 @@
+# REFERENCE MODEL CASES, TOP-LEVEL BENCH AND ACCESS TEST
+
+VERIF_DIR ?= build/verif
+VERIF_JOBS ?= 3
+VERIF_PERIOD_NS ?= 1.03958
+VERILATOR ?= verilator
+PYTHON ?= python3
+
+BENCH_RUNS ?= workload burst jitter reuse evtfault reset overrun deadline config zeronoise backpressure
+VERIF_RTL ?= $(wildcard rtl/common/*.sv) $(wildcard rtl/engine/*.sv) $(wildcard rtl/bank/*.sv) $(wildcard rtl/top/*.sv)
+VERIF_MODELS ?= $(wildcard tb/models/*.sv)
+VERILATE = $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(VERIF_JOBS)
+
+.PHONY: model bench access
+
+# CASES
+model:
+	$(PYTHON) model/cases.py
+
+# BENCH
+$(VERIF_DIR)/bench/trex_tb: tb/trex_tb.sv $(VERIF_RTL) $(VERIF_MODELS)
+	@mkdir -p $(@D)
+	$(VERILATE) --top-module trex_tb -Mdir $(@D) -o trex_tb $^ > $(@D)/build.log 2>&1 \
+	  || { tail -n 30 $(@D)/build.log; exit 1; }
+
+bench: $(VERIF_DIR)/bench/trex_tb
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  start=$$(date +%s%N); \
+	  $< +test=$$run +period_ns=$(VERIF_PERIOD_NS) > $(VERIF_DIR)/bench/$$run.log 2>&1; \
+	  milliseconds=$$((($$(date +%s%N) - start) / 1000000)); \
+	  if [ "$$(grep -v '^- ' $(VERIF_DIR)/bench/$$run.log | grep -v '^%\|^Aborting' | tail -n 1)" = "BENCH PASS" ]; then \
+	    passed=$$((passed + 1)); printf '%-14s pass  %6d ms\n' $$run $$milliseconds; \
+	  else \
+	    failed=$$((failed + 1)); printf '%-14s FAIL  %6d ms\n' $$run $$milliseconds; \
+	    grep -m 3 'MISMATCH\|watchdog' $(VERIF_DIR)/bench/$$run.log | sed 's/^/    /'; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# ACCESS TEST
+$(VERIF_DIR)/access/trex_access_tb: tests/access/trex_access_tb.sv $(VERIF_RTL) $(VERIF_MODELS)
+	@mkdir -p $(@D)
+	$(VERILATE) --top-module trex_access_tb -Mdir $(@D) -o trex_access_tb $^ > $(@D)/build.log 2>&1 \
+	  || { tail -n 30 $(@D)/build.log; exit 1; }
+
+access: $(VERIF_DIR)/access/trex_access_tb
+	$< +period_ns=$(VERIF_PERIOD_NS)
