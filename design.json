@@ -1,15 +1,68 @@
 {
   "top": "trex",
-  "files": ["rtl/common/*.sv", "rtl/engine/*.sv", "rtl/bank/*.sv", "rtl/top/*.sv"],
+  "files": [
+    "rtl/common/*.sv",
+    "rtl/engine/*.sv",
+    "rtl/bank/*.sv",
+    "rtl/top/*.sv"
+  ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.03958, "target_ns": 1.03958}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": null,
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.03958,
+      "target_ns": 1.03958
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "trex_tb",
+    "files": [
+      "tb/trex_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=burst",
+      "+test=jitter",
+      "+test=reuse",
+      "+test=evtfault",
+      "+test=reset",
+      "+test=overrun",
+      "+test=deadline",
+      "+test=config",
+      "+test=zeronoise",
+      "+test=backpressure"
+    ]
+  },
   "spec": "doc/interface.rst",
-  "model": "model/kalman.py",
-  "macros": ["trex_engine", "trex_bank", "fakeram_256x128", "fakeram7_64x256"],
+  "model": "model/trex_model.py",
+  "macros": [
+    "trex_engine",
+    "trex_bank",
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/trex.func.sdc"]},
-  "goal": {"figure": "logic_cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/trex.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "logic_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
