@@ -1,42 +1,42 @@
 // Hit queue and read-modify-write fill engine of one layer.
 module trex_bank_fill (
-  input  logic         clk,
-  input  logic         reset,
-  input  logic         scan_en,
+  input  logic              clk,
+  input  logic              reset,
+  input  logic              scan_en,
 
   // HIT FROM THE FILL PORT REGISTER
-  input  logic         push,
-  input  logic         push_accept,     // its event is filling or closing after this edge
-  input  logic         push_parity,
-  input  logic [13:0]  push_x,
-  input  logic [13:0]  push_y,
-  output logic         credit,
+  input  logic              push,
+  input  logic              push_accept,       // its event fills or closes after this edge
+  input  logic              push_parity,
+  input  logic [13:0]       push_x,
+  input  logic [13:0]       push_y,
+  output logic              credit,
 
   // EVENT CONTROL
-  input  logic         open,            // no pop while the buffers change hands
-  input  logic [1:0]   filling,         // per buffer
-  input  logic [1:0]   closing,
-  input  logic         budget_load,
-  input  logic [1:0]   kill,            // drop every queued and in-flight hit of that buffer
-  input  logic [1:0]   clear,
-  output logic [1:0][4:0] queued,      // live hits in the queue, per buffer
-  output logic [1:0]   in_flight,
-  output logic         budget_empty,
-  output logic         drop_late,
-  output logic         drop_full,
-  output logic         drop_full_parity,
+  input  logic              open,              // no pop while the buffers change hands
+  input  logic [1:0]        filling,           // per buffer
+  input  logic [1:0]        closing,
+  input  logic              budget_load,
+  input  logic [1:0]        kill,              // drop every queued and in-flight hit of that buffer
+  input  logic [1:0]        clear,
+  output logic [1:0][4:0]   queued,            // live hits in the queue, per buffer
+  output logic [1:0]        in_flight,
+  output logic              budget_empty,
+  output logic              drop_late,
+  output logic              drop_full,
+  output logic              drop_full_parity,
 
   // BUFFER PORTS
-  output logic [1:0]   sram_enable,
-  output logic         sram_write,
-  output logic [7:0]   sram_address,
-  output logic [127:0] sram_write_data,
+  output logic [1:0]        sram_enable,
+  output logic              sram_write,
+  output logic [7:0]        sram_address,
+  output logic [127:0]      sram_write_data,
   input  logic [1:0][127:0] sram_read_data,
 
   // WRITTEN FLAG LOOKUP FOR THE GATE
-  input  logic         gate_parity,
-  input  logic [7:0]   gate_bin,
-  output logic         gate_written
+  input  logic              gate_parity,
+  input  logic [7:0]        gate_bin,
+  output logic              gate_written
 );
 
   // QUEUE STORAGE
@@ -51,7 +51,10 @@ module trex_bank_fill (
   logic [4:0]  read_pointer;
 
   for (genvar entry = 0; entry < 16; entry++) begin : gen_entry
-    logic entry_clk;
+    logic        entry_clk;
+    logic [13:0] stored_x;
+    logic [13:0] stored_y;
+    logic        stored_parity;
 
     trex_clock_gate u_clock_gate (
       .clk         (clk),
@@ -59,10 +62,6 @@ module trex_bank_fill (
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
-
-    logic [13:0] stored_x;
-    logic [13:0] stored_y;
-    logic        stored_parity;
 
     always_ff @(posedge entry_clk) begin
       stored_x <= push_x;

@@ -112,27 +112,32 @@ module trex_bank_gate #(
   end
 
   // STAGE VALIDS AND CLOCKS
-  logic [8:0] stage_valid;
-  logic [8:0] stage_read;
+  logic [8:1] stage_valid;
+  logic [8:1] stage_read;
   logic [8:1] stage_clk;
-
-  assign stage_valid[0] = request_valid;
-  assign stage_read[0] = request_read;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      stage_valid[8:1] <= '0;
-      stage_read[8:1] <= '0;
+      stage_valid <= '0;
+      stage_read <= '0;
     end else begin
-      stage_valid[8:1] <= stage_valid[7:0];
-      stage_read[8:1] <= stage_read[7:0];
+      stage_valid <= {stage_valid[7:1], request_valid};
+      stage_read <= {stage_read[7:1], request_read};
     end
   end
 
   for (genvar stage = 1; stage <= 8; stage++) begin : gen_stage_clock
+    logic enable;
+
+    if (stage == 1) begin : gen_first
+      assign enable = request_valid;
+    end else begin : gen_later
+      assign enable = stage_valid[stage - 1];
+    end
+
     trex_clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (reset | stage_valid[stage - 1]),
+      .enable      (reset | enable),
       .test_enable (scan_en),
       .gated_clk   (stage_clk[stage])
     );

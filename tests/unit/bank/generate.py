@@ -307,11 +307,18 @@ def scenario_late_and_forced():
         drive.hit(0, *coordinates(1, 1, i, i), 4)
     drive.open(5)
     drive.open(7)
+    drive.open(9)
     drive.idle(3)
-    drive.open(8)
+    drive.open(10)
     drive.drain()
     numbers = [report[0] for report in drive.reports]
-    assert numbers == [3, 4, 5, 7], drive.reports
+    assert numbers == [3, 4, 5, 7, 9], drive.reports
+    start = drive.now
+    drive.request(0, 0, 0, 1, 1, 9, 1)
+    drive.idle()
+    drive.request(0, 0, 0, 1, 1, 7, 2)
+    drive.drain(16)
+    assert [a["rsp_stale"] for a in drive.answers(start)] == [0, 1]
     return drive
 
 
