@@ -250,8 +250,6 @@ module trex_bank_gate #(
   logic [3:0]   tag_6;
   logic         stale_6;
   logic [7:0]   bin_6;
-  logic [15:0]  sx_6;
-  logic [15:0]  sy_6;
   logic [15:0]  cut_6;
   logic [31:0]  area_6;
 
@@ -259,8 +257,6 @@ module trex_bank_gate #(
     tag_6 <= tag_5;
     stale_6 <= stale_5;
     bin_6 <= bin_5;
-    sx_6 <= sx_5;
-    sy_6 <= sy_5;
     cut_6 <= cut_5;
     area_6 <= {8'd0, area_low_5} + {area_high_5, 8'd0};
   end
@@ -338,8 +334,13 @@ module trex_bank_gate #(
     assign last_pass = stage_read[3];
     assign entry_x = last_pass ? x_3 : x_2;
     assign entry_y = last_pass ? y_3 : y_2;
-    assign product_sx = stage_read[6] ? sx_6 : sx_5;
-    assign product_sy = stage_read[6] ? sy_6 : sy_5;
+
+    // The variances of the pass in the product stage are picked a cycle
+    // ahead, to keep the multiplexer off the multipliers' inputs.
+    always_ff @(posedge unit_clk[3]) begin
+      product_sx <= stage_read[5] ? sx_5 : sx_4;
+      product_sy <= stage_read[5] ? sy_5 : sy_4;
+    end
 
     for (genvar stage = 1; stage <= 5; stage++) begin : gen_enable
       assign unit_enable[stage] = stage_read[stage + 1] | stage_read[stage + 2];
@@ -359,8 +360,11 @@ module trex_bank_gate #(
   end else begin : gen_one_pass
     assign entry_x = x_3;
     assign entry_y = y_3;
-    assign product_sx = sx_6;
-    assign product_sy = sy_6;
+
+    always_ff @(posedge unit_clk[3]) begin
+      product_sx <= sx_5;
+      product_sy <= sy_5;
+    end
 
     for (genvar stage = 1; stage <= 5; stage++) begin : gen_enable
       assign unit_enable[stage] = stage_read[stage + 2];
