@@ -210,9 +210,9 @@ tapcell -distance 25 \
   -halo_width_y $halo_y
 
 # PINS
-# Pins go one by one onto every fourth track of their layer, from a start point along
-# the edge in the given direction.
-proc place_edge_pins {ports edge layer start direction} {
+# Pins go one by one onto every fourth track of their layer, or every SPACING-th, from a
+# start point along the edge in the given direction.
+proc place_edge_pins {ports edge layer start direction {spacing 4}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
@@ -223,7 +223,7 @@ proc place_edge_pins {ports edge layer start direction} {
     set tracks [$grid getGridX]
   }
   set origin [lindex $tracks 0]
-  set pitch [expr {4 * ([lindex $tracks 1] - $origin)}]
+  set pitch [expr {$spacing * ([lindex $tracks 1] - $origin)}]
   set position [expr {$origin + round((($start * $dbu) - $origin) / double($pitch)) * $pitch}]
   foreach port $ports {
     switch $edge {
@@ -275,19 +275,23 @@ switch $level {
   }
   top {
     # Hit links come down the vertical channel between the bank columns, tracks enter
-    # north-west of the engine, results leave along the horizontal channel, and the clock,
-    # reset and scan sit at the south-west corner. M6 and M7 pins pass over the banks.
+    # north-west of the engine, results leave along the horizontal channel, and the clock
+    # and reset sit at the south-west corner. Scan pins stand at the south end of the
+    # vertical channel, nearest the banks' scan ports, because a chain's last hop is timed
+    # in functional mode too. M6 and M7 pins pass over the banks.
     set hit_ports [ports_matching hit*]
     set channel_x [expr {$bank_west + $bank_width + $channel / 2}]
     set channel_y [expr {$die_margin_y + $bank_height + $channel / 2}]
     place_edge_pins $hit_ports north M7 [expr {$channel_x - 0.096 * [llength $hit_ports]}] 1
+    # The strip north of the engine is narrow, so the track input takes every other track.
     set track_ports [ports_matching trk_in_*]
     set engine_north [expr {$engine_south + $engine_height}]
-    place_edge_pins $track_ports west M4 [expr {($engine_north + $core_uy) / 2 - 0.096 * [llength $track_ports]}] 1
+    place_edge_pins $track_ports west M4 [expr {($engine_north + $core_uy) / 2 - 0.048 * [llength $track_ports]}] 1 2
     set result_ports [ports_matching res_out_*]
     place_edge_pins $result_ports east M6 [expr {$channel_y - 0.096 * [llength $result_ports]}] 1
     place_edge_pins {clk} south M5 [expr {$core_lx + 2.0}] 1
-    place_edge_pins [ports_matching scan_*] south M5 [expr {$core_lx + 4.0}] 1
+    set scan_ports [ports_matching scan_*]
+    place_edge_pins $scan_ports south M5 [expr {$channel_x - 0.096 * [llength $scan_ports]}] 1
     place_edge_pins {rst_n} west M4 [expr {$core_ly + 2.0}] 1
   }
 }

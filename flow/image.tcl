@@ -19,7 +19,7 @@ read_def $results/4_place.def
 
 # PICTURE
 # Supply straps hide the cells, so only rails and pins are drawn with the placement.
-save_image -width 560 \
+save_image -resolution 0.22 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   runs/placement-$level.png
