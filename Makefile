@@ -83,6 +83,12 @@ early-trex_bank: build/pnr-bank/4_place.def
 early-%: build/synth/%/synth.v
 	signoff run signoff/$*.toml --early $<
 
+# Whole runs, partitions first, since the top's level check needs their passes.
+signoff: signoff-trex_engine signoff-trex_bank signoff-trex
+
+signoff-%:
+	signoff run signoff/$*.toml
+
 design-check:
 	signoff run signoff/trex.toml --only lock,design
 
@@ -102,4 +108,4 @@ ci:
 FORCE:
 
 .PRECIOUS: build/synth/%/synth.v build/synth/%/inputs.stamp build/pnr-%/4_place.def build/pnr-%/4_place.v
-.PHONY: all synth synthesis-record early design-check bench-check lock ci FORCE
+.PHONY: all synth synthesis-record early signoff design-check bench-check lock ci FORCE
