@@ -32,9 +32,13 @@ synth-%: build/synth/%/synth.v ;
 build/synth/%/inputs.stamp: FORCE
 	@$(call rtl,$*) && scripts/stamp $@ $(TOOL_VERSIONS) $* $(boxes_$*) -- $$files $(design_$*) constraints/$*.func.sdc tools/synth.tcl $(SLOW_LIBS)
 
+# A netlist that comes out the same keeps its old date, so the layout stages behind it stand.
 build/synth/%/synth.v: build/synth/%/inputs.stamp
+	[ ! -f $@ ] || cp -p $@ $@.before
 	$(call rtl,$*) && $(call synthesize,$*,build/synth/$*,constraints/$*.func.sdc,$(boxes_$*),$$files) > build/synth/$*/synth.log 2>&1 \
 	  || { tail -n 30 build/synth/$*/synth.log; exit 1; }
+	if cmp -s $@ $@.before; then touch -r $@.before $@; fi
+	rm -f $@.before
 	grep -E 'FLOW-04[0-2]|PROOF-001' build/synth/$*/synth.log
 
 # One row a level for the synthesis record, with the commit of the RTL.
