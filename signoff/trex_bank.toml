@@ -18,6 +18,11 @@ sdc = ["constraints/trex_bank.shift.sdc"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# In the top's testbench only, around this level.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
