@@ -109,6 +109,7 @@ module trex_bank #(
   logic [1:0]           closed;
   logic [1:0][2:0]      tag;
   logic [1:0]           kill;
+  logic [1:0]           cancel;
   logic [1:0]           clear;
   logic                 budget_load;
 
@@ -131,6 +132,7 @@ module trex_bank #(
     .closed           (closed),
     .tag              (tag),
     .kill             (kill),
+    .cancel           (cancel),
     .clear            (clear),
     .budget_load      (budget_load),
     .done             (evt_done),
@@ -160,11 +162,11 @@ module trex_bank #(
       .push_x           (fill_x_q),
       .push_y           (fill_y_q),
       .credit           (fill_credit[layer]),
-      .open             (evt_open_q),
       .filling          (filling),
       .closing          (closing),
       .budget_load      (budget_load),
       .kill             (kill),
+      .cancel           (cancel),
       .clear            (clear),
       .queued           (queued[layer]),
       .in_flight        (in_flight[layer]),

@@ -24,6 +24,7 @@ module trex_bank_events (
   output logic [1:0]           closed,
   output logic [1:0][2:0]      tag,          // event number bits 3:1; bit 0 is the buffer
   output logic [1:0]           kill,
+  output logic [1:0]           cancel,
   output logic [1:0]           clear,
   output logic                 budget_load,
 
@@ -49,8 +50,10 @@ module trex_bank_events (
   end
 
   // CLOSE AND REPORT
-  // Opening over a buffer that is still filling (a missing or doubled event
-  // number) reports both events at once, the closing one first.
+  // A drained event is reported at the edge of its last write, which still
+  // completes. An open reports the closing event at once and cancels its
+  // pending write; opening over a buffer that is still filling (a missing or
+  // doubled event number) reports both events, the closing one first.
   logic       closing_any;
   logic       closing_parity;
   logic       open_parity;
@@ -65,7 +68,7 @@ module trex_bank_events (
 
   always_comb begin
     for (int layer = 0; layer < 2; layer++) begin
-      layer_drained[layer] = ((queued[layer][closing_parity] == 5'd0) | budget_empty[layer]) & !in_flight[layer][closing_parity];
+      layer_drained[layer] = (queued[layer][closing_parity] == 5'd0) | budget_empty[layer];
     end
   end
 
@@ -77,6 +80,7 @@ module trex_bank_events (
   always_comb begin
     for (int parity = 0; parity < 2; parity++) begin
       kill[parity] = (report_old & (closing_parity == parity[0])) | (report_new & (open_parity == parity[0]));
+      cancel[parity] = open & kill[parity];
       clear[parity] = open & (open_parity == parity[0]);
     end
   end
@@ -160,13 +164,22 @@ module trex_bank_events (
   end
 
   // REPORT SLOTS
-  // Hits still queued or in flight for a reported event are killed at the
-  // same edge and added to its late drops here.
-  logic [5:0] remaining [2];
+  // Hits still queued for a reported event, and on an open its cancelled
+  // writes, are added to its late drops here. Its full-bin drops include a
+  // last write of this cycle.
+  logic [5:0] remaining   [2];
+  logic [7:0] report_full [2];
 
   always_comb begin
     for (int parity = 0; parity < 2; parity++) begin
-      remaining[parity] = {1'b0, queued[0][parity]} + {1'b0, queued[1][parity]} + {5'd0, in_flight[0][parity]} + {5'd0, in_flight[1][parity]};
+      remaining[parity] = {1'b0, queued[0][parity]} + {1'b0, queued[1][parity]};
+      if (open) begin
+        remaining[parity] = remaining[parity] + {5'd0, in_flight[0][parity]} + {5'd0, in_flight[1][parity]};
+      end
+      report_full[parity] = full_sum[parity][8] ? 8'hFF : full_sum[parity][7:0];
+      if (clear[parity]) begin
+        report_full[parity] = full_count[parity];
+      end
     end
   end
 
@@ -200,16 +213,16 @@ module trex_bank_events (
       slot_late[0] <= slot_late[1];
       slot_remaining[0] <= slot_remaining[1];
       slot_number[1] <= {tag[first_parity], first_parity};
-      slot_full[1] <= full_count[first_parity];
+      slot_full[1] <= report_full[first_parity];
       slot_late[1] <= late_count[first_parity];
       slot_remaining[1] <= remaining[first_parity];
     end else begin
       slot_number[0] <= {tag[first_parity], first_parity};
-      slot_full[0] <= full_count[first_parity];
+      slot_full[0] <= report_full[first_parity];
       slot_late[0] <= late_count[first_parity];
       slot_remaining[0] <= remaining[first_parity];
       slot_number[1] <= {tag[open_parity], open_parity};
-      slot_full[1] <= full_count[open_parity];
+      slot_full[1] <= report_full[open_parity];
       slot_late[1] <= late_count[open_parity];
       slot_remaining[1] <= remaining[open_parity];
     end

@@ -13,11 +13,11 @@ module trex_bank_fill (
   output logic              credit,
 
   // EVENT CONTROL
-  input  logic              open,              // no pop while the buffers change hands
   input  logic [1:0]        filling,           // per buffer
   input  logic [1:0]        closing,
   input  logic              budget_load,
-  input  logic [1:0]        kill,              // drop every queued and in-flight hit of that buffer
+  input  logic [1:0]        kill,              // drop the queued hits of that buffer
+  input  logic [1:0]        cancel,            // drop its pending write too
   input  logic [1:0]        clear,
   output logic [1:0][4:0]   queued,            // live hits in the queue, per buffer
   output logic [1:0]        in_flight,
@@ -75,17 +75,23 @@ module trex_bank_fill (
   end
 
   // HEAD OF QUEUE
+  // A live head is written unless its buffer changes owner at this edge or
+  // the closing event has used its budget. The bin is read at the pop edge,
+  // so a pop that needs the engine waits while a write is pending.
   logic        queue_empty;
   logic        head_live;
   logic        head_parity;
   logic [13:0] head_x;
   logic [13:0] head_y;
   logic        head_closing;
+  logic        head_killed;
   logic        head_over_budget;
   logic        head_needs_engine;
+  logic        head_written;
   logic        pop;
+  logic        pop_engine;
   logic [3:0]  budget;
-  logic        issue_valid;
+  logic        merge_valid;
 
   assign queue_empty = write_pointer == read_pointer;
   assign head_live = entry_live[read_pointer[3:0]];
@@ -93,9 +99,11 @@ module trex_bank_fill (
   assign head_x = entry_x[read_pointer[3:0]];
   assign head_y = entry_y[read_pointer[3:0]];
   assign head_closing = closing[head_parity];
+  assign head_killed = kill[head_parity];
   assign head_over_budget = head_live & head_closing & (budget == 4'd0);
-  assign head_needs_engine = head_live & !head_over_budget;
-  assign pop = !queue_empty & !open & (!head_needs_engine | !issue_valid);
+  assign head_needs_engine = head_live & !head_killed & !head_over_budget;
+  assign pop = !queue_empty & (!head_needs_engine | !merge_valid);
+  assign pop_engine = pop & head_needs_engine;
 
   // QUEUE CONTROL
   always_ff @(posedge clk) begin
@@ -144,43 +152,22 @@ module trex_bank_fill (
   end
 
   // CLOSE BUDGET
+  // A hit of the filling event taken at the open edge is the first of the
+  // fifteen that its close keeps.
   always_ff @(posedge clk) begin
     if (reset) begin
       budget <= '0;
     end else if (budget_load) begin
-      budget <= 4'd15;
-    end else if (pop & head_needs_engine & head_closing) begin
+      budget <= (pop_engine & filling[head_parity]) ? 4'd14 : 4'd15;
+    end else if (pop_engine & head_closing) begin
       budget <= budget - 4'd1;
     end
   end
 
   assign budget_empty = budget == 4'd0;
-  assign drop_late = pop & head_over_budget;
-
-  // READ STAGE
-  logic        issue_parity;
-  logic [13:0] issue_x;
-  logic [13:0] issue_y;
-  logic        issue_written;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      issue_valid <= 1'b0;
-    end else begin
-      issue_valid <= pop & head_needs_engine;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      issue_parity <= head_parity;
-      issue_x <= head_x;
-      issue_y <= head_y;
-    end
-  end
+  assign drop_late = pop & head_over_budget & !head_killed;
 
   // MERGE AND WRITE STAGE
-  logic         merge_valid;
   logic         merge_parity;
   logic [13:0]  merge_x;
   logic [13:0]  merge_y;
@@ -194,22 +181,22 @@ module trex_bank_fill (
     if (reset) begin
       merge_valid <= 1'b0;
     end else begin
-      merge_valid <= issue_valid & !kill[issue_parity];
+      merge_valid <= pop_engine;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue_valid) begin
-      merge_parity <= issue_parity;
-      merge_x <= issue_x;
-      merge_y <= issue_y;
-      merge_written <= issue_written;
+    if (pop_engine) begin
+      merge_parity <= head_parity;
+      merge_x <= head_x;
+      merge_y <= head_y;
+      merge_written <= head_written;
     end
   end
 
   assign old_word = sram_read_data[merge_parity];
   assign old_count = merge_written ? old_word[114:112] : 3'd0;
-  assign merge_cancel = kill[merge_parity];
+  assign merge_cancel = cancel[merge_parity];
   assign merge_store = merge_valid & !old_count[2] & !merge_cancel;
   assign drop_full = merge_valid & old_count[2] & !merge_cancel;
   assign drop_full_parity = merge_parity;
@@ -231,13 +218,13 @@ module trex_bank_fill (
   // BUFFER PORTS
   always_comb begin
     for (int parity = 0; parity < 2; parity++) begin
-      sram_enable[parity] = (issue_valid & (issue_parity == parity[0])) | (merge_store & (merge_parity == parity[0]));
-      in_flight[parity] = (issue_valid & (issue_parity == parity[0])) | (merge_valid & (merge_parity == parity[0]));
+      sram_enable[parity] = (pop_engine & (head_parity == parity[0])) | (merge_store & (merge_parity == parity[0]));
+      in_flight[parity] = merge_valid & (merge_parity == parity[0]);
     end
   end
 
   assign sram_write = merge_valid;
-  assign sram_address = merge_valid ? {merge_x[13:10], merge_y[13:10]} : {issue_x[13:10], issue_y[13:10]};
+  assign sram_address = merge_valid ? {merge_x[13:10], merge_y[13:10]} : {head_x[13:10], head_y[13:10]};
 
   // WRITTEN FLAGS
   trex_bank_flags u_flags (
@@ -249,9 +236,9 @@ module trex_bank_fill (
     .set_bin      ({merge_x[13:10], merge_y[13:10]}),
     .clear        (clear),
     .active       (filling | closing),
-    .fill_parity  (issue_parity),
-    .fill_bin     ({issue_x[13:10], issue_y[13:10]}),
-    .fill_written (issue_written),
+    .fill_parity  (head_parity),
+    .fill_bin     ({head_x[13:10], head_y[13:10]}),
+    .fill_written (head_written),
     .gate_parity  (gate_parity),
     .gate_bin     (gate_bin),
     .gate_written (gate_written)

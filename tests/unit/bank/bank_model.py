@@ -50,7 +50,6 @@ class Layer:
     def clear(self):
         self.queue = []
         self.budget = 0
-        self.issue = None
         self.merge = None
         self.credit = 0
         self.written = [set(), set()]
@@ -59,7 +58,7 @@ class Layer:
         return sum(1 for entry in self.queue if entry.live and entry.parity == parity)
 
     def in_flight(self, parity):
-        return any(stage is not None and stage[2] == parity for stage in (self.issue, self.merge))
+        return self.merge is not None and self.merge[2] == parity
 
     def stored(self, parity, bin_number):
         if bin_number not in self.written[parity]:
@@ -120,8 +119,7 @@ class Bank:
         queued = [[layer.queued(p) for p in (0, 1)] for layer in layers]
         in_flight = [[layer.in_flight(p) for p in (0, 1)] for layer in layers]
         drained = closing_any and all(
-            (queued[l][closing_parity] == 0 or layers[l].budget == 0) and not in_flight[l][closing_parity]
-            for l in (0, 1))
+            queued[l][closing_parity] == 0 or layers[l].budget == 0 for l in (0, 1))
         report_old = closing_any and (opening or drained)
         report_new = opening and self.state[open_parity] == FILLING
         kill = [(report_old and closing_parity == p) or (report_new and open_parity == p) for p in (0, 1)]
@@ -159,16 +157,17 @@ class Bank:
         credits = 0
         for index, layer in enumerate(layers):
             head = layer.queue[0] if layer.queue else None
+            killed = head is not None and kill[head.parity]
             over = (head is not None and head.live and self.state[head.parity] == CLOSING
                     and layer.budget == 0)
-            needs = head is not None and head.live and not over
-            pop = head is not None and not opening and (not needs or layer.issue is None)
-            if pop and over:
+            needs = head is not None and head.live and not killed and not over
+            pop = head is not None and (not needs or layer.merge is None)
+            if pop and over and not killed:
                 late_add[head.parity] += 1
 
             if layer.merge is not None:
                 x, y, parity, written = layer.merge
-                if not kill[parity]:
+                if not (opening and kill[parity]):
                     bin_number = hit_bin(x, y)
                     hits = layer.stored(parity, bin_number) if written else []
                     if len(hits) >= 4:
@@ -178,13 +177,12 @@ class Bank:
                         layer.written[parity].add(bin_number)
 
             next_merge = None
-            if layer.issue is not None and not kill[layer.issue[2]]:
-                x, y, parity = layer.issue
-                next_merge = (x, y, parity, hit_bin(x, y) in layer.written[parity])
-            next_issue = (head.x, head.y, head.parity) if pop and needs else None
+            if pop and needs:
+                next_merge = (head.x, head.y, head.parity, hit_bin(head.x, head.y) in layer.written[head.parity])
 
             if budget_load:
-                layer.budget = CLOSE_BUDGET
+                taken = pop and needs and self.state[head.parity] == FILLING
+                layer.budget = CLOSE_BUDGET - int(taken)
             elif pop and needs and self.state[head.parity] == CLOSING:
                 layer.budget -= 1
 
@@ -199,15 +197,15 @@ class Bank:
             for p in (0, 1):
                 if clear[p]:
                     layer.written[p] = set()
-            layer.issue = next_issue
             layer.merge = next_merge
             credits |= int(pop) << index
 
         # DROP RECORDS AND REPORT SLOTS
-        remaining = [queued[0][p] + queued[1][p] + int(in_flight[0][p]) + int(in_flight[1][p]) for p in (0, 1)]
+        remaining = [queued[0][p] + queued[1][p] + (int(in_flight[0][p]) + int(in_flight[1][p]) if opening else 0)
+                     for p in (0, 1)]
 
         def record(p):
-            return (self.tag[p], self.full[p], self.late[p], remaining[p])
+            return (self.tag[p], min(255, self.full[p] + full_add[p]), self.late[p], remaining[p])
 
         reports = []
         if report_old:

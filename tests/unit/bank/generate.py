@@ -133,9 +133,9 @@ def scenario_four_hits():
     for x, y in hits:
         drive.hit(0, x, y, 2)
         drive.idle(3)
-    drive.hit(0, *fifth, 2)
-    drive.idle(4)
-    drive.open(3)
+    # The fifth hit comes with the open, so its full-bin drop is decided at
+    # the edge that reports the event.
+    drive.hit(0, *fifth, 2, evt_open=1, evt_open_num=3)
     drive.drain()
     assert drive.reports[-1] == (2, 1, 0), drive.reports
     drive.gate(2)
