@@ -84,9 +84,9 @@ Runs
      - R1, R8
      - the throughput figures and their limits
    * - ``burst``
-     - 6 events; 20 hits to layer 5 in the last 10 edges of window 3, each in the bin of one of 20 tracks
+     - 6 events; 20 hits to layer 5 in the last 10 edges of window 3, each in the bin of one of 20 tracks; 48 hits to layer 6 at one an edge in the last 48 edges of window 5, in bins that no track visits
      - R1
-     - crossbar drops against the burst hits missing from results; kept hits at most 15 plus those written before the close; first issue after the burst at most 40 cycles later than after a calm window
+     - crossbar drops against the burst hits missing from results; kept hits at most 15 plus those written before the close; first issue after the burst at most 40 cycles later than after a calm window; every other field exact
    * - ``jitter``
      - 8 events of 24 tracks with ``hit_evt`` spacing of 424, 432, 436, 428 and 440 cycles, event numbers wrapping from 15 to 0
      - R2
@@ -96,9 +96,9 @@ Runs
      - R3
      - nearest hit and tie order, full-bin drops, no hit of an older event after the buffer is reused
    * - ``evtfault``
-     - an extra pulse 100 cycles into a window, a window of 850 cycles with one pulse missing, tracks of an unopened and of a closed event
+     - an extra pulse 100 cycles into a window; a window of 850 cycles with one pulse missing; tracks of an unopened and of a closed event; a pulse doubled 16 cycles after the one before it
      - R4
-     - stale kind with the trap hits unseen, early and missing counters, late tracks of other events
+     - stale kind with the trap hits unseen, early and missing counters, late tracks of other events; the tracks of the event that the doubled pulse pushes out of gating stepped without hits or late
    * - ``reset``
      - a reset with the result path idle, then ``hit_evt``, a hit on every link and a track in the first cycles after it, resuming on event 5; a reset held over a pulse and released in the middle of its window, with tracks of that event and a packet behind them
      - R4, R7, S2
@@ -116,9 +116,9 @@ Runs
      - R6, S1
      - every later event of either parity uses the new values; unlisted addresses and word types 10 and 11 change nothing
    * - ``zeronoise``
-     - ``Q`` and ``R`` zero, later also both seed variances, so S is clamped to 1 in 60% of the steps
+     - ``Q`` and ``R`` zero, later also both seed variances, so S is clamped to 1 in most steps; then the largest distances, noises and seed variances with tracks at the edges of the plane and the largest slopes
      - R9
-     - every step against the model
+     - every step against the model, the clamps of predict, S and update included
    * - ``backpressure``
      - random ``res_out_ready``, low at most 3 cycles at a time
      - protocol
@@ -151,10 +151,14 @@ run              rule
 ================ ======================================================================
 ``burst``        each of the 20 tracks that meets a burst hit matches one of two
                  records, with or without that hit; the status record's crossbar drops
-                 equal the number that came without it
+                 equal the number that came without it; the crossbar drops of the
+                 48-hit flood lie between 9 and 48, since no track shows which were kept
 ``overrun``      six tracks of the stalled event match either their stepped record or
                  the late one, and the event's late count equals the late results
                  received before its status record
+``evtfault``     six tracks of event 7, which the doubled pulse pushes out of gating,
+                 match their stepped record (stale, no hit) or the late one, with the
+                 same rule for the late count
 every run        early and missing pulse counts lie between two bounds, since the
                  specification does not fix when a status record takes its counters
 ================ ======================================================================
@@ -250,7 +254,8 @@ or checked the field by rule:
   early nor as missing.
 - A status record is sent only for an event whose window opened since the last reset.
 - A track returned late for an event that has not opened yet is counted in no status
-  record, including that of a later event with the same number.
+  record, including that of a later event with the same number. A track of an opened
+  event whose status record has not left is counted in it, whatever made it late.
 - Which ``H(N+1)`` deadline gates the status record (``+258`` or ``+426``) is open, so no
   case returns a late track near it.
 - Which of more than 15 queued hits a layer keeps at the close is open; see the burst

@@ -101,9 +101,9 @@ class Run:
     # HITS
 
     def plan_hits(self, open_edge, first=8, last=-24, background=96,
-                  weights=(0.25, 0.35, 0.2, 0.2), burst_layer=None):
+                  weights=(0.25, 0.35, 0.2, 0.2), burst_layer=None, flood=None):
         self.hit_plans[open_edge] = dict(first=first, last=last, background=background,
-                                         weights=weights, burst_layer=burst_layer)
+                                         weights=weights, burst_layer=burst_layer, flood=flood)
 
     def add_hit(self, edge, link, layer, x, y, window_check=True):
         if window_check and not self.slots.free(edge, link, layer):
@@ -153,6 +153,12 @@ class Run:
         for index, _, _ in tracks:
             seed = tm.word_seed(scenario.words[index].data)
             states[index] = stimulus.seed_planes(seed, registers)
+        flood_slots = []
+        if plan["flood"] is not None:
+            flood_layer, flood_count = plan["flood"]
+            for edge in range(window.close_edge - 1 - flood_count, window.close_edge - 1):
+                self.slots.take(edge, edge % 2, flood_layer)
+                flood_slots.append((edge, edge % 2))
         burst_layer = plan["burst_layer"]
         burst_slots = []
         if burst_layer is not None:
@@ -168,6 +174,19 @@ class Run:
                 predictions[index] = prediction
                 if layer in unsure or burst_layer == layer:
                     forbidden.add(kalman.bin_of(prediction[0].p, prediction[1].p))
+
+            flood_hits = []
+            if flood_slots and layer == plan["flood"][0]:
+                visited = {kalman.bin_of(prediction[0].p, prediction[1].p)
+                           for prediction in predictions.values()}
+                spare = [bin_index for bin_index in range(256)
+                         if bin_index not in visited and bin_index not in forbidden]
+                for bin_index, (edge, link) in zip(rng.sample(spare, len(flood_slots)), flood_slots):
+                    x = (bin_index >> 4) << 10 | rng.randrange(1024)
+                    y = (bin_index & 15) << 10 | rng.randrange(1024)
+                    flood_hits.append(tm.Hit(edge, link, layer, x, y,
+                                             reserved=rng.getrandbits(1), burst=-2))
+                    forbidden.add(bin_index)
 
             # aimed hits
             layer_hits = []
@@ -196,7 +215,7 @@ class Run:
                     layer_hits.append((x, y))
 
             # slots
-            placed = []
+            placed = list(flood_hits)
             for x, y in self.traps.pop((window.serial, layer), []):
                 edge, link = self.slots.place(layer, first, first + 40)
                 placed.append(tm.Hit(edge, link, layer, x, y, reserved=rng.getrandbits(1)))
@@ -255,7 +274,7 @@ def run_burst():
     for position, event in enumerate(events):
         edge = 100 + position * PERIOD
         burst = event == 3
-        run.pulse(edge, event, burst=burst)
+        run.pulse(edge, event, burst=burst or event == 5)
         if event <= 6:
             if burst:
                 run.plan_hits(edge, burst_layer=5)
@@ -268,6 +287,9 @@ def run_burst():
                                   bin_y * 4096 + run.rng.randint(1200, 2900),
                                   run.rng.randint(-200, 200) & 0xFFFF))
                 run.tracks(edge + 40, event, 20, seeds=seeds)
+            elif event == 5:
+                run.plan_hits(edge, last=-60, flood=(6, 48))
+                run.tracks(edge + 40, event, 20)
             else:
                 run.plan_hits(edge)
                 run.tracks(edge + 40, event, 24)
@@ -298,24 +320,31 @@ def run_jitter():
 
 
 def run_evtfault():
-    run = Run("evtfault", 404, 3542 + 560)
+    run = Run("evtfault", 404, 3974 + 520)
     standard_config(run, 20)
     pulses = [(100, 1), (532, 2), (632, 3), (964, 4), (1396, 5), (1828, 6),
-              (2678, 7), (3110, 8), (3542, 9)]
+              (2678, 7), (3110, 8), (3126, 9), (3542, 10), (3974, 11)]
     for edge, event in pulses:
         run.pulse(edge, event)
-        if event <= 8:
+        if event <= 10 and event != 8:
             run.plan_hits(edge, first=6, last=-24)
+    # an extra pulse 100 cycles into window 2
     run.tracks(140, 1, 4)
     run.tracks(560, 2, 4)
     run.tracks(700, 3, 24)
     run.tracks(1100, 4, 24)
     run.tracks(1500, 5, 12)
+    # a pulse missing from window 6: a track of the unopened event 7, then one of the
+    # closed event 5
     run.tracks(2300, 7, 2)
     run.tracks(2350, 6, 12)
     run.tracks(2760, 5, 1)
-    run.tracks(2800, 7, 12)
+    # the pulse of event 9 doubled 16 cycles after that of event 8, so that the tracks of
+    # event 7 still waiting then are neither gating nor filling any more
+    run.tracks(2800, 7, 12, late_allowed=True)
     run.tracks(3200, 8, 8)
+    run.tracks(3300, 9, 12)
+    run.tracks(3700, 10, 12)
     return run
 
 
@@ -452,14 +481,14 @@ def run_config():
 
 
 def run_zeronoise():
-    run = Run("zeronoise", 808, 100 + 6 * PERIOD + 200)
+    run = Run("zeronoise", 808, 100 + 8 * PERIOD + 520)
     for layer in range(tm.LAYERS):
         run.config(20, 0x08 + layer, 0)
         run.config(20, 0x10 + layer, 0)
-    for position, event in enumerate(range(1, 8)):
+    for position, event in enumerate(range(1, 10)):
         edge = 100 + position * PERIOD
         run.pulse(edge, event)
-        if event <= 5:
+        if event <= 7:
             run.plan_hits(edge, weights=(0.1, 0.6, 0.2, 0.1))
     run.tracks(140, 1, 24)
     run.tracks(572, 2, 24)
@@ -468,6 +497,22 @@ def run_zeronoise():
     run.tracks(100 + 2 * PERIOD + 310, 3, 24)
     run.tracks(100 + 3 * PERIOD + 40, 4, 24)
     run.tracks(100 + 4 * PERIOD + 40, 5, 24)
+
+    # the opposite end: every clamp of predict, innovation and update
+    offer = 100 + 5 * PERIOD + 300
+    for layer in range(tm.LAYERS):
+        run.config(offer, 0x00 + layer, (0xFFFF, 0x8000, 0x1000, 0x0100)[layer % 4])
+        run.config(offer, 0x08 + layer, (0x0000, 0x0100, 0x8000, 0xFFFF)[layer // 2])
+        run.config(offer, 0x10 + layer, (0x0000, 0x0001, 0x1000, 0xFFFF)[(layer + 1) % 4])
+        run.config(offer, 0x18 + layer, (0x0900, 0xFFFF)[layer % 2])
+    run.config(offer, 0x20, 0xFFFF)
+    run.config(offer, 0x21, 0xFFFF)
+    positions = (16, 1000, 30000, 65000, 65535)
+    slopes = (-32768, -20000, -300, 0, 300, 20000, 32767)
+    seeds = [(run.rng.choice(positions), run.rng.choice(slopes) & 0xFFFF,
+              run.rng.choice(positions), run.rng.choice(slopes) & 0xFFFF) for _ in range(48)]
+    run.tracks(offer + 10, 6, 24, seeds=seeds[:24])
+    run.tracks(100 + 6 * PERIOD + 40, 7, 24, seeds=seeds[24:])
     return run
 
 

@@ -115,7 +115,7 @@ class Hit:
     x: int
     y: int
     reserved: int = 0
-    burst: int = -1          # index in the burst of its event, or -1
+    burst: int = -1          # index in its event's burst, -2 in a flood, else -1
 
 
 @dataclass
@@ -193,6 +193,7 @@ class EventWindow:
     bins: dict = field(default_factory=dict)
     dropped_full: int = 0
     burst_hits: list = field(default_factory=list)
+    flood_hits: list = field(default_factory=list)
     registers: dict = None
 
 
@@ -260,6 +261,8 @@ def assign_hits(scenario, epochs, windows):
                 window.dropped_full += 1
             if hit.burst >= 0:
                 window.burst_hits.append(hit)
+            elif hit.burst == -2:
+                window.flood_hits.append(hit)
 
 
 # PULSE CHECK
@@ -609,6 +612,17 @@ def stale_layers_of(window, fast_fate, slow_fate):
     return sure, unsure
 
 
+def bin_of_hit(hit):
+    return (hit.x >> 10) << 4 | (hit.y >> 10)
+
+
+def kept_at_close(hits):
+    """Most hits of a burst at a window's end that a layer can keep: the 15 that the
+    queue keeps at the close, and those written before it at one every 2 cycles."""
+    span = max(hit.edge for hit in hits) - min(hit.edge for hit in hits)
+    return CLOSE_QUEUE + (span + 2) // 2
+
+
 def evaluate(scenario):
     """Expected records, anomaly edges and the run's bench settings."""
     epochs = reset_intervals(scenario)
@@ -637,6 +651,7 @@ def evaluate(scenario):
 
     # RESULTS
     results = []
+    visits = {}
     for index, word in enumerate(scenario.words):
         if word_type(word.data) != 0:
             continue
@@ -676,9 +691,9 @@ def evaluate(scenario):
                     raise ModelError(f"{scenario.name}: track {track} of event {window.number} "
                                      f"reads layers {sorted(unsure)} across the buffer's reopening")
             stepped_record = result_record(outcome[0], track, outcome[1], outcome[2])
+            visits.setdefault(window.serial, set()).update(enumerate(outcome[3]))
             burst = [hit for hit in window.burst_hits
-                     if (hit.layer, (hit.x >> 10) << 4 | (hit.y >> 10)) in
-                     {(layer, bin_index) for layer, bin_index in enumerate(outcome[3])}]
+                     if (hit.layer, bin_of_hit(hit)) in set(enumerate(outcome[3]))]
             if burst:
                 if len(burst) > 1:
                     raise ModelError(f"{scenario.name}: track {track} meets two burst hits")
@@ -735,23 +750,27 @@ def evaluate(scenario):
                 highs["late"] += 1
         if window.burst_hits:
             burst = len(window.burst_hits)
-            span = max(hit.edge for hit in window.burst_hits) - min(hit.edge for hit in window.burst_hits)
-            kept_most = CLOSE_QUEUE + (span + 2) // 2
-            lows["crossbar"] = max(0, burst - kept_most)
-            highs["crossbar"] = burst
+            lows["crossbar"] += max(0, burst - kept_at_close(window.burst_hits))
+            highs["crossbar"] += burst
             flags |= FLAG_XBAR_SEEN
             covered = sum(1 for item in results
                           if item.group == window.serial and item.flags & FLAG_ALT_BURST)
             if covered != burst:
                 raise ModelError(f"{scenario.name}: {covered} of {burst} burst hits are "
                                  f"seen by a track")
+        if window.flood_hits:
+            flood = len(window.flood_hits)
+            lows["crossbar"] += max(0, flood - kept_at_close(window.flood_hits))
+            highs["crossbar"] += flood
+            visited = visits.get(window.serial, set())
+            for hit in window.flood_hits:
+                if (hit.layer, bin_of_hit(hit)) in visited:
+                    raise ModelError(f"{scenario.name}: a track visits the bin of a flood hit")
         full = window.dropped_full
-        if window.burst_hits:
-            for hit in window.burst_hits:
-                key = (hit.layer, (hit.x >> 10) << 4 | (hit.y >> 10))
-                if len([item for item in window.hits
-                        if (item.layer, (item.x >> 10) << 4 | (item.y >> 10)) == key]) > 1:
-                    raise ModelError(f"{scenario.name}: a burst hit shares its bin")
+        for hit in window.burst_hits + window.flood_hits:
+            key = (hit.layer, bin_of_hit(hit))
+            if len([item for item in window.hits if (item.layer, bin_of_hit(item)) == key]) > 1:
+                raise ModelError(f"{scenario.name}: a hit of a burst or flood shares its bin")
         early, missing = anomaly_counts(anomalies, window.close_edge + 250)
         low = status_record(window.number, len(window.hits), lows["crossbar"], full,
                             lows["late"], early, missing)
