@@ -20,8 +20,10 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # SCAN CHAINS
 # A chain whose scan_out the netlist holds low by a tie, straight or through a port
 # buffer, takes this level's flops; a chain that the netlist runs through the partitions
-# is left as it is. Flops are ordered in bands of 5.4 um, west to east and back, cut into
-# equal parts, and joined from scan_in, QN to SI, to scan_out.
+# is left as it is. The flops are walked from the first scan_in pin, always to the nearest
+# flop left, cut into equal parts, and joined from scan_in, QN to SI, to scan_out. Bands
+# swept back and forth put a hop across every bank into each band at the top, where the
+# flops stand in separate channels.
 proc tie_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -48,20 +50,67 @@ foreach port [get_ports scan_out*] {
   }
 }
 
-set band 5.4
-set flops {}
+# Flops are kept in bins of 10 um, and the search widens ring by ring around the last
+# flop. A nearer flop can still lie one ring further out, so that ring is searched too.
+set bin [expr {10 * $dbu}]
+set left 0
 foreach inst [$block getInsts] {
   if {[string match "SDF*" [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
-    set row [expr {int($y / ($band * $dbu))}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    lappend flops [list $row $key $inst]
+    lappend bins([expr {$x / $bin}],[expr {$y / $bin}]) [list $x $y $inst]
+    incr left
   }
 }
-set flops [lsort -integer -index 1 $flops]
-set flops [lsort -integer -index 0 $flops]
-if {[llength $flops] > 0 && [llength $free_chains] == 0} {
-  error "scan: [llength $flops] flops and no free chain"
+
+if {$left > 0 && [llength $free_chains] == 0} {
+  error "scan: $left flops and no free chain"
+}
+
+proc nearest_flop {x y rings} {
+  global bins bin
+  set column [expr {$x / $bin}]
+  set row [expr {$y / $bin}]
+  set best {}
+  set best_distance {}
+  set last_ring $rings
+  for {set ring 0} {$ring <= $last_ring} {incr ring} {
+    for {set i [expr {$column - $ring}]} {$i <= $column + $ring} {incr i} {
+      for {set j [expr {$row - $ring}]} {$j <= $row + $ring} {incr j} {
+        if {max(abs($i - $column), abs($j - $row)) != $ring || ![info exists bins($i,$j)]} {
+          continue
+        }
+        foreach flop $bins($i,$j) {
+          set distance [expr {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y)}]
+          if {$best_distance eq "" || $distance < $best_distance} {
+            set best [list $i $j $flop]
+            set best_distance $distance
+          }
+        }
+      }
+    }
+    if {$best ne "" && $last_ring == $rings} {
+      set last_ring [expr {$ring + 1}]
+    }
+  }
+  return $best
+}
+
+set flops {}
+if {$left > 0} {
+  set start [[lindex [[$block findBTerm "scan_in\[[lindex $free_chains 0]\]"] getBPins] 0] getBBox]
+  set x [expr {([$start xMin] + [$start xMax]) / 2}]
+  set y [expr {([$start yMin] + [$start yMax]) / 2}]
+}
+set rings [expr {max([[$block getDieArea] dx], [[$block getDieArea] dy]) / $bin + 1}]
+while {$left > 0} {
+  lassign [nearest_flop $x $y $rings] i j flop
+  set bins($i,$j) [lsearch -all -inline -not -exact $bins($i,$j) $flop]
+  if {[llength $bins($i,$j)] == 0} {
+    unset bins($i,$j)
+  }
+  lassign $flop x y
+  lappend flops $flop
+  incr left -1
 }
 set length [expr {int(ceil([llength $flops] / double(max(1, [llength $free_chains]))))}]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
@@ -77,16 +126,23 @@ foreach chain $free_chains {
   set port_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
   set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
   set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-  lassign [[lindex $members 0 2] getLocation] first_x first_y
-  lassign [[lindex $members end 2] getLocation] last_x last_y
+  lassign [lindex $members 0] first_x first_y
+  lassign [lindex $members end] last_x last_y
   if {abs($first_x - $port_x) + abs($first_y - $port_y) < abs($last_x - $port_x) + abs($last_y - $port_y)} {
     set members [lreverse $members]
   }
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set hops 0
+  set longest 0
+  lassign [lindex $members 0] last_x last_y
   foreach member $members {
-    set inst [lindex $member 2]
+    lassign $member x y inst
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
+    set hop [expr {abs($x - $last_x) + abs($y - $last_y)}]
+    set hops [expr {$hops + $hop}]
+    set longest [expr {max($longest, $hop)}]
+    lassign $member last_x last_y
   }
 
   set output [[$block findBTerm "scan_out\[$chain\]"] getNet]
@@ -97,14 +153,14 @@ foreach chain $free_chains {
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $output
-    lassign [[lindex $members end 2] getLocation] x y
-    $buffer setLocation $x $y
+    $buffer setLocation [lindex $members end 0] [lindex $members end 1]
     $buffer setPlacementStatus PLACED
   } else {
     $tied disconnect
     $tied connect $previous
   }
-  puts "scan: chain $chain has [llength $members] flops"
+  puts [format "scan: chain %s has %d flops, %.0f um of hops, the longest %.1f um" \
+    $chain [llength $members] [expr {double($hops) / $dbu}] [expr {double($longest) / $dbu}]]
 }
 
 # LOCKUP LATCHES
