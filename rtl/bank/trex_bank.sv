@@ -1,6 +1,6 @@
 // Hit bank partition: two layers of binned hits and the chi-square gate.
 module trex_bank #(
-  parameter int COMPARATORS = 4    // chi-square units, 2 to 4
+  parameter int COMPARATORS = 2    // chi-square units, 2 to 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
