@@ -268,11 +268,21 @@ or checked the field by rule:
 Last run
 --------
 
-At commit 7036c98 the access test passes (14 cycles at every bank) and nine bench runs
-pass. Two fail, both from one cause: tracks reach the engine's slots more slowly than one
-every 2 cycles. In ``workload`` the first round of an event issues at 0, 2, 6, 8, 12, 14,
-18, 20, 28, 34, 40 and 46 cycles instead of every 2, so an event spans 406 cycles and
-``cycles_per_step`` is 2.125. In ``jitter`` the same delay pushes the eighth step of the
-last track of event 15 (track 95) past the reopening of its buffer in a 424-cycle
-window: kind 10 instead of 00 and hit mask 01111110 instead of 11111110, so
-``tracks_per_event`` is 23. The gate-level runs and coverage have not been run here.
+At commit a8be725 the access test passes (14 cycles at every bank) and nine of the
+eleven bench runs pass, also under the sign-off command's bench check. Two fail, both
+from one cause: tracks reach the engine's slots more slowly than one every 2 cycles.
+
+- ``workload``: the first round of an event issues at 0, 2, 6, 8, 12, 14, 18, 20, 28,
+  34, 40 and 46 cycles instead of every 2, so an event spans 406 cycles and
+  ``cycles_per_step`` is 2.125 against 2. Every record matches the model.
+- ``jitter``: the same delay pushes the eighth step of track 95, the last of event 15,
+  past the reopening of its buffer in a 424-cycle window. Its record comes back with
+  kind 10 instead of 00 and hit mask 01111110 instead of 11111110, so
+  ``tracks_per_event`` is 23 and ``cycles_per_step`` 2.185.
+
+Line coverage over the runs leaves three groups of RTL unreached: the banks' drops of
+hits beyond 15 in a layer queue (the top drops them at the crossbar first, even in the
+48-hit flood), the second report slot of the banks' event close, and a few clamps that
+the step arithmetic cannot reach (a negative ``c01`` or ``c00`` sum, a position above
+65535 after an update). Gate-level runs and the sign-off coverage and mutant checks have
+not been run here.
