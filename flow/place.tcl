@@ -168,6 +168,23 @@ foreach chain $free_chains {
 # is low holds the bit for half a cycle, so that end takes it safely however early or late
 # its clock comes. A hop to a port gets none, because a port takes no clock on the die and
 # the latch would only launch it on the falling edge.
+# Repair may have buffered the hop already, so the search passes buffers.
+proc clocked_load {net} {
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set master [[$load getInst] getMaster]
+    if {[$master isBlock] || [string match "SDF*" [$master getName]]} {
+      return 1
+    }
+    if {[regexp {^(BUF|INV)} [$master getName]] && [clocked_load [[[$load getInst] findITerm Y] getNet]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set clock_net [[$block findBTerm clk] getNet]
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
 foreach inst [$block getInsts] {
@@ -179,14 +196,7 @@ foreach inst [$block getInsts] {
       continue
     }
     set chain_net [$iterm getNet]
-    set clocked 0
-    foreach load [$chain_net getITerms] {
-      set load_master [[$load getInst] getMaster]
-      if {[$load isInputSignal] && ([$load_master isBlock] || [string match "SDF*" [$load_master getName]])} {
-        set clocked 1
-      }
-    }
-    if {!$clocked} {
+    if {![clocked_load $chain_net]} {
       continue
     }
     set name [string map {/ _ [ _ ] {}} "[$inst getName]_[[$iterm getMTerm] getName]"]

@@ -378,8 +378,14 @@ def check_scan(checker, design, macros):
             continue
         flops = 0
         kind = None
+        leaving = None
         while len(on_chain) <= len(components):
             kind, step = next_hop(net, chain)
+            # A chain that leaves a partition must pass a lockup latch before its next flop
+            # or partition.
+            checker.expect(leaving is None or kind in ("latch", "end"),
+                           f"scan: chain {chain} leaves {leaving} without a lockup latch")
+            leaving = step[0] if kind == "partition" else None
             if kind in (None, "end") or step not in pin_of:
                 break
             if kind == "flop":
