@@ -456,7 +456,7 @@ def run_config():
     run.tracks(close(2) - 16, 2, 24)
     # written in the middle of window 3
     run.config(close(2) + 300, 0x02, 0x1400)
-    run.config(close(2) + 300, 0x15, 0x0040)
+    run.config(close(2) + 300, 0x15, 0x0070)
     run.config(close(2) + 300, 0x1E, 0x0600)
     run.tracks(close(3) - 16, 3, 24)
     # written just before the end of window 4
