@@ -50,12 +50,12 @@ Port budgets
 ------------
 
 Port delays count from the mean clock arrival at the level's own registers. Each file
-sources the sign-off's procedures (``/opt/signoff/sdc.tcl``) and applies ``at_mean_arrival clk`` to every
-port delay.
-Before the clock tree that gives the ideal clock. The flow sets ``::clock_tree_built`` to 1
-after the tree and sources the SDC again, which propagates the clock and adds the register
-nearest the mean arrival as reference pin. A port with a reference pin can't be given a new
-delay in the same session, so the SDC is sourced at most once after the tree in a session.
+sources the sign-off's procedures (``/opt/signoff/sdc.tcl``) and applies ``at_mean_arrival
+clk`` to every port delay. Before the clock tree that gives the ideal clock. The flow sets
+``::clock_tree_built`` to 1 after the tree and sources the SDC again, which propagates the
+clock and adds the register nearest the mean arrival as reference pin. A port with a
+reference pin can't be given a new delay in the same session, so the SDC is sourced at
+most once after the tree in a session.
 
 Every minimum delay is 0. Data may then change at the mean clock arrival itself, which
 assumes nothing of the neighbouring level, and each level closes hold at its ports on its
