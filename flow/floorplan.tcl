@@ -105,7 +105,7 @@ switch $level {
       set area [expr {$macro_area + ($routed_area + $taps * $tap_area * $::env(CELL_GROWTH)) / $utilization}]
     }
     if {$height > $die_height - 2 * $core_margin_y} {
-      error "floorplan: the engine needs $height um, more than the die's $die_height um"
+      error "floorplan: the engine needs $height um, more than the die's $die_height um; a taller bank (CORE_ASPECT_RATIO) widens the column"
     }
   }
   top {

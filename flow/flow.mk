@@ -29,7 +29,7 @@ FUNC_SDC_FILE_top ?= constraints/trex.func.sdc
 # engine takes the width of the column west of the banks.
 CORE_UTILIZATION := 54
 CELL_GROWTH := 1.15
-CORE_ASPECT_RATIO_bank := 1.0
+CORE_ASPECT_RATIO_bank := 1.05
 DIE_ASPECT := 1.3
 CHANNEL_WIDTH := 11.88
 MACRO_HALO := 2.16 1.08
