@@ -105,8 +105,8 @@ A packet writes the register set. Each event works on its own copy of the whole 
 which every level loads from the register set at the start of that event's gating
 (the gate pulse below), so a write changes every event whose gating starts later and
 never an event that has started. A packet taken at ``trk_in`` at edge ``A`` is in the
-register set of every level at edge ``A + 4``; a gate pulse raised by the top at edge
-``G`` loads the copies at edge ``G + 1`` in every level, from the set as it stands
+register set of every level at edge ``A + 3``; a gate pulse raised by the top at edge
+``G`` loads the copies at edge ``G + 2`` in every level, from the set as it stands
 before that edge's write.
 
 Result record (``res_out_data``)
