@@ -38,8 +38,8 @@ module trex_fill_port (
   assign selected[0] = grant[1] || grant[3];
   assign selected[1] = grant[2] || grant[3];
 
-  assign spent[0] = grant != 4'b0000 && !head_layer[selected];
-  assign spent[1] = grant != 4'b0000 && head_layer[selected];
+  assign spent[0] = (grant & ~head_layer) != 4'b0000;
+  assign spent[1] = (grant & head_layer) != 4'b0000;
 
   // LAYER CREDITS
   always_ff @(posedge clk) begin
