@@ -297,21 +297,23 @@ module tb_hit_links;
     end
     reset = 1'b1;
     idle(3);
-    reset = 1'b0;
-    fills.delete();
-    automatic_credit = 1'b1;
     for (int bank = 0; bank < 4; bank++) begin
       owed[bank][0] = 0;
       owed[bank][1] = 0;
     end
-    idle(8);
-    expect_true(fills.size() == 0, "a reset drops queued hits");
-    cycle(4'b0001, {4{hit_word(2, 9, 9)}});
-    idle(6);
-    expect_true(fills.size() == 0, "no event is open after a reset");
+    automatic_credit = 1'b1;
+    fills.delete();
+    reset = 1'b0;
     cycle(4'b0001, {4{hit_word(2, 9, 9)}}, 1'b1, 9);
+    idle(8);
+    expect_true(fills.size() == 1 && fills[0].event_number == 4'd9 && fills[0].x == 14'd9, "a hit and hit_evt in the first cycle after reset are taken, queued hits are gone");
+    automatic_credit = 1'b0;
+    for (int index = 0; index < 17; index++) begin
+      cycle(4'b0001, {4{hit_word(2, index, 0)}});
+      idle(1);
+    end
     idle(6);
-    expect_true(fills.size() == 1 && fills[0].event_number == 4'd9, "credits are back after a reset");
+    expect_true(fills.size() == 17, "sixteen layer credits again after reset");
 
     $display("%0d checks, %0d failed", checks, errors);
     if (errors == 0) begin

@@ -321,12 +321,11 @@ module tb_result_path;
     res_out_ready = 1'b1;
     idle(2);
     expect_true(res_out_valid == 1'b0, "res_out_valid low in reset");
-    reset = 1'b0;
     credits = 4;
-    idle(10);
-    expect_true(received_records.size() == 0, "a reset drops queued results");
+    reset = 1'b0;
     send(status(2, 0));
     idle(8);
+    expect_true(received_records.size() == 1, "a reset drops queued results, and a record in the first cycle after it passes");
     expect_true(received_records.size() == 1 && received_records[0] == expected_status(2, 0, 0, 0, 0, 0, 0), "counters cleared by reset");
 
     $display("%0d checks, %0d failed", checks, errors);
