@@ -1,5 +1,4 @@
 #!/bin/bash
-# Lints the top's RTL and runs the unit tests of its units with Verilator.
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)

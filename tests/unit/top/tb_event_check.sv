@@ -1,4 +1,3 @@
-// Unit test of the hit_evt spacing check.
 module tb_event_check;
 
   logic       clk = 1'b0;

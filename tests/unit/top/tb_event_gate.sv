@@ -1,4 +1,3 @@
-// Unit test of the fill-done masks and the gate pulse.
 module tb_event_gate;
 
   logic            clk = 1'b0;

@@ -1,4 +1,3 @@
-// Unit test of the request and response stations: routing and the 14-cycle gate access.
 module tb_gate_stations;
 
   logic             clk = 1'b0;

@@ -1,4 +1,3 @@
-// Unit test of the hit link receivers, the layer router, the arbiters and the drop counts.
 module tb_hit_links;
 
   logic             clk = 1'b0;

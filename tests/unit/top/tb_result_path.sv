@@ -1,4 +1,3 @@
-// Unit test of the result path and of the event status record completion.
 module tb_result_path;
 
   logic             clk = 1'b0;

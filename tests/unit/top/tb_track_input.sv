@@ -1,4 +1,3 @@
-// Unit test of the track input buffer and the configuration decoder.
 module tb_track_input;
 
   logic        clk = 1'b0;
