@@ -116,19 +116,24 @@ module trex_engine (
   );
 
   // SEEDS
-  logic        seed_pop;
-  logic        head_valid;
+  logic        seed_taken;
+  logic        seed_admitted;
+  logic        front_valid;
+  logic [75:0] front;
   logic [75:0] head;
 
   trex_engine_seed_queue u_seed_queue (
-    .clk        (clk),
-    .reset      (reset),
-    .trk_valid  (trk_valid),
-    .trk_data   (trk_data),
-    .trk_credit (trk_credit),
-    .pop        (seed_pop),
-    .head_valid (head_valid),
-    .head       (head)
+    .clk         (clk),
+    .reset       (reset),
+    .trk_valid   (trk_valid),
+    .trk_data    (trk_data),
+    .trk_credit  (trk_credit),
+    .taken       (seed_taken),
+    .late        (late_return),
+    .admitted    (seed_admitted),
+    .front_valid (front_valid),
+    .front       (front),
+    .head        (head)
   );
 
   // EVENTS
@@ -151,7 +156,7 @@ module trex_engine (
     .gate          (evt_gate_q),
     .gate_event    (evt_gate_num_q),
     .late_return   (late_return),
-    .late_event    (head[67:64]),
+    .late_event    (front[67:64]),
     .status_taken  (status_taken),
     .filling       (filling),
     .filling_event (filling_event),
@@ -186,8 +191,8 @@ module trex_engine (
   trex_engine_schedule u_schedule (
     .clk             (clk),
     .reset           (reset),
-    .head_valid      (head_valid),
-    .head_event      (head[67:64]),
+    .head_valid      (front_valid),
+    .head_event      (front[67:64]),
     .filling         (filling),
     .filling_event   (filling_event),
     .gating          (gating),
@@ -214,9 +219,10 @@ module trex_engine (
     .context_address (context_address)
   );
 
-  // A seed leaves the head at the odd edge after its first issue, once the
-  // first step has taken it into the state register.
-  assign seed_pop = late_return | (step_valid[0] & step_first & ~issue_edge);
+  // An admitted seed moves to the head at its issue edge and leaves it at
+  // the next edge, once the first step has taken it into the state register.
+  assign seed_taken = late_return | (issue_edge & issue_valid & issue_first);
+  assign seed_admitted = step_valid[0] & step_first & ~issue_edge;
 
   always_ff @(posedge clk_even) begin
     if (reset) begin
@@ -461,7 +467,7 @@ module trex_engine (
     if (~issue_edge) begin
       record = {stale_22, 1'b0, number_22, mask_22, stamp_22, last_stamp[7:1], x_position, x_slope, y_position, y_slope};
     end else if (late_return) begin
-      record = {2'b01, head[75:68], 8'd0, 14'd0, head[63:0]};
+      record = {2'b01, front[75:68], 8'd0, 14'd0, front[63:0]};
     end else begin
       record = {2'b11, status_event, 36'd0, status_late, 48'd0};
     end

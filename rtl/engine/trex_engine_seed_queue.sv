@@ -5,18 +5,30 @@ module trex_engine_seed_queue (
   input  logic        trk_valid,
   input  logic [75:0] trk_data,
   output logic        trk_credit,
-  input  logic        pop,
-  output logic        head_valid,
+  input  logic        taken,          // the front seed is admitted or returned at this edge
+  input  logic        late,           // the front seed is returned late at this edge
+  input  logic        admitted,       // the head leaves, its first step has read it
+  output logic        front_valid,
+  output logic [75:0] front,
   output logic [75:0] head
 );
 
-  // The input register is the second entry. The top holds two credits, so
-  // a new seed only comes while the head is empty or leaving.
+  // The input register is the second entry, and the front is the head or,
+  // while the head is empty, the input register. The top holds two credits,
+  // and a credit goes back as soon as its seed is taken, so a seed taken at
+  // edge A is replaced at edge A + 3 and can be admitted at A + 4.
+  logic        head_valid;
   logic        tail_valid;
   logic [75:0] tail;
+  logic        head_stays;
+  logic        tail_stays;
   logic        advance;
 
-  assign advance = tail_valid & (~head_valid | pop);
+  assign front_valid = head_valid | tail_valid;
+  assign front = head_valid ? head : tail;
+  assign head_stays = head_valid & ~admitted & ~(late & head_valid);
+  assign tail_stays = tail_valid & ~(late & ~head_valid);
+  assign advance = tail_stays & ~head_stays;
 
   always_ff @(posedge clk) begin
     if (trk_valid) begin
@@ -29,13 +41,13 @@ module trex_engine_seed_queue (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      tail_valid <= 1'b0;
       head_valid <= 1'b0;
+      tail_valid <= 1'b0;
       trk_credit <= 1'b0;
     end else begin
-      tail_valid <= trk_valid | (tail_valid & ~advance);
-      head_valid <= advance | (head_valid & ~pop);
-      trk_credit <= pop;
+      head_valid <= head_stays | advance;
+      tail_valid <= trk_valid | (tail_stays & ~advance);
+      trk_credit <= taken;
     end
   end
 

@@ -1,0 +1,34 @@
+#!/bin/bash
+# Build and run the engine unit tests in Verilator on two threads.
+set -eo pipefail
+cd "$(dirname "$0")/../../.."
+out=${ENGINE_TEST_DIR:-build/engine/unit}
+mkdir -p "$out"
+
+rtl=(rtl/engine/*.sv rtl/common/trex_clock_gate.sv rtl/common/trex_sram_64x256.sv)
+models=(tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram7_64x256.sv)
+status=0
+
+build() {
+  local top=$1
+  shift
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module "$top" \
+    -Mdir "$out/$top" "$@" "${rtl[@]}" "${models[@]}" > "$out/$top.build.log" 2>&1 \
+    || { tail -n 20 "$out/$top.build.log"; return 1; }
+}
+
+# PLANE
+python3 tests/unit/engine/plane_vectors.py --count 200000 --seed 1 "$out/plane.hex"
+build tb_plane tests/unit/engine/tb_plane.sv
+"$out/tb_plane/Vtb_plane" +vectors="$out/plane.hex" +count=200000 | tee "$out/plane.log" | grep -E "passed|wrong|%" || status=1
+grep -q " 0 failed" "$out/plane.log" || status=1
+
+# ENGINE
+build tb_engine tests/unit/engine/tb_engine.sv
+for seed in 1 2 3; do
+  python3 tests/unit/engine/engine_case.py --seed $seed "$out/case$seed"
+  "$out/tb_engine/Vtb_engine" +case="$out/case$seed" | tee "$out/engine$seed.log" | grep -E "passed|records|cycle|%" || status=1
+  grep -q " 0 failed" "$out/engine$seed.log" || status=1
+done
+
+exit $status
