@@ -72,9 +72,7 @@ module trex_result_path (
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
   logic [2:0]  count;
-  logic        pop;
-
-  assign pop = count != 3'd0 && (!res_out_valid || res_out_ready);
+  logic        load;
 
   always_ff @(posedge clk) begin
     if (arrival_valid) begin
@@ -89,26 +87,55 @@ module trex_result_path (
       count <= 3'd0;
     end else begin
       write_pointer <= write_pointer + {1'b0, arrival_valid};
-      read_pointer <= read_pointer + {1'b0, pop};
-      count <= count + {2'b00, arrival_valid} - {2'b00, pop};
+      read_pointer <= read_pointer + {1'b0, load};
+      count <= count + {2'b00, arrival_valid} - {2'b00, load};
     end
   end
 
-  // OUTPUT REGISTER
+  // OUTPUT SLOTS
+  // res_out_ready arrives late in the cycle, so it steers only the slot valids and the
+  // select. The data registers load from registered state alone: a slot emptied by a
+  // transfer refills one edge later, while the other slot is sent.
+  logic [1:0]  slot_valid;
+  logic [1:0]  slot_valid_next;
+  logic [95:0] slot_data [2];
+  logic        slot_select;           // the slot on res_out
+  logic        slot_select_next;
+  logic        load_slot;             // the slot that loads next
+  logic        transfer;
+
+  assign load = count != 3'd0 && !slot_valid[load_slot];
+  assign transfer = res_out_valid && res_out_ready;
+  assign slot_select_next = slot_select ^ transfer;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      slot_valid_next[slot] = (load && load_slot == 1'(slot)) || (slot_valid[slot] && !(transfer && slot_select == 1'(slot)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      slot_data[load_slot] <= entries[read_pointer];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      slot_valid <= 2'b00;
+      slot_select <= 1'b0;
+      load_slot <= 1'b0;
       res_out_valid <= 1'b0;
       res_credit <= 1'b0;
     end else begin
-      res_out_valid <= pop || (res_out_valid && !res_out_ready);
-      res_credit <= pop;
+      slot_valid <= slot_valid_next;
+      slot_select <= slot_select_next;
+      load_slot <= load_slot ^ load;
+      res_out_valid <= slot_valid_next[slot_select_next];
+      res_credit <= load;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!res_out_valid || res_out_ready) begin
-      res_out_data <= entries[read_pointer];
-    end
-  end
+  assign res_out_data = slot_data[slot_select];
 
 endmodule

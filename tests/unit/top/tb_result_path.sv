@@ -276,7 +276,7 @@ module tb_result_path;
         idle(40);
         expect_true(received_records.size() == 0, "nothing leaves while ready is low");
         expect_true(res_out_valid == 1'b1 && res_out_data == {2'b00, 94'd0}, "valid and data held");
-        expect_true(sent_edges.size() == 5 && credits == 0, "four in the buffer and one in the output register");
+        expect_true(sent_edges.size() == 6 && credits == 0, "four in the buffer and two in the output slots");
         res_out_ready = 1'b1;
       end
     join
