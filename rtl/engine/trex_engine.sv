@@ -116,6 +116,7 @@ module trex_engine (
   );
 
   // SEEDS
+  logic        late_return;
   logic        seed_taken;
   logic        seed_admitted;
   logic        front_valid;
@@ -137,7 +138,6 @@ module trex_engine (
   );
 
   // EVENTS
-  logic       late_return;
   logic       status_taken;
   logic       filling;
   logic [3:0] filling_event;
@@ -261,6 +261,7 @@ module trex_engine (
     .clk        (clk),
     .clk_odd    (clk_odd),
     .reset      (reset),
+    .scan_en    (scan_en),
     .write      (cfg_valid_q),
     .address    (cfg_addr_q),
     .data       (cfg_data_q),
@@ -369,6 +370,22 @@ module trex_engine (
   end
 
   // PLANES
+  logic [3:0][15:0] x_c00_taps;
+  logic [3:0][15:0] x_c01_taps;
+  logic [1:0][15:0] x_c11_taps;
+  logic [3:0][15:0] y_c00_taps;
+  logic [3:0][15:0] y_c01_taps;
+  logic [1:0][15:0] y_c11_taps;
+  logic [15:0] x_k0;
+  logic [15:0] x_k1;
+  logic [15:0] y_k0;
+  logic [15:0] y_k1;
+  logic [15:0] x_c00_updated;
+  logic [15:0] x_c01_updated;
+  logic [15:0] x_c11_updated;
+  logic [15:0] y_c00_updated;
+  logic [15:0] y_c01_updated;
+  logic [15:0] y_c11_updated;
   logic [15:0] x_position;
   logic [15:0] x_slope;
   logic [15:0] x_c00;
@@ -395,6 +412,14 @@ module trex_engine (
     .noise_r          (step_r),
     .request_position (x_request_position),
     .request_variance (x_request_variance),
+    .c00_taps         (x_c00_taps),
+    .c01_taps         (x_c01_taps),
+    .c11_taps         (x_c11_taps),
+    .k0               (x_k0),
+    .k1               (x_k1),
+    .covariance_c00   (x_c00_updated),
+    .covariance_c01   (x_c01_updated),
+    .covariance_c11   (x_c11_updated),
     .hit_coordinate   (rsp_x_q),
     .hit              (hit_21),
     .updated_position (x_position),
@@ -419,6 +444,14 @@ module trex_engine (
     .noise_r          (step_r),
     .request_position (y_request_position),
     .request_variance (y_request_variance),
+    .c00_taps         (y_c00_taps),
+    .c01_taps         (y_c01_taps),
+    .c11_taps         (y_c11_taps),
+    .k0               (y_k0),
+    .k1               (y_k1),
+    .covariance_c00   (y_c00_updated),
+    .covariance_c01   (y_c01_updated),
+    .covariance_c11   (y_c11_updated),
     .hit_coordinate   (rsp_y_q),
     .hit              (hit_21),
     .updated_position (y_position),
@@ -426,6 +459,31 @@ module trex_engine (
     .updated_c00      (y_c00),
     .updated_c01      (y_c01),
     .updated_c11      (y_c11)
+  );
+
+  trex_engine_gain_path u_gain_path (
+    .clk           (clk),
+    .clk_even      (clk_even),
+    .clk_odd       (clk_odd),
+    .coming_even   (issue_edge),
+    .x_variance    (x_request_variance),
+    .y_variance    (y_request_variance),
+    .x_c00         (x_c00_taps),
+    .x_c01         (x_c01_taps),
+    .x_c11         (x_c11_taps),
+    .y_c00         (y_c00_taps),
+    .y_c01         (y_c01_taps),
+    .y_c11         (y_c11_taps),
+    .x_k0          (x_k0),
+    .x_k1          (x_k1),
+    .y_k0          (y_k0),
+    .y_k1          (y_k1),
+    .x_c00_updated (x_c00_updated),
+    .x_c01_updated (x_c01_updated),
+    .x_c11_updated (x_c11_updated),
+    .y_c00_updated (y_c00_updated),
+    .y_c01_updated (y_c01_updated),
+    .y_c11_updated (y_c11_updated)
   );
 
   // WRITE-BACK
@@ -476,6 +534,7 @@ module trex_engine (
   trex_engine_result_queue u_result_queue (
     .clk        (clk),
     .reset      (reset),
+    .scan_en    (scan_en),
     .push       (result_push | late_return | status_taken),
     .record     (record),
     .queued     (queued),

@@ -3,6 +3,7 @@ module trex_engine_config (
   input  logic        clk,
   input  logic        clk_odd,
   input  logic        reset,
+  input  logic        scan_en,
 
   input  logic        write,         // cfg input register
   input  logic [5:0]  address,
@@ -115,7 +116,8 @@ module trex_engine_config (
   end
 
   // EVENT COPIES
-  // A copy is loaded before any step of its event reads it, so it needs no reset.
+  // A copy is loaded before any step of its event reads it, so it needs no
+  // reset. Each copy has its own clock gate in place of a load enable.
   logic [15:0] dz_copy [2][8];
   logic [15:0] dz2_copy [2][8];
   logic [15:0] q_copy [2][8];
@@ -123,15 +125,38 @@ module trex_engine_config (
   logic [15:0] seed_c00_copy [2];
   logic [15:0] seed_c11_copy [2];
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      dz_copy[load_copy] <= dz_set;
-      dz2_copy[load_copy] <= dz2_next;
-      q_copy[load_copy] <= q_set;
-      r_copy[load_copy] <= r_set;
-      seed_c00_copy[load_copy] <= seed_c00_set;
-      seed_c11_copy[load_copy] <= seed_c11_set;
+  for (genvar copy = 0; copy < 2; copy++) begin : g_copy
+    logic copy_clk;
+
+    trex_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((load & (load_copy == 1'(copy))) | reset),
+      .test_enable (scan_en),
+      .gated_clk   (copy_clk)
+    );
+
+    logic [15:0] dz_stored [8];
+    logic [15:0] dz2_stored [8];
+    logic [15:0] q_stored [8];
+    logic [15:0] r_stored [8];
+    logic [15:0] seed_c00_stored;
+    logic [15:0] seed_c11_stored;
+
+    always_ff @(posedge copy_clk) begin
+      dz_stored <= dz_set;
+      dz2_stored <= dz2_next;
+      q_stored <= q_set;
+      r_stored <= r_set;
+      seed_c00_stored <= seed_c00_set;
+      seed_c11_stored <= seed_c11_set;
     end
+
+    assign dz_copy[copy] = dz_stored;
+    assign dz2_copy[copy] = dz2_stored;
+    assign q_copy[copy] = q_stored;
+    assign r_copy[copy] = r_stored;
+    assign seed_c00_copy[copy] = seed_c00_stored;
+    assign seed_c11_copy[copy] = seed_c11_stored;
   end
 
   // STEP SELECT

@@ -1,13 +1,12 @@
-// Kalman gains of one plane from the predicted covariance and the reciprocal of S.
+// Kalman gains from the predicted covariance and the reciprocal of S.
 module trex_engine_gain (
-  input  logic        clk_even,
-  input  logic        clk_odd,
-  input  logic [15:0] mantissa,   // edge 15
-  input  logic [3:0]  shift,      // edge 15
-  input  logic [15:0] c00,        // edge 14
-  input  logic [15:0] c01,        // edge 15
-  output logic [15:0] k0,         // edge 18
-  output logic [15:0] k1          // edge 18
+  input  logic        clk,
+  input  logic [14:0] mantissa,   // below its leading 1
+  input  logic [3:0]  shift,
+  input  logic [15:0] c00,
+  input  logic [15:0] c01,
+  output logic [15:0] k0,         // 3 edges later
+  output logic [15:0] k1
 );
 
   // PRODUCTS, FIRST STAGE
@@ -17,31 +16,33 @@ module trex_engine_gain (
   logic signed [23:0] c01_high;
 
   assign c00_low = c00 * mantissa[7:0];
-  assign c00_high = c00 * mantissa[15:8];
+  assign c00_high = c00 * {1'b1, mantissa[14:8]};
   assign c01_low = $signed(c01) * $signed({1'b0, mantissa[7:0]});
-  assign c01_high = $signed(c01) * $signed({1'b0, mantissa[15:8]});
+  assign c01_high = $signed(c01) * $signed({2'b01, mantissa[14:8]});
 
-  logic        [23:0] c00_low_16;
-  logic        [23:0] c00_high_16;
-  logic signed [15:0] c01_low_16;
-  logic signed [23:0] c01_high_16;
+  logic        [23:0] c00_low_1;
+  logic        [23:0] c00_high_1;
+  logic signed [15:0] c01_low_1;
+  logic signed [23:0] c01_high_1;
+  logic        [3:0]  shift_1;
 
-  always_ff @(posedge clk_even) begin
-    c00_low_16 <= c00_low;
-    c00_high_16 <= c00_high;
-    c01_low_16 <= c01_low[23:8];
-    c01_high_16 <= c01_high;
+  always_ff @(posedge clk) begin
+    c00_low_1 <= c00_low;
+    c00_high_1 <= c00_high;
+    c01_low_1 <= c01_low[23:8];
+    c01_high_1 <= c01_high;
+    shift_1 <= shift;
   end
 
   // PRODUCTS, SECOND STAGE
-  logic        [31:0] product0_17;
-  logic signed [24:0] product1_17;  // c01 times mantissa, over 256
-  logic        [3:0]  shift_17;
+  logic        [31:0] product0_2;
+  logic signed [24:0] product1_2;  // c01 times mantissa, over 256
+  logic        [3:0]  shift_2;
 
-  always_ff @(posedge clk_odd) begin
-    product0_17 <= {c00_high_16, 8'h00} + {8'h00, c00_low_16};
-    product1_17 <= 25'(c01_high_16) + 25'(c01_low_16);
-    shift_17 <= shift;
+  always_ff @(posedge clk) begin
+    product0_2 <= {c00_high_1, 8'h00} + {8'h00, c00_low_1};
+    product1_2 <= 25'(c01_high_1) + 25'(c01_low_1);
+    shift_2 <= shift_1;
   end
 
   // SCALE AND SATURATE
@@ -50,11 +51,11 @@ module trex_engine_gain (
   logic        [31:0] k0_wide;
   logic signed [24:0] k1_wide;
 
-  assign scale = ~shift_17;
-  assign k0_wide = product0_17 >> scale;
-  assign k1_wide = product1_17 >>> scale;
+  assign scale = ~shift_2;
+  assign k0_wide = product0_2 >> scale;
+  assign k1_wide = product1_2 >>> scale;
 
-  always_ff @(posedge clk_even) begin
+  always_ff @(posedge clk) begin
     k0 <= (k0_wide[31:16] != 16'h0000) ? 16'hFFFF : k0_wide[15:0];
     if (k1_wide > 25'sd32767) begin
       k1 <= 16'h7FFF;

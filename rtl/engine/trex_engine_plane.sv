@@ -17,6 +17,15 @@ module trex_engine_plane (
   output logic [15:0] request_position,  // edge 4, port register
   output logic [15:0] request_variance,  // edge 4, port register
 
+  output logic [3:0][15:0] c00_taps,     // edges 14, 16, 18, 20
+  output logic [3:0][15:0] c01_taps,     // edges 13, 15, 17, 19
+  output logic [1:0][15:0] c11_taps,     // edges 18, 20
+  input  logic [15:0] k0,                // from edge 19 to 20
+  input  logic [15:0] k1,
+  input  logic [15:0] covariance_c00,    // from edge 21 to 22
+  input  logic [15:0] covariance_c01,
+  input  logic [15:0] covariance_c11,
+
   input  logic [13:0] hit_coordinate,    // edge 18, port register
   input  logic        hit,               // edge 21
 
@@ -76,51 +85,12 @@ module trex_engine_plane (
     .predicted_c00      (c00_line[0])
   );
 
-  // GAIN
-  logic [15:0] mantissa;
-  logic [3:0]  shift;
-  logic [15:0] k0;
-  logic [15:0] k1;
-
-  trex_engine_reciprocal u_reciprocal (
-    .clk_even (clk_even),
-    .clk_odd  (clk_odd),
-    .variance (request_variance),
-    .mantissa (mantissa),
-    .shift    (shift)
-  );
-
-  trex_engine_gain u_gain (
-    .clk_even (clk_even),
-    .clk_odd  (clk_odd),
-    .mantissa (mantissa),
-    .shift    (shift),
-    .c00      (c00_line[5]),
-    .c01      (c01_line[6]),
-    .k0       (k0),
-    .k1       (k1)
-  );
+  // TAPS FOR THE GAIN PATH
+  assign c00_taps = {c00_line[8], c00_line[7], c00_line[6], c00_line[5]};
+  assign c01_taps = {c01_line[8], c01_line[7], c01_line[6], c01_line[5]};
+  assign c11_taps = {c11_line[9], c11_line[8]};
 
   // UPDATE
-  logic [15:0] covariance_c00;
-  logic [15:0] covariance_c01;
-  logic [15:0] covariance_c11;
-
-  trex_engine_covariance u_covariance (
-    .clk_even    (clk_even),
-    .clk_odd     (clk_odd),
-    .k0          (k0),
-    .k1          (k1),
-    .c00_18      (c00_line[7]),
-    .c01_17      (c01_line[7]),
-    .c00_20      (c00_line[8]),
-    .c01_19      (c01_line[8]),
-    .c11_20      (c11_line[9]),
-    .updated_c00 (covariance_c00),
-    .updated_c01 (covariance_c01),
-    .updated_c11 (covariance_c11)
-  );
-
   trex_engine_update u_update (
     .clk_even       (clk_even),
     .clk_odd        (clk_odd),

@@ -1,10 +1,9 @@
 // Normalized reciprocal of the innovation variance by radix-4 restoring division.
 module trex_engine_reciprocal (
-  input  logic        clk_even,
-  input  logic        clk_odd,
-  input  logic [15:0] variance,   // edge 4, port register
-  output logic [15:0] mantissa,   // edge 15
-  output logic [3:0]  shift       // edge 15
+  input  logic        clk,
+  input  logic [15:0] variance,   // at least 1
+  output logic [14:0] mantissa,   // 8 edges later; the leading bit is always 1
+  output logic [3:0]  shift
 );
 
   // One quotient digit of 2^31 / divisor. A remainder equal to the divisor,
@@ -33,12 +32,6 @@ module trex_engine_reciprocal (
   endfunction
 
   // NORMALIZE
-  logic [15:0] variance_5;
-
-  always_ff @(posedge clk_odd) begin
-    variance_5 <= variance;
-  end
-
   logic [17:0] triple;
   logic        zero8;
   logic        zero4;
@@ -53,9 +46,9 @@ module trex_engine_reciprocal (
   logic [17:0] triple2;
   logic [17:0] triple1;
 
-  assign triple = {2'b00, variance_5} + {1'b0, variance_5, 1'b0};
-  assign zero8 = (variance_5[15:8] == 8'h00);
-  assign value8 = zero8 ? {variance_5[7:0], 8'h00} : variance_5;
+  assign triple = {2'b00, variance} + {1'b0, variance, 1'b0};
+  assign zero8 = (variance[15:8] == 8'h00);
+  assign value8 = zero8 ? {variance[7:0], 8'h00} : variance;
   assign triple8 = zero8 ? {triple[9:0], 8'h00} : triple;
   assign zero4 = (value8[15:12] == 4'h0);
   assign value4 = zero4 ? {value8[11:0], 4'h0} : value8;
@@ -67,89 +60,52 @@ module trex_engine_reciprocal (
   assign value1 = zero1 ? {value2[14:0], 1'b0} : value2;
   assign triple1 = zero1 ? {triple2[16:0], 1'b0} : triple2;
 
-  logic [15:0] divisor_7;
-  logic [17:0] divisor3_7;
-  logic [3:0]  shift_7;
-
-  always_ff @(posedge clk_odd) begin
-    divisor_7 <= value1;
-    divisor3_7 <= triple1;
-    shift_7 <= {zero8, zero4, zero2, zero1};
-  end
-
   // DIVIDE
-  // Divisor registers move every second edge and serve two digits each.
-  logic [17:0] step1;
-  logic [17:0] step2;
-  logic [17:0] step3;
-  logic [17:0] step4;
-  logic [17:0] step5;
-  logic [17:0] step6;
-  logic [17:0] step7;
-  logic [17:0] step8;
+  // Stage i holds the divisor, its triple and the remainder after i digits.
+  // The first digit is 2 or 3, since the remainder starts at 0x8000 and the
+  // divisor is below 0x10000, so its upper bit is dropped.
+  logic [15:0] divisor [8];
+  logic [17:0] divisor3 [8];
+  logic [3:0]  scale [8];
+  logic [15:0] remainder [1:7];
+  logic [17:0] step [8];
 
-  logic [15:0] remainder_8;
-  logic [1:0]  quotient_8;
-  logic [15:0] remainder_9;
-  logic [3:0]  quotient_9;
-  logic [15:0] remainder_10;
-  logic [5:0]  quotient_10;
-  logic [15:0] remainder_11;
-  logic [7:0]  quotient_11;
-  logic [15:0] remainder_12;
-  logic [9:0]  quotient_12;
-  logic [15:0] remainder_13;
-  logic [11:0] quotient_13;
-  logic [15:0] remainder_14;
-  logic [13:0] quotient_14;
-  logic [15:0] divisor_9;
-  logic [17:0] divisor3_9;
-  logic [3:0]  shift_9;
-  logic [15:0] divisor_11;
-  logic [17:0] divisor3_11;
-  logic [3:0]  shift_11;
-  logic [15:0] divisor_13;
-  logic [17:0] divisor3_13;
-  logic [3:0]  shift_13;
-
-  assign step1 = divide_step(16'h8000, divisor_7, divisor3_7);
-  assign step2 = divide_step(remainder_8, divisor_7, divisor3_7);
-  assign step3 = divide_step(remainder_9, divisor_9, divisor3_9);
-  assign step4 = divide_step(remainder_10, divisor_9, divisor3_9);
-  assign step5 = divide_step(remainder_11, divisor_11, divisor3_11);
-  assign step6 = divide_step(remainder_12, divisor_11, divisor3_11);
-  assign step7 = divide_step(remainder_13, divisor_13, divisor3_13);
-  assign step8 = divide_step(remainder_14, divisor_13, divisor3_13);
-
-  always_ff @(posedge clk_even) begin
-    remainder_8 <= step1[15:0];
-    quotient_8 <= step1[17:16];
-    remainder_10 <= step3[15:0];
-    quotient_10 <= {quotient_9, step3[17:16]};
-    remainder_12 <= step5[15:0];
-    quotient_12 <= {quotient_11, step5[17:16]};
-    remainder_14 <= step7[15:0];
-    quotient_14 <= {quotient_13, step7[17:16]};
+  assign step[0] = divide_step(16'h8000, divisor[0], divisor3[0]);
+  for (genvar i = 1; i < 8; i++) begin : g_step
+    assign step[i] = divide_step(remainder[i], divisor[i], divisor3[i]);
   end
 
-  always_ff @(posedge clk_odd) begin
-    remainder_9 <= step2[15:0];
-    quotient_9 <= {quotient_8, step2[17:16]};
-    divisor_9 <= divisor_7;
-    divisor3_9 <= divisor3_7;
-    shift_9 <= shift_7;
-    remainder_11 <= step4[15:0];
-    quotient_11 <= {quotient_10, step4[17:16]};
-    divisor_11 <= divisor_9;
-    divisor3_11 <= divisor3_9;
-    shift_11 <= shift_9;
-    remainder_13 <= step6[15:0];
-    quotient_13 <= {quotient_12, step6[17:16]};
-    divisor_13 <= divisor_11;
-    divisor3_13 <= divisor3_11;
-    shift_13 <= shift_11;
-    mantissa <= {quotient_14, step8[17:16]};
-    shift <= shift_13;
+  always_ff @(posedge clk) begin
+    divisor[0] <= value1;
+    divisor3[0] <= triple1;
+    scale[0] <= {zero8, zero4, zero2, zero1};
+    for (int i = 1; i < 8; i++) begin
+      divisor[i] <= divisor[i - 1];
+      divisor3[i] <= divisor3[i - 1];
+      scale[i] <= scale[i - 1];
+      remainder[i] <= step[i - 1][15:0];
+    end
+  end
+
+  // QUOTIENT
+  logic        quotient1;
+  logic [2:0]  quotient2;
+  logic [4:0]  quotient3;
+  logic [6:0]  quotient4;
+  logic [8:0]  quotient5;
+  logic [10:0] quotient6;
+  logic [12:0] quotient7;
+
+  always_ff @(posedge clk) begin
+    quotient1 <= step[0][16];
+    quotient2 <= {quotient1, step[1][17:16]};
+    quotient3 <= {quotient2, step[2][17:16]};
+    quotient4 <= {quotient3, step[3][17:16]};
+    quotient5 <= {quotient4, step[4][17:16]};
+    quotient6 <= {quotient5, step[5][17:16]};
+    quotient7 <= {quotient6, step[6][17:16]};
+    mantissa <= {quotient7, step[7][17:16]};
+    shift <= scale[7];
   end
 
 endmodule

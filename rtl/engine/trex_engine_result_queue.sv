@@ -2,6 +2,7 @@
 module trex_engine_result_queue (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        push,
   input  logic [95:0] record,
   output logic [4:0]  queued,
@@ -18,10 +19,27 @@ module trex_engine_result_queue (
 
   assign send = (queued != 5'd0) & (credits != 3'd0);
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= record;
+  // Each entry has its own clock gate in place of a write enable.
+  for (genvar index = 0; index < 16; index++) begin : g_entry
+    logic entry_clk;
+
+    trex_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((push & (write_pointer == 4'(index))) | reset),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [95:0] stored;
+
+    always_ff @(posedge entry_clk) begin
+      stored <= record;
     end
+
+    assign entry[index] = stored;
+  end
+
+  always_ff @(posedge clk) begin
     if (send) begin
       res_data <= entry[read_pointer];
     end

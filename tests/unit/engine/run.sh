@@ -17,11 +17,11 @@ build() {
     || { tail -n 20 "$out/$top.build.log"; return 1; }
 }
 
-# PLANE
-python3 tests/unit/engine/plane_vectors.py --count 200000 --seed 1 "$out/plane.hex"
-build tb_plane tests/unit/engine/tb_plane.sv
-"$out/tb_plane/Vtb_plane" +vectors="$out/plane.hex" +count=200000 | tee "$out/plane.log" | grep -E "passed|wrong|%" || status=1
-grep -q " 0 failed" "$out/plane.log" || status=1
+# DATAPATH
+python3 tests/unit/engine/plane_vectors.py --count 200000 --seed 1 "$out/datapath.hex"
+build tb_datapath tests/unit/engine/tb_datapath.sv
+"$out/tb_datapath/Vtb_datapath" +vectors="$out/datapath.hex" +count=200000 | tee "$out/datapath.log" | grep -E "passed|wrong|%" || status=1
+grep -q " 0 failed" "$out/datapath.log" || status=1
 
 # ENGINE
 build tb_engine tests/unit/engine/tb_engine.sv
