@@ -38,15 +38,24 @@ module trex_engine_plane (
 
   // PREDICTION DELAY LINE
   // Index i of an odd line holds edge 3 + 2 i, of the c00 line edge 4 + 2 i,
-  // of the c11 line edge 2 + 2 i. Each register moves every second edge.
-  logic [15:0] position_line [10];
-  logic [15:0] slope_line [10];
-  logic [15:0] c01_line [10];
-  logic [15:0] c00_line [9];
-  logic [15:0] c11_line [10];
+  // of the c11 line edge 2 + 2 i; index 0 is the predict register itself.
+  // Each register moves every second edge.
+  logic [15:0] position_3;
+  logic [15:0] slope_3;
+  logic [15:0] c01_3;
+  logic [15:0] c00_4;
+  logic [15:0] c11_2;
+  logic [15:0] position_line [1:9];
+  logic [15:0] slope_line [1:9];
+  logic [15:0] c01_line [1:9];
+  logic [15:0] c00_line [1:8];
+  logic [15:0] c11_line [1:9];
 
   always_ff @(posedge clk_odd) begin
-    for (int i = 1; i < 10; i++) begin
+    position_line[1] <= position_3;
+    slope_line[1] <= slope_3;
+    c01_line[1] <= c01_3;
+    for (int i = 2; i < 10; i++) begin
       position_line[i] <= position_line[i - 1];
       slope_line[i] <= slope_line[i - 1];
       c01_line[i] <= c01_line[i - 1];
@@ -54,10 +63,12 @@ module trex_engine_plane (
   end
 
   always_ff @(posedge clk_even) begin
-    for (int i = 1; i < 9; i++) begin
+    c00_line[1] <= c00_4;
+    c11_line[1] <= c11_2;
+    for (int i = 2; i < 9; i++) begin
       c00_line[i] <= c00_line[i - 1];
     end
-    for (int i = 1; i < 10; i++) begin
+    for (int i = 2; i < 10; i++) begin
       c11_line[i] <= c11_line[i - 1];
     end
   end
@@ -78,11 +89,11 @@ module trex_engine_plane (
     .noise_r            (noise_r),
     .request_position   (request_position),
     .request_variance   (request_variance),
-    .predicted_c11      (c11_line[0]),
-    .predicted_position (position_line[0]),
-    .predicted_slope    (slope_line[0]),
-    .predicted_c01      (c01_line[0]),
-    .predicted_c00      (c00_line[0])
+    .predicted_c11      (c11_2),
+    .predicted_position (position_3),
+    .predicted_slope    (slope_3),
+    .predicted_c01      (c01_3),
+    .predicted_c00      (c00_4)
   );
 
   // TAPS FOR THE GAIN PATH

@@ -25,10 +25,23 @@ grep -q " 0 failed" "$out/datapath.log" || status=1
 
 # ENGINE
 build tb_engine tests/unit/engine/tb_engine.sv
-for seed in 1 2 3; do
-  python3 tests/unit/engine/engine_case.py --seed $seed "$out/case$seed"
-  "$out/tb_engine/Vtb_engine" +case="$out/case$seed" | tee "$out/engine$seed.log" | grep -E "passed|records|cycle|%" || status=1
-  grep -q " 0 failed" "$out/engine$seed.log" || status=1
+for run in traffic:1 traffic:2 traffic:3 reset:1 reset:2; do
+  scenario=${run%:*}
+  seed=${run#*:}
+  case="$out/$scenario$seed"
+  python3 tests/unit/engine/engine_case.py --scenario "$scenario" --seed "$seed" "$case"
+  "$out/tb_engine/Vtb_engine" +case="$case" | tee "$case.log" | grep -E "passed|records|cycle|%" || status=1
+  grep -q " 0 failed" "$case.log" || status=1
+done
+
+# FOUR-STATE
+# The same bench in the four-state simulator: an unknown control output after
+# reset fails its checks there.
+for case in "$out/traffic1" "$out/reset1"; do
+  poppy sim --top tb_engine --threads 2 tests/unit/engine/tb_engine.sv "${rtl[@]}" "${models[@]}" \
+    +case="$case" > "$case.four_state.log" 2>&1 || status=1
+  grep -E "passed" "$case.four_state.log" || status=1
+  grep -q " 0 failed" "$case.four_state.log" || status=1
 done
 
 exit $status

@@ -89,7 +89,8 @@ module tb_engine;
     int          event_number;
     int          release_cycle;
     logic [63:0] seed;
-    int          outcome;       // 0 must step, 1 must be late, 2 either
+    int          outcome;       // 0 must step, 1 must be late, 2 either, 3 either or lost to a reset
+    int          phase;         // resets before the seed
     int          kind;
     int          mask;
     logic [63:0] state;
@@ -110,6 +111,7 @@ module tb_engine;
   answer_t answers [$];
   int      status_event [$];
   int      status_late [$];
+  int      status_phase [$];
   string   folder;
 
   initial begin
@@ -132,6 +134,7 @@ module tb_engine;
     automatic int v11;
     automatic int v12;
     automatic int v13;
+    automatic int v14;
     if (!$value$plusargs("case=%s", folder)) begin
       $fatal(1, "no +case=FOLDER");
     end
@@ -141,7 +144,7 @@ module tb_engine;
     end
     $fclose(file);
     file = $fopen({folder, "/tracks.txt"}, "r");
-    while ($fscanf(file, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d", v0, v1, v2, v3, v4, v5, v6, v7, v8, v9, v10, v11, v12, v13) == 14) begin
+    while ($fscanf(file, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d %d", v0, v1, v2, v3, v4, v5, v6, v7, v8, v9, v10, v11, v12, v13, v14) == 15) begin
       track.number = v0;
       track.event_number = v1;
       track.release_cycle = v2;
@@ -151,6 +154,7 @@ module tb_engine;
       track.mask = v9;
       track.state = {v10[15:0], v11[15:0], v12[15:0], v13[15:0]};
       track.seen = 0;
+      track.phase = v14;
       tracks.push_back(track);
     end
     $fclose(file);
@@ -166,9 +170,10 @@ module tb_engine;
     end
     $fclose(file);
     file = $fopen({folder, "/statuses.txt"}, "r");
-    while ($fscanf(file, "%d %d", v0, v1) == 2) begin
+    while ($fscanf(file, "%d %d %d", v0, v1, v2) == 3) begin
       status_event.push_back(v0);
       status_late.push_back(v1);
+      status_phase.push_back(v2);
     end
     $fclose(file);
     fields = actions.size();
@@ -191,12 +196,20 @@ module tb_engine;
   endfunction
 
   // TOP: RESET, CONFIGURATION, EVENTS
+  // The engine registers rst_n once, so it runs from the second edge after
+  // rst_n rises; ready is the first cycle in which it takes inputs.
   int next_action = 0;
   int stall_end = -1;
   int end_time = -1;
+  int reset_start = 0;
+  int reset_end = 8;
+  int phase = 0;
+  int ready;
+
+  assign ready = reset_end + 1;
 
   always @(posedge clk) begin
-    rst_n <= (cycle >= 8);
+    rst_n <= (cycle >= reset_end);
     cfg_valid <= 1'b0;
     evt_open <= 1'b0;
     evt_gate <= 1'b0;
@@ -221,6 +234,12 @@ module tb_engine;
         "E": begin
           end_time = cycle;
         end
+        "R": begin
+          rst_n <= 1'b0;
+          reset_start = cycle;
+          reset_end = cycle + actions[next_action].first;
+          phase++;
+        end
         default: begin
           $fatal(1, "unknown action %s", actions[next_action].kind);
         end
@@ -236,7 +255,13 @@ module tb_engine;
   always @(posedge clk) begin
     automatic int credits = track_credits + int'(trk_credit);
     trk_valid <= 1'b0;
-    if (cycle >= 12 && credits > 0 && next_track < tracks.size() && cycle >= tracks[next_track].release_cycle) begin
+    if (cycle < ready) begin
+      credits = 2;
+      while (next_track < tracks.size() && tracks[next_track].phase < phase) begin
+        next_track++;
+      end
+    end
+    if (cycle >= ready && credits > 0 && next_track < tracks.size() && cycle >= tracks[next_track].release_cycle) begin
       trk_valid <= 1'b1;
       trk_data <= {tracks[next_track].number[7:0], tracks[next_track].event_number[3:0], tracks[next_track].seed};
       next_track++;
@@ -262,13 +287,16 @@ module tb_engine;
   int       request_count = 0;
 
   always @(posedge clk) begin
-    bank_line[0].valid <= req_valid;
+    bank_line[0].valid <= req_valid & (cycle >= ready);
     bank_line[0].event_number <= int'(req_evt);
     bank_line[0].layer <= int'(req_layer);
     bank_line[0].key <= {req_x, req_y, req_sx, req_sy};
     bank_line[0].tag <= req_tag;
     for (int i = 1; i < 13; i++) begin
       bank_line[i] <= bank_line[i - 1];
+      if (cycle < ready) begin
+        bank_line[i].valid <= 1'b0;
+      end
     end
     if (req_valid === 1'b1) begin
       check(cycle - last_request >= 2, "requests closer than two cycles");
@@ -332,6 +360,18 @@ module tb_engine;
       void'(result_credits_owed.pop_front());
       res_credit <= 1'b1;
     end
+    if (cycle <= ready) begin
+      if (cycle > reset_start + 2) begin
+        check(res_valid === 1'b0 && req_valid === 1'b0 && trk_credit === 1'b0, "an output is active in reset");
+      end
+      foreach (late_seen[i]) begin
+        late_seen[i] = 0;
+      end
+      while (next_status < status_event.size() && status_phase[next_status] < phase) begin
+        next_status++;
+      end
+      result_credits_owed.delete();
+    end
     if (res_valid === 1'b1) begin
       records++;
       result_credits_owed.push_back(cycle + 3);
@@ -347,7 +387,7 @@ module tb_engine;
           end
           check(res_data[89:54] == 36'd0 && res_data[47:0] == 48'd0, "status record fields not zero");
           foreach (tracks[i]) begin
-            if (tracks[i].event_number == int'(res_data[93:90]) && tracks[i].outcome == 0) begin
+            if (tracks[i].event_number == int'(res_data[93:90]) && tracks[i].outcome == 0 && tracks[i].phase == phase) begin
               check(tracks[i].seen == 1, $sformatf("status of event %0d before the result of track %0d", res_data[93:90], tracks[i].number));
             end
           end
@@ -367,6 +407,7 @@ module tb_engine;
           check(1'b0, $sformatf("result for unknown track %0d", number));
         end else begin
           check(tracks[index].seen == 0, $sformatf("second result for track %0d", number));
+          check(tracks[index].phase == phase, $sformatf("result for track %0d sent before a reset", number));
           tracks[index].seen++;
           if (kind == 2'b01) begin
             check(tracks[index].outcome != 0, $sformatf("track %0d returned late", number));
@@ -388,7 +429,9 @@ module tb_engine;
   always @(posedge clk) begin
     if (end_time >= 0 && cycle > end_time) begin
       foreach (tracks[i]) begin
-        check(tracks[i].seen == 1, $sformatf("track %0d: %0d results", tracks[i].number, tracks[i].seen));
+        if (tracks[i].outcome != 3) begin
+          check(tracks[i].seen == 1, $sformatf("track %0d: %0d results", tracks[i].number, tracks[i].seen));
+        end
       end
       check(next_status == status_event.size(), $sformatf("%0d status records, expected %0d", next_status, status_event.size()));
       $display("engine: %0d records, %0d requests", records, request_count);
