@@ -252,7 +252,8 @@ module trex_engine (
   // CONFIGURATION
   logic [15:0] seed_c00;
   logic [15:0] seed_c11;
-  logic [15:0] step_dz;
+  logic [15:0] step_dz_x;
+  logic [15:0] step_dz_y;
   logic [15:0] step_dz2;
   logic [15:0] step_q;
   logic [15:0] step_r;
@@ -271,7 +272,8 @@ module trex_engine (
     .step_layer (step_layer[0]),
     .seed_c00   (seed_c00),
     .seed_c11   (seed_c11),
-    .step_dz    (step_dz),
+    .step_dz_x  (step_dz_x),
+    .step_dz_y  (step_dz_y),
     .step_dz2   (step_dz2),
     .step_q     (step_q),
     .step_r     (step_r)
@@ -406,7 +408,7 @@ module trex_engine (
     .c00              (x_state_1[47:32]),
     .c01              (x_state_1[63:48]),
     .c11              (x_state_1[79:64]),
-    .dz               (step_dz),
+    .dz               (step_dz_x),
     .dz2              (step_dz2),
     .noise_q          (step_q),
     .noise_r          (step_r),
@@ -438,7 +440,7 @@ module trex_engine (
     .c00              (y_state_1[47:32]),
     .c01              (y_state_1[63:48]),
     .c11              (y_state_1[79:64]),
-    .dz               (step_dz),
+    .dz               (step_dz_y),
     .dz2              (step_dz2),
     .noise_q          (step_q),
     .noise_r          (step_r),

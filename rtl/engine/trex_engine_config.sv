@@ -16,7 +16,8 @@ module trex_engine_config (
   input  logic [2:0]  step_layer,    // edge 0
   output logic [15:0] seed_c00,      // for edge 1
   output logic [15:0] seed_c11,
-  output logic [15:0] step_dz,       // edge 1
+  output logic [15:0] step_dz_x,     // edge 1, one copy a plane
+  output logic [15:0] step_dz_y,
   output logic [15:0] step_dz2,
   output logic [15:0] step_q,
   output logic [15:0] step_r
@@ -164,7 +165,8 @@ module trex_engine_config (
   assign seed_c11 = seed_c11_copy[step_copy];
 
   always_ff @(posedge clk_odd) begin
-    step_dz <= dz_copy[step_copy][step_layer];
+    step_dz_x <= dz_copy[step_copy][step_layer];
+    step_dz_y <= dz_copy[step_copy][step_layer];
     step_dz2 <= dz2_copy[step_copy][step_layer];
     step_q <= q_copy[step_copy][step_layer];
     step_r <= r_copy[step_copy][step_layer];

@@ -32,7 +32,19 @@ module trex_engine_gain_path (
   // Every unit here is busy one cycle in two for each plane, so the x plane
   // goes through in the cycles after odd edges from edge 5 on, and the y
   // plane one cycle later. Each stage picks its plane by the parity of the
-  // coming edge.
+  // coming edge, from a register of its own to keep the select off the
+  // multipliers' paths.
+  logic reciprocal_even;
+  logic gain_even;
+  logic products_even;
+  logic covariance_even;
+
+  always_ff @(posedge clk) begin
+    reciprocal_even <= ~coming_even;
+    gain_even <= ~coming_even;
+    products_even <= ~coming_even;
+    covariance_even <= ~coming_even;
+  end
 
   // RECIPROCAL, EDGES 6 TO 14
   logic [15:0] x_variance_5;
@@ -47,7 +59,7 @@ module trex_engine_gain_path (
 
   trex_engine_reciprocal u_reciprocal (
     .clk      (clk),
-    .variance (coming_even ? x_variance_5 : y_variance_5),
+    .variance (reciprocal_even ? x_variance_5 : y_variance_5),
     .mantissa (mantissa),
     .shift    (shift)
   );
@@ -60,8 +72,8 @@ module trex_engine_gain_path (
     .clk      (clk),
     .mantissa (mantissa),
     .shift    (shift),
-    .c00      (coming_even ? y_c00[0] : x_c00[0]),
-    .c01      (coming_even ? y_c01[1] : x_c01[0]),
+    .c00      (gain_even ? y_c00[0] : x_c00[0]),
+    .c01      (gain_even ? y_c01[1] : x_c01[0]),
     .k0       (k0),
     .k1       (k1)
   );
@@ -85,11 +97,11 @@ module trex_engine_gain_path (
     .clk          (clk),
     .k0           (k0),
     .k1           (k1),
-    .c00_products (coming_even ? x_c00[1] : y_c00[2]),
-    .c01_products (coming_even ? x_c01[2] : y_c01[2]),
-    .c00          (coming_even ? x_c00[2] : y_c00[3]),
-    .c01          (coming_even ? x_c01[3] : y_c01[3]),
-    .c11          (coming_even ? x_c11[0] : y_c11[1]),
+    .c00_products (products_even ? x_c00[1] : y_c00[2]),
+    .c01_products (products_even ? x_c01[2] : y_c01[2]),
+    .c00          (covariance_even ? x_c00[2] : y_c00[3]),
+    .c01          (covariance_even ? x_c01[3] : y_c01[3]),
+    .c11          (covariance_even ? x_c11[0] : y_c11[1]),
     .updated_c00  (c00_updated),
     .updated_c01  (c01_updated),
     .updated_c11  (c11_updated)

@@ -16,7 +16,9 @@ module trex_engine_seed_queue (
   // The input register is the second entry, and the front is the head or,
   // while the head is empty, the input register. The top holds two credits,
   // and a credit goes back as soon as its seed is taken, so a seed taken at
-  // edge A is replaced at edge A + 3 and can be admitted at A + 4.
+  // edge A is replaced at edge A + 3 and can be admitted at A + 4. The input
+  // register samples the port whenever it is free, so the late trk_valid
+  // only sets its valid bit.
   logic        head_valid;
   logic        tail_valid;
   logic [75:0] tail;
@@ -31,7 +33,7 @@ module trex_engine_seed_queue (
   assign advance = tail_stays & ~head_stays;
 
   always_ff @(posedge clk) begin
-    if (trk_valid) begin
+    if (~tail_stays | advance) begin
       tail <= trk_data;
     end
     if (advance) begin
