@@ -93,10 +93,9 @@ module trex_engine (
   end
 
   // CLOCK GATES
-  // Steps issue on even edges only, so every pipeline register is clocked on
-  // the edges of its own parity and holds its value for two cycles. A
-  // register of edge k can thus feed logic ending at edge k + 2, and a pure
-  // delay needs one register for every two edges.
+  // Steps issue on even edges only, so each pipeline register is clocked on
+  // the edges of its own parity and holds its value for two cycles. A pure
+  // delay then needs one register for every two edges.
   logic issue_edge;
   logic clk_even;
   logic clk_odd;

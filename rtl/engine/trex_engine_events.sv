@@ -23,9 +23,8 @@ module trex_engine_events (
 );
 
   // WINDOWS
-  // The deadline counts from the edge that takes evt_open in. A first step
-  // may issue while fewer than 259 edges have passed since, so its eighth
-  // step issues by 426 edges after it.
+  // The deadline counts from the edge that takes evt_open in, so a first
+  // step by edge 258 puts the eighth step by edge 426.
   localparam logic [8:0] LAST_FIRST_ISSUE = 9'd258;
 
   logic       gating_valid;
@@ -64,9 +63,8 @@ module trex_engine_events (
   end
 
   // STATUS RECORDS
-  // An entry is made when an event starts gating. It is closed once its
-  // deadline has passed or a newer event gates, and it counts the seeds of
-  // its event returned late until its record is sent. Entry 0 is the oldest.
+  // An entry is made when an event starts gating and counts its late seeds
+  // until the record is sent. Only the newest entry can still be open.
   localparam int DEPTH = 4;
 
   logic       entry_valid [DEPTH];

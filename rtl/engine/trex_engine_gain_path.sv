@@ -29,11 +29,9 @@ module trex_engine_gain_path (
   output logic [15:0]      y_c11_updated
 );
 
-  // Every unit here is busy one cycle in two for each plane, so the x plane
-  // goes through in the cycles after odd edges from edge 5 on, and the y
-  // plane one cycle later. Each stage picks its plane by the parity of the
-  // coming edge, from a register of its own to keep the select off the
-  // multipliers' paths.
+  // The x plane passes in the cycles after odd edges from edge 5 on, the y
+  // plane one cycle later. Each stage has its own select register, which
+  // keeps the plane select off the multipliers' paths.
   logic reciprocal_even;
   logic gain_even;
   logic products_even;
@@ -46,7 +44,7 @@ module trex_engine_gain_path (
     covariance_even <= ~coming_even;
   end
 
-  // RECIPROCAL, EDGES 6 TO 14
+  // RECIPROCAL
   logic [15:0] x_variance_5;
   logic [15:0] y_variance_5;
   logic [14:0] mantissa;
@@ -64,7 +62,7 @@ module trex_engine_gain_path (
     .shift    (shift)
   );
 
-  // GAINS, EDGES 15 TO 17
+  // GAINS
   logic [15:0] k0;
   logic [15:0] k1;
 
@@ -88,7 +86,7 @@ module trex_engine_gain_path (
     y_k1 <= k1;
   end
 
-  // COVARIANCE, EDGES 18 TO 20
+  // COVARIANCE
   logic [15:0] c00_updated;
   logic [15:0] c01_updated;
   logic [15:0] c11_updated;

@@ -37,9 +37,8 @@ module trex_engine_plane (
 );
 
   // PREDICTION DELAY LINE
-  // Index i of an odd line holds edge 3 + 2 i, of the c00 line edge 4 + 2 i,
-  // of the c11 line edge 2 + 2 i; index 0 is the predict register itself.
-  // Each register moves every second edge.
+  // Index i of an odd line holds edge 3 + 2 i, of the c00 line edge 4 + 2 i
+  // and of the c11 line edge 2 + 2 i.
   logic [15:0] position_3;
   logic [15:0] slope_3;
   logic [15:0] c01_3;

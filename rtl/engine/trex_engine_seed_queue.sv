@@ -13,12 +13,9 @@ module trex_engine_seed_queue (
   output logic [75:0] head
 );
 
-  // The input register is the second entry, and the front is the head or,
-  // while the head is empty, the input register. The top holds two credits,
-  // and a credit goes back as soon as its seed is taken, so a seed taken at
-  // edge A is replaced at edge A + 3 and can be admitted at A + 4. The input
-  // register samples the port whenever it is free, so the late trk_valid
-  // only sets its valid bit.
+  // The input register is the second entry and serves as the front while
+  // the head is empty. A credit goes back when its seed is taken, so the top's
+  // replacement can be admitted four edges later.
   logic        head_valid;
   logic        tail_valid;
   logic [75:0] tail;
@@ -28,10 +25,11 @@ module trex_engine_seed_queue (
 
   assign front_valid = head_valid | tail_valid;
   assign front = head_valid ? head : tail;
-  assign head_stays = head_valid & ~admitted & ~(late & head_valid);
+  assign head_stays = head_valid & ~admitted & ~late;
   assign tail_stays = tail_valid & ~(late & ~head_valid);
   assign advance = tail_stays & ~head_stays;
 
+  // A free input register samples the port, so the late trk_valid only sets its valid bit.
   always_ff @(posedge clk) begin
     if (~tail_stays | advance) begin
       tail <= trk_data;
