@@ -1,22 +1,30 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $results/4_place.odb
+read_db $results/6_final.odb
 
-# The views take the SDC without its driving cells, because a model would count the clock
-# port's driver into every arc.
-set constraints $results/5_abstract.sdc
-set input [open $::env(SDC_FILE)]
-set output [open $constraints w]
-foreach line [split [read $input] "\n"] {
-  if {![string match "*set_driving_cell*" $line]} {
-    puts $output $line
+# The views take the constraints without their driving cells, because a model would count
+# the clock port's driver into every arc. Sourced constraint files are copied in, so that
+# their driving cells go too.
+proc without_drivers {path output} {
+  set input [open $path]
+  foreach line [split [read $input] "\n"] {
+    if {[regexp {^\s*source\s+(constraints/\S+)} $line -> inner]} {
+      without_drivers $inner $output
+    } elseif {![string match "*set_driving_cell*" $line]} {
+      puts $output $line
+    }
   }
+  close $input
 }
-close $input
+
+set constraints $results/7_abstract_$corner.sdc
+set output [open $constraints w]
+without_drivers $::env(SDC_FILE) $output
 close $output
+set ::clock_tree_built 1
 read_sdc $constraints
 source $platform/setRC.tcl
-estimate_parasitics -placement
+read_spef $results/6_final.spef
 
 # VIEWS
 write_timing_model -library_name ${design}_$corner -cell_name $design $results/${design}_$corner.lib

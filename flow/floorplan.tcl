@@ -159,11 +159,14 @@ switch $level {
     }
     set sram_width 16.72
     set sram_y [snap_down [expr {$core_uy - 84.0}] $track]
+    # The middle two abut exactly: snapped apart, they left 20 nm between their M4
+    # obstructions, which the router reported as a spacing fault along the whole edge.
     set gap [expr {($core_ux - $core_lx - 4 * $sram_width) / 2}]
+    set middle [snap_down [expr {$core_lx + $sram_width + $gap}] 0.054]
     set columns [list \
       $core_lx MY \
-      [snap_down [expr {$core_lx + $sram_width + $gap}] 0.054] R0 \
-      [snap_down [expr {$core_lx + 2 * $sram_width + $gap}] 0.054] MY \
+      $middle R0 \
+      [expr {$middle + $sram_width}] MY \
       [expr {$core_ux - $sram_width}] R0]
     foreach sram $srams {x orientation} $columns {
       place_macro -macro_name $sram -location [list $x $sram_y] -orientation $orientation

@@ -46,6 +46,24 @@ PLACE_DENSITY_bank := 0.70
 PLACE_DENSITY_engine := 0.70
 PLACE_DENSITY_top := 0.60
 
+# CLOCK TREE
+# The tree is built of LVT buffers and timed at the slow and fast corners together, so that
+# hold is repaired where it binds. The SRAMs' 50 ps of hold is in their views, and the
+# margins allow for the gap between the estimate and extraction. CTS_ARGS takes the tree
+# builder's skew bound from the tool include.
+TREE_CORNERS := slow fast
+CLOCK_WIRE_LAYER := M5
+CTS_BUFFERS := x4 x6f x8 x12f
+CTS_CLUSTER_SIZE := 20
+CTS_CLUSTER_DIAMETER := 30
+CTS_ARGS ?=
+SETUP_MARGIN := 5
+HOLD_MARGIN := 10
+
+# ROUTING
+# The platform's adjustment of 0.25 on every routing layer.
+ROUTING_LAYER_ADJUSTMENT := 0.25
+
 pnr_env = LEVEL=$* DESIGN_NAME=$(DESIGN_NAME_$*) RESULTS_DIR=build/pnr-$* \
   SYNTH_NETLIST=$(SYNTH_NETLIST_$*) SDC_FILE=$(SDC_FILE_$*) FUNC_SDC_FILE=$(FUNC_SDC_FILE_$*) \
   CORE_UTILIZATION=$(CORE_UTILIZATION) CELL_GROWTH=$(CELL_GROWTH) \
@@ -57,8 +75,8 @@ pnr_env = LEVEL=$* DESIGN_NAME=$(DESIGN_NAME_$*) RESULTS_DIR=build/pnr-$* \
 pnr_stage = mkdir -p build/pnr-$* && $(pnr_env) $(3) $(PNR) -threads $(THREADS) -exit $(1) > build/pnr-$*/$(2).log 2>&1 \
   || { tail -n 30 build/pnr-$*/$(2).log; exit 1; }
 
-# The top is floorplanned around the placed partitions' abstracts.
-build/pnr-top/1_floorplan.odb: build/pnr-bank/5_abstract.stamp build/pnr-engine/5_abstract.stamp
+# The top is floorplanned around the routed partitions' abstracts.
+build/pnr-top/1_floorplan.odb: build/pnr-bank/7_abstract.stamp build/pnr-engine/7_abstract.stamp
 
 # STAGES
 build/pnr-engine/1_floorplan.odb: build/pnr-bank/1_floorplan.odb
@@ -78,10 +96,39 @@ build/pnr-%/4_place.odb: build/pnr-%/3_pdn.odb flow/place.tcl $$(FUNC_SDC_FILE_$
 	$(call pnr_stage,flow/place.tcl,4_place)
 	grep -E '^scan:|^mode|^Design area' build/pnr-$*/4_place.log
 
+build/pnr-%/5_cts.odb: build/pnr-%/4_place.odb flow/cts.tcl $$(FUNC_SDC_FILE_$$*)
+	$(call pnr_stage,flow/cts.tcl,5_cts,CORNERS="$(TREE_CORNERS)" CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) \
+	  CTS_BUFFERS="$(CTS_BUFFERS)" CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
+	  CTS_ARGS="$(CTS_ARGS)" SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN))
+	grep -E '^mode' build/pnr-$*/5_cts.log
+
+build/pnr-%/6_final.odb build/pnr-%/6_final.def build/pnr-%/6_final.v: build/pnr-%/5_cts.odb flow/route.tcl
+	$(call pnr_stage,flow/route.tcl,6_route,CORNERS="$(TREE_CORNERS)" ROUTING_LAYER_ADJUSTMENT=$(ROUTING_LAYER_ADJUSTMENT) \
+	  SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN))
+	grep -E '^global route|^routed' build/pnr-$*/6_route.log
+
+# The layout is streamed with the platform's layer map, each cell an instance of its own
+# GDS. The top takes the partitions' abstracts and GDS as well.
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+CELL_GDS := $(foreach flavor,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+PARTITION_LEFS_top := build/pnr-bank/trex_bank.lef build/pnr-engine/trex_engine.lef
+PARTITION_GDS_top := build/pnr-bank/6_final.gds build/pnr-engine/6_final.gds
+
+build/pnr-top/6_final.gds: build/pnr-bank/6_final.gds build/pnr-engine/6_final.gds
+
+build/pnr-%/6_final.gds: build/pnr-%/6_final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd layout_def=$< -rd out=$@ -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(LAYOUT_LEFS) $(PARTITION_LEFS_$*)" -rd gds="$(CELL_GDS) $(PARTITION_GDS_$*)" \
+	  > build/pnr-$*/6_gds.log 2>&1 || { tail -n 30 build/pnr-$*/6_gds.log; exit 1; }
+	grep '^gds:' build/pnr-$*/6_gds.log
+
 # Timing views are written one corner a session, so the fast view never takes slow arcs.
-build/pnr-%/5_abstract.stamp: build/pnr-%/4_place.odb flow/abstract.tcl
-	$(call pnr_stage,flow/abstract.tcl,5_abstract_slow)
-	$(call pnr_stage,flow/abstract.tcl,5_abstract_fast,CORNER=fast)
+build/pnr-%/7_abstract.stamp: build/pnr-%/6_final.odb flow/abstract.tcl
+	$(call pnr_stage,flow/abstract.tcl,7_abstract_slow,CORNER=slow)
+	$(call pnr_stage,flow/abstract.tcl,7_abstract_typical,CORNER=typical)
+	$(call pnr_stage,flow/abstract.tcl,7_abstract_fast,CORNER=fast)
 	touch $@
 
 runs/placement-%.png: build/pnr-%/4_place.def flow/image.tcl
@@ -92,7 +139,11 @@ pnr-floorplan-%: build/pnr-%/3_pdn.odb ;
 
 pnr-place-%: build/pnr-%/4_place.odb ;
 
-pnr-abstract-%: build/pnr-%/5_abstract.stamp ;
+pnr-abstract-%: build/pnr-%/7_abstract.stamp ;
+
+pnr-cts-%: build/pnr-%/5_cts.odb ;
+
+pnr-route-%: build/pnr-%/6_final.odb build/pnr-%/6_final.gds ;
 
 pnr-images: $(foreach level,bank engine top,runs/placement-$(level).png)
 
@@ -103,5 +154,5 @@ check-floorplan: check-floorplan-bank
 check-floorplan-%: build/pnr-%/4_place.def scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py $*
 
-.PRECIOUS: build/pnr-%/1_floorplan.odb build/pnr-%/2_scan.odb build/pnr-%/3_pdn.odb build/pnr-%/4_place.odb build/pnr-%/5_abstract.stamp
+.PRECIOUS: build/pnr-%/1_floorplan.odb build/pnr-%/2_scan.odb build/pnr-%/3_pdn.odb build/pnr-%/4_place.odb build/pnr-%/5_cts.odb build/pnr-%/6_final.odb build/pnr-%/6_final.def build/pnr-%/6_final.v build/pnr-%/6_final.gds build/pnr-%/7_abstract.stamp
 .PHONY: pnr-images check-floorplan

@@ -15,21 +15,34 @@ foreach flavor $flavors {
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram7_64x256.lef
 
-set process [dict get {slow SS fast FF} $corner]
-foreach flavor $flavors {
-  set vt [dict get {R RVT L LVT} $flavor]
-  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_$date.lib*]
+# A session loads one corner, or the CORNERS it names, each under its own name, so that
+# hold is repaired at the fast corner while setup is repaired at the slow one.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach view $corners {
+  set process [dict get {slow SS typical TT fast FF} $view]
+  set scope [expr {[llength $corners] > 1 ? [list -corner $view] : {}}]
+  foreach flavor $flavors {
+    set vt [dict get {R RVT L LVT} $flavor]
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+      read_liberty {*}$scope [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_$date.lib*]
+    }
+  }
+  read_liberty {*}$scope $platform/lib/NLDM/fakeram_256x128.lib
+  read_liberty {*}$scope $platform/lib/NLDM/fakeram7_64x256.lib
+
+  # PARTITIONS
+  if {$level eq "top"} {
+    set views [file dirname $results]
+    foreach partition {bank engine} {
+      read_liberty {*}$scope $views/pnr-$partition/trex_${partition}_$view.lib
+    }
   }
 }
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
-
-# PARTITIONS
 if {$level eq "top"} {
-  set views [file dirname $results]
   foreach partition {bank engine} {
     read_lef $views/pnr-$partition/trex_$partition.lef
-    read_liberty $views/pnr-$partition/trex_${partition}_$corner.lib
   }
 }

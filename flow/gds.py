@@ -1,0 +1,34 @@
+import os
+
+import pya
+
+# Variables come from the command line (-rd): layout_def, out, lyt, lefs and gds, the
+# last two as lists separated by spaces.
+technology = pya.Technology()
+technology.load(lyt)
+options = technology.load_layout_options
+config = options.lefdef_config
+
+# LEF paths are given whole, since the layer file counts its own from the DEF's folder
+# and a GDS streamed from elsewhere would lose its vias.
+config.lef_files = [os.path.abspath(path) for path in lefs.split()]
+config.read_lef_with_def = False
+
+# CELL LAYOUTS
+# Cells and partitions that have a GDS are placed as instances of it. An SRAM has none
+# and keeps its LEF pins, which sign-off takes as a black box.
+libraries = []
+for path in gds.split():
+    library = pya.Layout()
+    library.read(path)
+    libraries.append(library)
+config.macro_layouts = libraries
+
+layout = pya.Layout()
+layout.read(layout_def, options)
+
+top = layout.top_cells()
+if len(top) != 1:
+    raise SystemExit(f"gds: {len(top)} top cells, {[cell.name for cell in top]}")
+layout.write(out)
+print(f"gds: {top[0].name}, {layout.cells()} cells, written to {out}")

@@ -1,0 +1,97 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $results/5_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+
+# SETTINGS
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(ROUTING_LAYER_ADJUSTMENT)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# GLOBAL ROUTE
+# Overflow stops the stage, and the congestion report shows where.
+global_route -congestion_report_file $results/6_congestion.rpt -verbose
+
+# TIMING REPAIR
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $results/6_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+set summary $results/6_route_summary.rpt
+file delete $summary
+proc summarize {stage} {
+  global corners summary
+  set channel [open $summary a]
+  foreach view $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -corner $view] : {}}]
+    puts $channel [format "%s, %s: setup %.1f ps (TNS %.1f ps), hold %.1f ps (TNS %.1f ps)" \
+      $stage $view [sta::worst_slack -max {*}$scope] [sta::total_negative_slack -max {*}$scope] \
+      [sta::worst_slack -min {*}$scope] [sta::total_negative_slack -min {*}$scope]]
+  }
+  close $channel
+}
+summarize "global route"
+
+# ANTENNAS
+# The kit's technology LEF states no antenna rules, so both steps are expected to find
+# nothing; they stay for a kit that has them.
+repair_antennas
+check_antennas
+
+# DETAILED ROUTE
+detailed_route -output_drc $results/6_route_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -verbose 1
+check_antennas
+
+# FILL
+# Plain fillers of both flavors close every gap, taps stay where the floorplan put them. Decap cells are
+# left out, since their metal can come too close to wires placed before them.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+# OUTPUTS
+# Cells without logic stay out of the netlist.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[string match "TAPCELL*" [$master getName]] || [string match "FILLER*" [$master getName]]
+        || [string match "DECAP*" [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_db $results/6_final.odb
+write_def $results/6_final.def
+write_verilog -remove_cells $physical $results/6_final.v
+
+# REPORTS
+# The database and DEF are written first, since extraction drops the router's patches.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/6_final.spef
+foreach view $corners {
+  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $view] : {}}] $results/6_final.spef
+}
+summarize "routed, extracted"
+set report $results/6_route.rpt
+file delete $report
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
+  -fields {fanout capacitance slew input_pin} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 \
+  -fields {fanout capacitance slew input_pin} -digits 1 >> $report
+report_clock_skew >> $report
+report_design_area >> $summary
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary
+puts [exec cat $summary]
