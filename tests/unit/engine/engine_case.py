@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Write a scenario for the engine testbench and the results the reference model expects."""
-
 import argparse
 import pathlib
 import random
@@ -251,7 +249,7 @@ def reset(case):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Write a case for the engine testbench and the records the reference model expects.")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--scenario", choices=("traffic", "reset"), default="traffic")
     parser.add_argument("folder")

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Write random layer steps of one plane and their results from the reference model."""
-
 import argparse
 import pathlib
 import random
@@ -64,7 +62,7 @@ def step(rng):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Write random layer steps of one plane and their results from the reference model.")
     parser.add_argument("--count", type=int, default=100000)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("output")

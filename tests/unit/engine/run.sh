@@ -1,5 +1,4 @@
 #!/bin/bash
-# Build and run the engine unit tests in Verilator on two threads.
 set -eo pipefail
 cd "$(dirname "$0")/../../.."
 out=${ENGINE_TEST_DIR:-build/engine/unit}

@@ -1,4 +1,3 @@
-// Unit test of both datapath planes and their shared gain path against vectors of the reference model.
 module tb_datapath;
 
   logic clk = 1'b0;

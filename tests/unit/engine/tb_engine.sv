@@ -1,4 +1,3 @@
-// Unit test of the engine partition: the bench plays the top and the banks.
 module tb_engine;
 
   logic clk = 1'b0;
