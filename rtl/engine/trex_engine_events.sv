@@ -23,9 +23,11 @@ module trex_engine_events (
 );
 
   // WINDOWS
-  // The deadline counts from the edge that takes evt_open in, so a first
-  // step by edge 258 puts the eighth step by edge 426.
-  localparam logic [8:0] LAST_FIRST_ISSUE = 9'd258;
+  // The deadline is H(N+1) + 258 for a first step, so that the eighth issues
+  // by H(N+1) + 426. The count starts 3 edges after the top samples hit_evt
+  // (top input register, top evt_open register, evt_open_q), so it stops 3
+  // short of 258.
+  localparam logic [8:0] LAST_FIRST_ISSUE = 9'd255;
 
   logic       gating_valid;
   logic [8:0] since_open;
