@@ -163,9 +163,10 @@ cycles is counted as early; where 440 cycles pass with no pulse, one missing pul
 counted, and another for every further 432 cycles. Either way the pulse that does
 arrive opens its window, and none is made up.
 
-Event N is filled during window N and gated during window N+1. At ``H(N+1)`` each bank
-keeps at most 15 hits of event N in each of its layer queues; the rest, and any hit
-of event N still held at the crossbar, are dropped and counted. When every bank has
+Event N is filled during window N and gated during window N+1. Hits of event N still
+in the crossbar's link queues at ``H(N+1)`` drain to their banks behind the window's
+end, and each bank writes at most 15 more hits of event N from each of its layer
+queues; the rest are dropped and counted. When every bank has
 written its last hit of event N (within 36 cycles of ``H(N+1)``), the top raises the
 gate pulse of event N, and the engine may issue event N's steps.
 
@@ -225,7 +226,7 @@ a configuration write and an in-flight step     the step keeps its event's copy;
                                                 events whose gating starts later
 two tracks gating one bin                       both read the same closed buffer; order is free
 a track and a configuration packet back to back both are taken in order; the packet is in the
-                                                register set 4 edges after it is taken
+                                                register set 3 edges after it is taken
 reset against every interface                   see below
 =============================================== =====================================================
 

@@ -75,9 +75,6 @@ module trex (
   logic [3:0]       evt_open_num;
   logic             window_open;
   logic [3:0]       window_number;
-  logic             window_close;
-  logic [3:0]       closed_number;
-  logic [4:0]       flushed_count;
   logic [2:0]       received_count;
   logic [2:0]       overflow_count;
 
@@ -98,9 +95,6 @@ module trex (
     .evt_open_num   (evt_open_num),
     .window_open    (window_open),
     .window_number  (window_number),
-    .window_close   (window_close),
-    .closed_number  (closed_number),
-    .flushed_count  (flushed_count),
     .received_count (received_count),
     .overflow_count (overflow_count)
   );
@@ -148,9 +142,6 @@ module trex (
     .reset          (reset),
     .window_open    (window_open),
     .window_number  (window_number),
-    .window_close   (window_close),
-    .closed_number  (closed_number),
-    .flushed_count  (flushed_count),
     .received_count (received_count),
     .overflow_count (overflow_count),
     .done_valid     (done_valid),

@@ -4,9 +4,6 @@ module trex_event_counters (
   input  logic            reset,
   input  logic            window_open,
   input  logic [3:0]      window_number,
-  input  logic            window_close,
-  input  logic [3:0]      closed_number,
-  input  logic [4:0]      flushed_count,
   input  logic [2:0]      received_count,
   input  logic [2:0]      overflow_count,
   input  logic [3:0]      done_valid,
@@ -27,7 +24,6 @@ module trex_event_counters (
   logic [15:0] opened;          // the entry was cleared by a window since reset
 
   // WINDOW STAGE
-  // A window's flushed hits go to the event that it closes, overflows to the open one.
   logic       clear_stage;
   logic [3:0] clear_number;
   logic       received_enable;
@@ -44,15 +40,15 @@ module trex_event_counters (
     end else begin
       clear_stage <= window_open;
       received_enable <= !window_open && received_count != 3'd0;
-      crossbar_enable <= window_open ? window_close : overflow_count != 3'd0;
+      crossbar_enable <= overflow_count != 3'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     clear_number <= window_number;
     received_add <= received_count;
-    crossbar_number <= window_open ? closed_number : window_number;
-    crossbar_add <= window_open ? flushed_count : {2'b00, overflow_count};
+    crossbar_number <= window_number;
+    crossbar_add <= {2'b00, overflow_count};
   end
 
   // RECEIVED HITS
@@ -78,8 +74,9 @@ module trex_event_counters (
     if (crossbar_enable) begin
       crossbar[crossbar_number] <= crossbar_sum[12] ? 12'hfff : crossbar_sum[11:0];
     end
+    // Drops in the pulse cycle itself start the new event's count.
     if (clear_stage) begin
-      crossbar[clear_number] <= 12'd0;
+      crossbar[clear_number] <= crossbar_enable ? {7'd0, crossbar_add} : 12'd0;
     end
   end
 

@@ -6,7 +6,7 @@ module trex_fill_port (
   input  logic [3:0]       head_layer,    // local layer of each link head
   input  logic [3:0][13:0] head_x,
   input  logic [3:0][13:0] head_y,
-  input  logic [3:0]       event_number,
+  input  logic [3:0][3:0]  head_event,    // event of each link head
   input  logic [1:0]       fill_credit,
   output logic [3:0]       grant,
   output logic             fill_valid,
@@ -72,7 +72,7 @@ module trex_fill_port (
     fill_layer <= head_layer[selected];
     fill_x <= head_x[selected];
     fill_y <= head_y[selected];
-    fill_evt <= event_number;
+    fill_evt <= head_event[selected];
   end
 
 endmodule

@@ -16,9 +16,6 @@ module trex_hit_links (
   output logic [3:0]       evt_open_num,
   output logic             window_open,      // a hit_evt pulse takes effect
   output logic [3:0]       window_number,    // event of the hits received this cycle
-  output logic             window_close,     // the previous event is closed
-  output logic [3:0]       closed_number,
-  output logic [4:0]       flushed_count,    // its hits dropped from the link queues
   output logic [2:0]       received_count,
   output logic [2:0]       overflow_count    // hits dropped at full link queues
 );
@@ -62,8 +59,6 @@ module trex_hit_links (
 
   assign window_open = pulse;
   assign window_number = pulse ? pulse_number : current_event;
-  assign window_close = pulse && started;
-  assign closed_number = current_event;
 
   // EVENT DISTRIBUTION
   always_ff @(posedge clk) begin
@@ -84,27 +79,24 @@ module trex_hit_links (
   logic [3:0]       overflow;
   logic [3:0]       pop;
   logic [3:0]       head_valid;
-  logic [3:0][32:0] head_data;
+  logic [3:0][36:0] head_data;
   logic [3:0]       full;
-  logic [3:0][3:0]  occupied;
 
   // Hits before the first hit_evt after reset belong to no event and are not counted.
   assign taken = link_valid & {4{pulse || started}};
-  assign accepted = taken & ({4{pulse}} | ~full);
+  assign accepted = taken & ~full;
   assign overflow = taken & ~accepted;
 
   for (genvar link = 0; link < 4; link++) begin : g_link
     trex_link_queue u_queue (
       .clk        (clk),
       .reset      (reset),
-      .flush      (pulse),
       .push       (accepted[link]),
-      .push_data  (link_hit[link]),
+      .push_data  ({window_number, link_hit[link]}),
       .pop        (pop[link]),
       .head_valid (head_valid[link]),
       .head_data  (head_data[link]),
-      .full       (full[link]),
-      .occupied   (occupied[link])
+      .full       (full[link])
     );
   end
 
@@ -118,31 +110,21 @@ module trex_hit_links (
     end
   end
 
-  always_comb begin
-    flushed_count = 5'd0;
-    for (int link = 0; link < 4; link++) begin
-      for (int index = 0; index < 4; index++) begin
-        flushed_count = flushed_count + {4'd0, occupied[link][index]};
-      end
-    end
-    if (!window_close) begin
-      flushed_count = 5'd0;
-    end
-  end
-
   // LAYER ROUTER
-  // Every queued hit belongs to current_event, because a pulse empties the queues. No
-  // head is granted in the pulse cycle, so nothing of the closed event reaches a bank
-  // after its evt_open. The bank of a hit is decoded before its queue, to keep the
-  // arbiters short.
+  // Each queued hit keeps the event of the window that took it, so hits of a closed
+  // window drain to the banks behind its evt_open; the bank counts them against the
+  // closing event's budget of 15. The bank of a hit is decoded before its queue, to
+  // keep the arbiters short.
   logic [3:0][3:0]  request;
   logic [3:0][3:0]  grant;
   logic [3:0]       head_layer;
+  logic [3:0][3:0]  head_event;
   logic [3:0][13:0] head_x;
   logic [3:0][13:0] head_y;
 
   always_comb begin
     for (int link = 0; link < 4; link++) begin
+      head_event[link] = head_data[link][36:33];
       head_layer[link] = head_data[link][28];
       head_x[link] = head_data[link][27:14];
       head_y[link] = head_data[link][13:0];
@@ -152,7 +134,7 @@ module trex_hit_links (
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       for (int link = 0; link < 4; link++) begin
-        request[bank][link] = head_valid[link] && !pulse && head_data[link][29 + bank];
+        request[bank][link] = head_valid[link] && head_data[link][29 + bank];
       end
     end
   end
@@ -172,7 +154,7 @@ module trex_hit_links (
       .head_layer   (head_layer),
       .head_x       (head_x),
       .head_y       (head_y),
-      .event_number (current_event),
+      .head_event   (head_event),
       .fill_credit  (fill_credit[bank]),
       .grant        (grant[bank]),
       .fill_valid   (fill_valid[bank]),

@@ -2,17 +2,16 @@
 module trex_link_queue (
   input  logic        clk,
   input  logic        reset,
-  input  logic        flush,
   input  logic        push,
-  input  logic [32:0] push_data,   // bank (one-hot), local layer, x, y
+  input  logic [36:0] push_data,   // event, bank (one-hot), local layer, x, y
   input  logic        pop,
   output logic        head_valid,
-  output logic [32:0] head_data,
-  output logic        full,
-  output logic [3:0]  occupied     // one bit an entry, filled from entry 0
+  output logic [36:0] head_data,
+  output logic        full
 );
 
-  logic [32:0] entries [4];
+  logic [36:0] entries [4];
+  logic [3:0]  occupied;    // one bit an entry, filled from entry 0
   logic [3:0]  remaining;   // occupied after this cycle's pop
   logic [3:0]  target;      // entry that takes the pushed hit
 
@@ -22,14 +21,8 @@ module trex_link_queue (
 
   assign remaining = pop ? {1'b0, occupied[3:1]} : occupied;
 
-  // The pushed hit goes to the first entry left free, and to entry 0 after a flush.
-  always_comb begin
-    if (flush) begin
-      target = 4'b0001;
-    end else begin
-      target = ~remaining & {remaining[2:0], 1'b1};
-    end
-  end
+  // The pushed hit goes to the first entry left free.
+  assign target = ~remaining & {remaining[2:0], 1'b1};
 
   // ENTRIES
   always_ff @(posedge clk) begin
@@ -46,8 +39,6 @@ module trex_link_queue (
   always_ff @(posedge clk) begin
     if (reset) begin
       occupied <= 4'b0000;
-    end else if (flush) begin
-      occupied <= {3'b000, push};
     end else begin
       occupied <= remaining | (push ? target : 4'b0000);
     end

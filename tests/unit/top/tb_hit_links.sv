@@ -16,9 +16,6 @@ module tb_hit_links;
   logic [3:0]       evt_open_num;
   logic             window_open;
   logic [3:0]       window_number;
-  logic             window_close;
-  logic [3:0]       closed_number;
-  logic [4:0]       flushed_count;
   logic [2:0]       received_count;
   logic [2:0]       overflow_count;
 
@@ -56,8 +53,6 @@ module tb_hit_links;
   int    pulse_edges[$];
   int    received_total = 0;
   int    overflow_total = 0;
-  int    flushed_total = 0;
-  int    closed_events[$];
 
   // Credits the bench model of the banks owes back, per bank and layer.
   int  owed [4][2];
@@ -84,10 +79,6 @@ module tb_hit_links;
     end
     received_total += int'(received_count);
     overflow_total += int'(overflow_count);
-    flushed_total += int'(flushed_count);
-    if (window_close) begin
-      closed_events.push_back(int'(closed_number));
-    end
   end
 
   always @(negedge clk) begin
@@ -130,10 +121,8 @@ module tb_hit_links;
     open_numbers.delete();
     hit_edges.delete();
     pulse_edges.delete();
-    closed_events.delete();
     received_total = 0;
     overflow_total = 0;
-    flushed_total = 0;
   endtask
 
   initial begin
@@ -171,7 +160,6 @@ module tb_hit_links;
     expect_true(fill.edge_number == hit_edges[0] + 3, "a hit at a bank port three edges after the link");
     expect_true(fill.edge_number > open_edges[0], "evt_open reaches the bank before the event's first hit");
     expect_true(received_total == 1, "received count");
-    expect_true(closed_events.size() == 0, "the first event closes nothing");
     clear_records();
 
     // LAYER ROUTER
@@ -255,9 +243,10 @@ module tb_hit_links;
     idle(2);
     expect_true(overflow_total == 2, $sformatf("two overflows, counted %0d", overflow_total));
 
-    // FLUSH AT THE NEXT EVENT
-    // Everything still queued is dropped and counted for the closed event. Link 1 and
-    // link 3 hold one hit each, link 2 four. A hit two cycles before hit_evt still leaves.
+    // DRAIN AT THE NEXT EVENT
+    // Everything still queued drains behind the next hit_evt with the closed event's
+    // number. Link 1 and link 3 hold one hit each, link 2 four, and link 0 takes one
+    // two cycles before hit_evt.
     fills.delete();
     words = '0;
     words[0] = hit_word(1, 77, 0);
@@ -266,10 +255,11 @@ module tb_hit_links;
     cycle(4'b0000, words, 1'b1, 6);
     automatic_credit = 1'b1;
     idle(8);
-    expect_true(closed_events.size() == 1 && closed_events[0] == 5, "hit_evt closes event 5");
-    expect_true(flushed_total == 6, $sformatf("six hits flushed, counted %0d", flushed_total));
-    expect_true(fills.size() == 1 && fills[0].bank == 0 && fills[0].layer == 1'b1, "only the old hit already granted reaches a bank");
-    expect_true(fills.size() == 1 && fills[0].event_number == 4'd5 && fills[0].edge_number < open_edges[0], "and it arrives before evt_open");
+    expect_true(fills.size() == 7, $sformatf("all seven queued hits reach a bank, counted %0d", fills.size()));
+    foreach (fills[index]) begin
+      expect_true(fills[index].event_number == 4'd5, "a drained hit keeps event 5");
+    end
+    expect_true(overflow_total == 2, "nothing more is dropped");
     clear_records();
     words = '0;
     words[0] = hit_word(0, 55, 0);
@@ -279,13 +269,14 @@ module tb_hit_links;
     clear_records();
 
     // OLD HITS IN THE PULSE CYCLE
-    // A hit one cycle before hit_evt is flushed, one with hit_evt is kept.
+    // A hit one cycle before hit_evt belongs to the closing event, one with hit_evt to
+    // the new event, and both reach the bank.
     words = {4{hit_word(7, 1, 2)}};
     cycle(4'b0001, words);
     cycle(4'b0010, words, 1'b1, 7);
     idle(6);
-    expect_true(fills.size() == 1 && fills[0].event_number == 4'd7, "only the hit taken with hit_evt passes");
-    expect_true(flushed_total == 1 && received_total == 2, "one flushed, two received");
+    expect_true(fills.size() == 2 && fills[0].event_number == 4'd6 && fills[1].event_number == 4'd7, "the old hit keeps event 6, the new one takes 7");
+    expect_true(received_total == 2 && overflow_total == 0, "two received, none dropped");
     clear_records();
 
     // RESET IN MID-TRAFFIC

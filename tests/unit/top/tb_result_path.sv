@@ -18,9 +18,6 @@ module tb_result_path;
   logic [3:0]       evt_open_num;
   logic             window_open;
   logic [3:0]       window_number;
-  logic             window_close;
-  logic [3:0]       closed_number;
-  logic [4:0]       flushed_count;
   logic [2:0]       received_count;
   logic [2:0]       overflow_count;
 
@@ -189,7 +186,7 @@ module tb_result_path;
 
     // EVENT 2
     // 10 hits pass. Bank 3 takes 16 hits of layer 6 on its credits, 4 more wait in
-    // link 0's queue, and 2 are dropped there. The next hit_evt flushes the 4.
+    // link 0's queue, and 2 are dropped there. The 4 drain once credits return.
     pulse(2);
     hits(5, 1, 4'b0011);
     bank_credits = 1'b0;
@@ -204,7 +201,7 @@ module tb_result_path;
     send({2'b01, 94'd77});
     idle(8);
     expect_true(received_records.size() == 2, "two records");
-    expect_true(received_records[0] == expected_status(2, 32, 6 + 12, 10, 5, 1, 0), $sformatf("status of event 2: %h", received_records[0]));
+    expect_true(received_records[0] == expected_status(2, 32, 2 + 12, 10, 5, 1, 0), $sformatf("status of event 2: %h", received_records[0]));
     expect_true(received_records[1] == {2'b01, 94'd77}, "a late record passes unchanged");
     received_records.delete();
 
