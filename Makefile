@@ -96,14 +96,24 @@ signoff-%:
 design-check:
 	signoff run signoff/trex.toml --only lock,design
 
+# The sources alone: the bench, its coverage and its mutants.
 bench-check:
-	signoff run signoff/trex.toml --only lock,design,bench
+	signoff run signoff/trex.toml --only lock,design,bench,coverage,mutants
 
 lock:
 	signoff lock
 
 # TESTS
 -include tests/tests.mk
+
+# The project's own tests beside the sign-off bench: the gate access of every bank and
+# the unit tests of each level.
+test: access unit-tests
+
+unit-tests:
+	bash tests/unit/top/run.sh
+	bash tests/unit/bank/run.sh
+	bash tests/unit/engine/run.sh
 
 # CI
 ci:
@@ -112,4 +122,4 @@ ci:
 FORCE:
 
 .PRECIOUS: build/synth/%/synth.v build/synth/%/inputs.stamp build/pnr-%/4_place.def build/pnr-%/4_place.v
-.PHONY: all synth synthesis-record early signoff design-check bench-check lock ci FORCE
+.PHONY: all synth synthesis-record early signoff design-check bench-check lock test unit-tests ci FORCE

@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 
 steps=(
   "bench-check"
+  "test"
   "synth"
   "pnr-place-bank"
   "placement-check-bank"
