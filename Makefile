@@ -108,7 +108,15 @@ lock:
 
 # The project's own tests beside the sign-off bench: the gate access of every bank and
 # the unit tests of each level.
-test: access unit-tests
+test: access unit-tests reset-check
+
+# Four-state simulation from an unknown start: no control output of any level may be
+# unknown once the reset has acted.
+reset-check:
+	mkdir -p build/reset-check
+	$(call rtl,trex) && $(call simulate,trex_reset_tb,tests/reset/trex_reset_tb.sv $$files tb/models/*.sv,) > build/reset-check/run.log 2>&1 \
+	  || { tail -n 20 build/reset-check/run.log; exit 1; }
+	tail -n 2 build/reset-check/run.log
 
 unit-tests:
 	bash tests/unit/top/run.sh
@@ -122,4 +130,4 @@ ci:
 FORCE:
 
 .PRECIOUS: build/synth/%/synth.v build/synth/%/inputs.stamp build/pnr-%/4_place.def build/pnr-%/4_place.v
-.PHONY: all synth synthesis-record early signoff design-check bench-check lock test unit-tests ci FORCE
+.PHONY: all synth synthesis-record early signoff design-check bench-check lock test unit-tests reset-check ci FORCE
