@@ -132,8 +132,12 @@ build/pnr-%/7_abstract.stamp: build/pnr-%/6_final.odb flow/abstract.tcl
 	touch $@
 
 runs/placement-%.png: build/pnr-%/4_place.def flow/image.tcl
-	$(pnr_env) QT_QPA_PLATFORM=offscreen $(OPENROAD_GUI) -exit flow/image.tcl > build/pnr-$*/4_place_image.log 2>&1 \
-	  || { tail -n 30 build/pnr-$*/4_place_image.log; exit 1; }
+	$(pnr_env) LAYOUT_STAGE=4_place PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD_GUI) -exit flow/image.tcl \
+	  > build/pnr-$*/4_place_image.log 2>&1 || { tail -n 30 build/pnr-$*/4_place_image.log; exit 1; }
+
+runs/route-%.png: build/pnr-%/6_final.def flow/image.tcl
+	$(pnr_env) LAYOUT_STAGE=6_final PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD_GUI) -exit flow/image.tcl \
+	  > build/pnr-$*/6_final_image.log 2>&1 || { tail -n 30 build/pnr-$*/6_final_image.log; exit 1; }
 
 pnr-floorplan-%: build/pnr-%/3_pdn.odb ;
 
@@ -145,7 +149,7 @@ pnr-cts-%: build/pnr-%/5_cts.odb ;
 
 pnr-route-%: build/pnr-%/6_final.odb build/pnr-%/6_final.gds ;
 
-pnr-images: $(foreach level,bank engine top,runs/placement-$(level).png)
+pnr-images: $(foreach level,bank engine top,runs/placement-$(level).png runs/route-$(level).png)
 
 # CHECKS
 # CI places the bank alone; each placed level has a check of its own.

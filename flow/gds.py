@@ -16,13 +16,15 @@ config.read_lef_with_def = False
 
 # CELL LAYOUTS
 # Cells and partitions that have a GDS are placed as instances of it. An SRAM has none
-# and keeps its LEF pins, which sign-off takes as a black box.
-libraries = []
+# and keeps its LEF pins, which sign-off takes as a black box. The GDS files go into one
+# library, where a partition's copy of a standard cell gives way to the kit's, so that
+# each cell stands once and under its own name.
+library = pya.Layout()
+merge = pya.LoadLayoutOptions()
+merge.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for path in gds.split():
-    library = pya.Layout()
-    library.read(path)
-    libraries.append(library)
-config.macro_layouts = libraries
+    library.read(path, merge)
+config.macro_layouts = [library]
 
 layout = pya.Layout()
 layout.read(layout_def, options)

@@ -15,11 +15,11 @@ if {$level eq "top"} {
   read_lef $views/pnr-bank/trex_bank.lef
   read_lef $views/pnr-engine/trex_engine.lef
 }
-read_def $results/4_place.def
+read_def $results/$::env(LAYOUT_STAGE).def
 
 # PICTURE
 # Supply straps hide the cells, so only rails and pins are drawn with the placement.
 save_image -resolution 0.22 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  runs/placement-$level.png
+  $::env(PICTURE)

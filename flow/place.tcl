@@ -17,6 +17,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own, so that its load and drive are the
+# buffer's, whatever the logic behind it becomes.
+buffer_ports -inputs -outputs
+
 # SCAN CHAINS
 # A chain whose scan_out the netlist holds low by a tie, straight or through a port
 # buffer, takes this level's flops; a chain that the netlist runs through the partitions

@@ -84,7 +84,11 @@ write_spef $results/6_final.spef
 foreach view $corners {
   read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $view] : {}}] $results/6_final.spef
 }
-summarize "routed, extracted"
+summarize "routed, extracted, flow"
+
+# The functional constraints hold scan_en low, as sign-off's first mode does.
+read_sdc $::env(FUNC_SDC_FILE)
+summarize "routed, extracted, func"
 set report $results/6_route.rpt
 file delete $report
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
