@@ -310,6 +310,9 @@ def run_jitter():
         run.pulse(edge, event)
         if position < len(gaps) - 1:
             run.plan_hits(edge)
+            # a new DZ[0] for event 0, which its tracks must wait for the gate pulse to see
+            if event == 0:
+                run.config(edge + 30, 0x00, 0x1100)
             run.tracks(edge + 40, event, 24, figure=True)
         if position < len(gaps):
             edge += gaps[position]
