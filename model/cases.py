@@ -101,9 +101,10 @@ class Run:
     # HITS
 
     def plan_hits(self, open_edge, first=8, last=-24, background=96,
-                  weights=(0.25, 0.35, 0.2, 0.2), burst_layer=None, flood=None):
+                  weights=(0.25, 0.35, 0.2, 0.2), burst_layer=None, flood=None, rush=None):
         self.hit_plans[open_edge] = dict(first=first, last=last, background=background,
-                                         weights=weights, burst_layer=burst_layer, flood=flood)
+                                         weights=weights, burst_layer=burst_layer, flood=flood,
+                                         rush=rush)
 
     def add_hit(self, edge, link, layer, x, y, window_check=True):
         if window_check and not self.slots.free(edge, link, layer):
@@ -159,6 +160,18 @@ class Run:
             for edge in range(window.close_edge - 1 - flood_count, window.close_edge - 1):
                 self.slots.take(edge, edge % 2, flood_layer)
                 flood_slots.append((edge, edge % 2))
+        # rush: one aimed hit a track, to one layer on every edge from links 0 and 1,
+        # while its bank takes nothing else, so the layer queue backs up without a drop
+        rush_layer = None
+        rush_slots = []
+        if plan["rush"] is not None:
+            rush_layer, rush_offset = plan["rush"]
+            start = window.open_edge + rush_offset
+            for position in range(len(tracks)):
+                self.slots.take(start + position, position % 2, rush_layer)
+                rush_slots.append((start + position, position % 2))
+            for edge in range(start - 2, start + 2 * len(tracks) + 12):
+                self.slots.bank_count[(edge, rush_layer // 2)] = 2
         burst_layer = plan["burst_layer"]
         burst_slots = []
         if burst_layer is not None:
@@ -172,7 +185,7 @@ class Run:
             for index, sure, unsure in tracks:
                 prediction = stimulus.predict_layer(states[index], registers, layer)
                 predictions[index] = prediction
-                if layer in unsure or burst_layer == layer:
+                if layer in unsure or layer in (burst_layer, rush_layer):
                     forbidden.add(kalman.bin_of(prediction[0].p, prediction[1].p))
 
             flood_hits = []
@@ -191,6 +204,7 @@ class Run:
             # aimed hits
             layer_hits = []
             burst_hits = []
+            rush_hits = []
             for index, sure, unsure in tracks:
                 prediction = predictions[index]
                 bin_index = kalman.bin_of(prediction[0].p, prediction[1].p)
@@ -203,6 +217,9 @@ class Run:
                 if burst_layer == layer:
                     hit = stimulus.aimed_hits(rng, prediction, registers, layer, "pass")[0]
                     burst_hits.append(hit)
+                    continue
+                if rush_layer == layer:
+                    rush_hits.append(stimulus.aimed_hits(rng, prediction, registers, layer, "pass")[0])
                     continue
                 mode = stimulus.choose_mode(rng, plan["weights"])
                 for hit in stimulus.aimed_hits(rng, prediction, registers, layer, mode):
@@ -222,6 +239,8 @@ class Run:
             for x, y in layer_hits:
                 edge, link = self.slots.place(layer, first, last)
                 placed.append(tm.Hit(edge, link, layer, x, y, reserved=rng.getrandbits(1)))
+            for hit, (edge, link) in zip(rush_hits, rush_slots):
+                placed.append(tm.Hit(edge, link, layer, hit[0], hit[1], reserved=rng.getrandbits(1)))
             if len(burst_hits) > len(burst_slots):
                 raise tm.ModelError(f"{scenario.name}: more burst tracks than burst slots")
             for order, (hit, (edge, link)) in enumerate(zip(burst_hits, burst_slots)):
@@ -290,6 +309,12 @@ def run_burst():
             elif event == 5:
                 run.plan_hits(edge, last=-60, flood=(6, 48))
                 run.tracks(edge + 40, event, 20)
+            elif event == 2:
+                run.plan_hits(edge, rush=(1, 150))
+                run.tracks(edge + 40, event, 24)
+            elif event == 4:
+                run.plan_hits(edge, rush=(6, 220))
+                run.tracks(edge + 40, event, 24)
             else:
                 run.plan_hits(edge)
                 run.tracks(edge + 40, event, 24)
