@@ -32,5 +32,9 @@ layout.read(layout_def, options)
 top = layout.top_cells()
 if len(top) != 1:
     raise SystemExit(f"gds: {len(top)} top cells, {[cell.name for cell in top]}")
-layout.write(out)
+# No time stamps, so that the same layout streams to the same bytes and a sign-off run
+# of a partition stays valid for the top.
+saving = pya.SaveLayoutOptions()
+saving.gds2_write_timestamps = False
+layout.write(out, saving)
 print(f"gds: {top[0].name}, {layout.cells()} cells, written to {out}")
