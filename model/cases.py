@@ -440,19 +440,36 @@ def run_overrun():
     return run
 
 
+def full_bin_hits(event, layer, count):
+    """A hook that puts count hits into bin 0 of a layer in the window of an event, which
+    no track visits, so all but four are dropped as full."""
+
+    def hook(run, windows, gating):
+        window = [item for item in windows if item.number == event][-1]
+        for position in range(count):
+            edge, link = run.slots.place(layer, window.open_edge + 60, window.open_edge + 300)
+            run.scenario.hits.append(tm.Hit(edge, link, layer, 100 + 37 * position,
+                                            200 + 41 * position,
+                                            reserved=run.rng.getrandbits(1)))
+
+    return hook
+
+
 def run_deadline():
-    run = Run("deadline", 1111, 100 + 6 * PERIOD + 520)
+    run = Run("deadline", 1111, 100 + 9 * PERIOD + 520)
     standard_config(run, 20)
-    for position, event in enumerate(range(1, 8)):
+    for position, event in enumerate(range(1, 11)):
         edge = 100 + position * PERIOD
         run.pulse(edge, event)
-        if event <= 6:
+        if event <= 9:
             run.plan_hits(edge)
 
     def close(event):
         return 100 + event * PERIOD
 
     run.tracks(140, 1, 24)
+    # a packet right after a calm close reaches the events after the closed one only
+    run.config(close(2) + 14, 0x02, 0x1300)
     # arriving during the event's own gating, against the first-step deadline at +258
     run.tracks(close(2) + 120, 2, 6, latest=close(2) + 140)
     run.tracks(close(2) + 200, 2, 6, latest=close(2) + 220)
@@ -465,6 +482,15 @@ def run_deadline():
     run.tracks(close(4) + 320, 4, 6, latest=close(4) + 330)
     run.tracks(close(4) + 340, 5, 24)
     run.tracks(close(5) + 20, 6, 24)
+    # three more packets right after a calm close, each ahead of the closed event's tracks
+    for event, address, value in ((7, 0x00, 0x1080), (8, 0x03, 0x0F00), (9, 0x05, 0x1500)):
+        run.config(close(event) + 14, address, value)
+        run.tracks(close(event) + (200 if event == 7 else 20), event, 12)
+    # event 7 has full bins in layer 4, and its results stall at res_out until its status
+    # record is read after H(9), where the reopening of its buffer reports event 7 no more
+    run.hooks.append(full_bin_hits(7, 4, 6))
+    run.ready(close(8) - 40, 0)
+    run.ready(close(8) + 30, 1)
     return run
 
 
