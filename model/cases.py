@@ -160,6 +160,10 @@ class Run:
             for edge in range(window.close_edge - 1 - flood_count, window.close_edge - 1):
                 self.slots.take(edge, edge % 2, flood_layer)
                 flood_slots.append((edge, edge % 2))
+            # no other hit reaches the flood's bank around it, so that a flood drops the
+            # same hits wherever it is repeated
+            for edge in range(window.close_edge - flood_count - 24, window.close_edge + 40):
+                self.slots.bank_count[(edge, flood_layer // 2)] = 2
         # rush: one aimed hit a track, to one layer on every edge from links 0 and 1,
         # while its bank takes nothing else, so the layer queue backs up without a drop
         rush_layer = None
@@ -287,14 +291,14 @@ def run_workload():
 
 
 def run_burst():
-    run = Run("burst", 202, 100 + 7 * PERIOD + 200)
+    run = Run("burst", 202, 100 + 7 * PERIOD + 520)
     standard_config(run, 20)
     events = range(1, 9)
     for position, event in enumerate(events):
         edge = 100 + position * PERIOD
         burst = event == 3
-        run.pulse(edge, event, burst=burst or event == 5)
-        if event <= 6:
+        run.pulse(edge, event, burst=burst or event in (5, 7))
+        if event <= 7:
             if burst:
                 run.plan_hits(edge, burst_layer=5)
                 seeds = []
@@ -306,8 +310,9 @@ def run_burst():
                                   bin_y * 4096 + run.rng.randint(1200, 2900),
                                   run.rng.randint(-200, 200) & 0xFFFF))
                 run.tracks(edge + 40, event, 20, seeds=seeds)
-            elif event == 5:
-                run.plan_hits(edge, last=-60, flood=(6, 48))
+            elif event in (5, 7):
+                # the same flood on both layers of bank 3
+                run.plan_hits(edge, last=-60, flood=(6 if event == 5 else 7, 48))
                 run.tracks(edge + 40, event, 20)
             elif event == 2:
                 run.plan_hits(edge, rush=(1, 150))
@@ -318,6 +323,7 @@ def run_burst():
             else:
                 run.plan_hits(edge)
                 run.tracks(edge + 40, event, 24)
+    run.scenario.twins.append((100 + 4 * PERIOD, 100 + 6 * PERIOD))
     burst_close = 100 + 3 * PERIOD
     calm_close = 100 + 2 * PERIOD
     run.scenario.settings.update(burst_close=burst_close, calm_close=calm_close,

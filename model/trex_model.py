@@ -23,6 +23,7 @@ FLAG_ALT_LATE = 0x01        # the alternate record is the track returned late
 FLAG_ALT_BURST = 0x02       # the alternate record has the burst hit dropped
 FLAG_FIGURE = 0x04          # counts toward the workload figures
 FLAG_XBAR_SEEN = 0x08       # crossbar drops equal the burst alternates seen
+FLAG_TWIN = 0x10            # crossbar drops equal those of the status named as its twin
 
 NO_INDEX = 0xFFFF
 
@@ -138,6 +139,7 @@ class Scenario:
     ready: list = field(default_factory=list)       # (edge, level) changes, high at start
     burst_events: set = field(default_factory=set)  # pulse edges that open an event with a burst
     settings: dict = field(default_factory=dict)    # run words for the bench
+    twins: list = field(default_factory=list)       # pulse edges of two windows with one flood
 
 
 class ModelError(Exception):
@@ -779,6 +781,25 @@ def evaluate(scenario):
         entries[status_index[window.serial]] = Expected(2, flags, NO_INDEX, NO_INDEX,
                                                         window.serial, low, high,
                                                         note=f"status event {window.number}")
+    # TWIN FLOODS
+    # Two floods that arrive alike in their windows, on the two layers of one bank, must
+    # lose the same number of hits, since the two layer queues are one design.
+    for first_edge, second_edge in scenario.twins:
+        pair = [window for window in windows if window.open_edge in (first_edge, second_edge)]
+        if len(pair) != 2 or any(window.serial not in status_index for window in pair):
+            raise ModelError(f"{scenario.name}: twin floods at {first_edge} and {second_edge} "
+                             "lack a window or a status record")
+        shapes = [sorted((hit.edge - window.close_edge, hit.link) for hit in window.flood_hits)
+                  for window in pair]
+        layers = [{hit.layer for hit in window.flood_hits} for window in pair]
+        if (shapes[0] != shapes[1] or len(layers[0]) != 1 or len(layers[1]) != 1
+                or min(layers[0]) // 2 != min(layers[1]) // 2 or layers[0] == layers[1]):
+            raise ModelError(f"{scenario.name}: twin floods at {first_edge} and {second_edge} "
+                             "differ")
+        later = entries[status_index[pair[1].serial]]
+        later.flags |= FLAG_TWIN
+        later.after = status_index[pair[0].serial]
+
     entries.extend(results)
 
     # TRACK NUMBERS
