@@ -22,6 +22,7 @@ module trex_tb;
   localparam logic [7:0] FLAG_ALT_BURST = 8'h02;
   localparam logic [7:0] FLAG_FIGURE    = 8'h04;
   localparam logic [7:0] FLAG_XBAR_SEEN = 8'h08;
+  localparam logic [7:0] FLAG_TWIN      = 8'h10;
 
   // CASE FILES
   logic [31:0]  run_words      [0:15];
@@ -265,6 +266,7 @@ module trex_tb;
     int found;
     int late_seen;
     int burst_dropped;
+    int twin;
     logic [95:0] low;
     logic [95:0] high;
     string name;
@@ -319,6 +321,16 @@ module trex_tb;
                   int'(record[77:66]), burst_dropped, burst_dropped);
       $display("%s burst: %0d of the burst hits dropped at the crossbar", test_name,
                record[77:66]);
+    end
+    if ((entry_flags(found) & FLAG_TWIN) != 0) begin
+      twin = entry_after(found);
+      if (!matched[twin]) begin
+        mismatch($sformatf("%s came before the %s", name, describe(entry_primary(twin))));
+      end else begin
+        check_range(name, $sformatf("crossbar drops against the same flood in the %s",
+                                    describe(entry_primary(twin))),
+                    int'(record[77:66]), int'(received[twin][77:66]), int'(received[twin][77:66]));
+      end
     end
     if (record[39:0] != 40'd0) begin
       mismatch($sformatf("%s reserved bits expected 0 got %h", name, record[39:0]));
