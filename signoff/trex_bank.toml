@@ -28,3 +28,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the functional flops after the floorplan, and placement stitches the chains"
+
+[[allow]]
+what = "unread_input"
+names = ["evt_gate_num[1]", "evt_gate_num[2]", "evt_gate_num[3]"]
+reason = "a bank picks the event's copy of its cuts by bit 0 of the event number alone; the gate bus carries the whole number because the engine, on the same bus, needs it"
