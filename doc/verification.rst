@@ -62,7 +62,9 @@ an event's status waits for ``H(N+1)`` plus         258        426
 Cases are built so that these bounds never change an outcome: tracks, hits, packets and
 pulses stay tens of cycles away from the edges that matter, except where a case is about
 that edge. Except in the burst run, each layer gets at most one hit in any two edges and
-a bank at most two hits in one edge, so no queue depth of the design can drop a hit. A
+a bank at most two hits in one edge, so no queue depth of the design can drop a hit. The
+rushes of the burst run send one hit an edge to a single layer while its bank takes
+nothing else, so only the bank's layer queue backs up, to 12 of its 16 entries. A
 layer step whose buffer check may fall on either side of a reopening reads a bin that the
 generator leaves empty, so the track's state is the same either way. Stale layers that
 are certain get trap hits in the buffer's new event, which a step gated against the wrong
@@ -84,13 +86,13 @@ Runs
      - R1, R8
      - the throughput figures and their limits
    * - ``burst``
-     - 6 events; 20 hits to layer 5 in the last 10 edges of window 3, each in the bin of one of 20 tracks; 48 hits to layer 6 at one an edge in the last 48 edges of window 5, in bins that no track visits
+     - 7 events; a rush of 24 aimed hits, one an edge, to layer 1 in window 2 and to layer 6 in window 4; 20 hits to layer 5 in the last 10 edges of window 3, each in the bin of one of 20 tracks; 48 hits to layer 6 at one an edge in the last 48 edges of window 5, in bins that no track visits, and the same flood to layer 7 in window 7
      - R1
-     - crossbar drops against the burst hits missing from results; kept hits at most 15 plus those written before the close; first issue after the burst at most 40 cycles later than after a calm window; every other field exact
+     - every rush hit kept and found; crossbar drops against the burst hits missing from results; kept hits at most 15 plus those written before the close; the two floods drop the same number; first issue after the burst at most 40 cycles later than after a calm window; every other field exact
    * - ``jitter``
-     - 8 events of 24 tracks with ``hit_evt`` spacing of 424, 432, 436, 428 and 440 cycles, event numbers wrapping from 15 to 0
+     - 8 events of 24 tracks with ``hit_evt`` spacing of 424, 432, 436, 428 and 440 cycles, event numbers wrapping from 15 to 0; a new ``DZ[0]`` just before the tracks of event 0
      - R2
-     - every track unflagged, no early or missing pulse, the throughput figures
+     - every track unflagged, no early or missing pulse, the throughput figures; event 0 steps with the new distance only after its gate pulse
    * - ``reuse``
      - four hits in one bin read back, a fifth and sixth dropped, equal chi from consecutive edges and from two links in one edge, two failing hits in bin 0, the bin reused two and four events later
      - R3
@@ -108,9 +110,9 @@ Runs
      - R5
      - two late tracks in the 26-track event; in the stalled event every track stepped or late, and its late count equal to the late results before it; every other event exact
    * - ``deadline``
-     - tracks arriving 120, 200, 300 and 380 cycles after ``H(N+1)``, and the rest of a full event after the deadline
-     - S3
-     - admitted before ``H(N+1) + 258``, late after it, the next event complete
+     - tracks arriving 120, 200, 300 and 380 cycles after ``H(N+1)``, and the rest of a full event after the deadline; a packet 14 cycles after the calm close of windows 2, 7, 8 and 9, ahead of the closed event's own tracks; six hits in one bin of layer 4 in window 7, and ``res_out_ready`` low from 40 cycles before ``H(9)`` to 30 after it
+     - S3, R6
+     - admitted before ``H(N+1) + 258``, late after it, the next event complete; each packet reaches the events after the closed one only; the status of event 7, read after ``H(9)``, counts its full-bin drops once
    * - ``config``
      - packets in the middle of window 3 and 30 cycles before the end of window 4, unlisted addresses, discarded word types, a packet right behind a track
      - R6, S1
@@ -153,6 +155,9 @@ run              rule
                  records, with or without that hit; the status record's crossbar drops
                  equal the number that came without it; the crossbar drops of the
                  48-hit flood lie between 9 and 48, since no track shows which were kept
+``burst``        the flood of window 7 drops as many hits at the crossbar as the same
+                 flood of window 5 on the other layer of bank 3, since the two layer
+                 queues are one design and see the same traffic
 ``overrun``      six tracks of the stalled event match either their stepped record or
                  the late one, and the event's late count equals the late results
                  received before its status record
@@ -203,10 +208,11 @@ file             bits  fields
 ================ ===== =================================================================
 
 Expected flags are 01 (the alternate is the late record), 02 (the alternate lacks the
-burst hit), 04 (counts toward the figures) and 08 (crossbar drops follow the burst
-records). Stamps in expected results are zero, since they are checked by rule. Edges
-count rising clock edges from the start of the run, and every input is driven half a
-period before the edge that samples it.
+burst hit), 04 (counts toward the figures), 08 (crossbar drops follow the burst
+records) and 10 (crossbar drops equal those of the status record that the "must follow"
+field names, whose flood this one repeats). Stamps in expected results are zero, since
+they are checked by rule. Edges count rising clock edges from the start of the run, and
+every input is driven half a period before the edge that samples it.
 
 Access test
 -----------
@@ -264,25 +270,100 @@ or checked the field by rule:
   next regular one, because each pulse is checked against the one before it.
 - The bench never sends a track of the event now gating when that event has not been
   filled since a reset, since its outcome is not specified.
+- The interface does not say what a ``hit_evt`` does that repeats the number of the
+  window it closes. The counters of a status record are kept by event number, and
+  which of the two windows a track of that number gates against is not stated. The
+  design gates each number once a window, so the tracks of the second window are
+  returned late, and the status record of the first window counts the hits of the
+  second. No run repeats a number.
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over the whole RTL and 20 more in control
+logic, and counts one as caught when some run fails or hangs with it. Its first pass on
+the present RTL left eight survivors. Six of them change what leaves ``res_out``, and a
+run now catches each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - mutant
+     - what it changes at the ports
+     - caught by
+   * - ``trex_clock_gate.sv:9``, entry 0 of the layer 1 queue of ``u_bank0``, enable
+       stuck at 1
+     - the entry reloads from the fill port on every edge, so a hit that waits in it
+       takes the coordinates of a later hit and its own track misses it
+     - ``burst``, the rush of window 2
+   * - ``trex_bank_fill.sv:149``, layer 0 of ``u_bank0``, ``added != removed`` inverted
+     - the live count of a buffer falls by one on every idle edge, so the close waits
+       until it passes zero and the gate pulse comes up to 31 cycles late
+     - ``deadline``, the packet after the close of window 2 reaches event 2
+   * - ``trex_bank_events.sv:77``, ``u_bank2``, ``filling[1]`` inverted in ``report_new``
+     - the open of every odd window reports the event that held buffer 1 before, so its
+       drops count twice in a status record read after that open
+     - ``deadline``, the status of event 7 (5 full-bin drops against 3)
+   * - ``trex_bank_fill.sv:161``, layer 1 of ``u_bank3``, bit 0 of the close budget stuck
+       at 0
+     - the close keeps 14 hits instead of 15
+     - ``burst``, the flood of window 7 (10 drops against 9 in window 5)
+   * - ``trex_event_gate.sv:42`` as reported, in the netlist the enable that clears the
+       bank 0 bit of the mask of event 7, inverted
+     - the bit is cleared in every cycle but the pulse of event 7, so the gate pulse of
+       event 7 comes only where bank 0 reports it in the same cycle as the last bank
+     - ``burst``, the flood of window 7 makes bank 3 report 29 cycles after bank 0, and
+       the tracks of event 7 come back late
+   * - ``trex_engine_events.sv:48``, ``gate`` inverted in ``gate_seen`` at an open
+     - with event 0 closing, the engine counts it as gated at the open, before its gate
+       pulse, so its first steps use the copy of event 14
+     - ``jitter``, the new ``DZ[0]`` of event 0
+
+Survivors
+~~~~~~~~~
+
+Two mutants change nothing that a run can judge against the interface document, and we
+leave them. They are ``trex_event_gate.sv:48`` with ``window_open`` inverted, and with
+``window_open`` stuck at 1, in the term that clears ``done_mask``. Both clear the mask of
+the event now filling all through its window instead of only at its pulse. A bank
+reports the event now filling only when ``hit_evt`` repeats the number of the window
+that it closes, which the interface leaves open (see the choices above). A scratch case
+with pulses of events 3, 4, 4 and 5 shows the difference: the design returns the six
+tracks of event 4 late, and both mutants step them against the second window of event
+4. Design and mutants alike send the status record of the first window with the hits of
+the second counted so far (101 against its own 40), since the counters are kept by
+event number.
+
+The clock gate mutant above looked like a power-only change, but the entry's flops hold
+a queued hit, so a reload in every cycle loses it.
 
 Last run
 --------
 
-At commit a8be725 the access test passes (14 cycles at every bank) and nine of the
-eleven bench runs pass, also under the sign-off command's bench check. Two fail, both
-from one cause: tracks reach the engine's slots more slowly than one every 2 cycles.
+We ran the checks below on the RTL of commit f00a377 with the runs as this note
+describes them.
 
-- ``workload``: the first round of an event issues at 0, 2, 6, 8, 12, 14, 18, 20, 28,
-  34, 40 and 46 cycles instead of every 2, so an event spans 406 cycles and
-  ``cycles_per_step`` is 2.125 against 2. Every record matches the model.
-- ``jitter``: the same delay pushes the eighth step of track 95, the last of event 15,
-  past the reopening of its buffer in a 424-cycle window. Its record comes back with
-  kind 10 instead of 00 and hit mask 01111110 instead of 11111110, so
-  ``tracks_per_event`` is 23 and ``cycles_per_step`` 2.185.
+========================== ===============================================================
+check                      result
+========================== ===============================================================
+``make bench``             all 11 runs pass, 1.3 s together
+``make access``            14 cycles at every bank
+sign-off bench             14 of 14 items, 1.1 s of simulation; ``cycles_per_step`` 2,
+                           ``step_gap_max`` 24, ``tracks_per_event`` 24
+sign-off mutants           30 of 30 caught over all modules, 18 of 20 in control logic
+sign-off gatesim           22 of 22 items, every run from three random starts and from all
+                           ones on the top's synthesized and final netlists
+sign-off coverage          97.9% of lines and 95.5% of branches
+========================== ===============================================================
 
-Line coverage over the runs leaves three groups of RTL unreached: the banks' drops of
-hits beyond 15 in a layer queue (the top drops them at the crossbar first, even in the
-48-hit flood), the second report slot of the banks' event close, and a few clamps that
-the step arithmetic cannot reach (a negative ``c01`` or ``c00`` sum, a position above
-65535 after an update). Gate-level runs and the sign-off coverage and mutant checks have
-not been run here.
+The top's netlists at gate level were ``build/synth/trex/synth.v`` (synthesized from the
+RTL of f00a377) and the netlist of the top's routed DEF. They hold the top alone, and the
+sign-off configuration gives no netlist for the engine and the bank, so the partitions ran
+from their RTL. Their own netlists have not been simulated.
+
+Coverage leaves four groups of RTL unreached: the saturation of the drop and hit
+counters, the second report slot of the banks' event close and the second entry of the
+top's report queue (both need two events closing at once), drops at the crossbar in the
+pulse cycle itself, and a few clamps that the step arithmetic cannot reach (a negative
+``c01`` or ``c00`` sum, a position above 65535 after an update).
