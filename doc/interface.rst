@@ -163,6 +163,11 @@ cycles is counted as early; where 440 cycles pass with no pulse, one missing pul
 counted, and another for every further 432 cycles. Either way the pulse that does
 arrive opens its window, and none is made up.
 
+The track source must give every window a number different from the one before it.
+A pulse that repeats the number of the window it closes is not an error that the design
+detects: the tracks of that number are returned late, and the status record of that
+number counts the hits of both windows, since the counters are kept by event number.
+
 Event N is filled during window N and gated during window N+1. Hits of event N still
 in the crossbar's link queues at ``H(N+1)`` drain to their banks behind the window's
 end, and each bank writes at most 15 more hits of event N from each of its layer
