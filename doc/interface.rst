@@ -163,7 +163,7 @@ cycles is counted as early; where 440 cycles pass with no pulse, one missing pul
 counted, and another for every further 432 cycles. Either way the pulse that does
 arrive opens its window, and none is made up.
 
-The track source must give every window a number different from the one before it.
+The source of ``hit_evt`` must give every window a number different from the one before it.
 A pulse that repeats the number of the window it closes is not an error that the design
 detects: the tracks of that number are returned late, and the status record of that
 number counts the hits of both windows, since the counters are kept by event number.
