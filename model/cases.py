@@ -655,6 +655,17 @@ def reuse_hits(run, windows, gating):
     for position, (dx, dy) in enumerate([(40, 0), (-24, 24), (8, -8), (0, 56)]):
         run.add_hit(opens[4] + 30 + 10 * position, position, 3, *offset_hit(target, dx, dy))
 
+    # the last edge of the first window after reset, on an even event: its close must
+    # still write the hit, although no close has loaded the layer's budget before
+    target = prediction("closing", 0)
+    run.add_hit(opens[1] - 1, 2, 0, *offset_hit(target, 8, -12))
+
+    # a hit of event 7 seen again by event 9 in the same buffer would be a stale word;
+    # a hit of event 10 to the same bin of the other buffer must not bring it back
+    target = prediction("row", 0)
+    run.add_hit(opens[1] + 80, 3, 0, *offset_hit(target, -8, 12))
+    run.add_hit(opens[4] + 4, 0, 0, *offset_hit(target, 20, -16))
+
 
 def run_reuse():
     run = Run("reuse", 1010, 100 + 5 * PERIOD + 520)
@@ -665,13 +676,16 @@ def run_reuse():
         "consecutive": (2 * 4096 + 1500, 0, 12 * 4096 + 900, 0),
         "same_edge": (11 * 4096 + 3000, 0, 3 * 4096 + 700, 0),
         "origin": (16, 0, 16, 0),
+        "closing": (7 * 4096 + 2000, 0, 6 * 4096 + 2000, 0),
+        "row": (5 * 4096 + 1000, 0, 3 * 4096 + 1500, 0),
     }
     seeds = run.bin_seeds
-    run.tracks(140, 6, 4, seeds=[seeds["four"], seeds["consecutive"], seeds["same_edge"],
-                                 seeds["origin"]])
-    run.tracks(572, 7, 1, seeds=[seeds["four"]])
+    run.tracks(140, 6, 5, seeds=[seeds["four"], seeds["consecutive"], seeds["same_edge"],
+                                 seeds["origin"], seeds["closing"]])
+    run.tracks(572, 7, 2, seeds=[seeds["four"], seeds["row"]])
     run.tracks(1004, 8, 2, seeds=[seeds["four"], seeds["consecutive"]])
     run.tracks(1436, 9, 1, seeds=[seeds["four"]])
+    run.tracks(1858, 9, 1, seeds=[seeds["row"]])
     run.tracks(1868, 10, 1, seeds=[seeds["four"]])
     run.hooks.append(reuse_hits)
     return run
