@@ -573,7 +573,43 @@ def run_zeronoise():
               run.rng.choice(positions), run.rng.choice(slopes) & 0xFFFF) for _ in range(48)]
     run.tracks(offer + 10, 6, 24, seeds=seeds[:24])
     run.tracks(100 + 6 * PERIOD + 40, 7, 24, seeds=seeds[24:])
+
+    # the cut's edge in y: one hit exactly on it at layer 1 and one a unit outside it at
+    # layer 3, where the curvature term of c00 is one unit from its next step
+    offer = 100 + 7 * PERIOD + 150
+    registers = dict(tm.REGISTER_RESET)
+    registers.update({0x00: 0x1000, 0x01: 0x1180, 0x03: 0x1000, 0x08: 0x008F, 0x09: 0x0071,
+                      0x0A: 0x0100, 0x10: 0x0010, 0x11: 0x0010, 0x13: 0x0010, 0x20: 0x0010,
+                      0x21: 0x10FF})
+    run.edge_cases = [(1, (3 * 4096 + 2400, 0, 12 * 4096 + 1200, 0), 0),
+                      (3, (9 * 4096 + 2000, 0, 4 * 4096 + 1800, 0), 1)]
+    for layer, seed, outside in run.edge_cases:
+        s_y = straight_prediction(seed, registers, layer)[3]
+        registers[0x18 + layer] = -(-EDGE_CHI // (s_y + outside))
+    for address in (0x00, 0x01, 0x03, 0x08, 0x09, 0x0A, 0x10, 0x11, 0x13, 0x19, 0x1B, 0x20, 0x21):
+        run.config(offer, address, registers[address])
+    run.tracks(offer + 10, 8, 2, seeds=[seed for _, seed, _ in run.edge_cases])
+    run.hooks.append(cut_edge_hits)
     return run
+
+
+# dy = 32 with dx = 0 gives (dx^2 S_y + dy^2 S_x) * 256 = EDGE_CHI * S_x
+EDGE_DY = 32
+EDGE_CHI = EDGE_DY * EDGE_DY * 256
+
+
+def cut_edge_hits(run, windows, gating):
+    window = [item for item in windows if item.number == 8][-1]
+    registers = window.registers
+    for layer, seed, outside in run.edge_cases:
+        x_pred, y_pred, _, s_y = straight_prediction(seed, registers, layer)
+        cut = registers[0x18 + layer]
+        passes = EDGE_CHI <= cut * s_y
+        moved = EDGE_CHI <= cut * (s_y + 1 if outside else s_y - 1)
+        if x_pred.p % 4 or (y_pred.p + EDGE_DY) % 4 or passes == bool(outside) or moved == passes:
+            raise tm.ModelError(f"zeronoise: the hit at layer {layer} is not on the cut's edge")
+        run.add_hit(window.open_edge + 60 + 40 * layer, layer % 4, layer, x_pred.p // 4,
+                    (y_pred.p + EDGE_DY) // 4)
 
 
 def run_backpressure():
