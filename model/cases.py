@@ -383,7 +383,7 @@ def run_evtfault():
 
 
 def run_reset():
-    run = Run("reset", 505, 4300)
+    run = Run("reset", 505, 4832 + 520)
     standard_config(run, 20)
     run.pulse(100, 2)
     run.pulse(532, 3)
@@ -422,6 +422,15 @@ def run_reset():
         run.pulse(edge, 10 + position)
     run.plan_hits(3277)
     run.tracks(3300, 10, 24)
+
+    # a reset of one cycle while the twelve tracks of event 11 take their last steps
+    run.plan_hits(3709)
+    run.tracks(3749, 11, 12)
+    run.reset(4141 + 190, 4141 + 191)
+    run.pulse(4400, 14)
+    run.pulse(4832, 15)
+    run.plan_hits(4400)
+    run.tracks(4440, 14, 24)
     return run
 
 
