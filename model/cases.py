@@ -435,12 +435,12 @@ def run_reset():
 
 
 def run_overrun():
-    run = Run("overrun", 606, 100 + 7 * PERIOD + 520)
+    run = Run("overrun", 606, 100 + 10 * PERIOD + 520)
     standard_config(run, 20)
-    for position, event in enumerate(range(1, 9)):
+    for position, event in enumerate(range(1, 12)):
         edge = 100 + position * PERIOD
         run.pulse(edge, event)
-        if event <= 7:
+        if event <= 10:
             run.plan_hits(edge)
     run.tracks(140, 1, 24)
     run.tracks(572, 2, 26)
@@ -452,6 +452,13 @@ def run_overrun():
     stall = 100 + 4 * PERIOD + 80
     run.ready(stall, 0)
     run.ready(stall + 300, 1)
+
+    # late tracks of an event never opened fill every result entry while res_out is held
+    # low, so the status records of events 8, 9 and 10 wait together in the engine
+    stall = 100 + 8 * PERIOD + 100
+    run.ready(stall, 0)
+    run.tracks(stall + 10, 15, 24)
+    run.ready(100 + 10 * PERIOD + 60, 1)
     return run
 
 
