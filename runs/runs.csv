@@ -6,3 +6,19 @@ engine-floorplan-square-bank,a8be725,2b2d4ba,engine,floorplan,,,,,,,runs/placeme
 bank-place-2-comparators,a8b53f4,56f43d1,bank,place,-2.1,-3.0,,,,3293,runs/placement-bank.rst
 engine-place,a8b53f4,2b2d4ba,engine,place,-12.2,-29.4,,,,6427,runs/placement-engine.rst
 top-place,a8b53f4,5c06992,top,place,-228.9,-3975.2,,,,2159,runs/placement-top.rst
+bank-route-first,eebc963,56f43d1,bank,detailed route,,,,0,1,,runs/route-bank.rst
+bank-route-sram-branches,eebc963,56f43d1,bank,route,38.0,0.0,-13.2,0,0,3483,runs/route-bank.rst
+bank-route,eebc963,56f43d1,bank,route,30.5,0.0,8.6,0,0,3483,runs/route-bank.rst
+bank-signoff-1,eebc963,56f43d1,bank,signoff,38.1,0.0,9.0,0,0,3433,runs/route-bank.rst
+bank-place-port-buffers,985aea4,56f43d1,bank,place,-7.4,-7.4,,,,3311,runs/route-bank.rst
+bank-cts,985aea4,56f43d1,bank,cts,32.2,0.0,7.6,,,3437,runs/route-bank.rst
+bank-route-port-buffers,985aea4,56f43d1,bank,route,21.8,0.0,7.4,0,0,3496,runs/route-bank.rst
+bank-signoff-2,f7a0b97,56f43d1,bank,signoff,27.0,0.0,9.4,0,0,3446,runs/route-bank.rst
+engine-place,985aea4,ada084d,engine,place,-13.0,-24.7,,,,5309,runs/route-engine.rst
+engine-cts,985aea4,ada084d,engine,cts,32.3,0.0,9.4,,,5501,runs/route-engine.rst
+engine-route,985aea4,ada084d,engine,route,27.4,0.0,8.5,0,0,5548,runs/route-engine.rst
+engine-signoff,f7a0b97,ada084d,engine,signoff,35.6,0.0,9.3,0,0,5490,runs/route-engine.rst
+top-place,985aea4,ceb2ec1,top,place,18.4,0.0,,,,2326,runs/route-top.rst
+top-cts,985aea4,ceb2ec1,top,cts,70.6,0.0,10.2,,,2349,runs/route-top.rst
+top-route,985aea4,ceb2ec1,top,route,60.3,0.0,10.9,0,0,2576,runs/route-top.rst
+top-signoff,f7a0b97,ceb2ec1,top,signoff,64.9,0.0,10.8,0,0,2454,runs/route-top.rst
