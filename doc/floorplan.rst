@@ -20,14 +20,21 @@ stage        script                work
 floorplan    ``floorplan.tcl``     outline, tracks, macros, row keep-outs, taps, pins
 scan         ``scan.tcl``          every flop swapped for its scan twin
 power        ``pdn.tcl``           power grid of the level
-place        ``place.tcl``         timing-driven global placement, scan chains, repair,
-                                   detailed placement, reports
-abstract     ``abstract.tcl``      a partition's LEF abstract and one timing view a corner
-picture      ``image.tcl``         ``runs/placement-LEVEL.png``
+place        ``place.tcl``         timing-driven global placement, port buffers, scan chains,
+                                   repair, detailed placement, reports
+clock tree   ``cts.tcl``           clock tree, constraints read again, setup and hold repair
+route        ``route.tcl``         global route, repair, detailed route, fill, final database,
+                                   DEF and netlist
+GDS          ``gds.py``            ``6_final.gds``, streamed by KLayout
+abstract     ``abstract.tcl``      a partition's LEF abstract and one timing view a corner,
+                                   from the routed layout
+picture      ``image.tcl``         ``runs/placement-LEVEL.png``, ``runs/route-LEVEL.png``
 ============ ===================== ============================================================
 
-``make pnr-place-LEVEL`` runs a level to placement in ``build/pnr-LEVEL``. The engine
-needs the bank's floorplan first, and the top needs both partitions' abstracts.
+``make pnr-place-LEVEL`` runs a level to placement in ``build/pnr-LEVEL``,
+``make pnr-route-LEVEL`` on to the GDS, and ``make pnr-abstract-LEVEL`` writes a
+partition's views. The engine needs the bank's floorplan first, and the top needs both
+partitions' routed abstracts.
 
 Grids
 -----
@@ -81,20 +88,22 @@ channels of at least 10.8 um, and the engine its SRAM with one.
   when it does not fit.
 
 So the engine follows the bank, and the top follows both. The figures below are those
-of the last placement (flow ``a8b53f4``, bank RTL ``56f43d1`` with two comparators,
-engine ``2b2d4ba``, top ``5c06992``). The cell areas are those of synthesis.
+of the routed layouts (flow ``985aea4``, bank RTL ``56f43d1`` with two comparators,
+engine ``ada084d``, top ``ceb2ec1``). The cell areas are those of synthesis.
 
-=========== ========== ======= =========== ===================== ============
-level       cell area  flops   SRAM area   outline (um)          placed
-                                                                 utilization
-=========== ========== ======= =========== ===================== ============
-bank        2,846 um2  4,245   5,618 um2   109.728 x 116.640     45.9%
-engine      5,585 um2  8,441   1,556 um2   77.328 x 196.560      47.1%
-top         1,616 um2  3,045   blocks      321.624 x 247.320     16.4%
-=========== ========== ======= =========== ===================== ============
+=========== ========== ======= =========== ===================== ========== ==========
+level       cell area  flops   SRAM area   outline (um)          placed     routed
+=========== ========== ======= =========== ===================== ========== ==========
+bank        2,846 um2  4,245   5,618 um2   109.728 x 116.640     46.1%      48.7%
+engine      4,529 um2  7,974   1,556 um2   77.328 x 166.320      47.0%      49.1%
+top         1,721 um2  3,225   blocks      321.624 x 247.320     15.0%      16.6%
+=========== ========== ======= =========== ===================== ========== ==========
 
-The placed utilization is lower than 54% because the tree and the hold buffers are still
-to come. The top's figure counts its own cells over the die less the partitions.
+Utilization is the standard-cell area with taps, the tree and repair over the outline
+less the SRAMs. The partitions stay under 54% once routed: scan, the tree, repair and
+hold buffers grew the cells by 21% over synthesis in both, inside the floorplan's
+allowance for scan and a further 15%. The top's figure counts its own cells over the die
+less the partitions.
 
 Bank
 ----
@@ -188,18 +197,90 @@ spacing rule. The top's rows need a vertical layer between M2 and M6, which the 
 does not name: we use M5 straps over the top's own rows. A bank's M5 straps carry its
 current to the top's M6 at every crossing, 5.4 um apart, so the drop inside a bank is
 in its vias and rails over at most 2.16 um, well under its 1.0%. Sign-off's IR check
-measures it.
+measures it, with each level fed over its own supply pins:
+
+========= ============ ============
+level     worst drop   share
+========= ============ ============
+bank      0.43%        1.0%
+engine    0.17%        1.0%
+top       0.53%        1.5%
+========= ============ ============
+
+The top is fed over its 63 M7 pin shapes on each rail, not at the chip's M8 straps
+taken at a 20 um pitch, so its figure is an estimate until those supply points are
+given to the check.
 
 Clock
 -----
 
-``clk`` enters on the south edge at the south-west corner. The trunk is to run north in
-the channel between the engine and the banks and then east along the horizontal
-channel to the crossbar centre, where the four banks' clock pins meet at their port
-corners. The engine's clock pin lies on its east edge at the height of the horizontal
-channel, where the trunk turns. Placement times the clock as ideal; the tree and its
-insertion budget (250 ps on the top, 300 ps inside a partition, 595 ps in all) belong
-to the clock tree stage.
+Each level builds its own tree from its ``clk`` pin, of LVT buffers (``BUFx4``,
+``BUFx6f``, ``BUFx8``, ``BUFx12f``, the last at the root) on M4 and up, with the trunk
+under a non-default rule. Clock wires are estimated at M5's resistance, since the
+platform's 51 ohm/um is about 2.5 times what the tree sees once routed. The tree
+builder's skew bound is 40 ps. Once the tree stands the constraints are read again, so
+that the port budgets count from the mean clock arrival, and repair then works on the
+slow and the fast corner together.
+
+The SRAMs are ordinary sinks of their partition's tree. Fed by a branch of their own
+from the tree's nets, they came out late at the fast corner and missed hold
+(``runs/route-bank.rst``). The top's tree reaches the partitions' clock pins and the
+top's own flops, and balances the flops against the partitions' internal latency,
+which their views state.
+
+The tree builder ran the top's trunk from the south-west corner straight toward the
+crossbar centre, over the engine's north-east corner and bank 2, rather than along the
+channels. Its buffers stand in the top's rows at (83, 77) and (171, 124) um, and the
+engine's branch leaves it at the second of these. Routed, the trunk reaches the banks'
+pins in 157 ps and the engine's in 185 ps at the slow corner.
+
+========================== ============ ============ ============ =============
+slow corner, routed        bank         engine       top          limit
+========================== ============ ============ ============ =============
+trunk to partition pins                              157, 185 ps  250 ps
+insertion to own flops     212.5 ps     170.6 ps     335.5 ps     300 ps in a
+                                                                  partition
+skew at own flops          25.2 ps      12.1 ps      12.5 ps
+insertion, flat                                      up to 401 ps 595 ps
+========================== ============ ============ ============ =============
+
+The flat insertion is the top's arrival at a partition pin plus the internal latency
+that the partition's slow view gives. Counted so, every sink of the top and the
+partitions lies between 294 and 401 ps, 97 ps apart at most (``runs/route-top.rst``),
+close to the 100 ps skew limit. The flat timing run measures it on the extracted
+netlists of all levels.
+
+Routing
+-------
+
+Signals route on M2 up to the level's top layer (M5 in the bank, M6 in the engine, M7
+at the top) and clocks from M4. Global routing takes the platform's 0.25 adjustment on
+every layer and stops the stage on overflow, with the congestion report beside the
+log. Repair after global routing sees both corners, and the detailed router cures
+antennas, of which the kit states none. Every row is filled with plain fillers of both
+flavours (decap cells are left out, since their metal can come too close to wires
+routed before them), and the taps stay where the floorplan put them.
+
+The bank's two middle SRAMs abut exactly. Snapped to the site grid one by one, they
+left a 20 nm slot between their M4 obstructions, which the router reported as a
+spacing fault along the whole edge.
+
+``6_final.def`` is streamed by KLayout with the platform's layer map, each cell an
+instance of its own GDS, and the top takes the partitions' GDS as cells too. The SRAMs
+have no GDS and stay black boxes. The GDS is written without time stamps, so a rebuilt
+partition keeps the digest that its sign-off run recorded.
+
+=========== ================ ============== =========== ================
+level       cell area        wire           faults      over capacity
+=========== ================ ============== =========== ================
+bank        3,446 um2        138,600 um     0           none
+engine      5,490 um2        149,700 um     0           none
+top         2,454 um2        178,300 um     0           none
+=========== ================ ============== =========== ================
+
+Global routing left a few gcell edges over the adjusted capacity at every level (11
+tracks in the bank, 3 in the engine, 5 at the top), each with free tracks, so none is
+over its real capacity.
 
 Scan
 ----
@@ -273,25 +354,27 @@ failed with ``cannot read``.
 Results
 -------
 
-Setup at the slow corner with ideal clocks, in functional mode (``scan_en`` held low),
-from the last placement:
+Setup at the slow corner and hold at the fast corner, in functional mode (``scan_en``
+held low), through the stages of the last runs (``runs/route-*.rst``):
 
-=========== ============ ============ ====================================================
-level       WNS          TNS          worst ends
-=========== ============ ============ ====================================================
-bank        -2.1 ps      -3.0 ps      ``u_gate.bound_part_7[*][23]``, bound product
-engine      -12.2 ps     -29.4 ps     ``u_y_plane.u_predict.c01_high_2[23]``,
-                                      ``u_x_plane.u_covariance.updated_c00[15]``
-top         -228.9 ps    -3,975.2 ps  ``res_out_ready`` to the 96 flops of
-                                      ``u_result_path.res_out_data`` (26 ends) and to
-                                      the queue's count and pointers (7 ends)
-=========== ============ ============ ====================================================
+=========== ============ ============ ============ ============ ========================
+level       placement    clock tree   routed       sign-off     sign-off verdict
+=========== ============ ============ ============ ============ ========================
+bank        -7.4 ps      +32.2 ps,    +21.8 ps,    +27.0 ps,    FAIL: structure, mutants
+                         +7.6 ps      +7.4 ps      +9.4 ps
+engine      -13.0 ps     +32.3 ps,    +27.4 ps,    +35.6 ps,    PASS
+                         +9.4 ps      +8.5 ps      +9.3 ps
+top         +18.4 ps     +70.6 ps,    +60.3 ps,    +64.9 ps,    FAIL: structure, equiv,
+                         +10.2 ps     +10.9 ps     +10.8 ps     rtl, levels
+=========== ============ ============ ============ ============ ========================
 
-The partitions meet the placement target of -52 ps. The top misses it on the result
-port, which loads its output register from ``res_out_ready`` in the cycle that the ready
-arrives, 540 ps late; the records in ``runs/placement-*.rst`` give the paths and what
-was tried. The pictures are ``runs/placement-bank.png``, ``runs/placement-engine.png``
-and ``runs/placement-top.png``.
+Every layout check passes at every level: placement, grid, macros, routing, LVS, DRC,
+IR drop, clocks, electrical and slack. The failures lie in the RTL, the testbench and
+the sign-off configuration: unread inputs at the bank (``evt_gate_num[1]`` to ``[3]``)
+and at the top (22), the bank testbench's mutant score (83.3% of 85%), and the top's
+lockup latches, which need an allowance and, in the equivalence checks, a rule for the
+partitions' second scan inputs. The top's levels check follows the bank's verdict.
 
-Hold, the clock tree, congestion and routing are not judged at placement, and the SRAMs
-are timed by their typical-only views, so every figure here is an estimate.
+The pictures are ``runs/route-bank.png``, ``runs/route-engine.png`` and
+``runs/route-top.png``, beside those of placement. The SRAMs are timed by their
+typical-only views, so every slack through them is an estimate.
