@@ -35,6 +35,20 @@ fast, flops       133 ps                  130 to 143 ps
 fast hold         -13.2 ps                +8.6 ps
 ================= ======================= =======================
 
+The skew bound of 40 ps reaches the tree builder from the make command line
+(``CTS_ARGS``), since its option belongs in the tool include. A tree built on the same
+placement without it came out looser and left less hold in hand:
+
+================= ============ ============
+tree              bound 40 ps  no bound
+================= ============ ============
+latency           221-237 ps   200-226 ps
+skew              16.7 ps      26.0 ps
+setup, SS         +32.2 ps     +29.4 ps
+hold, FF          +7.6 ps      +5.2 ps
+hold buffers      537          509
+================= ============ ============
+
 Routing
 -------
 
