@@ -36,6 +36,16 @@ model = ["tb/models/fakeram7_64x256.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_bank*/scan_in*", "u_engine/scan_in*"]
 stage = "layout"
-reason = "scan flops replace the functional flops after the floorplan, and placement stitches the chains"
+reason = "scan flops replace the functional flops after the floorplan, and placement stitches the chains; a chain that leaves a partition and enters it again passes a lockup latch at the top, so the partitions' second scan inputs are rewired"
+
+[[allow]]
+what = "latch"
+names = ["u_*_scan_out_0_lockup_latch"]
+reason = "lockup latches where a scan chain leaves a partition, so that shift holds against the partitions' clock skew"
+
+[[allow]]
+what = "unread_input"
+names = ["hit*_data[28]", "trk_in_data[93]", "trk_in_data[92]", "trk_in_data[79]", "trk_in_data[78]", "trk_in_data[77]", "trk_in_data[76]", "trk_in_data[75]", "trk_in_data[74]", "trk_in_data[73]", "trk_in_data[72]", "trk_in_data[71]", "trk_in_data[70]", "trk_in_data[69]", "trk_in_data[68]", "trk_in_data[67]", "trk_in_data[66]", "trk_in_data[65]", "trk_in_data[64]"]
+reason = "reserved bits of the hit word and of the track word, which the specification ignores"
