@@ -156,8 +156,9 @@ class Run:
             states[index] = stimulus.seed_planes(seed, registers)
         flood_slots = []
         if plan["flood"] is not None:
-            flood_layer, flood_count = plan["flood"]
-            for edge in range(window.close_edge - 1 - flood_count, window.close_edge - 1):
+            flood_layer, flood_count, flood_end = (plan["flood"] + (2,))[:3]
+            for edge in range(window.close_edge + 1 - flood_end - flood_count,
+                              window.close_edge + 1 - flood_end):
                 self.slots.take(edge, edge % 2, flood_layer)
                 flood_slots.append((edge, edge % 2))
             # no other hit reaches the flood's bank around it, so that a flood drops the
@@ -291,9 +292,9 @@ def run_workload():
 
 
 def run_burst():
-    run = Run("burst", 202, 100 + 7 * PERIOD + 520)
+    run = Run("burst", 202, 0)
     standard_config(run, 20)
-    events = range(1, 9)
+    events = range(1, 8)
     for position, event in enumerate(events):
         edge = 100 + position * PERIOD
         burst = event == 3
@@ -324,11 +325,34 @@ def run_burst():
                 run.plan_hits(edge)
                 run.tracks(edge + 40, event, 24)
     run.scenario.twins.append((100 + 4 * PERIOD, 100 + 6 * PERIOD))
+
+    # a number skipped right after a flood that backs up only the layer queue: the pulse
+    # of event 10 reopens the buffer that event 8 flooded on layer 1, which drops every
+    # hit still queued or being written, and the pulse of event 14 does the same to the
+    # flood of event 12 on layer 6
+    edge = 100 + 7 * PERIOD
+    for event in (8, 12):
+        run.pulse(edge, event, burst=True)
+        run.plan_hits(edge, last=-60, flood=(1 if event == 8 else 6, 30, FLOOD_END))
+        for number in (event + 2, event + 3):
+            edge += PERIOD
+            run.pulse(edge, number)
+            run.plan_hits(edge)
+            if number != 15:
+                run.tracks(edge + 40, number, 24)
+        edge += PERIOD
+    run.scenario.end = edge - PERIOD + 520
+    run.scenario.twins.append((100 + 7 * PERIOD, 100 + 10 * PERIOD))
     burst_close = 100 + 3 * PERIOD
     calm_close = 100 + 2 * PERIOD
     run.scenario.settings.update(burst_close=burst_close, calm_close=calm_close,
                                  delta_most=40)
     return run
+
+
+# the flood before a skipped number ends this many edges before the pulse, so that none
+# of its hits is still on its way to the bank when the pulse reopens the buffer
+FLOOD_END = 12
 
 
 def run_jitter():

@@ -228,9 +228,11 @@ def build_windows(scenario, epochs):
         previous = last_in_epoch.get(epoch)
         if previous is not None:
             previous.close_edge = edge
-            before = windows[previous.serial - 2] if previous.serial >= 2 else None
-            if before is not None and before.epoch == epoch and before.close_edge == previous.open_edge:
-                before.after_close_edge = edge
+        # a buffer is reopened by the next window of its parity, normally two windows on
+        for earlier in windows:
+            if (earlier.epoch == epoch and earlier.close_edge is not None
+                    and earlier.after_close_edge is None and (earlier.number - number) % 2 == 0):
+                earlier.after_close_edge = edge
         last_in_epoch[epoch] = window
         windows.append(window)
     return windows
@@ -618,6 +620,16 @@ def bin_of_hit(hit):
     return (hit.x >> 10) << 4 | (hit.y >> 10)
 
 
+def reopened_flood(windows, window):
+    """The window before this one when it ends in a flood and has the same parity, so
+    that this window's pulse reopens the flooded buffer at once."""
+    before = [item for item in windows if item.epoch == window.epoch
+              and item.open_edge < window.open_edge]
+    if not before or not before[-1].flood_hits or (before[-1].number - window.number) % 2:
+        return None
+    return before[-1]
+
+
 def kept_at_close(hits):
     """Most hits of a burst at a window's end that a layer can keep: the 15 that the
     queue keeps at the close, and those written before it at one every 2 cycles."""
@@ -782,8 +794,10 @@ def evaluate(scenario):
                                                         window.serial, low, high,
                                                         note=f"status event {window.number}")
     # TWIN FLOODS
-    # Two floods that arrive alike in their windows, on the two layers of one bank, must
-    # lose the same number of hits, since the two layer queues are one design.
+    # Two floods that arrive alike in their windows, on the two layers of one bank or on
+    # the other layer of another bank, must lose the same number of hits, since the layer
+    # queues and the banks are one design. So must two floods whose buffers the next
+    # pulse reopens at once.
     for first_edge, second_edge in scenario.twins:
         pair = [window for window in windows if window.open_edge in (first_edge, second_edge)]
         if len(pair) != 2 or any(window.serial not in status_index for window in pair):
@@ -792,8 +806,10 @@ def evaluate(scenario):
         shapes = [sorted((hit.edge - window.close_edge, hit.link) for hit in window.flood_hits)
                   for window in pair]
         layers = [{hit.layer for hit in window.flood_hits} for window in pair]
+        reopened = [any(reopened_flood(windows, item) is window for item in windows)
+                    for window in pair]
         if (shapes[0] != shapes[1] or len(layers[0]) != 1 or len(layers[1]) != 1
-                or min(layers[0]) // 2 != min(layers[1]) // 2 or layers[0] == layers[1]):
+                or min(layers[0]) % 2 == min(layers[1]) % 2 or reopened[0] != reopened[1]):
             raise ModelError(f"{scenario.name}: twin floods at {first_edge} and {second_edge} "
                              "differ")
         later = entries[status_index[pair[1].serial]]
