@@ -172,18 +172,23 @@ foreach chain $free_chains {
 # Where a chain leaves a partition for another clocked end, a latch open while the clock
 # is low holds the bit for half a cycle, so that end takes it safely however early or late
 # its clock comes. A hop to a port gets none, because a port takes no clock on the die and
-# the latch would only launch it on the falling edge.
+# the latch would only launch it on the falling edge. Nor does a hop back into the
+# partition it left: both ends hang on that partition's own tree, and the hop's top wire
+# only adds hold margin.
 # Repair may have buffered the hop already, so the search passes buffers.
-proc clocked_load {net} {
+proc clocked_load {net origin} {
   foreach load [$net getITerms] {
     if {![$load isInputSignal]} {
       continue
     }
     set master [[$load getInst] getMaster]
+    if {[$master isBlock] && [[$load getInst] getName] eq $origin} {
+      continue
+    }
     if {[$master isBlock] || [string match "SDF*" [$master getName]]} {
       return 1
     }
-    if {[regexp {^(BUF|INV)} [$master getName]] && [clocked_load [[[$load getInst] findITerm Y] getNet]]} {
+    if {[regexp {^(BUF|INV)} [$master getName]] && [clocked_load [[[$load getInst] findITerm Y] getNet] $origin]} {
       return 1
     }
   }
@@ -201,7 +206,7 @@ foreach inst [$block getInsts] {
       continue
     }
     set chain_net [$iterm getNet]
-    if {![clocked_load $chain_net]} {
+    if {![clocked_load $chain_net [$inst getName]]} {
       continue
     }
     set name [string map {/ _ [ _ ] {}} "[$inst getName]_[[$iterm getMTerm] getName]"]

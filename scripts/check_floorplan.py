@@ -382,8 +382,9 @@ def check_scan(checker, design, macros):
         while len(on_chain) <= len(components):
             kind, step = next_hop(net, chain)
             # A chain that leaves a partition must pass a lockup latch before its next flop
-            # or partition.
-            checker.expect(leaving is None or kind in ("latch", "end"),
+            # or another partition; it may go straight back into the one it left.
+            reentry = kind == "partition" and step[0] == leaving
+            checker.expect(leaving is None or kind in ("latch", "end") or reentry,
                            f"scan: chain {chain} leaves {leaving} without a lockup latch")
             leaving = step[0] if kind == "partition" else None
             if kind in (None, "end") or step not in pin_of:
