@@ -186,14 +186,18 @@ class Level:
         inversions = 0
         lockups = 0
         steps = []
+        last = "scan_out"
         seen = set()
         while net != start:
+            if not net:
+                raise NetlistError(f"chain {chain} is open at {last}")
             if net in seen:
                 raise NetlistError(f"chain {chain} loops at net {net}")
             seen.add(net)
             if net not in self.driver:
                 raise NetlistError(f"chain {chain} reaches net {net}, which no cell drives")
             master, name, pin, pins = self.driver[net]
+            last = name
             if master in self.partitions:
                 match = re.fullmatch(r"scan_out\[(\d+)\]", pin)
                 if not match:
@@ -228,8 +232,10 @@ class Level:
 
 def single(pins, pin, name):
     nets = pins.get(pin)
-    if not nets or len(nets) != 1:
-        raise NetlistError(f"{name} has no {pin} connection")
+    if not nets:
+        return ""
+    if len(nets) != 1:
+        raise NetlistError(f"{name} has {len(nets)} nets on {pin}")
     return nets[0]
 
 
@@ -336,6 +342,10 @@ def main():
                   f"{chain['lockups']} lockup latches")
             if length == 0:
                 problems.append(f"chain {index} holds no flop")
+    with open(args.out / "members.txt", "w") as members:
+        for index, chain in enumerate(level.chains):
+            for position, flop in enumerate(chain["flops"]):
+                members.write(f"{index} {position} {flop}\n")
     write_wrapper(level.module, count, args.out / "scan_dut.sv")
     print(f"chains: {args.top} has {len(expected)} scan flops on {count} chains")
     for problem in problems:
