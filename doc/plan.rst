@@ -290,7 +290,9 @@ Test
 ~~~~
 
 Scan flops replace every functional flop after the floorplan, and chains are stitched
-by placement inside each level, with lockup latches where a chain leaves a partition.
+by placement inside each level, with lockup latches where a chain leaves a partition
+for another partition or for the top's flops. A chain that leaves a partition only to
+go straight back into it keeps both ends on that partition's tree and needs none.
 Scan ports stand in the RTL of every level: two chains in each partition and six at
 the top, where chains 0 to 3 run through the banks and chain 4 through the engine.
 Clock gates are ICG cells behind a wrapper with their test enable on ``scan_en``.
