@@ -308,7 +308,12 @@ top       6      chains 0 to 3 through bank 0 to 3 (both bank chains), 4 through
 Where a top chain leaves a partition for another partition or a flop, a lockup latch
 (``DLLx1``, open while the clock is low) holds the bit for half a cycle. A hop to a port
 has none, because the port takes no clock on the die and the latch would launch it on
-the falling edge.
+the falling edge. Nor has a hop from a partition's first chain straight back into its
+second: both ends hang on the partition's own tree, and the top wire between them only
+adds hold margin. The top's chains are of that kind, so the top has no lockup latch
+today. The first routed top had one on each such hop, which changed the partitions'
+second scan inputs against the RTL's wiring and failed the sign-off's equivalence and
+RTL checks.
 
 Placement
 ---------
@@ -336,7 +341,8 @@ The floorplan check
   top layer;
 - no flop is left without scan, every chain runs from ``scan_in`` to ``scan_out``
   through all scan flops, and a chain that leaves a partition for a flop or another
-  partition passes a lockup latch.
+  partition passes a lockup latch (a chain may go straight back into the partition it
+  left).
 
 ``make check-floorplan`` checks the bank, which CI places; ``make check-floorplan-LEVEL``
 checks any placed level.
