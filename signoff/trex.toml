@@ -36,14 +36,9 @@ model = ["tb/models/fakeram7_64x256.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_bank*/scan_in*", "u_engine/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the functional flops after the floorplan, and placement stitches the chains; a chain that leaves a partition and enters it again passes a lockup latch at the top, so the partitions' second scan inputs are rewired"
-
-[[allow]]
-what = "latch"
-names = ["u_*_scan_out_0_lockup_latch"]
-reason = "lockup latches where a scan chain leaves a partition, so that shift holds against the partitions' clock skew"
+reason = "scan flops replace the functional flops after the floorplan, and placement stitches the chains"
 
 [[allow]]
 what = "unread_input"
