@@ -384,3 +384,42 @@ partitions' second scan inputs. The top's levels check follows the bank's verdic
 The pictures are ``runs/route-bank.png``, ``runs/route-engine.png`` and
 ``runs/route-top.png``, beside those of placement. The SRAMs are timed by their
 typical-only views, so every slack through them is an estimate.
+
+Scan shift check
+----------------
+
+``make scan-sim`` simulates the final netlist of every level in four states with
+``scan_en`` held at 1, and ``scan-sim-bank``, ``scan-sim-engine`` and ``scan-sim-top``
+run one level each. The top runs with the partitions' final netlists linked in. Cells
+come from a run-time copy of the platform's models in ``build/scan/cells.v``, with the
+timing checks taken out, LVT copies of the RVT cells and a 50 ps delay on every flop and
+latch output, because the clock tree has no delay in the simulation. The SRAMs use the
+models in ``tb/models/``.
+
+``tests/scan/chains.py`` derives the chains from the netlist. It walks each chain back
+from ``scan_out[k]`` through buffers, inverters, scan flops (``QN`` to ``SI``), lockup
+latches and, at the top, the partitions' own chains, to ``scan_in[k]``. It counts the
+flops and the inversions, and fails on a missing or unreadable netlist, an open or tied
+chain, any other cell on the way, and a scan flop on no chain or on two.
+
+The testbench (``tests/scan/scan_shift_tb.sv``) reads that table and shifts three phases
+into every chain, each 8 bits longer than the longest chain: alternating bits, a single
+one among zeros and a single zero among ones. The phase of the alternation and the place
+of the single bit depend on the chain number, so two chains of equal length that were
+swapped would not pass. From the chain's length on, every bit at ``scan_out`` must equal
+the bit that went in that many cycles before, inverted where the chain's inversions are
+odd. A wrong or unknown bit, or a table that can't be read, fails the run. The other
+inputs are held at 0, ``rst_n`` included.
+
+========= ====== ============================================== ========== ======== =====
+level     chains flops a chain                                  inverting  cycles   time
+========= ====== ============================================== ========== ======== =====
+bank      2      2,122 and 2,123                                1          8,516    2 s
+engine    2      3,987 and 3,987                                both       15,972   4 s
+top       6      4,245 (0 to 3, a bank each), 7,974 (4, the     0 to 3, 5  31,920   15 s
+                 engine), 3,225 (5)
+========= ====== ============================================== ========== ======== =====
+
+Repair put an even number of inverters into every chain (12 in the bank's chain 0, 34 in
+the engine's chain 0), so each chain inverts exactly when its length is odd. Each run takes three threads, so
+the levels run one after another.
