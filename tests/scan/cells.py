@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Write a run-time copy of the platform's ASAP7 cell models for the scan shift simulation."""
-
 import argparse
 import re
 import sys

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Trace the scan chains of a final netlist and write the shift simulation's inputs."""
-
 import argparse
 import re
 import sys
@@ -9,7 +7,7 @@ from pathlib import Path
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[(){}\[\].,;:]")
 CELL_OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 MACRO_OUTPUTS = {"rd_out"}
-MAX_CHAINS = 16
+MAX_CHAINS = 16  # width of the testbench's scan ports
 
 
 class NetlistError(Exception):
@@ -152,15 +150,12 @@ class Level:
         self.module = module
         self.partitions = partitions
         self.driver = {}
-        self.loads = {}
         for master, name, pins in module.instances:
             for pin, nets in pins.items():
                 widths = self.pin_bits(master, pin, len(nets))
                 for bit, net in zip(widths, nets):
                     if self.is_output(master, pin):
                         self.driver[net] = (master, name, bit, pins)
-                    else:
-                        self.loads.setdefault(net, []).append((master, name, bit))
 
     def pin_bits(self, master, pin, count):
         if master in self.partitions:
@@ -281,9 +276,9 @@ def write_wrapper(module, count, path):
     connections = []
     for name, direction, msb, lsb in module.ports:
         if name == "clk":
-            connections.append(f".clk(clk)")
+            connections.append(".clk(clk)")
         elif name == "scan_en":
-            connections.append(f".scan_en(scan_en)")
+            connections.append(".scan_en(scan_en)")
         elif name in ("scan_in", "scan_out"):
             connections.append(f".{name}({name}[{count - 1}:0])")
         elif direction == "input":

@@ -28,12 +28,12 @@ scan-sim-bank scan-sim-engine scan-sim-top: scan-sim-%: $(SCAN_DIR)/cells.v
 	rm -rf $(SCAN_DIR)/$*
 	mkdir -p $(SCAN_DIR)/$*
 	python3 tests/scan/chains.py --top $(scan_module_$*) --netlist $(SCAN_NETLIST_$*) $(scan_partitions_$*) \
-	  --out $(SCAN_DIR)/$* | tee $(SCAN_DIR)/$*/chains.log
+	  --out $(SCAN_DIR)/$*
 	start=$$(date +%s); \
 	$(call simulate,scan_shift_tb,tests/scan/scan_shift_tb.sv $(SCAN_DIR)/$*/scan_dut.sv $(SCAN_NETLIST_$*) \
 	  $(scan_linked_$*) $(SCAN_DIR)/cells.v $(SCAN_MACROS),+chains=$(SCAN_DIR)/$*/chains.txt) > $(SCAN_DIR)/$*/run.log 2>&1 \
 	  || { grep -v '^chain .*flops' $(SCAN_DIR)/$*/run.log | tail -n 20; exit 1; }; \
-	grep '^chain .*bits\|^SCAN' $(SCAN_DIR)/$*/run.log; \
+	grep '^chain .*bits' $(SCAN_DIR)/$*/run.log && grep '^SCAN PASS' $(SCAN_DIR)/$*/run.log && \
 	echo "scan-sim-$*: $$(($$(date +%s) - start)) s"
 
 .PHONY: scan-sim scan-sim-bank scan-sim-engine scan-sim-top
