@@ -105,6 +105,7 @@ lock:
 
 # TESTS
 -include tests/tests.mk
+-include tests/scan/scan.mk
 
 # The project's own tests beside the sign-off bench: the gate access of every bank and
 # the unit tests of each level.
