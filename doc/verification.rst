@@ -19,7 +19,7 @@ The bench runs as the sign-off command runs it: one build, one run for each
 ``+test=NAME``, with ``+period_ns=1.03958`` last. A run passes only when its last line
 is ``BENCH PASS``; any mismatch prints ``MISMATCH`` with the run, the edge, the record,
 the field and the expected and received values, and the run ends with ``BENCH FAIL``
-and ``$error``. All eleven runs together take about 1.5 s.
+and ``$error``. All eleven runs together take about 1.8 s with ``make bench``.
 
 Reference model
 ---------------
@@ -64,7 +64,9 @@ pulses stay tens of cycles away from the edges that matter, except where a case 
 that edge. Except in the burst run, each layer gets at most one hit in any two edges and
 a bank at most two hits in one edge, so no queue depth of the design can drop a hit. The
 rushes of the burst run send one hit an edge to a single layer while its bank takes
-nothing else, so only the bank's layer queue backs up, to 12 of its 16 entries. A
+nothing else, so only the bank's layer queue backs up, to 12 of its 16 entries. The
+floods that a skipped event number cuts off end 12 edges before the pulse, so none of
+their hits is still on its way to the bank when the pulse reopens the buffer. A
 layer step whose buffer check may fall on either side of a reopening reads a bin that the
 generator leaves empty, so the track's state is the same either way. Stale layers that
 are certain get trap hits in the buffer's new event, which a step gated against the wrong
@@ -86,29 +88,29 @@ Runs
      - R1, R8
      - the throughput figures and their limits
    * - ``burst``
-     - 7 events; a rush of 24 aimed hits, one an edge, to layer 1 in window 2 and to layer 6 in window 4; 20 hits to layer 5 in the last 10 edges of window 3, each in the bin of one of 20 tracks; 48 hits to layer 6 at one an edge in the last 48 edges of window 5, in bins that no track visits, and the same flood to layer 7 in window 7
+     - 12 events; a rush of 24 aimed hits, one an edge, to layer 1 in window 2 and to layer 6 in window 4; 20 hits to layer 5 in the last 10 edges of window 3, each in the bin of one of 20 tracks; 48 hits to layer 6 at one an edge in the last 48 edges of window 5, in bins that no track visits, and the same flood to layer 7 in window 7; then 30 flood hits to layer 1 ending 12 edges before the pulse of event 10, which follows event 8 and so reopens its buffer at once, and the same to layer 6 with events 12 and 14
      - R1
-     - every rush hit kept and found; crossbar drops against the burst hits missing from results; kept hits at most 15 plus those written before the close; the two floods drop the same number; first issue after the burst at most 40 cycles later than after a calm window; every other field exact
+     - every rush hit kept and found; crossbar drops against the burst hits missing from results; kept hits at most 15 plus those written before the close; each pair of floods drops the same number; nothing dropped in events 10 and 14; first issue after the burst at most 40 cycles later than after a calm window; every other field exact
    * - ``jitter``
      - 8 events of 24 tracks with ``hit_evt`` spacing of 424, 432, 436, 428 and 440 cycles, event numbers wrapping from 15 to 0; a new ``DZ[0]`` just before the tracks of event 0
      - R2
      - every track unflagged, no early or missing pulse, the throughput figures; event 0 steps with the new distance only after its gate pulse
    * - ``reuse``
-     - four hits in one bin read back, a fifth and sixth dropped, equal chi from consecutive edges and from two links in one edge, two failing hits in bin 0, the bin reused two and four events later
+     - four hits in one bin read back, a fifth and sixth dropped, equal chi from consecutive edges and from two links in one edge, two failing hits in bin 0, the bin reused two and four events later; a hit on the last edge of window 6, the first window after reset; a layer 0 bin hit in event 7, met again by event 9 after event 10 sends a hit to the same bin
      - R3
-     - nearest hit and tie order, full-bin drops, no hit of an older event after the buffer is reused
+     - nearest hit and tie order, full-bin drops, no hit of an older event after the buffer is reused, also when the other buffer writes the same bin; a hit queued at the first close after reset is written
    * - ``evtfault``
      - an extra pulse 100 cycles into a window; a window of 850 cycles with one pulse missing; tracks of an unopened and of a closed event; a pulse doubled 16 cycles after the one before it
      - R4
      - stale kind with the trap hits unseen, early and missing counters, late tracks of other events; the tracks of the event that the doubled pulse pushes out of gating stepped without hits or late
    * - ``reset``
-     - a reset with the result path idle, then ``hit_evt``, a hit on every link and a track in the first cycles after it, resuming on event 5; a reset held over a pulse and released in the middle of its window, with tracks of that event and a packet behind them
+     - a reset with the result path idle, then ``hit_evt``, a hit on every link and a track in the first cycles after it, resuming on event 5; a reset held over a pulse and released in the middle of its window, with tracks of that event and a packet behind them; a reset of one cycle while 12 tracks of event 11 take their last steps, resuming on event 14
      - R4, R7, S2
-     - nothing of the dropped events, ready high in the cycle after reset, late tracks before the first pulse, the packet behind them taken in time
+     - nothing of the dropped events, also after the one-cycle reset, ready high in the cycle after reset, late tracks before the first pulse, the packet behind them taken in time
    * - ``overrun``
-     - an event of 26 tracks; ``res_out_ready`` low for 300 cycles during the gating of event 4
+     - an event of 26 tracks; ``res_out_ready`` low for 300 cycles during the gating of event 4; ``res_out_ready`` low from ``H(9) + 100`` to ``H(11) + 60`` with 24 late tracks of the unopened event 15 behind it
      - R5
-     - two late tracks in the 26-track event; in the stalled event every track stepped or late, and its late count equal to the late results before it; every other event exact
+     - two late tracks in the 26-track event; in the stalled event every track stepped or late, and its late count equal to the late results before it; the status records of events 8, 9 and 10, which wait in the engine together, each with its own number and counters; every other event exact
    * - ``deadline``
      - tracks arriving 120, 200, 300 and 380 cycles after ``H(N+1)``, and the rest of a full event after the deadline; a packet 14 cycles after the calm close of windows 2, 7, 8 and 9, ahead of the closed event's own tracks; six hits in one bin of layer 4 in window 7, and ``res_out_ready`` low from 40 cycles before ``H(9)`` to 30 after it
      - S3, R6
@@ -118,9 +120,9 @@ Runs
      - R6, S1
      - every later event of either parity uses the new values; unlisted addresses and word types 10 and 11 change nothing
    * - ``zeronoise``
-     - ``Q`` and ``R`` zero, later also both seed variances, so S is clamped to 1 in most steps; then the largest distances, noises and seed variances with tracks at the edges of the plane and the largest slopes
+     - ``Q`` and ``R`` zero, later also both seed variances, so S is clamped to 1 in most steps; then the largest distances, noises and seed variances with tracks at the edges of the plane and the largest slopes; then two tracks of event 8 with a hit on the cut's edge in y
      - R9
-     - every step against the model, the clamps of predict, S and update included
+     - every step against the model, the clamps of predict, S and update included; the gate at the cut's edge where the curvature term of ``c00`` is one unit from its next step
    * - ``backpressure``
      - random ``res_out_ready``, low at most 3 cycles at a time
      - protocol
@@ -156,8 +158,9 @@ run              rule
                  equal the number that came without it; the crossbar drops of the
                  48-hit flood lie between 9 and 48, since no track shows which were kept
 ``burst``        the flood of window 7 drops as many hits at the crossbar as the same
-                 flood of window 5 on the other layer of bank 3, since the two layer
-                 queues are one design and see the same traffic
+                 flood of window 5 on the other layer of bank 3, and the cut-off flood
+                 on layer 6 in window 12 as many as that on layer 1 in window 8, since
+                 the layer queues and the banks are one design and see the same traffic
 ``overrun``      six tracks of the stalled event match either their stepped record or
                  the late one, and the event's late count equals the late results
                  received before its status record
@@ -270,6 +273,10 @@ or checked the field by rule:
   next regular one, because each pulse is checked against the one before it.
 - The bench never sends a track of the event now gating when that event has not been
   filled since a reset, since its outcome is not specified.
+- No run sends a hit of event N in the last edges before a pulse that skips a number
+  and so reopens the buffer of N at once. The interface does not say which record
+  counts such a hit. The design drops it at the bank against the event now filling, so
+  the status record of N+2 would count it.
 - The interface does not say what a ``hit_evt`` does that repeats the number of the
   window it closes. The counters of a status record are kept by event number, and
   which of the two windows a track of that number gates against is not stated. The
@@ -338,6 +345,82 @@ event number.
 The clock gate mutant above looked like a power-only change, but the entry's flops hold
 a queued hit, so a reload in every cycle loses it.
 
+Partition runs
+~~~~~~~~~~~~~~
+
+The sign-off runs of the bank and the engine keep the top's testbench and draw their
+mutants inside the partition, in its module as every instance of it uses it. A twin
+flood in another bank therefore carries the same mutant, and only a twin on the other
+local layer can show a difference. The first passes left eight survivors in the bank
+(25 of 30 caught, 17 of 20 in control logic) and six in the engine. Stimulus added since
+catches eight of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - mutant
+     - what it changes at the ports
+     - caught by
+   * - ``trex_bank_flags.sv:36``, layer 0, buffer 1, row 5, the set term inverted
+     - every write to a bin of row 5 in buffer 0 also marks that bin written in buffer
+       1, so a closed odd event reads the word that an older odd event left there
+     - ``reuse``, event 9 finds the layer 0 hit of event 7 after a hit of event 10
+   * - ``trex_bank_events.sv:76``, ``closing_any`` stuck at 1 in ``report_old``
+     - every open closes buffer 0 at once, so an even event loses the hits still queued
+       at its close
+     - ``reuse``, the hit on the last edge of window 6
+   * - ``trex_bank_events.sv:78``, layer 0, ``open_parity`` stuck at 0 in
+       ``budget_load``
+     - the close budget is loaded only for odd events, and after reset an even close
+       starts from a budget of 0
+     - ``reuse``, the same hit
+   * - ``trex_bank_fill.sv:222``, layer 1, ``in_flight[0]`` stuck at 0
+     - the write that a reopening pulse cancels in buffer 0 is not counted as dropped
+     - ``burst``, the cut-off flood of window 8 (10 drops against 11 in window 12)
+   * - ``trex_engine_events.sv:116``, entry 2 of the status queue placed without its
+       event number
+     - a third status record waiting behind two others carries a stale event number
+     - ``overrun``, the status of event 10 arrives as event 15
+   * - ``trex_engine_predict.sv:43``, y plane, bit 11 of ``curvature_low`` stuck at 0
+     - ``c00`` of y one unit low where the curvature term is a unit from its next step
+     - ``zeronoise``, the hit exactly on the cut at layer 1 is lost
+   * - ``trex_engine_config.sv:103``, layer 3, ``square[1]`` stuck at 1 as a new ``DZ``
+       lands
+     - ``DZ^2`` two units high, so ``c00`` one unit high in such a step
+     - ``zeronoise``, the hit a unit outside the cut at layer 3 is taken
+   * - ``trex_engine.sv:234``, reset stuck at 0 in the step pipeline, stage 3
+     - a step in stage 2 survives a reset of one cycle and sends a result of a dropped
+       track
+     - ``reset``, the one-cycle reset during the last steps of event 11
+
+Six survivors are left, four in the bank and two in the engine:
+
+- ``trex_bank_events.sv``, ``late_count`` written at address 0 for parity 1 (all), and
+  ``slot_late`` moved at the wrong address (all) or taken from ``late_count`` (control)
+  while the second report slot is in use. The late counter holds only drops that the
+  bank counts after a close has begun: hits that pop beyond the budget while the other
+  layer still writes, and hits whose event no longer owns a buffer. A bank takes one
+  hit a cycle and each layer writes one every second cycle, so in a flood of both
+  layers the second layer holds only a few hits at the close and drains before the
+  first runs out of budget. The second kind arrives only where a pulse reopens a
+  buffer while its hits are still on their way, which no run allows (see the choices
+  above). The mutant of
+  ``late_count`` clears both parities alike, so a twin cannot show it. The second
+  report slot is used only when a pulse opens a buffer that is still filling while the
+  other buffer is still closing, and the late counts would then have to differ.
+- ``trex_bank_fill.sv:182``, layer 1, ``merge_valid`` set by reset instead of cleared
+  (control). It writes one hit of stale coordinates into a buffer in the cycle after
+  reset. Every buffer is empty after reset, and the first open of its parity clears its
+  written flags before any read, so nothing reaches the ports.
+- ``trex_engine_update.sv:65``, y plane, bit 24 of ``position_sum`` stuck at 0 (all).
+  The sum is 256 times the updated position, which lies between the prediction and the
+  hit position ``4 h`` because the gain ``k0`` is below 65536. Both are below 65536, so
+  the bit is never set and the upper clamp of the update never acts.
+- ``trex_engine_schedule.sv:46``, bit 7 of the cycle count's reset value (control). All
+  stamps move by 64, which only the count's phase against the ports could show, and the
+  interface does not state that phase (see the choices above).
+
 Last run
 --------
 
@@ -347,20 +430,20 @@ describes them.
 ========================== ===============================================================
 check                      result
 ========================== ===============================================================
-``make bench``             all 11 runs pass, 1.3 s together
-``make access``            14 cycles at every bank
-sign-off bench             14 of 14 items, 1.1 s of simulation; ``cycles_per_step`` 2,
+``make bench``             all 11 runs pass, 1.8 s together
+sign-off bench             14 of 14 items, 1.5 s of simulation; ``cycles_per_step`` 2,
                            ``step_gap_max`` 24, ``tracks_per_event`` 24
-sign-off mutants           30 of 30 caught over all modules, 18 of 20 in control logic
-sign-off gatesim           22 of 22 items, every run from three random starts and from all
-                           ones on the top's synthesized and final netlists
+sign-off mutants, top      30 of 30 caught over all modules, 18 of 20 in control logic
+sign-off mutants, bank     28 of 30 caught over all modules, 18 of 20 in control logic
+sign-off mutants, engine   29 of 30 caught over all modules, 19 of 20 in control logic
 sign-off coverage          97.9% of lines and 95.5% of branches
 ========================== ===============================================================
 
-The top's netlists at gate level were ``build/synth/trex/synth.v`` (synthesized from the
-RTL of f00a377) and the netlist of the top's routed DEF. They hold the top alone, and the
-sign-off configuration gives no netlist for the engine and the bank, so the partitions ran
-from their RTL. Their own netlists have not been simulated.
+The access test and the gate-level runs were not repeated with these runs. They last
+passed on the runs of commit 17bcc34, with 14 cycles at every bank and 22 of 22 gate
+level items on the top's synthesized netlist (``build/synth/trex/synth.v``) and the
+netlist of its routed DEF. Those hold the top alone, and the sign-off configuration gives
+no netlist for the engine and the bank, so the partitions ran from their RTL.
 
 Coverage leaves four groups of RTL unreached: the saturation of the drop and hit
 counters, the second report slot of the banks' event close and the second entry of the
