@@ -431,19 +431,21 @@ describes them.
 check                      result
 ========================== ===============================================================
 ``make bench``             all 11 runs pass, 1.8 s together
+``make access``            14 cycles at every bank
 sign-off bench             14 of 14 items, 1.5 s of simulation; ``cycles_per_step`` 2,
                            ``step_gap_max`` 24, ``tracks_per_event`` 24
 sign-off mutants, top      30 of 30 caught over all modules, 18 of 20 in control logic
 sign-off mutants, bank     28 of 30 caught over all modules, 18 of 20 in control logic
 sign-off mutants, engine   29 of 30 caught over all modules, 19 of 20 in control logic
+sign-off gatesim           22 of 22 items, every run from three random starts and from all
+                           ones on the top's synthesized and final netlists
 sign-off coverage          97.9% of lines and 95.5% of branches
 ========================== ===============================================================
 
-The access test and the gate-level runs were not repeated with these runs. They last
-passed on the runs of commit 17bcc34, with 14 cycles at every bank and 22 of 22 gate
-level items on the top's synthesized netlist (``build/synth/trex/synth.v``) and the
-netlist of its routed DEF. Those hold the top alone, and the sign-off configuration gives
-no netlist for the engine and the bank, so the partitions ran from their RTL.
+The top's netlists at gate level were ``build/synth/trex/synth.v`` and the netlist of the
+top's routed DEF. They hold the top alone, and the sign-off configuration gives no
+netlist for the engine and the bank, so the partitions ran from their RTL. Their own
+netlists have not been simulated.
 
 Coverage leaves four groups of RTL unreached: the saturation of the drop and hit
 counters, the second report slot of the banks' event close and the second entry of the
