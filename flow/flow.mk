@@ -161,3 +161,4 @@ check-floorplan-%: build/pnr-%/4_place.def scripts/check_floorplan.py
 
 .PRECIOUS: build/pnr-%/1_floorplan.odb build/pnr-%/2_scan.odb build/pnr-%/3_pdn.odb build/pnr-%/4_place.odb build/pnr-%/5_cts.odb build/pnr-%/6_final.odb build/pnr-%/6_final.def build/pnr-%/6_final.v build/pnr-%/6_final.gds build/pnr-%/7_abstract.stamp
 .PHONY: pnr-images check-floorplan
+-include flow/targets.mk

@@ -1,0 +1,40 @@
+# FLAT TIMING
+# The top is timed with the partitions' routed netlists and extracted parasitics in place of
+# their views, one session for each mode and corner.
+TOP_SIGNOFF ?= build/signoff-top
+ENGINE_SIGNOFF ?= build/signoff-engine
+BANK_SIGNOFF ?= build/signoff-bank
+FLAT_SESSIONS := func-slow func-fast shift-slow shift-fast
+CLOCK_SESSIONS := func-slow func-typical func-fast
+spef_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+
+# Limits in ps, which the command line can tighten.
+INSERTION_LIMIT ?= 595
+SKEW_LIMIT ?= 100
+HOLD_LIMIT ?= 0
+SETUP_LIMIT ?= 0
+
+# A static pattern, so that a missing netlist or SPEF stops make instead of leaving an older
+# session standing.
+$(foreach session,$(sort $(FLAT_SESSIONS) $(CLOCK_SESSIONS)),build/flat/$(session)/summary.txt): build/flat/%/summary.txt: scripts/flat_timing.tcl constraints/trex.func.sdc constraints/trex.shift.sdc \
+  $(TOP_SIGNOFF)/layout/final.v $(ENGINE_SIGNOFF)/layout/final.v $(BANK_SIGNOFF)/layout/final.v \
+  $$(foreach level,$(TOP_SIGNOFF) $(ENGINE_SIGNOFF) $(BANK_SIGNOFF),$$(level)/parasitics/$$(call spef_corner,$$(lastword $$(subst -, ,$$*))).spef)
+	rm -rf build/flat/$*
+	mkdir -p build/flat/$*
+	MODE=$(firstword $(subst -, ,$*)) CORNER=$(lastword $(subst -, ,$*)) OUT=build/flat/$* \
+	  TOP_SIGNOFF=$(TOP_SIGNOFF) ENGINE_SIGNOFF=$(ENGINE_SIGNOFF) BANK_SIGNOFF=$(BANK_SIGNOFF) \
+	  sta -no_splash -exit scripts/flat_timing.tcl > build/flat/$*.log 2>&1 \
+	  || { grep -v '^Warning 1212' build/flat/$*.log | tail -n 20; exit 1; }
+
+# Sessions run one to a thread.
+flat-sessions-%:
+	$(MAKE) --no-print-directory -j $(THREADS) $(foreach session,$(if $(filter timing,$*),$(FLAT_SESSIONS),$(CLOCK_SESSIONS)),build/flat/$(session)/summary.txt)
+
+flat-timing: flat-sessions-timing scripts/flat_report.py
+	python3 scripts/flat_report.py timing --setup-limit $(SETUP_LIMIT) --hold-limit $(HOLD_LIMIT) | tee build/flat/timing.txt
+
+clock-report: flat-sessions-clock scripts/flat_report.py
+	python3 scripts/flat_report.py clock --insertion-limit $(INSERTION_LIMIT) --skew-limit $(SKEW_LIMIT) \
+	  --hold-limit $(HOLD_LIMIT) | tee build/flat/clock.txt
+
+.PHONY: flat-timing clock-report

@@ -1,0 +1,144 @@
+proc fail {message} {
+  puts "flat: FAIL $message"
+  exit 1
+}
+
+proc need {path} {
+  if {![file readable $path] || [file size $path] == 0} { fail "cannot read $path" }
+  return $path
+}
+
+foreach name {CORNER MODE OUT TOP_SIGNOFF ENGINE_SIGNOFF BANK_SIGNOFF} {
+  if {![info exists ::env($name)]} { fail "$name is not set" }
+}
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set out $::env(OUT)
+file mkdir $out
+
+# LIBRARIES
+# The SRAMs have a typical view only, which serves every corner under the SDC's own derate.
+set suffix [dict get {slow SS typical TT fast FF} $corner]
+set libraries /opt/orfs/flow/platforms/asap7/lib/NLDM
+foreach flavour {RVT LVT SLVT} {
+  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                 SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+    read_liberty [need $libraries/asap7sc7p5t_[format $group $flavour $suffix]]
+  }
+}
+read_liberty [need $libraries/fakeram_256x128.lib]
+read_liberty [need $libraries/fakeram7_64x256.lib]
+
+# NETLISTS
+read_verilog [need $::env(BANK_SIGNOFF)/layout/final.v]
+read_verilog [need $::env(ENGINE_SIGNOFF)/layout/final.v]
+read_verilog [need $::env(TOP_SIGNOFF)/layout/final.v]
+if {![link_design trex]} { fail "the top does not link" }
+
+set banks [lsort [lmap cell [get_cells -quiet -filter "ref_name == trex_bank" *] { get_full_name $cell }]]
+set engines [lmap cell [get_cells -quiet -filter "ref_name == trex_engine" *] { get_full_name $cell }]
+if {[llength $banks] != 4 || [llength $engines] != 1} { fail "expected four banks and one engine, found $banks $engines" }
+
+# PARASITICS
+# The same extraction serves every corner, and each partition's SPEF is read once for every copy.
+proc read_parasitics {file {path ""}} {
+  set divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
+  if {$divider eq ""} { fail "$file has no *DIVIDER line" }
+  sta::set_path_divider $divider
+  if {$path eq ""} {
+    set done [read_spef $file]
+  } else {
+    set done [read_spef -path $path $file]
+  }
+  if {!$done} { fail "read_spef $path $file" }
+}
+read_parasitics [need $::env(TOP_SIGNOFF)/parasitics/$suffix.spef]
+foreach bank $banks { read_parasitics [need $::env(BANK_SIGNOFF)/parasitics/$suffix.spef] $bank }
+read_parasitics [need $::env(ENGINE_SIGNOFF)/parasitics/$suffix.spef] [lindex $engines 0]
+
+# A level left without its SPEF leaves thousands of nets at zero load. Outputs that drive nothing
+# (an adder's unused carry) and unread ports have no parasitics, and are not counted.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found \d+ unannotated drivers} $annotation]} { fail "no parasitic annotation report" }
+set unannotated 0
+foreach line [lrange [split $annotation \n] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set driver [get_pins -quiet $name]
+  if {[llength $driver]} {
+    set net [get_nets -quiet -of_objects $driver]
+  } else {
+    set net [get_nets -quiet $name]
+  }
+  if {[llength $net]} {
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} { incr unannotated }
+  } elseif {![llength $driver]} {
+    incr unannotated
+  }
+}
+if {$unannotated} { fail "$unannotated loaded drivers have no parasitics" }
+
+# CONSTRAINTS
+# The tree is built, so the SDC propagates the clock and budgets the ports from the mean arrival.
+set ::clock_tree_built 1
+read_sdc [need constraints/trex.$mode.sdc]
+if {[llength [all_clocks]] != 1} { fail "the $mode constraints define [llength [all_clocks]] clocks" }
+
+# SLACK
+set summary [open $out/summary.txt w]
+puts $summary "corner $corner"
+puts $summary "mode $mode"
+puts $summary "layouts $::env(TOP_SIGNOFF) $::env(ENGINE_SIGNOFF) $::env(BANK_SIGNOFF)"
+puts $summary "unannotated $unannotated"
+foreach {check delay} {setup max hold min} {
+  puts $summary "${check}_wns [format %.2f [expr {min(0.0, [sta::time_sta_ui [sta::worst_slack_cmd $delay]])}]]"
+  puts $summary "${check}_worst [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd $delay]]]"
+  puts $summary "${check}_tns [format %.2f [sta::time_sta_ui [sta::total_negative_slack_cmd $delay]]]"
+  report_checks -path_delay $delay -group_path_count 5 -fields {slew capacitance} -digits 1 > $out/$check.rpt
+}
+close $summary
+
+if {$mode ne "func"} { exit 0 }
+
+# CLOCK ARRIVALS
+# Every rising-edge register and SRAM clock pin, with the late and the early arrival of the rise.
+set sinks [all_registers -edge_triggered -rise_clock clk -clock_pins]
+set arrivals [open $out/clock.tsv w]
+puts $arrivals "pin\tlevel\tlate\tearly"
+foreach pin $sinks {
+  set name [get_full_name $pin]
+  set level top
+  regexp {^(u_bank\d|u_engine)/} $name -> level
+  set cell [get_property [$pin instance] ref_name]
+  if {[string match fakeram* $cell]} { set kind sram } else { set kind flop }
+  puts $arrivals "$name\t$level/$kind\t[get_property $pin arrival_max_rise]\t[get_property $pin arrival_min_rise]"
+}
+close $arrivals
+
+# CROSSBAR STATIONS
+# Hold from the request station into each bank, and from each bank into its response station.
+proc station {pattern} {
+  set found [get_cells -quiet $pattern]
+  if {![llength $found]} { fail "no register matches $pattern" }
+  return $found
+}
+set requests [station u_gate_stations.bank_req_*]
+set responses [station u_gate_stations.station_*]
+
+proc worst_hold {args} {
+  set paths [find_timing_paths -path_delay min -group_path_count 1 {*}$args]
+  if {![llength $paths]} { fail "no hold path $args" }
+  return [format %.2f [sta::time_sta_ui [[lindex $paths 0] slack]]]
+}
+set stations [open $out/station.tsv w]
+puts $stations "bank\trequest\tresponse"
+foreach bank $banks {
+  set inputs [get_pins $bank/req_*]
+  set outputs [get_pins $bank/rsp_*]
+  set request [worst_hold -from $requests -through $inputs]
+  set response [worst_hold -through $outputs -to $responses]
+  puts $stations "$bank\t$request\t$response"
+  report_checks -path_delay min -from $requests -through $inputs -digits 1 > $out/station_$bank.rpt
+  report_checks -path_delay min -through $outputs -to $responses -digits 1 >> $out/station_$bank.rpt
+}
+close $stations
