@@ -37,4 +37,10 @@ clock-report: flat-sessions-clock scripts/flat_report.py
 	python3 scripts/flat_report.py clock --insertion-limit $(INSERTION_LIMIT) --skew-limit $(SKEW_LIMIT) \
 	  --hold-limit $(HOLD_LIMIT) | tee build/flat/clock.txt
 
-.PHONY: flat-timing clock-report
+# TARGETS
+# Utilization, channels, threshold voltages and layers of the routed levels.
+check-targets: $(foreach level,bank engine top,build/pnr-$(level)/6_final.def) scripts/check_targets.py
+	mkdir -p build/flat
+	python3 scripts/check_targets.py | tee build/flat/targets.txt
+
+.PHONY: flat-timing clock-report check-targets
