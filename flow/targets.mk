@@ -38,8 +38,9 @@ clock-report: flat-sessions-clock scripts/flat_report.py
 	  --hold-limit $(HOLD_LIMIT) | tee build/flat/clock.txt
 
 # TARGETS
-# Utilization, channels, threshold voltages and layers of the routed levels.
-check-targets: $(foreach level,bank engine top,build/pnr-$(level)/6_final.def) scripts/check_targets.py
+# Utilization, channels, threshold voltages and layers of the routed levels. The DEFs are not
+# prerequisites, so that the check never starts the layout stages. It fails on a missing DEF.
+check-targets: scripts/check_targets.py
 	mkdir -p build/flat
 	python3 scripts/check_targets.py | tee build/flat/targets.txt
 
