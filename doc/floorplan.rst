@@ -385,6 +385,40 @@ The pictures are ``runs/route-bank.png``, ``runs/route-engine.png`` and
 ``runs/route-top.png``, beside those of placement. The SRAMs are timed by their
 typical-only views, so every slack through them is an estimate.
 
+Flat timing and targets
+-----------------------
+
+Three make targets measure the routed design as a whole. Each fails on a missing or
+unreadable input, on a report it can't find, and on any figure over its limit, and a
+limit can be tightened on the command line (``INSERTION_LIMIT``, ``SKEW_LIMIT``,
+``HOLD_LIMIT``, ``SETUP_LIMIT``).
+
+- ``make flat-timing`` runs ``scripts/flat_timing.tcl`` in ``sta`` once a mode and
+  corner. Each session links the engine's and the bank's final netlists into the top's,
+  reads the bank's SPEF once for each of the four instances and the engine's for its
+  own, both with ``-path``, and then the top's SPEF. It stops if a driver with a load is
+  left without parasitics. The top's ``func`` and ``shift`` constraints are then read
+  with the tree taken as built, so the derates, uncertainty and port budgets are those
+  of sign-off. Setup is judged at the slow corner and hold at the slow and the fast
+  corner, in both modes. ``scripts/flat_report.py`` prints WNS, TNS and the worst paths.
+- ``make clock-report`` adds a typical session and takes, at each corner, the late
+  arrival of the rising clock at every flop and SRAM clock pin. Insertion is the latest
+  of these (at most 595 ps) and skew their spread over both levels (at most 100 ps).
+  Hold is measured from the request station registers into each bank and from each bank
+  into the response station registers, and the banks with the earliest and the latest
+  mean flop arrival are marked.
+- ``make check-targets`` runs ``scripts/check_targets.py`` on the three routed DEFs.
+  Utilization is counted as above, and a partition must lie between 50 and 60%. Below
+  50% the partition is larger than its logic needs, which widens the die and lengthens
+  the top's wires and tree. Above 60% the router and any later repair are short of room
+  on the partition's few layers. The check also holds every channel between facing
+  partitions to at most 11.88 um, the SLVT cells to at most 25% of the cells of each
+  level (fill and decap left out), and every wire, via and pin to the level's top layer
+  (M5 in the bank, M6 in the engine, M7 at the top).
+
+Results are in ``build/flat`` and in ``runs/flat-timing.rst``. Figures that miss a
+limit stand in ``signoff/pending``.
+
 Scan shift check
 ----------------
 
