@@ -23,3 +23,5 @@ top-cts,985aea4,ceb2ec1,top,cts,70.6,0.0,10.2,,,2349,runs/route-top.rst
 top-route,985aea4,ceb2ec1,top,route,60.3,0.0,10.9,0,0,2576,runs/route-top.rst
 top-signoff,f7a0b97,ceb2ec1,top,signoff,64.9,0.0,10.8,0,0,2454,runs/route-top.rst
 bank-cts-no-skew-bound,985aea4,56f43d1,bank,cts,29.4,0.0,5.2,,,,runs/route-bank.rst
+flat-func,f7a0b97,ceb2ec1,flat,flat timing,27.0,0.0,9.3,,,,runs/flat-timing.rst
+flat-shift,f7a0b97,ceb2ec1,flat,flat timing,4714.2,0.0,9.9,,,,runs/flat-timing.rst
