@@ -8,7 +8,7 @@ FLAT_SESSIONS := func-slow func-fast shift-slow shift-fast
 CLOCK_SESSIONS := func-slow func-typical func-fast
 spef_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 
-# Limits in ps, which the command line can tighten.
+# Limits in ps, which can be set on the command line.
 INSERTION_LIMIT ?= 595
 SKEW_LIMIT ?= 100
 HOLD_LIMIT ?= 0
@@ -44,4 +44,4 @@ check-targets: scripts/check_targets.py
 	mkdir -p build/flat
 	python3 scripts/check_targets.py | tee build/flat/targets.txt
 
-.PHONY: flat-timing clock-report check-targets
+.PHONY: flat-timing clock-report check-targets flat-sessions-timing flat-sessions-clock
