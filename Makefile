@@ -87,11 +87,44 @@ early-trex_bank: build/pnr-bank/4_place.def
 early-%: build/synth/%/synth.v
 	signoff run signoff/$*.toml --early $<
 
-# Whole runs, partitions first, since the top's level check needs their passes.
-signoff: signoff-trex_engine signoff-trex_bank signoff-trex
+# Whole runs, partitions first, since the top's level check needs their passes, then the
+# project's own scripts: flat timing and clock figures over both levels, the layout targets
+# and the scan shift simulation.
+signoff_out_trex := build/signoff-top
+signoff_out_trex_engine := build/signoff-engine
+signoff_out_trex_bank := build/signoff-bank
+
+signoff: signoff-trex
+	$(MAKE) --no-print-directory flat-timing clock-report check-targets scan-sim
+
+signoff-trex: signoff-trex_engine signoff-trex_bank build/pnr-top/6_final.gds
+signoff-trex_engine: build/pnr-engine/6_final.gds build/synth/trex_engine/synth.v
+signoff-trex_bank: build/pnr-bank/6_final.gds build/synth/trex_bank/synth.v
 
 signoff-%:
-	signoff run signoff/$*.toml
+	signoff run signoff/$*.toml --out $(signoff_out_$*)
+
+# HAND-OFF
+# GDS, LEF, Liberty, netlist, SPEF and SDC of every level, gathered from the signed-off
+# layouts and the sign-off runs' extraction.
+HANDOFF := build/handoff
+
+handoff: signoff
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	for level in trex trex_engine trex_bank; do \
+	  short=$$(case $$level in trex) echo top;; trex_engine) echo engine;; trex_bank) echo bank;; esac); \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp build/pnr-$$short/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp build/signoff-$$short/layout/final.v $(HANDOFF)/$$level/$$level.v; \
+	  for corner in SS TT FF; do cp build/signoff-$$short/parasitics/$$corner.spef $(HANDOFF)/$$level/$$level.$$corner.spef; done; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	done
+	for level in trex_engine trex_bank; do \
+	  short=$${level#trex_}; \
+	  cp build/pnr-$$short/$$level.lef build/pnr-$$short/$${level}_*.lib $(HANDOFF)/$$level/; \
+	done
+	ls -R $(HANDOFF)
 
 design-check:
 	signoff run signoff/trex.toml --only lock,design
@@ -131,4 +164,4 @@ ci:
 FORCE:
 
 .PRECIOUS: build/synth/%/synth.v build/synth/%/inputs.stamp build/pnr-%/4_place.def build/pnr-%/4_place.v
-.PHONY: all synth synthesis-record early signoff design-check bench-check lock test unit-tests reset-check ci FORCE
+.PHONY: all synth synthesis-record early signoff design-check bench-check lock test unit-tests reset-check handoff ci FORCE

@@ -19,12 +19,14 @@ name = "trex_engine"
 lef = "build/pnr-engine/trex_engine.lef"
 gds = "build/pnr-engine/6_final.gds"
 lib = { slow = "build/pnr-engine/trex_engine_slow.lib", fast = "build/pnr-engine/trex_engine_fast.lib", typical = "build/pnr-engine/trex_engine_typical.lib" }
+report = "build/signoff-engine/report.json"
 
 [[macro]]
 name = "trex_bank"
 lef = "build/pnr-bank/trex_bank.lef"
 gds = "build/pnr-bank/6_final.gds"
 lib = { slow = "build/pnr-bank/trex_bank_slow.lib", fast = "build/pnr-bank/trex_bank_fast.lib", typical = "build/pnr-bank/trex_bank_typical.lib" }
+report = "build/signoff-bank/report.json"
 
 [[macro]]
 name = "fakeram_256x128"
