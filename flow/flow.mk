@@ -28,7 +28,12 @@ FUNC_SDC_FILE_top ?= constraints/trex.func.sdc
 # CORE_ASPECT_RATIO is height over width, the die's DIE_ASPECT width over height, and the
 # engine takes the width of the column west of the banks.
 CORE_UTILIZATION := 54
-CELL_GROWTH := 1.15
+# The growth is measured on the routed levels: the engine's routed cells came to about 1.05
+# times its scan netlist. The bank stays at 1.15: sized with 1.04 it routed at 54% but missed
+# setup by 159 ps on the written-flag reads, whose wires need the room.
+CELL_GROWTH_bank := 1.15
+CELL_GROWTH_engine := 1.04
+CELL_GROWTH_top := 1.15
 CORE_ASPECT_RATIO_bank := 1.05
 DIE_ASPECT := 1.3
 CHANNEL_WIDTH := 11.88
@@ -67,7 +72,7 @@ ROUTING_LAYER_ADJUSTMENT := 0.25
 
 pnr_env = LEVEL=$* DESIGN_NAME=$(DESIGN_NAME_$*) RESULTS_DIR=build/pnr-$* \
   SYNTH_NETLIST=$(SYNTH_NETLIST_$*) SDC_FILE=$(SDC_FILE_$*) FUNC_SDC_FILE=$(FUNC_SDC_FILE_$*) \
-  CORE_UTILIZATION=$(CORE_UTILIZATION) CELL_GROWTH=$(CELL_GROWTH) \
+  CORE_UTILIZATION=$(CORE_UTILIZATION) CELL_GROWTH=$(CELL_GROWTH_$*) \
   CORE_ASPECT_RATIO=$(CORE_ASPECT_RATIO_$*) DIE_ASPECT=$(DIE_ASPECT) CHANNEL_WIDTH=$(CHANNEL_WIDTH) MACRO_HALO="$(MACRO_HALO)" \
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) \
   MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER_$*) PLACE_DENSITY=$(PLACE_DENSITY_$*)

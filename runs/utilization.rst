@@ -1,0 +1,46 @@
+Partition utilization
+=====================
+
+The first routed partitions came out under the 54% target: the bank at 48.7% and the
+engine at 49.1% of their outlines less the SRAMs (``make check-targets`` on the layouts
+of flow ``f7a0b97``). The floorplan sizes each partition from its synthesized cells, the
+step to their scan twins, and a growth factor for the tree, repair and hold buffers,
+which was 1.15 for both. Measured on the routed levels, the factor was about 1.05.
+
+Bank at 1.04
+------------
+
+We floorplanned and routed the bank again with a factor of 1.04, in a scratch build. The
+outline shrank from 109.728 x 116.640 um to 106.704 x 112.320 um. Placement and the tree
+met setup (+32.4 ps after the tree), but global routing read -350 ps (TNS -6,837 ps),
+and the routed, extracted bank missed by 159.3 ps at the slow corner::
+
+    Startpoint: u_gate.request_y[12]   Endpoint: u_gate.written_1
+      483.2  rebuffer1193/Y    fanout 6, 37.0 fF, 254 ps slew
+      629.5  rebuffer490/Y     fanout 2, 39.1 fF, 172 ps slew
+      745.2  load_slew2955/A   116 ps of wire
+     -159.3  slack (VIOLATED)
+
+The failing paths are the reads of the written flags, where the request's bin selects one
+of 256 flags in each buffer. The flags are spread over the logic between the SRAMs, so
+the select lines are long and heavily loaded, and at the higher density the router had to
+detour them; eleven pins also broke the slew limit. The bank therefore keeps its factor
+of 1.15 and its outline.
+
+=============== ============= ============= ===============
+bank            factor 1.15   factor 1.04   limit
+=============== ============= ============= ===============
+outline         109.7 x 116.6 106.7 x 112.3
+utilization     48.7%         about 54%     54%
+setup, routed   +21.8 ps      -159.3 ps     0
+=============== ============= ============= ===============
+
+Engine at 1.04
+--------------
+
+The engine has no such wire-bound logic, so it takes the factor of 1.04, which shortens
+it from 196.560 um to 151.200 um at the same width.
+
+The bank's miss stays in ``signoff/pending``. A bank at 54% needs the flag read pipelined
+or the flags placed as a block near the gate logic, which is an RTL and floorplan change
+that has not been made.
