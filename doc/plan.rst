@@ -252,6 +252,38 @@ about 298 x 229 um at 1.30:1. Heights are even numbers of 0.27 um rows, and x or
 and widths fall on 0.432 um (sites of 0.054 um and M4/M5 tracks of 0.048 um), so the
 mirrored banks keep their rails and their pins stay on track.
 
+RTL freeze and outlines
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit ``f00a377``. From there on an RTL change needs a reason from
+a report, a review or a failing test, named in its commit message.
+
+The outlines below are derived from the cells measured at that commit and frozen with
+it. Each partition's routed cell area is estimated as its synthesized cells, plus the
+step from each flop to its scan twin (0.073 um2), times the growth that the routed
+layouts showed, and the partition is that area over 54% plus its SRAMs, snapped to the
+grids.
+
+=========== =========== ======= ============ ========== ============== ================
+level       cell area   flops   growth       estimate   outline        routed (54%)
+=========== =========== ======= ============ ========== ============== ================
+bank        2,846 um2   4,245   1.15         3,629 um2  109.728 x      48.7%
+                                                        116.640 um
+engine      4,529 um2   7,974   1.04         5,315 um2  77.328 x       55.2%
+                                                        151.200 um
+=========== =========== ======= ============ ========== ============== ================
+
+The bank keeps a growth of 1.15 and so stays under 54%. Sized for 54% it missed setup by
+159 ps on the reads of its written flags, whose select wires need the room
+(``runs/utilization.rst``). The bank is 1.05 times as tall as it is wide, so that the
+engine's column, which takes the die's height, stays short.
+
+The die is two bank rows, the 11.88 um channel and 1.08 um at the north and south edges,
+2 x 116.640 + 11.88 + 2.16 = 247.320 um high, and 1.3 times that wide, 321.624 um. The
+engine takes the column west of the banks less its channel, 77.328 um, at the middle of
+the west edge. The die is larger than the first estimate of 298 x 229 um because the
+engine came out at 28,288 cells rather than 24,000.
+
 Clock
 ~~~~~
 

@@ -26,8 +26,11 @@ $(foreach session,$(sort $(FLAT_SESSIONS) $(CLOCK_SESSIONS)),build/flat/$(sessio
 	  sta -no_splash -exit scripts/flat_timing.tcl > build/flat/$*.log 2>&1 \
 	  || { grep -v '^Warning 1212' build/flat/$*.log | tail -n 20; exit 1; }
 
-# Sessions run one to a thread.
+# Sessions run one to a thread. Every report starts from fresh sessions, because a sign-off
+# run rewrites its netlist and parasitics in place, and a session left from an earlier
+# layout must never stand for the current one.
 flat-sessions-%:
+	rm -rf $(foreach session,$(if $(filter timing,$*),$(FLAT_SESSIONS),$(CLOCK_SESSIONS)),build/flat/$(session))
 	$(MAKE) --no-print-directory -j $(THREADS) $(foreach session,$(if $(filter timing,$*),$(FLAT_SESSIONS),$(CLOCK_SESSIONS)),build/flat/$(session)/summary.txt)
 
 flat-timing: flat-sessions-timing scripts/flat_report.py

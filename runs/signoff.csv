@@ -2,18 +2,18 @@ name,figure,value
 trex,bench_cycles_per_step,2
 trex,bench_step_gap_max,24
 trex,bench_tracks_per_event,24
-trex,cell_area_um2,2454.21
+trex,cell_area_um2,2426.49
 trex,core_area_um2,78983.9
 trex,die_area_um2,79544
 trex,excepted_endpoints,0
 trex,exceptions,2
-trex,hold_slack_ns,0.010831
+trex,hold_slack_ns,0.011922
 trex,period_ns,1.03958
-trex,power_mw,108.901
-trex,setup_slack_ns,0.064942
+trex,power_mw,108.878
+trex,setup_slack_ns,0.09319
 trex,synth_cells,11408
-trex,timed_endpoints,14500
-trex,wire_length_um,178312
+trex,timed_endpoints,14490
+trex,wire_length_um,172895
 trex_bank,bench_cycles_per_step,2
 trex_bank,bench_step_gap_max,24
 trex_bank,bench_tracks_per_event,24
@@ -32,15 +32,15 @@ trex_bank,wire_length_um,138591
 trex_engine,bench_cycles_per_step,2
 trex_engine,bench_step_gap_max,24
 trex_engine,bench_tracks_per_event,24
-trex_engine,cell_area_um2,5490.11
-trex_engine,core_area_um2,12634.9
-trex_engine,die_area_um2,12861.2
+trex_engine,cell_area_um2,5542.24
+trex_engine,core_area_um2,11478.8
+trex_engine,die_area_um2,11692
 trex_engine,excepted_endpoints,0
 trex_engine,exceptions,2
-trex_engine,hold_slack_ns,0.009336
+trex_engine,hold_slack_ns,0.009038
 trex_engine,period_ns,1.03958
-trex_engine,power_mw,13.9548
-trex_engine,setup_slack_ns,0.035624
+trex_engine,power_mw,13.9835
+trex_engine,setup_slack_ns,0.034628
 trex_engine,synth_cells,28288
 trex_engine,timed_endpoints,32670
-trex_engine,wire_length_um,149695
+trex_engine,wire_length_um,150897

@@ -39,7 +39,19 @@ Engine at 1.04
 --------------
 
 The engine has no such wire-bound logic, so it takes the factor of 1.04, which shortens
-it from 196.560 um to 151.200 um at the same width.
+it from 196.560 um to 151.200 um at the same width. The top was rebuilt around it with
+the same die.
+
+=============== ============= ============= ===============
+engine          factor 1.15   factor 1.04   limit
+=============== ============= ============= ===============
+outline         77.3 x 196.6  77.3 x 151.2
+utilization     49.1%         55.2%         54%
+setup, routed   +27.4 ps      +28.5 ps      0
+setup, sign-off +35.6 ps      +34.6 ps      0
+hold, sign-off  +9.3 ps       +9.0 ps       0
+verdict         PASS          PASS
+=============== ============= ============= ===============
 
 The bank's miss stays in ``signoff/pending``. A bank at 54% needs the flag read pipelined
 or the flags placed as a block near the gate logic, which is an RTL and floorplan change
