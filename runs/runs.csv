@@ -25,3 +25,11 @@ top-signoff,f7a0b97,ceb2ec1,top,signoff,64.9,0.0,10.8,0,0,2454,runs/route-top.rs
 bank-cts-no-skew-bound,985aea4,56f43d1,bank,cts,29.4,0.0,5.2,,,,runs/route-bank.rst
 flat-func,f7a0b97,ceb2ec1,flat,flat timing,27.0,0.0,9.3,,,,runs/flat-timing.rst
 flat-shift,f7a0b97,ceb2ec1,flat,flat timing,4714.2,0.0,9.9,,,,runs/flat-timing.rst
+top-route-no-latch,9902ca0,f00a377,top,route,70.4,0.0,33.8,0,0,,runs/route-top.rst
+top-signoff-no-latch,9902ca0,f00a377,top,signoff,77.9,0.0,6.5,0,0,2401,runs/route-top.rst
+bank-signoff-3,f7a0b97,56f43d1,bank,signoff,27.0,0.0,9.4,0,0,3446,runs/route-bank.rst
+bank-route-growth-1.04,scratch,56f43d1,bank,route,-159.3,-226.3,26.7,0,0,,runs/utilization.rst
+engine-route-growth-1.04,5af7003,36da31a,engine,route,28.5,0.0,9.8,0,0,,runs/utilization.rst
+top-route-engine-151,5af7003,f00a377,top,route,63.7,0.0,11.6,0,0,,runs/utilization.rst
+engine-signoff-growth-1.04,5af7003,36da31a,engine,signoff,34.6,0.0,9.0,0,0,5542,runs/utilization.rst
+top-signoff-engine-151,5af7003,f00a377,top,signoff,93.2,0.0,11.9,0,0,2427,runs/utilization.rst
