@@ -29,9 +29,15 @@ $(foreach session,$(sort $(FLAT_SESSIONS) $(CLOCK_SESSIONS)),build/flat/$(sessio
 # Sessions run one to a thread. Every report starts from fresh sessions, because a sign-off
 # run rewrites its netlist and parasitics in place, and a session left from an earlier
 # layout must never stand for the current one.
-flat-sessions-%:
-	rm -rf $(foreach session,$(if $(filter timing,$*),$(FLAT_SESSIONS),$(CLOCK_SESSIONS)),build/flat/$(session))
-	$(MAKE) --no-print-directory -j $(THREADS) $(foreach session,$(if $(filter timing,$*),$(FLAT_SESSIONS),$(CLOCK_SESSIONS)),build/flat/$(session)/summary.txt)
+# The groups are phony, so each has a rule of its own: make looks for no pattern rule for a
+# phony target.
+flat-sessions-timing:
+	rm -rf $(foreach session,$(FLAT_SESSIONS),build/flat/$(session))
+	$(MAKE) --no-print-directory -j $(THREADS) $(foreach session,$(FLAT_SESSIONS),build/flat/$(session)/summary.txt)
+
+flat-sessions-clock:
+	rm -rf $(foreach session,$(CLOCK_SESSIONS),build/flat/$(session))
+	$(MAKE) --no-print-directory -j $(THREADS) $(foreach session,$(CLOCK_SESSIONS),build/flat/$(session)/summary.txt)
 
 flat-timing: flat-sessions-timing scripts/flat_report.py
 	python3 scripts/flat_report.py timing --setup-limit $(SETUP_LIMIT) --hold-limit $(HOLD_LIMIT) | tee build/flat/timing.txt
