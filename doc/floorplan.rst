@@ -361,25 +361,23 @@ Results
 -------
 
 Setup at the slow corner and hold at the fast corner, in functional mode (``scan_en``
-held low), through the stages of the last runs (``runs/route-*.rst``):
+held low), through the stages of the last runs (``runs/runs.csv``):
 
-=========== ============ ============ ============ ============ ========================
+=========== ============ ============ ============ ============ ==================
 level       placement    clock tree   routed       sign-off     sign-off verdict
-=========== ============ ============ ============ ============ ========================
-bank        -7.4 ps      +32.2 ps,    +21.8 ps,    +27.0 ps,    FAIL: structure, mutants
+=========== ============ ============ ============ ============ ==================
+bank        -7.4 ps      +32.2 ps,    +21.8 ps,    +27.0 ps,    PASS
                          +7.6 ps      +7.4 ps      +9.4 ps
-engine      -13.0 ps     +32.3 ps,    +27.4 ps,    +35.6 ps,    PASS
-                         +9.4 ps      +8.5 ps      +9.3 ps
-top         +18.4 ps     +70.6 ps,    +60.3 ps,    +64.9 ps,    FAIL: structure, equiv,
-                         +10.2 ps     +10.9 ps     +10.8 ps     rtl, levels
-=========== ============ ============ ============ ============ ========================
+engine      -13.0 ps     +32.3 ps,    +28.5 ps,    +34.6 ps,    PASS
+                         +9.4 ps      +9.8 ps      +9.0 ps
+top         +18.4 ps     +70.6 ps,    +63.7 ps,    +93.2 ps,    PASS
+                         +10.2 ps     +11.6 ps     +11.9 ps
+=========== ============ ============ ============ ============ ==================
 
-Every layout check passes at every level: placement, grid, macros, routing, LVS, DRC,
-IR drop, clocks, electrical and slack. The failures lie in the RTL, the testbench and
-the sign-off configuration: unread inputs at the bank (``evt_gate_num[1]`` to ``[3]``)
-and at the top (22), the bank testbench's mutant score (83.3% of 85%), and the top's
-lockup latches, which need an allowance and, in the equivalence checks, a rule for the
-partitions' second scan inputs. The top's levels check follows the bank's verdict.
+The engine's and the top's rows are those of the engine at its 151.2 um outline
+(``runs/utilization.rst``); placement and tree figures are from the first outline.
+Every check of the sign-off passes at every level. The project's own figures are in
+the README; of them, only the bank's utilization misses (48.7% against 54%).
 
 The pictures are ``runs/route-bank.png``, ``runs/route-engine.png`` and
 ``runs/route-top.png``, beside those of placement. The SRAMs are timed by their

@@ -6,66 +6,80 @@ each layer predicts the track, gates the hits of its predicted bin by chi-square
 updates it with the nearest compatible hit, in 16-bit fixed point, one event every 432
 cycles. It is built in ASAP7 at 961.92 MHz as a top (`trex`) with a crossbar, one
 engine partition (`trex_engine`, one 64x256 SRAM) and four copies of a bank partition
-(`trex_bank`, four 256x128 SRAMs each).
+(`trex_bank`, four 256x128 SRAMs each): 113,703 placed cells over both levels, 28,179
+scan flops and 17 SRAMs on a die of 321.6 x 247.3 um.
 
-<img src="runs/placement-top.png" width="480" alt="Placed top level">
+<img src="runs/route-top.png" width="480" alt="Routed top level">
 
-**Status: not signed off.** Every level is synthesized and placed at full size; the
-clock tree, routing, GDS and the whole sign-off runs are not done yet. Figures below
-come from commit `9997d12` unless a row names another run.
+**Status: not signed off.** Every level is routed to GDS, and `signoff run` gives
+SIGNOFF PASS for `trex_bank`, `trex_engine` and `trex`, but one target of the
+specification is missed by the project's own check: the bank's utilization (below). The
+RTL is frozen at `f00a377`. The figures come from the layouts and sign-off runs of commit
+`595fbb7` (`runs/runs.csv`, `runs/signoff.csv`) unless a row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 961.92 MHz (1039.58 ps) | all levels placed at this period | `runs/runs.csv` |
+| clock | 961.92 MHz (1039.58 ps) | met at every level | sign-off of each level |
+| setup, SS 0.63 V 100 C, 5% OCV, 31 ps | slack at least 0 | bank +27.0, engine +34.6, top +93.2 ps; flat +27.0 ps | sign-off; `make flat-timing` |
+| hold, SS and FF, 8 ps | slack at least 0 | bank +9.4, engine +9.0, top +11.9 ps; flat +9.0 ps (FF) | sign-off; `make flat-timing` |
 | step cadence | a step every 2 cycles | 2.000 cycles a step | bench `test=workload` |
 | step gap of a track | at most 32 cycles | 24 cycles | bench `test=workload` |
 | tracks an event | 24 | 24 (least over 8 events) | bench `test=workload` |
 | gate access | 14 cycles, equal at every bank | 14 at each of the four banks | `make access` |
-| placed setup, bank | within 5% (-52 ps) at placement | -2.1 ps | `runs/placement-bank.rst` |
-| placed setup, engine | within 5% (-52 ps) at placement | -12.2 ps | `runs/placement-engine.rst` |
-| placed setup, top | within 5% (-52 ps) at placement | -228.9 ps before the result-port fix; not placed again yet | `runs/placement-top.rst` |
-| cells, bank | about 20,000 (COMPARATORS 2 to 4) | 18,510 with 2 comparators | `runs/synthesis.csv` |
-| cells, engine | about 24,000 | 31,775 (over the estimate, see below) | engine synthesis at `0c3bbb7` |
-| cells, top's own logic | about 11,000 | 10,802 | `runs/synthesis.csv` |
-| SLVT share | at most 25% of cells | 0% (RVT and LVT only) | `runs/synthesis.csv` |
-| partition utilization | 54% routed | 45.9% bank, 47.1% engine at placement, before the tree | `runs/runs.csv` |
-| channels | at most 12 um | 11.88 um | `scripts/check_floorplan.py` |
-| die outline | 1.3:1 | 321.624 x 247.320 um (1.30) | `runs/placement-top.rst` |
-| insertion delay, skew, hold, flat timing, IR drop, DRC, LVS | see the plan | not measured yet | |
+| insertion delay | at most 595 ps to any flop or SRAM | 404.2 ps at SS (a bank SRAM), 259.4 ps at FF | `make clock-report` |
+| skew over both levels | at most 100 ps | 48.0 ps at SS between late arrivals; 99.3 ps from the earliest derated arrival | `make clock-report` |
+| hold at the crossbar stations | against the earliest and latest bank | at least +62.4 ps (request) and +46.7 ps (response) at FF, for the earliest and latest bank | `make clock-report` |
+| partition utilization | 54% | engine 55.2%, **bank 48.7% (missed)** | `make check-targets` |
+| channels | at most 12 um | 11.88 um | `make check-targets` |
+| layers | banks M1-M5, engine M1-M6, top to M7 | as specified | `make check-targets`, sign-off routing |
+| static IR drop | 2.5% a rail: 1.0% in each partition, 1.5% at the top | bank 0.43%, engine 0.19%, top 0.47% | sign-off ir |
+| SLVT share | at most 25% of cells | 0% (RVT and LVT only) | `make check-targets` |
+| power | | bank 22.0 mW, engine 14.0 mW, 108.9 mW for the whole subsystem at TT | sign-off power, bench workload at TT |
+| cells | bank 20,000, engine 24,000, top 11,000 | bank 18,506, engine 28,288, top 11,408 (synthesized) | sign-off size |
+
+Figures through the SRAMs rest on their typical-only timing views with a doubled derate,
+so they are estimates.
 
 ## What is closed and what is open
 
 Closed:
 
 - the RTL of every level at full size, its reference model and the self-checking
-  testbench: all eleven bench runs pass on the RTL, with coverage and mutants passing
-  the sign-off bars (`signoff run signoff/trex.toml --only lock,design,bench,coverage,mutants`);
-- the gate access test, and the unit tests of the top, bank and engine;
-- synthesis, floorplan, power grid, scan swap and placement at every level, held to
-  the floorplan and scan targets by `scripts/check_floorplan.py`.
+  testbench: all eleven bench runs pass on the RTL and on the synthesized and final
+  netlists, coverage is 97.9% of lines and 95.5% of branches, and the mutant bars pass
+  at every level (top 30/30 and 18/20, bank 28/30 and 18/20, engine 29/30 and 19/20);
+- the gate access test, the unit tests of the top, bank and engine, the four-state reset
+  check and the scan shift simulation of every level's final netlist;
+- synthesis, floorplan, power grid, scan, placement, clock tree, routing and GDS at every
+  level; equivalence of every final netlist with its synthesized netlist and the RTL.
 
 Open:
 
-- clock tree, routing, GDS, the partitions' views and the whole sign-off runs of every
-  level, flat timing, insertion and skew, and IR drop;
-- the engine is 31,775 cells against the estimate of 24,000. ASAP7's scan-compatible
+- the bank routes at 48.7% utilization against 54%. Sized for 54% it missed setup by
+  159 ps on the reads of its written flags, so it keeps the larger outline until that
+  read is pipelined or the flags are placed as a block (`runs/utilization.rst`);
+- the engine has 28,288 cells against the estimate of 24,000. ASAP7's scan-compatible
   flops have only an inverted output, which costs about 5,800 inverters, and the
   16-entry result queue and the two event copies of the configuration are about 2,600
   registers. No function was cut and nothing was padded;
-- some mutants survive the bench; each gets a better test or a written reason in
-  `doc/verification.rst`.
+- survivors of the mutant draws that no port-level test can reach are explained in
+  `doc/verification.rst`;
+- the top's IR drop is fed over its M7 pin shapes, not at the chip's M8 strap points.
+
+`signoff/pending` lists what is open, with its figure.
 
 ## Using it
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants by the sign-off command, the project's tests, synthesis, the bank through placement with its checks, equivalence of the placed bank, early sign-off of every level and the floorplan check |
-| `make test` | the gate access test and the unit tests |
+| `make test` | the gate access test, the unit tests and the four-state reset check |
 | `make model` | regenerates the bench's cases from the reference model |
 | `make bench` | runs the bench in the simulator |
 | `make synth` | synthesizes every level |
-| `make pnr-place-bank`, `pnr-place-engine`, `pnr-place-top` | floorplan to placement of a level |
-| `make signoff` | whole sign-off runs, partitions first |
+| `make pnr-route-bank`, `pnr-route-engine`, `build/pnr-top/6_final.gds` | a level from floorplan to GDS |
+| `make signoff` | every level to GDS, the sign-off runs (partitions first), then flat timing, the clock report, the layout targets and the scan shift simulation |
+| `make handoff` | gathers GDS, LEF, Liberty, netlists, SPEF and SDC of every level under `build/handoff` |
 
 Sign-off is the installed `signoff` command, configured in `signoff/`; the limits in
 `signoff/*.limits.toml` are the specification's and are never edited. Synthesis, the
@@ -75,11 +89,14 @@ which is not part of the repository.
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with its schedule, arithmetic, units, floorplan,
-  clock, power and test plans
+- `doc/plan.rst`: the specification, with its schedule, arithmetic, units, sizes, RTL
+  freeze and outlines, clock, power and test plans
 - `doc/interface.rst`: ports, records, registers and the cycle rules seen at them
-- `doc/design_review.rst`: the review of the plan and the tests that cover it
+- `doc/design_review.rst`: the reviews of the plan and the tests that cover them
 - `doc/constraints.rst`: the port budgets and exceptions
-- `doc/floorplan.rst`: floorplan, pins, power grid and scan
-- `doc/verification.rst`: the reference model, the test plan and the access test
-- `runs/`: the table of runs, their records and pictures
+- `doc/floorplan.rst`: floorplan, pins, power grid, scan, clock and how the flat figures
+  are measured
+- `doc/verification.rst`: the reference model, the test plan, the mutants and the
+  access test
+- `runs/`: the table of runs (`runs.csv`), the sign-off figures (`signoff.csv`), the
+  records and the pictures
