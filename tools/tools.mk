@@ -47,3 +47,6 @@ simulate = poppy sim --threads $(THREADS) --top $(1) $(2) $(3)
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# Four-state simulation in the scripts that make runs: the command up to the top and files.
+export FOUR_STATE_SIM := poppy sim --threads 2
