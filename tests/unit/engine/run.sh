@@ -37,7 +37,7 @@ done
 # The same bench in the four-state simulator: an unknown control output after
 # reset fails its checks there.
 for case in "$out/traffic1" "$out/reset1"; do
-  poppy sim --top tb_engine --threads 2 tests/unit/engine/tb_engine.sv "${rtl[@]}" "${models[@]}" \
+  ${FOUR_STATE_SIM:?is set by make from the tool include} --top tb_engine tests/unit/engine/tb_engine.sv "${rtl[@]}" "${models[@]}" \
     +case="$case" > "$case.four_state.log" 2>&1 || status=1
   grep -E "passed" "$case.four_state.log" || status=1
   grep -q " 0 failed" "$case.four_state.log" || status=1
