@@ -9,25 +9,25 @@ word that it belongs to.
 Top-level ports (``trex``)
 --------------------------
 
-============================ ===== ===== ================================================
-port                         dir   width meaning
-============================ ===== ===== ================================================
-``clk``                      in    1     clock
-``rst_n``                    in    1     synchronous reset, active low
-``hit0_valid`` .. ``hit3_valid`` in 1    a hit word is on the link this cycle
-``hit0_data`` .. ``hit3_data`` in  32    hit word (see below)
-``hit_evt``                  in    1     one-cycle pulse that opens the window of a new event
-``hit_evt_num``              in    4     number of the event that ``hit_evt`` opens
-``trk_in_valid``             in    1     a track word or configuration packet is offered
-``trk_in_data``              in    96    track word or configuration packet
-``trk_in_ready``             out   1     the word is taken when valid and ready are both high
-``res_out_valid``            out   1     a result or event status record is offered
-``res_out_data``             out   96    result or event status record
-``res_out_ready``            in    1     the record is taken when valid and ready are both high
-``scan_en``                  in    1     scan shift enable, 0 in functional mode
-``scan_in``                  in    6     scan chain inputs
-``scan_out``                 out   6     scan chain outputs
-============================ ===== ===== ================================================
+================================ === ===== ======================================================
+port                             dir width meaning
+================================ === ===== ======================================================
+``clk``                          in  1     clock
+``rst_n``                        in  1     synchronous reset, active low
+``hit0_valid`` .. ``hit3_valid`` in  1     a hit word is on the link this cycle
+``hit0_data`` .. ``hit3_data``   in  32    hit word (see below)
+``hit_evt``                      in  1     one-cycle pulse that opens the window of a new event
+``hit_evt_num``                  in  4     number of the event that ``hit_evt`` opens
+``trk_in_valid``                 in  1     a track word or configuration packet is offered
+``trk_in_data``                  in  96    track word or configuration packet
+``trk_in_ready``                 out 1     the word is taken when valid and ready are both high
+``res_out_valid``                out 1     a result or event status record is offered
+``res_out_data``                 out 96    result or event status record
+``res_out_ready``                in  1     the record is taken when valid and ready are both high
+``scan_en``                      in  1     scan shift enable, 0 in functional mode
+``scan_in``                      in  6     scan chain inputs
+``scan_out``                     out 6     scan chain outputs
+================================ === ===== ======================================================
 
 The hit links are valid-only: a link carries at most one hit every second cycle, and
 nothing pushes back on it. ``trk_in`` and ``res_out`` are valid/ready ports: the
@@ -260,39 +260,38 @@ Widths follow the top-level formats.
 Engine (``trex_engine``)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-==================== ===== ===== ==========================================================
-port                 dir   width meaning
-==================== ===== ===== ==========================================================
-``clk``, ``rst_n``   in    1
-``trk_valid``        in    1     a track for the seed register
-``trk_data``         in    76    ``{track[7:0], event[3:0], x_pos, x_slope, y_pos, y_slope}``
-``trk_credit``       out   1     one track entry freed; the top starts with 2 credits
-``cfg_valid``        in    1     register write
-``cfg_addr``         in    6     register address
-``cfg_data``         in    16    register value
-``evt_open``         in    1     window opened (``hit_evt`` as seen by the engine)
-``evt_open_num``     in    4     its event number
-``evt_gate``         in    1     gate pulse: every bank has closed the event
-``evt_gate_num``     in    4     its event number
-``req_valid``        out   1     gate request
-``req_layer``        out   3     layer
-``req_x``, ``req_y`` out   16    predicted positions
+====================== === ===== ======================================================================================================
+port                   dir width meaning
+====================== === ===== ======================================================================================================
+``clk``, ``rst_n``     in  1
+``trk_valid``          in  1     a track for the seed register
+``trk_data``           in  76    ``{track[7:0], event[3:0], x_pos, x_slope, y_pos, y_slope}``
+``trk_credit``         out 1     one track entry freed; the top starts with 2 credits
+``cfg_valid``          in  1     register write
+``cfg_addr``           in  6     register address
+``cfg_data``           in  16    register value
+``evt_open``           in  1     window opened (``hit_evt`` as seen by the engine)
+``evt_open_num``       in  4     its event number
+``evt_gate``           in  1     gate pulse: every bank has closed the event
+``evt_gate_num``       in  4     its event number
+``req_valid``          out 1     gate request
+``req_layer``          out 3     layer
+``req_x``, ``req_y``   out 16    predicted positions
 ``req_sx``, ``req_sy`` out 16    S of each plane, at least 1
-``req_evt``          out   4     event number
-``req_tag``          out   4     slot
-``rsp_valid``        in    1     gate response
-``rsp_stale``        in    1     the buffer did not hold the event closed
-``rsp_found``        in    1     a hit passed the cut
-``rsp_x``, ``rsp_y`` in    14    the nearest passing hit
-``rsp_tag``          in    4     slot of the request
-``res_valid``        out   1     result or end-of-event record, as at ``res_out``
-``res_data``         out   96    an end-of-event record carries kind 11, the event and its
-                                 late count; the top fills the other counters
-``res_credit``       in    1     one entry freed in the top's result buffer; 4 credits at reset
-``scan_en``          in    1
-``scan_in``          in    2
-``scan_out``         out   2
-==================== ===== ===== ==========================================================
+``req_evt``            out 4     event number
+``req_tag``            out 4     slot
+``rsp_valid``          in  1     gate response
+``rsp_stale``          in  1     the buffer did not hold the event closed
+``rsp_found``          in  1     a hit passed the cut
+``rsp_x``, ``rsp_y``   in  14    the nearest passing hit
+``rsp_tag``            in  4     slot of the request
+``res_valid``          out 1     result or end-of-event record, as at ``res_out``
+``res_data``           out 96    an end-of-event record carries kind 11, the event and its late count; the top fills the other counters
+``res_credit``         in  1     one entry freed in the top's result buffer; 4 credits at reset
+``scan_en``            in  1
+``scan_in``            in  2
+``scan_out``           out 2
+====================== === ===== ======================================================================================================
 
 Bank (``trex_bank``)
 ~~~~~~~~~~~~~~~~~~~~
@@ -301,38 +300,38 @@ Bank k holds layers 2k (local layer 0) and 2k+1 (local layer 1). All four banks 
 one design with one pin placement, so the top tells a bank its layers by routing
 alone.
 
-==================== ===== ===== ==========================================================
-port                 dir   width meaning
-==================== ===== ===== ==========================================================
-``clk``, ``rst_n``   in    1
-``fill_valid``       in    1     a hit for one of the bank's layer queues
-``fill_layer``       in    1     local layer
+====================== === ===== ================================================================
+port                   dir width meaning
+====================== === ===== ================================================================
+``clk``, ``rst_n``     in  1
+``fill_valid``         in  1     a hit for one of the bank's layer queues
+``fill_layer``         in  1     local layer
 ``fill_x``, ``fill_y`` in  14    hit coordinates
-``fill_evt``         in    4     event of the hit
-``fill_credit``      out   2     one entry freed in the layer queue of that bit; 16 each at reset
-``cfg_valid``        in    1     write of a local layer's ``CUT``
-``cfg_layer``        in    1     local layer
-``cfg_data``         in    16    value
-``evt_open``         in    1     window opened: close the previous event and start a fill
-``evt_open_num``     in    4
-``evt_gate``         in    1     gate pulse: load the event's copy of the cuts
-``evt_gate_num``     in    4
-``evt_done``         out   1     the event closed by the latest ``evt_open`` is written
-``evt_done_num``     out   4
-``evt_drop_full``    out   8     its hits dropped in full bins (saturating)
-``evt_drop_late``    out   8     its hits dropped beyond 15 at the close or after it
-``req_valid``        in    1     gate request
-``req_layer``        in    1     local layer
-``req_x``, ``req_y`` in    16
+``fill_evt``           in  4     event of the hit
+``fill_credit``        out 2     one entry freed in the layer queue of that bit; 16 each at reset
+``cfg_valid``          in  1     write of a local layer's ``CUT``
+``cfg_layer``          in  1     local layer
+``cfg_data``           in  16    value
+``evt_open``           in  1     window opened: close the previous event and start a fill
+``evt_open_num``       in  4
+``evt_gate``           in  1     gate pulse: load the event's copy of the cuts
+``evt_gate_num``       in  4
+``evt_done``           out 1     the event closed by the latest ``evt_open`` is written
+``evt_done_num``       out 4
+``evt_drop_full``      out 8     its hits dropped in full bins (saturating)
+``evt_drop_late``      out 8     its hits dropped beyond 15 at the close or after it
+``req_valid``          in  1     gate request
+``req_layer``          in  1     local layer
+``req_x``, ``req_y``   in  16
 ``req_sx``, ``req_sy`` in  16
-``req_evt``          in    4
-``req_tag``          in    4
-``rsp_valid``        out   1     9 edges after the request port register took the request
-``rsp_stale``        out   1
-``rsp_found``        out   1
-``rsp_x``, ``rsp_y`` out   14
-``rsp_tag``          out   4
-``scan_en``          in    1
-``scan_in``          in    2
-``scan_out``         out   2
-==================== ===== ===== ==========================================================
+``req_evt``            in  4
+``req_tag``            in  4
+``rsp_valid``          out 1     9 edges after the request port register took the request
+``rsp_stale``          out 1
+``rsp_found``          out 1
+``rsp_x``, ``rsp_y``   out 14
+``rsp_tag``            out 4
+``scan_en``            in  1
+``scan_in``            in  2
+``scan_out``           out 2
+====================== === ===== ================================================================

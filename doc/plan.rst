@@ -11,13 +11,13 @@ quantity is 16-bit fixed point. An event arrives every 18 bunch crossings, which
 
 The subsystem is built in ASAP7 as a top with two hardened partitions:
 
-=================== ========== ================== ================= ===========================
-level               module     instances          estimated cells   SRAMs
-=================== ========== ================== ================= ===========================
-top                 ``trex``   one                11,000 (own)      none
-engine partition    ``trex_engine`` ``u_engine``  24,000            one ``fakeram7_64x256``
-bank partition      ``trex_bank``   ``u_bank0`` .. ``u_bank3`` 20,000 each four ``fakeram_256x128``
-=================== ========== ================== ================= ===========================
+================ =============== ========================== =============== ========================
+level            module          instances                  estimated cells SRAMs
+================ =============== ========================== =============== ========================
+top              ``trex``        one                        11,000 (own)    none
+engine partition ``trex_engine`` ``u_engine``               24,000          one ``fakeram7_64x256``
+bank partition   ``trex_bank``   ``u_bank0`` .. ``u_bank3`` 20,000 each     four ``fakeram_256x128``
+================ =============== ========================== =============== ========================
 
 As placed that is about 115,000 cells (55,000 unique) and 17 SRAMs. The ports, records
 and the cycle rules seen at them are specified in the interface document
