@@ -28,10 +28,9 @@ FUNC_SDC_FILE_top ?= constraints/trex.func.sdc
 # CORE_ASPECT_RATIO is height over width, the die's DIE_ASPECT width over height, and the
 # engine takes the width of the column west of the banks.
 CORE_UTILIZATION := 54
-# The growth is measured on the routed levels: the engine's routed cells came to about 1.05
-# times its scan netlist. The bank stays at 1.15: sized with 1.04 it routed at 54% but missed
-# setup by 159 ps on the written-flag reads, whose wires need the room.
-CELL_GROWTH_bank := 1.15
+# The growth is measured on the routed levels: both partitions' routed cells came to about
+# 1.05 times their scan netlists.
+CELL_GROWTH_bank := 1.04
 CELL_GROWTH_engine := 1.04
 CELL_GROWTH_top := 1.15
 CORE_ASPECT_RATIO_bank := 1.05
@@ -47,7 +46,10 @@ MAX_ROUTING_LAYER_engine := M6
 MAX_ROUTING_LAYER_top := M7
 
 # PLACEMENT
-PLACE_DENSITY_bank := 0.70
+# The bank spreads its cells wider: at 0.70 and 54% utilization its written-flag reads,
+# which fan out from the request's bin to flags all over the logic, detoured in routing and
+# missed setup by 159 ps; at 0.60 they met it.
+PLACE_DENSITY_bank := 0.60
 PLACE_DENSITY_engine := 0.70
 PLACE_DENSITY_top := 0.60
 
