@@ -69,11 +69,12 @@ decap not) over partition area less the SRAM footprints, 54% at the routed parti
 The floorplan reads the synthesized netlist and sizes the partition for the routed cell
 area:
 
-    routed area = (cell area + flops x 0.073 um2) x 1.15 + taps
+    routed area = (cell area + flops x 0.073 um2) x growth + taps
 
-The 0.073 um2 is the step from ``DFFHQNx1`` to ``SDFHx1``. The factor 1.15 is our
-allowance for the clock tree, repair and hold buffers. The partition area is then the SRAM footprint plus the routed
-area over 0.54. Two limits stand under it: a bank must hold its four SRAMs with two logic
+The 0.073 um2 is the step from ``DFFHQNx1`` to ``SDFHx1``. The growth allows for the
+clock tree, repair and hold buffers: 1.04 for both partitions, as the first routed
+layouts showed (``runs/utilization.rst``; the first layouts were sized with 1.15). The
+partition area is then the SRAM footprint plus the routed area over 0.54. Two limits stand under it: a bank must hold its four SRAMs with two logic
 channels of at least 10.8 um, and the engine its SRAM with one.
 
 - The die is 1.3 times as wide as it is high, and its height is set by two bank rows,
@@ -88,16 +89,16 @@ channels of at least 10.8 um, and the engine its SRAM with one.
   when it does not fit.
 
 So the engine follows the bank, and the top follows both. The figures below are those
-of the routed layouts (flow ``985aea4``, bank RTL ``56f43d1`` with two comparators,
-engine ``ada084d``, top ``ceb2ec1``). The cell areas are those of synthesis.
+of the routed layouts of flow ``9720d45`` (RTL frozen at ``f00a377``). The cell areas are
+those of synthesis; the routed utilization is that of ``make check-targets``.
 
-=========== ========== ======= =========== ===================== ========== ==========
-level       cell area  flops   SRAM area   outline (um)          placed     routed
-=========== ========== ======= =========== ===================== ========== ==========
-bank        2,846 um2  4,245   5,618 um2   109.728 x 116.640     46.1%      48.7%
-engine      4,529 um2  7,974   1,556 um2   77.328 x 166.320      47.0%      49.1%
-top         1,721 um2  3,225   blocks      321.624 x 247.320     15.0%      16.6%
-=========== ========== ======= =========== ===================== ========== ==========
+=========== ========== ======= =========== ===================== ==========
+level       cell area  flops   SRAM area   outline (um)          routed
+=========== ========== ======= =========== ===================== ==========
+bank        2,846 um2  4,245   5,618 um2   106.704 x 112.320     55.4%
+engine      4,529 um2  7,974   1,556 um2   72.144 x 162.000      54.7%
+top         1,721 um2  3,225   blocks      310.392 x 238.680     18.1%
+=========== ========== ======= =========== ===================== ==========
 
 Utilization is the standard-cell area with taps, the tree and repair over the outline
 less the SRAMs. The partitions stay under 54% once routed: scan, the tree, repair and

@@ -264,25 +264,26 @@ step from each flop to its scan twin (0.073 um2), times the growth that the rout
 layouts showed, and the partition is that area over 54% plus its SRAMs, snapped to the
 grids.
 
-=========== =========== ======= ============ ========== ============== ================
-level       cell area   flops   growth       estimate   outline        routed (54%)
-=========== =========== ======= ============ ========== ============== ================
-bank        2,846 um2   4,245   1.15         3,629 um2  109.728 x      48.7%
-                                                        116.640 um
-engine      4,529 um2   7,974   1.04         5,315 um2  77.328 x       55.2%
-                                                        151.200 um
-=========== =========== ======= ============ ========== ============== ================
+=========== =========== ======= ======= ========== ============== ================
+level       cell area   flops   growth  estimate   outline        routed (54%)
+=========== =========== ======= ======= ========== ============== ================
+bank        2,846 um2   4,245   1.04    3,282 um2  106.704 x      55.4%
+                                                   112.320 um
+engine      4,529 um2   7,974   1.04    5,315 um2  72.144 x       54.7%
+                                                   162.000 um
+=========== =========== ======= ======= ========== ============== ================
 
-The bank keeps a growth of 1.15 and so stays under 54%. Sized for 54% it missed setup by
-159 ps on the reads of its written flags, whose select wires need the room
-(``runs/utilization.rst``). The bank is 1.05 times as tall as it is wide, so that the
-engine's column, which takes the die's height, stays short.
+The growth of 1.04 is what the first routed partitions showed. The bank is 1.05 times as
+tall as it is wide, so that the engine's column, which takes the die's height, stays
+short. The bank is placed at a lower density (0.60) than the engine, because its
+written-flag reads fan out from the request's bin to flags spread over all its logic,
+and packed tighter they missed setup by 159 ps after routing (``runs/utilization.rst``).
 
 The die is two bank rows, the 11.88 um channel and 1.08 um at the north and south edges,
-2 x 116.640 + 11.88 + 2.16 = 247.320 um high, and 1.3 times that wide, 321.624 um. The
-engine takes the column west of the banks less its channel, 77.328 um, at the middle of
-the west edge. The die is larger than the first estimate of 298 x 229 um because the
-engine came out at 28,288 cells rather than 24,000.
+2 x 112.320 + 11.88 + 2.16 = 238.680 um high, and 1.3 times that wide, 310.392 um on the
+grid. The engine takes the column west of the banks less its channel, 72.144 um, at the
+middle of the west edge. The die is larger than the first estimate of 298 x 229 um
+because the engine came out at 28,288 cells rather than 24,000.
 
 Clock
 ~~~~~

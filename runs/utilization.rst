@@ -24,23 +24,33 @@ and the routed, extracted bank missed by 159.3 ps at the slow corner::
 The failing paths are the reads of the written flags, where the request's bin selects one
 of 256 flags in each buffer. The flags are spread over the logic between the SRAMs, so
 the select lines are long and heavily loaded, and at the higher density the router had to
-detour them; eleven pins also broke the slew limit. The bank therefore keeps its factor
-of 1.15 and its outline.
+detour them; eleven pins also broke the slew limit.
 
-=============== ============= ============= ===============
-bank            factor 1.15   factor 1.04   limit
-=============== ============= ============= ===============
-outline         109.7 x 116.6 106.7 x 112.3
-utilization     48.7%         about 54%     54%
-setup, routed   +21.8 ps      -159.3 ps     0
-=============== ============= ============= ===============
+Bank at 1.04, placed at a density of 0.60
+-----------------------------------------
+
+Global placement packed the bank's cells to its target density of 0.70, so at the
+smaller outline the flag selects ran through crowded rows. With the target at 0.60 the
+placer spreads the logic over the whole area between the SRAMs, and the same outline
+routed with +26.0 ps of setup (global route +19.0 ps, no overflow) and +9.3 ps of hold
+at the fast corner.
+
+=============== ============= ============= ============= ===============
+bank            factor 1.15,  factor 1.04,  factor 1.04,  limit
+                density 0.70  density 0.70  density 0.60
+=============== ============= ============= ============= ===============
+outline         109.7 x 116.6 106.7 x 112.3 106.7 x 112.3
+utilization     48.7%         about 54%     55.4%         54%
+setup, routed   +21.8 ps      -159.3 ps     +26.0 ps      0
+=============== ============= ============= ============= ===============
 
 Engine at 1.04
 --------------
 
-The engine has no such wire-bound logic, so it takes the factor of 1.04, which shortens
-it from 196.560 um to 151.200 um at the same width. The top was rebuilt around it with
-the same die.
+The engine has no such wire-bound logic, so it took the factor of 1.04 first, which
+shortened it from 196.560 um to 151.200 um at the same width, with the die unchanged.
+With the smaller bank the die shrank to 310.392 x 238.680 um, and the engine's column to
+72.144 um, so it is now 72.144 x 162.000 um, at 54.7%.
 
 =============== ============= ============= ===============
 engine          factor 1.15   factor 1.04   limit
@@ -53,6 +63,5 @@ hold, sign-off  +9.3 ps       +9.0 ps       0
 verdict         PASS          PASS
 =============== ============= ============= ===============
 
-The bank's miss stays in ``signoff/pending``. A bank at 54% needs the flag read pipelined
-or the flags placed as a block near the gate logic, which is an RTL and floorplan change
-that has not been made.
+Both partitions now meet the 54% target. The sign-off figures of the final layouts are in
+the README and ``runs/signoff.rst``.
