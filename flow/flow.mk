@@ -45,6 +45,15 @@ MAX_ROUTING_LAYER_bank := M5
 MAX_ROUTING_LAYER_engine := M6
 MAX_ROUTING_LAYER_top := M7
 
+# SLEW MARGIN
+# Repair after global routing leaves this share (%) of the slew and capacitance limits
+# free. At 55% utilization the bank's written-flag selects came out of detailed routing
+# up to 42% over the slew limit on 17 pins, and with 30% left free still 25% over on 2,
+# against their global-route estimate.
+SLEW_MARGIN_bank := 50
+SLEW_MARGIN_engine := 0
+SLEW_MARGIN_top := 0
+
 # PLACEMENT
 # The bank spreads its cells wider: at 0.70 and 54% utilization its written-flag reads,
 # which fan out from the request's bin to flags all over the logic, detoured in routing and
@@ -112,7 +121,7 @@ build/pnr-%/5_cts.odb: build/pnr-%/4_place.odb flow/cts.tcl $$(FUNC_SDC_FILE_$$*
 
 build/pnr-%/6_final.odb build/pnr-%/6_final.def build/pnr-%/6_final.v: build/pnr-%/5_cts.odb flow/route.tcl
 	$(call pnr_stage,flow/route.tcl,6_route,CORNERS="$(TREE_CORNERS)" ROUTING_LAYER_ADJUSTMENT=$(ROUTING_LAYER_ADJUSTMENT) \
-	  SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN))
+	  SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) SLEW_MARGIN=$(SLEW_MARGIN_$*))
 	grep -E '^global route|^routed' build/pnr-$*/6_route.log
 
 # The layout is streamed with the platform's layer map, each cell an instance of its own

@@ -21,7 +21,7 @@ global_route -congestion_report_file $results/6_congestion.rpt -verbose
 # TIMING REPAIR
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
