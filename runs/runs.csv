@@ -33,3 +33,10 @@ engine-route-growth-1.04,5af7003,36da31a,engine,route,28.5,0.0,9.8,0,0,,runs/uti
 top-route-engine-151,5af7003,f00a377,top,route,63.7,0.0,11.6,0,0,,runs/utilization.rst
 engine-signoff-growth-1.04,5af7003,36da31a,engine,signoff,34.6,0.0,9.0,0,0,5542,runs/utilization.rst
 top-signoff-engine-151,5af7003,f00a377,top,signoff,93.2,0.0,11.9,0,0,2427,runs/utilization.rst
+bank-route-density-0.60,9720d45,56f43d1,bank,route,26.0,0.0,9.3,0,0,,runs/utilization.rst
+bank-signoff-density-0.60,9720d45,56f43d1,bank,signoff,34.2,0.0,8.5,0,0,3479,runs/utilization.rst
+bank-route-slew-30,scratch,56f43d1,bank,route,44.7,0.0,9.5,0,0,,runs/utilization.rst
+engine-route-72,9720d45,36da31a,engine,route,30.1,0.0,7.5,0,0,,runs/utilization.rst
+engine-signoff-72,9720d45,36da31a,engine,signoff,41.6,0.0,7.7,0,0,5491,runs/utilization.rst
+bank-route-slew-50,3529911,56f43d1,bank,route,28.4,0.0,9.2,0,0,,runs/utilization.rst
+top-route-die-310,3529911,f00a377,top,route,86.8,0.0,12.2,0,0,,runs/utilization.rst

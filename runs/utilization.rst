@@ -44,6 +44,22 @@ utilization     48.7%         about 54%     55.4%         54%
 setup, routed   +21.8 ps      -159.3 ps     +26.0 ps      0
 =============== ============= ============= ============= ===============
 
+Slew at the bank's first sign-off
+---------------------------------
+
+The first sign-off of that bank failed one check::
+
+    FAIL  electrical   7 of 13 items passed
+          fail slew/func/SS: 17 pins over; worst rebuffer33/A 0.456 ns (at most 0.32),
+          _20930_/B1 0.3843 ns (at most 0.32)
+
+Every pin over the limit sat on a written-flag select, such as ``net1211``, a BUFx10
+driving four AO32 and two OR4 inputs spread across the logic between the SRAMs. Repair
+after global routing had judged these nets by their estimated wires, which the detailed
+router made far longer. Repair now leaves part of the slew and capacitance limits free
+at the bank: with 30% two pins were still 0.399 ns, and with 50% none was over, at +28.4
+ps of setup and +9.2 ps of hold after routing.
+
 Engine at 1.04
 --------------
 
