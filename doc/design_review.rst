@@ -68,7 +68,7 @@ First review
      - The engine's clock pin was 125 um from the centre tap, about 75 ps more than the banks' branch, 625 ps against 595.
      - minor
      - The trunk runs north beside the engine and east to the centre; the engine's pin is on that path, padded to match.
-     - ``make clock-report``: insertion at most 404.2 ps, 48.0 ps of spread at SS
+     - ``make clock-report``: insertion at most 412.4 ps, 36.8 ps of spread at SS
    * - R11
      - Outline sizes were off the row, site and track grids.
      - minor

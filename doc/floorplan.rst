@@ -89,15 +89,15 @@ channels of at least 10.8 um, and the engine its SRAM with one.
   when it does not fit.
 
 So the engine follows the bank, and the top follows both. The figures below are those
-of the routed layouts of flow ``9720d45`` (RTL frozen at ``f00a377``). The cell areas are
+of the routed layouts of flow ``3529911`` (RTL frozen at ``f00a377``). The cell areas are
 those of synthesis; the routed utilization is that of ``make check-targets``.
 
 =========== ========== ======= =========== ===================== ==========
 level       cell area  flops   SRAM area   outline (um)          routed
 =========== ========== ======= =========== ===================== ==========
-bank        2,846 um2  4,245   5,618 um2   106.704 x 112.320     55.4%
+bank        2,846 um2  4,245   5,618 um2   106.704 x 112.320     55.6%
 engine      4,529 um2  7,974   1,556 um2   72.144 x 162.000      54.7%
-top         1,721 um2  3,225   blocks      310.392 x 238.680     18.1%
+top         1,721 um2  3,225   blocks      310.392 x 238.680     17.4%
 =========== ========== ======= =========== ===================== ==========
 
 Utilization is the standard-cell area with taps, the tree and repair over the outline
@@ -362,23 +362,21 @@ Results
 -------
 
 Setup at the slow corner and hold at the fast corner, in functional mode (``scan_en``
-held low), through the stages of the last runs (``runs/runs.csv``):
+held low), of the final layouts (flow ``3529911``, ``runs/runs.csv``):
 
-=========== ============ ============ ============ ============ ==================
-level       placement    clock tree   routed       sign-off     sign-off verdict
-=========== ============ ============ ============ ============ ==================
-bank        -7.4 ps      +32.2 ps,    +21.8 ps,    +27.0 ps,    PASS
-                         +7.6 ps      +7.4 ps      +9.4 ps
-engine      -13.0 ps     +32.3 ps,    +28.5 ps,    +34.6 ps,    PASS
-                         +9.4 ps      +9.8 ps      +9.0 ps
-top         +18.4 ps     +70.6 ps,    +63.7 ps,    +93.2 ps,    PASS
-                         +10.2 ps     +11.6 ps     +11.9 ps
-=========== ============ ============ ============ ============ ==================
+=========== ============ ============ ==================
+level       routed       sign-off     sign-off verdict
+=========== ============ ============ ==================
+bank        +28.4 ps,    +35.9 ps,    PASS
+            +9.2 ps      +8.6 ps
+engine      +30.1 ps,    +41.6 ps,    PASS
+            +7.5 ps      +7.7 ps
+top         +86.8 ps,    +98.2 ps,    PASS
+            +12.2 ps     +12.3 ps
+=========== ============ ============ ==================
 
-The engine's and the top's rows are those of the engine at its 151.2 um outline
-(``runs/utilization.rst``); placement and tree figures are from the first outline.
-Every check of the sign-off passes at every level. The project's own figures are in
-the README; of them, only the bank's utilization misses (48.7% against 54%).
+Every check of the sign-off passes at every level, and so do the project's own figures
+in the README.
 
 The pictures are ``runs/route-bank.png``, ``runs/route-engine.png`` and
 ``runs/route-top.png``, beside those of placement. The SRAMs are timed by their

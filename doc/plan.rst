@@ -267,7 +267,7 @@ grids.
 =========== =========== ======= ======= ========== ============== ================
 level       cell area   flops   growth  estimate   outline        routed (54%)
 =========== =========== ======= ======= ========== ============== ================
-bank        2,846 um2   4,245   1.04    3,282 um2  106.704 x      55.4%
+bank        2,846 um2   4,245   1.04    3,282 um2  106.704 x      55.6%
                                                    112.320 um
 engine      4,529 um2   7,974   1.04    5,315 um2  72.144 x       54.7%
                                                    162.000 um

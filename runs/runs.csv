@@ -40,3 +40,6 @@ engine-route-72,9720d45,36da31a,engine,route,30.1,0.0,7.5,0,0,,runs/utilization.
 engine-signoff-72,9720d45,36da31a,engine,signoff,41.6,0.0,7.7,0,0,5491,runs/utilization.rst
 bank-route-slew-50,3529911,56f43d1,bank,route,28.4,0.0,9.2,0,0,,runs/utilization.rst
 top-route-die-310,3529911,f00a377,top,route,86.8,0.0,12.2,0,0,,runs/utilization.rst
+bank-signoff-final,3529911,56f43d1,bank,signoff,35.9,0.0,8.6,0,0,3492,runs/signoff.rst
+top-signoff-final,3529911,f00a377,top,signoff,98.2,0.0,12.3,0,0,2395,runs/signoff.rst
+flat-func-final,3529911,f00a377,flat,flat timing,35.9,0.0,7.7,,,,runs/signoff.rst

@@ -79,5 +79,6 @@ hold, sign-off  +9.3 ps       +9.0 ps       0
 verdict         PASS          PASS
 =============== ============= ============= ===============
 
-Both partitions now meet the 54% target. The sign-off figures of the final layouts are in
-the README and ``runs/signoff.rst``.
+Both partitions now meet the 54% target: after the slew repair the bank routes at 55.6%
+and the engine at 54.7% (``make check-targets``), and both pass their sign-off runs. The
+sign-off figures of the final layouts are in the README and ``runs/signoff.rst``.

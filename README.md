@@ -7,34 +7,35 @@ updates it with the nearest compatible hit, in 16-bit fixed point, one event eve
 cycles. It is built in ASAP7 at 961.92 MHz as a top (`trex`) with a crossbar, one
 engine partition (`trex_engine`, one 64x256 SRAM) and four copies of a bank partition
 (`trex_bank`, four 256x128 SRAMs each): 113,703 placed cells over both levels, 28,179
-scan flops and 17 SRAMs on a die of 321.6 x 247.3 um.
+scan flops and 17 SRAMs on a die of 310.4 x 238.7 um.
 
 <img src="runs/route-top.png" width="480" alt="Routed top level">
 
-**Status: not signed off.** Every level is routed to GDS, and `signoff run` gives
-SIGNOFF PASS for `trex_bank`, `trex_engine` and `trex`, but one target of the
-specification is missed by the project's own check: the bank's utilization (below). The
-RTL is frozen at `f00a377`. The figures come from the layouts and sign-off runs of commit
-`595fbb7` (`runs/runs.csv`, `runs/signoff.csv`) unless a row names another run.
+**Status: signed off.** Every level is routed to GDS, `signoff run` gives SIGNOFF PASS
+for `trex_bank`, `trex_engine` and `trex`, and the project's own checks pass: flat
+timing, the clock report, the layout targets, the scan shift simulation, the four-state
+reset check and the gate access test. The RTL is frozen at `f00a377`. The figures come
+from the layouts of flow `3529911` and their sign-off runs (`runs/runs.csv`,
+`runs/signoff.csv`, `runs/signoff.rst`) unless a row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock | 961.92 MHz (1039.58 ps) | met at every level | sign-off of each level |
-| setup, SS 0.63 V 100 C, 5% OCV, 31 ps | slack at least 0 | bank +27.0, engine +34.6, top +93.2 ps; flat +27.0 ps | sign-off; `make flat-timing` |
-| hold, SS and FF, 8 ps | slack at least 0 | bank +9.4, engine +9.0, top +11.9 ps; flat +9.0 ps (FF) | sign-off; `make flat-timing` |
+| setup, SS 0.63 V 100 C, 5% OCV, 31 ps | slack at least 0 | bank +35.9, engine +41.6, top +98.2 ps; flat +35.9 ps | sign-off; `make flat-timing` |
+| hold, SS and FF, 8 ps | slack at least 0 | bank +8.6, engine +7.7, top +12.3 ps; flat +7.7 ps (FF) | sign-off; `make flat-timing` |
 | step cadence | a step every 2 cycles | 2.000 cycles a step | bench `test=workload` |
 | step gap of a track | at most 32 cycles | 24 cycles | bench `test=workload` |
 | tracks an event | 24 | 24 (least over 8 events) | bench `test=workload` |
 | gate access | 14 cycles, equal at every bank | 14 at each of the four banks | `make access` |
-| insertion delay | at most 595 ps to any flop or SRAM | 404.2 ps at SS (a bank SRAM), 259.4 ps at FF | `make clock-report` |
-| skew over both levels | at most 100 ps | 48.0 ps at SS between late arrivals; 99.3 ps from the earliest derated arrival | `make clock-report` |
-| hold at the crossbar stations | against the earliest and latest bank | at least +62.4 ps (request) and +46.7 ps (response) at FF, for the earliest and latest bank | `make clock-report` |
-| partition utilization | 54% | engine 55.2%, **bank 48.7% (missed)** | `make check-targets` |
+| insertion delay | at most 595 ps to any flop or SRAM | 412.4 ps at SS (a bank SRAM), 265.7 ps at FF | `make clock-report` |
+| skew over both levels | at most 100 ps | 36.8 ps at SS between late arrivals; 86.5 ps from the earliest derated arrival | `make clock-report` |
+| hold at the crossbar stations | against the earliest and latest bank | at least +94.7 ps (request) and +54.5 ps (response) at FF | `make clock-report` |
+| partition utilization | 54% | bank 55.6%, engine 54.7% | `make check-targets` |
 | channels | at most 12 um | 11.88 um | `make check-targets` |
 | layers | banks M1-M5, engine M1-M6, top to M7 | as specified | `make check-targets`, sign-off routing |
-| static IR drop | 2.5% a rail: 1.0% in each partition, 1.5% at the top | bank 0.43%, engine 0.19%, top 0.47% | sign-off ir |
+| static IR drop | 2.5% a rail: 1.0% in each partition, 1.5% at the top | bank 0.41%, engine 0.18%, top 0.43% | sign-off ir |
 | SLVT share | at most 25% of cells | 0% (RVT and LVT only) | `make check-targets` |
-| power | | bank 22.0 mW, engine 14.0 mW, 108.9 mW for the whole subsystem at TT | sign-off power, bench workload at TT |
+| power | | bank 22.1 mW, engine 14.0 mW, 109.5 mW for the whole subsystem at TT | sign-off power, bench workload |
 | cells | bank 20,000, engine 24,000, top 11,000 | bank 18,506, engine 28,288, top 11,408 (synthesized) | sign-off size |
 
 Figures through the SRAMs rest on their typical-only timing views with a doubled derate,
@@ -51,22 +52,22 @@ Closed:
 - the gate access test, the unit tests of the top, bank and engine, the four-state reset
   check and the scan shift simulation of every level's final netlist;
 - synthesis, floorplan, power grid, scan, placement, clock tree, routing and GDS at every
-  level; equivalence of every final netlist with its synthesized netlist and the RTL.
+  level; equivalence of every final netlist with its synthesized netlist and the RTL;
+- flat timing, insertion, skew, station hold, utilization, channels, layers and SLVT
+  share by the project's scripts.
 
 Open:
 
-- the bank routes at 48.7% utilization against 54%. Sized for 54% it missed setup by
-  159 ps on the reads of its written flags, so it keeps the larger outline until that
-  read is pipelined or the flags are placed as a block (`runs/utilization.rst`);
 - the engine has 28,288 cells against the estimate of 24,000. ASAP7's scan-compatible
   flops have only an inverted output, which costs about 5,800 inverters, and the
   16-entry result queue and the two event copies of the configuration are about 2,600
   registers. No function was cut and nothing was padded;
-- survivors of the mutant draws that no port-level test can reach are explained in
-  `doc/verification.rst`;
-- the top's IR drop is fed over its M7 pin shapes, not at the chip's M8 strap points.
-
-`signoff/pending` lists what is open, with its figure.
+- survivors of the mutant draws that no port-level test can reach, and the behaviour
+  where the specification was silent, are written down in `doc/verification.rst` and
+  `doc/interface.rst`;
+- the top's IR drop is fed over its M7 pin shapes, not at the chip's M8 strap points;
+- `make signoff` and `make handoff` have not been run end to end from a clean checkout:
+  the stages and sign-off runs behind these figures were run one by one.
 
 ## Using it
 
