@@ -64,3 +64,9 @@ max = 32
 [[goal]]
 figure = "bench_tracks_per_event"
 min = 24
+
+# Outline fixed at RTL freeze: 310.392 x 238.680 um (1.30:1), which gives the
+# partitions their 54% utilization with channels of 11.88 um.
+[[goal]]
+figure = "die_area_um2"
+max = 74085
