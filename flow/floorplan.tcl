@@ -72,6 +72,22 @@ proc die_outline {bank_width bank_height} {
   return [list $width $height $bank_west]
 }
 
+# Since RTL freeze the partitions keep the outline that FROZEN_OUTLINE gives (width and
+# height in um). The sized outline is still reported, so that growth against the frozen one
+# shows before placement.
+proc frozen_outline {} {
+  global design width height routed_area macro_area tap_area row
+  if {![info exists ::env(FROZEN_OUTLINE)] || $::env(FROZEN_OUTLINE) eq ""} {
+    return
+  }
+  puts [format "floorplan: %s sized for %.3f x %.3f um, frozen at %s um" $design $width $height $::env(FROZEN_OUTLINE)]
+  lassign $::env(FROZEN_OUTLINE) width height
+  set taps [expr {($height / $row) * ($width / 12.5 + 2)}]
+  set free [expr {$width * $height - $macro_area}]
+  puts [format "floorplan: %s expected utilization %.1f%% in the frozen outline" $design \
+    [expr {100.0 * ($routed_area + $taps * $tap_area * $::env(CELL_GROWTH)) / $free}]]
+}
+
 # Taps come about every 12.5 um of a row, so a second pass adds them. The SRAMs and logic
 # channels of 10.8 um beside them set the least outline.
 set logic_channel 10.8
@@ -87,6 +103,7 @@ switch $level {
       set taps [expr {($height / $row) * ($width / 12.5 + 2)}]
       set area [expr {$macro_area + ($routed_area + $taps * $tap_area * $::env(CELL_GROWTH)) / $utilization}]
     }
+    frozen_outline
     set outline [open $results/1_floorplan_outline.tcl w]
     puts $outline "set bank_width $width"
     puts $outline "set bank_height $height"
@@ -104,6 +121,7 @@ switch $level {
       set taps [expr {($height / $row) * ($width / 12.5 + 2)}]
       set area [expr {$macro_area + ($routed_area + $taps * $tap_area * $::env(CELL_GROWTH)) / $utilization}]
     }
+    frozen_outline
     if {$height > $die_height - 2 * $core_margin_y} {
       error "floorplan: the engine needs $height um, more than the die's $die_height um; a taller bank (CORE_ASPECT_RATIO) widens the column"
     }
