@@ -101,7 +101,7 @@ build/pnr-top/1_floorplan.odb: build/pnr-bank/7_abstract.stamp build/pnr-engine/
 # STAGES
 build/pnr-engine/1_floorplan.odb: build/pnr-bank/1_floorplan.odb
 
-build/pnr-%/1_floorplan.odb: $$(SYNTH_NETLIST_$$*) $$(SDC_FILE_$$*) flow/setup.tcl flow/floorplan.tcl
+build/pnr-%/1_floorplan.odb build/pnr-%/1_floorplan_pins.csv: $$(SYNTH_NETLIST_$$*) $$(SDC_FILE_$$*) flow/setup.tcl flow/floorplan.tcl
 	$(call pnr_stage,flow/floorplan.tcl,1_floorplan)
 	grep '^floorplan:' build/pnr-$*/1_floorplan.log
 
@@ -178,6 +178,6 @@ check-floorplan: check-floorplan-bank
 check-floorplan-%: build/pnr-%/4_place.def scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py $*
 
-.PRECIOUS: build/pnr-%/1_floorplan.odb build/pnr-%/2_scan.odb build/pnr-%/3_pdn.odb build/pnr-%/4_place.odb build/pnr-%/5_cts.odb build/pnr-%/6_final.odb build/pnr-%/6_final.def build/pnr-%/6_final.v build/pnr-%/6_final.gds build/pnr-%/7_abstract.stamp
+.PRECIOUS: build/pnr-%/1_floorplan.odb build/pnr-%/1_floorplan_pins.csv build/pnr-%/2_scan.odb build/pnr-%/3_pdn.odb build/pnr-%/4_place.odb build/pnr-%/5_cts.odb build/pnr-%/6_final.odb build/pnr-%/6_final.def build/pnr-%/6_final.v build/pnr-%/6_final.gds build/pnr-%/7_abstract.stamp
 .PHONY: pnr-images check-floorplan
 -include flow/targets.mk
