@@ -62,4 +62,58 @@ switch $level {
 }
 pdngen
 
+# LANDING POINTS
+# The chip feeds the top only where its M8 straps cross the top's M7 straps, so the pins
+# shrink from whole straps to one M7 square a crossing. The chip's straps repeat every
+# 20 um a rail, VDD and VSS 10 um apart. VSS takes the middle row, which keeps the rows
+# symmetric, so a copy flipped about x still has each pin under a strap of its own rail.
+if {$level eq "top"} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set pin_layer [[ord::get_db_tech] findLayer M7]
+  set landing_pitch 20.0
+  set row_step [expr {round($landing_pitch / 2 * $units)}]
+  set die [$block getDieArea]
+  set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+  set rows_each_side [expr {($middle - [$die yMin]) / $row_step}]
+
+  foreach net_name {VSS VDD} parity {0 1} {
+    set net [$block findNet $net_name]
+    set straps {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $pin_layer && [$box getDY] > [$box getDX]} {
+          lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+
+    set bterm [$block findBTerm $net_name]
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    set landings 0
+    for {set row [expr {-$rows_each_side}]} {$row <= $rows_each_side} {incr row} {
+      if {($row & 1) != $parity} {
+        continue
+      }
+      set y [expr {$middle + $row * $row_step}]
+      foreach strap $straps {
+        lassign $strap x_min y_min x_max y_max
+        set half [expr {($x_max - $x_min) / 2}]
+        if {$y - $half >= $y_min && $y + $half <= $y_max} {
+          odb::dbBox_create $bpin $pin_layer $x_min [expr {$y - $half}] $x_max [expr {$y + $half}]
+          incr landings
+        }
+      }
+    }
+    $bpin setPlacementStatus FIRM
+    if {$landings == 0} {
+      error "pdn: no M8 crossing lands on an M7 strap of $net_name"
+    }
+    puts "pdn: $net_name lands at $landings points on M7, [llength $straps] straps, rails $landing_pitch um apart"
+  }
+}
+
 write_db $results/3_pdn.odb
