@@ -77,6 +77,40 @@ equivalence-%: build/pnr-$$(short_$$*)/4_place.v
 	  || { tail -n 30 build/equivalence/$*/run.log; exit 1; }
 	tail -n 3 build/equivalence/$*/run.log
 
+# VIEWS
+# The text views that integration reads first (LEF, Liberty, SDC, pin order and port budgets)
+# are built from the layouts under LAYOUTS into VIEWS_BUILD, and `make views` copies them into
+# views/, where sign-off compares them with the ones just built. LAYOUTS holds pnr-LEVEL and
+# signoff-LEVEL folders, by default those of this build.
+LAYOUTS ?= build
+VIEWS_BUILD ?= build/views
+HANDOFF ?= build/handoff
+VIEW_CORNERS := slow typical fast
+layout_of = $(LAYOUTS)/pnr-$(short_$(1))
+
+$(VIEWS_BUILD)/%/views.stamp: $$(call layout_of,$$*)/7_abstract.stamp $$(call layout_of,$$*)/1_floorplan_pins.csv \
+  constraints/%.func.sdc constraints/%.shift.sdc flow/setup.tcl scripts/write_constraints.tcl scripts/views.py
+	rm -rf $(@D)
+	mkdir -p $(@D)/timer
+	for mode in func shift; do \
+	  LEVEL=$(short_$*) DESIGN_NAME=$* RESULTS_DIR=$(call layout_of,$*) CORNERS="$(VIEW_CORNERS)" \
+	    SDC=constraints/$*.$$mode.sdc OUT=$(@D)/timer/$*.$$mode.sdc \
+	    $(PNR) -threads $(THREADS) -exit scripts/write_constraints.tcl > $(@D)/timer/$$mode.log 2>&1 \
+	    || { tail -n 30 $(@D)/timer/$$mode.log; exit 1; }; \
+	done
+	python3 scripts/views.py --design $* --layout $(call layout_of,$*) --timer $(@D)/timer --out $(@D)
+	touch $@
+
+views-build: $(foreach level,$(LEVELS),$(VIEWS_BUILD)/$(level)/views.stamp)
+
+views: views-build
+	for level in $(LEVELS); do \
+	  rm -rf views/$$level; \
+	  mkdir -p views/$$level; \
+	  cp $(VIEWS_BUILD)/$$level/*.lef $(VIEWS_BUILD)/$$level/*.lib $(VIEWS_BUILD)/$$level/*.sdc $(VIEWS_BUILD)/$$level/*.csv views/$$level/; \
+	done
+	git status --short views
+
 # SIGN-OFF
 # Early runs judge each level's constraints: the bank on its placed DEF, the others on their netlists.
 early: early-trex early-trex_engine early-trex_bank
@@ -97,34 +131,29 @@ signoff_out_trex_bank := build/signoff-bank
 signoff: signoff-trex
 	$(MAKE) --no-print-directory flat-timing clock-report check-targets scan-sim
 
-signoff-trex: signoff-trex_engine signoff-trex_bank build/pnr-top/6_final.gds
-signoff-trex_engine: build/pnr-engine/6_final.gds build/synth/trex_engine/synth.v
-signoff-trex_bank: build/pnr-bank/6_final.gds build/synth/trex_bank/synth.v
+signoff-trex: signoff-trex_engine signoff-trex_bank build/pnr-top/6_final.gds $(VIEWS_BUILD)/trex/views.stamp
+signoff-trex_engine: build/pnr-engine/6_final.gds build/synth/trex_engine/synth.v $(VIEWS_BUILD)/trex_engine/views.stamp
+signoff-trex_bank: build/pnr-bank/6_final.gds build/synth/trex_bank/synth.v $(VIEWS_BUILD)/trex_bank/views.stamp
 
 signoff-%:
-	signoff run signoff/$*.toml --out $(signoff_out_$*)
+	signoff run signoff/$*.toml -D views_build=$(VIEWS_BUILD) --out $(signoff_out_$*)
 
 # HAND-OFF
-# GDS, LEF, Liberty, netlist, SPEF and SDC of every level, gathered from the signed-off
-# layouts and the sign-off runs' extraction.
-HANDOFF := build/handoff
-
+# GDS, netlist and SPEF at each corner of every level from its sign-off run, beside the views.
 handoff: signoff
+	$(MAKE) --no-print-directory handoff-files
+
+handoff-files: views-build
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	for level in trex trex_engine trex_bank; do \
+	for level in $(LEVELS); do \
 	  short=$$(case $$level in trex) echo top;; trex_engine) echo engine;; trex_bank) echo bank;; esac); \
 	  mkdir -p $(HANDOFF)/$$level; \
-	  cp build/pnr-$$short/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp build/signoff-$$short/layout/final.v $(HANDOFF)/$$level/$$level.v; \
-	  for corner in SS TT FF; do cp build/signoff-$$short/parasitics/$$corner.spef $(HANDOFF)/$$level/$$level.$$corner.spef; done; \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	  cp $(LAYOUTS)/pnr-$$short/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $(LAYOUTS)/signoff-$$short/layout/final.v $(HANDOFF)/$$level/$$level.v; \
+	  for corner in SS TT FF; do cp $(LAYOUTS)/signoff-$$short/parasitics/$$corner.spef $(HANDOFF)/$$level/$$level.$$corner.spef; done; \
+	  cp $(VIEWS_BUILD)/$$level/*.lef $(VIEWS_BUILD)/$$level/*.lib $(VIEWS_BUILD)/$$level/*.sdc $(VIEWS_BUILD)/$$level/*.csv $(HANDOFF)/$$level/; \
 	done
-	for level in trex_engine trex_bank; do \
-	  short=$${level#trex_}; \
-	  cp build/pnr-$$short/$$level.lef build/pnr-$$short/$${level}_*.lib $(HANDOFF)/$$level/; \
-	done
-	ls -R $(HANDOFF)
+	ls -l $(HANDOFF)/*
 
 design-check:
 	signoff run signoff/trex.toml --only lock,design
@@ -163,5 +192,5 @@ ci:
 
 FORCE:
 
-.PRECIOUS: build/synth/%/synth.v build/synth/%/inputs.stamp build/pnr-%/4_place.def build/pnr-%/4_place.v
-.PHONY: all synth synthesis-record early signoff design-check bench-check lock test unit-tests reset-check handoff ci FORCE
+.PRECIOUS: build/synth/%/synth.v build/synth/%/inputs.stamp build/pnr-%/4_place.def build/pnr-%/4_place.v $(VIEWS_BUILD)/%/views.stamp
+.PHONY: all synth synthesis-record early signoff design-check bench-check lock test unit-tests reset-check views-build views handoff handoff-files ci FORCE

@@ -6,6 +6,10 @@ synth = "build/synth/trex/synth.v"
 def = "build/pnr-top/6_final.def"
 gds = "build/pnr-top/6_final.gds"
 
+# Folder of the views just built from the layouts, which `make views` copies into views/.
+[vars]
+views_build = "build/views"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/trex.func.sdc"]
@@ -46,3 +50,19 @@ reason = "scan flops replace the functional flops after the floorplan, and place
 what = "unread_input"
 names = ["hit*_data[28]", "trk_in_data[93]", "trk_in_data[92]", "trk_in_data[79]", "trk_in_data[78]", "trk_in_data[77]", "trk_in_data[76]", "trk_in_data[75]", "trk_in_data[74]", "trk_in_data[73]", "trk_in_data[72]", "trk_in_data[71]", "trk_in_data[70]", "trk_in_data[69]", "trk_in_data[68]", "trk_in_data[67]", "trk_in_data[66]", "trk_in_data[65]", "trk_in_data[64]"]
 reason = "reserved bits of the hit word and of the track word, which the specification ignores"
+
+[[rebuilt]]
+committed = "views/trex/*.lef"
+built = "$views_build/trex/*.lef"
+
+[[rebuilt]]
+committed = "views/trex/*.lib"
+built = "$views_build/trex/*.lib"
+
+[[rebuilt]]
+committed = "views/trex/*.sdc"
+built = "$views_build/trex/*.sdc"
+
+[[rebuilt]]
+committed = "views/trex/*.csv"
+built = "$views_build/trex/*.csv"

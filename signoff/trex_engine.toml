@@ -6,6 +6,10 @@ synth = "build/synth/trex_engine/synth.v"
 def = "build/pnr-engine/6_final.def"
 gds = "build/pnr-engine/6_final.gds"
 
+# Folder of the views just built from the layouts, which `make views` copies into views/.
+[vars]
+views_build = "build/views"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/trex_engine.func.sdc"]
@@ -28,3 +32,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the functional flops after the floorplan, and placement stitches the chains"
+
+[[rebuilt]]
+committed = "views/trex_engine/*.lef"
+built = "$views_build/trex_engine/*.lef"
+
+[[rebuilt]]
+committed = "views/trex_engine/*.lib"
+built = "$views_build/trex_engine/*.lib"
+
+[[rebuilt]]
+committed = "views/trex_engine/*.sdc"
+built = "$views_build/trex_engine/*.sdc"
+
+[[rebuilt]]
+committed = "views/trex_engine/*.csv"
+built = "$views_build/trex_engine/*.csv"
