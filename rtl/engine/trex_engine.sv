@@ -146,7 +146,12 @@ module trex_engine (
   logic       status_ready;
   logic [3:0] status_event;
   logic [5:0] status_late;
+  logic [9:0] status_first;
+  logic [9:0] status_last;
+  logic [7:0] status_gap;
 
+  // Each step is measured at the odd edge 3, where its event, issue stamp and gap to
+  // the track's previous step stand in registers.
   trex_engine_events u_events (
     .clk           (clk),
     .reset         (reset),
@@ -157,6 +162,11 @@ module trex_engine (
     .late_return   (late_return),
     .late_event    (front[67:64]),
     .status_taken  (status_taken),
+    .count         (count),
+    .measure       (step_valid[1] & ~issue_edge),
+    .measure_event (step_event[1]),
+    .measure_stamp (track_stamp[0]),
+    .measure_gap   (step_gap_1),
     .filling       (filling),
     .filling_event (filling_event),
     .gating        (gating),
@@ -164,13 +174,16 @@ module trex_engine (
     .gate_seen     (gate_seen),
     .status_ready  (status_ready),
     .status_event  (status_event),
-    .status_late   (status_late)
+    .status_late   (status_late),
+    .status_first  (status_first),
+    .status_last   (status_last),
+    .status_gap    (status_gap)
   );
 
   // SCHEDULE
   logic [4:0]  queued;
   logic        result_push;
-  logic [7:0]  count;
+  logic [9:0]  count;
   logic        issue_valid;
   logic        issue_first;
   logic [3:0]  issue_slot;
@@ -184,7 +197,7 @@ module trex_engine (
   logic        step_valid [11];
   logic [3:0]  step_slot [11];
   logic [2:0]  step_layer [11];
-  logic [3:0]  step_event [2];
+  logic [3:0]  step_event [11];
   logic        step_first;
 
   trex_engine_schedule u_schedule (
@@ -241,10 +254,10 @@ module trex_engine (
     step_slot[0] <= issue_slot;
     step_layer[0] <= issue_layer;
     step_event[0] <= issue_event;
-    step_event[1] <= step_event[0];
     for (int i = 1; i < 11; i++) begin
       step_slot[i] <= step_slot[i - 1];
       step_layer[i] <= step_layer[i - 1];
+      step_event[i] <= step_event[i - 1];
     end
   end
 
@@ -281,7 +294,7 @@ module trex_engine (
   // CONTEXT SRAM
   // Word: x plane [79:0] and y plane [159:80], each p, t, c00, c01, c11 from
   // the bottom; hit mask of layers 0 to 6 [166:160], stale [167], track
-  // [175:168], first stamp [182:176].
+  // [175:168], issue stamp of the step that wrote it [184:176].
   logic [255:0] context_write_data;
   logic [255:0] context_read_data;
 
@@ -302,7 +315,11 @@ module trex_engine (
   logic [6:0]  track_mask [11];
   logic        track_stale [11];
   logic [7:0]  track_number [11];
-  logic [6:0]  track_stamp [11];
+  logic [8:0]  track_stamp [11];
+
+  // A stamp counts pairs of cycles, so the gap to the track's previous step
+  // is in pairs too. A first step has no previous step.
+  logic [8:0]  step_gap_1;
 
   always_ff @(posedge clk_odd) begin
     if (step_first) begin
@@ -311,15 +328,16 @@ module trex_engine (
       track_mask[0] <= 7'd0;
       track_stale[0] <= 1'b0;
       track_number[0] <= head[75:68];
-      track_stamp[0] <= count[7:1];
+      step_gap_1 <= 9'd0;
     end else begin
       x_state_1 <= context_read_data[79:0];
       y_state_1 <= context_read_data[159:80];
       track_mask[0] <= context_read_data[166:160];
       track_stale[0] <= context_read_data[167];
       track_number[0] <= context_read_data[175:168];
-      track_stamp[0] <= context_read_data[182:176];
+      step_gap_1 <= count[9:1] - context_read_data[184:176];
     end
+    track_stamp[0] <= count[9:1];
     for (int i = 1; i < 11; i++) begin
       track_mask[i] <= track_mask[i - 1];
       track_stale[i] <= track_stale[i - 1];
@@ -493,7 +511,8 @@ module trex_engine (
   logic [7:0] mask_22;
   logic       stale_22;
   logic [7:0] number_22;
-  logic [6:0] stamp_22;
+  logic [8:0] stamp_22;
+  logic [3:0] event_22;
 
   always_ff @(posedge clk_even) begin
     if (reset) begin
@@ -509,26 +528,25 @@ module trex_engine (
     stale_22 <= track_stale[10] | stale_21;
     number_22 <= track_number[10];
     stamp_22 <= track_stamp[10];
+    event_22 <= step_event[10];
   end
 
-  assign context_write_data = {73'd0, stamp_22, number_22, stale_22, mask_22[6:0], y_c11, y_c01, y_c00, y_slope, y_position, x_c11, x_c01, x_c00, x_slope, x_position};
+  assign context_write_data = {71'd0, stamp_22, number_22, stale_22, mask_22[6:0], y_c11, y_c01, y_c00, y_slope, y_position, x_c11, x_c01, x_c00, x_slope, x_position};
 
   // RESULTS
   // Results of last steps are pushed on odd edges, late seeds and status
   // records on even edges, so the queue takes one record an edge.
-  logic [7:0]  last_stamp;
   logic [95:0] record;
 
-  assign last_stamp = count - 8'd23;
   assign result_push = valid_22 & last_22 & ~issue_edge;
 
   always_comb begin
     if (~issue_edge) begin
-      record = {stale_22, 1'b0, number_22, mask_22, stamp_22, last_stamp[7:1], x_position, x_slope, y_position, y_slope};
+      record = {stale_22, 1'b0, event_22, number_22, mask_22, 10'd0, x_position, x_slope, y_position, y_slope};
     end else if (late_return) begin
-      record = {2'b01, front[75:68], 8'd0, 14'd0, front[63:0]};
+      record = {2'b01, front[67:64], front[75:68], 8'd0, 10'd0, front[63:0]};
     end else begin
-      record = {2'b11, status_event, 36'd0, status_late, 48'd0};
+      record = {2'b11, status_event, 36'd0, status_late, 8'd0, status_first, status_last, status_gap, 12'd0};
     end
   end
 

@@ -12,6 +12,12 @@ module trex_engine_events (
   input  logic [3:0] late_event,
   input  logic       status_taken,    // the oldest status record is sent at this edge
 
+  input  logic [9:0] count,           // edges since reset, modulo 1024
+  input  logic       measure,         // a step is measured at this edge
+  input  logic [3:0] measure_event,
+  input  logic [8:0] measure_stamp,   // issue edge, in pairs of cycles
+  input  logic [8:0] measure_gap,     // pairs of cycles since the track's previous step
+
   output logic       filling,         // an event is filling
   output logic [3:0] filling_event,
   output logic       gating,          // an event is gating and its deadline has not passed
@@ -19,7 +25,10 @@ module trex_engine_events (
   output logic       gate_seen,       // the gate pulse of the gating event has come
   output logic       status_ready,    // the oldest status record may be sent
   output logic [3:0] status_event,
-  output logic [5:0] status_late
+  output logic [5:0] status_late,
+  output logic [9:0] status_first,    // first issue, cycles after H(N+1)
+  output logic [9:0] status_last,     // last issue, cycles after H(N+1)
+  output logic [7:0] status_gap       // largest step gap of one track, cycles
 );
 
   // WINDOWS
@@ -65,17 +74,34 @@ module trex_engine_events (
   end
 
   // STATUS RECORDS
-  // An entry is made when an event starts gating and counts its late seeds
-  // until the record is sent. Only the newest entry can still be open.
+  // An entry is made when an event starts gating, counts its late seeds and
+  // measures its steps until the record is sent. Only the newest entry can
+  // still be open.
   localparam int DEPTH = 4;
+
+  // The open edge is 3 edges after H(N+1), and a step is measured at the
+  // odd edge 3 after its issue, where the count is 3 past the issue edge.
+  localparam logic [9:0] OPEN_DELAY = 10'd3;
 
   logic       entry_valid [DEPTH];
   logic [3:0] entry_event [DEPTH];
   logic [5:0] entry_late [DEPTH];
+  logic [9:0] entry_open [DEPTH];      // count at the open edge
+  logic       entry_stepped [DEPTH];
+  logic [8:0] entry_first [DEPTH];
+  logic [8:0] entry_last [DEPTH];
+  logic [6:0] entry_gap [DEPTH];       // pairs of cycles, saturating
   logic       entry_valid_next [DEPTH];
   logic [3:0] entry_event_next [DEPTH];
   logic [5:0] entry_late_next [DEPTH];
+  logic [9:0] entry_open_next [DEPTH];
+  logic       entry_stepped_next [DEPTH];
+  logic [8:0] entry_first_next [DEPTH];
+  logic [8:0] entry_last_next [DEPTH];
+  logic [6:0] entry_gap_next [DEPTH];
   logic [DEPTH-1:0] counted;
+  logic [DEPTH-1:0] measured;
+  logic [6:0] gap;
   logic       push;
   logic       placed;
 
@@ -83,6 +109,12 @@ module trex_engine_events (
   assign status_event = entry_event[0];
   assign status_late = entry_late[0];
   assign status_ready = entry_valid[0] & (entry_valid[1] | ~deadline_open);
+
+  // An event without a step reports zero times.
+  assign status_first = entry_stepped[0] ? {entry_first[0], 1'b0} - entry_open[0] + OPEN_DELAY : 10'd0;
+  assign status_last = entry_stepped[0] ? {entry_last[0], 1'b0} - entry_open[0] + OPEN_DELAY : 10'd0;
+  assign status_gap = {entry_gap[0], 1'b0};
+  assign gap = (measure_gap > 9'd127) ? 7'd127 : measure_gap[6:0];
 
   // A late seed is counted once, by the newest entry of its event.
   always_comb begin
@@ -94,13 +126,38 @@ module trex_engine_events (
     end
   end
 
+  // A step is measured by the newest entry of its event.
+  always_comb begin
+    measured = '0;
+    for (int i = DEPTH - 1; i >= 0; i--) begin
+      if (measure & entry_valid[i] & (entry_event[i] == measure_event) & (measured == '0)) begin
+        measured[i] = 1'b1;
+      end
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       entry_valid_next[i] = entry_valid[i];
       entry_event_next[i] = entry_event[i];
       entry_late_next[i] = entry_late[i];
+      entry_open_next[i] = entry_open[i];
+      entry_stepped_next[i] = entry_stepped[i];
+      entry_first_next[i] = entry_first[i];
+      entry_last_next[i] = entry_last[i];
+      entry_gap_next[i] = entry_gap[i];
       if (counted[i] & (entry_late[i] != 6'h3F)) begin
         entry_late_next[i] = entry_late[i] + 6'd1;
+      end
+      if (measured[i]) begin
+        entry_stepped_next[i] = 1'b1;
+        entry_last_next[i] = measure_stamp;
+        if (~entry_stepped[i]) begin
+          entry_first_next[i] = measure_stamp;
+        end
+        if (gap > entry_gap[i]) begin
+          entry_gap_next[i] = gap;
+        end
       end
     end
     if (status_taken) begin
@@ -108,6 +165,11 @@ module trex_engine_events (
         entry_valid_next[i] = entry_valid_next[i + 1];
         entry_event_next[i] = entry_event_next[i + 1];
         entry_late_next[i] = entry_late_next[i + 1];
+        entry_open_next[i] = entry_open_next[i + 1];
+        entry_stepped_next[i] = entry_stepped_next[i + 1];
+        entry_first_next[i] = entry_first_next[i + 1];
+        entry_last_next[i] = entry_last_next[i + 1];
+        entry_gap_next[i] = entry_gap_next[i + 1];
       end
       entry_valid_next[DEPTH - 1] = 1'b0;
     end
@@ -117,6 +179,9 @@ module trex_engine_events (
         entry_valid_next[i] = 1'b1;
         entry_event_next[i] = filling_event;
         entry_late_next[i] = 6'd0;
+        entry_open_next[i] = count;
+        entry_stepped_next[i] = 1'b0;
+        entry_gap_next[i] = 7'd0;
         placed = 1'b1;
       end
     end
@@ -126,6 +191,11 @@ module trex_engine_events (
     for (int i = 0; i < DEPTH; i++) begin
       entry_event[i] <= entry_event_next[i];
       entry_late[i] <= entry_late_next[i];
+      entry_open[i] <= entry_open_next[i];
+      entry_stepped[i] <= entry_stepped_next[i];
+      entry_first[i] <= entry_first_next[i];
+      entry_last[i] <= entry_last_next[i];
+      entry_gap[i] <= entry_gap_next[i];
     end
   end
 

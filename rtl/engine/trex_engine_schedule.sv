@@ -21,7 +21,7 @@ module trex_engine_schedule (
   input  logic [3:0] step20_slot,
   input  logic [2:0] step20_layer,
 
-  output logic [7:0] count,             // edges since reset
+  output logic [9:0] count,             // edges since reset, modulo 1024
   output logic       issue_edge,        // the coming edge is even
   output logic       issue_valid,       // for edge 0
   output logic       issue_first,
@@ -44,10 +44,10 @@ module trex_engine_schedule (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      count <= 8'd0;
+      count <= 10'd0;
       issue_slot <= 4'd0;
     end else begin
-      count <= count + 8'd1;
+      count <= count + 10'd1;
       if (issue_edge) begin
         issue_slot <= (issue_slot == 4'd11) ? 4'd0 : issue_slot + 4'd1;
       end

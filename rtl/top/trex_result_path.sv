@@ -62,7 +62,6 @@ module trex_result_path (
       completed[65:54] = {2'b00, arrival_full};
       completed[47:44] = early_count;
       completed[43:40] = missing_count;
-      completed[39:0] = 40'd0;
     end
   end
 
