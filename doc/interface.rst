@@ -116,20 +116,19 @@ Result record (``res_out_data``)
 bits      field
 ========= ======================================================
 [95:94]   kind: 00 stepped, 10 stepped with a stale answer, 01 late, 11 event status
-[93:86]   track number
-[85:78]   hit mask, bit l set where layer l updated the track with a hit
-[77:71]   issue stamp of the first step
-[70:64]   issue stamp of the last step
+[93:90]   event number of the track word
+[89:82]   track number
+[81:74]   hit mask, bit l set where layer l updated the track with a hit
+[73:64]   zero
 [63:48]   x position
 [47:32]   x slope
 [31:16]   y position
 [15:0]    y slope
 ========= ======================================================
 
-A stamp is bits [7:1] of the engine's cycle count at the step's issue edge. Steps issue
-on even counts only, so a stamp counts pairs of cycles, modulo 256 cycles. A track
-that steps normally has ``last - first = 84`` modulo 128 (seven steps of 24 cycles).
-A late track (kind 01) carries its seed state, a zero hit mask and zero stamps.
+The event number lets a receiver tell a late track of event N from a track of event
+N+1 with the same number. A late track (kind 01) carries its seed state and a zero hit
+mask.
 
 Event status record (kind 11)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -146,8 +145,19 @@ bits      field
 [53:48]   tracks of the event returned late (saturating)
 [47:44]   ``hit_evt`` pulses that came early, since reset (saturating)
 [43:40]   ``hit_evt`` pulses that were missing, since reset (saturating)
-[39:0]    zero
+[39:30]   first issue: cycles from ``H(N+1)`` to the event's first step
+[29:20]   last issue: cycles from ``H(N+1)`` to the event's last step
+[19:12]   largest gap in cycles between two consecutive steps of one track of the
+          event (saturating at 254)
+[11:0]    zero
 ========= ======================================================
+
+The engine measures the step fields at its issue edges, counting from the edge at which
+``hit_evt`` of window N+1 is taken at the port. An event whose tracks were all returned
+late reports 0 in all three. Every stepped track issues its steps exactly 24 cycles apart,
+so the gap reads 24, and the last issue is at most 426. The event's cycles per step are
+``(last - first + 2) / (8 x stepped tracks)``, where the stepped tracks are the results of
+kind 00 and 10 that carry the event's number.
 
 The status record of event N follows every result of a track of event N that was
 stepped or returned before event N's gating closed. A track of event N that arrives

@@ -130,11 +130,13 @@ Runs
 
 Every run checks:
 
-- every field of every result (kind, track, hit mask, state) against the model, and the
-  stamps by rule: ``last - first = 84`` modulo 128 for a stepped track, both zero for a
-  late one;
-- every field of every status record, with the pulse counters between the count at
+- every field of every result (kind, event number, track, hit mask, state) against the
+  model, and the reserved bits zero;
+- every counter of every status record, with the pulse counters between the count at
   ``H(N+1) + 250`` and the count at the record's arrival;
+- the step times of every status record by rule: all zero where no track of the event
+  stepped, otherwise a gap of exactly 24 and a last issue between ``first + 168`` and
+  426, and in runs that set a bound, a first issue within it;
 - that the status record of an event follows every result that must precede it, and
   that a late track returned after it does come after it;
 - that every expected record arrives exactly once and no other record arrives;
@@ -175,15 +177,14 @@ Figures
 ~~~~~~~
 
 The ``workload`` and ``jitter`` runs print the three figures and fail when one misses its
-limit. The bench places each stepped track's last issue by its arrival and its last
-stamp, since a stamp counts only 256 cycles, and its first issue from the stamp
-difference.
+limit. They are taken from the status records' step times and the number of stepped
+results of each event.
 
 ==================== ===================================================== =======
 figure               measured as                                           limit
 ==================== ===================================================== =======
 ``cycles_per_step``  (last issue - first issue + 2) / steps, worst event   2
-``step_gap_max``     largest (last stamp - first stamp) x 2 / 7            32
+``step_gap_max``     largest step gap of any event, never an average        32
 ``tracks_per_event`` fewest unflagged tracks over the events               24
 ==================== ===================================================== =======
 
@@ -198,7 +199,8 @@ file             bits  fields
 ================ ===== =================================================================
 ``run.hex``      32    timeline, hit, word, expected and anomaly counts; last edge;
                        figures flag; burst event, its ``H(N+1)``; calm event, its
-                       ``H(N+1)``; largest first-issue delay after the burst
+                       ``H(N+1)``; largest first-issue delay after the burst; bound on
+                       every event's first issue, or 0 for none
 ``timeline.hex`` 64    edge [63:32], code [31:24] (1 reset low, 2 reset high, 3 pulse,
                        4 ``res_out_ready``, 6 end), argument [23:0] (event or level)
 ``hits.hex``     80    edge [79:48], link [33:32], hit word [31:0]

@@ -807,7 +807,7 @@ def write_case(run, result, folder):
         len(result["anomalies"]), scenario.end, settings.get("figures", 0),
         group_of.get(settings.get("burst_close", -1), 0), settings.get("burst_close", 0),
         group_of.get(settings.get("calm_close", -1), 0), settings.get("calm_close", 0),
-        settings.get("delta_most", 0),
+        settings.get("delta_most", 0), settings.get("first_issue_most", 0),
     ]
 
     def write(name, lines):
@@ -843,15 +843,13 @@ def write_trace(run, result, folder):
             continue
         word = run.scenario.words[index].data
         track = tm.word_track(word)
+        event = tm.word_event(word)
         match = [item for item in result["entries"]
-                 if item.kind == 1 and (item.primary >> 86) & 0xFF == track]
+                 if item.kind == 1 and (item.primary >> 82) & 0xFF == track
+                 and (item.primary >> 90) & 0xF == event]
         record = match[0].primary
         if fate.kind == "late":
             record = match[0].alternate if match[0].flags & tm.FLAG_ALT_LATE else record
-        else:
-            first = fate.first_issue
-            last = first + 7 * tm.STEP_CYCLES
-            record |= ((first >> 1) & 0x7F) << 71 | ((last >> 1) & 0x7F) << 64
         records.append((fate.departed, record))
     for serial, edge in fast.status_departed.items():
         match = [item for item in result["entries"] if item.kind == 2 and item.group == serial]

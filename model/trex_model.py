@@ -80,13 +80,12 @@ def word_seed(word):
     return ((word >> 48) & 0xFFFF, (word >> 32) & 0xFFFF, (word >> 16) & 0xFFFF, word & 0xFFFF)
 
 
-def result_record(kind, track, mask, state, first=0, last=0):
+def result_record(kind, event, track, mask, state):
     x_pos, x_slope, y_pos, y_slope = state
     record = kind << 94
-    record |= (track & 0xFF) << 86
-    record |= (mask & 0xFF) << 78
-    record |= (first & 0x7F) << 71
-    record |= (last & 0x7F) << 64
+    record |= (event & 0xF) << 90
+    record |= (track & 0xFF) << 82
+    record |= (mask & 0xFF) << 74
     record |= (x_pos & 0xFFFF) << 48
     record |= (x_slope & 0xFFFF) << 32
     record |= (y_pos & 0xFFFF) << 16
@@ -688,8 +687,9 @@ def evaluate(scenario):
             raise ModelError(f"{scenario.name}: track word {index} meets different windows")
         window = by_serial.get(fate_fast.window)
         track = word_track(word.data)
+        event = word_event(word.data)
         seed_state = word_seed(word.data)
-        late_record = result_record(KIND_LATE, track, 0, seed_state)
+        late_record = result_record(KIND_LATE, event, track, 0, seed_state)
         flags = FLAG_FIGURE if word.figure else 0
         group = window.serial if window is not None else 0
         stepped_record = None
@@ -704,7 +704,7 @@ def evaluate(scenario):
                 if other[1:3] != outcome[1:3] or (other[0] != outcome[0] and not sure):
                     raise ModelError(f"{scenario.name}: track {track} of event {window.number} "
                                      f"reads layers {sorted(unsure)} across the buffer's reopening")
-            stepped_record = result_record(outcome[0], track, outcome[1], outcome[2])
+            stepped_record = result_record(outcome[0], event, track, outcome[1], outcome[2])
             visits.setdefault(window.serial, set()).update(enumerate(outcome[3]))
             burst = [hit for hit in window.burst_hits
                      if (hit.layer, bin_of_hit(hit)) in set(enumerate(outcome[3]))]
@@ -712,7 +712,7 @@ def evaluate(scenario):
                 if len(burst) > 1:
                     raise ModelError(f"{scenario.name}: track {track} meets two burst hits")
                 dropped = step_track(word.data, window.registers, window, sure, burst[0])
-                alternate = result_record(dropped[0], track, dropped[1], dropped[2])
+                alternate = result_record(dropped[0], event, track, dropped[1], dropped[2])
                 if alternate != stepped_record:
                     flags |= FLAG_ALT_BURST
                 else:

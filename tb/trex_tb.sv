@@ -142,7 +142,7 @@ module trex_tb;
     if (record[95:94] == 2'b11) begin
       return $sformatf("status of event %0d", record[93:90]);
     end
-    return $sformatf("result of track %0d", record[93:86]);
+    return $sformatf("result of track %0d of event %0d", record[89:82], record[93:90]);
   endfunction
 
   // REPORTING
@@ -154,17 +154,8 @@ module trex_tb;
   endtask
 
   // RESULT CHECKS
-  function automatic bit stamps_ok(logic [95:0] record);
-    logic [6:0] span;
-    span = record[70:64] - record[77:71];
-    if (record[95:94] == 2'b01) begin
-      return record[77:64] == 14'd0;
-    end
-    return span == 7'd84;
-  endfunction
-
   function automatic bit result_equal(logic [95:0] record, logic [95:0] wanted);
-    return record[95:78] == wanted[95:78] && record[63:0] == wanted[63:0] && stamps_ok(record);
+    return record[95:74] == wanted[95:74] && record[73:64] == 10'd0 && record[63:0] == wanted[63:0];
   endfunction
 
   task automatic report_result(logic [95:0] record, logic [95:0] wanted);
@@ -173,8 +164,14 @@ module trex_tb;
     if (record[95:94] != wanted[95:94]) begin
       mismatch($sformatf("%s kind expected %b got %b", name, wanted[95:94], record[95:94]));
     end
-    if (record[85:78] != wanted[85:78]) begin
-      mismatch($sformatf("%s hit mask expected %b got %b", name, wanted[85:78], record[85:78]));
+    if (record[93:90] != wanted[93:90]) begin
+      mismatch($sformatf("%s event number expected %0d got %0d", name, wanted[93:90], record[93:90]));
+    end
+    if (record[81:74] != wanted[81:74]) begin
+      mismatch($sformatf("%s hit mask expected %b got %b", name, wanted[81:74], record[81:74]));
+    end
+    if (record[73:64] != 10'd0) begin
+      mismatch($sformatf("%s reserved bits expected 0 got %h", name, record[73:64]));
     end
     if (record[63:48] != wanted[63:48]) begin
       mismatch($sformatf("%s x position expected %h got %h", name, wanted[63:48], record[63:48]));
@@ -188,10 +185,6 @@ module trex_tb;
     if (record[15:0] != wanted[15:0]) begin
       mismatch($sformatf("%s y slope expected %h got %h", name, wanted[15:0], record[15:0]));
     end
-    if (!stamps_ok(record)) begin
-      mismatch($sformatf("%s stamps first %0d last %0d break the stamp rule", name,
-                         record[77:71], record[70:64]));
-    end
   endtask
 
   task automatic take_result(logic [95:0] record);
@@ -202,7 +195,7 @@ module trex_tb;
     found = -1;
     for (int index = 0; index < expect_count; index++) begin
       if (found < 0 && !matched[index] && entry_type(index) == 8'd1
-          && entry_primary(index)[93:86] == record[93:86]) begin
+          && entry_primary(index)[93:82] == record[93:82]) begin
         found = index;
       end
     end
@@ -332,8 +325,39 @@ module trex_tb;
                     int'(record[77:66]), int'(received[twin][77:66]), int'(received[twin][77:66]));
       end
     end
-    if (record[39:0] != 40'd0) begin
-      mismatch($sformatf("%s reserved bits expected 0 got %h", name, record[39:0]));
+    check_steps(name, found, record);
+  endtask
+
+  // Step times of an event, counted from H(N+1): every stepped track issues its
+  // steps exactly 24 cycles apart, and its eighth step by the deadline at 426.
+  task automatic check_steps(string name, int found, logic [95:0] record);
+    int stepped;
+    int first;
+    int last;
+    int gap;
+    stepped = 0;
+    for (int index = 0; index < expect_count; index++) begin
+      if (entry_type(index) == 8'd1 && entry_group(index) == entry_group(found) && matched[index]
+          && received[index][95:94] != 2'b01 && received[index][93:90] == record[93:90]) begin
+        stepped++;
+      end
+    end
+    first = int'(record[39:30]);
+    last = int'(record[29:20]);
+    gap = int'(record[19:12]);
+    if (record[11:0] != 12'd0) begin
+      mismatch($sformatf("%s reserved bits expected 0 got %h", name, record[11:0]));
+    end
+    if (stepped == 0) begin
+      check_range(name, "first issue of an event without steps", first, 0, 0);
+      check_range(name, "last issue of an event without steps", last, 0, 0);
+      check_range(name, "step gap of an event without steps", gap, 0, 0);
+    end else begin
+      check_range(name, "last issue", last, first + 168, 426);
+      check_range(name, "step gap", gap, 24, 24);
+      if (run_words[12] != 0) begin
+        check_range(name, "first issue", first, 0, int'(run_words[12]));
+      end
     end
   endtask
 
@@ -485,14 +509,12 @@ module trex_tb;
   end
 
   // FIGURES
+  // The cadence comes from the status records: first and last issue of each
+  // event and the largest gap between two steps of one track.
   task automatic figures();
-    int reference;
-    int latency;
-    int last_issue;
-    int first_issue;
-    int span;
-    int earliest [0:255];
-    int latest   [0:255];
+    int first    [0:255];
+    int last     [0:255];
+    int step_gap [0:255];
     int stepped  [0:255];
     real cycles_per_step;
     real worst_cycles;
@@ -501,37 +523,27 @@ module trex_tb;
     int fewest;
     int burst_delay;
     int calm_delay;
-    bit referenced;
-    referenced = 1'b0;
-    reference = 0;
     worst_cycles = 0.0;
     worst_gap = 0.0;
     fewest = 1000;
     for (int group = 0; group < 256; group++) begin
-      earliest[group] = 32'h7FFFFFFF;
-      latest[group] = -32'h7FFFFFFF;
+      first[group] = 0;
+      last[group] = 0;
+      step_gap[group] = 0;
       stepped[group] = 0;
     end
     for (int index = 0; index < expect_count; index++) begin
-      if (entry_type(index) == 8'd1 && matched[index] && received[index][95:94] == 2'b00
+      if (entry_type(index) == 8'd2 && matched[index] && entry_group(index) < 256) begin
+        first[entry_group(index)] = int'(received[index][39:30]);
+        last[entry_group(index)] = int'(received[index][29:20]);
+        step_gap[entry_group(index)] = int'(received[index][19:12]);
+      end
+    end
+    for (int index = 0; index < expect_count; index++) begin
+      if (entry_type(index) == 8'd1 && matched[index] && received[index][95:94] != 2'b01
           && entry_group(index) < 256) begin
-        if (!referenced) begin
-          reference = (arrival[index] - 2 * int'(received[index][70:64])) & 255;
-          referenced = 1'b1;
-        end
-        latency = ((arrival[index] - 2 * int'(received[index][70:64]) - reference + 128) & 255)
-                  - 128 + reference;
-        last_issue = arrival[index] - latency;
-        span = 2 * int'(7'(received[index][70:64] - received[index][77:71]));
-        first_issue = last_issue - span;
-        if (first_issue < earliest[entry_group(index)]) begin
-          earliest[entry_group(index)] = first_issue;
-        end
-        if (last_issue > latest[entry_group(index)]) begin
-          latest[entry_group(index)] = last_issue;
-        end
         stepped[entry_group(index)]++;
-        gap = real'(span) / 7.0;
+        gap = real'(step_gap[entry_group(index)]);
         if ((entry_flags(index) & FLAG_FIGURE) != 0 && gap > worst_gap) begin
           worst_gap = gap;
         end
@@ -558,7 +570,7 @@ module trex_tb;
             fewest = unflagged;
           end
           if (stepped[group] > 0) begin
-            cycles_per_step = real'(latest[group] - earliest[group] + 2) / real'(8 * stepped[group]);
+            cycles_per_step = real'(last[group] - first[group] + 2) / real'(8 * stepped[group]);
             if (cycles_per_step > worst_cycles) begin
               worst_cycles = cycles_per_step;
             end
@@ -584,8 +596,8 @@ module trex_tb;
 
     // fill close after a burst, against a calm event of the same run
     if (run_words[7] != 0) begin
-      burst_delay = earliest[run_words[7]] - int'(run_words[8]);
-      calm_delay = earliest[run_words[9]] - int'(run_words[10]);
+      burst_delay = first[run_words[7]];
+      calm_delay = first[run_words[9]];
       $display("%s burst: first issue %0d cycles later after the burst than after a calm window",
                test_name, burst_delay - calm_delay);
       if (stepped[run_words[7]] == 0 || stepped[run_words[9]] == 0) begin

@@ -384,7 +384,13 @@ module tb_engine;
           if (status_late[index] >= 0) begin
             check(res_data[53:48] == status_late[index][5:0], $sformatf("status of event %0d counts %0d late, expected %0d", res_data[93:90], res_data[53:48], status_late[index]));
           end
-          check(res_data[89:54] == 36'd0 && res_data[47:0] == 48'd0, "status record fields not zero");
+          check(res_data[89:54] == 36'd0 && res_data[47:40] == 8'd0 && res_data[11:0] == 12'd0, "status record fields not zero");
+          if (res_data[19:12] == 8'd0) begin
+            check(res_data[39:20] == 20'd0, $sformatf("status of event %0d without steps has step times %h", res_data[93:90], res_data[39:20]));
+          end else begin
+            check(res_data[19:12] == 8'd24, $sformatf("status of event %0d step gap %0d", res_data[93:90], res_data[19:12]));
+            check(int'(res_data[29:20]) >= int'(res_data[39:30]) + 168, $sformatf("status of event %0d issues from %0d to %0d", res_data[93:90], res_data[39:30], res_data[29:20]));
+          end
           foreach (tracks[i]) begin
             if (tracks[i].event_number == int'(res_data[93:90]) && tracks[i].outcome == 0 && tracks[i].phase == phase) begin
               check(tracks[i].seen == 1, $sformatf("status of event %0d before the result of track %0d", res_data[93:90], tracks[i].number));
@@ -395,7 +401,7 @@ module tb_engine;
           check(1'b0, $sformatf("unexpected status record for event %0d", res_data[93:90]));
         end
       end else begin
-        number = int'(res_data[93:86]);
+        number = int'(res_data[89:82]);
         index = -1;
         foreach (tracks[i]) begin
           if (tracks[i].number == number) begin
@@ -407,17 +413,18 @@ module tb_engine;
         end else begin
           check(tracks[index].seen == 0, $sformatf("second result for track %0d", number));
           check(tracks[index].phase == phase, $sformatf("result for track %0d sent before a reset", number));
+          check(int'(res_data[93:90]) == tracks[index].event_number, $sformatf("track %0d event %0d, expected %0d", number, res_data[93:90], tracks[index].event_number));
           tracks[index].seen++;
           if (kind == 2'b01) begin
             check(tracks[index].outcome != 0, $sformatf("track %0d returned late", number));
-            check(res_data[85:64] == 22'd0 && res_data[63:0] == tracks[index].seed, $sformatf("late record of track %0d", number));
+            check(res_data[81:64] == 18'd0 && res_data[63:0] == tracks[index].seed, $sformatf("late record of track %0d", number));
             late_seen[tracks[index].event_number]++;
           end else begin
             check(tracks[index].outcome != 1, $sformatf("track %0d stepped, expected late", number));
             check(int'(kind) == tracks[index].kind, $sformatf("track %0d kind %0d, expected %0d", number, kind, tracks[index].kind));
-            check(int'(res_data[85:78]) == tracks[index].mask, $sformatf("track %0d mask %h, expected %h", number, res_data[85:78], tracks[index].mask));
+            check(int'(res_data[81:74]) == tracks[index].mask, $sformatf("track %0d mask %h, expected %h", number, res_data[81:74], tracks[index].mask));
+            check(res_data[73:64] == 10'd0, $sformatf("track %0d reserved bits %h", number, res_data[73:64]));
             check(res_data[63:0] == tracks[index].state, $sformatf("track %0d state %h, expected %h", number, res_data[63:0], tracks[index].state));
-            check(7'(res_data[70:64] - res_data[77:71]) == 7'd84, $sformatf("track %0d stamps %0d to %0d", number, res_data[77:71], res_data[70:64]));
           end
         end
       end

@@ -150,12 +150,18 @@ module tb_result_path;
     record[95:94] = 2'b11;
     record[93:90] = 4'(number);
     record[53:48] = 6'(late_tracks);
+    record[39:0] = step_times(number);
     return record;
+  endfunction
+
+  // The engine's step times pass through unchanged.
+  function automatic logic [39:0] step_times(input int number);
+    return {10'(11 + number), 10'(393 - number), 8'(24 + 2 * number), 12'd0};
   endfunction
 
   function automatic logic [95:0] expected_status(input int number, input int received, input int crossbar,
                                                   input int full, input int late_tracks, input int early, input int missing);
-    return {2'b11, 4'(number), 12'(received), 12'(crossbar), 12'(full), 6'(late_tracks), 4'(early), 4'(missing), 40'd0};
+    return {2'b11, 4'(number), 12'(received), 12'(crossbar), 12'(full), 6'(late_tracks), 4'(early), 4'(missing), step_times(number)};
   endfunction
 
   initial begin
