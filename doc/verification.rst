@@ -123,6 +123,10 @@ Runs
      - ``Q`` and ``R`` zero, later also both seed variances, so S is clamped to 1 in most steps; then the largest distances, noises and seed variances with tracks at the edges of the plane and the largest slopes; then two tracks of event 8 with a hit on the cut's edge in y
      - R9
      - every step against the model, the clamps of predict, S and update included; the gate at the cut's edge where the curvature term of ``c00`` is one unit from its next step
+   * - ``clamp``
+     - ``R`` zero and seed variances whose prediction rounds to 0, so S is 0 in both planes before the clamp; one track with a hit at ``dx = 0``, ``dy = 3000`` in its layer 0 bin and one exactly on its layer 1 prediction
+     - S6
+     - layer 0 rejected and layer 1 kept (hit mask 10); an engine whose request carries S before the clamp keeps both and fails the run
    * - ``backpressure``
      - random ``res_out_ready``, low at most 3 cycles at a time
      - protocol

@@ -767,8 +767,59 @@ def run_reuse():
     return run
 
 
+# CLAMP OF S AT THE REQUEST
+# Zero measurement noise and a seed whose predicted position variance rounds to 0 give
+# S = 0 in both planes before the clamp. A hit straight above the prediction (dx = 0,
+# dy = 3000) passes 0 <= 0 unless the request carries the clamped S = 1, and one exactly
+# on the prediction passes either way.
+CLAMP_SEED = (4 * 4096 + 2000, 0, 6 * 4096 + 200, 0)
+CLAMP_DY = 3000
+
+
+def clamp_registers():
+    registers = dict(tm.REGISTER_RESET)
+    registers.update(dict(DEFAULT_CONFIG))
+    registers.update({0x08: 0, 0x09: 0, 0x10: 0, 0x11: 0, 0x18: 0x0900, 0x19: 0x0900,
+                      0x20: 0x0000, 0x21: 0x0001})
+    return registers
+
+
+def clamp_hits(run, windows, gating):
+    window = [item for item in windows if item.number == 1][-1]
+    registers = window.registers
+    x_pred, y_pred, _, _ = straight_prediction(CLAMP_SEED, registers, 0)
+    if x_pred.c00 + registers[0x10] != 0 or y_pred.c00 + registers[0x10] != 0:
+        raise tm.ModelError("clamp: the innovation variance before the clamp is not 0")
+    distant = offset_hit((x_pred, y_pred), 0, CLAMP_DY)
+    if 4 * distant[1] - y_pred.p != CLAMP_DY or bin_of_hit_xy(distant) != kalman.bin_of(x_pred.p, y_pred.p):
+        raise tm.ModelError("clamp: the distant hit is not in the predicted bin")
+    if kalman.chi_numerator(*distant, x_pred.p, y_pred.p, 0, 0) * 256 > registers[0x18] * 0 * 0:
+        raise tm.ModelError("clamp: the distant hit would fail even without the clamp")
+    if kalman.gate([distant], x_pred.p, y_pred.p, 1, 1, registers[0x18]) is not None:
+        raise tm.ModelError("clamp: the distant hit passes the clamped cut")
+    run.add_hit(window.open_edge + 60, 0, 0, *distant)
+    x_pred, y_pred, _, _ = straight_prediction(CLAMP_SEED, registers, 1)
+    run.add_hit(window.open_edge + 100, 1, 1, *offset_hit((x_pred, y_pred), 0, 0))
+
+
+def bin_of_hit_xy(hit):
+    return kalman.bin_of(4 * hit[0], 4 * hit[1])
+
+
+def run_clamp():
+    run = Run("clamp", 1111, 100 + 3 * PERIOD + 200)
+    registers = clamp_registers()
+    for address, value in sorted(registers.items()):
+        run.config(20, address, value)
+    for position, event in enumerate(range(1, 5)):
+        run.pulse(100 + position * PERIOD, event)
+    run.tracks(140, 1, 1, seeds=[CLAMP_SEED])
+    run.hooks.append(clamp_hits)
+    return run
+
+
 RUNS = [run_workload, run_burst, run_jitter, run_reuse, run_evtfault, run_reset,
-        run_overrun, run_deadline, run_config, run_zeronoise, run_backpressure]
+        run_overrun, run_deadline, run_config, run_zeronoise, run_backpressure, run_clamp]
 
 
 # FILES
