@@ -39,7 +39,9 @@
       "+test=deadline",
       "+test=config",
       "+test=zeronoise",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=clamp",
+      "+test=linkfull"
     ]
   },
   "spec": "doc/interface.rst",

@@ -78,8 +78,9 @@ First review
 Second review
 -------------
 
-A second reading of the plan found three more cases. Each held for the plan as it
-then stood.
+A second reading of the plan found six more cases. S1 to S3 and S5 held for the plan as
+it then stood. S4 and S6 did not hold for the design as built, which each directed run
+shows, so the design was left alone there.
 
 .. list-table::
    :header-rows: 1
@@ -105,3 +106,18 @@ then stood.
      - serious
      - The deadline counts from the pulse: the eighth step must issue by ``H(N+1) + 426``.
      - ``test=deadline``
+   * - S4
+     - All four links send layer 0 hits for the last 60 cycles of a window, so the link queues still hold hits of the closing event at ``H(N+1)``, which the 36-cycle bound did not count. Separately, 15 hits to one bin might wait for each other's writes.
+     - serious
+     - None needed. The bank's close budget counts every hit of the closing event that reaches it after ``H(N+1)``, from its layer queue or from the link queues behind it: at most 15 more are written, and the rest are dropped and counted as crossbar drops. A layer writes one hit every 2 cycles whatever its bin. In the run the gate pulse came at ``H(N+1) + 36`` and the first issue at ``+ 39`` after the flood, with 76 of its 120 hits dropped, and at ``+ 22`` after 15 hits to one bin.
+     - ``test=linkfull``
+   * - S5
+     - Results carried no event number, so a late track of event N could not be told from event N+1's track of the same number. The stamps gave only a mean step gap: a track that missed one turn read 27.4 against the limit of 32.
+     - serious
+     - Every result and status record carries the event number. The status record carries the event's first and last issue and the largest gap between two steps of one track, and ``step_gap_max`` is that largest gap. A slot held back one turn (``tests/faults/slot_held_back.patch``) reads 48 and fails.
+     - every run; ``test=workload`` for the figures
+   * - S6
+     - With zero measurement noise and a predicted variance that rounds to 0, an unclamped S in the gate request makes the cut read 0 <= 0, so a hit 3000 units away passes.
+     - serious
+     - None needed. The engine clamps S to one unit before the request register, and the request and the reciprocal use the same value. Both planes share ``DZ``, ``Q``, ``R`` and the seed variances and are updated alike, so ``S_x`` equals ``S_y`` at every step and the case's ``S_y = 100`` cannot arise; the run takes ``S_x = S_y = 0``. With the clamp behind the register (``tests/faults/request_unclamped.patch``) the hit passes and the run fails.
+     - ``test=clamp``

@@ -231,7 +231,9 @@ Where requests meet
 case                                            outcome
 =============================================== =====================================================
 two hits to one bin in consecutive cycles       both are stored, in the order taken; each bin write
-                                                completes before the next read of the same layer
+                                                completes before the next read of the same layer, so
+                                                a layer writes one hit every 2 cycles, whatever its
+                                                bin
 hits of two links to one layer in one cycle     both are queued; the lower link number goes first
 a gate read and a fill of one layer             never on one buffer: a request for the event that is
                                                 filling is answered stale, and the filling buffer is

@@ -127,6 +127,10 @@ Runs
      - ``R`` zero and seed variances whose prediction rounds to 0, so S is 0 in both planes before the clamp; one track with a hit at ``dx = 0``, ``dy = 3000`` in its layer 0 bin and one exactly on its layer 1 prediction
      - S6
      - layer 0 rejected and layer 1 kept (hit mask 10); an engine whose request carries S before the clamp keeps both and fails the run
+   * - ``linkfull``
+     - all four links send layer 0 hits on every edge they may for the last 60 edges of window 2 (120 hits, in bins no track visits), so the layer queue and every link queue are full at ``H(3)``; 15 hits to one bin of layer 3 in the last 16 edges of window 4, one an edge; event 3's hits start 70 edges into its window, behind the flood
+     - S4
+     - the gate pulse at the engine partition's port (``dut.u_engine.evt_gate``) at most 36 cycles after ``H(N+1)``, and every event's first issue at most 44; the flood's crossbar drops between 120 minus the 45 that the bank can keep and 120; the 11 full-bin drops of the one-bin burst counted exactly. A fill that waits a cycle more after each write (``tests/faults/fill_three_cycles.patch``) gates at 52 and fails
    * - ``backpressure``
      - random ``res_out_ready``, low at most 3 cycles at a time
      - protocol
@@ -140,7 +144,10 @@ Every run checks:
   ``H(N+1) + 250`` and the count at the record's arrival;
 - the step times of every status record by rule: all zero where no track of the event
   stepped, otherwise a gap of exactly 24 and a last issue between ``first + 168`` and
-  426, and in runs that set a bound, a first issue within it;
+  426, and in runs that set a bound, a first issue within it. A step's bank reads its
+  buffer 7 cycles after the issue (request at +4, bank request port at +6), so a last
+  issue by 426 keeps the last bank read by ``H(N+1) + 433``, which is ``H(N+2) + 1`` in
+  windows of 432 cycles;
 - that the status record of an event follows every result that must precede it, and
   that a late track returned after it does come after it;
 - that every expected record arrives exactly once and no other record arrives;

@@ -156,11 +156,12 @@ class Run:
             states[index] = stimulus.seed_planes(seed, registers)
         flood_slots = []
         if plan["flood"] is not None:
-            flood_layer, flood_count, flood_end = (plan["flood"] + (2,))[:3]
+            flood_layer, flood_count, flood_end, flood_links = (plan["flood"] + (2, 2)[len(plan["flood"]) - 2:])[:4]
             for edge in range(window.close_edge + 1 - flood_end - flood_count,
                               window.close_edge + 1 - flood_end):
-                self.slots.take(edge, edge % 2, flood_layer)
-                flood_slots.append((edge, edge % 2))
+                for link in range(edge % 2, flood_links, 2):
+                    self.slots.take(edge, link, flood_layer)
+                    flood_slots.append((edge, link))
             # no other hit reaches the flood's bank around it, so that a flood drops the
             # same hits wherever it is repeated
             for edge in range(window.close_edge - flood_count - 24, window.close_edge + 40):
@@ -767,6 +768,47 @@ def run_reuse():
     return run
 
 
+# FILL CLOSE UNDER FULL QUEUES
+# All four links send layer 0 hits on every edge they may for the last 60 edges of
+# window 2, so the bank's layer queue and every link queue are full at H(3). In window 4,
+# 15 hits go to one bin of layer 3 in the last 16 edges, one an edge. Both closes must
+# still raise the gate pulse by H(N+1) + 36 and let the first step issue by H(N+1) + 44.
+def same_bin_hits(run, windows, gating):
+    window = [item for item in windows if item.number == 4][-1]
+    bin_index = run.rng.randrange(256)
+    for position in range(15):
+        edge = window.close_edge - 16 + position
+        x = (bin_index >> 4) << 10 | run.rng.randrange(1024)
+        y = (bin_index & 15) << 10 | run.rng.randrange(1024)
+        run.add_hit(edge, edge % 2, 3, x, y, window_check=False)
+
+
+def run_linkfull():
+    run = Run("linkfull", 1313, 100 + 6 * PERIOD + 200)
+    standard_config(run, 20)
+    for position, event in enumerate(range(1, 8)):
+        edge = 100 + position * PERIOD
+        run.pulse(edge, event, burst=event == 2)
+        if event == 2:
+            run.plan_hits(edge, last=-90, flood=(0, 60, 1, 4))
+        elif event == 3:
+            # the flood's hits hold the link queues full until its close is done, so
+            # hits of event 3 start behind it
+            run.plan_hits(edge, first=70)
+        elif event == 4:
+            run.plan_hits(edge, last=-40)
+        elif event <= 5:
+            run.plan_hits(edge)
+        # The model allows the gate pulse of a flooded window up to 40 cycles and a
+        # buffer check up to 14 cycles after its issue, so with 24 tracks the last
+        # steps of event 2 could read either side of the buffer's reopening.
+        if event <= 5:
+            run.tracks(edge + 40, event, 20 if event == 2 else 24)
+    run.hooks.append(same_bin_hits)
+    run.scenario.settings.update(first_issue_most=44, gate_most=36)
+    return run
+
+
 # CLAMP OF S AT THE REQUEST
 # Zero measurement noise and a seed whose predicted position variance rounds to 0 give
 # S = 0 in both planes before the clamp. A hit straight above the prediction (dx = 0,
@@ -819,7 +861,8 @@ def run_clamp():
 
 
 RUNS = [run_workload, run_burst, run_jitter, run_reuse, run_evtfault, run_reset,
-        run_overrun, run_deadline, run_config, run_zeronoise, run_backpressure, run_clamp]
+        run_overrun, run_deadline, run_config, run_zeronoise, run_backpressure, run_clamp,
+        run_linkfull]
 
 
 # FILES
@@ -859,6 +902,7 @@ def write_case(run, result, folder):
         group_of.get(settings.get("burst_close", -1), 0), settings.get("burst_close", 0),
         group_of.get(settings.get("calm_close", -1), 0), settings.get("calm_close", 0),
         settings.get("delta_most", 0), settings.get("first_issue_most", 0),
+        settings.get("gate_most", 0),
     ]
 
     def write(name, lines):

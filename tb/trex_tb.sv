@@ -455,6 +455,32 @@ module trex_tb;
     end
   end
 
+  // GATE PULSE
+  // The top raises the gate pulse of event N at the engine partition's port once every
+  // bank has written its last hit of N. Runs that set a bound check it against the
+  // latest hit_evt, which is H(N+1).
+  int  latest_pulse;
+  int  gate_pulses;
+  int  gate_latest;
+
+  always @(posedge clk) begin
+    if (!finished && next_edge >= 4 && !reset_active(next_edge)) begin
+      if (hit_evt === 1'b1) begin
+        latest_pulse = next_edge;
+      end
+      if (dut.u_engine.evt_gate === 1'b1 && run_words[13] != 0) begin
+        gate_pulses++;
+        if (next_edge - latest_pulse > gate_latest) begin
+          gate_latest = next_edge - latest_pulse;
+        end
+        if (next_edge - latest_pulse > int'(run_words[13])) begin
+          mismatch($sformatf("gate pulse of event %0d %0d cycles after H(N+1), limit %0d",
+                             dut.u_engine.evt_gate_num, next_edge - latest_pulse, run_words[13]));
+        end
+      end
+    end
+  end
+
   // MONITOR
   always @(posedge clk) begin
     if (!finished) begin
@@ -622,6 +648,13 @@ module trex_tb;
       mismatch($sformatf("only %0d of %0d input words were taken", word_next, word_count));
     end
     figures();
+    if (run_words[13] != 0) begin
+      $display("%s gate: %0d pulses, the latest %0d cycles after H(N+1)", test_name, gate_pulses,
+               gate_latest);
+      if (gate_pulses == 0) begin
+        mismatch("no gate pulse to time");
+      end
+    end
     finished = 1'b1;
     if (errors == 0) begin
       $display("%s: %0d records checked", test_name, expect_count);
@@ -657,6 +690,9 @@ module trex_tb;
     for (int index = 0; index < 16; index++) begin
       run_words[index] = 32'd0;
     end
+    latest_pulse = 0;
+    gate_pulses = 0;
+    gate_latest = 0;
     for (int index = 0; index < EXPECT_MAX; index++) begin
       matched[index] = 1'b0;
       alternate[index] = 1'b0;
