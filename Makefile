@@ -111,6 +111,29 @@ views: views-build
 	done
 	git status --short views
 
+# PORT SLACK
+# Worst setup slack at the slow corner through each partition port group: inside each
+# partition against its own budgets, and across the crossing in the top's timing with the
+# partitions' views. The doc on constraints quotes these figures.
+port_groups_bank := reset rst_n fill fill_* configuration cfg_* events evt_* requests req_* responses rsp_* scan scan_*
+port_groups_engine := reset rst_n seeds trk_* configuration cfg_* events evt_* requests req_* responses rsp_* results res_* scan scan_*
+port_groups_top := $(foreach group,reset:rst_n fill:fill_* configuration:cfg_* events:evt_* requests:req_* responses:rsp_* scan:scan_*,\
+    bank_$(word 1,$(subst :, ,$(group))) u_bank*/$(word 2,$(subst :, ,$(group)))) \
+  $(foreach group,reset:rst_n seeds:trk_* configuration:cfg_* events:evt_* requests:req_* responses:rsp_* results:res_* scan:scan_*,\
+    engine_$(word 1,$(subst :, ,$(group))) u_engine/$(word 2,$(subst :, ,$(group))))
+
+PORT_SLACK ?= build/port-slack
+
+port-slack: $(foreach level,bank engine top,port-slack-$(level))
+
+port-slack-%: scripts/port_slack.tcl
+	mkdir -p $(PORT_SLACK)
+	LEVEL=$* DESIGN_NAME=$(DESIGN_NAME_$*) RESULTS_DIR=$(LAYOUTS)/pnr-$* CORNER=slow SPEF=$(LAYOUTS)/signoff-$*/parasitics/SS.spef \
+	  SDC=constraints/$(DESIGN_NAME_$*).func.sdc PORT_GROUPS='$(port_groups_$*)' \
+	  $(PNR) -threads $(THREADS) -exit scripts/port_slack.tcl > $(PORT_SLACK)/$*.log 2>&1 \
+	  || { tail -n 30 $(PORT_SLACK)/$*.log; exit 1; }
+	grep '^port_slack' $(PORT_SLACK)/$*.log
+
 # SIGN-OFF
 # Early runs judge each level's constraints: the bank on its placed DEF, the others on their netlists.
 early: early-trex early-trex_engine early-trex_bank
@@ -193,4 +216,4 @@ ci:
 FORCE:
 
 .PRECIOUS: build/synth/%/synth.v build/synth/%/inputs.stamp build/pnr-%/4_place.def build/pnr-%/4_place.v $(VIEWS_BUILD)/%/views.stamp
-.PHONY: all synth synthesis-record early signoff design-check bench-check lock test unit-tests reset-check views-build views handoff handoff-files ci FORCE
+.PHONY: all synth synthesis-record early signoff design-check bench-check lock test unit-tests reset-check views-build views port-slack handoff handoff-files ci FORCE

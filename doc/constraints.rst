@@ -120,17 +120,69 @@ split in ps would give the top 273 + 291 = 564 ps; a split in proportion to the 
 would give it 273 x 1008.58 / 426 = 646 ps. We round to 600 ps, between the two, because
 the top's wires through the channels are the less certain part.
 
+The top's share is the delay outside the partition, and the partition keeps the rest of the
+crossing. An output check takes the setup uncertainty as an input check does, so the
+partition keeps the same time either way:
+
 ====================== ============== =================================================
-partition port         budget         left inside the partition
+partition port         outside        left inside the partition
 ====================== ============== =================================================
-input, functional      600 ps         1008.58 - 600 = 408.58 ps from pin to the setup
-output, functional     600 ps         1039.58 - 600 = 439.58 ps from the clock to the pin
+input, functional      600 ps         1008.58 - 600 = 408.58 ps from the pin to the setup
+output, functional     600 ps         1008.58 - 600 = 408.58 ps from the clock to the pin
 any, shift             4000 ps        40% of 10 ns, as at the top's scan ports
 ====================== ============== =================================================
 
-The partition side keeps 408.58 ps against its estimate of 153 ps, and the top side keeps
-600 ps against 273 ps. The same budget holds for every port of the engine and the bank,
-including ``rst_n``, which the top registers twice before it reaches the partitions.
+Both shares count from the mean clock arrival of their own level, and each level's timing
+derates its own side by 5%, so at the slow corner the two sides of a crossing add up to the
+period with the uncertainty: 600 + 408.58 + 31 = 1039.58 ps. The partition side keeps
+408.58 ps against its estimate of 153 ps, and the top side keeps 600 ps against 273 ps.
+
+Port groups
+~~~~~~~~~~~
+
+Every group of the engine and the bank takes the same split, including ``rst_n``, which
+the top registers twice before it reaches the partitions. The table gives the split of each
+group with two measured margins, both setup slack at the slow corner with the uncertainty
+and the 5% derate:
+
+- inside: the partition's own timing with its functional constraints, on the paths from
+  the group's inputs or to its outputs. It shows the partition side within its 408.58 ps.
+- across: the top's timing with the partitions' views, on the paths from a register of one
+  level through the group's pins to a register of the other. It shows both sides together
+  within the crossing.
+
+========= ================= ========= ======= ========= ============ ============
+level     group             direction outside inside    slack inside slack across
+========= ================= ========= ======= ========= ============ ============
+bank      reset             input     600 ps  408.58 ps 207.2 ps     291.0 ps
+bank      fill              input     600 ps  408.58 ps 221.6 ps     675.9 ps
+bank      fill credit       output    600 ps  408.58 ps 197.2 ps     530.2 ps
+bank      configuration     input     600 ps  408.58 ps 224.3 ps     421.0 ps
+bank      event pulses      input     600 ps  408.58 ps 227.8 ps     282.0 ps
+bank      event status      output    600 ps  408.58 ps 184.4 ps     353.2 ps
+bank      gate requests     input     600 ps  408.58 ps 178.4 ps     319.9 ps
+bank      gate responses    output    600 ps  408.58 ps 130.8 ps     547.1 ps
+bank      scan in, enable   input     600 ps  408.58 ps 198.9 ps     117.4 ps
+bank      scan out          output    600 ps  408.58 ps 239.6 ps     163.0 ps
+engine    reset             input     600 ps  408.58 ps 252.1 ps     694.0 ps
+engine    seed tracks       input     600 ps  408.58 ps 205.6 ps     571.4 ps
+engine    seed credit       output    600 ps  408.58 ps 184.3 ps     465.4 ps
+engine    configuration     input     600 ps  408.58 ps 240.4 ps     652.6 ps
+engine    event pulses      input     600 ps  408.58 ps 240.6 ps     473.6 ps
+engine    gate requests     output    600 ps  408.58 ps 136.2 ps     616.6 ps
+engine    gate responses    input     600 ps  408.58 ps 225.9 ps     719.2 ps
+engine    result credit     input     600 ps  408.58 ps 248.6 ps     732.3 ps
+engine    results           output    600 ps  408.58 ps 145.8 ps     114.6 ps
+engine    scan in, enable   input     600 ps  408.58 ps 236.3 ps     127.9 ps
+engine    scan out          output    600 ps  408.58 ps 165.6 ps     167.0 ps
+========= ================= ========= ======= ========= ============ ============
+
+The margins come from ``make port-slack`` on the layouts and sign-off extraction of flow
+``3529911``. The partition side uses at most 277.8 ps of its 408.58 ps (the bank's gate
+responses). The least margins across are at the engine's results (114.6 ps) and at the scan
+inputs (117.4 ps at the banks, 127.9 ps at the engine). Flat timing of the same layouts,
+which times every crossing with both levels' netlists and parasitics, has a worst setup
+slack of +35.9 ps at the slow corner, and that path lies inside a partition.
 
 Drivers and loads at the partitions follow the same plan. Each partition pin is driven by
 a top buffer (``BUFx4_ASAP7_75t_R``), and each partition output sees a top buffer within
@@ -139,3 +191,29 @@ about 50 um, 50 x 0.18 fF of wire plus its pin, which we round up to 10 fF.
 The budgets stand in the partitions' sign-off configuration (``signoff/trex_engine.ports.toml``
 and ``signoff/trex_bank.ports.toml``) and in their SDC files. The four banks share one set
 of budgets, since they share one layout and one pin placement.
+
+Hand-off constraints
+--------------------
+
+Integration receives constraints that stand alone. For each level and mode the timer reads
+the signed-off file on the final layout, with the tree built and all three corners loaded,
+and writes it back (``views/LEVEL/LEVEL.func.sdc`` and ``LEVEL.shift.sdc``). Every port delay
+is then a number with the register nearest the mean clock arrival at all three corners as its
+reference pin, and nothing is sourced. The first line names the constraint file and the
+layout. A sign-off session loads one corner and may choose another register, so a slack can
+move by about 1 ps. Read back on the final layouts of flow ``3529911`` with the sign-off
+extraction, the hand-off files give at the slow corner:
+
+========= ================================= ===============================
+level     setup slack, hand-off file        setup slack, sign-off run
+========= ================================= ===============================
+bank      +35.4 ps                          +35.9 ps
+engine    +40.5 ps                          +41.6 ps
+top       +97.8 ps                          +98.2 ps
+========= ================================= ===============================
+
+The port budget view (``views/LEVEL/LEVEL.budgets.csv``) is generated from the two written
+files. It lists each port, a bus as one row, with its delays in both modes and the time
+that a functional path keeps inside the level after the uncertainty. ``make views`` builds
+both, with the LEF, Liberty and pin order of each level, and sign-off compares the committed
+copies with the ones just built.
