@@ -312,8 +312,18 @@ Power
 
 VDD and VSS. Banks have M1 and M2 rails and straps up to M5 over the SRAMs' M4 supply
 pins, with pins on M5. The engine has straps on M5 and M6 and pins on M6. The top has
-M6 straps over the banks and in the channels and M7 straps everywhere, fed at M7 under
-the chip's M8 straps at a 20 um pitch.
+M6 straps over the banks and in the channels and M7 straps everywhere. M8 and above
+belong to the chip.
+
+The chip feeds the top from horizontal M8 straps that repeat every 20 um for each rail,
+with VDD and VSS 10 um apart. The 20 um pitch is the chip grid's, and this plan has
+carried it since it was first written. It is 250 M8 tracks of 0.08 um, and it keeps
+every point of a top M7 strap within 10 um of a feed. The top's supply pins are
+therefore not whole straps but one M7 square, as wide as the strap, at each crossing of
+a chip strap with a top strap of the same rail. The rows are centred on the die with VSS
+on the middle row, so the pattern is unchanged by a flip about x. The pitch is set once,
+in the grid script (``flow/pdn.tcl``), and a change of the chip grid needs only that
+value.
 
 The levels' drops add, so the 2.5% static limit per rail is shared out: 1.0% inside
 each partition and 1.5% on the top grid. SRAM power is 2.0 mW for each 256x128 and
