@@ -66,3 +66,48 @@ built = "$views_build/trex/*.sdc"
 [[rebuilt]]
 committed = "views/trex/*.csv"
 built = "$views_build/trex/*.csv"
+
+# The project's own checks, each seen to fail on a planted bad input. Flat timing and the
+# clock report time the whole design from the sign-off runs' netlists and parasitics, so they
+# run only with --release.
+[[fault]]
+name = "flat_hit_budget"
+patch = "tests/faults/flat_hit_budget.patch"
+command = "make flat-timing"
+says = "flat: MISS flat_timing setup in func mode at slow"
+release = true
+needs = ["build/signoff-top/layout/final.v", "build/signoff-engine/layout/final.v", "build/signoff-bank/layout/final.v", "build/signoff-top/parasitics/SS.spef", "build/signoff-engine/parasitics/SS.spef", "build/signoff-bank/parasitics/SS.spef", "build/signoff-top/parasitics/FF.spef", "build/signoff-engine/parasitics/FF.spef", "build/signoff-bank/parasitics/FF.spef"]
+
+[[fault]]
+name = "clock_source_latency"
+patch = "tests/faults/clock_source_latency.patch"
+command = "make clock-report"
+says = "flat: MISS clock_insertion"
+release = true
+needs = ["build/signoff-top/layout/final.v", "build/signoff-engine/layout/final.v", "build/signoff-bank/layout/final.v", "build/signoff-top/parasitics/SS.spef", "build/signoff-engine/parasitics/SS.spef", "build/signoff-bank/parasitics/SS.spef", "build/signoff-top/parasitics/TT.spef", "build/signoff-engine/parasitics/TT.spef", "build/signoff-bank/parasitics/TT.spef", "build/signoff-top/parasitics/FF.spef", "build/signoff-engine/parasitics/FF.spef", "build/signoff-bank/parasitics/FF.spef"]
+
+[[fault]]
+name = "bank_pin_on_m6"
+build = "python3 tests/faults/bank_pin_on_m6.py"
+command = "make check-targets"
+says = "targets: MISS layers bank uses M6"
+needs = ["build/pnr-bank/6_final.def", "build/pnr-engine/6_final.def", "build/pnr-top/6_final.def"]
+
+[[fault]]
+name = "scan_enable_tied"
+build = "python3 tests/faults/scan_enable_tied.py"
+command = "make scan-sim"
+says = "SCAN FAIL: 1 of 2 chains"
+needs = ["build/pnr-bank/6_final.v", "build/pnr-engine/6_final.v", "build/pnr-top/6_final.v"]
+
+[[fault]]
+name = "gate_stage_reset"
+patch = "tests/faults/gate_stage_reset.patch"
+command = "make reset-check"
+says = "RESET CHECK FAIL"
+
+[[fault]]
+name = "gate_response_early"
+patch = "tests/faults/gate_response_early.patch"
+command = "make access"
+says = "ACCESS FAIL"
