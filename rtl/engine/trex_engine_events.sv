@@ -28,7 +28,8 @@ module trex_engine_events (
   output logic [5:0] status_late,
   output logic [9:0] status_first,    // first issue, cycles after H(N+1)
   output logic [9:0] status_last,     // last issue, cycles after H(N+1)
-  output logic [7:0] status_gap       // largest step gap of one track, cycles
+  output logic [7:0] status_gap,      // largest step gap of one track, cycles
+  output logic [7:0] status_gate      // gate pulse, cycles after H(N+1), 0 for none
 );
 
   // WINDOWS
@@ -83,6 +84,9 @@ module trex_engine_events (
   // odd edge 3 after its issue, where the count is 3 past the issue edge.
   localparam logic [9:0] OPEN_DELAY = 10'd3;
 
+  // The gate pulse is taken one edge after the top raises it.
+  localparam logic [9:0] GATE_DELAY = 10'd1;
+
   logic       entry_valid [DEPTH];
   logic [3:0] entry_event [DEPTH];
   logic [5:0] entry_late [DEPTH];
@@ -91,6 +95,7 @@ module trex_engine_events (
   logic [8:0] entry_first [DEPTH];
   logic [8:0] entry_last [DEPTH];
   logic [6:0] entry_gap [DEPTH];       // pairs of cycles, saturating
+  logic [7:0] entry_gate [DEPTH];      // saturating, 0 until the pulse
   logic       entry_valid_next [DEPTH];
   logic [3:0] entry_event_next [DEPTH];
   logic [5:0] entry_late_next [DEPTH];
@@ -99,6 +104,9 @@ module trex_engine_events (
   logic [8:0] entry_first_next [DEPTH];
   logic [8:0] entry_last_next [DEPTH];
   logic [6:0] entry_gap_next [DEPTH];
+  logic [7:0] entry_gate_next [DEPTH];
+  logic [DEPTH-1:0] gated;
+  logic [9:0] gate_time [DEPTH];
   logic [DEPTH-1:0] counted;
   logic [DEPTH-1:0] measured;
   logic [6:0] gap;
@@ -114,6 +122,7 @@ module trex_engine_events (
   assign status_first = entry_stepped[0] ? {entry_first[0], 1'b0} - entry_open[0] + OPEN_DELAY : 10'd0;
   assign status_last = entry_stepped[0] ? {entry_last[0], 1'b0} - entry_open[0] + OPEN_DELAY : 10'd0;
   assign status_gap = {entry_gap[0], 1'b0};
+  assign status_gate = entry_gate[0];
   assign gap = (measure_gap > 9'd127) ? 7'd127 : measure_gap[6:0];
 
   // A late seed is counted once, by the newest entry of its event.
@@ -136,6 +145,19 @@ module trex_engine_events (
     end
   end
 
+  // A gate pulse is timed by the newest entry of its event that has none yet.
+  always_comb begin
+    gated = '0;
+    for (int i = DEPTH - 1; i >= 0; i--) begin
+      if (gate & entry_valid[i] & (entry_event[i] == gate_event) & (entry_gate[i] == 8'd0) & (gated == '0)) begin
+        gated[i] = 1'b1;
+      end
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      gate_time[i] = count - entry_open[i] + OPEN_DELAY - GATE_DELAY;
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       entry_valid_next[i] = entry_valid[i];
@@ -146,6 +168,10 @@ module trex_engine_events (
       entry_first_next[i] = entry_first[i];
       entry_last_next[i] = entry_last[i];
       entry_gap_next[i] = entry_gap[i];
+      entry_gate_next[i] = entry_gate[i];
+      if (gated[i]) begin
+        entry_gate_next[i] = (gate_time[i] > 10'd255) ? 8'd255 : gate_time[i][7:0];
+      end
       if (counted[i] & (entry_late[i] != 6'h3F)) begin
         entry_late_next[i] = entry_late[i] + 6'd1;
       end
@@ -170,6 +196,7 @@ module trex_engine_events (
         entry_first_next[i] = entry_first_next[i + 1];
         entry_last_next[i] = entry_last_next[i + 1];
         entry_gap_next[i] = entry_gap_next[i + 1];
+        entry_gate_next[i] = entry_gate_next[i + 1];
       end
       entry_valid_next[DEPTH - 1] = 1'b0;
     end
@@ -182,6 +209,7 @@ module trex_engine_events (
         entry_open_next[i] = count;
         entry_stepped_next[i] = 1'b0;
         entry_gap_next[i] = 7'd0;
+        entry_gate_next[i] = 8'd0;
         placed = 1'b1;
       end
     end
@@ -196,6 +224,7 @@ module trex_engine_events (
       entry_first[i] <= entry_first_next[i];
       entry_last[i] <= entry_last_next[i];
       entry_gap[i] <= entry_gap_next[i];
+      entry_gate[i] <= entry_gate_next[i];
     end
   end
 
