@@ -149,12 +149,15 @@ bits      field
 [29:20]   last issue: cycles from ``H(N+1)`` to the event's last step
 [19:12]   largest gap in cycles between two consecutive steps of one track of the
           event (saturating at 254)
-[11:0]    zero
+[11:4]    gate pulse: cycles from ``H(N+1)`` to the edge at which the top raised the
+          event's gate pulse (saturating at 255), 0 where none came
+[3:0]     zero
 ========= ======================================================
 
-The engine measures the step fields at its issue edges, counting from the edge at which
-``hit_evt`` of window N+1 is taken at the port. An event whose tracks were all returned
-late reports 0 in all three. Every stepped track issues its steps exactly 24 cycles apart,
+The engine measures the step fields at its issue edges and the gate field where the
+pulse reaches it, counting from the edge at which ``hit_evt`` of window N+1 is taken at
+the port. An event whose tracks were all returned late reports 0 in the three step
+fields. The gate pulse comes at most 36 cycles after ``H(N+1)``. Every stepped track issues its steps exactly 24 cycles apart,
 so the gap reads 24, and the last issue is at most 426. The event's cycles per step are
 ``(last - first + 2) / (8 x stepped tracks)``, where the stepped tracks are the results of
 kind 00 and 10 that carry the event's number.

@@ -285,6 +285,41 @@ grid. The engine takes the column west of the banks less its channel, 72.144 um,
 middle of the west edge. The die is larger than the first estimate of 298 x 229 um
 because the engine came out at 28,288 cells rather than 24,000.
 
+Planned and measured size
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mission's estimates came before any RTL. We now plan each level at the count that
+synthesis gives for the RTL as it stands (commit ``a31b65e``, with the step times of the
+status record), since that RTL is complete and holds no cell that the function does not
+need. The outlines stay as frozen: they were sized from the same kind of count.
+
+=========== ================= ============= =================
+level       mission estimate  planned now   synthesized
+=========== ================= ============= =================
+top         11,000            11,400        11,410
+engine      24,000            29,000        29,010
+bank        20,000 each       18,500 each   18,510 each
+all levels  115,000           114,400       114,460
+=========== ================= ============= =================
+
+The bank and the top came in at or under their estimates. The engine is 5,010 cells
+(21%) over its estimate, and three parts of it account for more than that:
+
+- 6,735 of its cells are inverters, most of them beside one of its 8,193 flops. The
+  flops that have a scan twin in the library have only an inverted output (``QN``), and
+  synthesis keeps each register's polarity, so a register read in true form needs an
+  inverter.
+- The result queue holds 16 records of 96 bits (1,649 registers with its pointers),
+  because the engine may have 12 tracks finishing and late and status records queued
+  while ``res_out_ready`` is low.
+- The configuration is kept three times (1,756 registers): the register set that
+  packets write and one copy for each event in flight, so that a write never changes a
+  step that has started.
+
+The step times of the status record added 722 cells to the engine (29,010 against
+28,288 at RTL freeze): four entries of open edge, first and last issue and largest gap,
+and the issue stamp of each step carried to the context write.
+
 Clock
 ~~~~~
 

@@ -130,7 +130,7 @@ Runs
    * - ``linkfull``
      - all four links send layer 0 hits on every edge they may for the last 60 edges of window 2 (120 hits, in bins no track visits), so the layer queue and every link queue are full at ``H(3)``; 15 hits to one bin of layer 3 in the last 16 edges of window 4, one an edge; event 3's hits start 70 edges into its window, behind the flood
      - S4
-     - the gate pulse at the engine partition's port (``dut.u_engine.evt_gate``) at most 36 cycles after ``H(N+1)``, and every event's first issue at most 44; the flood's crossbar drops between 120 minus the 45 that the bank can keep and 120; the 11 full-bin drops of the one-bin burst counted exactly. A fill that waits a cycle more after each write (``tests/faults/fill_three_cycles.patch``) gates at 52 and fails
+     - every status record's gate pulse at most 36 cycles after ``H(N+1)`` and its first issue at most 44; the flood's crossbar drops between 120 minus the 45 that the bank can keep and 120; the 11 full-bin drops of the one-bin burst counted exactly. A fill that waits a cycle more after each write (``tests/faults/fill_three_cycles.patch``) gates at 52 and fails
    * - ``backpressure``
      - random ``res_out_ready``, low at most 3 cycles at a time
      - protocol

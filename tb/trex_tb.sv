@@ -329,12 +329,18 @@ module trex_tb;
   endtask
 
   // Step times of an event, counted from H(N+1): every stepped track issues its
-  // steps exactly 24 cycles apart, and its eighth step by the deadline at 426.
+  // steps exactly 24 cycles apart, and its eighth step by the deadline at 426. Runs
+  // that set a bound also time the gate pulse, which the top raises once every bank
+  // has written its last hit of the event.
+  int gate_pulses;
+  int gate_latest;
+
   task automatic check_steps(string name, int found, logic [95:0] record);
     int stepped;
     int first;
     int last;
     int gap;
+    int gate;
     stepped = 0;
     for (int index = 0; index < expect_count; index++) begin
       if (entry_type(index) == 8'd1 && entry_group(index) == entry_group(found) && matched[index]
@@ -345,8 +351,16 @@ module trex_tb;
     first = int'(record[39:30]);
     last = int'(record[29:20]);
     gap = int'(record[19:12]);
-    if (record[11:0] != 12'd0) begin
-      mismatch($sformatf("%s reserved bits expected 0 got %h", name, record[11:0]));
+    gate = int'(record[11:4]);
+    if (record[3:0] != 4'd0) begin
+      mismatch($sformatf("%s reserved bits expected 0 got %h", name, record[3:0]));
+    end
+    if (run_words[13] != 0) begin
+      check_range(name, "gate pulse", gate, 1, int'(run_words[13]));
+      gate_pulses++;
+      if (gate > gate_latest) begin
+        gate_latest = gate;
+      end
     end
     if (stepped == 0) begin
       check_range(name, "first issue of an event without steps", first, 0, 0);
@@ -452,32 +466,6 @@ module trex_tb;
   always @(negedge clk) begin
     if (!finished) begin
       drive(next_edge);
-    end
-  end
-
-  // GATE PULSE
-  // The top raises the gate pulse of event N at the engine partition's port once every
-  // bank has written its last hit of N. Runs that set a bound check it against the
-  // latest hit_evt, which is H(N+1).
-  int  latest_pulse;
-  int  gate_pulses;
-  int  gate_latest;
-
-  always @(posedge clk) begin
-    if (!finished && next_edge >= 4 && !reset_active(next_edge)) begin
-      if (hit_evt === 1'b1) begin
-        latest_pulse = next_edge;
-      end
-      if (dut.u_engine.evt_gate === 1'b1 && run_words[13] != 0) begin
-        gate_pulses++;
-        if (next_edge - latest_pulse > gate_latest) begin
-          gate_latest = next_edge - latest_pulse;
-        end
-        if (next_edge - latest_pulse > int'(run_words[13])) begin
-          mismatch($sformatf("gate pulse of event %0d %0d cycles after H(N+1), limit %0d",
-                             dut.u_engine.evt_gate_num, next_edge - latest_pulse, run_words[13]));
-        end
-      end
     end
   end
 
@@ -649,8 +637,8 @@ module trex_tb;
     end
     figures();
     if (run_words[13] != 0) begin
-      $display("%s gate: %0d pulses, the latest %0d cycles after H(N+1)", test_name, gate_pulses,
-               gate_latest);
+      $display("%s gate: %0d pulses timed, the latest %0d cycles after H(N+1)", test_name,
+               gate_pulses, gate_latest);
       if (gate_pulses == 0) begin
         mismatch("no gate pulse to time");
       end
@@ -690,7 +678,6 @@ module trex_tb;
     for (int index = 0; index < 16; index++) begin
       run_words[index] = 32'd0;
     end
-    latest_pulse = 0;
     gate_pulses = 0;
     gate_latest = 0;
     for (int index = 0; index < EXPECT_MAX; index++) begin

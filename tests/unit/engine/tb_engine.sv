@@ -384,7 +384,7 @@ module tb_engine;
           if (status_late[index] >= 0) begin
             check(res_data[53:48] == status_late[index][5:0], $sformatf("status of event %0d counts %0d late, expected %0d", res_data[93:90], res_data[53:48], status_late[index]));
           end
-          check(res_data[89:54] == 36'd0 && res_data[47:40] == 8'd0 && res_data[11:0] == 12'd0, "status record fields not zero");
+          check(res_data[89:54] == 36'd0 && res_data[47:40] == 8'd0 && res_data[3:0] == 4'd0, "status record fields not zero");
           if (res_data[19:12] == 8'd0) begin
             check(res_data[39:20] == 20'd0, $sformatf("status of event %0d without steps has step times %h", res_data[93:90], res_data[39:20]));
           end else begin
