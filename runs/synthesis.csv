@@ -11,3 +11,6 @@ fd0b0f5,trex_bank,3,21998,21991,4801,4,8816.675,16.5,0.0,4,"SS RVT+LVT, register
 a31b65e,trex,,11410,11403,3225,5,1718.063,2.5,0.0,2,"SS RVT+LVT, registers kept by name and polarity, reset gates where needed, medium effort"
 a31b65e,trex_engine,,29010,29006,8193,1,6165.792,18.2,0.0,2,"SS RVT+LVT, registers kept by name and polarity, reset gates where needed, medium effort"
 a31b65e,trex_bank,2,18510,18503,4245,4,8349.838,18.0,0.0,3,"SS RVT+LVT, registers kept by name and polarity, reset gates where needed, medium effort"
+2c000dc,trex,,11410,11403,3225,5,1718.063,2.5,0.0,2,"SS RVT+LVT, registers kept by name and polarity, reset gates where needed, medium effort"
+2c000dc,trex_engine,,29421,29417,8225,1,6213.760,17.2,0.0,4,"SS RVT+LVT, registers kept by name and polarity, reset gates where needed, medium effort"
+2c000dc,trex_bank,2,18510,18503,4245,4,8349.838,18.0,0.0,3,"SS RVT+LVT, registers kept by name and polarity, reset gates where needed, medium effort"
