@@ -289,23 +289,23 @@ Planned and measured size
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The mission's estimates came before any RTL. We now plan each level at the count that
-synthesis gives for the RTL as it stands (commit ``a31b65e``, with the step times of the
-status record), since that RTL is complete and holds no cell that the function does not
+synthesis gives for the RTL as it stands (commit ``2c000dc``, with the step and gate times
+of the status record), since that RTL is complete and holds no cell that the function does not
 need. The outlines stay as frozen: they were sized from the same kind of count.
 
 =========== ================= ============= =================
 level       mission estimate  planned now   synthesized
 =========== ================= ============= =================
 top         11,000            11,400        11,410
-engine      24,000            29,000        29,010
+engine      24,000            29,400        29,421
 bank        20,000 each       18,500 each   18,510 each
-all levels  115,000           114,400       114,460
+all levels  115,000           114,800       114,871
 =========== ================= ============= =================
 
-The bank and the top came in at or under their estimates. The engine is 5,010 cells
-(21%) over its estimate, and three parts of it account for more than that:
+The bank and the top came in at or under their estimates. The engine is 5,421 cells
+(23%) over its estimate, and three parts of it account for more than that:
 
-- 6,735 of its cells are inverters, most of them beside one of its 8,193 flops. The
+- 6,833 of its cells are inverters, most of them beside one of its 8,225 flops. The
   flops that have a scan twin in the library have only an inverted output (``QN``), and
   synthesis keeps each register's polarity, so a register read in true form needs an
   inverter.
@@ -316,9 +316,10 @@ The bank and the top came in at or under their estimates. The engine is 5,010 ce
   packets write and one copy for each event in flight, so that a write never changes a
   step that has started.
 
-The step times of the status record added 722 cells to the engine (29,010 against
-28,288 at RTL freeze): four entries of open edge, first and last issue and largest gap,
-and the issue stamp of each step carried to the context write.
+The step and gate times of the status record added 1,133 cells to the engine (29,421
+against 28,288 at RTL freeze): four entries of open edge, first and last issue, largest
+gap and gate pulse time, the issue stamp of each step carried to the context write, and
+the subtractions that turn stored edges into times.
 
 Clock
 ~~~~~
