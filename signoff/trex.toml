@@ -68,23 +68,24 @@ committed = "views/trex/*.csv"
 built = "$views_build/trex/*.csv"
 
 # The project's own checks, each seen to fail on a planted bad input. Flat timing and the
-# clock report time the whole design from the sign-off runs' netlists and parasitics, so they
-# run only with --release.
+# clock report take minutes, so they run only with --release. A copy of the project keeps
+# only the report of each sign-off run, so there they time the final netlists with the
+# layout flow's own extraction.
 [[fault]]
 name = "flat_hit_budget"
 patch = "tests/faults/flat_hit_budget.patch"
-command = "make flat-timing"
+command = "sh tests/faults/flat_layouts.sh && make flat-timing TOP_SIGNOFF=build/flat-layouts/top ENGINE_SIGNOFF=build/flat-layouts/engine BANK_SIGNOFF=build/flat-layouts/bank"
 says = "flat: MISS flat_timing setup in func mode at slow"
 release = true
-needs = ["build/signoff-top/layout/final.v", "build/signoff-engine/layout/final.v", "build/signoff-bank/layout/final.v", "build/signoff-top/parasitics/SS.spef", "build/signoff-engine/parasitics/SS.spef", "build/signoff-bank/parasitics/SS.spef", "build/signoff-top/parasitics/FF.spef", "build/signoff-engine/parasitics/FF.spef", "build/signoff-bank/parasitics/FF.spef"]
+needs = ["build/pnr-top/6_final.v", "build/pnr-engine/6_final.v", "build/pnr-bank/6_final.v", "build/pnr-top/6_final.spef", "build/pnr-engine/6_final.spef", "build/pnr-bank/6_final.spef"]
 
 [[fault]]
 name = "clock_source_latency"
 patch = "tests/faults/clock_source_latency.patch"
-command = "make clock-report"
+command = "sh tests/faults/flat_layouts.sh && make clock-report TOP_SIGNOFF=build/flat-layouts/top ENGINE_SIGNOFF=build/flat-layouts/engine BANK_SIGNOFF=build/flat-layouts/bank"
 says = "flat: MISS clock_insertion"
 release = true
-needs = ["build/signoff-top/layout/final.v", "build/signoff-engine/layout/final.v", "build/signoff-bank/layout/final.v", "build/signoff-top/parasitics/SS.spef", "build/signoff-engine/parasitics/SS.spef", "build/signoff-bank/parasitics/SS.spef", "build/signoff-top/parasitics/TT.spef", "build/signoff-engine/parasitics/TT.spef", "build/signoff-bank/parasitics/TT.spef", "build/signoff-top/parasitics/FF.spef", "build/signoff-engine/parasitics/FF.spef", "build/signoff-bank/parasitics/FF.spef"]
+needs = ["build/pnr-top/6_final.v", "build/pnr-engine/6_final.v", "build/pnr-bank/6_final.v", "build/pnr-top/6_final.spef", "build/pnr-engine/6_final.spef", "build/pnr-bank/6_final.spef"]
 
 [[fault]]
 name = "bank_pin_on_m6"
