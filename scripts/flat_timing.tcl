@@ -115,6 +115,19 @@ foreach pin $sinks {
 }
 close $arrivals
 
+# PARTITION CLOCK ENTRIES
+# A hierarchical pin has no arrival of its own, so each partition's clock is taken at the
+# first cells inside it, the earliest of which stands for its pin.
+set entries [open $out/clock_entry.tsv w]
+puts $entries "partition\tpin\tlate\tearly"
+foreach partition [concat $banks $engines] {
+  set loads [get_pins -quiet -of_objects [get_nets $partition/clk] -filter "direction == input && !is_hierarchical"]
+  if {![llength $loads]} { fail "no cell inside $partition takes its clock" }
+  set first [lindex [lsort -real -index 1 [lmap pin $loads { list $pin [get_property $pin arrival_max_rise] }]] 0 0]
+  puts $entries "$partition\t[get_full_name $first]\t[get_property $first arrival_max_rise]\t[get_property $first arrival_min_rise]"
+}
+close $entries
+
 # CROSSBAR STATIONS
 # Hold from the request station into each bank, and from each bank into its response station.
 proc station {pattern} {
