@@ -47,6 +47,7 @@ synthesis-record: synth
 
 # LAYOUT
 -include flow/flow.mk
+-include flow/margins.mk
 
 # The placed layout as DEF and netlist, for the early sign-off run and for equivalence.
 build/pnr-%/4_place.def build/pnr-%/4_place.v: build/pnr-%/4_place.odb scripts/export_layout.tcl
