@@ -40,7 +40,6 @@
       "+test=config",
       "+test=zeronoise",
       "+test=backpressure",
-      "+test=clamp",
       "+test=linkfull"
     ]
   },

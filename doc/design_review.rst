@@ -119,5 +119,5 @@ shows, so the design was left alone there.
    * - S6
      - With zero measurement noise and a predicted variance that rounds to 0, an unclamped S in the gate request makes the cut read 0 <= 0, so a hit 3000 units away passes.
      - serious
-     - None needed. The engine clamps S to one unit before the request register, and the request and the reciprocal use the same value. Both planes share ``DZ``, ``Q``, ``R`` and the seed variances and are updated alike, so ``S_x`` equals ``S_y`` at every step and the case's ``S_y = 100`` cannot arise; the run takes ``S_x = S_y = 0``. With the clamp behind the register (``tests/faults/request_unclamped.patch``) the hit passes and the run fails.
-     - ``test=clamp``
+     - None needed. The engine clamps S to one unit before the request register, and the request and the reciprocal use the same value. Both planes share ``DZ``, ``Q``, ``R`` and the seed variances and are updated alike, so ``S_x`` equals ``S_y`` at every step and the case's ``S_y = 100`` cannot arise; event 10 of the run takes ``S_x = S_y = 0``. With the clamp behind the register (``tests/faults/request_unclamped.patch``) the hit passes and the run fails.
+     - ``test=zeronoise``

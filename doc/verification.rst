@@ -120,13 +120,9 @@ Runs
      - R6, S1
      - every later event of either parity uses the new values; unlisted addresses and word types 10 and 11 change nothing
    * - ``zeronoise``
-     - ``Q`` and ``R`` zero, later also both seed variances, so S is clamped to 1 in most steps; then the largest distances, noises and seed variances with tracks at the edges of the plane and the largest slopes; then two tracks of event 8 with a hit on the cut's edge in y
-     - R9
-     - every step against the model, the clamps of predict, S and update included; the gate at the cut's edge where the curvature term of ``c00`` is one unit from its next step
-   * - ``clamp``
-     - ``R`` zero and seed variances whose prediction rounds to 0, so S is 0 in both planes before the clamp; one track with a hit at ``dx = 0``, ``dy = 3000`` in its layer 0 bin and one exactly on its layer 1 prediction
-     - S6
-     - layer 0 rejected and layer 1 kept (hit mask 10); an engine whose request carries S before the clamp keeps both and fails the run
+     - ``Q`` and ``R`` zero, later also both seed variances, so S is clamped to 1 in most steps; then the largest distances, noises and seed variances with tracks at the edges of the plane and the largest slopes; then two tracks of event 8 with a hit on the cut's edge in y; then in event 10 ``R`` zero and seed variances whose prediction rounds to 0, so S is 0 in both planes before the clamp, with one track that has a hit at ``dx = 0``, ``dy = 3000`` in its layer 0 bin and one exactly on its layer 1 prediction
+     - R9, S6
+     - every step against the model, the clamps of predict, S and update included; the gate at the cut's edge where the curvature term of ``c00`` is one unit from its next step; in event 10 layer 0 rejected and layer 1 kept (hit mask 10). An engine whose request carries S before the clamp (``tests/faults/request_unclamped.patch``) keeps both and fails the run
    * - ``linkfull``
      - all four links send layer 0 hits on every edge they may for the last 60 edges of window 2 (120 hits, in bins no track visits), so the layer queue and every link queue are full at ``H(3)``; 15 hits to one bin of layer 3 in the last 16 edges of window 4, one an edge; event 3's hits start 70 edges into its window, behind the flood
      - S4

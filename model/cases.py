@@ -582,7 +582,7 @@ def run_config():
 
 
 def run_zeronoise():
-    run = Run("zeronoise", 808, 100 + 8 * PERIOD + 520)
+    run = Run("zeronoise", 808, 100 + 11 * PERIOD + 200)
     for layer in range(tm.LAYERS):
         run.config(20, 0x08 + layer, 0)
         run.config(20, 0x10 + layer, 0)
@@ -631,6 +631,15 @@ def run_zeronoise():
         run.config(offer, address, registers[address])
     run.tracks(offer + 10, 8, 2, seeds=[seed for _, seed, _ in run.edge_cases])
     run.hooks.append(cut_edge_hits)
+
+    # S of 0 before the clamp, in event 10
+    for event in (10, 11, 12):
+        run.pulse(100 + (event - 1) * PERIOD, event)
+    offer = 100 + 9 * PERIOD + 100
+    for address, value in sorted(clamp_registers().items()):
+        run.config(offer, address, value)
+    run.tracks(offer + 40, 10, 1, seeds=[CLAMP_SEED])
+    run.hooks.append(clamp_hits)
     return run
 
 
@@ -810,7 +819,8 @@ def run_linkfull():
 
 
 # CLAMP OF S AT THE REQUEST
-# Zero measurement noise and a seed whose predicted position variance rounds to 0 give
+# In event 10 of the zeronoise run, zero measurement noise and a seed whose predicted
+# position variance rounds to 0 give
 # S = 0 in both planes before the clamp. A hit straight above the prediction (dx = 0,
 # dy = 3000) passes 0 <= 0 unless the request carries the clamped S = 1, and one exactly
 # on the prediction passes either way.
@@ -827,7 +837,7 @@ def clamp_registers():
 
 
 def clamp_hits(run, windows, gating):
-    window = [item for item in windows if item.number == 1][-1]
+    window = [item for item in windows if item.number == 10][-1]
     registers = window.registers
     x_pred, y_pred, _, _ = straight_prediction(CLAMP_SEED, registers, 0)
     if x_pred.c00 + registers[0x10] != 0 or y_pred.c00 + registers[0x10] != 0:
@@ -848,21 +858,8 @@ def bin_of_hit_xy(hit):
     return kalman.bin_of(4 * hit[0], 4 * hit[1])
 
 
-def run_clamp():
-    run = Run("clamp", 1111, 100 + 3 * PERIOD + 200)
-    registers = clamp_registers()
-    for address, value in sorted(registers.items()):
-        run.config(20, address, value)
-    for position, event in enumerate(range(1, 5)):
-        run.pulse(100 + position * PERIOD, event)
-    run.tracks(140, 1, 1, seeds=[CLAMP_SEED])
-    run.hooks.append(clamp_hits)
-    return run
-
-
 RUNS = [run_workload, run_burst, run_jitter, run_reuse, run_evtfault, run_reset,
-        run_overrun, run_deadline, run_config, run_zeronoise, run_backpressure, run_clamp,
-        run_linkfull]
+        run_overrun, run_deadline, run_config, run_zeronoise, run_backpressure, run_linkfull]
 
 
 # FILES

@@ -6,7 +6,7 @@ VERIF_PERIOD_NS ?= 1.03958
 VERILATOR ?= verilator
 PYTHON ?= python3
 
-BENCH_RUNS ?= workload burst jitter reuse evtfault reset overrun deadline config zeronoise backpressure clamp linkfull
+BENCH_RUNS ?= workload burst jitter reuse evtfault reset overrun deadline config zeronoise backpressure linkfull
 VERIF_RTL ?= $(wildcard rtl/common/*.sv) $(wildcard rtl/engine/*.sv) $(wildcard rtl/bank/*.sv) $(wildcard rtl/top/*.sv)
 VERIF_MODELS ?= $(wildcard tb/models/*.sv)
 VERILATE = $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(VERIF_JOBS)
