@@ -43,3 +43,10 @@ top-route-die-310,3529911,f00a377,top,route,86.8,0.0,12.2,0,0,,runs/utilization.
 bank-signoff-final,3529911,56f43d1,bank,signoff,35.9,0.0,8.6,0,0,3492,runs/signoff.rst
 top-signoff-final,3529911,f00a377,top,signoff,98.2,0.0,12.3,0,0,2395,runs/signoff.rst
 flat-func-final,3529911,f00a377,flat,flat timing,35.9,0.0,7.7,,,,runs/signoff.rst
+bank-route-final,b23cf26,2c000dc,bank,route,28.4,0.0,9.2,0,0,,runs/signoff.rst
+engine-route-final,b23cf26,2c000dc,engine,route,36.7,0.0,9.1,0,0,,runs/signoff.rst
+top-route-final,b23cf26,2c000dc,top,route,81.7,0.0,12.9,0,0,,runs/signoff.rst
+bank-signoff-b23cf26,b23cf26,2c000dc,bank,signoff,35.9,0.0,8.6,0,0,3492,runs/signoff.rst
+engine-signoff-b23cf26,b23cf26,2c000dc,engine,signoff,44.6,0.0,9.0,0,0,5702,runs/signoff.rst
+top-signoff-b23cf26,b23cf26,2c000dc,top,signoff,79.3,0.0,12.1,0,0,2422,runs/signoff.rst
+flat-b23cf26,b23cf26,2c000dc,flat,flat timing,35.9,0.0,8.6,,,,runs/flat-timing.rst
