@@ -112,3 +112,20 @@ name = "gate_response_early"
 patch = "tests/faults/gate_response_early.patch"
 command = "make access"
 says = "ACCESS FAIL"
+
+# Review cases 4 to 6: each fault plants the failing behaviour in the RTL, and the bench
+# must catch it.
+[[fault]]
+name = "slot_held_back"
+patch = "tests/faults/slot_held_back.patch"
+fails = "bench"
+
+[[fault]]
+name = "request_unclamped"
+patch = "tests/faults/request_unclamped.patch"
+fails = "bench"
+
+[[fault]]
+name = "fill_three_cycles"
+patch = "tests/faults/fill_three_cycles.patch"
+fails = "bench"
