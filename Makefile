@@ -153,7 +153,7 @@ signoff_out_trex_engine := build/signoff-engine
 signoff_out_trex_bank := build/signoff-bank
 
 signoff: signoff-trex
-	$(MAKE) --no-print-directory flat-timing clock-report check-targets scan-sim
+	$(MAKE) --no-print-directory flat-timing clock-report check-targets scan-sim reset-check access
 
 signoff-trex: signoff-trex_engine signoff-trex_bank build/pnr-top/6_final.gds $(VIEWS_BUILD)/trex/views.stamp
 signoff-trex_engine: build/pnr-engine/6_final.gds build/synth/trex_engine/synth.v $(VIEWS_BUILD)/trex_engine/views.stamp
@@ -164,7 +164,14 @@ signoff-%:
 
 # HAND-OFF
 # GDS, netlist and SPEF at each corner of every level from its sign-off run, beside the views.
-handoff: signoff
+# The hand-off takes the runs that `make signoff` left and runs none again: each level's
+# report must say PASS and be newer than its GDS, or nothing is gathered.
+handoff_ready = python3 -c "import json, sys; sys.exit(json.load(open(sys.argv[1]))['verdict'] != 'PASS')" $(1) \
+  || { echo "handoff: $(1) is missing or does not say PASS"; exit 1; }; \
+  [ $(1) -nt $(2) ] || { echo "handoff: $(1) is older than $(2), the layout it judged"; exit 1; }
+
+handoff:
+	$(foreach level,$(LEVELS),$(call handoff_ready,$(signoff_out_$(level))/report.json,build/pnr-$(short_$(level))/6_final.gds);)
 	$(MAKE) --no-print-directory handoff-files
 
 handoff-files: views-build
