@@ -154,35 +154,36 @@ and the 5% derate:
 ========= ================= ========= ======= ========= ============ ============
 level     group             direction outside inside    slack inside slack across
 ========= ================= ========= ======= ========= ============ ============
-bank      reset             input     600 ps  408.58 ps 207.2 ps     291.0 ps
-bank      fill              input     600 ps  408.58 ps 221.6 ps     675.9 ps
-bank      fill credit       output    600 ps  408.58 ps 197.2 ps     530.2 ps
-bank      configuration     input     600 ps  408.58 ps 224.3 ps     421.0 ps
-bank      event pulses      input     600 ps  408.58 ps 227.8 ps     282.0 ps
-bank      event status      output    600 ps  408.58 ps 184.4 ps     353.2 ps
-bank      gate requests     input     600 ps  408.58 ps 178.4 ps     319.9 ps
-bank      gate responses    output    600 ps  408.58 ps 130.8 ps     547.1 ps
-bank      scan in, enable   input     600 ps  408.58 ps 198.9 ps     117.4 ps
-bank      scan out          output    600 ps  408.58 ps 239.6 ps     163.0 ps
-engine    reset             input     600 ps  408.58 ps 252.1 ps     694.0 ps
-engine    seed tracks       input     600 ps  408.58 ps 205.6 ps     571.4 ps
-engine    seed credit       output    600 ps  408.58 ps 184.3 ps     465.4 ps
-engine    configuration     input     600 ps  408.58 ps 240.4 ps     652.6 ps
-engine    event pulses      input     600 ps  408.58 ps 240.6 ps     473.6 ps
-engine    gate requests     output    600 ps  408.58 ps 136.2 ps     616.6 ps
-engine    gate responses    input     600 ps  408.58 ps 225.9 ps     719.2 ps
-engine    result credit     input     600 ps  408.58 ps 248.6 ps     732.3 ps
-engine    results           output    600 ps  408.58 ps 145.8 ps     114.6 ps
-engine    scan in, enable   input     600 ps  408.58 ps 236.3 ps     127.9 ps
-engine    scan out          output    600 ps  408.58 ps 165.6 ps     167.0 ps
+bank      reset             input     600 ps  408.58 ps 207.2 ps     282.2 ps
+bank      fill              input     600 ps  408.58 ps 221.6 ps     677.3 ps
+bank      fill credit       output    600 ps  408.58 ps 197.2 ps     530.7 ps
+bank      configuration     input     600 ps  408.58 ps 224.3 ps     387.6 ps
+bank      event pulses      input     600 ps  408.58 ps 227.8 ps     321.2 ps
+bank      event status      output    600 ps  408.58 ps 184.4 ps     346.7 ps
+bank      gate requests     input     600 ps  408.58 ps 178.4 ps     331.5 ps
+bank      gate responses    output    600 ps  408.58 ps 130.8 ps     548.9 ps
+bank      scan in, enable   input     600 ps  408.58 ps 198.9 ps     132.3 ps
+bank      scan out          output    600 ps  408.58 ps 239.6 ps     155.5 ps
+engine    reset             input     600 ps  408.58 ps 236.1 ps     636.1 ps
+engine    seed tracks       input     600 ps  408.58 ps 204.5 ps     543.4 ps
+engine    seed credit       output    600 ps  408.58 ps 160.0 ps     483.1 ps
+engine    configuration     input     600 ps  408.58 ps 201.8 ps     606.3 ps
+engine    event pulses      input     600 ps  408.58 ps 221.6 ps     409.4 ps
+engine    gate requests     output    600 ps  408.58 ps 153.9 ps     573.6 ps
+engine    gate responses    input     600 ps  408.58 ps 232.6 ps     565.3 ps
+engine    result credit     input     600 ps  408.58 ps 249.6 ps     714.4 ps
+engine    results           output    600 ps  408.58 ps 144.1 ps     97.6 ps
+engine    scan in, enable   input     600 ps  408.58 ps 238.5 ps     121.1 ps
+engine    scan out          output    600 ps  408.58 ps 187.8 ps     233.4 ps
 ========= ================= ========= ======= ========= ============ ============
 
 The margins come from ``make port-slack`` on the layouts and sign-off extraction of flow
-``3529911``. The partition side uses at most 277.8 ps of its 408.58 ps (the bank's gate
-responses). The least margins across are at the engine's results (114.6 ps) and at the scan
-inputs (117.4 ps at the banks, 127.9 ps at the engine). Flat timing of the same layouts,
-which times every crossing with both levels' netlists and parasitics, has a worst setup
-slack of +35.9 ps at the slow corner, and that path lies inside a partition.
+``b23cf26`` (RTL ``2c000dc``). The partition side uses at most 277.8 ps of its 408.58 ps
+(the bank's gate responses). The least margins across are at the engine's results
+(97.6 ps) and at the scan inputs (121.1 ps at the engine, 132.3 ps at the banks). Flat
+timing of the same layouts, which times every crossing with both levels' netlists and
+parasitics, has a worst setup slack of +35.9 ps at the slow corner, and that path lies
+inside a bank.
 
 Drivers and loads at the partitions follow the same plan. Each partition pin is driven by
 a top buffer (``BUFx4_ASAP7_75t_R``), and each partition output sees a top buffer within
@@ -201,16 +202,21 @@ and writes it back (``views/LEVEL/LEVEL.func.sdc`` and ``LEVEL.shift.sdc``). Eve
 is then a number with the register nearest the mean clock arrival at all three corners as its
 reference pin, and nothing is sourced. The first line names the constraint file and the
 layout. A sign-off session loads one corner and may choose another register, so a slack can
-move by about 1 ps. Read back on the final layouts of flow ``3529911`` with the sign-off
-extraction, the hand-off files give at the slow corner:
+move by about 1 ps. Read back on the final layouts of flow ``b23cf26`` (RTL ``2c000dc``)
+with the sign-off extraction, the hand-off files give at the slow corner:
 
 ========= ================================= ===============================
 level     setup slack, hand-off file        setup slack, sign-off run
 ========= ================================= ===============================
 bank      +35.4 ps                          +35.9 ps
-engine    +40.5 ps                          +41.6 ps
-top       +97.8 ps                          +98.2 ps
+engine    +43.6 ps                          +44.6 ps
+top       +79.4 ps                          +79.3 ps
 ========= ================================= ===============================
+
+The read-back is ``scripts/handoff_slack.tcl`` in the timer, one session a level, with
+``RESULTS_DIR`` set to the layout, ``SPEF`` to the sign-off run's ``parasitics/SS.spef``
+and ``SDC`` to ``views/LEVEL/LEVEL.func.sdc`` as committed. It stops with an error where
+the file leaves no path constrained, which an SDC with no clock was seen to do.
 
 The port budget view (``views/LEVEL/LEVEL.budgets.csv``) is generated from the two written
 files. It lists each port, a bus as one row, with its delays in both modes and the time
