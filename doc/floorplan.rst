@@ -89,22 +89,27 @@ channels of at least 10.8 um, and the engine its SRAM with one.
   when it does not fit.
 
 So the engine follows the bank, and the top follows both. The figures below are those
-of the routed layouts of flow ``3529911`` (RTL frozen at ``f00a377``). The cell areas are
-those of synthesis; the routed utilization is that of ``make check-targets``.
+of the routed layouts of flow ``b23cf26`` (RTL ``2c000dc``). The cell areas and flops are
+those of synthesis as the floorplan stage reads them (``1_floorplan.log``), and the routed
+utilization is that of ``make check-targets`` (``runs/flat-timing.rst``).
 
 =========== ========== ======= =========== ===================== ==========
 level       cell area  flops   SRAM area   outline (um)          routed
 =========== ========== ======= =========== ===================== ==========
 bank        2,846 um2  4,245   5,618 um2   106.704 x 112.320     55.6%
-engine      4,529 um2  7,974   1,556 um2   72.144 x 162.000      54.7%
-top         1,721 um2  3,225   blocks      310.392 x 238.680     17.4%
+engine      4,696 um2  8,225   1,556 um2   72.144 x 162.000      56.8%
+top         1,718 um2  3,225   blocks      310.392 x 238.680     17.6%
 =========== ========== ======= =========== ===================== ==========
 
 Utilization is the standard-cell area with taps, the tree and repair over the outline
-less the SRAMs. The partitions stay under 54% once routed: scan, the tree, repair and
-hold buffers grew the cells by 21% over synthesis in both, inside the floorplan's
-allowance for scan and a further 15%. The top's figure counts its own cells over the die
-less the partitions.
+less the SRAMs. Both partitions routed above the 54% aim and inside the 50 to 60% band
+that ``make check-targets`` holds them to. Scan, taps, the tree, repair and hold buffers
+grew the cells by 24% over synthesis in the bank (3,540 um2) and by 22% in the engine
+(5,751 um2), against floorplan estimates of 3,282 and 5,508 um2 (53.6% and 55.8%). The
+outlines have stayed fixed since the RTL freeze (``f00a377``), so the 251 flops of the
+event numbers and step times in the records raised the engine's utilization from 54.7%
+rather than its outline. The top's figure counts its own cells over the die less the
+partitions.
 
 Bank
 ----
@@ -229,11 +234,14 @@ from the tree's nets, they came out late at the fast corner and missed hold
 top's own flops, and balances the flops against the partitions' internal latency,
 which their views state.
 
-The tree builder ran the top's trunk from the south-west corner straight toward the
-crossbar centre, over the engine's north-east corner and bank 2, rather than along the
-channels. Its buffers stand in the top's rows at (83, 77) and (171, 124) um, and the
-engine's branch leaves it at the second of these. Routed, the trunk reaches the banks'
-pins in 157 ps and the engine's in 185 ps at the slow corner.
+The figures in this part are those of the first routed layouts (flow ``985aea4``,
+``runs/route-bank.rst``, ``runs/route-engine.rst`` and ``runs/route-top.rst``), which
+have not been measured again level by level. There the tree builder ran the top's trunk
+from the south-west corner straight toward the crossbar centre, over the engine's
+north-east corner and bank 2, rather than along the channels. Its buffers stood in the
+top's rows at (83, 77) and (171, 124) um, and the engine's branch left it at the second
+of these. Routed, the trunk reached the banks' pins in 157 ps and the engine's in
+185 ps at the slow corner.
 
 ========================== ============ ============ ============ =============
 slow corner, routed        bank         engine       top          limit
@@ -249,7 +257,9 @@ The flat insertion is the top's arrival at a partition pin plus the internal lat
 that the partition's slow view gives. Counted so, every sink of the top and the
 partitions lies between 294 and 401 ps, 97 ps apart at most (``runs/route-top.rst``),
 close to the 100 ps skew limit. The flat timing run measures it on the extracted
-netlists of all levels.
+netlists of all levels. On the final layouts of flow ``b23cf26`` (RTL ``2c000dc``) the
+flat clock report puts every sink between 361.9 and 413.3 ps at the slow corner, 51.3 ps
+apart (``runs/flat-timing.rst``).
 
 Routing
 -------
@@ -271,17 +281,21 @@ instance of its own GDS, and the top takes the partitions' GDS as cells too. The
 have no GDS and stay black boxes. The GDS is written without time stamps, so a rebuilt
 partition keeps the digest that its sign-off run recorded.
 
+The routed layouts of flow ``b23cf26`` (RTL ``2c000dc``), with cell area and wire as the
+sign-off runs recorded them (``runs/signoff.csv``) and faults and capacity from the
+router's log (``6_route.log``):
+
 =========== ================ ============== =========== ================
 level       cell area        wire           faults      over capacity
 =========== ================ ============== =========== ================
-bank        3,446 um2        138,600 um     0           none
-engine      5,490 um2        149,700 um     0           none
-top         2,454 um2        178,300 um     0           none
+bank        3,492 um2        145,900 um     0           none
+engine      5,702 um2        161,800 um     0           none
+top         2,422 um2        170,600 um     0           none
 =========== ================ ============== =========== ================
 
-Global routing left a few gcell edges over the adjusted capacity at every level (11
-tracks in the bank, 3 in the engine, 5 at the top), each with free tracks, so none is
-over its real capacity.
+Global routing left a few gcell edges over the adjusted capacity at every level (7
+tracks in the bank, 1 in the engine and 30 at the top, the router's last count), each
+with free tracks, so none is over its real capacity.
 
 Scan
 ----
@@ -362,17 +376,19 @@ Results
 -------
 
 Setup at the slow corner and hold at the fast corner, in functional mode (``scan_en``
-held low), of the final layouts (flow ``3529911``, ``runs/runs.csv``):
+held low), of the final layouts (flow ``b23cf26``, RTL ``2c000dc``). The routed figures are
+the flow's own extraction (``6_route_summary.rpt``), and the sign-off figures and verdicts
+those of ``runs/signoff.rst``:
 
 =========== ============ ============ ==================
 level       routed       sign-off     sign-off verdict
 =========== ============ ============ ==================
 bank        +28.4 ps,    +35.9 ps,    PASS
             +9.2 ps      +8.6 ps
-engine      +30.1 ps,    +41.6 ps,    PASS
-            +7.5 ps      +7.7 ps
-top         +86.8 ps,    +98.2 ps,    PASS
-            +12.2 ps     +12.3 ps
+engine      +36.7 ps,    +44.6 ps,    PASS
+            +9.1 ps      +9.0 ps
+top         +81.7 ps,    +79.3 ps,    PASS
+            +12.9 ps     +12.1 ps
 =========== ============ ============ ==================
 
 Every check of the sign-off passes at every level, and so do the project's own figures
@@ -442,15 +458,18 @@ the bit that went in that many cycles before, inverted where the chain's inversi
 odd. A wrong or unknown bit, or a table that can't be read, fails the run. The other
 inputs are held at 0, ``rst_n`` included.
 
+On the final netlists of flow ``b23cf26`` (RTL ``2c000dc``), ``make scan-sim`` at commit
+``07ab23c`` gave:
+
 ========= ====== ============================================== ========== ======== =====
 level     chains flops a chain                                  inverting  cycles   time
 ========= ====== ============================================== ========== ======== =====
-bank      2      2,122 and 2,123                                1          8,516    2 s
-engine    2      3,987 and 3,987                                both       15,972   4 s
-top       6      4,245 (0 to 3, a bank each), 7,974 (4, the     0 to 3, 5  31,920   15 s
+bank      2      2,122 and 2,123                                1          8,516    1 s
+engine    2      4,112 and 4,113                                1          16,476   3 s
+top       6      4,245 (0 to 3, a bank each), 8,225 (4, the     all        32,924   16 s
                  engine), 3,225 (5)
 ========= ====== ============================================== ========== ======== =====
 
-Repair put an even number of inverters into every chain (12 in the bank's chain 0, 34 in
-the engine's chain 0), so each chain inverts exactly when its length is odd. Each run takes three threads, so
-the levels run one after another.
+Repair put an even number of inverters into every chain (8 in the bank's chain 0, 42 in
+the engine's chain 0), so each chain inverts exactly when its length is odd. Each run takes
+three threads, so the levels run one after another.
