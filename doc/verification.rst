@@ -19,7 +19,8 @@ The bench runs as the sign-off command runs it: one build, one run for each
 ``+test=NAME``, with ``+period_ns=1.03958`` last. A run passes only when its last line
 is ``BENCH PASS``; any mismatch prints ``MISMATCH`` with the run, the edge, the record,
 the field and the expected and received values, and the run ends with ``BENCH FAIL``
-and ``$error``. All eleven runs together take about 1.8 s with ``make bench``.
+and ``$error``. All twelve runs together take about 1.9 s with ``make bench``, after a
+build of about 16 s.
 
 Reference model
 ---------------
@@ -433,31 +434,47 @@ Six survivors are left, four in the bank and two in the engine:
 Last run
 --------
 
-We ran the checks below on the RTL of commit f00a377 with the runs as this note
-describes them.
+The RTL has not changed since commit ``2c000dc``, and the bench and its cases not since
+``0649195``. We ran the quick checks below on commit ``7bf1151``, with their outputs in a
+scratch folder (``VERIF_DIR`` for the bench and the access test, ``UNIT_BUILD``,
+``BANK_TEST_DIR`` and ``ENGINE_TEST_DIR`` for the unit tests). The sign-off figures are
+those of the sign-off runs on the layouts of flow ``b23cf26`` (``runs/signoff.rst``),
+which ran the same RTL and bench.
 
 ========================== ===============================================================
 check                      result
 ========================== ===============================================================
-``make bench``             all 11 runs pass, 1.8 s together
+``make bench``             all 12 runs pass, 1.9 s together
 ``make access``            14 cycles at every bank
-sign-off bench             14 of 14 items, 1.5 s of simulation; ``cycles_per_step`` 2,
+``make unit-tests``        top 7 of 7 (lint and six unit benches); bank 36 of 36 (lint
+                           and 11 cases at 2, 3 and 4 comparators); engine 200,000
+                           datapath vectors, three traffic and two reset cases, and two
+                           of them again in four states, all with 0 failed
+``make reset-check``       936 cycles, 0 errors
+sign-off bench, top        15 of 15 items, 1.9 s of simulation; ``cycles_per_step`` 2,
                            ``step_gap_max`` 24, ``tracks_per_event`` 24
 sign-off mutants, top      30 of 30 caught over all modules, 18 of 20 in control logic
 sign-off mutants, bank     28 of 30 caught over all modules, 18 of 20 in control logic
 sign-off mutants, engine   29 of 30 caught over all modules, 19 of 20 in control logic
-sign-off gatesim           22 of 22 items, every run from three random starts and from all
-                           ones on the top's synthesized and final netlists
-sign-off coverage          97.9% of lines and 95.5% of branches
+sign-off gatesim, top      24 of 24 items, all 12 runs from three random starts and from
+                           all ones on the top's synthesized and final netlists
+sign-off gatesim,          22 of 22 items each, 11 runs from three random starts and from
+bank and engine            all ones on the partition's own synthesized and final netlists
+sign-off coverage, top     98.0% of lines (1,274 of 1,300) and 95.5% of branches (401 of
+                           420)
 ========================== ===============================================================
 
-The top's netlists at gate level were ``build/synth/trex/synth.v`` and the netlist of the
-top's routed DEF. They hold the top alone, and the sign-off configuration gives no
-netlist for the engine and the bank, so the partitions ran from their RTL. Their own
-netlists have not been simulated.
+``make reset-check`` writes into a fixed folder, so we ran its simulation command by hand
+with the log in the scratch folder. The top's gate-level runs hold the top alone, and the
+top's sign-off configuration gives no netlist for the engine and the bank, so there the
+partitions ran from their RTL. Each partition's own sign-off run puts its netlists into
+the top's bench in their place. Those runs take the eleven runs that
+``designs/trex_bank.json`` and ``designs/trex_engine.json`` list, which do not yet
+include ``linkfull``. The partitions' netlists have therefore not run the link flood,
+and their mutants were judged without it.
 
-Coverage leaves four groups of RTL unreached: the saturation of the drop and hit
-counters, the second report slot of the banks' event close and the second entry of the
-top's report queue (both need two events closing at once), drops at the crossbar in the
-pulse cycle itself, and a few clamps that the step arithmetic cannot reach (a negative
+Coverage at the top leaves four groups of RTL unreached: the saturation of the drop and
+hit counters and of the gate pulse time, the second report slot of the banks' event
+close and the second entry of the top's report queue (both need two events closing at
+once), drops at the crossbar in the pulse cycle itself, and a few clamps that the step arithmetic cannot reach (a negative
 ``c01`` or ``c00`` sum, a position above 65535 after an update).
