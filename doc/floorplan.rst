@@ -192,7 +192,7 @@ level     straps                                                        pins
 bank      M5, 0.12 um at 4.32 um, over the logic and across the SRAMs'  M5
           M4 supply pins
 engine    M5 as in the bank; M6, 0.288 um at 5.4 um                     M6
-top       M5 over the top's own rows, stopping at the partitions; M6,   M7
+top       M5 over the top's own rows, stopping at the partitions; M6,   M7 squares
           0.288 um at 5.4 um over the banks and channels; M7, 0.544 um
           at 5.12 um everywhere
 ========= ============================================================= ===========
@@ -202,20 +202,23 @@ M6 to M7 cuts stand at a 0.078 um pitch, since the default via array breaks the 
 spacing rule. The top's rows need a vertical layer between M2 and M6, which the plan
 does not name: we use M5 straps over the top's own rows. A bank's M5 straps carry its
 current to the top's M6 at every crossing, 5.4 um apart, so the drop inside a bank is
-in its vias and rails over at most 2.16 um, well under its 1.0%. Sign-off's IR check
-measures it, with each level fed over its own supply pins:
+in its vias and rails over at most 2.16 um, well under its 1.0%.
 
-========= ============ ============
-level     worst drop   share
-========= ============ ============
-bank      0.43%        1.0%
-engine    0.17%        1.0%
-top       0.53%        1.5%
-========= ============ ============
+The top's supply pins are not its whole M7 straps. The grid script keeps as pins only
+the 0.544 um M7 squares where the chip's M8 straps, 20 um apart on each rail, will cross
+the top's M7 straps of the same rail (``integration.rst``, section "Power").
 
-The top is fed over its 63 M7 pin shapes on each rail, not at the chip's M8 straps
-taken at a 20 um pitch, so its figure is an estimate until those supply points are
-given to the check.
+Sign-off's IR check feeds each level over its own supply pins with ideal supplies, so
+the top is measured where the chip will feed it. On the layouts of flow ``b23cf26`` (RTL
+``2c000dc``) the sign-off runs gave:
+
+========= ============ ============ ===================================
+level     worst drop   share        fed over
+========= ============ ============ ===================================
+bank      0.41% (VDD)  1.0%         70 M5 pin shapes a rail
+engine    0.21% (VSS)  1.0%         90 M6 pin shapes a rail
+top       0.71% (VSS)  1.5%         732 (VDD) and 671 (VSS) M7 squares
+========= ============ ============ ===================================
 
 Clock
 -----
