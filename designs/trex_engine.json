@@ -42,7 +42,8 @@
       "+test=deadline",
       "+test=config",
       "+test=zeronoise",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=linkfull"
     ]
   },
   "spec": "doc/interface.rst",
