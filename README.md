@@ -6,37 +6,41 @@ each layer predicts the track, gates the hits of its predicted bin by chi-square
 updates it with the nearest compatible hit, in 16-bit fixed point, one event every 432
 cycles. It is built in ASAP7 at 961.92 MHz as a top (`trex`) with a crossbar, one
 engine partition (`trex_engine`, one 64x256 SRAM) and four copies of a bank partition
-(`trex_bank`, four 256x128 SRAMs each): 113,703 placed cells over both levels, 28,179
-scan flops and 17 SRAMs on a die of 310.4 x 238.7 um.
+(`trex_bank`, four 256x128 SRAMs each): 114,832 cells over both levels (buffers and
+ties aside, by sign-off's count), 28,430 scan flops and 17 SRAMs on a die of
+310.4 x 238.7 um.
 
 <img src="runs/route-top.png" width="480" alt="Routed top level">
 
-**Status: signed off.** Every level is routed to GDS, `signoff run` gives SIGNOFF PASS
-for `trex_bank`, `trex_engine` and `trex`, and the project's own checks pass: flat
-timing, the clock report, the layout targets, the scan shift simulation, the four-state
-reset check and the gate access test. The RTL is frozen at `f00a377`. The figures come
-from the layouts of flow `3529911` and their sign-off runs (`runs/runs.csv`,
-`runs/signoff.csv`, `runs/signoff.rst`) unless a row names another run.
+**Status: signed off.** Every level is routed to GDS, `signoff run` gives
+SIGNOFF PASS for `trex_bank`, `trex_engine` and `trex`, and the project's own checks
+pass: flat timing, the clock report, the layout targets, the scan shift simulation, the
+four-state reset check and the gate access test. The figures come from the layouts of
+flow `b23cf26` (RTL `2c000dc`) and their sign-off runs (`runs/runs.csv`,
+`runs/signoff.csv`, `runs/signoff.rst`, `runs/flat-timing.rst`) unless a row names
+another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock | 961.92 MHz (1039.58 ps) | met at every level | sign-off of each level |
-| setup, SS 0.63 V 100 C, 5% OCV, 31 ps | slack at least 0 | bank +35.9, engine +41.6, top +98.2 ps; flat +35.9 ps | sign-off; `make flat-timing` |
-| hold, SS and FF, 8 ps | slack at least 0 | bank +8.6, engine +7.7, top +12.3 ps; flat +7.7 ps (FF) | sign-off; `make flat-timing` |
+| setup, SS 0.63 V 100 C, 5% OCV, 31 ps | slack at least 0 | bank +35.9, engine +44.6, top +79.3 ps; flat +35.9 ps | sign-off; `make flat-timing` |
+| hold, SS and FF, 8 ps | slack at least 0 | bank +8.6, engine +9.0, top +12.1 ps; flat +8.6 ps (FF) | sign-off; `make flat-timing` |
 | step cadence | a step every 2 cycles | 2.000 cycles a step | bench `test=workload` |
-| step gap of a track | at most 32 cycles | 24 cycles | bench `test=workload` |
+| step gap of a track | at most 32 cycles | 24 cycles, the largest gap between two steps | bench `test=workload` |
 | tracks an event | 24 | 24 (least over 8 events) | bench `test=workload` |
 | gate access | 14 cycles, equal at every bank | 14 at each of the four banks | `make access` |
-| insertion delay | at most 595 ps to any flop or SRAM | 412.4 ps at SS (a bank SRAM), 265.7 ps at FF | `make clock-report` |
-| skew over both levels | at most 100 ps | 36.8 ps at SS between late arrivals; 86.5 ps from the earliest derated arrival | `make clock-report` |
-| hold at the crossbar stations | against the earliest and latest bank | at least +94.7 ps (request) and +54.5 ps (response) at FF | `make clock-report` |
-| partition utilization | 54% | bank 55.6%, engine 54.7% | `make check-targets` |
+| fill close | gate pulse by `H(N+1) + 36`, first issue by `+ 44` | +36 and +39 with every link queue full at the close | bench `test=linkfull` |
+| insertion delay | at most 595 ps to any flop or SRAM | 413.3 ps at SS (a bank SRAM), 265.6 ps at FF | `make clock-report` |
+| skew over both levels | at most 100 ps | 51.3 ps at SS between late arrivals | `make clock-report` |
+| hold at the crossbar stations | against the earliest and latest bank | at least +80.5 ps (request) and +53.7 ps (response) at FF | `make clock-report` |
+| partition utilization | 54% | bank 55.6%, engine 56.8% | `make check-targets` |
 | channels | at most 12 um | 11.88 um | `make check-targets` |
+| die | at most 74,085 um2 (outline at RTL freeze) | 310.392 x 238.680 um, 74,084 um2 | sign-off goals |
 | layers | banks M1-M5, engine M1-M6, top to M7 | as specified | `make check-targets`, sign-off routing |
-| static IR drop | 2.5% a rail: 1.0% in each partition, 1.5% at the top | bank 0.41%, engine 0.18%, top 0.43% | sign-off ir |
+| static IR drop | 2.5% a rail: 1.0% in each partition, 1.5% at the top | bank 0.41%, engine 0.21%, top 0.71% fed at the chip's M8 landing points | sign-off ir |
 | SLVT share | at most 25% of cells | 0% (RVT and LVT only) | `make check-targets` |
-| power | | bank 22.1 mW, engine 14.0 mW, 109.5 mW for the whole subsystem at TT | sign-off power, bench workload |
-| cells | bank 20,000, engine 24,000, top 11,000 | bank 18,506, engine 28,288, top 11,408 (synthesized) | sign-off size |
+| power | | bank 22.1 mW, engine 14.3 mW, 109.7 mW for the whole subsystem at TT | sign-off power, bench workload |
+| cells | bank 20,000, engine 24,000, top 11,000 | bank 18,506, engine 29,420, top 11,405 (synthesized) | sign-off size |
 
 Figures through the SRAMs rest on their typical-only timing views with a doubled derate,
 so they are estimates.
@@ -46,28 +50,39 @@ so they are estimates.
 Closed:
 
 - the RTL of every level at full size, its reference model and the self-checking
-  testbench: all eleven bench runs pass on the RTL and on the synthesized and final
-  netlists, coverage is 97.9% of lines and 95.5% of branches, and the mutant bars pass
-  at every level (top 30/30 and 18/20, bank 28/30 and 18/20, engine 29/30 and 19/20);
+  testbench: all twelve bench runs pass on the RTL and on the synthesized and final
+  netlists, coverage is 98% of lines and 95.5% of branches, and the mutant bars pass at
+  every level;
+- the second review's cases 4 to 6 (`doc/design_review.rst`, rows S4 to S6): results and
+  status records carry the event number, the status record carries each event's first
+  and last issue, largest step gap and gate pulse time, and each case has a bench run
+  and a planted fault that the bench catches;
 - the gate access test, the unit tests of the top, bank and engine, the four-state reset
   check and the scan shift simulation of every level's final netlist;
 - synthesis, floorplan, power grid, scan, placement, clock tree, routing and GDS at every
-  level; equivalence of every final netlist with its synthesized netlist and the RTL;
+  level, with the outlines kept as frozen; equivalence of every final netlist with its
+  synthesized netlist and the RTL;
 - flat timing, insertion, skew, station hold, utilization, channels, layers and SLVT
-  share by the project's scripts.
+  share by the project's scripts, each with a planted fault in the top's sign-off
+  configuration;
+- the hand-off views of all three levels (`make handoff`), with the text views committed
+  in `views/` and checked by sign-off against the ones just built, and the integration
+  notes (`doc/integration.rst`).
 
 Open:
 
-- the engine has 28,288 cells against the estimate of 24,000. ASAP7's scan-compatible
-  flops have only an inverted output, which costs about 5,800 inverters, and the
-  16-entry result queue and the two event copies of the configuration are about 2,600
-  registers. No function was cut and nothing was padded;
+- the engine has 29,420 cells against the estimate of 24,000; `doc/plan.rst` (section
+  "Planned and measured size") gives the reasons. No function was cut and nothing was
+  padded;
+- measured from the earliest derated early arrival to the latest late one, the clock
+  spread is 103.3 ps at SS, over 100 ps; the specification's skew is taken on late
+  arrivals (51.3 ps, `runs/flat-timing.rst`);
+- equivalence with the RTL rests on 20,000 random cycles for 489 of 13,349 points in the
+  bank and 670 of 25,114 in the engine;
 - survivors of the mutant draws that no port-level test can reach, and the behaviour
   where the specification was silent, are written down in `doc/verification.rst` and
   `doc/interface.rst`;
-- the top's IR drop is fed over its M7 pin shapes, not at the chip's M8 strap points;
-- `make signoff` and `make handoff` have not been run end to end from a clean checkout:
-  the stages and sign-off runs behind these figures were run one by one.
+- the SRAMs have typical-only timing views.
 
 ## Using it
 
@@ -79,8 +94,10 @@ Open:
 | `make bench` | runs the bench in the simulator |
 | `make synth` | synthesizes every level |
 | `make pnr-route-bank`, `pnr-route-engine`, `build/pnr-top/6_final.gds` | a level from floorplan to GDS |
-| `make signoff` | every level to GDS, the sign-off runs (partitions first), then flat timing, the clock report, the layout targets and the scan shift simulation |
-| `make handoff` | gathers GDS, LEF, Liberty, netlists, SPEF and SDC of every level under `build/handoff` |
+| `make signoff` | every level to GDS, the sign-off runs (partitions first), then flat timing, the clock report, the layout targets, the scan shift simulation, the reset check and the access test |
+| `make handoff` | after `make signoff`: gathers GDS, LEF, Liberty at three corners, netlists, SPEF at three corners, SDC for both modes, pin orders and port budgets of every level under `build/handoff` |
+| `make views` | rebuilds the text views from the layouts and copies them into `views/` |
+| `make margins` | the SRAM derate margin and the clock margins that integration asks about |
 
 Sign-off is the installed `signoff` command, configured in `signoff/`; the limits in
 `signoff/*.limits.toml` are the specification's and are never edited. Synthesis, the
@@ -95,6 +112,10 @@ which is not part of the repository.
 - `doc/interface.rst`: ports, records, registers and the cycle rules seen at them
 - `doc/design_review.rst`: the reviews of the plan and the tests that cover them
 - `doc/constraints.rst`: the port budgets and exceptions
+- `doc/integration.rst`: what chip integration needs: outline, pins, clock, reset, scan,
+  supply, the hand-off views and known limits
+- `views/`: the text views of every level (LEF, Liberty, SDC, pin orders, port budgets),
+  generated by `make views`
 - `doc/floorplan.rst`: floorplan, pins, power grid, scan, clock and how the flat figures
   are measured
 - `doc/verification.rst`: the reference model, the test plan, the mutants and the
