@@ -5,7 +5,10 @@ The last whole runs, one at a time, partitions first, on the layouts of flow ``b
 (RTL ``2c000dc``: event numbers in every record, step and gate times in the status
 record). Each was run with ``--record``, which wrote the figures of ``runs/signoff.csv``,
 so the record check reads "written, not compared" in these runs; it compares them in
-every later run. Closing lines:
+every later run. That is also why the record check read not applicable in the final runs
+of flow ``3529911``: they were run with ``--record``, which writes the figures in place of
+comparing them (``signoff help project``, section record). A run without the flag, such
+as the first bank run of this round, compared its 17 figures and passed. Closing lines:
 
 Bank (``signoff run signoff/trex_bank.toml --record``, 7 min 9 s)::
 
