@@ -66,6 +66,12 @@ Notes that the runs print and that limit what they say:
   bank (its fill merge flags and the gate's bound products) and 670 of 25,114 in the
   engine (the configuration's squaring multiplier); every point of the top is proved.
 
+The layout flow's own constraints (``constraints/trex.flow.sdc``) leave ``scan_en`` free,
+so that shift paths get hold repair, and so they also time ``scan_en`` into the banks at the
+functional period: the routed top reads -23.4 ps there (``6_route.log``, mode flow), on
+``scan_en`` to ``u_bank1/scan_en``. No sign-off mode times that path: ``func`` holds
+``scan_en`` at 0, and ``shift`` runs at 10 ns with 5.5 ns to spare.
+
 The project's own checks on the same layouts all pass (``runs/flat-timing.rst``):
 ``make flat-timing`` (setup +35.9 ps, hold +8.6 ps), ``make clock-report`` (insertion at
 most 413.3 ps, 51.3 ps of skew), ``make check-targets`` (bank 55.6%, engine 56.8%),
