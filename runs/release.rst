@@ -1,0 +1,67 @@
+Release 1.0 run
+===============
+
+Release 1.0 takes its figures from one run on a clean clone of commit ``6be0ad8`` with an
+empty ``build/``: ``make signoff`` and then ``make handoff``, on 4 threads, one stage after
+another. ``make signoff`` took 44 min 1 s and ended with every sign-off run at SIGNOFF PASS
+and every project check passing; ``make handoff`` took 2.3 s and gathered the views of all
+three levels under ``build/handoff``.
+
+The run rebuilt every level from synthesis, and the layouts came out the same as those of
+flow ``b23cf26``: sign-off's ``rebuilt`` check found the committed text views in ``views/``
+equal to the ones just built at every level, and its ``record`` check found all 17 main
+figures of every level within 2% of ``runs/signoff.csv`` (every figure equal). Closing
+lines::
+
+    SIGNOFF PASS trex_engine: 29 passed; not applicable: frozen, antenna, levels, goals, faults
+    SIGNOFF PASS trex_bank: 29 passed; not applicable: frozen, antenna, levels, goals, faults
+    SIGNOFF PASS trex: 32 passed; not applicable: frozen, antenna
+    flat: PASS timing
+    flat: PASS clock
+    targets: PASS
+    SCAN PASS: 6 chains, 32924 cycles
+    RESET CHECK PASS
+    ACCESS PASS
+
+Stage times
+-----------
+
+``scripts/stage_times.py`` takes each stage's time from the dates of its last output, so
+a stage counts from the output before it (``runs/release-times.csv``). Make builds the
+engine and signs it off before it lays out the bank, because the top's sign-off lists the
+engine first. The last row also holds the reset check and the access test, which leave
+no file of their own.
+
+=============================== ============ =============================== ============
+stage                           time         stage                           time
+=============================== ============ =============================== ============
+synthesis, three levels         19 s         engine sign-off                 9 min 11 s
+engine layout to GDS            62 s         bank sign-off                   7 min 56 s
+bank layout to GDS              96 s         top sign-off                    16 min 25 s
+top layout to GDS               53 s         flat timing                     2 min 27 s
+timing and text views           51 s         clock report                    2 min 30 s
+                                             layout targets                  9 s
+                                             scan shift simulation           26 s
+                                             reset check, access, hand-off   20 s
+=============================== ============ =============================== ============
+
+Release bars
+------------
+
+After the run, ``signoff run --release`` ran on every level of the same build, partitions
+first, which also plants the faults marked for a release (the flat timing and clock
+report faults). Every level passed with nothing open and nothing left unrun::
+
+    SIGNOFF PASS trex_engine: 29 passed; not applicable: frozen, antenna, levels, goals, faults   (11 min 11 s)
+    SIGNOFF PASS trex_bank: 29 passed; not applicable: frozen, antenna, levels, goals, faults     (6 min 43 s)
+    PASS  faults       9 of 9 items passed, 279 s
+    SIGNOFF PASS trex: 32 passed; not applicable: frozen, antenna                                 (19 min 26 s)
+
+The top's nine faults are the six that plant a bad input for each of the project's own
+checks and the three review-case faults of ``doc/design_review.rst`` (S4 to S6), each
+caught by the bench. The partitions list no fault of their own: the bank's and the
+engine's RTL faults are planted through the top's bench, which runs them in place.
+
+Continuous integration (``make ci``) ran on a clean clone of ``9c2df3d``, which differs from
+``6be0ad8`` only in ``runs/``, with an empty ``HOME``: ``10 passed, 0 failed`` in 11 min
+38 s, while the release bars ran beside it.

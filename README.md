@@ -12,13 +12,15 @@ ties aside, by sign-off's count), 28,430 scan flops and 17 SRAMs on a die of
 
 <img src="runs/route-top.png" width="480" alt="Routed top level">
 
-**Status: signed off.** Every level is routed to GDS, `signoff run` gives
-SIGNOFF PASS for `trex_bank`, `trex_engine` and `trex`, and the project's own checks
-pass: flat timing, the clock report, the layout targets, the scan shift simulation, the
-four-state reset check and the gate access test. The figures come from the layouts of
-flow `b23cf26` (RTL `2c000dc`) and their sign-off runs (`runs/runs.csv`,
-`runs/signoff.csv`, `runs/signoff.rst`, `runs/flat-timing.rst`) unless a row names
-another run.
+**Status: signed off, release 1.0** (tag `v1.0`). Every level is routed to GDS,
+`signoff run` gives SIGNOFF PASS for `trex_bank`, `trex_engine` and `trex`, also with
+`--release`, and the project's own checks pass: flat timing, the clock report, the
+layout targets, the scan shift simulation, the four-state reset check and the gate
+access test. The figures come from `make signoff` and `make handoff` on a clean checkout
+of commit `6be0ad8` (RTL `2c000dc`), 44 minutes end to end (`runs/release.rst`). That
+run rebuilt the layouts of flow `b23cf26` exactly, so the records of that flow
+(`runs/runs.csv`, `runs/signoff.csv`, `runs/signoff.rst`, `runs/flat-timing.rst`) hold
+the same figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
