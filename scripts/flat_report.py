@@ -5,35 +5,20 @@ import re
 import sys
 from pathlib import Path
 
+import report_tools
+
 FLAT = Path("build/flat")
 TIMING_SESSIONS = ["func-slow", "func-fast", "shift-slow", "shift-fast"]
 CLOCK_CORNERS = ["slow", "typical", "fast"]
 HOLD_CORNERS = ["slow", "fast"]
 
 
-class Judge:
-    def __init__(self):
-        self.misses = []
-
-    def expect(self, condition, message):
-        if not condition:
-            self.misses.append(message)
-            print(f"flat: MISS {message}")
+def Judge():
+    return report_tools.Judge("flat")
 
 
-def cannot(message):
-    print(f"flat: FAIL {message}")
-    sys.exit(1)
-
-
-def read(path):
-    try:
-        text = path.read_text()
-    except OSError as error:
-        cannot(f"cannot read {path}: {error.strerror}")
-    if not text.strip():
-        cannot(f"{path} is empty")
-    return text
+cannot = report_tools.failer("flat")
+read = report_tools.reader(cannot)
 
 
 def summary(session):

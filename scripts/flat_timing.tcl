@@ -2,11 +2,7 @@ proc fail {message} {
   puts "flat: FAIL $message"
   exit 1
 }
-
-proc need {path} {
-  if {![file readable $path] || [file size $path] == 0} { fail "cannot read $path" }
-  return $path
-}
+source [file join [file dirname [info script]] timing_common.tcl]
 
 foreach name {CORNER MODE OUT TOP_SIGNOFF ENGINE_SIGNOFF BANK_SIGNOFF} {
   if {![info exists ::env($name)]} { fail "$name is not set" }
@@ -17,17 +13,8 @@ set out $::env(OUT)
 file mkdir $out
 
 # LIBRARIES
-# The SRAMs have a typical view only, which serves every corner under the SDC's own derate.
 set suffix [dict get {slow SS typical TT fast FF} $corner]
-set libraries /opt/orfs/flow/platforms/asap7/lib/NLDM
-foreach flavour {RVT LVT SLVT} {
-  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                 SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
-    read_liberty [need $libraries/asap7sc7p5t_[format $group $flavour $suffix]]
-  }
-}
-read_liberty [need $libraries/fakeram_256x128.lib]
-read_liberty [need $libraries/fakeram7_64x256.lib]
+read_cell_libraries $suffix
 
 # NETLISTS
 read_verilog [need $::env(BANK_SIGNOFF)/layout/final.v]
@@ -40,42 +27,10 @@ set engines [lmap cell [get_cells -quiet -filter "ref_name == trex_engine" *] { 
 if {[llength $banks] != 4 || [llength $engines] != 1} { fail "expected four banks and one engine, found $banks $engines" }
 
 # PARASITICS
-# The same extraction serves every corner, and each partition's SPEF is read once for every copy.
-proc read_parasitics {file {path ""}} {
-  set divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
-  if {$divider eq ""} { fail "$file has no *DIVIDER line" }
-  sta::set_path_divider $divider
-  if {$path eq ""} {
-    set done [read_spef $file]
-  } else {
-    set done [read_spef -path $path $file]
-  }
-  if {!$done} { fail "read_spef $path $file" }
-}
 read_parasitics [need $::env(TOP_SIGNOFF)/parasitics/$suffix.spef]
 foreach bank $banks { read_parasitics [need $::env(BANK_SIGNOFF)/parasitics/$suffix.spef] $bank }
 read_parasitics [need $::env(ENGINE_SIGNOFF)/parasitics/$suffix.spef] [lindex $engines 0]
-
-# A level left without its SPEF leaves thousands of nets at zero load. Outputs that drive nothing
-# (an adder's unused carry) and unread ports have no parasitics, and are not counted.
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-if {![regexp {Found \d+ unannotated drivers} $annotation]} { fail "no parasitic annotation report" }
-set unannotated 0
-foreach line [lrange [split $annotation \n] 1 end] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} continue
-  set driver [get_pins -quiet $name]
-  if {[llength $driver]} {
-    set net [get_nets -quiet -of_objects $driver]
-  } else {
-    set net [get_nets -quiet $name]
-  }
-  if {[llength $net]} {
-    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} { incr unannotated }
-  } elseif {![llength $driver]} {
-    incr unannotated
-  }
-}
+set unannotated [unannotated_loads]
 if {$unannotated} { fail "$unannotated loaded drivers have no parasitics" }
 
 # CONSTRAINTS

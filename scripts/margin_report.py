@@ -5,34 +5,19 @@ import re
 import sys
 from pathlib import Path
 
+import report_tools
+
 LEVELS = ["bank", "engine", "top"]
 SRAM_CORNERS = ["slow", "fast"]
 CLOCK_CORNERS = ["slow", "typical", "fast"]
 
 
-class Judge:
-    def __init__(self):
-        self.misses = []
-
-    def expect(self, condition, message):
-        if not condition:
-            self.misses.append(message)
-            print(f"margins: MISS {message}")
+def Judge():
+    return report_tools.Judge("margins")
 
 
-def cannot(message):
-    print(f"margins: FAIL {message}")
-    sys.exit(1)
-
-
-def read(path):
-    try:
-        text = path.read_text()
-    except OSError as error:
-        cannot(f"cannot read {path}: {error.strerror}")
-    if not text.strip():
-        cannot(f"{path} is empty")
-    return text
+cannot = report_tools.failer("margins")
+read = report_tools.reader(cannot)
 
 
 def tsv(path):

@@ -2,11 +2,7 @@ proc fail {message} {
   puts "sram_margin: FAIL $message"
   exit 1
 }
-
-proc need {path} {
-  if {![file readable $path] || [file size $path] == 0} { fail "cannot read $path" }
-  return $path
-}
+source [file join [file dirname [info script]] timing_common.tcl]
 
 foreach name {LEVEL CORNER MODE OUT NOMINAL_DERATE TOP_SIGNOFF ENGINE_SIGNOFF BANK_SIGNOFF} {
   if {![info exists ::env($name)]} { fail "$name is not set" }
@@ -24,16 +20,7 @@ set signoff [dict create top $::env(TOP_SIGNOFF) engine $::env(ENGINE_SIGNOFF) b
 file mkdir $out
 
 # LIBRARIES
-# The SRAMs have a typical view only, which serves both corners.
-set libraries /opt/orfs/flow/platforms/asap7/lib/NLDM
-foreach flavour {RVT LVT SLVT} {
-  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                 SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
-    read_liberty [need $libraries/asap7sc7p5t_[format $group $flavour $suffix]]
-  }
-}
-read_liberty [need $libraries/fakeram_256x128.lib]
-read_liberty [need $libraries/fakeram7_64x256.lib]
+read_cell_libraries $suffix
 
 # NETLISTS
 # The top is read flat, with the partitions' final netlists, since its SRAMs lie inside them.
@@ -44,13 +31,6 @@ foreach part $levels {
 if {![link_design $design]} { fail "$design does not link" }
 
 # PARASITICS
-proc read_parasitics {file {path ""}} {
-  set divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
-  if {$divider eq ""} { fail "$file has no *DIVIDER line" }
-  sta::set_path_divider $divider
-  set scope [expr {$path eq "" ? {} : [list -path $path]}]
-  if {![read_spef {*}$scope $file]} { fail "read_spef $path $file" }
-}
 read_parasitics [need [dict get $signoff $level]/parasitics/$suffix.spef]
 if {$level eq "top"} {
   foreach part {bank engine} {
@@ -61,18 +41,7 @@ if {$level eq "top"} {
     }
   }
 }
-
-# A missing SPEF leaves thousands of loaded nets at zero load.
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-if {![regexp {Found \d+ unannotated drivers} $annotation]} { fail "no parasitic annotation report" }
-set unannotated 0
-foreach line [lrange [split $annotation \n] 1 end] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} continue
-  set driver [get_pins -quiet $name]
-  set net [expr {[llength $driver] ? [get_nets -quiet -of_objects $driver] : [get_nets -quiet $name]}]
-  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} { incr unannotated }
-}
+set unannotated [unannotated_loads]
 if {$unannotated} { fail "$unannotated loaded drivers have no parasitics" }
 
 # CONSTRAINTS
