@@ -156,7 +156,8 @@ class Run:
             states[index] = stimulus.seed_planes(seed, registers)
         flood_slots = []
         if plan["flood"] is not None:
-            flood_layer, flood_count, flood_end, flood_links = (plan["flood"] + (2, 2)[len(plan["flood"]) - 2:])[:4]
+            flood_layer, flood_count, *rest = plan["flood"]
+            flood_end, flood_links = (tuple(rest) + (2, 2)[len(rest):])
             for edge in range(window.close_edge + 1 - flood_end - flood_count,
                               window.close_edge + 1 - flood_end):
                 for link in range(edge % 2, flood_links, 2):
