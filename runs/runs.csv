@@ -50,3 +50,7 @@ bank-signoff-b23cf26,b23cf26,2c000dc,bank,signoff,35.9,0.0,8.6,0,0,3492,runs/sig
 engine-signoff-b23cf26,b23cf26,2c000dc,engine,signoff,44.6,0.0,9.0,0,0,5702,runs/signoff.rst
 top-signoff-b23cf26,b23cf26,2c000dc,top,signoff,79.3,0.0,12.1,0,0,2422,runs/signoff.rst
 flat-b23cf26,b23cf26,2c000dc,flat,flat timing,35.9,0.0,8.6,,,,runs/flat-timing.rst
+bank-signoff-inside,b23cf26,a31b65e,bank,signoff failed: design (bench/inside),35.9,0.0,8.6,0,0,3492,runs/signoff.rst
+engine-signoff-record,b23cf26,2c000dc,engine,signoff failed: record (5 figures moved),44.6,0.0,9.0,0,0,5702,runs/signoff.rst
+top-signoff-runs,b23cf26,2c000dc,top,signoff failed: design (13 bench runs) and levels,79.3,0.0,12.1,0,0,2422,runs/signoff.rst
+release-6be0ad8,b23cf26,2c000dc,all,make signoff on a clean checkout,35.9,0.0,8.6,0,0,,runs/release.rst
