@@ -53,4 +53,11 @@ check-targets: scripts/check_targets.py
 	mkdir -p build/flat
 	python3 scripts/check_targets.py | tee build/flat/targets.txt
 
-.PHONY: flat-timing clock-report check-targets flat-sessions-timing flat-sessions-clock
+# AREA
+# Where each routed partition's cell area goes, by kind of cell and by unit.
+area-table: scripts/area_breakdown.py
+	mkdir -p build/flat
+	python3 scripts/area_breakdown.py --table --level bank build/pnr-bank/6_final.def build/pnr-bank/6_final.v \
+	  --level engine build/pnr-engine/6_final.def build/pnr-engine/6_final.v | tee build/flat/area.txt
+
+.PHONY: area-table flat-timing clock-report check-targets flat-sessions-timing flat-sessions-clock
