@@ -11,7 +11,9 @@ module trex_engine_result_queue (
   input  logic        res_credit     // input register
 );
 
-  logic [95:0] entry [16];
+  // Every record has zeros in bits [73:64] (doc/interface.rst), so an entry
+  // keeps the other 86 bits and the zeros are put back on the way out.
+  logic [85:0] entry [16];
   logic [3:0]  write_pointer;
   logic [3:0]  read_pointer;
   logic [2:0]  credits;
@@ -30,10 +32,10 @@ module trex_engine_result_queue (
       .gated_clk   (entry_clk)
     );
 
-    logic [95:0] stored;
+    logic [85:0] stored;
 
     always_ff @(posedge entry_clk) begin
-      stored <= record;
+      stored <= {record[95:74], record[63:0]};
     end
 
     assign entry[index] = stored;
@@ -41,7 +43,7 @@ module trex_engine_result_queue (
 
   always_ff @(posedge clk) begin
     if (send) begin
-      res_data <= entry[read_pointer];
+      res_data <= {entry[read_pointer][85:64], 10'd0, entry[read_pointer][63:0]};
     end
   end
 
