@@ -166,7 +166,7 @@ module trex_engine (
     .count         (count),
     .measure       (step_valid[1] & ~issue_edge),
     .measure_event (step_event[1]),
-    .measure_stamp (track_stamp[0]),
+    .measure_stamp (track_stamp),
     .measure_gap   (step_gap_1),
     .filling       (filling),
     .filling_event (filling_event),
@@ -317,7 +317,11 @@ module trex_engine (
   logic [6:0]  track_mask [11];
   logic        track_stale [11];
   logic [7:0]  track_number [11];
-  logic [8:0]  track_stamp [11];
+
+  // Issue stamp of the step at edge 1, in pairs of cycles. The pipeline moves on
+  // fixed edges of the count, so the write-back takes the stamp from the count
+  // again and no register carries it along.
+  logic [8:0]  track_stamp;
 
   // A stamp counts pairs of cycles, so the gap to the track's previous step
   // is in pairs too. A first step has no previous step.
@@ -339,12 +343,11 @@ module trex_engine (
       track_number[0] <= context_read_data[175:168];
       step_gap_1 <= count[9:1] - context_read_data[184:176];
     end
-    track_stamp[0] <= count[9:1];
+    track_stamp <= count[9:1];
     for (int i = 1; i < 11; i++) begin
       track_mask[i] <= track_mask[i - 1];
       track_stale[i] <= track_stale[i - 1];
       track_number[i] <= track_number[i - 1];
-      track_stamp[i] <= track_stamp[i - 1];
     end
   end
 
@@ -516,6 +519,10 @@ module trex_engine (
   logic [8:0] stamp_22;
   logic [3:0] event_22;
 
+  // The stamp was taken from the count at the odd edge 1; the count has moved
+  // on by 21 edges when edge 22 takes it, 11 pairs of cycles.
+  localparam logic [8:0] ISSUE_TO_WRITE_BACK = 9'd11;
+
   always_ff @(posedge clk_even) begin
     if (reset) begin
       valid_22 <= 1'b0;
@@ -529,7 +536,7 @@ module trex_engine (
     mask_22 <= {1'b0, track_mask[10]} | (8'(hit_21) << step_layer[10]);
     stale_22 <= track_stale[10] | stale_21;
     number_22 <= track_number[10];
-    stamp_22 <= track_stamp[10];
+    stamp_22 <= count[9:1] - ISSUE_TO_WRITE_BACK;
     event_22 <= step_event[10];
   end
 
