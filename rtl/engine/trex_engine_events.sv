@@ -106,7 +106,6 @@ module trex_engine_events (
   logic [6:0] entry_gap_next [DEPTH];
   logic [7:0] entry_gate_next [DEPTH];
   logic [DEPTH-1:0] gated;
-  logic [9:0] gate_time [DEPTH];
   logic [DEPTH-1:0] counted;
   logic [DEPTH-1:0] measured;
   logic [6:0] gap;
@@ -125,38 +124,51 @@ module trex_engine_events (
   assign status_gate = entry_gate[0];
   assign gap = (measure_gap > 9'd127) ? 7'd127 : measure_gap[6:0];
 
-  // A late seed is counted once, by the newest entry of its event.
-  always_comb begin
-    counted = '0;
+  // The newest of the entries that match: a late seed is counted once, a step
+  // is measured and a gate pulse is timed by the newest entry of its event (for
+  // the pulse, the newest that has none yet).
+  function automatic logic [DEPTH-1:0] newest(input logic [DEPTH-1:0] match);
+    newest = '0;
     for (int i = DEPTH - 1; i >= 0; i--) begin
-      if (late_return & entry_valid[i] & (entry_event[i] == late_event) & (counted == '0)) begin
-        counted[i] = 1'b1;
+      if (match[i] & (newest == '0)) begin
+        newest[i] = 1'b1;
       end
     end
-  end
+  endfunction
 
-  // A step is measured by the newest entry of its event.
-  always_comb begin
-    measured = '0;
-    for (int i = DEPTH - 1; i >= 0; i--) begin
-      if (measure & entry_valid[i] & (entry_event[i] == measure_event) & (measured == '0)) begin
-        measured[i] = 1'b1;
-      end
-    end
-  end
+  logic [DEPTH-1:0] late_match;
+  logic [DEPTH-1:0] measure_match;
+  logic [DEPTH-1:0] gate_match;
 
-  // A gate pulse is timed by the newest entry of its event that has none yet.
   always_comb begin
-    gated = '0;
-    for (int i = DEPTH - 1; i >= 0; i--) begin
-      if (gate & entry_valid[i] & (entry_event[i] == gate_event) & (entry_gate[i] == 8'd0) & (gated == '0)) begin
-        gated[i] = 1'b1;
-      end
-    end
     for (int i = 0; i < DEPTH; i++) begin
-      gate_time[i] = count - entry_open[i] + OPEN_DELAY - GATE_DELAY;
+      late_match[i] = late_return & entry_valid[i] & (entry_event[i] == late_event);
+      measure_match[i] = measure & entry_valid[i] & (entry_event[i] == measure_event);
+      gate_match[i] = gate & entry_valid[i] & (entry_event[i] == gate_event) & (entry_gate[i] == 8'd0);
     end
   end
+
+  assign counted = newest(late_match);
+  assign measured = newest(measure_match);
+  assign gated = newest(gate_match);
+
+  // The gate time is taken once, from the open edge of the entry that the
+  // pulse selects.
+  logic [9:0] gated_open;
+  logic [9:0] gate_time;
+  logic [7:0] gate_stamp;
+
+  always_comb begin
+    gated_open = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (gated[i]) begin
+        gated_open = entry_open[i];
+      end
+    end
+  end
+
+  assign gate_time = count - gated_open + OPEN_DELAY - GATE_DELAY;
+  assign gate_stamp = (gate_time > 10'd255) ? 8'd255 : gate_time[7:0];
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -170,7 +182,7 @@ module trex_engine_events (
       entry_gap_next[i] = entry_gap[i];
       entry_gate_next[i] = entry_gate[i];
       if (gated[i]) begin
-        entry_gate_next[i] = (gate_time[i] > 10'd255) ? 8'd255 : gate_time[i][7:0];
+        entry_gate_next[i] = gate_stamp;
       end
       if (counted[i] & (entry_late[i] != 6'h3F)) begin
         entry_late_next[i] = entry_late[i] + 6'd1;
