@@ -78,7 +78,13 @@ CTS_CLUSTER_SIZE := 20
 CTS_CLUSTER_DIAMETER := 30
 CTS_ARGS ?= -max_skew 40
 SETUP_MARGIN := 5
-HOLD_MARGIN := 10
+# The flow repairs hold to this margin (ps) beyond the constraints, which already hold
+# sign-off's 8 ps of hold uncertainty. It covers the gap between the flow's estimate and
+# sign-off's extraction, which was 0.6 ps at most at release 1.0 (routed flow hold 8.5 and
+# 9.2 ps, sign-off 9.0 and 8.6 ps in the engine and the bank). A margin of 10 ps took most
+# of the hold buffers, 1,277 of the engine's 1,881 before scan inputs
+# (runs/area-recovery.rst, lines E5 and B2).
+HOLD_MARGIN := 4
 
 # ROUTING
 # The platform's adjustment of 0.25 on every routing layer.
@@ -101,7 +107,14 @@ build/pnr-top/1_floorplan.odb: build/pnr-bank/7_abstract.stamp build/pnr-engine/
 # STAGES
 build/pnr-engine/1_floorplan.odb: build/pnr-bank/1_floorplan.odb
 
-build/pnr-%/1_floorplan.odb build/pnr-%/1_floorplan_pins.csv: $$(SYNTH_NETLIST_$$*) $$(SDC_FILE_$$*) flow/setup.tcl flow/floorplan.tcl
+# The settings of a level, as a stamp that changes only with their values, so that a
+# changed setting redoes the level from its floorplan.
+build/pnr-%/settings.stamp: FORCE
+	@scripts/stamp $@ $(pnr_env) $(TREE_CORNERS) $(CLOCK_WIRE_LAYER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) \
+	  $(CTS_CLUSTER_DIAMETER) $(CTS_ARGS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTING_LAYER_ADJUSTMENT) \
+	  $(SLEW_MARGIN_$*) $(TOOL_VERSIONS) --
+
+build/pnr-%/1_floorplan.odb build/pnr-%/1_floorplan_pins.csv: $$(SYNTH_NETLIST_$$*) $$(SDC_FILE_$$*) flow/setup.tcl flow/floorplan.tcl build/pnr-%/settings.stamp
 	$(call pnr_stage,flow/floorplan.tcl,1_floorplan)
 	grep '^floorplan:' build/pnr-$*/1_floorplan.log
 
@@ -178,6 +191,6 @@ check-floorplan: check-floorplan-bank
 check-floorplan-%: build/pnr-%/4_place.def scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py $*
 
-.PRECIOUS: build/pnr-%/1_floorplan.odb build/pnr-%/1_floorplan_pins.csv build/pnr-%/2_scan.odb build/pnr-%/3_pdn.odb build/pnr-%/4_place.odb build/pnr-%/5_cts.odb build/pnr-%/6_final.odb build/pnr-%/6_final.def build/pnr-%/6_final.v build/pnr-%/6_final.gds build/pnr-%/7_abstract.stamp
+.PRECIOUS: build/pnr-%/settings.stamp build/pnr-%/1_floorplan.odb build/pnr-%/1_floorplan_pins.csv build/pnr-%/2_scan.odb build/pnr-%/3_pdn.odb build/pnr-%/4_place.odb build/pnr-%/5_cts.odb build/pnr-%/6_final.odb build/pnr-%/6_final.def build/pnr-%/6_final.v build/pnr-%/6_final.gds build/pnr-%/7_abstract.stamp
 .PHONY: pnr-images check-floorplan
 -include flow/targets.mk

@@ -15,10 +15,9 @@ LEVELS = ["bank", "engine", "top"]
 # The plan's routing layers, the highest metal of each level.
 TOP_LAYER = {"bank": 5, "engine": 6, "top": 7}
 
-# Utilization band of a routed partition. Under 50% the partition is larger than its logic
-# needs, which widens the die and lengthens the top's wires and clock tree. Over 60% the
-# router and any later hold or repair buffers are short of room on the partition's few
-# routing layers, around SRAMs whose pins take every track of their edge.
+# Utilization band of a routed partition. The specification gives 54%, the upper edge.
+# Under 50% the partition is larger than its logic needs, which widens the die and
+# lengthens the top's wires and clock tree.
 UTILIZATION_TARGET = 54.0
 
 
@@ -188,7 +187,7 @@ def used_layers(design, tech_vias):
 
 def main():
     parser = argparse.ArgumentParser(description="Utilization, channels, SLVT share and routing layers of the routed levels")
-    parser.add_argument("--utilization", type=float, nargs=2, default=[50.0, 60.0], metavar=("LOW", "HIGH"))
+    parser.add_argument("--utilization", type=float, nargs=2, default=[50.0, UTILIZATION_TARGET], metavar=("LOW", "HIGH"))
     parser.add_argument("--channel", type=float, default=11.88, help="widest channel between partitions (um)")
     parser.add_argument("--slvt", type=float, default=25.0, help="highest SLVT share of cells (%%)")
     parser.add_argument("--top-layer", action="append", default=[], metavar="LEVEL=LAYER",
@@ -230,7 +229,7 @@ def main():
         share, cell_area, free = utilization(level, designs[level], cells, macros)
         print(f"  {level:7} {cell_area:9.1f} um2 over {free:9.1f} um2  {share:5.1f}%")
         if level != "top":
-            why = "larger than its logic needs" if share < low else "short of room for the router and repair"
+            why = "larger than its logic needs" if share < low else "over the specification's utilization"
             expect(low <= share <= high, "utilization",
                    f"{level} routed at {share:.1f}% against the band of {low:g} to {high:g}%, so the outline is {why}")
 
