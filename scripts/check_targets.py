@@ -229,9 +229,9 @@ def main():
         share, cell_area, free = utilization(level, designs[level], cells, macros)
         print(f"  {level:7} {cell_area:9.1f} um2 over {free:9.1f} um2  {share:5.1f}%")
         if level != "top":
-            why = "larger than its logic needs" if share < low else "over the specification's utilization"
+            why = "the outline is larger than its logic needs" if share < low else "the cells are over the specification's utilization"
             expect(low <= share <= high, "utilization",
-                   f"{level} routed at {share:.1f}% against the band of {low:g} to {high:g}%, so the outline is {why}")
+                   f"{level} routed at {share:.1f}% against the band of {low:g} to {high:g}%: {why}")
 
     # CHANNELS
     boxes = partition_boxes(designs["top"], macros)
