@@ -24,6 +24,226 @@ clock_tree_synthesis -root_buf [lindex $tree_buffers end] -buf_list $tree_buffer
 # nets, they came within 10 ps of the flops at the slow corner but 110 ps late at the
 # fast one, where the long feed wire weighs more.
 
+# SCAN ORDER BY CLOCK LEAF
+# Placement stitched the chains by location alone, so a hop often joined flops of two
+# leaves or two clock gates whose arrivals differ by 20 ps, and hold repair then put a
+# buffer before the scan input: most of a partition's hold buffers stood there at
+# release 1.0 (runs/area-recovery.rst). In a partition the chains are stitched again
+# now that the tree stands: the flops of one leaf net follow each other, nearest first,
+# and the leaves follow each other nearest first, so that most hops share a clock net.
+# Each chain keeps its scan_in net, its end toward scan_out and its share of the flops.
+# The top's chains run through the partitions and stay as placed.
+proc flop_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc nearest_of {x y items} {
+  # items: {name x y ...}; returns the index of the nearest
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach item $items {
+    lassign $item name item_x item_y
+    set distance [expr {abs($item_x - $x) + abs($item_y - $y)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
+# The flop whose scan input a net feeds, straight or through buffers that repair put on
+# the hop; the buffers passed are added to the list named by buffers_name.
+proc scan_successor {net buffers_name} {
+  upvar $buffers_name buffers
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      return [$iterm getInst]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match "BUF*" [[$inst getMaster] getName]]} {
+      set found [scan_successor [[$inst findITerm Y] getNet] buffers]
+      if {$found ne ""} {
+        lappend buffers $inst
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+if {$level ne "top"} {
+  set block [ord::get_db_block]
+  # Each flop by its scan input net, and the chains' heads, whose scan input no flop drives.
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match "SDF*" [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  set chains {}
+  foreach port [lsort -dictionary [get_ports scan_in*]] {
+    set name [get_full_name $port]
+    regexp {\[([0-9]+)\]} $name -> chain
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    # The port's buffer, if any, stands between the pin and the first flop.
+    set head ""
+    while {$head eq ""} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          set head [$iterm getInst]
+        } elseif {[string match "BUF*" [[[$iterm getInst] getMaster] getName]]} {
+          set next [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+      if {$head eq ""} {
+        if {$next eq ""} {
+          error "scan: chain $chain has no flop after its scan_in"
+        }
+        set net $next
+      }
+    }
+    set start_net $net
+    # Walk the chain to its end.
+    set members [list $head]
+    set inst $head
+    while 1 {
+      set qn [[$inst findITerm QN] getNet]
+      set following [scan_successor $qn hop_buffers]
+      if {$following eq ""} {
+        break
+      }
+      lappend members $following
+      set inst $following
+    }
+    # The chain's end: the first of the buffers that lead from the last flop to scan_out.
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set end_iterm ""
+    while {$net ne $qn} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match "BUF*" [[[$iterm getInst] getMaster] getName]]} {
+          set driver [[$iterm getInst] findITerm A]
+        }
+      }
+      if {$driver eq ""} {
+        error "scan: chain $chain does not end in buffers after its last flop"
+      }
+      set end_iterm $driver
+      set net [$driver getNet]
+    }
+    lappend chains [list $chain $start_net $end_iterm [llength $members] $pin_x $pin_y]
+  }
+  if {![info exists hop_buffers]} {
+    set hop_buffers {}
+  }
+  set chained 0
+  foreach item $chains {
+    incr chained [lindex $item 3]
+  }
+  if {$chained != [llength $flops]} {
+    error "scan: the chains hold $chained flops of [llength $flops]"
+  }
+
+  # Leaves: the flops of each clock net.
+  set leaves [dict create]
+  foreach inst $flops {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set leaf_items {}
+  dict for {leaf members} $leaves {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [flop_center $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $members]
+    lappend leaf_items [list $leaf [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+
+  # One walk over the leaves from the first chain's scan_in, nearest leaf next; in a
+  # leaf, nearest flop next from where the walk stands.
+  lassign [lrange [lindex $chains 0] 4 5] x y
+  set order {}
+  while {[llength $leaf_items] > 0} {
+    set index [nearest_of $x $y $leaf_items]
+    set leaf [lindex $leaf_items $index 0]
+    set leaf_items [lreplace $leaf_items $index $index]
+    set items {}
+    foreach inst [dict get $leaves $leaf] {
+      lassign [flop_center $inst] item_x item_y
+      lappend items [list $inst $item_x $item_y]
+    }
+    while {[llength $items] > 0} {
+      set index [nearest_of $x $y $items]
+      lassign [lindex $items $index] inst x y
+      set items [lreplace $items $index $index]
+      lappend order $inst
+    }
+  }
+
+  # Each chain takes as many flops as before, in walk order, and ends at the flop nearer
+  # its scan_out pin.
+  set offset 0
+  foreach item $chains {
+    lassign $item chain start_net end_iterm count
+    set members [lrange $order $offset [expr {$offset + $count - 1}]]
+    incr offset $count
+    set port_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+    lassign [flop_center [lindex $members 0]] first_x first_y
+    lassign [flop_center [lindex $members end]] last_x last_y
+    if {abs($first_x - $port_x) + abs($first_y - $port_y) < abs($last_x - $port_x) + abs($last_y - $port_y)} {
+      set members [lreverse $members]
+    }
+    set previous $start_net
+    set leaf ""
+    set crossings 0
+    foreach inst $members {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      set clock [[[$inst findITerm CLK] getNet] getName]
+      if {$clock ne $leaf} {
+        incr crossings
+        set leaf $clock
+      }
+    }
+    $end_iterm disconnect
+    $end_iterm connect $previous
+    puts "scan: chain $chain stitched again, [llength $members] flops over $crossings clock nets"
+  }
+
+  # Buffers that repair had put on the old hops and that now drive nothing go.
+  set removed 0
+  foreach buffer [lsort -unique $hop_buffers] {
+    set output [[$buffer findITerm Y] getNet]
+    if {[llength [$output getITerms]] == 1} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  puts "scan: [llength [lsort -unique $hop_buffers]] buffers stood on the old hops, $removed of them now unloaded and removed"
+}
+
 # TIMING REPAIR
 # Port budgets follow the tree once it stands, so the constraints are read again.
 set ::clock_tree_built 1

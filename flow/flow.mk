@@ -64,6 +64,15 @@ SLEW_MARGIN_top := 0
 PLACE_DENSITY_bank := 0.60
 PLACE_DENSITY_engine := 0.70
 PLACE_DENSITY_top := 0.60
+# Timing-driven placement keeps the buffers that its own repair adds (1), or only weights
+# nets by timing (0). The engine gave up 118.6 um2 of such buffers, and its tree stage
+# met setup without them. The bank keeps them: without them its written-flag selects and
+# SRAM data inputs were placed unbuffered, repair after global routing added 35 um2 for
+# slew and 58 um2 for hold, and the routed bank missed setup by 5.5 ps
+# (runs/area-recovery.rst).
+PLACE_KEEP_REPAIR_bank := 1
+PLACE_KEEP_REPAIR_engine := 0
+PLACE_KEEP_REPAIR_top := 1
 
 # CLOCK TREE
 # The tree is built of LVT buffers and timed at the slow and fast corners together, so that
@@ -95,7 +104,8 @@ pnr_env = LEVEL=$* DESIGN_NAME=$(DESIGN_NAME_$*) RESULTS_DIR=build/pnr-$* \
   CORE_UTILIZATION=$(CORE_UTILIZATION) CELL_GROWTH=$(CELL_GROWTH_$*) \
   CORE_ASPECT_RATIO=$(CORE_ASPECT_RATIO_$*) FROZEN_OUTLINE="$(FROZEN_OUTLINE_$*)" DIE_ASPECT=$(DIE_ASPECT) CHANNEL_WIDTH=$(CHANNEL_WIDTH) MACRO_HALO="$(MACRO_HALO)" \
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) \
-  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER_$*) PLACE_DENSITY=$(PLACE_DENSITY_$*)
+  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER_$*) PLACE_DENSITY=$(PLACE_DENSITY_$*) \
+  PLACE_KEEP_REPAIR=$(PLACE_KEEP_REPAIR_$*)
 
 # $(call pnr_stage,SCRIPT,LOG[,VARIABLES]): runs one stage of the level $* and keeps its log.
 pnr_stage = mkdir -p build/pnr-$* && $(pnr_env) $(3) $(PNR) -threads $(THREADS) -exit $(1) > build/pnr-$*/$(2).log 2>&1 \

@@ -15,11 +15,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 
 # GLOBAL PLACEMENT
-# Timing weights the nets, but the netlist is left as it is: the placer's own repair
-# times against ideal clocks and kept 118.6 um2 of buffers in the engine and 103.8 um2 in
-# the bank at release 1.0 (runs/area-recovery.rst, lines E4 and B1). Timing is repaired
-# once the tree stands.
-global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY)
+# Timing weights the nets. Where PLACE_KEEP_REPAIR is 0 the netlist is left as it is: the
+# placer's own repair times against ideal clocks, and kept 118.6 um2 of buffers in the
+# engine at release 1.0 (runs/area-recovery.rst, line E4); timing is repaired once the
+# tree stands.
+global_placement -timing_driven -keep_resize_below_overflow $::env(PLACE_KEEP_REPAIR) \
+  -density $::env(PLACE_DENSITY)
 
 # PORT BUFFERS
 # Every switching port gets a buffer of its own, so that its load and drive are the
