@@ -251,7 +251,12 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# Hold is repaired where it misses the margin, and no further: the repair would also pad
+# ends that meet it, for crosstalk and variation (RSZ-9495), which sign-off's hold
+# uncertainty already covers; that padding took 309 hold buffers in the engine and most of
+# 265 in the bank after global routing (runs/area-recovery.rst). The same holds in
+# flow/route.tcl.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
 
 # DETAILED PLACEMENT
 detailed_placement

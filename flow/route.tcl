@@ -23,7 +23,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/6_congestion_repair.rpt
 
