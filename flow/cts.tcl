@@ -245,12 +245,15 @@ if {$level ne "top"} {
 }
 
 # TIMING REPAIR
-# Port budgets follow the tree once it stands, so the constraints are read again.
+# Port budgets follow the tree once it stands, so the constraints are read again. Setup is
+# repaired in functional mode, design rules and hold with scan_en free (see flow/place.tcl).
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 repair_design
+read_sdc $::env(FUNC_SDC_FILE)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+read_sdc $::env(SDC_FILE)
 # Hold is repaired where it misses the margin, and no further: the repair would also pad
 # ends that meet it, for crosstalk and variation (RSZ-9495), which sign-off's hold
 # uncertainty already covers; that padding took 309 hold buffers in the engine and most of

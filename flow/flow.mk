@@ -94,6 +94,9 @@ SETUP_MARGIN := 5
 # of the hold buffers, 1,277 of the engine's 1,881 before scan inputs
 # (runs/area-recovery.rst, lines E5 and B2).
 HOLD_MARGIN := 4
+# The hold ECO on the routed database repairs the ends under this margin (ps), judged on
+# the extraction, which matched sign-off within 0.6 ps at release 1.0.
+HOLD_ECO_MARGIN := 2
 
 # ROUTING
 # The platform's adjustment of 0.25 on every routing layer.
@@ -121,7 +124,7 @@ build/pnr-engine/1_floorplan.odb: build/pnr-bank/1_floorplan.odb
 # changed setting redoes the level from its floorplan.
 build/pnr-%/settings.stamp: FORCE
 	@scripts/stamp $@ $(pnr_env) $(TREE_CORNERS) $(CLOCK_WIRE_LAYER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) \
-	  $(CTS_CLUSTER_DIAMETER) $(CTS_ARGS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTING_LAYER_ADJUSTMENT) \
+	  $(CTS_CLUSTER_DIAMETER) $(CTS_ARGS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_ECO_MARGIN) $(ROUTING_LAYER_ADJUSTMENT) \
 	  $(SLEW_MARGIN_$*) $(TOOL_VERSIONS) --
 
 build/pnr-%/1_floorplan.odb build/pnr-%/1_floorplan_pins.csv: $$(SYNTH_NETLIST_$$*) $$(SDC_FILE_$$*) flow/setup.tcl flow/floorplan.tcl build/pnr-%/settings.stamp
@@ -145,10 +148,14 @@ build/pnr-%/5_cts.odb: build/pnr-%/4_place.odb flow/cts.tcl $$(FUNC_SDC_FILE_$$*
 	  CTS_ARGS="$(CTS_ARGS)" SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN))
 	grep -E '^mode' build/pnr-$*/5_cts.log
 
-build/pnr-%/6_final.odb build/pnr-%/6_final.def build/pnr-%/6_final.v: build/pnr-%/5_cts.odb flow/route.tcl
+build/pnr-%/6_route.odb: build/pnr-%/5_cts.odb flow/route.tcl
 	$(call pnr_stage,flow/route.tcl,6_route,CORNERS="$(TREE_CORNERS)" ROUTING_LAYER_ADJUSTMENT=$(ROUTING_LAYER_ADJUSTMENT) \
 	  SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) SLEW_MARGIN=$(SLEW_MARGIN_$*))
 	grep -E '^global route|^routed' build/pnr-$*/6_route.log
+
+build/pnr-%/6_final.odb build/pnr-%/6_final.def build/pnr-%/6_final.v: build/pnr-%/6_route.odb flow/eco.tcl
+	$(call pnr_stage,flow/eco.tcl,6_eco,CORNERS="$(TREE_CORNERS)" HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN))
+	grep -E '^eco:|^final' build/pnr-$*/6_eco.log
 
 # The layout is streamed with the platform's layer map, each cell an instance of its own
 # GDS. The top takes the partitions' abstracts and GDS as well.
@@ -201,6 +208,6 @@ check-floorplan: check-floorplan-bank
 check-floorplan-%: build/pnr-%/4_place.def scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py $*
 
-.PRECIOUS: build/pnr-%/settings.stamp build/pnr-%/1_floorplan.odb build/pnr-%/1_floorplan_pins.csv build/pnr-%/2_scan.odb build/pnr-%/3_pdn.odb build/pnr-%/4_place.odb build/pnr-%/5_cts.odb build/pnr-%/6_final.odb build/pnr-%/6_final.def build/pnr-%/6_final.v build/pnr-%/6_final.gds build/pnr-%/7_abstract.stamp
+.PRECIOUS: build/pnr-%/settings.stamp build/pnr-%/1_floorplan.odb build/pnr-%/1_floorplan_pins.csv build/pnr-%/2_scan.odb build/pnr-%/3_pdn.odb build/pnr-%/4_place.odb build/pnr-%/5_cts.odb build/pnr-%/6_route.odb build/pnr-%/6_final.odb build/pnr-%/6_final.def build/pnr-%/6_final.v build/pnr-%/6_final.gds build/pnr-%/7_abstract.stamp
 .PHONY: pnr-images check-floorplan
 -include flow/targets.mk

@@ -1,7 +1,13 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $results/3_pdn.odb
-read_sdc $::env(SDC_FILE)
+# Placement weighs and repairs timing in functional mode: scan_en is a mode signal, which
+# sign-off times in shift mode alone, at the 10 ns shift period. Timed at the functional
+# period, as the flow's own constraints leave it, it had drawn timing-repair buffers (311,
+# 44 um2, in a bank at release 1.0, runs/area-recovery.rst). The flow's constraints, with
+# scan_en free, return for design and hold repair, so that scan_en gets its buffer tree and
+# the shift paths their hold buffers.
+read_sdc $::env(FUNC_SDC_FILE)
 source $platform/setRC.tcl
 
 set block [ord::get_db_block]
@@ -231,6 +237,7 @@ foreach inst [$block getInsts] {
 global_connect
 
 # DESIGN REPAIR
+read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 repair_design
 

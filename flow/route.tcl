@@ -22,7 +22,10 @@ global_route -congestion_report_file $results/6_congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+# Setup in functional mode, hold with scan_en free (see flow/place.tcl).
+read_sdc $::env(FUNC_SDC_FILE)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+read_sdc $::env(SDC_FILE)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/6_congestion_repair.rpt
@@ -30,18 +33,7 @@ global_route -end_incremental -congestion_report_file $results/6_congestion_repa
 estimate_parasitics -global_routing
 set summary $results/6_route_summary.rpt
 file delete $summary
-proc summarize {stage} {
-  global corners summary
-  set channel [open $summary a]
-  foreach view $corners {
-    set scope [expr {[llength $corners] > 1 ? [list -corner $view] : {}}]
-    puts $channel [format "%s, %s: setup %.1f ps (TNS %.1f ps), hold %.1f ps (TNS %.1f ps)" \
-      $stage $view [sta::worst_slack -max {*}$scope] [sta::total_negative_slack -max {*}$scope] \
-      [sta::worst_slack -min {*}$scope] [sta::total_negative_slack -min {*}$scope]]
-  }
-  close $channel
-}
-summarize "global route"
+summarize $summary "global route"
 
 # ANTENNAS
 # The kit's technology LEF states no antenna rules, so both steps are expected to find
@@ -63,39 +55,13 @@ global_connect
 check_placement -verbose
 
 # OUTPUTS
-# Cells without logic stay out of the netlist.
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[string match "TAPCELL*" [$master getName]] || [string match "FILLER*" [$master getName]]
-        || [string match "DECAP*" [$master getName]]} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_db $results/6_final.odb
-write_def $results/6_final.def
-write_verilog -remove_cells $physical $results/6_final.v
-
-# REPORTS
-# The database and DEF are written first, since extraction drops the router's patches.
+# The database goes to the hold ECO, with the extraction that it judges hold by. It is
+# written first, since extraction drops the router's patches.
+write_db $results/6_route.odb
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/6_final.spef
+write_spef $results/6_route.spef
 foreach view $corners {
-  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $view] : {}}] $results/6_final.spef
+  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $view] : {}}] $results/6_route.spef
 }
-summarize "routed, extracted, flow"
-
-# The functional constraints hold scan_en low, as sign-off's first mode does.
-read_sdc $::env(FUNC_SDC_FILE)
-summarize "routed, extracted, func"
-set report $results/6_route.rpt
-file delete $report
-report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
-  -fields {fanout capacitance slew input_pin} -digits 1 >> $report
-report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 \
-  -fields {fanout capacitance slew input_pin} -digits 1 >> $report
-report_clock_skew >> $report
-report_design_area >> $summary
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary
+summarize $summary "routed, extracted"
 puts [exec cat $summary]

@@ -46,3 +46,23 @@ if {$level eq "top"} {
     read_lef $views/pnr-$partition/trex_$partition.lef
   }
 }
+
+# One line a corner of worst setup and hold slack, appended to a stage's summary. Setup is
+# taken in functional mode, hold with scan_en free, as the flow repairs them; the flow's
+# constraints stay loaded.
+proc summarize {summary stage} {
+  global corners
+  read_sdc $::env(FUNC_SDC_FILE)
+  foreach view $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -corner $view] : {}}]
+    set setup($view) [list [sta::worst_slack -max {*}$scope] [sta::total_negative_slack -max {*}$scope]]
+  }
+  read_sdc $::env(SDC_FILE)
+  set channel [open $summary a]
+  foreach view $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -corner $view] : {}}]
+    puts $channel [format "%s, %s: setup %.1f ps (TNS %.1f ps), hold %.1f ps (TNS %.1f ps)" \
+      $stage $view {*}$setup($view) [sta::worst_slack -min {*}$scope] [sta::total_negative_slack -min {*}$scope]]
+  }
+  close $channel
+}

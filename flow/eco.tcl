@@ -1,0 +1,107 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $results/6_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+
+# SETTINGS
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# HOLD ECO
+# Hold was repaired on the global routes to HOLD_MARGIN, and the detailed routes can come
+# out a few picoseconds worse (a port-input path of the engine by 4.8 ps). On the routed
+# database, with the route stage's extraction, the ends below HOLD_ECO_MARGIN get hold
+# buffers; only the nets that these touch are routed again. The extraction matched
+# sign-off's hold within 0.6 ps at release 1.0.
+foreach view $corners {
+  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $view] : {}}] $results/6_route.spef
+}
+set margin $::env(HOLD_ECO_MARGIN)
+set worst [sta::worst_slack -min]
+puts [format "eco: worst hold slack %.1f ps before the ECO, margin %s ps" $worst $margin]
+
+# Each net's pins, to find the nets that the repair changes.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set names {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend names "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+if {$worst < $margin} {
+  set before [net_pins]
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+  detailed_placement
+  set after [net_pins]
+  set rerouted 0
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr rerouted
+    }
+  }
+  puts "eco: $rerouted nets changed and are routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $results/6_eco_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -verbose 1
+  filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  global_connect
+  check_placement -verbose
+} else {
+  puts "eco: nothing to repair"
+}
+
+# OUTPUTS
+# Cells without logic stay out of the netlist. The database and DEF are written before
+# extraction, which drops the router's patches.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[string match "TAPCELL*" [$master getName]] || [string match "FILLER*" [$master getName]]
+        || [string match "DECAP*" [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_db $results/6_final.odb
+write_def $results/6_final.def
+write_verilog -remove_cells $physical $results/6_final.v
+
+# REPORTS
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/6_final.spef
+foreach view $corners {
+  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $view] : {}}] $results/6_final.spef
+}
+set summary $results/6_route_summary.rpt
+summarize $summary "final, extracted"
+
+# The report is in functional mode, with scan_en held low, as sign-off's first mode.
+read_sdc $::env(FUNC_SDC_FILE)
+set report $results/6_route.rpt
+file delete $report
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
+  -fields {fanout capacitance slew input_pin} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 \
+  -fields {fanout capacitance slew input_pin} -digits 1 >> $report
+report_clock_skew >> $report
+report_design_area >> $summary
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary
+puts [exec cat $summary]
