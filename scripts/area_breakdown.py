@@ -14,7 +14,8 @@ the cells' LEF (sizes, pin directions). Kinds:
   inv at QN       other inverters that a flop's QN drives
   inv at D        other inverters that drive only flop data pins
   tie, tie buffer tie cells, and the buffers that repair put behind ties with many loads
-  logic           the rest of the synthesized gates
+  logic           the rest of the synthesized gates, and the gates that repair built anew
+                  in their place (remap)
   port buffer     the buffer of each switching port
   timing repair   buffers that timing repair added (in placement, after the tree, after
                   global routing)
@@ -50,7 +51,7 @@ def read(path):
 FLOW_PREFIXES = {
     "hold": "hold",
     "clkbuf_": "clock tree", "clkload": "clock tree", "clkinv": "clock tree",
-    "rebuffer": "timing repair", "remap": "timing repair", "sizeup": "timing repair",
+    "rebuffer": "timing repair", "sizeup": "timing repair",
     "gate_clone": "timing repair", "split": "design repair", "load_slew": "design repair",
     "wire": "design repair", "max_length": "design repair", "input": "port buffer",
     "output": "port buffer",
@@ -166,8 +167,10 @@ def breakdown(level, def_path, netlist_path, cells):
 
     netlist_pins = {name: pins for _, name, pins in netlist}
 
-    # Units: a flop's own; a gate's from the nearest flop that it feeds, breadth first.
-    unit = {name: unit_of(name) for _, name, _ in netlist if is_flop(name) or not name.startswith("_")}
+    # Units: a flop's, latch's, clock gate's or macro's own; a gate's from the nearest of
+    # these that it feeds, breadth first through gates and buffers alike.
+    unit = {name: unit_of(name) for master, name, _ in netlist
+            if is_flop(name) or master.startswith(("DLL", "DHL", "ICG", "fakeram"))}
     frontier = [name for name in unit]
     reverse = collections.defaultdict(list)
     for master, name, pins in netlist:
@@ -195,7 +198,7 @@ def breakdown(level, def_path, netlist_path, cells):
             else None)
         if kind is None:
             cannot(f"{name} ({master}) is placed but not in {netlist_path}")
-        owner = unit.get(name, "(flow)") if kind not in FLOW_KINDS else "(flow)"
+        owner = unit.get(name, "(to outputs)") if kind not in FLOW_KINDS else "(flow)"
         rows[(owner, kind)][0] += 1
         rows[(owner, kind)][1] += cells[master][0]
     return [(level, owner, kind, count, area) for (owner, kind), (count, area) in sorted(rows.items())]
