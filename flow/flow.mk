@@ -64,13 +64,14 @@ SLEW_MARGIN_top := 0
 PLACE_DENSITY_bank := 0.60
 PLACE_DENSITY_engine := 0.70
 PLACE_DENSITY_top := 0.60
-# Timing-driven placement keeps the buffers that its own repair adds (1), or only weights
-# nets by timing (0). The engine gave up 118.6 um2 of such buffers, and its tree stage
-# met setup without them. The bank keeps them: without them its written-flag selects and
-# SRAM data inputs were placed unbuffered, repair after global routing added 35 um2 for
-# slew and 58 um2 for hold, and the routed bank missed setup by 5.5 ps
-# (runs/area-recovery.rst).
-PLACE_KEEP_REPAIR_bank := 1
+# Timing-driven placement repairs at overflows of 0.3 and 0.18 and keeps the buffers of the
+# passes at or under PLACE_KEEP_REPAIR; 0 only weights nets by timing. The engine gave up
+# 118.6 um2 of such buffers, and its tree stage met setup without them. The bank keeps the
+# pass at 0.18: without any, its written-flag selects and SRAM data inputs were placed
+# unbuffered, repair after global routing added 35 um2 for slew and 58 um2 for hold, and
+# the routed bank missed setup by 5.5 ps; the pass at 0.3 buffers wires between cells that
+# are still clumped (runs/area-recovery.rst).
+PLACE_KEEP_REPAIR_bank := 0.2
 PLACE_KEEP_REPAIR_engine := 0
 PLACE_KEEP_REPAIR_top := 1
 
