@@ -271,8 +271,8 @@ Partition ports
 
 Every partition port is driven by a register or captured by one inside the partition,
 but for the engine's ``res_data[73:64]``: that is the zero field of every record that the
-engine sends, and the engine drives it low without storing it. Widths follow the
-top-level formats.
+engine sends, and the engine drives it low, through its port buffers, without storing it.
+Widths follow the top-level formats.
 
 Engine (``trex_engine``)
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -39,10 +39,37 @@ proc net_pins {} {
   return $pins
 }
 
-if {$worst < $margin} {
+# PORT BUFFERS
+# The placement stage buffers every switching port, but buffer_ports passes over the scan
+# ports, which a repair or hold buffer then meets first. Where none does, as at the
+# engine's scan_in[1] once its hold buffer was no longer needed, the port is given a
+# buffer of its own here.
+proc unbuffered_inputs {} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq "clk" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isInputSignal] && ![string match "BUF*" [[[$iterm getInst] getMaster] getName]]} {
+        lappend ports [$bterm getName]
+        break
+      }
+    }
+  }
+  return $ports
+}
+set unbuffered [unbuffered_inputs]
+puts "eco: [llength $unbuffered] input ports meet logic with no buffer: $unbuffered"
+
+if {$worst < $margin || [llength $unbuffered] > 0} {
   set before [net_pins]
   remove_fillers
   global_route -start_incremental
+  foreach port $unbuffered {
+    insert_buffer -buffer_cell BUFx3_ASAP7_75t_R -net [get_nets -of_objects [get_ports $port]] \
+      -buffer_name port_buffer
+  }
   repair_timing -hold -hold_margin $margin -hold_missed_only
   detailed_placement
   set after [net_pins]

@@ -33,11 +33,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the functional flops after the floorplan, and placement stitches the chains"
 
-[[allow]]
-what = "constant_output"
-names = ["res_data[73]", "res_data[72]", "res_data[71]", "res_data[70]", "res_data[69]", "res_data[68]", "res_data[67]", "res_data[66]", "res_data[65]", "res_data[64]"]
-reason = "the zero field of every record (doc/interface.rst, result record [73:64]); the result queue does not store it"
-
 [[rebuilt]]
 committed = "views/trex_engine/*.lef"
 built = "$views_build/trex_engine/*.lef"
