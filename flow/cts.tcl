@@ -244,17 +244,6 @@ if {$level ne "top"} {
   puts "scan: [llength [lsort -unique $hop_buffers]] buffers stood on the old hops, $removed of them now unloaded and removed"
 }
 
-# ENGINE CLOCK DELAY
-# The top's tree balances the partitions' clock pins by the insertion that their views
-# state, on estimated wires. On the routed layouts the engine's flops came 19 ps (slow) and
-# 17 ps (fast) ahead of the banks', the top's own about 8 ps ahead (runs/area-recovery.rst,
-# "Clock"). A buffer in front of the engine's clock pin takes the engine back to the banks.
-if {$level eq "top"} {
-  set engine_clock [get_pins u_engine/clk]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $engine_clock \
-    -buffer_name engine_clock_delay -net_name engine_clock
-}
-
 # TIMING REPAIR
 # Port budgets follow the tree once it stands, so the constraints are read again. Setup is
 # repaired in functional mode, design rules and hold with scan_en free (see flow/place.tcl).

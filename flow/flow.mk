@@ -87,6 +87,13 @@ CTS_BUFFERS := x4 x6f x8 x12f
 CTS_CLUSTER_SIZE := 20
 CTS_CLUSTER_DIAMETER := 30
 CTS_ARGS ?= -max_skew 40
+# At the top the tree is built for balance alone (-no_timing). Built with an eye on the
+# data paths it had put the top's own flops 20 to 40 ps ahead of the banks', and the
+# engine's 10 to 20 ps, on any small change of the partitions (CTS-0912 read a tree skew
+# of 45.2 ps on one build and 14.9 ps on the one before); -may_skew 0 changed nothing. The
+# top meets setup with over 60 ps to spare, so no path there needs skew
+# (runs/area-recovery.rst, "Clock").
+CTS_ARGS_top ?= -max_skew 40 -no_timing
 SETUP_MARGIN := 5
 # The flow repairs hold to this margin (ps) beyond the constraints, which already hold
 # sign-off's 8 ps of hold uncertainty. It covers the gap between the flow's estimate and
@@ -125,7 +132,7 @@ build/pnr-engine/1_floorplan.odb: build/pnr-bank/1_floorplan.odb
 # changed setting redoes the level from its floorplan.
 build/pnr-%/settings.stamp: FORCE
 	@scripts/stamp $@ $(pnr_env) $(TREE_CORNERS) $(CLOCK_WIRE_LAYER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) \
-	  $(CTS_CLUSTER_DIAMETER) $(CTS_ARGS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_ECO_MARGIN) $(ROUTING_LAYER_ADJUSTMENT) \
+	  $(CTS_CLUSTER_DIAMETER) $(or $(CTS_ARGS_$*),$(CTS_ARGS)) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_ECO_MARGIN) $(ROUTING_LAYER_ADJUSTMENT) \
 	  $(SLEW_MARGIN_$*) $(TOOL_VERSIONS) --
 
 build/pnr-%/1_floorplan.odb build/pnr-%/1_floorplan_pins.csv: $$(SYNTH_NETLIST_$$*) $$(SDC_FILE_$$*) flow/setup.tcl flow/floorplan.tcl build/pnr-%/settings.stamp
@@ -146,7 +153,7 @@ build/pnr-%/4_place.odb: build/pnr-%/3_pdn.odb flow/place.tcl $$(FUNC_SDC_FILE_$
 build/pnr-%/5_cts.odb: build/pnr-%/4_place.odb flow/cts.tcl $$(FUNC_SDC_FILE_$$*)
 	$(call pnr_stage,flow/cts.tcl,5_cts,CORNERS="$(TREE_CORNERS)" CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) \
 	  CTS_BUFFERS="$(CTS_BUFFERS)" CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
-	  CTS_ARGS="$(CTS_ARGS)" SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN))
+	  CTS_ARGS="$(or $(CTS_ARGS_$*),$(CTS_ARGS))" SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN))
 	grep -E '^mode' build/pnr-$*/5_cts.log
 
 build/pnr-%/6_route.odb: build/pnr-%/5_cts.odb flow/route.tcl
