@@ -54,7 +54,7 @@ FLOW_PREFIXES = {
     "rebuffer": "timing repair", "sizeup": "timing repair",
     "gate_clone": "timing repair", "split": "design repair", "load_slew": "design repair",
     "wire": "design repair", "max_length": "design repair", "input": "port buffer",
-    "output": "port buffer",
+    "output": "port buffer", "port_buffer": "port buffer",
 }
 
 
