@@ -20,6 +20,9 @@ TOP_LAYER = {"bank": 5, "engine": 6, "top": 7}
 # lengthens the top's wires and clock tree.
 UTILIZATION_TARGET = 54.0
 
+# The open items of the bench and sign-off, where the project's rows are named targets:...
+PENDING = Path("tb/pending")
+
 
 def cannot(message):
     print(f"targets: FAIL {message}")
@@ -214,8 +217,28 @@ def main():
     designs = {level: parse_def(path) for level, path in defs.items()}
     misses = []
 
-    def expect(condition, key, message):
-        if not condition:
+    # OPEN ITEMS
+    # A miss that tb/pending lists as targets:CHECK:LEVEL (or targets:CHECK) is printed as
+    # open and does not fail the check; a row whose target is met fails it, so that the list
+    # holds only what is still open.
+    pending = set()
+    if PENDING.exists():
+        for line in read(PENDING).splitlines():
+            key = line.split(maxsplit=1)[0] if line.strip() else ""
+            if key.startswith("targets:"):
+                pending.add(key)
+    opens = []
+    seen = set()
+
+    def expect(condition, key, message, level=None):
+        name = f"targets:{key}:{level}" if level else f"targets:{key}"
+        seen.add(name)
+        if condition:
+            return
+        if name in pending:
+            opens.append(name)
+            print(f"targets: OPEN {key} {message} (tb/pending, {name})")
+        else:
             misses.append(f"{key} {message}")
             print(f"targets: MISS {key} {message}")
 
@@ -231,7 +254,7 @@ def main():
         if level != "top":
             why = "the outline is larger than its logic needs" if share < low else "the cells are over the specification's utilization"
             expect(low <= share <= high, "utilization",
-                   f"{level} routed at {share:.1f}% against the band of {low:g} to {high:g}%: {why}")
+                   f"{level} routed at {share:.1f}% against the band of {low:g} to {high:g}%: {why}", level)
 
     # CHANNELS
     boxes = partition_boxes(designs["top"], macros)
@@ -272,9 +295,16 @@ def main():
         expect(not over, "layers",
                f"{level} uses {', '.join(f'{layer} ({counts[layer]})' for layer in over)} above M{top_layer[level]}")
 
+    for name in sorted(pending - set(opens)):
+        where = "is met" if name in seen else "names no target of this check"
+        misses.append(f"{name} {where}")
+        print(f"targets: MISS tb/pending row {name} {where}; remove it")
     if misses:
         print(f"targets: FAIL {len(misses)} over a limit")
         sys.exit(1)
+    if opens:
+        print(f"targets: OPEN {len(opens)} listed in tb/pending, the rest pass")
+        return
     print("targets: PASS")
 
 
