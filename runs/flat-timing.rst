@@ -3,16 +3,16 @@ Flat timing, clock and layout targets
 
 We timed the routed design flat, with every level's own extracted parasitics, and
 checked the layout targets of the plan against the routed DEFs. The layouts are those of
-flow ``b23cf26`` (RTL ``2c000dc``), as exported by their sign-off runs of the same
-layouts, which all gave SIGNOFF PASS. Timing, the clock, channels, utilization, SLVT
-share and layers pass.
+release 1.1 (flow ``d1eeef9``, RTL ``f2a0078``), as exported by their sign-off runs of the
+same layouts (``runs/signoff.rst``). Timing, the clock, channels, SLVT share and layers
+pass; the bank's utilization of 54.2% is open in ``tb/pending``.
 
 Runs
 ----
 
 ``make flat-timing clock-report check-targets`` ran on 4 threads, one ``sta`` session a
 mode and corner. A session links the four banks and the engine into the top and reads
-five partition SPEFs and the top's own. The three targets took 5 min 12 s together.
+five partition SPEFs and the top's own.
 
 Timing
 ------
@@ -20,79 +20,70 @@ Timing
 No driver with a load is left without parasitics (``unannotated 0`` in every session).
 The worst paths of each mode, from ``build/flat/timing.txt``::
 
-    func   slow    setup   35.91   u_bank0/u_gate.area_6[2] -> u_bank0/u_gate.bound_part_7[0][22]
-    func   slow    hold    24.76   u_engine/u_x_plane.u_predict.c01_low_2[3] -> u_engine/track_number[9][5] (SI)
-    func   fast    hold     8.58   u_bank2/gen_layer[1].u_fill.gen_entry[8].stored_y[13] -> gen_entry[9].stored_y[13] (SI)
-    shift  slow    setup 5549.43   trk_in_valid -> u_track_input.trk_in_ready
-    shift  slow    hold    31.35   u_engine/u_gain_path.u_reciprocal.divisor3[6][0] -> remainder[6][0] (SI)
-    shift  fast    hold    10.48   u_engine/u_gain_path.u_reciprocal.divisor3[6][0] -> remainder[6][0] (SI)
+    func   slow    setup   20.15   u_engine/u_y_plane.c01_line[7][2] -> u_gain_path.u_covariance.c01_low_1[11]
+    func   slow    hold    22.59   u_engine/u_x_plane.u_update.residual_19[16] -> u_y_plane.c00_line[5][12]
+    func   fast    hold     1.57   u_engine/u_x_plane.u_update.c01[11] -> u_engine/u_context.u_macro
+    shift  slow    setup 5556.18   u_result_path.slot_select -> res_out_data[77]
+    shift  slow    hold    28.17   rst_n -> rst_stage1
+    shift  fast    hold     3.85   u_engine/u_schedule.context_enable -> u_engine/u_context.u_macro
 
 What limits them:
 
-- Functional setup binds in the banks' chi-square stage that forms the bound
-  ``CUT * S_x * S_y / 256`` from the partial products (stage 7 of the gate pipeline),
-  the same path in all four copies, within 2.6 ps of each other. It equals the bank's
-  own sign-off figure (+35.9 ps), so the top adds nothing to it.
-- Hold binds on scan hops, where a flop's output feeds the next flop's scan input with
-  no logic between. At the fast corner the tightest are the hops between neighbouring
-  entries of a bank's layer queue (+8.6 ps) and of the engine's result queue (+9.0 ps).
-  The layout flow repairs hold with a 10 ps margin on its own extraction; sign-off's
-  extraction and 5% OCV leave 8.6 ps of it.
-- In shift mode the 10 ns period leaves 5.5 ns of setup. The worst path is the input
-  budget of ``trk_in_valid``.
+- Functional setup binds in the engine, from the covariance delay line into the gain
+  path's covariance products, +20.1 ps as in the engine's own sign-off: the top adds
+  nothing to it. The engine's setup repair now works on its functional constraints after
+  placement, and its placement keeps none of the placer's own buffers
+  (``runs/area-recovery.rst``).
+- Hold binds at the engine's context SRAM, whose inputs need 50 ps of hold, at +1.6 ps
+  (+3.8 ps in shift mode); inside a bank the tightest hold is +2.4 ps. The layout flow
+  repairs hold to 4 ps on its estimates and then, by ECO, to 2 ps on its extraction, and
+  no longer pads ends that meet that; release 1.0 kept +8.6 ps here.
+- In shift mode the 10 ns period leaves 5.6 ns of setup.
 
 ========================== ============== ============ ============
 worst slack (ps)           level runs     flat         limit
 ========================== ============== ============ ============
-setup, func, slow          35.9 (bank)    35.9         0
-hold, func, slow           24.7 (engine)  24.8         0
-hold, func, fast           8.6 (bank)     8.6          0
-setup, shift, slow                        5549.4       0
-hold, shift, slow                         31.4         0
-hold, shift, fast                         10.5         0
+setup, func, slow          20.1 (engine)  20.2         0
+hold, func, slow                          22.6         0
+hold, func, fast           1.6 (engine)   1.6          0
+setup, shift, slow                        5556.2       0
+hold, shift, slow                         28.2         0
+hold, shift, fast                         3.9          0
 ========================== ============== ============ ============
 
 Clock
 -----
 
-Every one of the 28,447 flop and SRAM clock pins is reached. The figures are late
+Every one of the 28,197 flop and SRAM clock pins is reached. The figures are late
 arrivals of the rising edge, which carry the SDC's 5% derate (``build/flat/clock.txt``):
 
 =========== ============= ============ ============ =========== ===========
 corner      earliest      latest       skew         from early  limit
 =========== ============= ============ ============ =========== ===========
-slow        361.9 ps      413.3 ps     51.3 ps      103.3 ps    595, 100 ps
-typical     271.0 ps      318.8 ps     47.8 ps      83.2 ps     595, 100 ps
-fast        218.8 ps      265.6 ps     46.9 ps      73.9 ps     595, 100 ps
+slow        407.7 ps      433.9 ps     26.2 ps      82.8 ps     595, 100 ps
+typical     307.2 ps      331.8 ps     24.6 ps      65.3 ps     595, 100 ps
+fast        245.2 ps      273.0 ps     27.7 ps      56.8 ps     595, 100 ps
 =========== ============= ============ ============ =========== ===========
 
-The latest sink is an SRAM of ``u_bank1`` and the earliest a flop of the top's event
-counters. The banks' trees spread by 24.8 ps at the slow corner, the engine's by 14.5 ps
-and the top's by 13.5 ps. The top's flops and the engine's (362 to 377 ps) are clocked
-about 25 ps ahead of the banks' (387 to 413 ps).
+At the slow corner the top's flops lie at 414.9 to 427.3 ps, a bank's at 408.9 to 433.3
+ps and the engine's at 407.7 to 426.2 ps: the top's tree, built now for balance alone,
+brings every level within a few picoseconds of the others (release 1.0: 51.3 ps of skew,
+with the top's and the engine's flops about 25 ps ahead of the banks';
+``runs/area-recovery.rst``, section "Clock"). The "from early" column subtracts the
+earliest early arrival instead, so it holds the whole tree's derate, which the common path
+takes back on any one path; at 82.8 ps it is now under 100 ps too.
 
-The skew is 51.3 ps against the specification's 100 ps. On flow ``3529911`` it was
-36.8 ps, with the latest sink at 412.4 ps and so the earliest at 375.6 ps; now the top's
-and the engine's earliest flops are at 362 ps while the banks' latest sinks stayed at
-413 ps. We have not traced which part of the rebuilt engine's tree or of the top's
-balance moved them. The "from early" column
-subtracts the earliest early arrival instead, so it holds the whole tree's derate,
-which the common path takes back on any one path. At the slow corner it reads 103.3 ps,
-over 100 ps. We judge skew on late arrivals, as ``doc/floorplan.rst`` defines it, and
-list the derated figure as a weakness in the README.
-
-The four banks' mean flop arrivals lie within 0.5 ps of each other, ``u_bank0`` and
-``u_bank2`` earliest and ``u_bank1`` latest. Hold at the crossbar stations, from the
-request station into each bank and from each bank into its response station, against
-the earliest and the latest bank:
+The four banks' mean flop arrivals lie within 0.7 ps of each other. Hold at the crossbar
+stations, from the request station into each bank and from each bank into its response
+station, against the earliest and the latest bank:
 
 =========== ========== ============ ============= ==============
 corner      bank                    request hold  response hold
 =========== ========== ============ ============= ==============
-slow        u_bank0    earliest     218.0 ps      109.1 ps
-slow        u_bank1    latest       243.9 ps      105.3 ps
-fast        u_bank0    earliest     80.5 ps       59.2 ps
-fast        u_bank1    latest       95.6 ps       53.7 ps
+slow        u_bank2    earliest     176.4 ps      79.5 ps
+slow        u_bank1    latest       240.0 ps      81.8 ps
+fast        u_bank2    earliest     69.8 ps       41.4 ps
+fast        u_bank1    latest       98.7 ps       42.1 ps
 =========== ========== ============ ============= ==============
 
 Targets
@@ -100,22 +91,22 @@ Targets
 
 ::
 
-    bank       3540.4 um2 over    6367.1 um2   55.6%
-    engine     5751.4 um2 over   10131.2 um2   56.8%
-    top        2539.4 um2 over   14457.1 um2   17.6%
+    bank       3447.8 um2 over    6367.1 um2   54.2%   open (tb/pending)
+    engine     5466.2 um2 over   10131.2 um2   54.0%
+    top        2526.6 um2 over   14457.1 um2   17.5%
 
 =========================== ============ ============ ============ ============
 figure                      bank         engine       top          limit
 =========================== ============ ============ ============ ============
-utilization                 55.6%        56.8%        17.6%        50 to 60%
+utilization                 54.2%        54.0%        17.5%        50 to 54%
 SLVT share of cells         0.0%         0.0%         0.0%         25%
 highest layer               M5           M6           M7           M5, M6, M7
 =========================== ============ ============ ============ ============
 
 All six channels between partitions are 11.880 um, against at most 11.88 um. The top's
 utilization is reported but not judged, because its area is the channels and strips
-around the partitions. The engine rose from 54.7% to 56.8% in its frozen outline with
-the 1,133 cells of the new status fields.
+around the partitions. The utilization band now ends at the specification's 54%; it
+ran to 60% at release 1.0, when the partitions stood at 55.6% and 56.8%.
 
 Failures on purpose
 -------------------

@@ -54,3 +54,31 @@ bank-signoff-inside,b23cf26,a31b65e,bank,signoff failed: design (bench/inside),3
 engine-signoff-record,b23cf26,2c000dc,engine,signoff failed: record (5 figures moved),44.6,0.0,9.0,0,0,5702,runs/signoff.rst
 top-signoff-runs,b23cf26,2c000dc,top,signoff failed: design (13 bench runs) and levels,79.3,0.0,12.1,0,0,2422,runs/signoff.rst
 release-6be0ad8,b23cf26,2c000dc,all,make signoff on a clean checkout,35.9,0.0,8.6,0,0,,runs/release.rst
+area-t1-bank,127e30b,f2a0078,bank,route,-5.5,-8.8,6.7,0,0,3586.2,runs/area-recovery.rst
+area-t1-engine,127e30b,f2a0078,engine,route,30.7,0.0,7.4,0,0,5585.0,runs/area-recovery.rst
+area-t2-bank,db01883,f2a0078,bank,route,40.2,0.0,7.2,0,0,3508.3,runs/area-recovery.rst
+area-t2-engine,db01883,f2a0078,engine,route,28.1,0.0,8.8,0,0,5529.9,runs/area-recovery.rst
+area-t2a-bank-power-recovery,db01883,f2a0078,bank,route,39.7,0.0,11.2,0,0,3508.3,runs/area-recovery.rst
+area-t2a-engine-power-recovery,db01883,f2a0078,engine,route,28.2,0.0,8.8,0,0,5529.9,runs/area-recovery.rst
+area-t3-bank,caafee5,f2a0078,bank,route,42.8,0.0,5.6,0,0,3487.7,runs/area-recovery.rst
+area-t3-engine,caafee5,f2a0078,engine,route,27.6,0.0,-0.3,0,0,5496.3,runs/area-recovery.rst
+area-t4-bank-no-placement-repair,caafee5,f2a0078,bank,route,30.5,0.0,2.3,0,0,3509.1,runs/area-recovery.rst
+area-t5-scan-en-input-delay,caafee5,f2a0078,bank,route failed: hold -4924.7 ps from a negative scan_en input delay,,,,,,,runs/area-recovery.rst
+area-t6-bank,ee12813,f2a0078,bank,route,22.4,0.0,3.6,0,0,3454.1,runs/area-recovery.rst
+area-t6-engine,ee12813,f2a0078,engine,route,13.1,0.0,2.7,0,0,5466.1,runs/area-recovery.rst
+area-t7-bank-no-dc-gates,ee12813,f2a0078,bank,route,27.6,0.0,3.7,0,0,3473.1,runs/area-recovery.rst
+area-t8-bank-hold-margin-2,ee12813,f2a0078,bank,route,-225.0,-1229.2,3.3,0,0,3448.2,runs/area-recovery.rst
+area-t8-engine-hold-margin-2,ee12813,f2a0078,engine,route,9.6,0.0,1.9,0,0,5465.2,runs/area-recovery.rst
+area-t9-bank-flag-pairs,ee12813,f2a0078,bank,route,-90.6,-190.3,5.8,0,0,3471.4,runs/area-recovery.rst
+area-t10-bank-second-pass,db2ebef,f2a0078,bank,route,25.8,0.0,4.8,0,0,3447.8,runs/area-recovery.rst
+area-t11-bank-density-65,db2ebef,f2a0078,bank,route,-83.1,-133.2,4.9,0,0,3491.1,runs/area-recovery.rst
+engine-signoff-first-rel11,db2ebef,f2a0078,engine,signoff failed: structure (allow matches nothing) and electrical (scan_in[1] unbuffered),20.1,0.0,1.6,0,0,5416.5,runs/signoff.rst
+top-signoff-pending-key,aed35ca,f2a0078,top,signoff error: tb/pending key names no check,,,,,,,runs/signoff.rst
+bank-route-rel11,d1eeef9,f2a0078,bank,route,25.8,0.0,4.8,0,0,3447.8,runs/area-recovery.rst
+engine-route-rel11,d1eeef9,f2a0078,engine,route,13.1,0.0,2.7,0,0,5466.2,runs/area-recovery.rst
+top-route-rel11,d1eeef9,f2a0078,top,route,98.4,0.0,5.8,0,0,,runs/area-recovery.rst
+bank-signoff-rel11,d1eeef9,f2a0078,bank,signoff,34.2,0.0,2.4,0,0,3399.6,runs/signoff.rst
+engine-signoff-rel11,d1eeef9,f2a0078,engine,signoff,20.1,0.0,1.6,0,0,5416.6,runs/signoff.rst
+top-signoff-rel11,d1eeef9,f2a0078,top,signoff failed: faults (check-targets failed on the open utilization),118.8,0.0,4.2,0,0,2411.5,runs/signoff.rst
+top-signoff-faults-rel11,1b514ef,f2a0078,top,signoff --only faults: 7 of 7 passed,,,,,,,runs/signoff.rst
+flat-rel11,d1eeef9,f2a0078,flat,flat timing,20.2,0.0,1.6,,,,runs/flat-timing.rst
