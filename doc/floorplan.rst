@@ -22,9 +22,11 @@ scan         ``scan.tcl``          every flop swapped for its scan twin
 power        ``pdn.tcl``           power grid of the level
 place        ``place.tcl``         timing-driven global placement, port buffers, scan chains,
                                    repair, detailed placement, reports
-clock tree   ``cts.tcl``           clock tree, constraints read again, setup and hold repair
-route        ``route.tcl``         global route, repair, detailed route, fill, final database,
-                                   DEF and netlist
+clock tree   ``cts.tcl``           clock tree, chains stitched again by clock leaf
+                                   (partitions), constraints read again, setup and hold repair
+route        ``route.tcl``         global route, repair, detailed route, fill, extraction
+eco          ``eco.tcl``           hold ECO on the extraction, buffers for unbuffered input
+                                   ports, final database, DEF, netlist and extraction
 GDS          ``gds.py``            ``6_final.gds``, streamed by KLayout
 abstract     ``abstract.tcl``      a partition's LEF abstract and one timing view a corner,
                                    from the routed layout
@@ -227,9 +229,16 @@ Each level builds its own tree from its ``clk`` pin, of LVT buffers (``BUFx4``,
 ``BUFx6f``, ``BUFx8``, ``BUFx12f``, the last at the root) on M4 and up, with the trunk
 under a non-default rule. Clock wires are estimated at M5's resistance, since the
 platform's 51 ohm/um is about 2.5 times what the tree sees once routed. The tree
-builder's skew bound is 40 ps. Once the tree stands the constraints are read again, so
-that the port budgets count from the mean clock arrival, and repair then works on the
-slow and the fast corner together.
+builder's skew bound is 40 ps. At the top the tree is built for balance alone
+(``-no_timing``): built with an eye on the data paths, it had spent skew that put the top's
+own flops up to 40 ps ahead of the banks', and moved with any small change of the
+partitions (``runs/area-recovery.rst``, section "Clock"). Once the tree stands the
+constraints are read again, so that the port budgets count from the mean clock arrival,
+and repair then works on the slow and the fast corner together.
+
+In the partitions the tree stage also stitches the scan chains again, now that each
+flop's clock net is known: the flops of one leaf follow each other, so that most hops
+share a clock net and need no hold buffer.
 
 The SRAMs are ordinary sinks of their partition's tree. Fed by a branch of their own
 from the tree's nets, they came out late at the fast corner and missed hold
@@ -336,11 +345,17 @@ RTL checks.
 Placement
 ---------
 
-Global placement is timing-driven at a target density of 0.70 in the partitions and 0.60
-at the top. ``repair_design`` and detailed placement follow the chains. Repair works on
-the flow's constraints, which leave ``scan_en`` free so that the shift paths and the
-``scan_en`` tree are repaired; the report then reads the functional constraints too, with
-``scan_en`` held low, as sign-off times them.
+Global placement is timing-driven at a target density of 0.70 in the engine and 0.60 in
+the bank and at the top, in functional mode, with ``scan_en`` held low: sign-off times
+``scan_en`` only in shift mode, at the 10 ns shift period, and timed at the functional
+period it had drawn timing-repair buffers. The engine keeps none of the buffers that the
+placer's own repair adds, the bank those of its second pass (at an overflow of 0.18), the
+top all (``PLACE_KEEP_REPAIR``). ``repair_design`` and detailed placement follow the
+chains. Design and hold repair work on the flow's constraints, which leave ``scan_en``
+free so that the shift paths and the ``scan_en`` tree are repaired, and setup repair on
+the functional constraints, as sign-off times them. Hold is repaired to 4 ps beyond the
+constraints before routing, and only where an end misses that (no padding of ends that
+meet it); the ECO stage repairs what the extracted routes leave under 2 ps.
 
 The floorplan check
 -------------------

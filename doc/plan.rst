@@ -273,6 +273,10 @@ engine      4,529 um2   7,974   1.04    5,315 um2  72.144 x       54.7%
                                                    162.000 um
 =========== =========== ======= ======= ========== ============== ================
 
+The last column is what the partitions routed at when the outlines were frozen. In the
+same outlines they route at 54.2% (bank) and 54.0% (engine) after the area recovery
+(section "Planned and measured size").
+
 The growth of 1.04 is what the first routed partitions showed. The bank is 1.05 times as
 tall as it is wide, so that the engine's column, which takes the die's height, stays
 short. The bank is placed at a lower density (0.60) than the engine, because its
@@ -288,38 +292,44 @@ because the engine came out at 28,288 cells rather than 24,000.
 Planned and measured size
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The mission's estimates came before any RTL. We now plan each level at the count that
-synthesis gives for the RTL as it stands (commit ``2c000dc``, with the step and gate times
-of the status record), since that RTL is complete and holds no cell that the function does not
-need. The outlines stay as frozen: they were sized from the same kind of count.
+The mission's estimates came before any RTL. We plan each level at the count that
+synthesis gives for the RTL as it stands (commit ``f2a0078``, after the area recovery of
+``runs/area-recovery.rst``), since that RTL is complete and holds no cell that the
+function does not need. The outlines stay as frozen: they were sized from the same kind
+of count.
 
-=========== ================= ============= =================
-level       mission estimate  planned now   synthesized
-=========== ================= ============= =================
-top         11,000            11,400        11,410
-engine      24,000            29,400        29,421
-bank        20,000 each       18,500 each   18,510 each
-all levels  115,000           114,800       114,871
-=========== ================= ============= =================
+=========== ================= ============= ================= ===================
+level       mission estimate  planned now   synthesized       release 1.0
+=========== ================= ============= ================= ===================
+top         11,000            11,400        11,410            11,410
+engine      24,000            29,100        29,107            29,421
+bank        20,000 each       18,500 each   18,510 each       18,510 each
+all levels  115,000           114,600       114,557           114,871
+=========== ================= ============= ================= ===================
 
-The bank and the top came in at or under their estimates. The engine is 5,421 cells
-(23%) over its estimate, and three parts of it account for more than that:
+The bank and the top came in at or under their estimates. The engine is 5,107 cells
+(21%) over its estimate, and three parts of it account for more than that:
 
-- 6,833 of its cells are inverters, most of them beside one of its 8,225 flops. The
+- 6,865 of its cells are inverters, most of them beside one of its 7,975 flops. The
   flops that have a scan twin in the library have only an inverted output (``QN``), and
   synthesis keeps each register's polarity, so a register read in true form needs an
-  inverter.
-- The result queue holds 16 records of 96 bits (1,649 registers with its pointers),
-  because the engine may have 12 tracks finishing and late and status records queued
-  while ``res_out_ready`` is low.
+  inverter; with the polarity left free, synthesis gave the same netlist.
+- The result queue holds 16 records of 86 bits (1,489 registers with its output register
+  and pointers; the records' zero field is not stored), because the engine may have 12
+  tracks finishing and late and status records queued while ``res_out_ready`` is low.
 - The configuration is kept three times (1,756 registers): the register set that
   packets write and one copy for each event in flight, so that a write never changes a
   step that has started.
 
-The step and gate times of the status record added 1,133 cells to the engine (29,421
-against 28,288 at RTL freeze): four entries of open edge, first and last issue, largest
-gap and gate pulse time, the issue stamp of each step carried to the context write, and
-the subtractions that turn stored edges into times.
+The step and gate times of the status record added 1,133 cells to the engine at
+release 1.0 (29,421 against 28,288 at RTL freeze). The area recovery took 314 of them
+back: the issue stamp of a step is now taken from the count at the write-back in place of
+a ten-stage line, the gate time is formed once, on the entry that the pulse selects, and
+the result queue no longer stores the zero field.
+
+At the routed partitions the plan is the specification's 54% utilization. The engine
+routes at 54.0% and the bank at 54.2% (``make check-targets`` on the layouts of
+``runs/area-recovery.rst``); the bank's miss is open in ``tb/pending``.
 
 Clock
 ~~~~~

@@ -6,43 +6,47 @@ each layer predicts the track, gates the hits of its predicted bin by chi-square
 updates it with the nearest compatible hit, in 16-bit fixed point, one event every 432
 cycles. It is built in ASAP7 at 961.92 MHz as a top (`trex`) with a crossbar, one
 engine partition (`trex_engine`, one 64x256 SRAM) and four copies of a bank partition
-(`trex_bank`, four 256x128 SRAMs each): 114,832 cells over both levels (buffers and
-ties aside, by sign-off's count), 28,430 scan flops and 17 SRAMs on a die of
+(`trex_bank`, four 256x128 SRAMs each): 114,518 cells over both levels (buffers and
+ties aside, by sign-off's count), 28,180 scan flops and 17 SRAMs on a die of
 310.4 x 238.7 um.
 
-<img src="runs/route-top.png" width="480" alt="Routed top level">
+<img src="runs/release-1.1-top.png" width="480" alt="Routed top level, release 1.1">
 
-**Status: signed off, release 1.0** (tag `v1.0`). Every level is routed to GDS,
-`signoff run` gives SIGNOFF PASS for `trex_bank`, `trex_engine` and `trex`, also with
-`--release`, and the project's own checks pass: flat timing, the clock report, the
-layout targets, the scan shift simulation, the four-state reset check and the gate
-access test. The figures come from `make signoff` and `make handoff` on a clean checkout
-of commit `6be0ad8` (RTL `2c000dc`), 44 minutes end to end (`runs/release.rst`). That
-run rebuilt the layouts of flow `b23cf26` exactly, so the records of that flow
-(`runs/runs.csv`, `runs/signoff.csv`, `runs/signoff.rst`, `runs/flat-timing.rst`) hold
-the same figures.
+**Status: release 1.1, signed off, with one item open.** Every level is routed to GDS and
+`signoff run` gives SIGNOFF PASS for `trex_bank`, `trex_engine` and `trex`. The
+project's own checks pass: flat timing, the clock report, the scan shift simulation, the
+four-state reset check and the gate access test. The layout targets pass but for one
+open item, the bank's utilization of 54.2% against the specification's 54%, which stands
+in `tb/pending`.
 
-| target | specification | measured | run |
+Release 1.1 is the area recovery of `runs/area-recovery.rst`: the engine went from 56.8%
+to 54.0% and the bank from 55.6% to 54.2% in their frozen outlines, with the function,
+clock and targets unchanged, and the clock tree of the top now balanced. Its figures
+come from the sign-off runs recorded in `runs/signoff.rst` (RTL `f2a0078`). The release
+run on a clean checkout is in `runs/release.rst`, beside that of release 1.0 (commit
+`6be0ad8`, RTL `2c000dc`).
+
+| target | specification | measured (release 1.1) | run |
 |---|---|---|---|
 | clock | 961.92 MHz (1039.58 ps) | met at every level | sign-off of each level |
-| setup, SS 0.63 V 100 C, 5% OCV, 31 ps | slack at least 0 | bank +35.9, engine +44.6, top +79.3 ps; flat +35.9 ps | sign-off; `make flat-timing` |
-| hold, SS and FF, 8 ps | slack at least 0 | bank +8.6, engine +9.0, top +12.1 ps; flat +8.6 ps (FF) | sign-off; `make flat-timing` |
+| setup, SS 0.63 V 100 C, 5% OCV, 31 ps | slack at least 0 | bank +34.2, engine +20.1, top +118.8 ps; flat +20.2 ps | sign-off; `make flat-timing` |
+| hold, SS and FF, 8 ps | slack at least 0 | bank +2.4, engine +1.6, top +4.2 ps; flat +1.6 ps (FF) | sign-off; `make flat-timing` |
 | step cadence | a step every 2 cycles | 2.000 cycles a step | bench `test=workload` |
 | step gap of a track | at most 32 cycles | 24 cycles, the largest gap between two steps | bench `test=workload` |
 | tracks an event | 24 | 24 (least over 8 events) | bench `test=workload` |
 | gate access | 14 cycles, equal at every bank | 14 at each of the four banks | `make access` |
 | fill close | gate pulse by `H(N+1) + 36`, first issue by `+ 44` | +36 and +39 with every link queue full at the close | bench `test=linkfull` |
-| insertion delay | at most 595 ps to any flop or SRAM | 413.3 ps at SS (a bank SRAM), 265.6 ps at FF | `make clock-report` |
-| skew over both levels | at most 100 ps | 51.3 ps at SS between late arrivals | `make clock-report` |
-| hold at the crossbar stations | against the earliest and latest bank | at least +80.5 ps (request) and +53.7 ps (response) at FF | `make clock-report` |
-| partition utilization | 54% | bank 55.6%, engine 56.8% | `make check-targets` |
+| insertion delay | at most 595 ps to any flop or SRAM | 433.9 ps at SS (a bank flop), 273.0 ps at FF | `make clock-report` |
+| skew over both levels | at most 100 ps | 26.2 ps at SS between late arrivals; 82.8 ps from the earliest derated arrival | `make clock-report` |
+| hold at the crossbar stations | against the earliest and latest bank | at least +69.8 ps (request) and +40.1 ps (response) at FF | `make clock-report` |
+| partition utilization | 54% | engine 54.0%; bank 54.2%, open | `make check-targets` |
 | channels | at most 12 um | 11.88 um | `make check-targets` |
 | die | at most 74,085 um2 (outline at RTL freeze) | 310.392 x 238.680 um, 74,084 um2 | sign-off goals |
 | layers | banks M1-M5, engine M1-M6, top to M7 | as specified | `make check-targets`, sign-off routing |
-| static IR drop | 2.5% a rail: 1.0% in each partition, 1.5% at the top | bank 0.41%, engine 0.21%, top 0.71% fed at the chip's M8 landing points | sign-off ir |
+| static IR drop | 2.5% a rail: 1.0% in each partition, 1.5% at the top | bank 0.41%, engine 0.19%, top 0.70% fed at the chip's M8 landing points | sign-off ir |
 | SLVT share | at most 25% of cells | 0% (RVT and LVT only) | `make check-targets` |
-| power | | bank 22.1 mW, engine 14.3 mW, 109.7 mW for the whole subsystem at TT | sign-off power, bench workload |
-| cells | bank 20,000, engine 24,000, top 11,000 | bank 18,506, engine 29,420, top 11,405 (synthesized) | sign-off size |
+| power | no level above release 1.0 | bank 22.0 mW (22.1), engine 14.2 mW (14.3), 109.4 mW for the whole subsystem (109.7) at TT | sign-off power, bench workload |
+| cells | bank 20,000, engine 24,000, top 11,000 | bank 18,506, engine 29,106, top 11,405 (synthesized) | sign-off size |
 
 Figures through the SRAMs rest on their typical-only timing views with a doubled derate,
 so they are estimates.
@@ -53,17 +57,17 @@ Closed:
 
 - the RTL of every level at full size, its reference model and the self-checking
   testbench: all twelve bench runs pass on the RTL and on the synthesized and final
-  netlists, coverage is 98% of lines and 95.5% of branches, and the mutant bars pass at
-  every level;
-- the second review's cases 4 to 6 (`doc/design_review.rst`, rows S4 to S6): results and
-  status records carry the event number, the status record carries each event's first
-  and last issue, largest step gap and gate pulse time, and each case has a bench run
-  and a planted fault that the bench catches;
+  netlists, and the mutant bars pass at every level;
+- the reviews' cases (`doc/design_review.rst`), each with a bench run and a planted fault
+  that the bench catches;
 - the gate access test, the unit tests of the top, bank and engine, the four-state reset
   check and the scan shift simulation of every level's final netlist;
-- synthesis, floorplan, power grid, scan, placement, clock tree, routing and GDS at every
-  level, with the outlines kept as frozen; equivalence of every final netlist with its
-  synthesized netlist and the RTL;
+- synthesis, floorplan, power grid, scan, placement, clock tree, routing, the hold ECO
+  and GDS at every level, with the outlines kept as frozen; equivalence of every final
+  netlist with its synthesized netlist and the RTL;
+- the area recovery (`runs/area-recovery.rst`): the area table by kind and unit
+  (`make area-table`), the cuts it called for and the trials, and the top's clock tree
+  traced and balanced;
 - flat timing, insertion, skew, station hold, utilization, channels, layers and SLVT
   share by the project's scripts, each with a planted fault in the top's sign-off
   configuration;
@@ -73,14 +77,16 @@ Closed:
 
 Open:
 
-- the engine has 29,420 cells against the estimate of 24,000; `doc/plan.rst` (section
+- the bank routes at 54.2% (3,447.8 um2 of cells), 9.6 um2 over the specification's
+  54%, in `tb/pending`; `runs/area-recovery.rst` gives the attempts and what limits it;
+- hold closes with little to spare: +1.6 ps in the engine (into its context SRAM), +2.4
+  ps in the bank and +4.2 ps at the top, against +8.6 ps at release 1.0, since the flow
+  now repairs hold to a 2 ps margin on its extraction instead of padding it;
+- the engine has 29,106 cells against the estimate of 24,000; `doc/plan.rst` (section
   "Planned and measured size") gives the reasons. No function was cut and nothing was
   padded;
-- measured from the earliest derated early arrival to the latest late one, the clock
-  spread is 103.3 ps at SS, over 100 ps; the specification's skew is taken on late
-  arrivals (51.3 ps, `runs/flat-timing.rst`);
-- equivalence with the RTL rests on 20,000 random cycles for 489 of 13,349 points in the
-  bank and 670 of 25,114 in the engine;
+- equivalence with the RTL rests on 20,000 random cycles for 485 of 13,349 points in the
+  bank and 668 of 24,364 in the engine;
 - survivors of the mutant draws that no port-level test can reach, and the behaviour
   where the specification was silent, are written down in `doc/verification.rst` and
   `doc/interface.rst`;
@@ -100,6 +106,7 @@ Open:
 | `make handoff` | after `make signoff`: gathers GDS, LEF, Liberty at three corners, netlists, SPEF at three corners, SDC for both modes, pin orders and port budgets of every level under `build/handoff` |
 | `make views` | rebuilds the text views from the layouts and copies them into `views/` |
 | `make margins` | the SRAM derate margin and the clock margins that integration asks about |
+| `make area-table` | each routed partition's cell area by kind of cell and by unit |
 
 Sign-off is the installed `signoff` command, configured in `signoff/`; the limits in
 `signoff/*.limits.toml` are the specification's and are never edited. Synthesis, the
