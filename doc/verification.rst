@@ -404,7 +404,8 @@ catches eight of them:
        track
      - ``reset``, the one-cycle reset during the last steps of event 11
 
-Six survivors are left, four in the bank and two in the engine:
+Eight survivors are left, four in the bank, two in the engine and two at the top (the
+top's appeared at release 1.1, when the engine's RTL changed and moved the top's draw):
 
 - ``trex_bank_events.sv``, ``late_count`` written at address 0 for parity 1 (all), and
   ``slot_late`` moved at the wrong address (all) or taken from ``late_count`` (control)
@@ -430,21 +431,27 @@ Six survivors are left, four in the bank and two in the engine:
 - ``trex_engine_schedule.sv:46``, bit 7 of the cycle count's reset value (control). All
   stamps move by 64, which only the count's phase against the ports could show, and the
   interface does not state that phase (see the choices above).
+- ``trex_event_gate.sv:48``, ``window_open`` inverted or stuck at 1 in the clear of the
+  fill-done masks (control, two mutants). Either way the mask of the event whose number
+  the open window carries is cleared in the cycles after the window opens too. A bank
+  reports an event done only after that event's window has closed, when the window
+  number is already the next one, so the mask that a report sets is never the one being
+  cleared. Only a source that repeats a window's number could show it, which the
+  interface leaves undetected (section "Event windows and the schedule").
 
 Last run
 --------
 
-The RTL has not changed since commit ``2c000dc``, and the bench and its cases not since
-``0649195``. We ran the quick checks below on commit ``7bf1151``, with their outputs in a
-scratch folder (``VERIF_DIR`` for the bench and the access test, ``UNIT_BUILD``,
-``BANK_TEST_DIR`` and ``ENGINE_TEST_DIR`` for the unit tests). The sign-off figures are
-those of the sign-off runs on the layouts of flow ``b23cf26`` (``runs/signoff.rst``),
-which ran the same RTL and bench.
+The RTL last changed in commit ``f2a0078`` (the area recovery of
+``runs/area-recovery.rst``), and the bench and its cases not since ``0649195``; they are
+held equal to the lock. ``make bench``, ``make access``, the unit tests and the reset
+check ran on the RTL of ``f2a0078``. The sign-off figures are those of the sign-off runs on
+the layouts of release 1.1 (``runs/signoff.rst``), which ran the same RTL and bench.
 
 ========================== ===============================================================
 check                      result
 ========================== ===============================================================
-``make bench``             all 12 runs pass, 1.9 s together
+``make bench``             all 12 runs pass, 1.2 s together
 ``make access``            14 cycles at every bank
 ``make unit-tests``        top 7 of 7 (lint and six unit benches); bank 36 of 36 (lint
                            and 11 cases at 2, 3 and 4 comparators); engine 200,000
@@ -460,8 +467,8 @@ sign-off gatesim, top      24 of 24 items, all 12 runs from three random starts 
                            all ones on the top's synthesized and final netlists
 sign-off gatesim,          22 of 22 items each, 11 runs from three random starts and from
 bank and engine            all ones on the partition's own synthesized and final netlists
-sign-off coverage, top     98.0% of lines (1,274 of 1,300) and 95.5% of branches (401 of
-                           420)
+sign-off coverage, top     98.0% of lines (1,272 of 1,298) and 95.7% of branches (400 of
+                           418)
 ========================== ===============================================================
 
 ``make reset-check`` writes into a fixed folder, so we ran its simulation command by hand

@@ -233,6 +233,22 @@ Before and after
     cell area                 5751.4          5466.2 um2   (54% is 5470.8)
     utilization               56.8%           54.0%
 
+Sign-off of each level, release 1.0 against release 1.1 (``runs/signoff.rst``; power at
+the typical corner on the bench's workload run):
+
+=========== ================== ================== ================== ==================
+level       setup slack        hold slack         power              cell area (sign-off)
+=========== ================== ================== ================== ==================
+bank        +35.9 / +34.2 ps   +8.6 / +2.4 ps     22.1 / 22.0 mW     3,492.2 / 3,399.6 um2
+engine      +44.6 / +20.1 ps   +9.0 / +1.6 ps     14.3 / 14.2 mW     5,701.8 / 5,416.6 um2
+top         +79.3 / +118.8 ps  +12.1 / +4.2 ps    109.7 / 109.4 mW   2,421.8 / 2,411.6 um2
+=========== ================== ================== ================== ==================
+
+No level's power rose; the top's figure is the whole subsystem's. Setup stays positive
+everywhere, and hold now closes with little to spare: the flow no longer adds hold
+buffers past the 2 ps that its ECO keeps on its extraction, which sign-off reads within
+0.6 ps.
+
 Synthesis: the engine 29,421 cells to 29,107, 8,225 registers to 7,975; the bank is
 unchanged at 18,510. In the final engine the scan_en tree is 220 slew-repair buffers
 (41.9 um2, *design repair*), built after placement; in release 1.0 the placer's timing
