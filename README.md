@@ -81,7 +81,9 @@ Open:
   54%, in `tb/pending`; `runs/area-recovery.rst` gives the attempts and what limits it;
 - hold closes with little to spare: +1.6 ps in the engine (into its context SRAM), +2.4
   ps in the bank and +4.2 ps at the top, against +8.6 ps at release 1.0, since the flow
-  now repairs hold to a 2 ps margin on its extraction instead of padding it;
+  now repairs hold to a 2 ps margin on its extraction instead of padding it. With the
+  SRAMs' hold times taken 10% longer, hold into the engine's SRAM would miss: `make
+  sram-margin` reports that as a miss (3.0% against 10%), open in `tb/pending`;
 - the engine has 29,106 cells against the estimate of 24,000; `doc/plan.rst` (section
   "Planned and measured size") gives the reasons. No function was cut and nothing was
   padded;
