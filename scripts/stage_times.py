@@ -16,7 +16,8 @@ LAYOUT_STAGES = [
     ("power grid", "3_pdn.odb"),
     ("placement", "4_place.odb"),
     ("clock tree", "5_cts.odb"),
-    ("routing", "6_final.odb"),
+    ("routing", "6_route.odb"),
+    ("hold ECO", "6_final.odb"),
     ("GDS", "6_final.gds"),
     ("timing views", "7_abstract.stamp"),
 ]
