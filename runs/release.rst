@@ -1,5 +1,50 @@
+Release runs
+============
+
+Release 1.1 run
+---------------
+
+Release 1.1 takes its figures from one run on a clean clone of commit ``b98e23b`` with an
+empty ``build/``: ``make signoff`` and then ``make handoff``, on 4 threads, one stage after
+another. ``make signoff`` took 44 min 5 s and ended with every sign-off run at SIGNOFF
+PASS and every project check passing, the bank's utilization open as ``tb/pending``
+lists it; ``make handoff`` took 29 s and gathered the files of all three levels under
+``build/handoff``.
+
+The run rebuilt every level from synthesis, and the layouts came out the same as those
+signed off with ``--record`` (flow ``d1eeef9``, ``runs/signoff.rst``): sign-off's ``rebuilt``
+check found the committed text views equal to the ones just built, its ``record`` check
+found all 17 main figures of every level within 2% of ``runs/signoff.csv``, and the 24
+text views that ``make handoff`` gathered equal those in ``views/``. Closing lines::
+
+    SIGNOFF PASS trex_engine: 29 passed; not applicable: frozen, antenna, levels, goals, faults
+    SIGNOFF PASS trex_bank: 29 passed; not applicable: frozen, antenna, levels, goals, faults
+    SIGNOFF PASS trex: 32 passed; not applicable: frozen, antenna
+    flat: PASS timing
+    flat: PASS clock
+    targets: OPEN utilization bank routed at 54.2% against the band of 50 to 54% (tb/pending, targets:utilization:bank)
+    targets: OPEN 1 listed in tb/pending, the rest pass
+    SCAN PASS: 6 chains, 31924 cycles
+    RESET CHECK PASS
+    ACCESS PASS
+
+Stage times from ``runs/release-1.1-times.csv`` (``scripts/stage_times.py``): synthesis 21 s
+for the three levels; the engine's layout to GDS 2 min, its views 29 s and its sign-off
+10 min 8 s; the bank's layout 67 s, views 7 s, sign-off 7 min 25 s; the top's layout 61 s,
+views 10 s, sign-off 16 min 9 s; flat timing 2 min 26 s, clock report 1 min 58 s, layout
+targets 7 s, scan shift simulation 18 s. ``make handoff`` ran the floorplan stage of each
+level again before it rebuilt the text views, for 21 s: the text views depend on the
+floorplan's pin order file, and make took that file for stale although nothing it is
+made from had changed. We have not found why. The layouts were not touched, and the
+views came out equal to those committed.
+
+Release bars
+~~~~~~~~~~~~
+
+RELEASE_BARS
+
 Release 1.0 run
-===============
+---------------
 
 Release 1.0 takes its figures from one run on a clean clone of commit ``6be0ad8`` with an
 empty ``build/``: ``make signoff`` and then ``make handoff``, on 4 threads, one stage after
@@ -24,7 +69,7 @@ lines::
     ACCESS PASS
 
 Stage times
------------
+~~~~~~~~~~~
 
 ``scripts/stage_times.py`` takes each stage's time from the dates of its last output, so
 a stage counts from the output before it (``runs/release-times.csv``). Make builds the
@@ -46,7 +91,7 @@ timing and text views           51 s         clock report                    2 m
 =============================== ============ =============================== ============
 
 Release bars
-------------
+~~~~~~~~~~~~
 
 After the run, ``signoff run --release`` ran on every level of the same build, partitions
 first, which also plants the faults marked for a release (the flat timing and clock
