@@ -22,9 +22,10 @@ in `tb/pending`.
 Release 1.1 is the area recovery of `runs/area-recovery.rst`: the engine went from 56.8%
 to 54.0% and the bank from 55.6% to 54.2% in their frozen outlines, with the function,
 clock and targets unchanged, and the clock tree of the top now balanced. Its figures
-come from the sign-off runs recorded in `runs/signoff.rst` (RTL `f2a0078`). The release
-run on a clean checkout is in `runs/release.rst`, beside that of release 1.0 (commit
-`6be0ad8`, RTL `2c000dc`).
+come from `make signoff` and `make handoff` on a clean checkout of commit `b98e23b` (RTL
+`f2a0078`), 44 minutes end to end, which rebuilt the layouts signed off in
+`runs/signoff.rst` exactly (`runs/release.rst`). Release 1.0 is commit `6be0ad8` (RTL
+`2c000dc`), whose record stands beside it in `runs/release.rst`.
 
 | target | specification | measured (release 1.1) | run |
 |---|---|---|---|
