@@ -154,36 +154,36 @@ and the 5% derate:
 ========= ================= ========= ======= ========= ============ ============
 level     group             direction outside inside    slack inside slack across
 ========= ================= ========= ======= ========= ============ ============
-bank      reset             input     600 ps  408.58 ps 207.2 ps     282.2 ps
-bank      fill              input     600 ps  408.58 ps 221.6 ps     677.3 ps
-bank      fill credit       output    600 ps  408.58 ps 197.2 ps     530.7 ps
-bank      configuration     input     600 ps  408.58 ps 224.3 ps     387.6 ps
-bank      event pulses      input     600 ps  408.58 ps 227.8 ps     321.2 ps
-bank      event status      output    600 ps  408.58 ps 184.4 ps     346.7 ps
-bank      gate requests     input     600 ps  408.58 ps 178.4 ps     331.5 ps
-bank      gate responses    output    600 ps  408.58 ps 130.8 ps     548.9 ps
-bank      scan in, enable   input     600 ps  408.58 ps 198.9 ps     132.3 ps
-bank      scan out          output    600 ps  408.58 ps 239.6 ps     155.5 ps
-engine    reset             input     600 ps  408.58 ps 236.1 ps     636.1 ps
-engine    seed tracks       input     600 ps  408.58 ps 204.5 ps     543.4 ps
-engine    seed credit       output    600 ps  408.58 ps 160.0 ps     483.1 ps
-engine    configuration     input     600 ps  408.58 ps 201.8 ps     606.3 ps
-engine    event pulses      input     600 ps  408.58 ps 221.6 ps     409.4 ps
-engine    gate requests     output    600 ps  408.58 ps 153.9 ps     573.6 ps
-engine    gate responses    input     600 ps  408.58 ps 232.6 ps     565.3 ps
-engine    result credit     input     600 ps  408.58 ps 249.6 ps     714.4 ps
-engine    results           output    600 ps  408.58 ps 144.1 ps     97.6 ps
-engine    scan in, enable   input     600 ps  408.58 ps 238.5 ps     121.1 ps
-engine    scan out          output    600 ps  408.58 ps 187.8 ps     233.4 ps
+bank      reset             input     600 ps  408.58 ps 218.6 ps     232.4 ps
+bank      fill              input     600 ps  408.58 ps 227.5 ps     657.8 ps
+bank      fill credit       output    600 ps  408.58 ps 181.1 ps     532.3 ps
+bank      configuration     input     600 ps  408.58 ps 225.5 ps     346.4 ps
+bank      event pulses      input     600 ps  408.58 ps 228.8 ps     297.1 ps
+bank      event status      output    600 ps  408.58 ps 192.2 ps     379.3 ps
+bank      gate requests     input     600 ps  408.58 ps 199.3 ps     287.7 ps
+bank      gate responses    output    600 ps  408.58 ps 124.3 ps     558.8 ps
+bank      scan in, enable   input     600 ps  408.58 ps 236.6 ps     169.0 ps
+bank      scan out          output    600 ps  408.58 ps 200.1 ps     104.3 ps
+engine    reset             input     600 ps  408.58 ps 231.7 ps     593.1 ps
+engine    seed tracks       input     600 ps  408.58 ps 227.6 ps     545.5 ps
+engine    seed credit       output    600 ps  408.58 ps 189.2 ps     474.8 ps
+engine    configuration     input     600 ps  408.58 ps 214.2 ps     585.8 ps
+engine    event pulses      input     600 ps  408.58 ps 250.6 ps     373.6 ps
+engine    gate requests     output    600 ps  408.58 ps 135.0 ps     551.8 ps
+engine    gate responses    input     600 ps  408.58 ps 241.6 ps     654.9 ps
+engine    result credit     input     600 ps  408.58 ps 260.1 ps     701.2 ps
+engine    results           output    600 ps  408.58 ps 160.1 ps     120.4 ps
+engine    scan in, enable   input     600 ps  408.58 ps 233.4 ps     147.8 ps
+engine    scan out          output    600 ps  408.58 ps 163.9 ps     156.6 ps
 ========= ================= ========= ======= ========= ============ ============
 
-The margins come from ``make port-slack`` on the layouts and sign-off extraction of flow
-``b23cf26`` (RTL ``2c000dc``). The partition side uses at most 277.8 ps of its 408.58 ps
-(the bank's gate responses). The least margins across are at the engine's results
-(97.6 ps) and at the scan inputs (121.1 ps at the engine, 132.3 ps at the banks). Flat
-timing of the same layouts, which times every crossing with both levels' netlists and
-parasitics, has a worst setup slack of +35.9 ps at the slow corner, and that path lies
-inside a bank.
+The margins come from ``make port-slack`` on the layouts and sign-off extraction of
+release 1.1 (flow ``d1eeef9``, RTL ``f2a0078``). The partition side uses at most 284.3 ps of
+its 408.58 ps (the bank's gate responses). The least margins across are at the banks'
+scan outputs (104.3 ps), the engine's results (120.4 ps) and the scan inputs (147.8 ps at
+the engine, 169.0 ps at the banks). Flat timing of the same layouts, which times every
+crossing with both levels' netlists and parasitics, has a worst setup slack of +20.2 ps
+at the slow corner, and that path lies inside the engine.
 
 Drivers and loads at the partitions follow the same plan. Each partition pin is driven by
 a top buffer (``BUFx4_ASAP7_75t_R``), and each partition output sees a top buffer within
@@ -202,15 +202,16 @@ and writes it back (``views/LEVEL/LEVEL.func.sdc`` and ``LEVEL.shift.sdc``). Eve
 is then a number with the register nearest the mean clock arrival at all three corners as its
 reference pin, and nothing is sourced. The first line names the constraint file and the
 layout. A sign-off session loads one corner and may choose another register, so a slack can
-move by about 1 ps. Read back on the final layouts of flow ``b23cf26`` (RTL ``2c000dc``)
-with the sign-off extraction, the hand-off files give at the slow corner:
+move: at release 1.1 by under 1 ps in the partitions and by 14 ps at the top, where the
+hand-off file gives the lower figure. Read back on the final layouts of release 1.1 (flow ``d1eeef9``, RTL
+``f2a0078``) with the sign-off extraction, the hand-off files give at the slow corner:
 
 ========= ================================= ===============================
 level     setup slack, hand-off file        setup slack, sign-off run
 ========= ================================= ===============================
-bank      +35.4 ps                          +35.9 ps
-engine    +43.6 ps                          +44.6 ps
-top       +79.4 ps                          +79.3 ps
+bank      +33.8 ps                          +34.2 ps
+engine    +19.6 ps                          +20.1 ps
+top       +104.7 ps                         +118.8 ps
 ========= ================================= ===============================
 
 The read-back is ``scripts/handoff_slack.tcl`` in the timer, one session a level, with
