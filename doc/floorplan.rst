@@ -91,27 +91,27 @@ channels of at least 10.8 um, and the engine its SRAM with one.
   when it does not fit.
 
 So the engine follows the bank, and the top follows both. The figures below are those
-of the routed layouts of flow ``b23cf26`` (RTL ``2c000dc``). The cell areas and flops are
+of the routed layouts of release 1.1 (flow ``d1eeef9``, RTL ``f2a0078``). The cell areas and flops are
 those of synthesis as the floorplan stage reads them (``1_floorplan.log``), and the routed
 utilization is that of ``make check-targets`` (``runs/flat-timing.rst``).
 
 =========== ========== ======= =========== ===================== ==========
 level       cell area  flops   SRAM area   outline (um)          routed
 =========== ========== ======= =========== ===================== ==========
-bank        2,846 um2  4,245   5,618 um2   106.704 x 112.320     55.6%
-engine      4,696 um2  8,225   1,556 um2   72.144 x 162.000      56.8%
-top         1,718 um2  3,225   blocks      310.392 x 238.680     17.6%
+bank        2,846 um2  4,245   5,618 um2   106.704 x 112.320     54.2%
+engine      4,606 um2  7,975   1,556 um2   72.144 x 162.000      54.0%
+top         1,718 um2  3,225   blocks      310.392 x 238.680     17.5%
 =========== ========== ======= =========== ===================== ==========
 
 Utilization is the standard-cell area with taps, the tree and repair over the outline
-less the SRAMs. Both partitions routed above the 54% aim and inside the 50 to 60% band
-that ``make check-targets`` holds them to. Scan, taps, the tree, repair and hold buffers
-grew the cells by 24% over synthesis in the bank (3,540 um2) and by 22% in the engine
-(5,751 um2), against floorplan estimates of 3,282 and 5,508 um2 (53.6% and 55.8%). The
-outlines have stayed fixed since the RTL freeze (``f00a377``), so the 251 flops of the
-event numbers and step times in the records raised the engine's utilization from 54.7%
-rather than its outline. The top's figure counts its own cells over the die less the
-partitions.
+less the SRAMs. ``make check-targets`` holds the partitions to the band of 50 to 54%,
+whose upper edge is the specification's. The engine routes at 54.0%; the bank at 54.2%,
+open in ``tb/pending``. Scan, taps, the tree, repair and hold buffers grew the cells by
+21% over synthesis in the bank (3,448 um2) and by 19% in the engine (5,466 um2). At
+release 1.0 they grew them by 24% and 22%, to 55.6% and 56.8%; the area recovery
+(``runs/area-recovery.rst``) took the engine's RTL and the flow's repair back. The
+outlines have stayed fixed since the RTL freeze (``f00a377``). The top's figure counts
+its own cells over the die less the partitions.
 
 Bank
 ----
@@ -211,15 +211,15 @@ the 0.544 um M7 squares where the chip's M8 straps, 20 um apart on each rail, wi
 the top's M7 straps of the same rail (``integration.rst``, section "Power").
 
 Sign-off's IR check feeds each level over its own supply pins with ideal supplies, so
-the top is measured where the chip will feed it. On the layouts of flow ``b23cf26`` (RTL
-``2c000dc``) the sign-off runs gave:
+the top is measured where the chip will feed it. On the layouts of release 1.1 (flow
+``d1eeef9``, RTL ``f2a0078``) the sign-off runs gave:
 
 ========= ============ ============ ===================================
 level     worst drop   share        fed over
 ========= ============ ============ ===================================
 bank      0.41% (VDD)  1.0%         70 M5 pin shapes a rail
-engine    0.21% (VSS)  1.0%         90 M6 pin shapes a rail
-top       0.71% (VSS)  1.5%         732 (VDD) and 671 (VSS) M7 squares
+engine    0.19% (VSS)  1.0%         90 M6 pin shapes a rail
+top       0.70% (VSS)  1.5%         732 (VDD) and 671 (VSS) M7 squares
 ========= ============ ============ ===================================
 
 Clock
@@ -269,9 +269,9 @@ The flat insertion is the top's arrival at a partition pin plus the internal lat
 that the partition's slow view gives. Counted so, every sink of the top and the
 partitions lies between 294 and 401 ps, 97 ps apart at most (``runs/route-top.rst``),
 close to the 100 ps skew limit. The flat timing run measures it on the extracted
-netlists of all levels. On the final layouts of flow ``b23cf26`` (RTL ``2c000dc``) the
-flat clock report puts every sink between 361.9 and 413.3 ps at the slow corner, 51.3 ps
-apart (``runs/flat-timing.rst``).
+netlists of all levels. On the final layouts of release 1.1 (flow ``d1eeef9``, RTL
+``f2a0078``) the flat clock report puts every sink between 407.7 and 433.9 ps at the slow
+corner, 26.2 ps apart (``runs/flat-timing.rst``); release 1.0's were 51.3 ps apart.
 
 Routing
 -------
@@ -293,21 +293,21 @@ instance of its own GDS, and the top takes the partitions' GDS as cells too. The
 have no GDS and stay black boxes. The GDS is written without time stamps, so a rebuilt
 partition keeps the digest that its sign-off run recorded.
 
-The routed layouts of flow ``b23cf26`` (RTL ``2c000dc``), with cell area and wire as the
+The routed layouts of release 1.1 (flow ``d1eeef9``, RTL ``f2a0078``), with cell area and wire as the
 sign-off runs recorded them (``runs/signoff.csv``) and faults and capacity from the
 router's log (``6_route.log``):
 
 =========== ================ ============== =========== ================
 level       cell area        wire           faults      over capacity
 =========== ================ ============== =========== ================
-bank        3,492 um2        145,900 um     0           none
-engine      5,702 um2        161,800 um     0           none
-top         2,422 um2        170,600 um     0           none
+bank        3,400 um2        146,900 um     0           none
+engine      5,417 um2        157,300 um     0           none
+top         2,412 um2        169,500 um     0           none
 =========== ================ ============== =========== ================
 
-Global routing left a few gcell edges over the adjusted capacity at every level (7
-tracks in the bank, 1 in the engine and 30 at the top, the router's last count), each
-with free tracks, so none is over its real capacity.
+Global routing left a few gcell edges over the adjusted capacity in the bank (at most 7
+tracks on one edge, 416 in all) and at the top (2 tracks, 7 in all), none in the engine,
+the router's last count, each with free tracks, so none is over its real capacity.
 
 Scan
 ----
@@ -394,26 +394,27 @@ Results
 -------
 
 Setup at the slow corner and hold at the fast corner, in functional mode (``scan_en``
-held low), of the final layouts (flow ``b23cf26``, RTL ``2c000dc``). The routed figures are
-the flow's own extraction (``6_route_summary.rpt``), and the sign-off figures and verdicts
-those of ``runs/signoff.rst``:
+held low), of the final layouts (release 1.1, flow ``d1eeef9``, RTL ``f2a0078``). The routed
+figures are the flow's own extraction after the hold ECO (``6_route_summary.rpt``), and the
+sign-off figures and verdicts those of ``runs/signoff.rst``:
 
 =========== ============ ============ ==================
 level       routed       sign-off     sign-off verdict
 =========== ============ ============ ==================
-bank        +28.4 ps,    +35.9 ps,    PASS
-            +9.2 ps      +8.6 ps
-engine      +36.7 ps,    +44.6 ps,    PASS
-            +9.1 ps      +9.0 ps
-top         +81.7 ps,    +79.3 ps,    PASS
-            +12.9 ps     +12.1 ps
+bank        +25.8 ps,    +34.2 ps,    PASS
+            +4.8 ps      +2.4 ps
+engine      +13.1 ps,    +20.1 ps,    PASS
+            +2.7 ps      +1.6 ps
+top         +98.4 ps,    +118.8 ps,   PASS
+            +5.8 ps      +4.2 ps
 =========== ============ ============ ==================
 
 Every check of the sign-off passes at every level, and so do the project's own figures
-in the README.
+in the README, but for the bank's utilization, which is open.
 
-The pictures are ``runs/route-bank.png``, ``runs/route-engine.png`` and
-``runs/route-top.png``, beside those of placement. The SRAMs are timed by their
+The pictures of the final layouts are ``runs/release-1.1-bank.png``,
+``runs/release-1.1-engine.png`` and ``runs/release-1.1-top.png``; ``runs/route-LEVEL.png``
+and ``runs/placement-LEVEL.png`` show the first routed layouts. The SRAMs are timed by their
 typical-only views, so every slack through them is an estimate.
 
 Flat timing and targets
@@ -476,18 +477,18 @@ the bit that went in that many cycles before, inverted where the chain's inversi
 odd. A wrong or unknown bit, or a table that can't be read, fails the run. The other
 inputs are held at 0, ``rst_n`` included.
 
-On the final netlists of flow ``b23cf26`` (RTL ``2c000dc``), ``make scan-sim`` at commit
-``07ab23c`` gave:
+On the final netlists of release 1.1 (flow ``d1eeef9``, RTL ``f2a0078``), ``make scan-sim``
+gave:
 
 ========= ====== ============================================== ========== ======== =====
 level     chains flops a chain                                  inverting  cycles   time
 ========= ====== ============================================== ========== ======== =====
-bank      2      2,122 and 2,123                                1          8,516    1 s
-engine    2      4,112 and 4,113                                1          16,476   3 s
-top       6      4,245 (0 to 3, a bank each), 8,225 (4, the     all        32,924   16 s
+bank      2      2,122 and 2,123                                1          8,516    2 s
+engine    2      3,987 and 3,988                                1          15,976   4 s
+top       6      4,245 (0 to 3, a bank each), 7,975 (4, the     all        31,924   19 s
                  engine), 3,225 (5)
 ========= ====== ============================================== ========== ======== =====
 
-Repair put an even number of inverters into every chain (8 in the bank's chain 0, 42 in
-the engine's chain 0), so each chain inverts exactly when its length is odd. Each run takes
+Repair put an even number of inverters into every chain, so each chain inverts exactly
+when its length is odd, as the simulation finds. Each run takes
 three threads, so the levels run one after another.
