@@ -185,7 +185,9 @@ trial change                                             bank      engine    ban
 11    density 0.65 in the bank                           54.8%               -83.1, +4.9 ps
 ===== ================================================== ========= ========= ===================== =====================
 
-Kept: trials 1 to 3, 6 and 10 (without trial 1's bank placement change). Rejected:
+Kept: trials 1 to 3, 6 and 10 (without trial 1's bank placement change). Trial 10 is
+kept for its reason, that the placer's first repair pass buffers wires between cells that
+are still clumped, since its 6.3 um2 lie within the noise described below. Rejected:
 
 - 2a changed nothing; 4, 7, 9 and 11 took the bank up, and 8, 9 and 11 missed setup in
   the bank, each on paths through the fill queue and the SRAMs' enables, where long wires
