@@ -41,7 +41,19 @@ views came out equal to those committed.
 Release bars
 ~~~~~~~~~~~~
 
-RELEASE_BARS
+After the run, ``signoff run --release`` ran on every level of the same build, partitions
+first, which also plants the faults marked for a release (the flat timing and clock
+report faults). Every level passed with nothing open and nothing left unrun; the
+utilization row of ``tb/pending`` is the project's own and names no sign-off check::
+
+    SIGNOFF PASS trex_engine: 29 passed; not applicable: frozen, antenna, levels, goals, faults   (11 min 34 s)
+    SIGNOFF PASS trex_bank: 29 passed; not applicable: frozen, antenna, levels, goals, faults     (8 min 6 s)
+    PASS  faults       9 of 9 items passed, 281 s
+    SIGNOFF PASS trex: 32 passed; not applicable: frozen, antenna                                 (18 min 52 s)
+
+Continuous integration (``make ci``) ran on clean clones with an empty ``HOME``:
+``10 passed, 0 failed`` on ``b98e23b`` in 12 min 36 s, beside the release run, and on
+``cc0af7a`` in 12 min 21 s, beside the release bars.
 
 Release 1.0 run
 ---------------

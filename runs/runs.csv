@@ -82,3 +82,5 @@ engine-signoff-rel11,d1eeef9,f2a0078,engine,signoff,20.1,0.0,1.6,0,0,5416.6,runs
 top-signoff-rel11,d1eeef9,f2a0078,top,signoff failed: faults (check-targets failed on the open utilization),118.8,0.0,4.2,0,0,2411.5,runs/signoff.rst
 top-signoff-faults-rel11,1b514ef,f2a0078,top,signoff --only faults: 7 of 7 passed,,,,,,,runs/signoff.rst
 flat-rel11,d1eeef9,f2a0078,flat,flat timing,20.2,0.0,1.6,,,,runs/flat-timing.rst
+release-b98e23b,d1eeef9,f2a0078,all,make signoff on a clean checkout,20.1,0.0,1.6,0,0,,runs/release.rst
+release-bars-b98e23b,d1eeef9,f2a0078,all,signoff --release at every level,20.1,0.0,1.6,0,0,,runs/release.rst
