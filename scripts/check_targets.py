@@ -223,7 +223,8 @@ def main():
     # holds only what is still open.
     pending = set()
     if PENDING.exists():
-        for line in read(PENDING).splitlines():
+        # An empty list is a list with nothing open, so it is read without read()'s check.
+        for line in PENDING.read_text().splitlines():
             key = line.split(maxsplit=1)[0] if line.strip() else ""
             if key.startswith("targets:"):
                 pending.add(key)
