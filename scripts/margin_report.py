@@ -83,6 +83,19 @@ def sram(arguments):
                 print(f"\nworst {check} paths {side} the SRAMs, {level} at {corner}:")
                 for start, end, slack in worst_paths(folder / f"sram-{level}-{corner}" / f"{check}_{side}_sram.rpt", 3):
                     print(f"  {float(slack):8.2f}  {start} -> {end}")
+
+    # Every SRAM input end that fails with the delays and the checks at the nominal derate.
+    print(f"\nSRAM input ends short of the margin, with delays and checks at {arguments.derate:g}%:")
+    for level in LEVELS:
+        for corner in SRAM_CORNERS:
+            session = folder / f"sram-{level}-{corner}"
+            count = int(summary(session / "summary.txt", ["short_ends"])["short_ends"])
+            lines = read(session / "short_ends.tsv").splitlines()
+            if lines[:1] != ["check\tpin\tslack\tdriver\tdriver_cell"] or len(lines) - 1 != count:
+                cannot(f"{session}/short_ends.tsv does not hold the {count} ends of its summary")
+            print(f"  {level} at {corner}: {count}")
+            for line in lines[1:]:
+                print("    " + "  ".join(line.split("\t")))
     return judge
 
 

@@ -139,4 +139,24 @@ foreach {kind with_checks words} {delays 0 "delays" all 1 "delays, setup and hol
   }
   puts "sram_margin: $level $corner $mode: setup and hold close up to [format %.2f [expr {100 * $found}]]% on the SRAMs' $words"
 }
+# ENDS SHORT OF THE MARGIN
+# Every SRAM input end whose hold or setup fails with the delays and the checks both taken
+# at the nominal derate: the pin, its kind, the cell that drives it and the slack there.
+derate $nominal $nominal
+set short [open $out/short_ends.tsv w]
+puts $short "check\tpin\tslack\tdriver\tdriver_cell"
+set count 0
+foreach {check delay} {hold min setup max} {
+  foreach path [find_timing_paths -path_delay $delay -to $sram_inputs -slack_max -0.0 \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [$path pin]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set driver_cell [expr {[llength $driver] ? [get_property [get_cells -of_objects $driver] ref_name] : "port"}]
+    set driver_name [expr {[llength $driver] ? [get_full_name $driver] : [get_full_name [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]}]
+    puts $short [format "%s\t%s\t%.2f\t%s\t%s" $check [get_full_name $pin] [sta::time_sta_ui [$path slack]] $driver_name $driver_cell]
+    incr count
+  }
+}
+close $short
+puts $summary "short_ends $count"
 close $summary
