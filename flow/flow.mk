@@ -122,6 +122,15 @@ pnr_env = LEVEL=$* DESIGN_NAME=$(DESIGN_NAME_$*) RESULTS_DIR=build/pnr-$* \
 pnr_stage = mkdir -p build/pnr-$* && $(pnr_env) $(3) $(PNR) -threads $(THREADS) -exit $(1) > build/pnr-$*/$(2).log 2>&1 \
   || { tail -n 30 build/pnr-$*/$(2).log; exit 1; }
 
+# SOURCES BY CONTENT
+# A stage depends on its scripts and constraints through $(call sum,FILES): one stamp a file
+# under build/sums, which changes only when the file's content does. A new checkout then
+# redoes no stage whose inputs read the same.
+sum = $(patsubst %,build/sums/%.sum,$(1))
+
+build/sums/%.sum: FORCE
+	@scripts/stamp $@ -- $*
+
 # The top is floorplanned around the routed partitions' abstracts.
 build/pnr-top/1_floorplan.odb: build/pnr-bank/7_abstract.stamp build/pnr-engine/7_abstract.stamp
 
@@ -135,35 +144,42 @@ build/pnr-%/settings.stamp: FORCE
 	  $(CTS_CLUSTER_DIAMETER) $(or $(CTS_ARGS_$*),$(CTS_ARGS)) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_ECO_MARGIN) $(ROUTING_LAYER_ADJUSTMENT) \
 	  $(SLEW_MARGIN_$*) $(TOOL_VERSIONS) --
 
-build/pnr-%/1_floorplan.odb build/pnr-%/1_floorplan_pins.csv: $$(SYNTH_NETLIST_$$*) $$(SDC_FILE_$$*) flow/setup.tcl flow/floorplan.tcl build/pnr-%/settings.stamp
+build/pnr-%/1_floorplan.odb: $$(SYNTH_NETLIST_$$*) $$(call sum,$$(SDC_FILE_$$*) flow/setup.tcl flow/floorplan.tcl) build/pnr-%/settings.stamp
 	$(call pnr_stage,flow/floorplan.tcl,1_floorplan)
 	grep '^floorplan:' build/pnr-$*/1_floorplan.log
 
-build/pnr-%/2_scan.odb: build/pnr-%/1_floorplan.odb flow/scan.tcl
+# The stage writes the pin order beside its database. A file that a stage writes beside its
+# database is made by the database's rule alone: as a second target of a pattern rule, make
+# ran the whole rule again when it met that file after a stamp had been remade.
+build/pnr-%/1_floorplan_pins.csv: build/pnr-%/1_floorplan.odb ;
+
+build/pnr-%/2_scan.odb: build/pnr-%/1_floorplan.odb $$(call sum,flow/scan.tcl)
 	$(call pnr_stage,flow/scan.tcl,2_scan)
 	grep '^scan:' build/pnr-$*/2_scan.log
 
-build/pnr-%/3_pdn.odb: build/pnr-%/2_scan.odb flow/pdn.tcl
+build/pnr-%/3_pdn.odb: build/pnr-%/2_scan.odb $$(call sum,flow/pdn.tcl)
 	$(call pnr_stage,flow/pdn.tcl,3_pdn)
 
-build/pnr-%/4_place.odb: build/pnr-%/3_pdn.odb flow/place.tcl $$(FUNC_SDC_FILE_$$*)
+build/pnr-%/4_place.odb: build/pnr-%/3_pdn.odb $$(call sum,flow/place.tcl $$(FUNC_SDC_FILE_$$*))
 	$(call pnr_stage,flow/place.tcl,4_place)
 	grep -E '^scan:|^mode|^Design area' build/pnr-$*/4_place.log
 
-build/pnr-%/5_cts.odb: build/pnr-%/4_place.odb flow/cts.tcl $$(FUNC_SDC_FILE_$$*)
+build/pnr-%/5_cts.odb: build/pnr-%/4_place.odb $$(call sum,flow/cts.tcl $$(FUNC_SDC_FILE_$$*))
 	$(call pnr_stage,flow/cts.tcl,5_cts,CORNERS="$(TREE_CORNERS)" CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) \
 	  CTS_BUFFERS="$(CTS_BUFFERS)" CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
 	  CTS_ARGS="$(or $(CTS_ARGS_$*),$(CTS_ARGS))" SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN))
 	grep -E '^mode' build/pnr-$*/5_cts.log
 
-build/pnr-%/6_route.odb: build/pnr-%/5_cts.odb flow/route.tcl
+build/pnr-%/6_route.odb: build/pnr-%/5_cts.odb $$(call sum,flow/route.tcl)
 	$(call pnr_stage,flow/route.tcl,6_route,CORNERS="$(TREE_CORNERS)" ROUTING_LAYER_ADJUSTMENT=$(ROUTING_LAYER_ADJUSTMENT) \
 	  SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) SLEW_MARGIN=$(SLEW_MARGIN_$*))
 	grep -E '^global route|^routed' build/pnr-$*/6_route.log
 
-build/pnr-%/6_final.odb build/pnr-%/6_final.def build/pnr-%/6_final.v: build/pnr-%/6_route.odb flow/eco.tcl
+build/pnr-%/6_final.odb: build/pnr-%/6_route.odb $$(call sum,flow/eco.tcl)
 	$(call pnr_stage,flow/eco.tcl,6_eco,CORNERS="$(TREE_CORNERS)" HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN))
 	grep -E '^eco:|^final' build/pnr-$*/6_eco.log
+
+build/pnr-%/6_final.def build/pnr-%/6_final.v: build/pnr-%/6_final.odb ;
 
 # The layout is streamed with the platform's layer map, each cell an instance of its own
 # GDS. The top takes the partitions' abstracts and GDS as well.
@@ -176,14 +192,14 @@ PARTITION_GDS_top := build/pnr-bank/6_final.gds build/pnr-engine/6_final.gds
 
 build/pnr-top/6_final.gds: build/pnr-bank/6_final.gds build/pnr-engine/6_final.gds
 
-build/pnr-%/6_final.gds: build/pnr-%/6_final.def flow/gds.py
+build/pnr-%/6_final.gds: build/pnr-%/6_final.def $$(call sum,flow/gds.py)
 	klayout -zz -r flow/gds.py -rd layout_def=$< -rd out=$@ -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$(LAYOUT_LEFS) $(PARTITION_LEFS_$*)" -rd gds="$(CELL_GDS) $(PARTITION_GDS_$*)" \
 	  > build/pnr-$*/6_gds.log 2>&1 || { tail -n 30 build/pnr-$*/6_gds.log; exit 1; }
 	grep '^gds:' build/pnr-$*/6_gds.log
 
 # Timing views are written one corner a session, so the fast view never takes slow arcs.
-build/pnr-%/7_abstract.stamp: build/pnr-%/6_final.odb flow/abstract.tcl
+build/pnr-%/7_abstract.stamp: build/pnr-%/6_final.odb $$(call sum,flow/abstract.tcl)
 	$(call pnr_stage,flow/abstract.tcl,7_abstract_slow,CORNER=slow)
 	$(call pnr_stage,flow/abstract.tcl,7_abstract_typical,CORNER=typical)
 	$(call pnr_stage,flow/abstract.tcl,7_abstract_fast,CORNER=fast)
@@ -216,6 +232,6 @@ check-floorplan: check-floorplan-bank
 check-floorplan-%: build/pnr-%/4_place.def scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py $*
 
-.PRECIOUS: build/pnr-%/settings.stamp build/pnr-%/1_floorplan.odb build/pnr-%/1_floorplan_pins.csv build/pnr-%/2_scan.odb build/pnr-%/3_pdn.odb build/pnr-%/4_place.odb build/pnr-%/5_cts.odb build/pnr-%/6_route.odb build/pnr-%/6_final.odb build/pnr-%/6_final.def build/pnr-%/6_final.v build/pnr-%/6_final.gds build/pnr-%/7_abstract.stamp
+.PRECIOUS: build/sums/%.sum build/pnr-%/settings.stamp build/pnr-%/1_floorplan.odb build/pnr-%/1_floorplan_pins.csv build/pnr-%/2_scan.odb build/pnr-%/3_pdn.odb build/pnr-%/4_place.odb build/pnr-%/5_cts.odb build/pnr-%/6_route.odb build/pnr-%/6_final.odb build/pnr-%/6_final.def build/pnr-%/6_final.v build/pnr-%/6_final.gds build/pnr-%/7_abstract.stamp
 .PHONY: pnr-images check-floorplan
 -include flow/targets.mk
