@@ -7,6 +7,14 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
+# RELEASES
+# Release 1.2 is an ECO on the layouts of release 1.1 (flow/eco_release.mk). The flow builds
+# release 1.1's layouts under build/pnr-LEVEL, the ECO release 1.2's under ECO_DIR/pnr-LEVEL.
+# LAYOUTS names the folder whose layouts and sign-off runs the views, checks and hand-off
+# read: release 1.2's by default, release 1.1's with LAYOUTS=build.
+ECO_DIR ?= build/eco
+LAYOUTS ?= $(ECO_DIR)
+
 # LEVELS
 # The top is built with the partitions as black boxes, and each partition on its own.
 LEVELS := trex trex_engine trex_bank
@@ -32,12 +40,13 @@ synth-%: build/synth/%/synth.v ;
 build/synth/%/inputs.stamp: FORCE
 	@$(call rtl,$*) && scripts/stamp $@ $(TOOL_VERSIONS) $* $(boxes_$*) -- $$files $(design_$*) constraints/$*.func.sdc tools/synth.tcl $(SLOW_LIBS)
 
-# A netlist that comes out the same keeps its old date, so the layout stages behind it stand.
+# A netlist that comes out the same keeps its old date, so the layout stages behind it stand,
+# and so does the stamp of its inputs, so that the next make does not synthesize it again.
 build/synth/%/synth.v: build/synth/%/inputs.stamp
 	[ ! -f $@ ] || cp -p $@ $@.before
 	$(call rtl,$*) && $(call synthesize,$*,build/synth/$*,constraints/$*.func.sdc,$(boxes_$*),$$files) > build/synth/$*/synth.log 2>&1 \
 	  || { tail -n 30 build/synth/$*/synth.log; exit 1; }
-	if cmp -s $@ $@.before; then touch -r $@.before $@; fi
+	if cmp -s $@ $@.before; then touch -r $@.before $@; touch -r $@.before $<; fi
 	rm -f $@.before
 	grep -E 'FLOW-04[0-2]|PROOF-001' build/synth/$*/synth.log
 
@@ -48,11 +57,14 @@ synthesis-record: synth
 # LAYOUT
 -include flow/flow.mk
 -include flow/margins.mk
+-include flow/eco_release.mk
 
 # The placed layout as DEF and netlist, for the early sign-off run and for equivalence.
-build/pnr-%/4_place.def build/pnr-%/4_place.v: build/pnr-%/4_place.odb scripts/export_layout.tcl
+build/pnr-%/4_place.def: build/pnr-%/4_place.odb $$(call sum,scripts/export_layout.tcl)
 	LAYOUT=build/pnr-$*/4_place $(PNR) -threads $(THREADS) -exit scripts/export_layout.tcl > build/pnr-$*/4_place_export.log 2>&1 \
 	  || { tail -n 30 build/pnr-$*/4_place_export.log; exit 1; }
+
+build/pnr-%/4_place.v: build/pnr-%/4_place.def ;
 
 # The placed layout under each sign-off mode: an unconstrained end, a name that matches
 # nothing, an illegal macro or an unconnected supply fails.
@@ -82,15 +94,14 @@ equivalence-%: build/pnr-$$(short_$$*)/4_place.v
 # The text views that integration reads first (LEF, Liberty, SDC, pin order and port budgets)
 # are built from the layouts under LAYOUTS into VIEWS_BUILD, and `make views` copies them into
 # views/, where sign-off compares them with the ones just built. LAYOUTS holds pnr-LEVEL and
-# signoff-LEVEL folders, by default those of this build.
-LAYOUTS ?= build
-VIEWS_BUILD ?= build/views
+# signoff-LEVEL folders.
+VIEWS_BUILD ?= $(LAYOUTS)/views
 HANDOFF ?= build/handoff
 VIEW_CORNERS := slow typical fast
 layout_of = $(LAYOUTS)/pnr-$(short_$(1))
 
-$(VIEWS_BUILD)/%/views.stamp: $$(call layout_of,$$*)/7_abstract.stamp $$(call layout_of,$$*)/1_floorplan_pins.csv \
-  constraints/%.func.sdc constraints/%.shift.sdc flow/setup.tcl scripts/write_constraints.tcl scripts/views.py
+$(VIEWS_BUILD)/%/views.stamp: $$(call layout_of,$$*)/7_abstract.stamp \
+  $$(call sum,constraints/$$*.func.sdc constraints/$$*.shift.sdc flow/setup.tcl scripts/write_constraints.tcl scripts/views.py)
 	rm -rf $(@D)
 	mkdir -p $(@D)/timer
 	for mode in func shift; do \
@@ -104,13 +115,16 @@ $(VIEWS_BUILD)/%/views.stamp: $$(call layout_of,$$*)/7_abstract.stamp $$(call la
 
 views-build: $(foreach level,$(LEVELS),$(VIEWS_BUILD)/$(level)/views.stamp)
 
+# views/ holds release 1.2's views, views/1.1 release 1.1's: make views LAYOUTS=build VIEWS_DIR=views/1.1.
+VIEWS_DIR ?= views
+
 views: views-build
 	for level in $(LEVELS); do \
-	  rm -rf views/$$level; \
-	  mkdir -p views/$$level; \
-	  cp $(VIEWS_BUILD)/$$level/*.lef $(VIEWS_BUILD)/$$level/*.lib $(VIEWS_BUILD)/$$level/*.sdc $(VIEWS_BUILD)/$$level/*.csv views/$$level/; \
+	  rm -rf $(VIEWS_DIR)/$$level; \
+	  mkdir -p $(VIEWS_DIR)/$$level; \
+	  cp $(VIEWS_BUILD)/$$level/*.lef $(VIEWS_BUILD)/$$level/*.lib $(VIEWS_BUILD)/$$level/*.sdc $(VIEWS_BUILD)/$$level/*.csv $(VIEWS_DIR)/$$level/; \
 	done
-	git status --short views
+	git status --short $(VIEWS_DIR)
 
 # PORT SLACK
 # Worst setup slack at the slow corner through each partition port group: inside each
@@ -146,14 +160,28 @@ early-%: build/synth/%/synth.v
 	signoff run signoff/$*.toml --early $<
 
 # Whole runs, partitions first, since the top's level check needs their passes, then the
-# project's own scripts: flat timing and clock figures over both levels, the layout targets
-# and the scan shift simulation.
+# project's own scripts: flat timing and clock figures over both levels, the layout targets,
+# the scan shift simulation, the reset check, the access test and the SRAM margin. `make
+# signoff` judges release 1.2, the ECO'd layouts, with the configurations NAME_eco.toml;
+# `make signoff-1.1` judges release 1.1's layouts with its own configurations.
+signoff_out_trex_eco := $(ECO_DIR)/signoff-top
+signoff_out_trex_engine_eco := $(ECO_DIR)/signoff-engine
+signoff_out_trex_bank_eco := $(ECO_DIR)/signoff-bank
+
+signoff: signoff-trex_eco
+	$(MAKE) --no-print-directory flat-timing clock-report check-targets scan-sim reset-check access sram-margin
+
+signoff-trex_eco: signoff-trex_engine_eco signoff-trex_bank_eco $(ECO_DIR)/pnr-top/6_final.gds $(ECO_DIR)/pnr-top/7_abstract.stamp $(ECO_DIR)/views/trex/views.stamp
+signoff-trex_engine_eco: $(ECO_DIR)/pnr-engine/6_final.gds build/synth/trex_engine/synth.v $(ECO_DIR)/views/trex_engine/views.stamp
+signoff-trex_bank_eco: $(ECO_DIR)/pnr-bank/6_final.gds build/synth/trex_bank/synth.v $(ECO_DIR)/views/trex_bank/views.stamp
+
 signoff_out_trex := build/signoff-top
 signoff_out_trex_engine := build/signoff-engine
 signoff_out_trex_bank := build/signoff-bank
 
-signoff: signoff-trex
-	$(MAKE) --no-print-directory flat-timing clock-report check-targets scan-sim reset-check access
+signoff-1.1:
+	$(MAKE) --no-print-directory signoff-trex LAYOUTS=build
+	$(MAKE) --no-print-directory flat-timing clock-report check-targets scan-sim reset-check access LAYOUTS=build
 
 signoff-trex: signoff-trex_engine signoff-trex_bank build/pnr-top/6_final.gds $(VIEWS_BUILD)/trex/views.stamp
 signoff-trex_engine: build/pnr-engine/6_final.gds build/synth/trex_engine/synth.v $(VIEWS_BUILD)/trex_engine/views.stamp
@@ -171,7 +199,7 @@ handoff_ready = python3 -c "import json, sys; sys.exit(json.load(open(sys.argv[1
   [ $(1) -nt $(2) ] || { echo "handoff: $(1) is older than $(2), the layout it judged"; exit 1; }
 
 handoff:
-	$(foreach level,$(LEVELS),$(call handoff_ready,$(signoff_out_$(level))/report.json,build/pnr-$(short_$(level))/6_final.gds);)
+	$(foreach level,$(LEVELS),$(call handoff_ready,$(LAYOUTS)/signoff-$(short_$(level))/report.json,$(LAYOUTS)/pnr-$(short_$(level))/6_final.gds);)
 	$(MAKE) --no-print-directory handoff-files
 
 handoff-files: views-build
@@ -224,4 +252,4 @@ ci:
 FORCE:
 
 .PRECIOUS: build/synth/%/synth.v build/synth/%/inputs.stamp build/pnr-%/4_place.def build/pnr-%/4_place.v $(VIEWS_BUILD)/%/views.stamp
-.PHONY: all synth synthesis-record early signoff design-check bench-check lock test unit-tests reset-check views-build views port-slack handoff handoff-files ci FORCE
+.PHONY: all synth synthesis-record early signoff signoff-1.1 design-check bench-check lock test unit-tests reset-check views-build views port-slack handoff handoff-files ci FORCE

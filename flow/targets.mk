@@ -1,9 +1,9 @@
 # FLAT TIMING
 # The top is timed with the partitions' routed netlists and extracted parasitics in place of
 # their views, one session for each mode and corner.
-TOP_SIGNOFF ?= build/signoff-top
-ENGINE_SIGNOFF ?= build/signoff-engine
-BANK_SIGNOFF ?= build/signoff-bank
+TOP_SIGNOFF ?= $(LAYOUTS)/signoff-top
+ENGINE_SIGNOFF ?= $(LAYOUTS)/signoff-engine
+BANK_SIGNOFF ?= $(LAYOUTS)/signoff-bank
 FLAT_SESSIONS := func-slow func-fast shift-slow shift-fast
 CLOCK_SESSIONS := func-slow func-typical func-fast
 spef_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
@@ -51,13 +51,13 @@ clock-report: flat-sessions-clock scripts/flat_report.py
 # prerequisites, so that the check never starts the layout stages. It fails on a missing DEF.
 check-targets: scripts/check_targets.py
 	mkdir -p build/flat
-	python3 scripts/check_targets.py | tee build/flat/targets.txt
+	python3 scripts/check_targets.py --layouts $(LAYOUTS) | tee build/flat/targets.txt
 
 # AREA
 # Where each routed partition's cell area goes, by kind of cell and by unit.
 area-table: scripts/area_breakdown.py
 	mkdir -p build/flat
-	python3 scripts/area_breakdown.py --table --level bank build/pnr-bank/6_final.def build/pnr-bank/6_final.v \
-	  --level engine build/pnr-engine/6_final.def build/pnr-engine/6_final.v | tee build/flat/area.txt
+	python3 scripts/area_breakdown.py --table --level bank $(LAYOUTS)/pnr-bank/6_final.def $(LAYOUTS)/pnr-bank/6_final.v \
+	  --level engine $(LAYOUTS)/pnr-engine/6_final.def $(LAYOUTS)/pnr-engine/6_final.v | tee build/flat/area.txt
 
 .PHONY: area-table flat-timing clock-report check-targets flat-sessions-timing flat-sessions-clock

@@ -8,7 +8,7 @@ PLATFORM = Path("/opt/orfs/flow/platforms/asap7/lef")
 TECH_LEF = PLATFORM / "asap7_tech_1x_201209.lef"
 CELL_LEFS = [PLATFORM / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ["R", "L", "SL"]]
 MACRO_LEFS = [PLATFORM / "fakeram_256x128.lef", PLATFORM / "fakeram7_64x256.lef"]
-PARTITION_LEFS = [Path("build/pnr-bank/trex_bank.lef"), Path("build/pnr-engine/trex_engine.lef")]
+PARTITION_LEFS = ["pnr-bank/trex_bank.lef", "pnr-engine/trex_engine.lef"]
 PARTITIONS = {"trex_bank", "trex_engine"}
 LEVELS = ["bank", "engine", "top"]
 
@@ -196,6 +196,7 @@ def main():
     parser.add_argument("--top-layer", action="append", default=[], metavar="LEVEL=LAYER",
                         help="highest metal of a level, as bank=M5")
     parser.add_argument("--def", dest="defs", action="append", default=[], metavar="LEVEL=PATH")
+    parser.add_argument("--layouts", default="build", help="folder of the pnr-LEVEL folders, build by default")
     arguments = parser.parse_args()
 
     top_layer = dict(TOP_LAYER)
@@ -204,7 +205,7 @@ def main():
         if level not in top_layer or metal(layer) is None:
             cannot(f"--top-layer {item} names no level and metal")
         top_layer[level] = metal(layer)
-    defs = {level: Path(f"build/pnr-{level}/6_final.def") for level in LEVELS}
+    defs = {level: Path(arguments.layouts) / f"pnr-{level}" / "6_final.def" for level in LEVELS}
     for item in arguments.defs:
         level, _, path = item.partition("=")
         if level not in defs:
@@ -212,7 +213,7 @@ def main():
         defs[level] = Path(path)
 
     cells = lef_macros(CELL_LEFS)
-    macros = lef_macros(MACRO_LEFS + PARTITION_LEFS)
+    macros = lef_macros(MACRO_LEFS + [Path(arguments.layouts) / lef for lef in PARTITION_LEFS])
     tech_vias = lef_vias(TECH_LEF)
     designs = {level: parse_def(path) for level, path in defs.items()}
     misses = []

@@ -6,7 +6,8 @@ synth = "build/synth/trex/synth.v"
 def = "build/pnr-top/6_final.def"
 gds = "build/pnr-top/6_final.gds"
 
-# Folder of the views just built from the layouts, which `make views` copies into views/.
+# Folder of release 1.1's views just built from its layouts, which `make views LAYOUTS=build
+# VIEWS_DIR=views/1.1` copies into views/1.1.
 [vars]
 views_build = "build/views"
 
@@ -52,19 +53,19 @@ names = ["hit*_data[28]", "trk_in_data[93]", "trk_in_data[92]", "trk_in_data[79]
 reason = "reserved bits of the hit word and of the track word, which the specification ignores"
 
 [[rebuilt]]
-committed = "views/trex/*.lef"
+committed = "views/1.1/trex/*.lef"
 built = "$views_build/trex/*.lef"
 
 [[rebuilt]]
-committed = "views/trex/*.lib"
+committed = "views/1.1/trex/*.lib"
 built = "$views_build/trex/*.lib"
 
 [[rebuilt]]
-committed = "views/trex/*.sdc"
+committed = "views/1.1/trex/*.sdc"
 built = "$views_build/trex/*.sdc"
 
 [[rebuilt]]
-committed = "views/trex/*.csv"
+committed = "views/1.1/trex/*.csv"
 built = "$views_build/trex/*.csv"
 
 # The project's own checks, each seen to fail on a planted bad input. Flat timing and the

@@ -6,7 +6,8 @@ synth = "build/synth/trex_bank/synth.v"
 def = "build/pnr-bank/6_final.def"
 gds = "build/pnr-bank/6_final.gds"
 
-# Folder of the views just built from the layouts, which `make views` copies into views/.
+# Folder of release 1.1's views just built from its layouts, which `make views LAYOUTS=build
+# VIEWS_DIR=views/1.1` copies into views/1.1.
 [vars]
 views_build = "build/views"
 
@@ -39,17 +40,17 @@ names = ["evt_gate_num[1]", "evt_gate_num[2]", "evt_gate_num[3]"]
 reason = "a bank picks the event's copy of its cuts by bit 0 of the event number alone; the gate bus carries the whole number because the engine, on the same bus, needs it"
 
 [[rebuilt]]
-committed = "views/trex_bank/*.lef"
+committed = "views/1.1/trex_bank/*.lef"
 built = "$views_build/trex_bank/*.lef"
 
 [[rebuilt]]
-committed = "views/trex_bank/*.lib"
+committed = "views/1.1/trex_bank/*.lib"
 built = "$views_build/trex_bank/*.lib"
 
 [[rebuilt]]
-committed = "views/trex_bank/*.sdc"
+committed = "views/1.1/trex_bank/*.sdc"
 built = "$views_build/trex_bank/*.sdc"
 
 [[rebuilt]]
-committed = "views/trex_bank/*.csv"
+committed = "views/1.1/trex_bank/*.csv"
 built = "$views_build/trex_bank/*.csv"

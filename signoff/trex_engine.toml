@@ -6,7 +6,8 @@ synth = "build/synth/trex_engine/synth.v"
 def = "build/pnr-engine/6_final.def"
 gds = "build/pnr-engine/6_final.gds"
 
-# Folder of the views just built from the layouts, which `make views` copies into views/.
+# Folder of release 1.1's views just built from its layouts, which `make views LAYOUTS=build
+# VIEWS_DIR=views/1.1` copies into views/1.1.
 [vars]
 views_build = "build/views"
 
@@ -34,17 +35,17 @@ stage = "layout"
 reason = "scan flops replace the functional flops after the floorplan, and placement stitches the chains"
 
 [[rebuilt]]
-committed = "views/trex_engine/*.lef"
+committed = "views/1.1/trex_engine/*.lef"
 built = "$views_build/trex_engine/*.lef"
 
 [[rebuilt]]
-committed = "views/trex_engine/*.lib"
+committed = "views/1.1/trex_engine/*.lib"
 built = "$views_build/trex_engine/*.lib"
 
 [[rebuilt]]
-committed = "views/trex_engine/*.sdc"
+committed = "views/1.1/trex_engine/*.sdc"
 built = "$views_build/trex_engine/*.sdc"
 
 [[rebuilt]]
-committed = "views/trex_engine/*.csv"
+committed = "views/1.1/trex_engine/*.csv"
 built = "$views_build/trex_engine/*.csv"

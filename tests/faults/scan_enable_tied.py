@@ -2,9 +2,11 @@
 # tied low, so it captures functional data while the chain shifts, and the scan shift
 # simulation must fail.
 import re
+import sys
 from pathlib import Path
 
-path = Path("build/pnr-bank/6_final.v")
+# The layouts lie under the folder given, build by default.
+path = Path(sys.argv[1] if len(sys.argv) > 1 else "build") / "pnr-bank" / "6_final.v"
 text = path.read_text()
 found = re.search(r"\.SE\([^)]*\)", text)
 if not found:

@@ -4,9 +4,9 @@
 # partitions' final netlists.
 
 SCAN_DIR ?= build/scan
-SCAN_NETLIST_bank ?= build/pnr-bank/6_final.v
-SCAN_NETLIST_engine ?= build/pnr-engine/6_final.v
-SCAN_NETLIST_top ?= build/pnr-top/6_final.v
+SCAN_NETLIST_bank ?= $(LAYOUTS)/pnr-bank/6_final.v
+SCAN_NETLIST_engine ?= $(LAYOUTS)/pnr-engine/6_final.v
+SCAN_NETLIST_top ?= $(LAYOUTS)/pnr-top/6_final.v
 
 scan_module_bank := trex_bank
 scan_module_engine := trex_engine
