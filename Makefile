@@ -187,8 +187,9 @@ signoff-trex: signoff-trex_engine signoff-trex_bank build/pnr-top/6_final.gds $(
 signoff-trex_engine: build/pnr-engine/6_final.gds build/synth/trex_engine/synth.v $(VIEWS_BUILD)/trex_engine/views.stamp
 signoff-trex_bank: build/pnr-bank/6_final.gds build/synth/trex_bank/synth.v $(VIEWS_BUILD)/trex_bank/views.stamp
 
+# SIGNOFF_ARGS adds options to every run, such as --release or --record.
 signoff-%:
-	signoff run signoff/$*.toml -D views_build=$(VIEWS_BUILD) --out $(signoff_out_$*)
+	signoff run signoff/$*.toml -D views_build=$(VIEWS_BUILD) --out $(signoff_out_$*) $(SIGNOFF_ARGS)
 
 # HAND-OFF
 # GDS, netlist and SPEF at each corner of every level from its sign-off run, beside the views.

@@ -1,9 +1,10 @@
 # RELEASE ECO
 # Release 1.2 is an ECO on the final routed databases of release 1.1, which the stages of
-# flow/flow.mk still build unchanged. Each partition's ECO (flow/eco_release.tcl) reads its
-# release database and sign-off's extraction of it, and writes a new final database, DEF,
-# netlist and extraction under ECO_DIR/pnr-LEVEL, beside the release's pin order; timing
-# views and GDS follow as in the flow.
+# flow/flow.mk still build unchanged. Each partition's ECO reads its release database and
+# sign-off's extraction of it, in two stages (flow/eco_release.tcl, then flow/eco_hold.tcl
+# on sign-off's extraction of the first stage's result), and writes a new final database,
+# DEF, netlist and extraction under ECO_DIR/pnr-LEVEL, beside the release's pin order;
+# timing views and GDS follow as in the flow.
 # The top's own layout stays as released: its ECO folder takes the top's database as it is,
 # with the ECO'd partitions' views and GDS beside it. ECO_DIR then holds pnr-LEVEL and
 # signoff-LEVEL folders as build/ does, so LAYOUTS=$(ECO_DIR) serves the views, the
@@ -21,16 +22,30 @@ ECO_SETUP_GUARD := 10
 AREA_RECOVERY_bank := 1
 AREA_RECOVERY_engine := 0
 ECO_UTILIZATION := 53.8
+# A smaller cell's outputs keep their slew (ps) under 80% of the library's 320 ps, for the
+# gap between the rerouted nets' extraction and sign-off's. The first ECO, without this,
+# had downsized drivers of up to 45 loads to 567 ps at the slow corner.
+ECO_MAX_SLEW := 256
+# No path through the driver of a smaller cell's input may come within this (ps) of the
+# level's worst hold slack. Without it, a scan hop behind a downsized load fell from above
+# +2.4 ps to +0.4 ps at sign-off, once the shared net was routed again.
+ECO_HOLD_GUARD := 2
+# The second stage repairs hold to each level's release 1.1 sign-off figure (ps) and this
+# margin beyond it, on sign-off's extraction of the first stage's routed result.
+HOLD_FLOOR_bank := 2.4
+HOLD_FLOOR_engine := 1.6
+ECO_HOLD_MARGIN := 0.5
 
 eco_env = LEVEL=$* DESIGN_NAME=$(DESIGN_NAME_$*) RESULTS_DIR=$(ECO_DIR)/pnr-$* \
   START_DB=build/pnr-$*/6_final.odb START_PARASITICS=$(ECO_DIR)/start-$*/parasitics \
   SDC_FILE=$(SDC_FILE_$*) FUNC_SDC_FILE=$(FUNC_SDC_FILE_$*) SHIFT_SDC_FILE=constraints/$(DESIGN_NAME_$*).shift.sdc \
   SRAM_DERATE=$(SRAM_DERATE) SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN) SETUP_GUARD=$(ECO_SETUP_GUARD) \
-  AREA_RECOVERY=$(AREA_RECOVERY_$*) AREA_UTILIZATION=$(ECO_UTILIZATION) \
+  AREA_RECOVERY=$(AREA_RECOVERY_$*) AREA_UTILIZATION=$(ECO_UTILIZATION) ECO_MAX_SLEW=$(ECO_MAX_SLEW) ECO_HOLD_GUARD=$(ECO_HOLD_GUARD) \
+  HOLD_FLOOR=$(HOLD_FLOOR_$*) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER_$*)
 
 # $(call eco_stage,SCRIPT,LOG[,VARIABLES]): one stage of the level $* in its ECO folder.
-eco_stage = mkdir -p $(ECO_DIR)/pnr-$* && $(eco_env) $(3) $(PNR) -threads $(THREADS) -exit $(1) > $(ECO_DIR)/pnr-$*/$(2).log 2>&1 \
+eco_stage = mkdir -p $(ECO_DIR)/pnr-$* $(ECO_DIR)/route-$* && $(eco_env) $(3) $(PNR) -threads $(THREADS) -exit $(1) > $(ECO_DIR)/pnr-$*/$(2).log 2>&1 \
   || { tail -n 30 $(ECO_DIR)/pnr-$*/$(2).log; exit 1; }
 
 $(ECO_DIR)/pnr-%/settings.stamp: FORCE
@@ -46,12 +61,28 @@ $(ECO_DIR)/start-%/parasitics/FF.spef: build/pnr-%/6_final.gds build/pnr-%/6_fin
 	for corner in SS FF; do [ -s $(ECO_DIR)/start-$*/parasitics/$$corner.spef ] || { echo "no $$corner.spef"; exit 1; }; done
 
 # PARTITIONS
-$(ECO_DIR)/pnr-bank/6_final.odb $(ECO_DIR)/pnr-engine/6_final.odb: $(ECO_DIR)/pnr-%/6_final.odb: build/pnr-%/6_final.odb \
-  $(ECO_DIR)/start-%/parasitics/FF.spef $$(call sum,flow/eco_release.tcl flow/setup.tcl $$(FUNC_SDC_FILE_$$*) constraints/$$(DESIGN_NAME_$$*).shift.sdc) \
-  $(ECO_DIR)/pnr-%/settings.stamp
-	$(call eco_stage,flow/eco_release.tcl,6_eco,CORNERS="$(TREE_CORNERS)")
+# First stage: SRAM hold and area, routed (ECO_DIR/route-LEVEL). Second stage: hold after
+# routing, on sign-off's extraction of the first stage's result (ECO_DIR/mid-LEVEL),
+# which a run of the ECO configuration with its layout folder set to the first stage's
+# gives (ECO_DIR/pnr-LEVEL).
+$(ECO_DIR)/route-bank/6_final.odb $(ECO_DIR)/route-engine/6_final.odb: $(ECO_DIR)/route-%/6_final.odb: build/pnr-%/6_final.odb \
+  $(ECO_DIR)/start-%/parasitics/FF.spef $$(call sum,flow/eco_release.tcl flow/eco_common.tcl flow/setup.tcl $$(FUNC_SDC_FILE_$$*) \
+  $$(SDC_FILE_$$*) constraints/$$(DESIGN_NAME_$$*).shift.sdc) $(ECO_DIR)/pnr-%/settings.stamp
+	$(call eco_stage,flow/eco_release.tcl,6_eco,CORNERS="$(TREE_CORNERS)" RESULTS_DIR=$(ECO_DIR)/route-$*)
+	grep -E '^eco: [0-9]|^eco: start|^eco: slew|^eco: cell|^final' $(ECO_DIR)/pnr-$*/6_eco.log
+
+$(ECO_DIR)/mid-%/parasitics/FF.spef: $(ECO_DIR)/route-%/6_final.odb
+	signoff run signoff/$(DESIGN_NAME_$*)_eco.toml -D layout=$(ECO_DIR)/route-$* --only parasitics --out $(ECO_DIR)/mid-$* \
+	  > $(ECO_DIR)/mid-$*.log 2>&1 || { tail -n 20 $(ECO_DIR)/mid-$*.log; exit 1; }
+	tail -n 1 $(ECO_DIR)/mid-$*.log
+	for corner in SS FF; do [ -s $(ECO_DIR)/mid-$*/parasitics/$$corner.spef ] || { echo "no $$corner.spef"; exit 1; }; done
+
+$(ECO_DIR)/pnr-bank/6_final.odb $(ECO_DIR)/pnr-engine/6_final.odb: $(ECO_DIR)/pnr-%/6_final.odb: $(ECO_DIR)/route-%/6_final.odb \
+  $(ECO_DIR)/mid-%/parasitics/FF.spef $$(call sum,flow/eco_hold.tcl flow/eco_common.tcl)
+	$(call eco_stage,flow/eco_hold.tcl,6_eco_hold,CORNERS="$(TREE_CORNERS)" START_DB=$(ECO_DIR)/route-$*/6_final.odb \
+	  START_PARASITICS=$(ECO_DIR)/mid-$*/parasitics)
+	grep -E '^eco: [0-9]|^eco: routed|^eco: nothing|^final' $(ECO_DIR)/pnr-$*/6_eco_hold.log
 	cp -p build/pnr-$*/1_floorplan_pins.csv $(@D)/
-	grep -E '^eco: [0-9]|^eco: start|^eco: cell|^final' $(ECO_DIR)/pnr-$*/6_eco.log
 
 # TOP
 # The top's database, DEF, netlist, extraction and pin order as released.
@@ -84,5 +115,6 @@ $(ECO_DIR)/pnr-%/7_abstract.stamp: $(ECO_DIR)/pnr-%/6_final.odb $$(call sum,flow
 eco-layouts: $(foreach level,bank engine top,$(ECO_DIR)/pnr-$(level)/6_final.gds $(ECO_DIR)/pnr-$(level)/7_abstract.stamp)
 
 .PRECIOUS: $(ECO_DIR)/pnr-%/settings.stamp $(ECO_DIR)/start-%/parasitics/FF.spef $(ECO_DIR)/pnr-%/6_final.odb \
+  $(ECO_DIR)/route-%/6_final.odb $(ECO_DIR)/mid-%/parasitics/FF.spef \
   $(ECO_DIR)/pnr-%/6_final.def $(ECO_DIR)/pnr-%/6_final.v $(ECO_DIR)/pnr-%/6_final.gds $(ECO_DIR)/pnr-%/7_abstract.stamp
 .PHONY: eco-layouts

@@ -1,11 +1,13 @@
-# ECO on a released level: reads the level's final routed database and the parasitics that
-# sign-off extracted from it, repairs hold into the SRAMs to their margin, recovers cell
-# area where setup allows, routes the changed nets again and writes a new final database,
-# DEF, netlist and extraction under RESULTS_DIR. Every start cell keeps its place: cells
-# change size or threshold where they stand, and a new cell takes free room only.
+# First stage of the release ECO on a released level: reads the level's final routed
+# database and the parasitics that sign-off extracted from it, repairs hold into the SRAMs
+# to their margin, recovers cell area where setup allows, routes the changed nets again
+# and writes the routed database, DEF, netlist and the flow's extraction under RESULTS_DIR,
+# for flow/eco_hold.tcl. Every start cell keeps its place: cells change size or threshold
+# where they stand, and a new cell takes free room only.
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 
-foreach name {START_DB START_PARASITICS SRAM_DERATE SRAM_HOLD_MARGIN SETUP_GUARD AREA_RECOVERY AREA_UTILIZATION SHIFT_SDC_FILE} {
+foreach name {START_DB START_PARASITICS SRAM_DERATE SRAM_HOLD_MARGIN SETUP_GUARD AREA_RECOVERY AREA_UTILIZATION ECO_MAX_SLEW ECO_HOLD_GUARD SHIFT_SDC_FILE} {
   if {![info exists ::env($name)]} {
     puts "eco: $name is not set"
     exit 1
@@ -41,31 +43,6 @@ set sram_inputs [get_pins -of_objects $srams -filter "direction == input && !is_
 set target $::env(SRAM_HOLD_MARGIN)
 set guard $::env(SETUP_GUARD)
 
-# Cell area as the specification counts it for utilization: standard cells with buffers,
-# clock tree and taps, fill and decap aside, over the outline less the SRAMs.
-proc area_of {} {
-  set total 0.0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] && ![string match "FILLER*" [$master getName]] && ![string match "DECAP*" [$master getName]]} {
-      set total [expr {$total + [$master getWidth] * [$master getHeight] / 1e6}]
-    }
-  }
-  return $total
-}
-
-proc free_area {} {
-  set die [[ord::get_db_block] getDieArea]
-  set free [expr {[$die dx] * [$die dy] / 1e6}]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-      set free [expr {$free - [$master getWidth] * [$master getHeight] / 1e6}]
-    }
-  }
-  return $free
-}
-
 proc sram_hold_ends {limit} {
   global sram_inputs
   set ends {}
@@ -74,57 +51,6 @@ proc sram_hold_ends {limit} {
     lappend ends [list [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]]
   }
   return [lsort -real -index 1 $ends]
-}
-
-proc hold_at {pin} {
-  return [get_property [get_pins $pin] slack_min]
-}
-
-proc setup_through {inst} {
-  set worst 1e9
-  foreach pin [get_pins -of_objects [get_cells $inst]] {
-    set slack [get_property $pin slack_max]
-    if {$slack ne "" && $slack ne "INF"} {
-      set worst [expr {min($worst, $slack)}]
-    }
-  }
-  return $worst
-}
-
-# Each net's pins with their cells' places and masters, to find the nets that the ECO changes.
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    set names {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend names "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]:[[$inst getMaster] getName]"
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
-
-# Masters of the same function and width as a cell, from its name: the same kind in the
-# other sizes of the library, at the cell's threshold or a higher one (RVT for LVT).
-proc alternatives {inst} {
-  set master [$inst getMaster]
-  if {![regexp {^([A-Za-z0-9]+?)(x[0-9p]+f?)_ASAP7_75t_([RL])$} [$master getName] -> kind size flavor]} {
-    return {}
-  }
-  set flavors [dict get {L {L R} R {R}} $flavor]
-  set found {}
-  foreach lib [[ord::get_db] getLibs] {
-    foreach other [$lib getMasters] {
-      if {[regexp "^${kind}x\[0-9p\]+f?_ASAP7_75t_(\[RL\])\$" [$other getName]  -> other_flavor]
-          && $other_flavor in $flavors
-          && [$other getName] ne [$master getName]
-          && [$other getWidth] == [$master getWidth] && [$other getHeight] == [$master getHeight]} {
-        lappend found [$other getName]
-      }
-    }
-  }
-  return $found
 }
 
 set before_area [area_of]
@@ -146,45 +72,8 @@ global_route -start_incremental
 # First what costs no area: the cell that drives the end takes a slower size or threshold of
 # the same width, the least change that reaches the margin, while every path through it
 # keeps SETUP_GUARD of setup slack. An end that this does not close gets delay cells.
-set swapped 0
+set swapped [slow_drivers $short $target $guard]
 set delay_cells 0
-foreach end $short {
-  set pin [lindex $end 0]
-  if {[hold_at $pin] >= $target} continue
-  set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
-  if {[llength $driver] != 1} continue
-  set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-  if {[$inst isDoNotTouch]} continue
-  set original [[$inst getMaster] getName]
-  set choices {}
-  foreach name [alternatives $inst] {
-    replace_cell [$inst getName] $name
-    set hold [hold_at $pin]
-    set setup [setup_through [$inst getName]]
-    if {$setup >= $guard} {
-      lappend choices [list $name $hold $setup]
-    }
-    replace_cell [$inst getName] $original
-  }
-  set start [hold_at $pin]
-  set best ""
-  foreach choice [lsort -real -index 1 $choices] {
-    lassign $choice name hold setup
-    if {$hold >= $target} {
-      set best $choice
-      break
-    }
-    if {$hold > $start && ($best eq "" || $hold > [lindex $best 1])} {
-      set best $choice
-    }
-  }
-  if {$best ne ""} {
-    replace_cell [$inst getName] [lindex $best 0]
-    incr swapped
-    puts [format "eco: %s: %s from %s to %s, hold %.2f to %.2f ps, setup through it %.1f ps" \
-      $pin [$inst getName] $original [lindex $best 0] $start [hold_at $pin] [setup_through [$inst getName]]]
-  }
-}
 
 # What stays short gets hold buffers from the repair, which sees no other end under the
 # margin, since every other end is judged with the SRAMs' checks alone lengthened.
@@ -200,32 +89,27 @@ puts "eco: $swapped drivers resized, $delay_cells hold cells added, [llength [sr
 # Where AREA_RECOVERY is 1, until the cells fill AREA_UTILIZATION percent of the outline
 # less the SRAMs, cells take a smaller size of the same kind, at their threshold or
 # a higher one, where every path through them keeps SETUP_GUARD of setup slack and the
-# level's worst hold slack gets no worse than it is before recovery. A smaller cell keeps its origin, so it stays legal
-# where it stands. The clock tree, its gates and the cells on port paths keep their sizes,
+# level's worst hold slack gets no worse than it is before recovery, and whose outputs' slew
+# stays under ECO_MAX_SLEW (ps). A smaller cell loads its inputs' drivers less, so their
+# other paths get faster: no path through such a driver may fall below ECO_HOLD_GUARD (ps)
+# beyond the worst hold slack, unless it already lay below, and then it may not fall. The
+# guard is for the nets that are routed again, whose delays change by a picosecond or two.
+# A smaller cell keeps its origin, so it stays legal where it stands. The clock tree, its gates and the cells on port paths keep their sizes,
 # so that the tree and the level's timing views stay as they are. The cells with the most
 # setup slack go first.
-proc smaller {inst} {
-  set master [$inst getMaster]
-  if {![regexp {^([A-Za-z0-9]+?)(x[0-9p]+f?)_ASAP7_75t_([RL])$} [$master getName] -> kind size flavor]} {
-    return {}
-  }
-  set flavors [dict get {L {L R} R {R}} $flavor]
-  set found {}
-  foreach lib [[ord::get_db] getLibs] {
-    foreach other [$lib getMasters] {
-      if {[regexp "^${kind}x\[0-9p\]+f?_ASAP7_75t_(\[RL\])\$" [$other getName] -> other_flavor]
-          && $other_flavor in $flavors
-          && [$other getWidth] < [$master getWidth] && [$other getHeight] == [$master getHeight]} {
-        lappend found [list [$other getName] [$other getWidth]]
-      }
-    }
-  }
-  # Smallest first.
-  return [lmap item [lsort -integer -index 1 $found] { lindex $item 0 }]
-}
-
 if {$::env(AREA_RECOVERY)} {
   set floor [sta::worst_slack -min]
+  set max_slew $::env(ECO_MAX_SLEW)
+  set hold_guard $::env(ECO_HOLD_GUARD)
+  # Slew and capacitance are counted with the flow's constraints, which leave scan_en free:
+  # under either sign-off mode its nets are constant, and the timer gives them no slew.
+  proc electrical_violations {} {
+    read_sdc $::env(SDC_FILE)
+    set count [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    read_sdc $::env(FUNC_SDC_FILE)
+    return $count
+  }
+  lassign [electrical_violations] slew_violations capacitance_violations
   set kept {}
   foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK"} {
@@ -237,7 +121,8 @@ if {$::env(AREA_RECOVERY)} {
   foreach inst [$block getInsts] {
     if {[string match "ICG*" [[$inst getMaster] getName]]} { lappend kept [$inst getName] }
   }
-  set port_cone [concat [get_fanout -from [all_inputs -no_clocks] -only_cells] \
+  # Every arc, so that the scan enable's tree, constant in either mode, is kept too.
+  set port_cone [concat [get_fanout -from [all_inputs -no_clocks] -only_cells -trace_arcs all] \
     [get_fanin -to [all_outputs] -only_cells]]
   foreach cell $port_cone {
     if {[get_full_name $cell] ne ""} { lappend kept [get_full_name $cell] }
@@ -263,9 +148,25 @@ if {$::env(AREA_RECOVERY)} {
     set name [lindex $candidate 0]
     set inst [$block findInst $name]
     set original [$inst getMaster]
+    set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    # The drivers of the cell's inputs, whose other loads speed up when the cell gets smaller.
+    set drivers {}
+    foreach input [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"] {
+        lappend drivers $driver [driver_hold $driver]
+      }
+    }
     foreach other [smaller $inst] {
       replace_cell $name $other
-      if {[setup_through $name] >= $guard && [sta::worst_slack -min] >= $floor} {
+      set slew 0.0
+      foreach output $outputs {
+        set slew [expr {max($slew, [get_property $output slew_max])}]
+      }
+      set held 1
+      foreach {driver was} $drivers {
+        if {[driver_hold $driver] < min($was, $floor + $hold_guard)} { set held 0 }
+      }
+      if {$held && $slew <= $max_slew && [setup_through $name] >= $guard && [sta::worst_slack -min] >= $floor} {
         incr resized
         set area [expr {$area - ([$original getWidth] - [[$inst getMaster] getWidth]) * [$original getHeight] / double($dbu)}]
         break
@@ -275,56 +176,19 @@ if {$::env(AREA_RECOVERY)} {
   }
   puts [format "eco: %d cells take a smaller size: cell area %.1f to %.1f um2 (goal %.1f um2), setup %.1f ps, hold %.1f ps" \
     $resized $area_start [area_of] $goal [sta::worst_slack -max] [sta::worst_slack -min]]
-}
-
-# PLACEMENT
-# Start cells are locked, so that only new cells are placed.
-set statuses [dict create]
-foreach inst [$block getInsts] {
-  dict set statuses [$inst getName] [$inst getPlacementStatus]
-  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[dict exists $statuses [$inst getName]]} {
-    $inst setPlacementStatus [dict get $statuses [$inst getName]]
+  lassign [electrical_violations] slew_after capacitance_after
+  puts "eco: slew violations $slew_violations to $slew_after, capacitance violations $capacitance_violations to $capacitance_after"
+  if {$slew_after > $slew_violations || $capacitance_after > $capacitance_violations} {
+    puts "eco: FAIL the smaller cells break slew or capacitance limits"
+    exit 1
   }
 }
 
-# ROUTING
-set after [net_pins]
-set rerouted 0
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-  }
-}
-puts "eco: $rerouted nets changed and are routed again"
-global_route -end_incremental
-detailed_route -output_drc $results/6_eco_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -verbose 1
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-global_connect
-check_placement -verbose
+# PLACEMENT AND ROUTING
+place_and_route $before $results
 
 # OUTPUTS
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[string match "TAPCELL*" [$master getName]] || [string match "FILLER*" [$master getName]]
-        || [string match "DECAP*" [$master getName]]} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_db $results/6_final.odb
-write_def $results/6_final.def
-write_verilog -remove_cells $physical $results/6_final.v
+write_results $results
 
 # REPORTS
 # The flow's own extraction of the result, which the timing views are written from.

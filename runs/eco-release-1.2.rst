@@ -54,3 +54,70 @@ With 8 ps of hold uncertainty the end meets hold by 1.6 ps, and a hold time 10% 
 (5 ps) takes that to -3.4 ps. The SRAM is clocked 14 ps after these flops, and the
 release 1.1 flow repaired hold to 2 ps beyond the constraints, with nothing for the
 SRAM's typical-only view.
+
+2. The ECO
+----------
+
+``flow/eco_release.tcl``, run by ``flow/eco_release.mk`` for each partition, starts from
+the partition's final routed database of release 1.1 (``build/pnr-LEVEL/6_final.odb``),
+which the release 1.1 stages still build unchanged, and from sign-off's own extraction of
+it: a run of the release configuration with ``--only parasitics`` writes
+``build/eco/start-LEVEL/parasitics/{SS,FF}.spef``, which the ECO reads one a corner. The
+constraints are sign-off's functional mode. The script:
+
+- takes the SRAMs' setup and hold times 10% longer (``set_timing_derate -cell_check`` on
+  the SRAM cells, on top of the constraints' doubled derate on their delays) and lists the
+  SRAM input ends under ``SRAM_HOLD_MARGIN`` (1 ps) of hold: the margin check's condition,
+  with 1 ps for the rerouted nets, whose extraction is then the flow's;
+- gives the driver of each such end a slower size of the same footprint, at its threshold
+  or a higher one (RVT for LVT), choosing the least change that reaches the margin while
+  every path through the driver keeps ``ECO_SETUP_GUARD`` (10 ps) of setup slack; an end
+  that this cannot close would get hold cells from a hold repair that sees no other end
+  below the margin;
+- where ``AREA_RECOVERY`` is set (the bank), gives cells a smaller size of the same kind
+  where they stand, the cells with most setup slack first, until the cells fill
+  ``ECO_UTILIZATION`` (53.8%) of the outline less the SRAMs. A size is taken only if every
+  path through the cell keeps 10 ps of setup, the level's worst hold slack is no worse,
+  and the cell's outputs keep their slew under ``ECO_MAX_SLEW`` (256 ps, 80% of the
+  library's 320 ps). The clock tree, its gates, and every cell in the cones of the ports
+  (scan enable's tree included) keep their sizes;
+- locks every start cell, legalizes only new cells (there were none), destroys the wires
+  of every net whose pins or cells changed, routes them incrementally, fills, extracts
+  with the platform's rules and writes ``build/eco/pnr-LEVEL/6_final.{odb,def,v,spef}``.
+  GDS and the timing views (one corner a session) follow by the flow's own scripts.
+
+The top keeps its released database, DEF, netlist and extraction
+(``build/eco/pnr-top``); its GDS is streamed again with the ECO'd partitions' GDS, and its
+timing views are written again with their timing views.
+
+The sizes used include the library's ``xp`` sizes (INVxp67, AOI21xp33, NOR2xp33, ...),
+which the release 1.1 stages leave out of repair (``set_dont_use``), since the ECO wants
+the slowest or smallest cell that a path allows. Each such use is bounded by the setup,
+slew and hold conditions above, and sign-off judges the result.
+
+What changed, from the DEFs of release 1.1 and of the ECO (cells added, removed and moved
+are sign-off's ``frozen`` figures, below):
+
+- engine: 9 cells resized, all ``INVx1_R`` to ``INVxp67_R``: the drivers of the eight
+  short ends and of ``wd_in[156]``, which met the 10% margin by 0.07 ps and not the ECO's
+  1 ps. The least change that closed each end was INVxp67, which took its hold from -3.46
+  to +5.50 ps at ``wd_in[59]`` (the rest +4.3 to +11.8 ps) with 536 to 746 ps of setup
+  left through each. No cell was added; cell area is unchanged.
+- bank: no SRAM end was short. 589 cells were resized (by kind: buffers, AOI21, NOR2,
+  inverters, XOR2, OAI22 and a few others, mostly ``BUFx3`` and ``BUFx8`` to ``BUFx2``,
+  ``AOI21x1`` to ``AOI21xp33``, ``NOR2x1`` to ``NOR2xp33``; 25 of them LVT to RVT), and
+  their 1,375 nets routed again. Cell area went from 3,447.8 to 3,425.5 um2.
+
+Runs that failed on the way (``runs/runs.csv``, rows ``eco-*``):
+
+- the first bank ECO without an area goal (``recover`` by the repair command with all of
+  its slack) was taken back by the repair itself: it would have cost setup;
+- the first bank ECO with an own loop and no goal resized 2,860 cells, 100.6 um2, and left
+  setup at 8.6 ps; a goal of 53.8% then took 561 cells;
+- sign-off of that ECO failed ``electrical``: 1,075 pins over the slew limit at the slow
+  corner (up to 567 ps against 320), behind downsized drivers of up to 45 loads. The
+  script then bounded each new size's output slew; the second bank run still failed
+  ``electrical`` with 1,008 pins, all on the scan enable's tree, whose nets are constant
+  under either sign-off mode, so that the timer gave them no slew in the ECO's session.
+  The scan enable's tree was then kept, and the electrical count is taken with the flow's
+  constraints, where scan_en is free.

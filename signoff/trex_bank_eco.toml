@@ -2,17 +2,21 @@
 # release 1.1, which signoff/trex_bank.toml still judges. Same limits, port budgets, modes
 # and views; the layout is compared with its release 1.1 start.
 include = ["signoff/trex_bank.limits.toml", "signoff/trex_bank.ports.toml"]
+name = "trex_bank_eco"
 design = "designs/trex_bank.json"
 
 [files]
 synth = "build/synth/trex_bank/synth.v"
-def = "build/eco/pnr-bank/6_final.def"
-gds = "build/eco/pnr-bank/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # Folder of release 1.2's views just built from the ECO's layouts, which `make views` copies
 # into views/.
 [vars]
 views_build = "build/eco/views"
+# Folder of the layout judged: the ECO's final one, or with -D the ECO's routed one before
+# its hold repair, whose extraction that repair reads.
+layout = "build/eco/pnr-bank"
 
 [[mode]]
 name = "func"
@@ -58,7 +62,8 @@ built = "$views_build/trex_bank/*.sdc"
 committed = "views/trex_bank/*.csv"
 built = "$views_build/trex_bank/*.csv"
 
-# The ECO gives cells smaller sizes where they stand, and adds, removes and moves none.
+# The ECO gives cells smaller sizes where they stand, adds only hold cells after routing,
+# and removes and moves none.
 [frozen]
 start = "build/pnr-bank/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
@@ -78,7 +83,7 @@ min = 0.010
 
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 40
 
 [[goal]]
 figure = "cells_removed"

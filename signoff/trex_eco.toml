@@ -2,6 +2,7 @@
 # (flow/eco_release.tcl) in place of their release 1.1 layouts; signoff/trex.toml still judges
 # release 1.1. Same limits, modes and faults, on the ECO's files.
 include = "signoff/trex.limits.toml"
+name = "trex_eco"
 design = "design.json"
 
 [files]

@@ -2,17 +2,21 @@
 # release 1.1, which signoff/trex_engine.toml still judges. Same limits, port budgets, modes
 # and views; the layout is compared with its release 1.1 start.
 include = ["signoff/trex_engine.limits.toml", "signoff/trex_engine.ports.toml"]
+name = "trex_engine_eco"
 design = "designs/trex_engine.json"
 
 [files]
 synth = "build/synth/trex_engine/synth.v"
-def = "build/eco/pnr-engine/6_final.def"
-gds = "build/eco/pnr-engine/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # Folder of release 1.2's views just built from the ECO's layouts, which `make views` copies
 # into views/.
 [vars]
 views_build = "build/eco/views"
+# Folder of the layout judged: the ECO's final one, or with -D the ECO's routed one before
+# its hold repair, whose extraction that repair reads.
+layout = "build/eco/pnr-engine"
 
 [[mode]]
 name = "func"
@@ -53,8 +57,8 @@ built = "$views_build/trex_engine/*.sdc"
 committed = "views/trex_engine/*.csv"
 built = "$views_build/trex_engine/*.csv"
 
-# The ECO gives the drivers of SRAM inputs short of hold a slower size where they stand, and
-# adds, removes and moves no cell.
+# The ECO gives the drivers of SRAM inputs short of hold a slower size where they stand, adds
+# only hold cells after routing, and removes and moves no cell.
 [frozen]
 start = "build/pnr-engine/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
@@ -75,7 +79,7 @@ max = 5416.60122
 
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 10
 
 [[goal]]
 figure = "cells_removed"
@@ -91,4 +95,4 @@ max = 20
 
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 60
