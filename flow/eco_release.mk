@@ -89,6 +89,7 @@ $(ECO_DIR)/pnr-bank/6_final.odb $(ECO_DIR)/pnr-engine/6_final.odb: $(ECO_DIR)/pn
 $(ECO_DIR)/pnr-top/6_final.odb: build/pnr-top/6_final.odb build/pnr-top/6_final.def build/pnr-top/6_final.v
 	mkdir -p $(@D)
 	for file in 6_final.def 6_final.v 6_final.spef 1_floorplan_pins.csv 6_final.odb; do cp -p build/pnr-top/$$file $(@D)/$$file; done
+	touch $@
 
 # The top's views are written with the ECO'd partitions' views.
 $(ECO_DIR)/pnr-top/7_abstract.stamp: $(ECO_DIR)/pnr-bank/7_abstract.stamp $(ECO_DIR)/pnr-engine/7_abstract.stamp

@@ -84,3 +84,13 @@ top-signoff-faults-rel11,1b514ef,f2a0078,top,signoff --only faults: 7 of 7 passe
 flat-rel11,d1eeef9,f2a0078,flat,flat timing,20.2,0.0,1.6,,,,runs/flat-timing.rst
 release-b98e23b,d1eeef9,f2a0078,all,make signoff on a clean checkout,20.1,0.0,1.6,0,0,,runs/release.rst
 release-bars-b98e23b,d1eeef9,f2a0078,all,signoff --release at every level,20.1,0.0,1.6,0,0,,runs/release.rst
+eco-trace-rel11,a9a4447,f2a0078,all,make sram-margin on release 1.1 failed: 8 engine SRAM inputs short at 10% (worst -3.44 ps),20.1,0.0,1.6,,,,runs/eco-release-1.2.rst
+eco-a1-bank-recover,3d6ef9e,f2a0078,bank,ECO area by the repair command's power recovery: taken back by the command (cost setup),33.8,0.0,2.4,,,3447.8,runs/eco-release-1.2.rst
+eco-a2-bank-no-goal,3d6ef9e,f2a0078,bank,ECO own downsizing without a goal: 2860 cells 100.6 um2 setup 8.6 ps (ECO estimate),8.6,0.0,2.4,,0,3347.2,runs/eco-release-1.2.rst
+eco-a3-bank-goal,3d6ef9e,f2a0078,bank,ECO downsizing to 53.8%: sign-off failed electrical (1075 slew pins at SS),,,,,0,3425.5,runs/eco-release-1.2.rst
+eco-a1-engine,3d6ef9e,f2a0078,engine,ECO SRAM hold (9 inverters to INVxp67): sign-off all checks pass but record (no row),20.1,0.0,2.9,,0,5466.2,runs/eco-release-1.2.rst
+eco-a4-bank-slew,3d6ef9e,f2a0078,bank,ECO with output slew bound: sign-off failed electrical (1008 pins on the scan enable's tree),,,,,0,3425.5,runs/eco-release-1.2.rst
+eco-a5-bank-scan-en-kept,3d6ef9e,f2a0078,bank,ECO with scan enable's tree kept: sign-off failed goals (hold +0.4 ps against +2.4),32.9,0.0,0.4,,0,3425.5,runs/eco-release-1.2.rst
+eco-a6-bank-hold-guard,fd20fff,f2a0078,bank,ECO with hold guard: quick sign-off (parasitics and slack) hold +0.5 ps; clock net rerouted,33.2,0.0,0.5,,0,3425.5,runs/eco-release-1.2.rst
+eco-b-bank-two-stage,fd20fff,f2a0078,bank,two-stage ECO: quick sign-off (parasitics and slack),33.2,0.0,3.5,,,3425.7,runs/eco-release-1.2.rst
+eco-b-engine-two-stage,fd20fff,f2a0078,engine,two-stage ECO: quick sign-off (parasitics and slack),20.1,0.0,2.8,,,5466.2,runs/eco-release-1.2.rst

@@ -29,6 +29,21 @@ trex_bank,setup_slack_ns,0.034193
 trex_bank,synth_cells,18506
 trex_bank,timed_endpoints,18308
 trex_bank,wire_length_um,146946
+trex_bank_eco,bench_cycles_per_step,2
+trex_bank_eco,bench_step_gap_max,24
+trex_bank_eco,bench_tracks_per_event,24
+trex_bank_eco,cell_area_um2,3377.49
+trex_bank_eco,core_area_um2,11773.6
+trex_bank_eco,die_area_um2,11985
+trex_bank_eco,excepted_endpoints,0
+trex_bank_eco,exceptions,2
+trex_bank_eco,hold_slack_ns,0.003491
+trex_bank_eco,period_ns,1.03958
+trex_bank_eco,power_mw,22.0026
+trex_bank_eco,setup_slack_ns,0.033175
+trex_bank_eco,synth_cells,18506
+trex_bank_eco,timed_endpoints,18308
+trex_bank_eco,wire_length_um,147022
 trex_engine,bench_cycles_per_step,2
 trex_engine,bench_step_gap_max,24
 trex_engine,bench_tracks_per_event,24
@@ -44,3 +59,18 @@ trex_engine,setup_slack_ns,0.020091
 trex_engine,synth_cells,29106
 trex_engine,timed_endpoints,32678
 trex_engine,wire_length_um,157320
+trex_engine_eco,bench_cycles_per_step,2
+trex_engine_eco,bench_step_gap_max,24
+trex_engine_eco,bench_tracks_per_event,24
+trex_engine_eco,cell_area_um2,5416.6
+trex_engine_eco,core_area_um2,11470.4
+trex_engine_eco,die_area_um2,11687.3
+trex_engine_eco,excepted_endpoints,0
+trex_engine_eco,exceptions,2
+trex_engine_eco,hold_slack_ns,0.002755
+trex_engine_eco,period_ns,1.03958
+trex_engine_eco,power_mw,14.2393
+trex_engine_eco,setup_slack_ns,0.020086
+trex_engine_eco,synth_cells,29106
+trex_engine_eco,timed_endpoints,32678
+trex_engine_eco,wire_length_um,157325

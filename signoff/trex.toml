@@ -91,14 +91,14 @@ needs = ["build/pnr-top/6_final.v", "build/pnr-engine/6_final.v", "build/pnr-ban
 [[fault]]
 name = "bank_pin_on_m6"
 build = "python3 tests/faults/bank_pin_on_m6.py"
-command = "make check-targets"
+command = "make check-targets LAYOUTS=build"
 says = "targets: MISS layers bank uses M6"
 needs = ["build/pnr-bank/6_final.def", "build/pnr-engine/6_final.def", "build/pnr-top/6_final.def"]
 
 [[fault]]
 name = "scan_enable_tied"
 build = "python3 tests/faults/scan_enable_tied.py"
-command = "make scan-sim"
+command = "make scan-sim LAYOUTS=build"
 says = "SCAN FAIL: 1 of 2 chains"
 needs = ["build/pnr-bank/6_final.v", "build/pnr-engine/6_final.v", "build/pnr-top/6_final.v"]
 
