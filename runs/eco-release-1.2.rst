@@ -58,66 +58,87 @@ SRAM's typical-only view.
 2. The ECO
 ----------
 
-``flow/eco_release.tcl``, run by ``flow/eco_release.mk`` for each partition, starts from
-the partition's final routed database of release 1.1 (``build/pnr-LEVEL/6_final.odb``),
-which the release 1.1 stages still build unchanged, and from sign-off's own extraction of
-it: a run of the release configuration with ``--only parasitics`` writes
-``build/eco/start-LEVEL/parasitics/{SS,FF}.spef``, which the ECO reads one a corner. The
-constraints are sign-off's functional mode. The script:
+The ECO runs in two stages for each partition, by ``flow/eco_release.mk``, on the
+partition's final routed database of release 1.1 (``build/pnr-LEVEL/6_final.odb``), which
+the release 1.1 stages still build unchanged. Both stages read the constraints of
+sign-off's functional mode and parasitics that sign-off extracted; neither moves or removes
+a start cell. Shared procedures are in ``flow/eco_common.tcl``.
+
+First stage, ``flow/eco_release.tcl`` (``build/eco/route-LEVEL``). Its parasitics are
+sign-off's extraction of the release database, from a run of the release configuration
+with ``--only parasitics`` (``build/eco/start-LEVEL``). It:
 
 - takes the SRAMs' setup and hold times 10% longer (``set_timing_derate -cell_check`` on
   the SRAM cells, on top of the constraints' doubled derate on their delays) and lists the
-  SRAM input ends under ``SRAM_HOLD_MARGIN`` (1 ps) of hold: the margin check's condition,
-  with 1 ps for the rerouted nets, whose extraction is then the flow's;
+  SRAM input ends under ``SRAM_HOLD_MARGIN`` (1 ps) of hold;
 - gives the driver of each such end a slower size of the same footprint, at its threshold
-  or a higher one (RVT for LVT), choosing the least change that reaches the margin while
-  every path through the driver keeps ``ECO_SETUP_GUARD`` (10 ps) of setup slack; an end
-  that this cannot close would get hold cells from a hold repair that sees no other end
-  below the margin;
-- where ``AREA_RECOVERY`` is set (the bank), gives cells a smaller size of the same kind
-  where they stand, the cells with most setup slack first, until the cells fill
-  ``ECO_UTILIZATION`` (53.8%) of the outline less the SRAMs. A size is taken only if every
-  path through the cell keeps 10 ps of setup, the level's worst hold slack is no worse,
-  and the cell's outputs keep their slew under ``ECO_MAX_SLEW`` (256 ps, 80% of the
-  library's 320 ps). The clock tree, its gates, and every cell in the cones of the ports
-  (scan enable's tree included) keep their sizes;
-- locks every start cell, legalizes only new cells (there were none), destroys the wires
-  of every net whose pins or cells changed, routes them incrementally, fills, extracts
-  with the platform's rules and writes ``build/eco/pnr-LEVEL/6_final.{odb,def,v,spef}``.
-  GDS and the timing views (one corner a session) follow by the flow's own scripts.
+  or a higher one (RVT for LVT): the least change that reaches the margin while every
+  path through the driver keeps ``ECO_SETUP_GUARD`` (10 ps) of setup. An end that this
+  cannot close gets hold cells from a hold repair that sees no other end under the
+  margin; none needed one;
+- in the bank (``AREA_RECOVERY``), gives cells a smaller size of the same kind where they
+  stand, the cells with most setup slack first, until the cells fill ``ECO_UTILIZATION``
+  (53.8%) of the outline less the SRAMs. A size is taken only if every path through the
+  cell keeps 10 ps of setup, the level's worst hold slack is no worse, the cell's outputs
+  keep their slew under ``ECO_MAX_SLEW`` (256 ps, 80% of the library's 320 ps), and no
+  path through a driver of the cell's inputs, which a smaller load speeds up, falls within
+  ``ECO_HOLD_GUARD`` (2 ps) of the worst hold slack. The clock tree, its gates and every
+  cell in the cones of the ports, the scan enable's tree among them, keep their sizes, so
+  that the tree and the timing views stay as they are;
+- destroys the wires of every net whose pins or cells changed, routes them incrementally,
+  fills, and writes the routed database.
+
+Second stage, ``flow/eco_hold.tcl`` (``build/eco/pnr-LEVEL``). Routing the first stage's
+nets again moves neighbouring wires, the clock's among them: in the bank one clock net
+came out 1.5 fF heavier and took a capture clock 2.6 ps later, which turned a scan hop
+from +2.4 to +0.5 ps of hold. Only an extraction of the routed result shows that. A run of
+the ECO configuration with its layout folder set to the first stage's result
+(``-D layout=build/eco/route-LEVEL --only parasitics``, ``build/eco/mid-LEVEL``) extracts
+it as sign-off does, and the second stage repairs every end under the level's release 1.1
+hold figure plus ``ECO_HOLD_MARGIN`` (0.5 ps), the SRAMs' checks still 10% longer: a
+slower driver of the same width first, hold cells for what stays short. Its own few
+changed nets are routed again.
 
 The top keeps its released database, DEF, netlist and extraction
 (``build/eco/pnr-top``); its GDS is streamed again with the ECO'd partitions' GDS, and its
-timing views are written again with their timing views.
+timing views are written again with theirs. GDS and views of every level come from the
+flow's own scripts (``flow/gds.py``, ``flow/abstract.tcl``, ``make views``).
 
 The sizes used include the library's ``xp`` sizes (INVxp67, AOI21xp33, NOR2xp33, ...),
-which the release 1.1 stages leave out of repair (``set_dont_use``), since the ECO wants
-the slowest or smallest cell that a path allows. Each such use is bounded by the setup,
-slew and hold conditions above, and sign-off judges the result.
+which the release 1.1 stages leave out of repair (``set_dont_use``): the ECO wants the
+slowest or the smallest cell that a path allows, and each use is bounded by the setup,
+slew and hold conditions above and judged by sign-off.
 
-What changed, from the DEFs of release 1.1 and of the ECO (cells added, removed and moved
-are sign-off's ``frozen`` figures, below):
+What changed (from the stage logs, and sign-off's ``frozen`` figures against the release
+1.1 DEFs):
 
-- engine: 9 cells resized, all ``INVx1_R`` to ``INVxp67_R``: the drivers of the eight
-  short ends and of ``wd_in[156]``, which met the 10% margin by 0.07 ps and not the ECO's
-  1 ps. The least change that closed each end was INVxp67, which took its hold from -3.46
-  to +5.50 ps at ``wd_in[59]`` (the rest +4.3 to +11.8 ps) with 536 to 746 ps of setup
-  left through each. No cell was added; cell area is unchanged.
-- bank: no SRAM end was short. 589 cells were resized (by kind: buffers, AOI21, NOR2,
-  inverters, XOR2, OAI22 and a few others, mostly ``BUFx3`` and ``BUFx8`` to ``BUFx2``,
-  ``AOI21x1`` to ``AOI21xp33``, ``NOR2x1`` to ``NOR2xp33``; 25 of them LVT to RVT), and
-  their 1,375 nets routed again. Cell area went from 3,447.8 to 3,425.5 um2.
+- engine: 19 cells resized, all ``INVx1_R`` to ``INVxp67_R``, each the driver of one input
+  of the context SRAM. The first stage took the eight short ends and ``wd_in[156]`` (at
+  +0.07 ps of the 1 ps margin): INVxp67 was the least change that closed each, and took
+  ``wd_in[59]`` from -3.46 to +5.50 ps with 720 ps of setup left through it. On the
+  routed result ten more write-data inputs read +0.88 to +1.96 ps with the 10% checks,
+  under the second stage's 2.1 ps; the same change took them to +7.5 to +14.8 ps. No cell
+  was added, removed or moved; 31 nets were routed again; cell area is unchanged.
+- bank: no SRAM input was short. The first stage gave 588 cells a smaller size: 247
+  buffers (143 ``BUFx3`` and 72 ``BUFx8`` to ``BUFx2`` among them), 133 ``AOI21x1`` to
+  ``AOI21xp33``, 59 ``NOR2x1`` to ``NOR2xp33``, 41 inverters, 33 XOR2, 19 OAI22 and a few
+  others; 25 went from LVT to RVT. The second stage found three scan hops under 2.9 ps
+  on the routed result (+0.47, +1.85 and +2.83 ps) and gave them three hold cells
+  (0.2 um2). Cell area went from 3,447.8 to 3,425.7 um2; 3 cells added, none removed or
+  moved, 1,402 nets routed again.
 
-Runs that failed on the way (``runs/runs.csv``, rows ``eco-*``):
+Runs that failed or were dropped on the way (rows ``eco-*`` in ``runs/runs.csv``):
 
-- the first bank ECO without an area goal (``recover`` by the repair command with all of
-  its slack) was taken back by the repair itself: it would have cost setup;
-- the first bank ECO with an own loop and no goal resized 2,860 cells, 100.6 um2, and left
+- the repair command's own power recovery over all of the bank's slack was taken back by
+  the command itself, since it cost setup;
+- an own downsizing loop with no goal gave 2,860 cells smaller sizes, 100.6 um2, and left
   setup at 8.6 ps; a goal of 53.8% then took 561 cells;
 - sign-off of that ECO failed ``electrical``: 1,075 pins over the slew limit at the slow
-  corner (up to 567 ps against 320), behind downsized drivers of up to 45 loads. The
-  script then bounded each new size's output slew; the second bank run still failed
-  ``electrical`` with 1,008 pins, all on the scan enable's tree, whose nets are constant
-  under either sign-off mode, so that the timer gave them no slew in the ECO's session.
-  The scan enable's tree was then kept, and the electrical count is taken with the flow's
-  constraints, where scan_en is free.
+  corner (up to 567 ps against 320), behind downsized drivers of up to 45 loads. The slew
+  bound was added; the next bank ECO still failed ``electrical`` with 1,008 pins, all on
+  the scan enable's tree, whose nets are constant under either sign-off mode, so that the
+  ECO's session saw no slew there. The scan enable's tree was then kept, and the slew
+  count is taken with the flow's constraints, where scan_en is free;
+- that ECO passed every check but the goal on hold: +0.43 ps against +2.4. The hold guard
+  beside downsized loads did not move it (+0.47 ps in a quick run of parasitics and
+  slack): the cause was the clock net above, which led to the second stage.

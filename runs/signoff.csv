@@ -44,6 +44,21 @@ trex_bank_eco,setup_slack_ns,0.033175
 trex_bank_eco,synth_cells,18506
 trex_bank_eco,timed_endpoints,18308
 trex_bank_eco,wire_length_um,147022
+trex_eco,bench_cycles_per_step,2
+trex_eco,bench_step_gap_max,24
+trex_eco,bench_tracks_per_event,24
+trex_eco,cell_area_um2,2411.55
+trex_eco,core_area_um2,73543.9
+trex_eco,die_area_um2,74084.4
+trex_eco,excepted_endpoints,0
+trex_eco,exceptions,2
+trex_eco,hold_slack_ns,0.004176
+trex_eco,period_ns,1.03958
+trex_eco,power_mw,109.381
+trex_eco,setup_slack_ns,0.118756
+trex_eco,synth_cells,11405
+trex_eco,timed_endpoints,14490
+trex_eco,wire_length_um,169456
 trex_engine,bench_cycles_per_step,2
 trex_engine,bench_step_gap_max,24
 trex_engine,bench_tracks_per_event,24
