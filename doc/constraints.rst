@@ -154,36 +154,39 @@ and the 5% derate:
 ========= ================= ========= ======= ========= ============ ============
 level     group             direction outside inside    slack inside slack across
 ========= ================= ========= ======= ========= ============ ============
-bank      reset             input     600 ps  408.58 ps 218.6 ps     232.4 ps
-bank      fill              input     600 ps  408.58 ps 227.5 ps     657.8 ps
-bank      fill credit       output    600 ps  408.58 ps 181.1 ps     532.3 ps
-bank      configuration     input     600 ps  408.58 ps 225.5 ps     346.4 ps
-bank      event pulses      input     600 ps  408.58 ps 228.8 ps     297.1 ps
-bank      event status      output    600 ps  408.58 ps 192.2 ps     379.3 ps
-bank      gate requests     input     600 ps  408.58 ps 199.3 ps     287.7 ps
-bank      gate responses    output    600 ps  408.58 ps 124.3 ps     558.8 ps
-bank      scan in, enable   input     600 ps  408.58 ps 236.6 ps     169.0 ps
-bank      scan out          output    600 ps  408.58 ps 200.1 ps     104.3 ps
-engine    reset             input     600 ps  408.58 ps 231.7 ps     593.1 ps
-engine    seed tracks       input     600 ps  408.58 ps 227.6 ps     545.5 ps
-engine    seed credit       output    600 ps  408.58 ps 189.2 ps     474.8 ps
-engine    configuration     input     600 ps  408.58 ps 214.2 ps     585.8 ps
-engine    event pulses      input     600 ps  408.58 ps 250.6 ps     373.6 ps
-engine    gate requests     output    600 ps  408.58 ps 135.0 ps     551.8 ps
-engine    gate responses    input     600 ps  408.58 ps 241.6 ps     654.9 ps
-engine    result credit     input     600 ps  408.58 ps 260.1 ps     701.2 ps
-engine    results           output    600 ps  408.58 ps 160.1 ps     120.4 ps
-engine    scan in, enable   input     600 ps  408.58 ps 233.4 ps     147.8 ps
-engine    scan out          output    600 ps  408.58 ps 163.9 ps     156.6 ps
+bank      reset             input     600 ps  408.58 ps 219.9 ps     232.7 ps
+bank      fill              input     600 ps  408.58 ps 228.8 ps     657.7 ps
+bank      fill credit       output    600 ps  408.58 ps 180.2 ps     532.8 ps
+bank      configuration     input     600 ps  408.58 ps 226.3 ps     346.5 ps
+bank      event pulses      input     600 ps  408.58 ps 229.7 ps     297.3 ps
+bank      event status      output    600 ps  408.58 ps 190.7 ps     379.2 ps
+bank      gate requests     input     600 ps  408.58 ps 200.8 ps     288.5 ps
+bank      gate responses    output    600 ps  408.58 ps 125.4 ps     560.7 ps
+bank      scan in, enable   input     600 ps  408.58 ps 239.3 ps     170.9 ps
+bank      scan out          output    600 ps  408.58 ps 200.2 ps     105.7 ps
+engine    reset             input     600 ps  408.58 ps 232.0 ps     593.1 ps
+engine    seed tracks       input     600 ps  408.58 ps 227.9 ps     545.5 ps
+engine    seed credit       output    600 ps  408.58 ps 189.4 ps     474.8 ps
+engine    configuration     input     600 ps  408.58 ps 214.4 ps     585.8 ps
+engine    event pulses      input     600 ps  408.58 ps 250.9 ps     373.6 ps
+engine    gate requests     output    600 ps  408.58 ps 140.0 ps     551.8 ps
+engine    gate responses    input     600 ps  408.58 ps 241.9 ps     654.9 ps
+engine    result credit     input     600 ps  408.58 ps 260.3 ps     701.2 ps
+engine    results           output    600 ps  408.58 ps 160.3 ps     120.5 ps
+engine    scan in, enable   input     600 ps  408.58 ps 233.7 ps     147.8 ps
+engine    scan out          output    600 ps  408.58 ps 169.0 ps     156.6 ps
 ========= ================= ========= ======= ========= ============ ============
 
 The margins come from ``make port-slack`` on the layouts and sign-off extraction of
-release 1.1 (flow ``d1eeef9``, RTL ``f2a0078``). The partition side uses at most 284.3 ps of
-its 408.58 ps (the bank's gate responses). The least margins across are at the banks'
-scan outputs (104.3 ps), the engine's results (120.4 ps) and the scan inputs (147.8 ps at
-the engine, 169.0 ps at the banks). Flat timing of the same layouts, which times every
-crossing with both levels' netlists and parasitics, has a worst setup slack of +20.2 ps
-at the slow corner, and that path lies inside the engine.
+release 1.2 (the ECO of ``runs/eco-release-1.2.rst``, flow ``fd20fff``, RTL ``f2a0078``); the
+ECO kept the cells on port paths, and the figures moved by at most 5.1 ps from release
+1.1's (the engine's gate requests and scan outputs, both up).
+The partition side uses at most 283.2 ps of its 408.58 ps (the bank's gate
+responses). The least margins across are at the banks' scan outputs (105.7 ps), the
+engine's results (120.5 ps) and the scan inputs (147.8 ps at the engine, 170.9 ps
+at the banks). Flat timing of the same layouts, which times every crossing with both
+levels' netlists and parasitics, has a worst setup slack of +20.1 ps at the slow corner,
+and that path lies inside the engine.
 
 Drivers and loads at the partitions follow the same plan. Each partition pin is driven by
 a top buffer (``BUFx4_ASAP7_75t_R``), and each partition output sees a top buffer within
@@ -204,7 +207,8 @@ reference pin, and nothing is sourced. The first line names the constraint file 
 layout. A sign-off session loads one corner and may choose another register, so a slack can
 move: at release 1.1 by under 1 ps in the partitions and by 14 ps at the top, where the
 hand-off file gives the lower figure. Read back on the final layouts of release 1.1 (flow ``d1eeef9``, RTL
-``f2a0078``) with the sign-off extraction, the hand-off files give at the slow corner:
+``f2a0078``) with the sign-off extraction, the hand-off files give at the slow corner (not
+run again on release 1.2):
 
 ========= ================================= ===============================
 level     setup slack, hand-off file        setup slack, sign-off run

@@ -142,3 +142,40 @@ Runs that failed or were dropped on the way (rows ``eco-*`` in ``runs/runs.csv``
 - that ECO passed every check but the goal on hold: +0.43 ps against +2.4. The hold guard
   beside downsized loads did not move it (+0.47 ps in a quick run of parasitics and
   slack): the cause was the clock net above, which led to the second stage.
+
+3. Before and after
+-------------------
+
+Release 1.1 is its sign-off runs (``runs/signoff.rst``, section "Release 1.1") and its
+``make sram-margin``, above; release 1.2 the sign-off runs of ``signoff/*_eco.toml`` with
+``--record`` (``runs/signoff.rst``, section "Release 1.2"), ``make sram-margin``,
+``make flat-timing`` and ``make check-targets`` on their netlists and extraction. Hold
+into an SRAM is the worst hold slack at an SRAM input at the fast corner, at the
+constraints' derate; the margin is the largest derate at which setup and hold still
+close with the SRAMs' delays and their setup and hold times scaled together (10% needed).
+
+========================= ================== ================== ==================
+figure                    bank               engine             top
+========================= ================== ================== ==================
+hold into an SRAM         +33.9 / +33.8 ps   +1.6 / +5.1 ps     +1.6 / +5.1 ps
+SRAM margin               67.7% / 67.5%      3.0% / 10.2%       3.1% / 10.2%
+setup (sign-off)          +34.2 / +33.2 ps   +20.1 / +20.1 ps   +118.8 / +118.8 ps
+hold (sign-off)           +2.4 / +3.5 ps     +1.6 / +2.8 ps     +4.2 / +4.2 ps
+utilization               54.2% / 53.8%      54.0% / 54.0%      (no target)
+cell area, with taps      3,447.8 / 3,425.7  5,466.2 / 5,466.2  2,529.1 / 2,529.1
+cell area, sign-off's     3,399.6 / 3,377.5  5,416.6 / 5,416.6  2,411.5 / 2,411.5
+power at TT (workload)    22.01 / 22.00 mW   14.24 / 14.24 mW   109.42 / 109.38 mW
+========================= ================== ================== ==================
+
+Each cell reads release 1.1 / release 1.2; areas in um2. The top's power is the whole
+subsystem's. Flat, over both levels: setup +20.2 / +20.1 ps, hold +1.6 / +3.5 ps.
+
+No level's hold slack ended below its release 1.1 figure, setup stayed positive in every
+mode at every level and flat, and neither partition ended above its release 1.1 cell
+area. The bank is at 53.8%, so its row has left ``tb/pending``, and ``make sram-margin``
+passes at every level, so the margin's row has left it too.
+
+What is thin: the SRAM margin clears 10% by 0.2 points. Its binding input,
+``wd_in[138]``, met 2.1 ps of hold with the 10% checks on sign-off's extraction of the
+first stage's result, so the second stage left its INVx1; routing the second stage's 22
+nets again moved it to +0.1 ps. A third round would widen it, and move other wires again.

@@ -1,11 +1,40 @@
 Flat timing, clock and layout targets
 =====================================
 
+Release 1.2
+-----------
+
+``make flat-timing clock-report check-targets sram-margin`` on the layouts of release 1.2
+(the ECO, flow ``fd20fff``, RTL ``f2a0078``), as exported by their sign-off runs
+(``runs/signoff.rst``, section "Release 1.2"), 4 threads, one session a mode and corner.
+Everything passes:
+
+=================== ============================== ==============================
+figure              release 1.2                    release 1.1 (below)
+=================== ============================== ==============================
+setup, func, slow   +20.1 ps (inside the engine)   +20.2 ps
+hold, func, fast    +3.5 ps (inside a bank)        +1.6 ps (into the engine's SRAM)
+hold, shift, fast   +3.9 ps (reset input)          +3.9 ps
+insertion, slow     437.4 ps (a bank flop)         433.9 ps
+skew, slow          29.7 ps                        26.2 ps
+derated spread      86.3 ps                        82.8 ps
+station hold, fast  +69.6 ps request, +40.1 ps     +69.8 ps, +40.1 ps
+                    response
+utilization         engine 54.0%, bank 53.8%       engine 54.0%, bank 54.2%
+SRAM margin         10.2% (engine's SRAM, fast)    3.0%
+=================== ============================== ==============================
+
+The ECO routed some of the banks' clock wires again, which took their internal skew from
+24.4 to 27.8 ps; the flat figures follow from that.
+
+Release 1.1
+-----------
+
 We timed the routed design flat, with every level's own extracted parasitics, and
 checked the layout targets of the plan against the routed DEFs. The layouts are those of
 release 1.1 (flow ``d1eeef9``, RTL ``f2a0078``), as exported by their sign-off runs of the
 same layouts (``runs/signoff.rst``). Timing, the clock, channels, SLVT share and layers
-pass; the bank's utilization of 54.2% is open in ``tb/pending``.
+pass; the bank's utilization of 54.2% was open in ``tb/pending`` until release 1.2.
 
 Runs
 ----

@@ -1,6 +1,75 @@
 Sign-off runs
 =============
 
+Release 1.2
+-----------
+
+The runs of the release 1.2 configurations (``signoff/*_eco.toml``) on the layouts of the
+ECO (``runs/eco-release-1.2.rst``, flow ``fd20fff``, RTL ``f2a0078``), partitions first,
+each with ``--record``, which wrote their rows of ``runs/signoff.csv`` (names
+``trex_bank_eco``, ``trex_engine_eco``, ``trex_eco``; release 1.1's rows stay as they
+were). The top's ran once more after its configuration changed (below). Closing lines,
+with figures from each run's ``report.json``:
+
+Bank (``signoff run signoff/trex_bank_eco.toml --record``, beside the engine's, 13 min)::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  rtl          7 of 7 items passed
+          note: not a full proof: 485 of 13349 compare points rest on 20000 random cycles
+    PASS  goals        8 of 8 items passed
+    figures: cell_area_um2=3377.5 power_mw=22.003 setup_slack_ns=0.033175 hold_slack_ns=0.003491
+             cells_added=3 cells_removed=0 cells_resized=588 cells_moved=0 nets_rerouted=1402
+             ir_drop_pct=0.409 clock_skew_ns=0.0286
+    SIGNOFF PASS trex_bank_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+Engine (``signoff run signoff/trex_engine_eco.toml --record``, 15 min)::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  rtl          7 of 7 items passed
+          note: not a full proof: 668 of 24364 compare points rest on 20000 random cycles
+    PASS  goals        8 of 8 items passed
+    figures: cell_area_um2=5416.6 power_mw=14.239 setup_slack_ns=0.020086 hold_slack_ns=0.002755
+             cells_added=0 cells_removed=0 cells_resized=19 cells_moved=0 nets_rerouted=31
+             ir_drop_pct=0.194
+    SIGNOFF PASS trex_engine_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+Top (``signoff run signoff/trex_eco.toml --record``, 19 min)::
+
+    PASS  frozen       4 of 4 items passed
+    PASS  levels       2 of 2 items passed
+    PASS  goals        8 of 8 items passed
+    PASS  faults       7 of 7 items passed
+    figures: cell_area_um2=2411.5 power_mw=109.38 setup_slack_ns=0.118756 hold_slack_ns=0.004176
+             cells_added=0 cells_removed=0 cells_resized=0 ir_drop_pct=0.705
+    SIGNOFF PASS trex_eco: 32 passed; not applicable: antenna, record
+
+The partitions' ``[frozen]`` keeps ports, pins, pin order, outline, clock tree, logic and
+placement against the release 1.1 DEF: the ECO resized and added cells but moved and
+removed none, so placement holds too. The top's first run with ``[frozen]`` on the top's
+release 1.1 DEF stopped with ``frozen.start is the final layout itself``: the ECO copies
+the top's DEF unchanged. Its start is now the release 1.1 netlist
+(``build/pnr-top/6_final.v``), against which ports, netlist, clock tree and logic are
+kept; the goals on cells moved and nets rerouted, which only a DEF start measures, gave
+way to cells added, removed and resized, all 0. The same first run had already re-run
+both partitions, since ``make signoff-trex_eco`` signs off its partitions first; they
+passed again with the same figures.
+
+Failed sign-off runs of earlier ECOs, each in ``runs/runs.csv`` and
+``runs/eco-release-1.2.rst``: two bank runs failed ``electrical`` (slew behind downsized
+drivers, then on the scan enable's tree), and one bank run failed ``goals`` on hold
+(+0.43 ps against the release's +2.4 ps).
+
+The project's own checks on the same layouts (``make flat-timing clock-report
+check-targets scan-sim reset-check access sram-margin``): flat setup +20.1 ps and hold
++3.5 ps; insertion at most 437.4 ps and 29.7 ps of skew; engine 54.0% and bank 53.8%;
+six chains shifted; reset and access pass; the SRAM margin closes up to 10.2% (engine and
+top at fast) and 67.5% or more elsewhere.
+
+Release 1.1
+-----------
+
 The last whole runs, one at a time, partitions first, on the layouts of release 1.1 (flow
 ``d1eeef9``, RTL ``f2a0078``: the area recovery of ``runs/area-recovery.rst``). Each was run
 with ``--record``, which wrote the figures of ``runs/signoff.csv``, so the record check

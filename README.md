@@ -10,43 +10,53 @@ engine partition (`trex_engine`, one 64x256 SRAM) and four copies of a bank part
 ties aside, by sign-off's count), 28,180 scan flops and 17 SRAMs on a die of
 310.4 x 238.7 um.
 
-<img src="runs/release-1.1-top.png" width="480" alt="Routed top level, release 1.1">
+<img src="runs/release-1.2-top.png" width="480" alt="Routed top level, release 1.2">
 
-**Status: release 1.1, signed off, with one item open.** Every level is routed to GDS and
-`signoff run` gives SIGNOFF PASS for `trex_bank`, `trex_engine` and `trex`. The
-project's own checks pass: flat timing, the clock report, the scan shift simulation, the
-four-state reset check and the gate access test. The layout targets pass but for one
-open item, the bank's utilization of 54.2% against the specification's 54%, which stands
-in `tb/pending`.
+**Status: release 1.2, signed off, nothing open.** Every level is routed to GDS and
+`signoff run` gives SIGNOFF PASS for the release configurations `trex_bank_eco`,
+`trex_engine_eco` and `trex_eco`. The project's own checks pass on the same layouts:
+flat timing, the clock report, the layout targets, the SRAM margin, the scan shift
+simulation, the four-state reset check and the gate access test. `tb/pending` lists
+nothing.
 
-Release 1.1 is the area recovery of `runs/area-recovery.rst`: the engine went from 56.8%
-to 54.0% and the bank from 55.6% to 54.2% in their frozen outlines, with the function,
-clock and targets unchanged, and the clock tree of the top now balanced. Its figures
-come from `make signoff` and `make handoff` on a clean checkout of commit `b98e23b` (RTL
-`f2a0078`), 44 minutes end to end, which rebuilt the layouts signed off in
-`runs/signoff.rst` exactly (`runs/release.rst`). Release 1.0 is commit `6be0ad8` (RTL
-`2c000dc`), whose record stands beside it in `runs/release.rst`.
+Release 1.2 is an ECO on the routed databases of release 1.1 (`runs/eco-release-1.2.rst`):
+the RTL, constraints, synthesis and the stages that build release 1.1 are unchanged, and
+a two-stage script on those databases (`flow/eco_release.tcl`, then `flow/eco_hold.tcl`)
+gives cells new sizes where they stand and routes the changed nets again. In the engine,
+19 inverters that drive the context SRAM's write data and chip enable take the slower
+INVxp67, so hold into the SRAM now closes with its hold time 10% longer (it closed to 3.0%
+before). In the bank, 588 cells take a smaller size and 3 hold cells are added, which
+brings it from 54.2% to 53.8%. No cell moved, no pin, outline, layer or clock tree cell
+changed, and the top's own layout is release 1.1's. Its figures come from `make signoff`
+and `make handoff` on a clean checkout of commit `RELEASE12` (`runs/release.rst`).
 
-| target | specification | measured (release 1.1) | run |
+Release 1.1 is commit `b98e23b` (RTL `f2a0078`) and release 1.0 commit `6be0ad8` (RTL
+`2c000dc`); both records stand in `runs/release.rst`. The stages of `flow/flow.mk` still
+build release 1.1's databases under `build/pnr-LEVEL`, the release 1.2 ECO works from them
+into `build/eco/`, and `make signoff-1.1` signs off release 1.1 with its own
+configurations (`signoff/trex*.toml` without `_eco`) and views (`views/1.1/`).
+
+| target | specification | measured (release 1.2) | run |
 |---|---|---|---|
 | clock | 961.92 MHz (1039.58 ps) | met at every level | sign-off of each level |
-| setup, SS 0.63 V 100 C, 5% OCV, 31 ps | slack at least 0 | bank +34.2, engine +20.1, top +118.8 ps; flat +20.2 ps | sign-off; `make flat-timing` |
-| hold, SS and FF, 8 ps | slack at least 0 | bank +2.4, engine +1.6, top +4.2 ps; flat +1.6 ps (FF) | sign-off; `make flat-timing` |
+| setup, SS 0.63 V 100 C, 5% OCV, 31 ps | slack at least 0 | bank +33.2, engine +20.1, top +118.8 ps; flat +20.1 ps | sign-off; `make flat-timing` |
+| hold, SS and FF, 8 ps | slack at least 0 | bank +3.5, engine +2.8, top +4.2 ps; flat +3.5 ps (FF) | sign-off; `make flat-timing` |
+| hold into the SRAMs with their hold times 10% longer | closes (`make sram-margin`) | closes up to SRAMMARGIN (engine's context SRAM, FF) | `make sram-margin` |
 | step cadence | a step every 2 cycles | 2.000 cycles a step | bench `test=workload` |
 | step gap of a track | at most 32 cycles | 24 cycles, the largest gap between two steps | bench `test=workload` |
 | tracks an event | 24 | 24 (least over 8 events) | bench `test=workload` |
 | gate access | 14 cycles, equal at every bank | 14 at each of the four banks | `make access` |
 | fill close | gate pulse by `H(N+1) + 36`, first issue by `+ 44` | +36 and +39 with every link queue full at the close | bench `test=linkfull` |
-| insertion delay | at most 595 ps to any flop or SRAM | 433.9 ps at SS (a bank flop), 273.0 ps at FF | `make clock-report` |
-| skew over both levels | at most 100 ps | 26.2 ps at SS between late arrivals; 82.8 ps from the earliest derated arrival | `make clock-report` |
-| hold at the crossbar stations | against the earliest and latest bank | at least +69.8 ps (request) and +40.1 ps (response) at FF | `make clock-report` |
-| partition utilization | 54% | engine 54.0%; bank 54.2%, open | `make check-targets` |
+| insertion delay | at most 595 ps to any flop or SRAM | 437.4 ps at SS (a bank flop), 276.2 ps at FF | `make clock-report` |
+| skew over both levels | at most 100 ps | 29.7 ps at SS between late arrivals; 86.3 ps from the earliest derated arrival | `make clock-report` |
+| hold at the crossbar stations | against the earliest and latest bank | at least +69.6 ps (request) and +40.1 ps (response) at FF | `make clock-report` |
+| partition utilization | 54% | engine 54.0%, bank 53.8% | `make check-targets` |
 | channels | at most 12 um | 11.88 um | `make check-targets` |
 | die | at most 74,085 um2 (outline at RTL freeze) | 310.392 x 238.680 um, 74,084 um2 | sign-off goals |
 | layers | banks M1-M5, engine M1-M6, top to M7 | as specified | `make check-targets`, sign-off routing |
 | static IR drop | 2.5% a rail: 1.0% in each partition, 1.5% at the top | bank 0.41%, engine 0.19%, top 0.70% fed at the chip's M8 landing points | sign-off ir |
 | SLVT share | at most 25% of cells | 0% (RVT and LVT only) | `make check-targets` |
-| power | no level above release 1.0 | bank 22.0 mW (22.1), engine 14.2 mW (14.3), 109.4 mW for the whole subsystem (109.7) at TT | sign-off power, bench workload |
+| power | no level above release 1.0 | bank 22.0 mW, engine 14.2 mW, 109.4 mW for the whole subsystem at TT | sign-off power, bench workload |
 | cells | bank 20,000, engine 24,000, top 11,000 | bank 18,506, engine 29,106, top 11,405 (synthesized) | sign-off size |
 
 Figures through the SRAMs rest on their typical-only timing views with a doubled derate,
@@ -66,25 +76,25 @@ Closed:
 - synthesis, floorplan, power grid, scan, placement, clock tree, routing, the hold ECO
   and GDS at every level, with the outlines kept as frozen; equivalence of every final
   netlist with its synthesized netlist and the RTL;
-- the area recovery (`runs/area-recovery.rst`): the area table by kind and unit
-  (`make area-table`), the cuts it called for and the trials, and the top's clock tree
-  traced and balanced;
-- flat timing, insertion, skew, station hold, utilization, channels, layers and SLVT
-  share by the project's scripts, each with a planted fault in the top's sign-off
-  configuration;
+- the area recovery of release 1.1 (`runs/area-recovery.rst`) and the release 1.2 ECO
+  (`runs/eco-release-1.2.rst`): the SRAM inputs short of the 10% margin traced and
+  repaired, the bank brought to 53.8%, every ECO'd level signed off against its release
+  1.1 start with `[frozen]` and goals on what the ECO may change;
+- flat timing, insertion, skew, station hold, utilization, channels, layers, SLVT share
+  and the SRAM margin by the project's scripts, with a planted fault for each of the first
+  in the top's sign-off configuration;
 - the hand-off views of all three levels (`make handoff`), with the text views committed
-  in `views/` and checked by sign-off against the ones just built, and the integration
-  notes (`doc/integration.rst`).
+  in `views/` (release 1.2; release 1.1's in `views/1.1/`) and checked by sign-off
+  against the ones just built, and the integration notes (`doc/integration.rst`);
+- `make handoff` and `make views` no longer run a layout stage again: a layout stage
+  depends on its scripts and constraints by content, and no file that a stage writes
+  beside its database is a second target of the stage's rule.
 
-Open:
+Open (none of it in `tb/pending`):
 
-- the bank routes at 54.2% (3,447.8 um2 of cells), 9.6 um2 over the specification's
-  54%, in `tb/pending`; `runs/area-recovery.rst` gives the attempts and what limits it;
-- hold closes with little to spare: +1.6 ps in the engine (into its context SRAM), +2.4
-  ps in the bank and +4.2 ps at the top, against +8.6 ps at release 1.0, since the flow
-  now repairs hold to a 2 ps margin on its extraction instead of padding it. With the
-  SRAMs' hold times taken 10% longer, hold into the engine's SRAM would miss: `make
-  sram-margin` reports that as a miss (3.0% against 10%), open in `tb/pending`;
+- hold margins are thin: the ECO holds every level at or above its release 1.1 figure,
+  and the SRAM margin only just clears 10% (SRAMMARGIN): routing the ECO's nets again moves
+  clock wires by a picosecond or two;
 - the engine has 29,106 cells against the estimate of 24,000; `doc/plan.rst` (section
   "Planned and measured size") gives the reasons. No function was cut and nothing was
   padded;
@@ -93,7 +103,11 @@ Open:
 - survivors of the mutant draws that no port-level test can reach, and the behaviour
   where the specification was silent, are written down in `doc/verification.rst` and
   `doc/interface.rst`;
-- the SRAMs have typical-only timing views.
+- the SRAMs have typical-only timing views;
+- release 1.1's top configuration, run on release 1.1's layouts, fails its own
+  layout-target fault now: the bank's utilization row has left `tb/pending`, so
+  `make check-targets LAYOUTS=build` reports the release 1.1 bank at 54.2% as a miss on
+  the unplanted copy too.
 
 ## Using it
 
@@ -105,10 +119,12 @@ Open:
 | `make bench` | runs the bench in the simulator |
 | `make synth` | synthesizes every level |
 | `make pnr-route-bank`, `pnr-route-engine`, `build/pnr-top/6_final.gds` | a level from floorplan to GDS |
-| `make signoff` | every level to GDS, the sign-off runs (partitions first), then flat timing, the clock report, the layout targets, the scan shift simulation, the reset check and the access test |
+| `make signoff` | release 1.2: release 1.1's layouts, the ECO, the sign-off runs of `signoff/*_eco.toml` (partitions first), then flat timing, the clock report, the layout targets, the scan shift simulation, the reset check, the access test and the SRAM margin; `SIGNOFF_ARGS=--release` (or `--record`) passes options to every run |
+| `make signoff-1.1` | release 1.1: its layouts, its sign-off runs and checks (`LAYOUTS=build`) |
+| `make eco-layouts` | the release 1.2 ECO of both partitions, the top's copy, GDS and timing views under `build/eco` |
 | `make handoff` | after `make signoff`: gathers GDS, LEF, Liberty at three corners, netlists, SPEF at three corners, SDC for both modes, pin orders and port budgets of every level under `build/handoff` |
-| `make views` | rebuilds the text views from the layouts and copies them into `views/` |
-| `make margins` | the SRAM derate margin and the clock margins that integration asks about |
+| `make views` | rebuilds the text views from release 1.2's layouts and copies them into `views/` (`LAYOUTS=build VIEWS_DIR=views/1.1` for release 1.1's) |
+| `make margins` | the SRAM derate margin (with every SRAM input short of it listed) and the clock margins that integration asks about |
 | `make area-table` | each routed partition's cell area by kind of cell and by unit |
 
 Sign-off is the installed `signoff` command, configured in `signoff/`; the limits in
