@@ -98,16 +98,18 @@ utilization is that of ``make check-targets`` (``runs/flat-timing.rst``).
 =========== ========== ======= =========== ===================== ==========
 level       cell area  flops   SRAM area   outline (um)          routed
 =========== ========== ======= =========== ===================== ==========
-bank        2,846 um2  4,245   5,618 um2   106.704 x 112.320     54.2%
+bank        2,846 um2  4,245   5,618 um2   106.704 x 112.320     53.8%
 engine      4,606 um2  7,975   1,556 um2   72.144 x 162.000      54.0%
 top         1,718 um2  3,225   blocks      310.392 x 238.680     17.5%
 =========== ========== ======= =========== ===================== ==========
 
 Utilization is the standard-cell area with taps, the tree and repair over the outline
 less the SRAMs. ``make check-targets`` holds the partitions to the band of 50 to 54%,
-whose upper edge is the specification's. The engine routes at 54.0%; the bank at 54.2%,
-open in ``tb/pending``. Scan, taps, the tree, repair and hold buffers grew the cells by
-21% over synthesis in the bank (3,448 um2) and by 19% in the engine (5,466 um2). At
+whose upper edge is the specification's. The engine routes at 54.0% and the bank at 53.8%
+in release 1.2 (54.2% at release 1.1, before the ECO of ``runs/eco-release-1.2.rst`` gave
+588 of its cells a smaller size). Scan, taps, the tree, repair and hold buffers grew the
+cells by 21% over synthesis in the bank (3,448 um2 at release 1.1, 3,426 um2 after the
+ECO) and by 19% in the engine (5,466 um2). At
 release 1.0 they grew them by 24% and 22%, to 55.6% and 56.8%; the area recovery
 (``runs/area-recovery.rst``) took the engine's RTL and the flow's repair back. The
 outlines have stayed fixed since the RTL freeze (``f00a377``). The top's figure counts

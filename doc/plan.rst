@@ -275,7 +275,7 @@ engine      4,529 um2   7,974   1.04    5,315 um2  72.144 x       54.7%
 
 The last column is what the partitions routed at when the outlines were frozen. In the
 same outlines they route at 54.2% (bank) and 54.0% (engine) after the area recovery
-(section "Planned and measured size").
+(section "Planned and measured size"), and the bank at 53.8% after the ECO of release 1.2.
 
 The growth of 1.04 is what the first routed partitions showed. The bank is 1.05 times as
 tall as it is wide, so that the engine's column, which takes the die's height, stays
@@ -328,8 +328,9 @@ a ten-stage line, the gate time is formed once, on the entry that the pulse sele
 the result queue no longer stores the zero field.
 
 At the routed partitions the plan is the specification's 54% utilization. The engine
-routes at 54.0% and the bank at 54.2% (``make check-targets`` on the layouts of
-``runs/area-recovery.rst``); the bank's miss is open in ``tb/pending``.
+routes at 54.0% and the bank at 54.2% at release 1.1 (``make check-targets`` on the
+layouts of ``runs/area-recovery.rst``), and at 53.8% in release 1.2, after an ECO on the
+routed bank gave 588 cells a smaller size (``runs/eco-release-1.2.rst``).
 
 Clock
 ~~~~~

@@ -1,6 +1,52 @@
 Release runs
 ============
 
+Release 1.2 run
+---------------
+
+Release 1.2 takes its figures from one run on a clean clone of commit ``6f738ef`` with an
+empty ``build/``: ``make -j2 signoff THREADS=4 SIGNOFF_ARGS=--release``, which builds
+release 1.1's databases from synthesis, runs the ECO of ``runs/eco-release-1.2.rst`` on
+them, signs off the three ECO configurations with ``signoff run --release`` (partitions
+first, side by side) and then runs the project's checks on the ECO'd layouts. It ended
+with exit status 0 after 51 min 9 s. Its log stood on the build machine, which has since
+been replaced; what it showed, as noted when it ended:
+
+- ``SIGNOFF PASS trex_bank_eco`` (31 checks passed, the record check 17 of 17 figures),
+  ``SIGNOFF PASS trex_engine_eco`` (31 passed) and ``SIGNOFF PASS trex_eco`` (33 passed,
+  its faults 9 of 9, the three release faults among them);
+- ``flat: PASS timing``, ``flat: PASS clock``, ``targets: PASS``, ``SCAN PASS`` (6 chains,
+  the longest 31,924 cycles), ``RESET CHECK PASS``, ``ACCESS PASS`` and the SRAM margin
+  passing at every level (10.2%, the engine's context SRAM at FF);
+- the final DEFs of all three levels byte-equal to those of the working build that the
+  ``--record`` runs of ``runs/signoff.rst`` read, and the 15 rows of ``runs/signoff.csv``
+  of each ECO configuration equal to the figures of this run.
+
+``make handoff`` then ran twice on the same build, 1.6 s each, and ran no layout stage
+and no tool: the pin order file is no longer taken for stale (item 6 of the ECO,
+``runs/eco-release-1.2.rst``). The 24 text views that it gathered equal those in
+``views/``.
+
+Release 1.1's configurations stay runnable on the databases that ``make signoff`` builds.
+``make signoff-1.1`` on a clean clone of ``56317fa`` (which adds to ``6f738ef`` records, documents,
+the rule that draws the layout pictures, and takes the SRAM margin's row out of
+``tb/pending``) gave ``SIGNOFF PASS trex_engine`` and
+``SIGNOFF PASS trex_bank``, 29 checks each, with the record check finding their figures
+equal to release 1.1's rows of ``runs/signoff.csv``: the stages of ``flow/flow.mk`` still
+build release 1.1 exactly. That run's top was still running when its machine was
+replaced; see "Rebuild on a new machine" below.
+
+CI (``make ci``) ran on a clean clone of ``56317fa`` with an empty ``HOME``:
+``10 passed, 0 failed`` in 13 min 51 s.
+
+Rebuild on a new machine
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build machine was replaced after the release run. On the new machine, ``make -j2
+signoff THREADS=4`` and then ``make -j2 signoff-1.1 THREADS=4`` were started from an empty
+``build/`` in a checkout of ``56317fa`` with documents changed; their result is not yet
+recorded here.
+
 Release 1.1 run
 ---------------
 

@@ -28,7 +28,9 @@ INVxp67, so hold into the SRAM now closes with its hold time 10% longer (it clos
 before). In the bank, 588 cells take a smaller size and 3 hold cells are added, which
 brings it from 54.2% to 53.8%. No cell moved, no pin, outline, layer or clock tree cell
 changed, and the top's own layout is release 1.1's. Its figures come from `make signoff`
-and `make handoff` on a clean checkout of commit `RELEASE12` (`runs/release.rst`).
+and `make handoff` on a clean checkout of commit `6f738ef` (`runs/release.rst`); later
+commits add records, documents, the rule that draws the layout pictures and the removal of
+the SRAM margin row from `tb/pending`, which that run closed.
 
 Release 1.1 is commit `b98e23b` (RTL `f2a0078`) and release 1.0 commit `6be0ad8` (RTL
 `2c000dc`); both records stand in `runs/release.rst`. The stages of `flow/flow.mk` still
@@ -41,7 +43,7 @@ configurations (`signoff/trex*.toml` without `_eco`) and views (`views/1.1/`).
 | clock | 961.92 MHz (1039.58 ps) | met at every level | sign-off of each level |
 | setup, SS 0.63 V 100 C, 5% OCV, 31 ps | slack at least 0 | bank +33.2, engine +20.1, top +118.8 ps; flat +20.1 ps | sign-off; `make flat-timing` |
 | hold, SS and FF, 8 ps | slack at least 0 | bank +3.5, engine +2.8, top +4.2 ps; flat +3.5 ps (FF) | sign-off; `make flat-timing` |
-| hold into the SRAMs with their hold times 10% longer | closes (`make sram-margin`) | closes up to SRAMMARGIN (engine's context SRAM, FF) | `make sram-margin` |
+| hold into the SRAMs with their hold times 10% longer | closes (`make sram-margin`) | closes up to 10.2% (the engine's context SRAM, FF); 3.0% at release 1.1 | `make sram-margin` |
 | step cadence | a step every 2 cycles | 2.000 cycles a step | bench `test=workload` |
 | step gap of a track | at most 32 cycles | 24 cycles, the largest gap between two steps | bench `test=workload` |
 | tracks an event | 24 | 24 (least over 8 events) | bench `test=workload` |
@@ -93,7 +95,7 @@ Closed:
 Open (none of it in `tb/pending`):
 
 - hold margins are thin: the ECO holds every level at or above its release 1.1 figure,
-  and the SRAM margin only just clears 10% (SRAMMARGIN): routing the ECO's nets again moves
+  and the SRAM margin only just clears 10% (10.2%): routing the ECO's nets again moves
   clock wires by a picosecond or two;
 - the engine has 29,106 cells against the estimate of 24,000; `doc/plan.rst` (section
   "Planned and measured size") gives the reasons. No function was cut and nothing was
