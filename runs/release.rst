@@ -42,10 +42,47 @@ CI (``make ci``) ran on a clean clone of ``56317fa`` with an empty ``HOME``:
 Rebuild on a new machine
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The build machine was replaced after the release run. On the new machine, ``make -j2
-signoff THREADS=4`` and then ``make -j2 signoff-1.1 THREADS=4`` were started from an empty
-``build/`` in a checkout of ``56317fa`` with documents changed; their result is not yet
-recorded here.
+The build machine was replaced after the release run. On the new machine, with an empty
+``build/`` and the checkout at ``34897c9`` (``6f738ef`` with records and documents), ``make
+-j2 signoff THREADS=4`` rebuilt release 1.1 from synthesis, ran the ECO and signed it off
+in about 78 min (CI ran beside it for 17 of them); ``make -j2 signoff-1.1 THREADS=4``
+then ran release 1.1's configurations on the same build in about 44 min. Closing lines
+(log kept outside the repository)::
+
+    SIGNOFF PASS trex_bank_eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS trex_engine_eco: 31 passed; not applicable: antenna, levels, faults
+    PASS  faults       7 of 7 items passed, 117 s
+    SIGNOFF PASS trex_eco: 33 passed; not applicable: antenna
+    RESET CHECK PASS
+    targets: PASS
+    flat: PASS timing
+    flat: PASS clock
+    SCAN PASS: 2 chains, 8516 cycles      (bank)
+    SCAN PASS: 2 chains, 15976 cycles     (engine)
+    SCAN PASS: 6 chains, 31924 cycles     (top)
+    ACCESS PASS
+    margins: PASS sram
+    SIGNOFF PASS trex_bank: 29 passed; not applicable: frozen, antenna, levels, goals, faults
+    SIGNOFF PASS trex_engine: 29 passed; not applicable: frozen, antenna, levels, goals, faults
+    ERROR faults       6 of 7 items passed, 99 s
+    SIGNOFF FAIL trex (not signed off): 31 passed; failed: faults; not applicable: frozen, antenna
+
+Every ``record`` check passed (17 of 17 figures at each of the six runs) and every
+``rebuilt`` check found the committed text views equal to those just built: the new
+machine builds both releases with the recorded figures. The SRAM margin came out at
+10.2% again (engine and top at FF, hold, ``build/margins/sram.txt``).
+
+Release 1.1's top configuration fails one fault only: its ``bank_pin_on_m6`` fault runs
+``make check-targets LAYOUTS=build`` on the unplanted layouts first, and that reports
+release 1.1's bank at 54.2% as a miss, since the utilization row has left ``tb/pending``
+with release 1.2. Its 17 recorded figures are equal, and so is every other check. The
+release 1.1 configurations stay runnable and rebuild release 1.1 exactly; its top no
+longer gives SIGNOFF PASS on its own, because ``tb/pending`` lists only what is open now.
+
+``make handoff`` then ran twice, 3.3 s and 2.9 s, and ran no layout stage and no tool;
+the 24 text views in ``views/`` equal those under ``build/eco/views``.
+CI (``make ci``) on a clean clone of ``34897c9`` with an empty ``HOME``: ``10 passed,
+0 failed`` in 17 min 20 s, beside the sign-off run.
 
 Release 1.1 run
 ---------------

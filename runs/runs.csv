@@ -94,3 +94,10 @@ eco-a5-bank-scan-en-kept,3d6ef9e,f2a0078,bank,ECO with scan enable's tree kept: 
 eco-a6-bank-hold-guard,fd20fff,f2a0078,bank,ECO with hold guard: quick sign-off (parasitics and slack) hold +0.5 ps; clock net rerouted,33.2,0.0,0.5,,0,3425.5,runs/eco-release-1.2.rst
 eco-b-bank-two-stage,fd20fff,f2a0078,bank,two-stage ECO: quick sign-off (parasitics and slack),33.2,0.0,3.5,,,3425.7,runs/eco-release-1.2.rst
 eco-b-engine-two-stage,fd20fff,f2a0078,engine,two-stage ECO: quick sign-off (parasitics and slack),20.1,0.0,2.8,,,5466.2,runs/eco-release-1.2.rst
+bank-signoff-rel12,fd20fff,f2a0078,bank,signoff signoff/trex_bank_eco.toml --record,33.2,0.0,3.5,0,0,3377.5,runs/signoff.rst
+engine-signoff-rel12,fd20fff,f2a0078,engine,signoff signoff/trex_engine_eco.toml --record,20.1,0.0,2.8,0,0,5416.6,runs/signoff.rst
+top-signoff-rel12,fd20fff,f2a0078,top,signoff signoff/trex_eco.toml --record,118.8,0.0,4.2,0,0,2411.5,runs/signoff.rst
+flat-rel12,fd20fff,f2a0078,flat,flat timing on the ECO'd layouts,20.1,0.0,3.5,,,,runs/flat-timing.rst
+release-6f738ef,fd20fff,f2a0078,all,make signoff SIGNOFF_ARGS=--release on a clean checkout: SIGNOFF PASS at the three ECO configurations and every project check passing,20.1,0.0,3.5,0,0,,runs/release.rst
+rel11-configs-56317fa,d1eeef9,f2a0078,all,make signoff-1.1 on a clean checkout: engine and bank SIGNOFF PASS with their recorded figures; top not ended (machine replaced),20.1,0.0,1.6,0,0,,runs/release.rst
+rebuild-34897c9,fd20fff,f2a0078,all,make signoff then make signoff-1.1 from an empty build on a new machine: ECO configurations SIGNOFF PASS and every check passing; release 1.1 top failed faults (check-targets on its 54.2% bank) with its figures equal,20.1,0.0,3.5,0,0,,runs/release.rst
