@@ -122,8 +122,7 @@ eco-layouts: $(foreach level,bank engine top,$(ECO_DIR)/pnr-$(level)/6_final.gds
 
 # PICTURES
 runs/release-1.2-%.png: $(ECO_DIR)/pnr-%/6_final.def flow/image.tcl
-	LEVEL=$* DESIGN_NAME=$(DESIGN_NAME_$*) RESULTS_DIR=$(ECO_DIR)/pnr-$* LAYOUT_STAGE=6_final PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD_GUI) -exit flow/image.tcl > $(ECO_DIR)/pnr-$*/6_final_image.log 2>&1 || { tail -n 30 $(ECO_DIR)/pnr-$*/6_final_image.log; exit 1; }
+	$(call draw_layout,$(ECO_DIR)/pnr-$*,6_final)
 
 eco-images: $(foreach level,bank engine top,runs/release-1.2-$(level).png)
 .PHONY: eco-images

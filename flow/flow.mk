@@ -205,13 +205,15 @@ build/pnr-%/7_abstract.stamp: build/pnr-%/6_final.odb $$(call sum,flow/abstract.
 	$(call pnr_stage,flow/abstract.tcl,7_abstract_fast,CORNER=fast)
 	touch $@
 
+# $(call draw_layout,FOLDER,STAGE): the picture $@ of the level $* from FOLDER/STAGE.def.
+draw_layout = LEVEL=$* DESIGN_NAME=$(DESIGN_NAME_$*) RESULTS_DIR=$(1) LAYOUT_STAGE=$(2) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+  $(OPENROAD_GUI) -exit flow/image.tcl > $(1)/$(2)_image.log 2>&1 || { tail -n 30 $(1)/$(2)_image.log; exit 1; }
+
 runs/placement-%.png: build/pnr-%/4_place.def flow/image.tcl
-	$(pnr_env) LAYOUT_STAGE=4_place PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD_GUI) -exit flow/image.tcl \
-	  > build/pnr-$*/4_place_image.log 2>&1 || { tail -n 30 build/pnr-$*/4_place_image.log; exit 1; }
+	$(call draw_layout,build/pnr-$*,4_place)
 
 runs/route-%.png: build/pnr-%/6_final.def flow/image.tcl
-	$(pnr_env) LAYOUT_STAGE=6_final PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD_GUI) -exit flow/image.tcl \
-	  > build/pnr-$*/6_final_image.log 2>&1 || { tail -n 30 build/pnr-$*/6_final_image.log; exit 1; }
+	$(call draw_layout,build/pnr-$*,6_final)
 
 pnr-floorplan-%: build/pnr-%/3_pdn.odb ;
 
