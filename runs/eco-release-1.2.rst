@@ -141,7 +141,11 @@ Runs that failed or were dropped on the way (rows ``eco-*`` in ``runs/runs.csv``
   count is taken with the flow's constraints, where scan_en is free;
 - that ECO passed every check but the goal on hold: +0.43 ps against +2.4. The hold guard
   beside downsized loads did not move it (+0.47 ps in a quick run of parasitics and
-  slack): the cause was the clock net above, which led to the second stage.
+  slack): the cause was the clock net above, which led to the second stage;
+- the top's first sign-off run, with ``[frozen]`` starting from the top's release 1.1 DEF,
+  stopped at ``frozen.start is the final layout itself``, since the ECO copies that DEF
+  unchanged; its start became the release 1.1 netlist (``runs/signoff.rst``, section
+  "Release 1.2").
 
 3. Before and after
 -------------------

@@ -101,3 +101,4 @@ flat-rel12,fd20fff,f2a0078,flat,flat timing on the ECO'd layouts,20.1,0.0,3.5,,,
 release-6f738ef,fd20fff,f2a0078,all,make signoff SIGNOFF_ARGS=--release on a clean checkout: SIGNOFF PASS at the three ECO configurations and every project check passing,20.1,0.0,3.5,0,0,,runs/release.rst
 rel11-configs-56317fa,d1eeef9,f2a0078,all,make signoff-1.1 on a clean checkout: engine and bank SIGNOFF PASS with their recorded figures; top not ended (machine replaced),20.1,0.0,1.6,0,0,,runs/release.rst
 rebuild-34897c9,fd20fff,f2a0078,all,make signoff then make signoff-1.1 from an empty build on a new machine: ECO configurations SIGNOFF PASS and every check passing; release 1.1 top failed faults (check-targets on its 54.2% bank) with its figures equal,20.1,0.0,3.5,0,0,,runs/release.rst
+eco-top-frozen-def-start,fd20fff,f2a0078,top,signoff stopped: [frozen] start was the final layout itself (the ECO copies the top's DEF); start moved to the release 1.1 netlist,,,,,,,runs/signoff.rst

@@ -12,12 +12,12 @@ ties aside, by sign-off's count), 28,180 scan flops and 17 SRAMs on a die of
 
 <img src="runs/release-1.2-top.png" width="480" alt="Routed top level, release 1.2">
 
-**Status: release 1.2, signed off, nothing open.** Every level is routed to GDS and
-`signoff run` gives SIGNOFF PASS for the release configurations `trex_bank_eco`,
-`trex_engine_eco` and `trex_eco`. The project's own checks pass on the same layouts:
-flat timing, the clock report, the layout targets, the SRAM margin, the scan shift
-simulation, the four-state reset check and the gate access test. `tb/pending` lists
-nothing.
+**Status: release 1.2, signed off, nothing in `tb/pending`** (the weaknesses that remain
+are under "Open" below). Every level is routed to GDS and `signoff run` gives SIGNOFF PASS
+for the release configurations `trex_bank_eco`, `trex_engine_eco` and `trex_eco`. The
+project's own checks pass on the same layouts: flat timing, the clock report, the layout
+targets, the SRAM margin, the scan shift simulation, the four-state reset check and the
+gate access test. `tb/pending` lists nothing.
 
 Release 1.2 is an ECO on the routed databases of release 1.1 (`runs/eco-release-1.2.rst`):
 the RTL, constraints, synthesis and the stages that build release 1.1 are unchanged, and
