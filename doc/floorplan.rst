@@ -419,6 +419,95 @@ The pictures of the final layouts are ``runs/release-1.1-bank.png``,
 and ``runs/placement-LEVEL.png`` show the first routed layouts. The SRAMs are timed by their
 typical-only views, so every slack through them is an estimate.
 
+Spare cells
+-----------
+
+Release 1.3 adds spare cells to the base layers of every level of release 1.2, so that a
+later change of function can be made in metal and vias alone, and changes no function.
+This section is the plan; ``flow/spare.tcl`` places what it gives, and the run record is
+``runs/spare-release-1.3.rst``.
+
+**Cluster.** Spares stand in clusters named ``spare_NAME``. A cluster holds one cell of
+each of these kinds, in RVT, which leaks least, at the smallest sizes that the flow's own
+stages may use (their don't-use list bars the fractional-drive ``xp`` and ``x1p`` cells),
+and one tie cell:
+
+============ ============================ ======== =====================================
+kind         cell                         width    use in a metal-only fix
+============ ============================ ======== =====================================
+buf          ``BUFx2_ASAP7_75t_R``        0.270 um port buffer, delay, fanout split
+inv          ``INVx2_ASAP7_75t_R``        0.216 um polarity
+nand         ``NAND2x1_ASAP7_75t_R``      0.324 um two-input gating
+nor          ``NOR2x1_ASAP7_75t_R``       0.324 um two-input gating
+and          ``AND2x2_ASAP7_75t_R``       0.324 um a qualifier on a valid or enable
+or           ``OR2x2_ASAP7_75t_R``        0.324 um a forcing term
+aoi          ``AOI21x1_ASAP7_75t_R``      0.432 um a select of two terms (ASAP7 has no mux)
+oai          ``OAI21x1_ASAP7_75t_R``      0.432 um the same in the other polarity
+tie          ``TIELOx1_ASAP7_75t_R``      0.162 um holds the cluster's 16 inputs low
+============ ============================ ======== =====================================
+
+A cluster is 2.808 um of row and 0.758 um2. Every input of the cluster is tied low
+through its own tie cell (net ``spare_NAME_lo``), every output is left open, and the cells
+and the tie net are marked don't-touch, so that no later repair or resize takes them. No
+spare is a flop: the spares are on no clock net and in no scan chain. A plain flop with a
+tied clock would read as an unclocked register in sign-off's clock checks (design review,
+row E7); it was not tried, and release 1.4's planned change needs none.
+
+**Pitch.** A metal-only fix joins a spare into a path: the wire runs from the path to the
+nearest cluster and back. On a square grid of pitch P no cell is further than P from a
+node (half a pitch in x and in y), so the detour is at most 2P of wire. The detour may
+cost 5% of the 1,039.6 ps period at the slow corner, 52.0 ps: the wire's own delay
+(0.38 r c L\ :sup:`2`) and the delay that its load adds to the driving gate. With the
+platform's average signal wire (32.3 ohm/um, 0.173 fF/um) and a ``BUFx2`` at the slow
+corner (3.23 ps/fF), 72.7 um of wire costs 52.0 ps (11.2 ps in the wire, 40.7 ps at the
+driver), so P = 36.18 um, rounded down to whole rows (134) and sites.
+``scripts/spare_pitch.py`` prints this derivation from the platform's files. The grid is
+centred on the core, with as many nodes a side as leave no cell more than half a pitch
+from a node. A node that falls on a macro (an SRAM, or a partition at the top) with its
+halo moves to just outside the nearest edge if that is within half a pitch, so that
+channels and strips beside macros keep their clusters; a node deeper inside is dropped.
+
+**Port clusters.** Beside every interface's port registers stands one more cluster, at
+the median place of the registers that the interface's input ports feed, or that feed its
+output ports:
+
+- bank: the fill, configuration, event, request and response ports (5);
+- engine: the track seeds, configuration, event, request, response and result ports (6);
+- top: the hit-link receivers, one cluster beside each link's valid register
+  (``u_hit_links.link_valid[k]``, at the north end of the vertical channel), which holds
+  the buffer, the inverter, the AND2 and the OR2 that release 1.4's change takes on that
+  link (design review, row E3); the track input and its configuration decoder
+  (``u_track_input``); the result path (the registers behind ``res_out_*``); and the
+  crossbar's request and response stations (``u_gate_stations``) (8).
+
+**Counts and area.** Partition utilization counts spares and tie cells (fill and decap
+aside), and each partition stays at or below 54.0% with them. The bank had 12.5 um2 of
+room under 54.0% at release 1.2 and the engine 4.7 um2 (design review, row E5), so both
+pay for their spares as the release 1.2 ECO paid in the bank: cells with setup slack take
+a smaller size where they stand until the cells with the spares fill at most 53.9%.
+
+======= ============= ============ ======== ======== ============ =========================
+level   grid nodes    port         spare    tie      spare area   utilization
+        (kept)        clusters     cells    cells
+======= ============= ============ ======== ======== ============ =========================
+bank    3 x 4 (9)     5            112      14       10.6 um2     53.80% to 53.90%
+engine  2 x 5 (10)    6            128      16       12.1 um2     53.95% to 53.90%
+top     9 x 7 (26)    8            272      34       25.8 um2     17.49% to 17.67% (not
+                                                                  held to the band)
+======= ============= ============ ======== ======== ============ =========================
+
+That is 14, 16 and 34 clusters: 126, 144 and 306 cells added, the bound that each level's
+release 1.3 configuration sets on ``cells_added``. The four banks' copies are one layout,
+so the top holds 4 x 14 bank clusters as well.
+
+**Timing.** Spares and tie cells are on no timing path. A cell resized to pay for spares
+keeps 10 ps of setup slack on every path through it, and 10 ps of hold slack over the
+level's worst on every pin of the cell and of its inputs' drivers, so the nets routed
+again lie nowhere near the level's hold figure or the SRAM margin. The clock tree, the
+clock gates and the cells on port paths keep their sizes. No level may end below its
+release 1.2 hold (bank +3.5, engine +2.8, top +4.2, flat +3.5 ps; design review, row
+E6), and the top keeps its hold for release 1.4, which can add no hold cell.
+
 Flat timing and targets
 -----------------------
 
