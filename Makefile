@@ -8,12 +8,14 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 # RELEASES
-# Release 1.2 is an ECO on the layouts of release 1.1 (flow/eco_release.mk). The flow builds
-# release 1.1's layouts under build/pnr-LEVEL, the ECO release 1.2's under ECO_DIR/pnr-LEVEL.
-# LAYOUTS names the folder whose layouts and sign-off runs the views, checks and hand-off
-# read: release 1.2's by default, release 1.1's with LAYOUTS=build.
+# Release 1.1 is the flow's layouts (flow/flow.mk, under build/pnr-LEVEL); release 1.2 an
+# ECO on them (flow/eco_release.mk, under ECO_DIR/pnr-LEVEL); release 1.3 release 1.2 with
+# spare cells (flow/spare.mk, under SPARE_DIR/pnr-LEVEL). LAYOUTS names the folder whose
+# layouts and sign-off runs the views, checks and hand-off read: release 1.3's by default,
+# release 1.2's with LAYOUTS=$(ECO_DIR), release 1.1's with LAYOUTS=build.
 ECO_DIR ?= build/eco
-LAYOUTS ?= $(ECO_DIR)
+SPARE_DIR ?= build/spare
+LAYOUTS ?= $(SPARE_DIR)
 
 # LEVELS
 # The top is built with the partitions as black boxes, and each partition on its own.
@@ -58,6 +60,7 @@ synthesis-record: synth
 -include flow/flow.mk
 -include flow/margins.mk
 -include flow/eco_release.mk
+-include flow/spare.mk
 
 # The placed layout as DEF and netlist, for the early sign-off run and for equivalence.
 build/pnr-%/4_place.def: build/pnr-%/4_place.odb $$(call sum,scripts/export_layout.tcl)
@@ -115,7 +118,8 @@ $(VIEWS_BUILD)/%/views.stamp: $$(call layout_of,$$*)/7_abstract.stamp \
 
 views-build: $(foreach level,$(LEVELS),$(VIEWS_BUILD)/$(level)/views.stamp)
 
-# views/ holds release 1.2's views, views/1.1 release 1.1's: make views LAYOUTS=build VIEWS_DIR=views/1.1.
+# views/ holds release 1.3's views, views/1.2 and views/1.1 the earlier releases':
+# make views LAYOUTS=build/eco VIEWS_DIR=views/1.2, make views LAYOUTS=build VIEWS_DIR=views/1.1.
 VIEWS_DIR ?= views
 
 views: views-build
@@ -162,14 +166,30 @@ early-%: build/synth/%/synth.v
 # Whole runs, partitions first, since the top's level check needs their passes, then the
 # project's own scripts: flat timing and clock figures over both levels, the layout targets,
 # the scan shift simulation, the reset check, the access test and the SRAM margin. `make
-# signoff` judges release 1.2, the ECO'd layouts, with the configurations NAME_eco.toml;
-# `make signoff-1.1` judges release 1.1's layouts with its own configurations.
+# signoff` judges release 1.3, the layouts with spares, with the configurations
+# NAME_r13.toml; `make signoff-1.2` and `make signoff-1.1` judge the earlier releases'
+# layouts with their own configurations, and their targets against the items open at each
+# release (runs/pending-RELEASE).
+project_checks := flat-timing clock-report check-targets scan-sim reset-check access sram-margin
+
+signoff_out_trex_r13 := $(SPARE_DIR)/signoff-top
+signoff_out_trex_engine_r13 := $(SPARE_DIR)/signoff-engine
+signoff_out_trex_bank_r13 := $(SPARE_DIR)/signoff-bank
+
+signoff: signoff-trex_r13
+	$(MAKE) --no-print-directory $(project_checks)
+
+signoff-trex_r13: signoff-trex_engine_r13 signoff-trex_bank_r13 $(SPARE_DIR)/pnr-top/6_final.gds $(SPARE_DIR)/pnr-top/7_abstract.stamp $(SPARE_DIR)/views/trex/views.stamp
+signoff-trex_engine_r13: $(SPARE_DIR)/pnr-engine/6_final.gds build/synth/trex_engine/synth.v $(SPARE_DIR)/views/trex_engine/views.stamp
+signoff-trex_bank_r13: $(SPARE_DIR)/pnr-bank/6_final.gds build/synth/trex_bank/synth.v $(SPARE_DIR)/views/trex_bank/views.stamp
+
 signoff_out_trex_eco := $(ECO_DIR)/signoff-top
 signoff_out_trex_engine_eco := $(ECO_DIR)/signoff-engine
 signoff_out_trex_bank_eco := $(ECO_DIR)/signoff-bank
 
-signoff: signoff-trex_eco
-	$(MAKE) --no-print-directory flat-timing clock-report check-targets scan-sim reset-check access sram-margin
+signoff-1.2:
+	$(MAKE) --no-print-directory signoff-trex_eco LAYOUTS=$(ECO_DIR)
+	$(MAKE) --no-print-directory $(project_checks) LAYOUTS=$(ECO_DIR) PENDING=runs/pending-1.2
 
 signoff-trex_eco: signoff-trex_engine_eco signoff-trex_bank_eco $(ECO_DIR)/pnr-top/6_final.gds $(ECO_DIR)/pnr-top/7_abstract.stamp $(ECO_DIR)/views/trex/views.stamp
 signoff-trex_engine_eco: $(ECO_DIR)/pnr-engine/6_final.gds build/synth/trex_engine/synth.v $(ECO_DIR)/views/trex_engine/views.stamp
@@ -181,7 +201,7 @@ signoff_out_trex_bank := build/signoff-bank
 
 signoff-1.1:
 	$(MAKE) --no-print-directory signoff-trex LAYOUTS=build
-	$(MAKE) --no-print-directory flat-timing clock-report check-targets scan-sim reset-check access LAYOUTS=build
+	$(MAKE) --no-print-directory flat-timing clock-report check-targets scan-sim reset-check access LAYOUTS=build PENDING=runs/pending-1.1
 
 signoff-trex: signoff-trex_engine signoff-trex_bank build/pnr-top/6_final.gds $(VIEWS_BUILD)/trex/views.stamp
 signoff-trex_engine: build/pnr-engine/6_final.gds build/synth/trex_engine/synth.v $(VIEWS_BUILD)/trex_engine/views.stamp
@@ -253,4 +273,4 @@ ci:
 FORCE:
 
 .PRECIOUS: build/synth/%/synth.v build/synth/%/inputs.stamp build/pnr-%/4_place.def build/pnr-%/4_place.v $(VIEWS_BUILD)/%/views.stamp
-.PHONY: all synth synthesis-record early signoff signoff-1.1 design-check bench-check lock test unit-tests reset-check views-build views port-slack handoff handoff-files ci FORCE
+.PHONY: all synth synthesis-record early signoff signoff-1.1 signoff-1.2 design-check bench-check lock test unit-tests reset-check views-build views port-slack handoff handoff-files ci FORCE
