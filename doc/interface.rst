@@ -46,6 +46,11 @@ bits      field
 [13:0]    y, unsigned 14-bit hit coordinate
 ========= ======================================================
 
+Bit 28 is reserved and ignored by releases 1.1, 1.2 and 1.3: no register reads it, and
+``hit*_data[28]`` stands on sign-off's list of unread inputs. Release 1.3 places spare
+cells beside each link's valid register for a later release that may give the bit a
+meaning by a change in metal alone (``doc/floorplan.rst``, "Spare cells").
+
 A hit coordinate ``h`` stands for the track position ``4 h`` (two more fraction bits),
 and the bin of a hit is ``{x[13:10], y[13:10]}``, 256 bins a layer.
 

@@ -49,9 +49,13 @@ clock-report: flat-sessions-clock scripts/flat_report.py
 # TARGETS
 # Utilization, channels, threshold voltages and layers of the routed levels. The DEFs are not
 # prerequisites, so that the check never starts the layout stages. It fails on a missing DEF.
+# PENDING is the list of items open at the release judged: tb/pending for the current
+# release, runs/pending-RELEASE for an earlier one, committed with its record.
+PENDING ?= tb/pending
+
 check-targets: scripts/check_targets.py
 	mkdir -p build/flat
-	python3 scripts/check_targets.py --layouts $(LAYOUTS) | tee build/flat/targets.txt
+	python3 scripts/check_targets.py --layouts $(LAYOUTS) --pending $(PENDING) | tee build/flat/targets.txt
 
 # AREA
 # Where each routed partition's cell area goes, by kind of cell and by unit.

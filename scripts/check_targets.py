@@ -21,6 +21,8 @@ TOP_LAYER = {"bank": 5, "engine": 6, "top": 7}
 UTILIZATION_TARGET = 54.0
 
 # The open items of the bench and sign-off, where the project's rows are named targets:...
+# An earlier release's layouts are judged against the items that were open at that release,
+# committed with its record (runs/pending-RELEASE), with --pending.
 PENDING = Path("tb/pending")
 
 
@@ -197,6 +199,7 @@ def main():
                         help="highest metal of a level, as bank=M5")
     parser.add_argument("--def", dest="defs", action="append", default=[], metavar="LEVEL=PATH")
     parser.add_argument("--layouts", default="build", help="folder of the pnr-LEVEL folders, build by default")
+    parser.add_argument("--pending", type=Path, default=PENDING, help="list of open items, tb/pending by default")
     arguments = parser.parse_args()
 
     top_layer = dict(TOP_LAYER)
@@ -223,12 +226,14 @@ def main():
     # open and does not fail the check; a row whose target is met fails it, so that the list
     # holds only what is still open.
     pending = set()
-    if PENDING.exists():
-        # An empty list is a list with nothing open, so it is read without read()'s check.
-        for line in PENDING.read_text().splitlines():
-            key = line.split(maxsplit=1)[0] if line.strip() else ""
-            if key.startswith("targets:"):
-                pending.add(key)
+    listed = arguments.pending
+    if not listed.is_file():
+        cannot(f"cannot read the list of open items {listed}")
+    # An empty list is a list with nothing open, so it is read without read()'s check.
+    for line in listed.read_text().splitlines():
+        key = line.split(maxsplit=1)[0] if line.strip() else ""
+        if key.startswith("targets:"):
+            pending.add(key)
     opens = []
     seen = set()
 
@@ -239,7 +244,7 @@ def main():
             return
         if name in pending:
             opens.append(name)
-            print(f"targets: OPEN {key} {message} (tb/pending, {name})")
+            print(f"targets: OPEN {key} {message} ({listed}, {name})")
         else:
             misses.append(f"{key} {message}")
             print(f"targets: MISS {key} {message}")
@@ -300,12 +305,12 @@ def main():
     for name in sorted(pending - set(opens)):
         where = "is met" if name in seen else "names no target of this check"
         misses.append(f"{name} {where}")
-        print(f"targets: MISS tb/pending row {name} {where}; remove it")
+        print(f"targets: MISS {listed} row {name} {where}; remove it")
     if misses:
         print(f"targets: FAIL {len(misses)} over a limit")
         sys.exit(1)
     if opens:
-        print(f"targets: OPEN {len(opens)} listed in tb/pending, the rest pass")
+        print(f"targets: OPEN {len(opens)} listed in {listed}, the rest pass")
         return
     print("targets: PASS")
 

@@ -91,7 +91,7 @@ needs = ["build/pnr-top/6_final.v", "build/pnr-engine/6_final.v", "build/pnr-ban
 [[fault]]
 name = "bank_pin_on_m6"
 build = "python3 tests/faults/bank_pin_on_m6.py"
-command = "make check-targets LAYOUTS=build"
+command = "make check-targets LAYOUTS=build PENDING=runs/pending-1.1"
 says = "targets: MISS layers bank uses M6"
 needs = ["build/pnr-bank/6_final.def", "build/pnr-engine/6_final.def", "build/pnr-top/6_final.def"]
 

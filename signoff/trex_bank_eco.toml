@@ -10,8 +10,8 @@ synth = "build/synth/trex_bank/synth.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
-# Folder of release 1.2's views just built from the ECO's layouts, which `make views` copies
-# into views/.
+# Folder of release 1.2's views just built from the ECO's layouts, which `make views
+# LAYOUTS=build/eco VIEWS_DIR=views/1.2` copies into views/1.2.
 [vars]
 views_build = "build/eco/views"
 # Folder of the layout judged: the ECO's final one, or with -D the ECO's routed one before
@@ -47,19 +47,19 @@ names = ["evt_gate_num[1]", "evt_gate_num[2]", "evt_gate_num[3]"]
 reason = "a bank picks the event's copy of its cuts by bit 0 of the event number alone; the gate bus carries the whole number because the engine, on the same bus, needs it"
 
 [[rebuilt]]
-committed = "views/trex_bank/*.lef"
+committed = "views/1.2/trex_bank/*.lef"
 built = "$views_build/trex_bank/*.lef"
 
 [[rebuilt]]
-committed = "views/trex_bank/*.lib"
+committed = "views/1.2/trex_bank/*.lib"
 built = "$views_build/trex_bank/*.lib"
 
 [[rebuilt]]
-committed = "views/trex_bank/*.sdc"
+committed = "views/1.2/trex_bank/*.sdc"
 built = "$views_build/trex_bank/*.sdc"
 
 [[rebuilt]]
-committed = "views/trex_bank/*.csv"
+committed = "views/1.2/trex_bank/*.csv"
 built = "$views_build/trex_bank/*.csv"
 
 # The ECO gives cells smaller sizes where they stand, adds only hold cells after routing,

@@ -10,8 +10,8 @@ synth = "build/synth/trex/synth.v"
 def = "build/eco/pnr-top/6_final.def"
 gds = "build/eco/pnr-top/6_final.gds"
 
-# Folder of release 1.2's views just built from the ECO's layouts, which `make views` copies
-# into views/.
+# Folder of release 1.2's views just built from the ECO's layouts, which `make views
+# LAYOUTS=build/eco VIEWS_DIR=views/1.2` copies into views/1.2.
 [vars]
 views_build = "build/eco/views"
 
@@ -57,19 +57,19 @@ names = ["hit*_data[28]", "trk_in_data[93]", "trk_in_data[92]", "trk_in_data[79]
 reason = "reserved bits of the hit word and of the track word, which the specification ignores"
 
 [[rebuilt]]
-committed = "views/trex/*.lef"
+committed = "views/1.2/trex/*.lef"
 built = "$views_build/trex/*.lef"
 
 [[rebuilt]]
-committed = "views/trex/*.lib"
+committed = "views/1.2/trex/*.lib"
 built = "$views_build/trex/*.lib"
 
 [[rebuilt]]
-committed = "views/trex/*.sdc"
+committed = "views/1.2/trex/*.sdc"
 built = "$views_build/trex/*.sdc"
 
 [[rebuilt]]
-committed = "views/trex/*.csv"
+committed = "views/1.2/trex/*.csv"
 built = "$views_build/trex/*.csv"
 
 # The project's own checks, each seen to fail on a planted bad input. Flat timing and the
@@ -95,14 +95,14 @@ needs = ["build/eco/pnr-top/6_final.v", "build/eco/pnr-engine/6_final.v", "build
 [[fault]]
 name = "bank_pin_on_m6"
 build = "python3 tests/faults/bank_pin_on_m6.py build/eco"
-command = "make check-targets"
+command = "make check-targets LAYOUTS=build/eco PENDING=runs/pending-1.2"
 says = "targets: MISS layers bank uses M6"
 needs = ["build/eco/pnr-bank/6_final.def", "build/eco/pnr-engine/6_final.def", "build/eco/pnr-top/6_final.def"]
 
 [[fault]]
 name = "scan_enable_tied"
 build = "python3 tests/faults/scan_enable_tied.py build/eco"
-command = "make scan-sim"
+command = "make scan-sim LAYOUTS=build/eco"
 says = "SCAN FAIL: 1 of 2 chains"
 needs = ["build/eco/pnr-bank/6_final.v", "build/eco/pnr-engine/6_final.v", "build/eco/pnr-top/6_final.v"]
 
