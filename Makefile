@@ -212,7 +212,8 @@ signoff-%:
 	signoff run signoff/$*.toml -D views_build=$(VIEWS_BUILD) --out $(signoff_out_$*) $(SIGNOFF_ARGS)
 
 # HAND-OFF
-# GDS, netlist and SPEF at each corner of every level from its sign-off run, beside the views.
+# GDS, netlist and SPEF at each corner of every level from its sign-off run, beside the views,
+# and from release 1.3 on the list of spare cells.
 # The hand-off takes the runs that `make signoff` left and runs none again: each level's
 # report must say PASS and be newer than its GDS, or nothing is gathered.
 handoff_ready = python3 -c "import json, sys; sys.exit(json.load(open(sys.argv[1]))['verdict'] != 'PASS')" $(1) \
@@ -232,6 +233,7 @@ handoff-files: views-build
 	  cp $(LAYOUTS)/signoff-$$short/layout/final.v $(HANDOFF)/$$level/$$level.v; \
 	  for corner in SS TT FF; do cp $(LAYOUTS)/signoff-$$short/parasitics/$$corner.spef $(HANDOFF)/$$level/$$level.$$corner.spef; done; \
 	  cp $(VIEWS_BUILD)/$$level/*.lef $(VIEWS_BUILD)/$$level/*.lib $(VIEWS_BUILD)/$$level/*.sdc $(VIEWS_BUILD)/$$level/*.csv $(HANDOFF)/$$level/; \
+	  $(if $(filter $(SPARE_DIR),$(LAYOUTS)),cp $(LAYOUTS)/pnr-$$short/spares.csv $(HANDOFF)/$$level/$$level.spares.csv;) \
 	done
 	ls -l $(HANDOFF)/*
 

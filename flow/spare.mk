@@ -20,6 +20,13 @@ SPARE_UTILIZATION := 53.9
 SPARE_SETUP_GUARD := 10
 SPARE_HOLD_GUARD := 10
 
+# The second stage repairs hold, by slower drivers where they stand and no added cell, to
+# each level's release 1.2 sign-off figure (ps) and this margin beyond it.
+HOLD_FLOOR_R12_bank := 3.491
+HOLD_FLOOR_R12_engine := 2.755
+HOLD_FLOOR_R12_top := 4.176
+SPARE_HOLD_MARGIN := 0.5
+
 # Port clusters: NAME:ports:PATTERN beside the registers that the matching ports feed or
 # that feed them, NAME:cells:PATTERN beside the registers of that name.
 PORT_CLUSTERS_bank := fill:ports:fill_* cfg:ports:cfg_* evt:ports:evt_* req:ports:req_* rsp:ports:rsp_*
@@ -34,11 +41,11 @@ spare_env = LEVEL=$* DESIGN_NAME=$(DESIGN_NAME_$*) RESULTS_DIR=$(SPARE_DIR)/pnr-
   SDC_FILE=$(SDC_FILE_$*) FUNC_SDC_FILE=$(FUNC_SDC_FILE_$*) SHIFT_SDC_FILE=constraints/$(DESIGN_NAME_$*).shift.sdc \
   SRAM_DERATE=$(SRAM_DERATE) SPARE_PITCH=$(SPARE_PITCH) SPARE_UTILIZATION=$(SPARE_UTILIZATION) \
   SETUP_GUARD=$(SPARE_SETUP_GUARD) HOLD_GUARD=$(SPARE_HOLD_GUARD) ECO_MAX_SLEW=$(ECO_MAX_SLEW) \
-  PORT_CLUSTERS='$(PORT_CLUSTERS_$*)' \
+  PORT_CLUSTERS='$(PORT_CLUSTERS_$*)' HOLD_FLOOR=$(HOLD_FLOOR_R12_$*) HOLD_MARGIN=$(SPARE_HOLD_MARGIN) \
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER_$*)
 
 # $(call spare_stage,SCRIPT,LOG[,VARIABLES]): one stage of the level $* in its spare folder.
-spare_stage = mkdir -p $(SPARE_DIR)/pnr-$* && $(spare_env) $(3) $(PNR) -threads $(THREADS) -exit $(1) > $(SPARE_DIR)/pnr-$*/$(2).log 2>&1 \
+spare_stage = mkdir -p $(SPARE_DIR)/pnr-$* $(SPARE_DIR)/route-$* && $(spare_env) $(3) $(PNR) -threads $(THREADS) -exit $(1) > $(SPARE_DIR)/pnr-$*/$(2).log 2>&1 \
   || { tail -n 30 $(SPARE_DIR)/pnr-$*/$(2).log; exit 1; }
 
 $(SPARE_DIR)/pnr-%/settings.stamp: FORCE
@@ -56,13 +63,29 @@ $(SPARE_DIR)/start-%/parasitics/FF.spef: $(ECO_DIR)/pnr-%/6_final.gds $(ECO_DIR)
 	for corner in SS FF; do [ -s $(SPARE_DIR)/start-$*/parasitics/$$corner.spef ] || { echo "no $$corner.spef"; exit 1; }; done
 
 # The top's spare stage times the top with release 1.3's partitions.
-$(SPARE_DIR)/pnr-top/6_final.odb: $(SPARE_DIR)/pnr-bank/7_abstract.stamp $(SPARE_DIR)/pnr-engine/7_abstract.stamp
+$(SPARE_DIR)/route-top/6_final.odb: $(SPARE_DIR)/pnr-bank/7_abstract.stamp $(SPARE_DIR)/pnr-engine/7_abstract.stamp
 
-$(SPARE_DIR)/pnr-%/6_final.odb: $(ECO_DIR)/pnr-%/6_final.odb $(SPARE_DIR)/start-%/parasitics/FF.spef \
+# First stage: spares, resizes, routing and fill (SPARE_DIR/route-LEVEL). Second stage:
+# hold after routing, on sign-off's extraction of the first stage's result
+# (SPARE_DIR/mid-LEVEL), from a run of the release 1.3 configuration with its layout
+# folder set to the first stage's; it writes the final layout (SPARE_DIR/pnr-LEVEL).
+$(SPARE_DIR)/route-%/6_final.odb: $(ECO_DIR)/pnr-%/6_final.odb $(SPARE_DIR)/start-%/parasitics/FF.spef \
   $$(call sum,flow/spare.tcl flow/eco_common.tcl flow/setup.tcl $$(FUNC_SDC_FILE_$$*) $$(SDC_FILE_$$*) \
   constraints/$$(DESIGN_NAME_$$*).shift.sdc) $(SPARE_DIR)/pnr-%/settings.stamp
-	$(call spare_stage,flow/spare.tcl,6_spare,CORNERS="$(TREE_CORNERS)")
+	$(call spare_stage,flow/spare.tcl,6_spare,CORNERS="$(TREE_CORNERS)" RESULTS_DIR=$(SPARE_DIR)/route-$*)
 	grep -E '^spare: [0-9]|^spare: start|^spare: grid|^spare: port|^spare: slew|^spare: logic|^spare: cell|^spare: hold|^final' $(SPARE_DIR)/pnr-$*/6_spare.log
+
+$(SPARE_DIR)/mid-%/parasitics/FF.spef: $(SPARE_DIR)/route-%/6_final.odb
+	signoff run signoff/$(DESIGN_NAME_$*)_r13.toml -D layout=$(SPARE_DIR)/route-$* --only parasitics --out $(SPARE_DIR)/mid-$* \
+	  > $(SPARE_DIR)/mid-$*.log 2>&1 || { tail -n 20 $(SPARE_DIR)/mid-$*.log; exit 1; }
+	tail -n 1 $(SPARE_DIR)/mid-$*.log
+	for corner in SS FF; do [ -s $(SPARE_DIR)/mid-$*/parasitics/$$corner.spef ] || { echo "no $$corner.spef"; exit 1; }; done
+
+$(SPARE_DIR)/pnr-%/6_final.odb: $(SPARE_DIR)/route-%/6_final.odb $(SPARE_DIR)/mid-%/parasitics/FF.spef \
+  $$(call sum,flow/spare_hold.tcl flow/eco_common.tcl) $(SPARE_DIR)/pnr-%/settings.stamp
+	$(call spare_stage,flow/spare_hold.tcl,6_spare_hold,CORNERS="$(TREE_CORNERS)" START_DB=$(SPARE_DIR)/route-$*/6_final.odb \
+	  START_PARASITICS=$(SPARE_DIR)/mid-$*/parasitics)
+	grep -E '^spare: routed|^spare: [0-9]|^spare: nothing|^spare: hold|^final' $(SPARE_DIR)/pnr-$*/6_spare_hold.log
 	cp -p $(ECO_DIR)/pnr-$*/1_floorplan_pins.csv $(@D)/
 
 $(SPARE_DIR)/pnr-%/6_final.def $(SPARE_DIR)/pnr-%/6_final.v: $(SPARE_DIR)/pnr-%/6_final.odb ;
@@ -88,6 +111,7 @@ $(SPARE_DIR)/pnr-%/7_abstract.stamp: $(SPARE_DIR)/pnr-%/6_final.odb $$(call sum,
 spare-layouts: $(foreach level,bank engine top,$(SPARE_DIR)/pnr-$(level)/6_final.gds $(SPARE_DIR)/pnr-$(level)/7_abstract.stamp)
 
 .PRECIOUS: $(SPARE_DIR)/pnr-%/settings.stamp $(SPARE_DIR)/start-%/parasitics/FF.spef $(SPARE_DIR)/pnr-%/6_final.odb \
+  $(SPARE_DIR)/route-%/6_final.odb $(SPARE_DIR)/mid-%/parasitics/FF.spef \
   $(SPARE_DIR)/pnr-%/6_final.def $(SPARE_DIR)/pnr-%/6_final.v $(SPARE_DIR)/pnr-%/6_final.gds $(SPARE_DIR)/pnr-%/7_abstract.stamp
 .PHONY: spare-layouts
 

@@ -14,7 +14,8 @@ gds = "$layout/6_final.gds"
 # copies into views/.
 [vars]
 views_build = "build/spare/views"
-# Folder of the layout judged.
+# Folder of the layout judged: the spare stage's final one, or with -D its first stage's
+# routed one, whose extraction the second stage reads.
 layout = "build/spare/pnr-bank"
 
 [[mode]]

@@ -7,13 +7,16 @@ design = "design.json"
 
 [files]
 synth = "build/synth/trex/synth.v"
-def = "build/spare/pnr-top/6_final.def"
-gds = "build/spare/pnr-top/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # Folder of release 1.3's views just built from the spare stage's layouts, which `make views`
 # copies into views/.
 [vars]
 views_build = "build/spare/views"
+# Folder of the layout judged: the spare stage's final one, or with -D its first stage's
+# routed one, whose extraction the second stage reads.
+layout = "build/spare/pnr-top"
 
 [[mode]]
 name = "func"
