@@ -21,11 +21,21 @@ SPARE_SETUP_GUARD := 10
 SPARE_HOLD_GUARD := 10
 
 # The second stage repairs hold, by slower drivers where they stand and no added cell, to
-# each level's release 1.2 sign-off figure (ps) and this margin beyond it.
+# each level's release 1.2 sign-off figure (ps) and this margin beyond it, and into the
+# SRAMs, with their checks SRAM_DERATE percent longer, to SRAM_HOLD_MARGIN (ps,
+# flow/eco_release.mk).
 HOLD_FLOOR_R12_bank := 3.491
 HOLD_FLOOR_R12_engine := 2.755
 HOLD_FLOOR_R12_top := 4.176
-SPARE_HOLD_MARGIN := 0.5
+SPARE_HOLD_MARGIN_bank := 0.5
+SPARE_HOLD_MARGIN_engine := 0.5
+# The top is repaired to its release 1.2 figure alone: it keeps its hold as it is for
+# release 1.4, and a resize there would be a change of a base layer beside the spares.
+SPARE_HOLD_MARGIN_top := 0
+# The second stage loads the fast corner alone, where hold binds, so its setup guard is a
+# fast-corner figure: 200 ps there kept 230 ps or more at the slow corner on every driver
+# that the first runs changed.
+SPARE_FAST_SETUP_GUARD := 200
 
 # Port clusters: NAME:ports:PATTERN beside the registers that the matching ports feed or
 # that feed them, NAME:cells:PATTERN beside the registers of that name.
@@ -41,7 +51,8 @@ spare_env = LEVEL=$* DESIGN_NAME=$(DESIGN_NAME_$*) RESULTS_DIR=$(SPARE_DIR)/pnr-
   SDC_FILE=$(SDC_FILE_$*) FUNC_SDC_FILE=$(FUNC_SDC_FILE_$*) SHIFT_SDC_FILE=constraints/$(DESIGN_NAME_$*).shift.sdc \
   SRAM_DERATE=$(SRAM_DERATE) SPARE_PITCH=$(SPARE_PITCH) SPARE_UTILIZATION=$(SPARE_UTILIZATION) \
   SETUP_GUARD=$(SPARE_SETUP_GUARD) HOLD_GUARD=$(SPARE_HOLD_GUARD) ECO_MAX_SLEW=$(ECO_MAX_SLEW) \
-  PORT_CLUSTERS='$(PORT_CLUSTERS_$*)' HOLD_FLOOR=$(HOLD_FLOOR_R12_$*) HOLD_MARGIN=$(SPARE_HOLD_MARGIN) \
+  PORT_CLUSTERS='$(PORT_CLUSTERS_$*)' HOLD_FLOOR=$(HOLD_FLOOR_R12_$*) HOLD_MARGIN=$(SPARE_HOLD_MARGIN_$*) \
+  SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN) \
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER_$*)
 
 # $(call spare_stage,SCRIPT,LOG[,VARIABLES]): one stage of the level $* in its spare folder.
@@ -83,8 +94,8 @@ $(SPARE_DIR)/mid-%/parasitics/FF.spef: $(SPARE_DIR)/route-%/6_final.odb
 
 $(SPARE_DIR)/pnr-%/6_final.odb: $(SPARE_DIR)/route-%/6_final.odb $(SPARE_DIR)/mid-%/parasitics/FF.spef \
   $$(call sum,flow/spare_hold.tcl flow/eco_common.tcl) $(SPARE_DIR)/pnr-%/settings.stamp
-	$(call spare_stage,flow/spare_hold.tcl,6_spare_hold,CORNERS="$(TREE_CORNERS)" START_DB=$(SPARE_DIR)/route-$*/6_final.odb \
-	  START_PARASITICS=$(SPARE_DIR)/mid-$*/parasitics)
+	$(call spare_stage,flow/spare_hold.tcl,6_spare_hold,CORNERS=fast SETUP_GUARD=$(SPARE_FAST_SETUP_GUARD) \
+	  START_DB=$(SPARE_DIR)/route-$*/6_final.odb START_PARASITICS=$(SPARE_DIR)/mid-$*/parasitics)
 	grep -E '^spare: routed|^spare: [0-9]|^spare: nothing|^spare: hold|^final' $(SPARE_DIR)/pnr-$*/6_spare_hold.log
 	cp -p $(ECO_DIR)/pnr-$*/1_floorplan_pins.csv $(@D)/
 

@@ -5,15 +5,17 @@
 # end whose hold slack lies under HOLD_FLOOR plus HOLD_MARGIN (ps) gets a slower driver
 # where it stands: a slower size or threshold of the same kind, or for a buffer a hold
 # buffer, no wider than the cell it replaces, while every path through it keeps
-# SETUP_GUARD (ps) of setup slack. HOLD_FLOOR is the level's release 1.2 sign-off figure;
+# SETUP_GUARD (ps) of setup slack at the corner loaded; sign-off judges setup at the slow one. HOLD_FLOOR is the level's release 1.2 sign-off figure;
 # an end that stays under it fails the stage, one between it and the margin is reported.
-# Hold into the SRAMs with their setup and hold times SRAM_DERATE percent longer must still
-# close afterwards. Writes the final database, DEF, netlist and the flow's extraction under
+# The same is done for every SRAM input whose hold, with the SRAMs' setup and hold times
+# SRAM_DERATE percent longer, lies under SRAM_HOLD_MARGIN (ps): rerouted neighbours change
+# the coupling on the nets into them too. Such an input that no longer closes fails the
+# stage. Writes the final database, DEF, netlist and the flow's extraction under
 # RESULTS_DIR; with nothing to repair, the routed database as it is.
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
 
-foreach name {START_DB START_PARASITICS SRAM_DERATE HOLD_FLOOR HOLD_MARGIN SETUP_GUARD SHIFT_SDC_FILE} {
+foreach name {START_DB START_PARASITICS SRAM_DERATE SRAM_HOLD_MARGIN HOLD_FLOOR HOLD_MARGIN SETUP_GUARD SHIFT_SDC_FILE} {
   if {![info exists ::env($name)]} {
     puts "spare: $name is not set"
     exit 1
@@ -30,13 +32,16 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # PARASITICS
+# The session loads the fast corner alone, as sign-off times each corner alone: with the slow
+# and the fast corner loaded together, the top's input ports, whose delays count from a
+# reference pin's clock arrival, read up to 1.4 ps less hold than sign-off gives them.
 foreach view $corners {
-  read_spef -corner $view $::env(START_PARASITICS)/[dict get {slow SS typical TT fast FF} $view].spef
+  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $view] : {}}] \
+    $::env(START_PARASITICS)/[dict get {slow SS typical TT fast FF} $view].spef
 }
 
 # CHECKS
-# Hold is judged as sign-off judges it; the SRAM margin, with the SRAMs' setup and hold times
-# SRAM_DERATE percent longer, is checked after the repair and must close.
+# Hold is judged as sign-off judges it, the SRAM inputs also with the SRAMs' checks longer.
 set memories [get_lib_cells */fakeram*]
 set derate [expr {$::env(SRAM_DERATE) / 100.0}]
 set target [expr {$::env(HOLD_FLOOR) + $::env(HOLD_MARGIN)}]
@@ -73,19 +78,13 @@ proc slower_fits {inst} {
   return $found
 }
 
-set short [hold_ends $target]
-puts [format "spare: routed: setup %.1f ps, hold %.1f ps; %d ends under %.1f ps of hold" \
-  [sta::worst_slack -max] [sta::worst_slack -min] [llength $short] $target]
-foreach end $short {
-  puts [format "spare:   %s %.2f ps" {*}$end]
-}
-
-if {[llength $short]} {
-  set before [net_pins]
-  remove_fillers
-  global_route -start_incremental
+# Each end under its target gets the slower driver that reaches the target with the least
+# change, or else the one that gains most, while every path through it keeps the setup
+# guard. Returns the number of drivers changed.
+proc slow_down {ends target} {
+  global block guard
   set swapped 0
-  foreach end $short {
+  foreach end $ends {
     set pin [lindex $end 0]
     if {[hold_at $pin] >= $target} continue
     set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
@@ -95,13 +94,11 @@ if {[llength $short]} {
     set original [[$inst getMaster] getName]
     set start [hold_at $pin]
     puts "spare:   $pin: driver [$inst getName] ($original), choices [slower_fits $inst]"
-    # The least change that reaches the target, else the one that gains most.
     set best ""
     foreach name [slower_fits $inst] {
       replace_cell [$inst getName] $name
       set hold [hold_at $pin]
       set setup [setup_through [$inst getName]]
-      set worst [sta::worst_slack -min]
       replace_cell [$inst getName] $original
       if {$setup < $guard || $hold <= $start} continue
       if {$best eq "" || ($hold >= $target && ([lindex $best 1] < $target || $hold < [lindex $best 1]))
@@ -116,13 +113,53 @@ if {[llength $short]} {
         $pin [$inst getName] $original [lindex $best 0] $start [hold_at $pin] [setup_through [$inst getName]]]
     }
   }
+  return $swapped
+}
+
+# The SRAM inputs' ends under a limit, with the SRAMs' checks SRAM_DERATE percent longer.
+set srams [get_cells -quiet -filter "ref_name =~ fakeram*" *]
+set sram_inputs [expr {[llength $srams] ? [get_pins -of_objects $srams -filter "direction == input && !is_clock"] : {}}]
+proc sram_ends {limit} {
+  global memories derate sram_inputs
+  if {![llength $sram_inputs]} { return {} }
+  set_timing_derate -early [expr {1.0 + $derate}] -cell_check $memories
+  set_timing_derate -late [expr {1.0 + $derate}] -cell_check $memories
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -to $sram_inputs -slack_max $limit -group_path_count 100000 -endpoint_path_count 1] {
+    lappend ends [list [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]]
+  }
+  set_timing_derate -early 1.0 -cell_check $memories
+  set_timing_derate -late 1.0 -cell_check $memories
+  return [lsort -real -index 1 $ends]
+}
+
+set short [hold_ends $target]
+set sram_short [sram_ends $::env(SRAM_HOLD_MARGIN)]
+puts [format "spare: routed: setup %.1f ps, hold %.1f ps; %d ends under %.1f ps of hold, %d SRAM inputs under %s ps with the SRAM checks %s%% longer" \
+  [sta::worst_slack -max] [sta::worst_slack -min] [llength $short] $target [llength $sram_short] $::env(SRAM_HOLD_MARGIN) $::env(SRAM_DERATE)]
+foreach end [concat $short $sram_short] {
+  puts [format "spare:   %s %.2f ps" {*}$end]
+}
+
+if {[llength $short] || [llength $sram_short]} {
+  set before [net_pins]
+  remove_fillers
+  global_route -start_incremental
+  set swapped [slow_down $short $target]
+  # The SRAM inputs are judged with the SRAMs' checks longer, so the derate stays on while
+  # their drivers are chosen.
+  set_timing_derate -early [expr {1.0 + $derate}] -cell_check $memories
+  set_timing_derate -late [expr {1.0 + $derate}] -cell_check $memories
+  incr swapped [slow_down $sram_short $::env(SRAM_HOLD_MARGIN)]
+  set_timing_derate -early 1.0 -cell_check $memories
+  set_timing_derate -late 1.0 -cell_check $memories
   set left [hold_ends $target]
   puts [format "spare: %d drivers resized, %d ends left under %.1f ps" $swapped [llength $left] $target]
   foreach end $left {
     puts [format "spare:   left %s %.2f ps" {*}$end]
   }
-  # The margin is aimed at, the floor is held: an end left under the release 1.2 figure
-  # fails the stage.
+  # The margins are aimed at, the floors are held: an end left under the release 1.2
+  # figure, or an SRAM input that no longer closes with the checks longer, fails the stage.
   set below [hold_ends $::env(HOLD_FLOOR)]
   if {[llength $below]} {
     puts "spare: FAIL [llength $below] hold ends under the release 1.2 figure of $::env(HOLD_FLOOR) ps that no slower driver closes"
@@ -134,21 +171,15 @@ if {[llength $short]} {
 }
 
 # SRAM MARGIN
-set_timing_derate -early [expr {1.0 + $derate}] -cell_check $memories
-set_timing_derate -late [expr {1.0 + $derate}] -cell_check $memories
-set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "direction == input && !is_clock"]
-set sram_hold [sta::worst_slack -min]
-if {[llength $sram_inputs]} {
-  set paths [find_timing_paths -path_delay min -to $sram_inputs -group_path_count 1 -endpoint_path_count 1]
-  set sram_hold [sta::time_sta_ui [[lindex $paths 0] slack]]
+set sram_left [sram_ends 0]
+foreach end $sram_left {
+  puts [format "spare:   SRAM input left %s %.2f ps" {*}$end]
 }
-puts [format "spare: hold into the SRAMs with their checks %s%% longer: %.2f ps" $::env(SRAM_DERATE) $sram_hold]
-set_timing_derate -early 1.0 -cell_check $memories
-set_timing_derate -late 1.0 -cell_check $memories
-if {$sram_hold < 0} {
-  puts "spare: FAIL the SRAM margin is lost"
+if {[llength $sram_left]} {
+  puts "spare: FAIL [llength $sram_left] SRAM inputs miss hold with the SRAM checks $::env(SRAM_DERATE)% longer"
   exit 1
 }
+puts "spare: every SRAM input closes hold with the SRAM checks $::env(SRAM_DERATE)% longer"
 
 # OUTPUTS
 write_results $results
@@ -158,7 +189,7 @@ file copy -force [file join [file dirname $::env(START_DB)] spares.csv] $results
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_final.spef
 foreach view $corners {
-  read_spef -corner $view $results/6_final.spef
+  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $view] : {}}] $results/6_final.spef
 }
 set summary $results/6_spare_hold_summary.rpt
 file delete $summary
@@ -167,8 +198,9 @@ puts $channel [format "spare: cell area %.1f um2" [area_of]]
 foreach mode {func shift} sdc [list $::env(FUNC_SDC_FILE) $::env(SHIFT_SDC_FILE)] {
   read_sdc $sdc
   foreach view $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -corner $view] : {}}]
     puts $channel [format "final %s, %s: setup %.1f ps, hold %.1f ps" $mode $view \
-      [sta::worst_slack -max -corner $view] [sta::worst_slack -min -corner $view]]
+      [sta::worst_slack -max {*}$scope] [sta::worst_slack -min {*}$scope]]
   }
 }
 close $channel

@@ -22,6 +22,8 @@ the cells' LEF (sizes, pin directions). Kinds:
   design repair   buffers that slew, capacitance and wire-length repair added
   hold            hold buffers
   clock tree      clock buffers and inverters of the tree
+  spare, spare tie  the spare gates of release 1.3 (spare_*) and the tie cell of each
+                  cluster; both count in the utilization
   tap, fill       taps count in the utilization, fill and decap do not
 
 A synthesized gate belongs to the unit (first level of the instance path) of the nearest
@@ -38,7 +40,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).parent))
 import check_targets  # noqa: E402
-from check_targets import CELL_LEFS, MACRO_LEFS, PARTITION_LEFS, parse_def  # noqa: E402
+from check_targets import CELL_LEFS, MACRO_LEFS, parse_def  # noqa: E402
 from report_tools import failer  # noqa: E402
 
 cannot = failer("area")
@@ -58,7 +60,7 @@ FLOW_PREFIXES = {
 }
 
 
-FLOW_KINDS = {"tap", "fill", "port buffer", "timing repair", "design repair", "hold", "clock tree"}
+FLOW_KINDS = {"tap", "fill", "port buffer", "timing repair", "design repair", "hold", "clock tree", "spare", "spare tie"}
 
 
 def lef_pins(paths):
@@ -130,6 +132,8 @@ def breakdown(level, def_path, netlist_path, cells):
             return "tap"
         if master.startswith(("FILLER", "DECAP")):
             return "fill"
+        if name.startswith("spare_"):
+            return "spare tie" if master.startswith("TIE") else "spare"
         flow = flow_kind(name)
         if flow:
             return flow
@@ -231,7 +235,8 @@ def main():
     parser.add_argument("--level", action="append", nargs=3, metavar=("NAME", "DEF", "NETLIST"), required=True)
     parser.add_argument("--table", action="store_true", help="rst tables in place of the CSV")
     arguments = parser.parse_args()
-    cells = lef_pins(CELL_LEFS + MACRO_LEFS + [path for path in PARTITION_LEFS if path.exists()])
+    # The table is for the partitions, whose layouts hold no hardened block.
+    cells = lef_pins(CELL_LEFS + MACRO_LEFS)
     writer = csv.writer(sys.stdout, lineterminator="\n")
     if not arguments.table:
         writer.writerow(["level", "unit", "kind", "cells", "area_um2"])
