@@ -20,18 +20,14 @@ SPARE_UTILIZATION := 53.9
 SPARE_SETUP_GUARD := 10
 SPARE_HOLD_GUARD := 10
 
-# The second stage repairs hold, by slower drivers where they stand and no added cell, to
-# each level's release 1.2 sign-off figure (ps) and this margin beyond it, and into the
+# In each partition the second stage repairs hold, by slower drivers where they stand and no
+# added cell, to its release 1.2 sign-off figure (ps) and this margin beyond it, and into the
 # SRAMs, with their checks SRAM_DERATE percent longer, to SRAM_HOLD_MARGIN (ps,
 # flow/eco_release.mk).
 HOLD_FLOOR_R12_bank := 3.491
 HOLD_FLOOR_R12_engine := 2.755
-HOLD_FLOOR_R12_top := 4.176
 SPARE_HOLD_MARGIN_bank := 0.5
 SPARE_HOLD_MARGIN_engine := 0.5
-# The top is repaired to its release 1.2 figure alone: it keeps its hold as it is for
-# release 1.4, and a resize there would be a change of a base layer beside the spares.
-SPARE_HOLD_MARGIN_top := 0
 # The second stage loads the fast corner alone, where hold binds, so its setup guard is a
 # fast-corner figure: 200 ps there kept 230 ps or more at the slow corner on every driver
 # that the first runs changed.
@@ -98,6 +94,17 @@ $(SPARE_DIR)/pnr-%/6_final.odb: $(SPARE_DIR)/route-%/6_final.odb $(SPARE_DIR)/mi
 	  START_DB=$(SPARE_DIR)/route-$*/6_final.odb START_PARASITICS=$(SPARE_DIR)/mid-$*/parasitics)
 	grep -E '^spare: routed|^spare: [0-9]|^spare: nothing|^spare: hold|^final' $(SPARE_DIR)/pnr-$*/6_spare_hold.log
 	cp -p $(ECO_DIR)/pnr-$*/1_floorplan_pins.csv $(@D)/
+
+# The top has no second stage: no cell of its own changes size, only its tie nets are new,
+# and a repair there would change a base layer beside the spares, which release 1.4 keeps.
+# The flow's timer reads the top's input-port ends, whose delays count from a reference
+# pin's clock arrival, up to 1.4 ps under sign-off (rst_stage1: +2.8 against +4.2 ps on
+# release 1.2's own layout), so it can't judge them against sign-off's figure; sign-off's
+# goal on hold does.
+$(SPARE_DIR)/pnr-top/6_final.odb: $(SPARE_DIR)/route-top/6_final.odb
+	for file in 6_final.def 6_final.v 6_final.spef spares.csv 6_final.odb; do cp -p $(SPARE_DIR)/route-top/$$file $(@D)/$$file; done
+	cp -p $(ECO_DIR)/pnr-top/1_floorplan_pins.csv $(@D)/
+	touch $@
 
 $(SPARE_DIR)/pnr-%/6_final.def $(SPARE_DIR)/pnr-%/6_final.v: $(SPARE_DIR)/pnr-%/6_final.odb ;
 

@@ -32,9 +32,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # PARASITICS
-# The session loads the fast corner alone, as sign-off times each corner alone: with the slow
-# and the fast corner loaded together, the top's input ports, whose delays count from a
-# reference pin's clock arrival, read up to 1.4 ps less hold than sign-off gives them.
+# The session loads the fast corner alone, where hold binds, as sign-off times each corner
+# alone.
 foreach view $corners {
   read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $view] : {}}] \
     $::env(START_PARASITICS)/[dict get {slow SS typical TT fast FF} $view].spef
