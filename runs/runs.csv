@@ -102,3 +102,10 @@ release-6f738ef,fd20fff,f2a0078,all,make signoff SIGNOFF_ARGS=--release on a cle
 rel11-configs-56317fa,d1eeef9,f2a0078,all,make signoff-1.1 on a clean checkout: engine and bank SIGNOFF PASS with their recorded figures; top not ended (machine replaced),20.1,0.0,1.6,0,0,,runs/release.rst
 rebuild-34897c9,fd20fff,f2a0078,all,make signoff then make signoff-1.1 from an empty build on a new machine: ECO configurations SIGNOFF PASS and every check passing; release 1.1 top failed faults (check-targets on its 54.2% bank) with its figures equal,20.1,0.0,3.5,0,0,,runs/release.rst
 eco-top-frozen-def-start,fd20fff,f2a0078,top,signoff stopped: [frozen] start was the final layout itself (the ECO copies the top's DEF); start moved to the release 1.1 netlist,,,,,,,runs/signoff.rst
+spare-dev-bank,24137ee,f2a0078,bank,first spare stage by hand on release 1.2 with sign-off's extraction (grid started half a pitch from the core edge): 12 clusters; logic cells up to 34.3 um from a cluster,24.6,0.0,5.7,,0,3431.8,runs/spare-release-1.3.rst
+spare-dev-engine,24137ee,f2a0078,engine,first spare stage by hand: grid started half a pitch from the core edge left the north strip 50.6 um from any cluster; grid centred on the core since,13.1,0.0,3.5,,0,5460.7,runs/spare-release-1.3.rst
+spare-24137ee-bank-signoff,24137ee,f2a0078,bank,signoff trex_bank_r13 on the one-stage spare layout: FAIL goals (hold +2.8 ps against +3.5; a scan hop's capture clock net gained 0.56 fF beside rerouted wires) and record; every other check PASS,33.2,0.0,2.8,0,0,3383.7,runs/spare-release-1.3.rst
+spare-24137ee-engine-signoff,24137ee,f2a0078,engine,signoff trex_engine_r13 on the one-stage spare layout: every check PASS but record (no row yet); hold +3.1 ps,20.5,0.0,3.1,0,0,5411.1,runs/spare-release-1.3.rst
+spare-083f142-bank-hold,083f142,f2a0078,bank,second spare stage on sign-off's extraction of the first: 3 hold buffers BUFx2 to HB2xp67/HB1xp67 in place; 1 end left at +3.55 ps (its release 1.2 figure) between the floor and the margin,24.6,0.0,5.7,,0,3431.8,runs/spare-release-1.3.rst
+spare-083f142-engine-hold,083f142,f2a0078,engine,second spare stage stopped on its SRAM check: wd_in[138] at -0.56 ps with the SRAM checks 10% longer (+0.02 ps at release 1.2); its launch net lost 0.11 fF of coupling as neighbours were routed again (own wire and loads unchanged); the stage since gives SRAM inputs under 1 ps a slower driver too,20.0,0.0,3.9,,0,5460.7,runs/spare-release-1.3.rst
+spare-083f142-top-hold,083f142,f2a0078,top,"second spare stage stopped: the flow's timer read the top's input-port ends (rst_stage1, track input entries) under +4.2 ps, with both corners loaded and with the fast corner alone; on release 1.2's own layout it reads rst_stage1 at +2.8 ps where sign-off gives +4.2, the launch counting from a reference pin whose arrival it takes 1.3 ps earlier; the top has no second stage since, and sign-off's goal judges its hold",105.5,0.0,2.8,,0,2554.9,runs/spare-release-1.3.rst

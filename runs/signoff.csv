@@ -44,6 +44,21 @@ trex_bank_eco,setup_slack_ns,0.033175
 trex_bank_eco,synth_cells,18506
 trex_bank_eco,timed_endpoints,18308
 trex_bank_eco,wire_length_um,147022
+trex_bank_r13,bench_cycles_per_step,2
+trex_bank_r13,bench_step_gap_max,24
+trex_bank_r13,bench_tracks_per_event,24
+trex_bank_r13,cell_area_um2,3383.65
+trex_bank_r13,core_area_um2,11773.6
+trex_bank_r13,die_area_um2,11985
+trex_bank_r13,excepted_endpoints,0
+trex_bank_r13,exceptions,2
+trex_bank_r13,hold_slack_ns,0.003592
+trex_bank_r13,period_ns,1.03958
+trex_bank_r13,power_mw,22.0019
+trex_bank_r13,setup_slack_ns,0.033175
+trex_bank_r13,synth_cells,18506
+trex_bank_r13,timed_endpoints,18308
+trex_bank_r13,wire_length_um,147126
 trex_eco,bench_cycles_per_step,2
 trex_eco,bench_step_gap_max,24
 trex_eco,bench_tracks_per_event,24
@@ -89,3 +104,18 @@ trex_engine_eco,setup_slack_ns,0.020086
 trex_engine_eco,synth_cells,29106
 trex_engine_eco,timed_endpoints,32678
 trex_engine_eco,wire_length_um,157325
+trex_engine_r13,bench_cycles_per_step,2
+trex_engine_r13,bench_step_gap_max,24
+trex_engine_r13,bench_tracks_per_event,24
+trex_engine_r13,cell_area_um2,5411.12
+trex_engine_r13,core_area_um2,11470.4
+trex_engine_r13,die_area_um2,11687.3
+trex_engine_r13,excepted_endpoints,0
+trex_engine_r13,exceptions,2
+trex_engine_r13,hold_slack_ns,0.003068
+trex_engine_r13,period_ns,1.03958
+trex_engine_r13,power_mw,14.2171
+trex_engine_r13,setup_slack_ns,0.020508
+trex_engine_r13,synth_cells,29106
+trex_engine_r13,timed_endpoints,32678
+trex_engine_r13,wire_length_um,157443
