@@ -20,14 +20,25 @@ SPARE_UTILIZATION := 53.9
 SPARE_SETUP_GUARD := 10
 SPARE_HOLD_GUARD := 10
 
-# In each partition the second stage repairs hold, by slower drivers where they stand and no
-# added cell, to its release 1.2 sign-off figure (ps) and this margin beyond it, and into the
+# The second stage repairs hold, by slower drivers where they stand and no added cell, to
+# each level's release 1.2 sign-off figure (ps) and this margin beyond it, and into the
 # SRAMs, with their checks SRAM_DERATE percent longer, to SRAM_HOLD_MARGIN (ps,
 # flow/eco_release.mk).
 HOLD_FLOOR_R12_bank := 3.491
 HOLD_FLOOR_R12_engine := 2.755
+HOLD_FLOOR_R12_top := 4.176
 SPARE_HOLD_MARGIN_bank := 0.5
 SPARE_HOLD_MARGIN_engine := 0.5
+SPARE_HOLD_MARGIN_top := 0.5
+# An end left under the floor stops the stage, but at the top: the flow's timer reads the
+# top's input-port ends, whose delays count from a reference pin's clock arrival, about
+# 1.3 ps under sign-off (rst_stage1: +2.8 against +4.2 ps on release 1.2's own layout), so
+# there it repairs by its own reading and sign-off's goal on hold judges the floor. With no
+# second stage the top's hold fell from +4.176 to +4.114 ps at sign-off, as the mean clock
+# arrival that the port budgets count from moved to another register.
+HOLD_FLOOR_FAILS_bank := 1
+HOLD_FLOOR_FAILS_engine := 1
+HOLD_FLOOR_FAILS_top := 0
 # The second stage loads the fast corner alone, where hold binds, so its setup guard is a
 # fast-corner figure: 200 ps there kept 230 ps or more at the slow corner on every driver
 # that the first runs changed.
@@ -47,7 +58,7 @@ spare_env = LEVEL=$* DESIGN_NAME=$(DESIGN_NAME_$*) RESULTS_DIR=$(SPARE_DIR)/pnr-
   SDC_FILE=$(SDC_FILE_$*) FUNC_SDC_FILE=$(FUNC_SDC_FILE_$*) SHIFT_SDC_FILE=constraints/$(DESIGN_NAME_$*).shift.sdc \
   SRAM_DERATE=$(SRAM_DERATE) SPARE_PITCH=$(SPARE_PITCH) SPARE_UTILIZATION=$(SPARE_UTILIZATION) \
   SETUP_GUARD=$(SPARE_SETUP_GUARD) HOLD_GUARD=$(SPARE_HOLD_GUARD) ECO_MAX_SLEW=$(ECO_MAX_SLEW) \
-  PORT_CLUSTERS='$(PORT_CLUSTERS_$*)' HOLD_FLOOR=$(HOLD_FLOOR_R12_$*) HOLD_MARGIN=$(SPARE_HOLD_MARGIN_$*) \
+  PORT_CLUSTERS='$(PORT_CLUSTERS_$*)' HOLD_FLOOR=$(HOLD_FLOOR_R12_$*) HOLD_FLOOR_FAILS=$(HOLD_FLOOR_FAILS_$*) HOLD_MARGIN=$(SPARE_HOLD_MARGIN_$*) \
   SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN) \
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER_$*)
 
@@ -94,17 +105,6 @@ $(SPARE_DIR)/pnr-%/6_final.odb: $(SPARE_DIR)/route-%/6_final.odb $(SPARE_DIR)/mi
 	  START_DB=$(SPARE_DIR)/route-$*/6_final.odb START_PARASITICS=$(SPARE_DIR)/mid-$*/parasitics)
 	grep -E '^spare: routed|^spare: [0-9]|^spare: nothing|^spare: hold|^final' $(SPARE_DIR)/pnr-$*/6_spare_hold.log
 	cp -p $(ECO_DIR)/pnr-$*/1_floorplan_pins.csv $(@D)/
-
-# The top has no second stage: no cell of its own changes size, only its tie nets are new,
-# and a repair there would change a base layer beside the spares, which release 1.4 keeps.
-# The flow's timer reads the top's input-port ends, whose delays count from a reference
-# pin's clock arrival, up to 1.4 ps under sign-off (rst_stage1: +2.8 against +4.2 ps on
-# release 1.2's own layout), so it can't judge them against sign-off's figure; sign-off's
-# goal on hold does.
-$(SPARE_DIR)/pnr-top/6_final.odb: $(SPARE_DIR)/route-top/6_final.odb
-	for file in 6_final.def 6_final.v 6_final.spef spares.csv 6_final.odb; do cp -p $(SPARE_DIR)/route-top/$$file $(@D)/$$file; done
-	cp -p $(ECO_DIR)/pnr-top/1_floorplan_pins.csv $(@D)/
-	touch $@
 
 $(SPARE_DIR)/pnr-%/6_final.def $(SPARE_DIR)/pnr-%/6_final.v: $(SPARE_DIR)/pnr-%/6_final.odb ;
 

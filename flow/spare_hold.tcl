@@ -15,7 +15,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
 
-foreach name {START_DB START_PARASITICS SRAM_DERATE SRAM_HOLD_MARGIN HOLD_FLOOR HOLD_MARGIN SETUP_GUARD SHIFT_SDC_FILE} {
+foreach name {START_DB START_PARASITICS SRAM_DERATE SRAM_HOLD_MARGIN HOLD_FLOOR HOLD_FLOOR_FAILS HOLD_MARGIN SETUP_GUARD SHIFT_SDC_FILE} {
   if {![info exists ::env($name)]} {
     puts "spare: $name is not set"
     exit 1
@@ -158,9 +158,11 @@ if {[llength $short] || [llength $sram_short]} {
     puts [format "spare:   left %s %.2f ps" {*}$end]
   }
   # The margins are aimed at, the floors are held: an end left under the release 1.2
-  # figure, or an SRAM input that no longer closes with the checks longer, fails the stage.
+  # figure, or an SRAM input that no longer closes with the checks longer, fails the stage,
+  # where HOLD_FLOOR_FAILS is 1. At the top it is 0: there the timer reads the input-port
+  # ends about 1.3 ps under sign-off, and sign-off's goal judges the floor.
   set below [hold_ends $::env(HOLD_FLOOR)]
-  if {[llength $below]} {
+  if {[llength $below] && $::env(HOLD_FLOOR_FAILS)} {
     puts "spare: FAIL [llength $below] hold ends under the release 1.2 figure of $::env(HOLD_FLOOR) ps that no slower driver closes"
     exit 1
   }
