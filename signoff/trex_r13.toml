@@ -138,8 +138,9 @@ name = "fill_three_cycles"
 patch = "tests/faults/fill_three_cycles.patch"
 fails = "bench"
 
-# The spare stage adds spare cells and their tie cells in sites freed from fill at the top
-# and resizes, moves and removes none.
+# The spare stage adds spare cells and their tie cells in sites freed from fill at the top,
+# moves and removes none, and resizes one cell in place: its second stage gives the hold
+# buffer before rst_stage1 a slower cell of the same width (runs/spare-release-1.3.rst).
 [frozen]
 start = "build/eco/pnr-top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
@@ -165,4 +166,4 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 0
+max = 1
