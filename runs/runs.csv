@@ -110,3 +110,4 @@ spare-083f142-bank-hold,083f142,f2a0078,bank,second spare stage on sign-off's ex
 spare-083f142-engine-hold,083f142,f2a0078,engine,second spare stage stopped on its SRAM check: wd_in[138] at -0.56 ps with the SRAM checks 10% longer (+0.02 ps at release 1.2); its launch net lost 0.11 fF of coupling as neighbours were routed again (own wire and loads unchanged); the stage since gives SRAM inputs under 1 ps a slower driver too,20.0,0.0,3.9,,0,5460.7,runs/spare-release-1.3.rst
 spare-083f142-top-hold,083f142,f2a0078,top,"second spare stage stopped: the flow's timer read the top's input-port ends (rst_stage1, track input entries) under +4.2 ps, with both corners loaded and with the fast corner alone; on release 1.2's own layout it reads rst_stage1 at +2.8 ps where sign-off gives +4.2, the launch counting from a reference pin whose arrival it takes 1.3 ps earlier; the top has no second stage since, and sign-off's goal judges its hold",105.5,0.0,2.8,,0,2554.9,runs/spare-release-1.3.rst
 spare-76ec6ef-top-signoff,76ec6ef,f2a0078,top,"signoff trex_r13 --record on the top with no second stage: FAIL goals, hold +4.114 ps against +4.176 (rst_stage1; the input delay's reference pin, the register nearest the mean clock arrival, moved to another register 0.1 ps earlier); every other check up to drc PASS; the top gets a second stage since",118.8,0.0,4.1,0,0,,runs/spare-release-1.3.rst
+spare-b424507-top-record,b424507,f2a0078,top,"signoff trex_r13 --record --only bench,size,placement,routing,power,slack,constrained,exceptions,rebuilt,levels,frozen,goals on the two-stage top (one hold buffer BUFx2 to HB2xp67 before rst_stage1): 12 checks PASS, goals 9 of 9, hold +6.1 ps (u_track_input.entries[1][20]); the whole run is the release run",118.8,0.0,6.1,0,0,2437.3,runs/spare-release-1.3.rst

@@ -119,3 +119,18 @@ trex_engine_r13,setup_slack_ns,0.020508
 trex_engine_r13,synth_cells,29106
 trex_engine_r13,timed_endpoints,32678
 trex_engine_r13,wire_length_um,157443
+trex_r13,bench_cycles_per_step,2
+trex_r13,bench_step_gap_max,24
+trex_r13,bench_tracks_per_event,24
+trex_r13,cell_area_um2,2437.32
+trex_r13,core_area_um2,73543.9
+trex_r13,die_area_um2,74084.4
+trex_r13,excepted_endpoints,0
+trex_r13,exceptions,2
+trex_r13,hold_slack_ns,0.00613
+trex_r13,period_ns,1.03958
+trex_r13,power_mw,109.356
+trex_r13,setup_slack_ns,0.118755
+trex_r13,synth_cells,11405
+trex_r13,timed_endpoints,14490
+trex_r13,wire_length_um,169585
