@@ -506,7 +506,13 @@ level's worst on every pin of the cell and of its inputs' drivers, so the nets r
 again lie nowhere near the level's hold figure or the SRAM margin. The clock tree, the
 clock gates and the cells on port paths keep their sizes. No level may end below its
 release 1.2 hold (bank +3.5, engine +2.8, top +4.2, flat +3.5 ps; design review, row
-E6), and the top keeps its hold for release 1.4, which can add no hold cell.
+E6), and the top keeps its hold for release 1.4, which can add no hold cell. The routed
+result is extracted by sign-off and a second stage (``flow/spare_hold.tcl``) gives every
+end under the release 1.2 figure plus 0.5 ps a slower driver where it stands, a slower
+size of its kind or, for a buffer, a hold buffer no wider than it. It adds no cell, and in
+a partition an end that stays under the release 1.2 figure stops the stage; at the top,
+whose input-port ends the flow's timer reads about 1.3 ps under sign-off, sign-off's goal
+on hold judges the figure.
 
 Flat timing and targets
 -----------------------

@@ -119,10 +119,14 @@ What changed (from the stage logs, and sign-off's ``frozen`` figures against the
   routed result ten more write-data inputs read +0.88 to +1.96 ps with the 10% checks,
   under the second stage's 2.1 ps; the same change took them to +7.5 to +14.8 ps. No cell
   was added, removed or moved; 31 nets were routed again; cell area is unchanged.
-- bank: no SRAM input was short. The first stage gave 588 cells a smaller size: 247
-  buffers (143 ``BUFx3`` and 72 ``BUFx8`` to ``BUFx2`` among them), 133 ``AOI21x1`` to
-  ``AOI21xp33``, 59 ``NOR2x1`` to ``NOR2xp33``, 41 inverters, 33 XOR2, 19 OAI22 and a few
-  others; 25 went from LVT to RVT. The second stage found three scan hops under 2.9 ps
+- bank: no SRAM input was short. The first stage gave 588 cells a smaller size: 233
+  ``AOI21x1`` to ``AOI21xp33``, 72 OAI22 (65 ``OAI22x1`` to ``OAI22xp33``), 71 buffers
+  (49 ``BUFx3`` to ``BUFx2``), 66 ``NOR2x1`` to ``NOR2xp33``, 50 inverters, 38 XOR2, 20
+  AO32, 14 NAND2 and 24 others; 24 went from LVT to RVT. (These counts compare the
+  release 1.1 and 1.2 netlists by instance name, ``build/pnr-bank/6_final.v`` against
+  ``build/eco/pnr-bank/6_final.v``; an earlier text of this record gave counts of an
+  earlier ECO try: 247 buffers, 133 AOI21, 59 NOR2, 41 inverters, 33 XOR2, 19 OAI22, 25
+  to RVT.) The second stage found three scan hops under 2.9 ps
   on the routed result (+0.47, +1.85 and +2.83 ps) and gave them three hold cells
   (0.2 um2). Cell area went from 3,447.8 to 3,425.7 um2; 3 cells added, none removed or
   moved, 1,402 nets routed again.
@@ -183,3 +187,74 @@ What is thin: the SRAM margin clears 10% by 0.2 points. Its binding input,
 ``wd_in[138]``, met 2.1 ps of hold with the 10% checks on sign-off's extraction of the
 first stage's result, so the second stage left its INVx1; routing the second stage's 22
 nets again moved it to +0.1 ps. A third round would widen it, and move other wires again.
+
+4. Fractional-drive (xp) cells
+------------------------------
+
+Why the flow leaves them out: the platform's ``config.mk`` gives its reason above
+``DONT_USE_CELLS``, "Dont use cells to ease congestion". The ``xp`` and ``x1p`` sizes are
+small cells whose pins sit close together and offer the router fewer access points, which
+matters where placement packs many of them. This project keeps the platform's list as given,
+``set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}``, in ``flow/place.tcl``, ``flow/cts.tcl``,
+``flow/route.tcl`` and ``flow/eco.tcl``; ``tools/synth.tcl`` bars the same two patterns
+among others. ``flow/eco_release.tcl`` and ``flow/eco_hold.tcl`` set no dont-use list.
+
+What the ECO used, by master, in ``build/pnr-LEVEL/6_final.v`` (1.1) and
+``build/eco/pnr-LEVEL/6_final.v`` (1.2); no ``x1p`` cell is in either:
+
+======  =====================  ===  ===    ======  =====================  ===  ===
+level   master                 1.1  1.2    level   master                 1.1  1.2
+======  =====================  ===  ===    ======  =====================  ===  ===
+bank    AOI21xp33_ASAP7_75t_R  0    233    bank    HB1xp67_ASAP7_75t_R    0    3
+bank    OAI22xp33_ASAP7_75t_R  0    68     bank    NAND2xp5_ASAP7_75t_R   0    3
+bank    NOR2xp33_ASAP7_75t_R   0    66     bank    OAI22xp5_ASAP7_75t_R   0    2
+bank    XOR2xp5_ASAP7_75t_R    0    38     bank    OAI22xp5_ASAP7_75t_L   0    2
+bank    NAND2xp33_ASAP7_75t_R  0    11     bank    OAI21xp33_ASAP7_75t_R  0    1
+bank    AOI22xp33_ASAP7_75t_R  0    7      engine  INVxp67_ASAP7_75t_R    0    19
+bank    XNOR2xp5_ASAP7_75t_R   0    5
+======  =====================  ===  ===    ======  =====================  ===  ===
+
+Release 1.1 has none: synthesis bars them, and ``build/synth/trex_{bank,engine}/synth.v``
+hold none. Matched by instance name, 436 bank cells and 19 engine cells changed master to
+an xp size; the bank's 3 HB1xp67 are new hold cells. By kind these counts differ from
+the counts that section 2 first gave, which came from an earlier ECO try; section 2 now
+gives the netlists' counts.
+
+What shows the use is sound:
+
+- Routing: ``build/eco/signoff-{bank,engine}/report.json`` give routing, drc and lvs
+  pass, antenna n/a (no antenna rules in the kit), router_violations 0 at both levels.
+  Their limits: the DRC deck ran on 36 of 132 (bank) and 36 of 136 (engine) windows; LVS
+  traces metal to cell pins and extracts no device. Detailed routing in
+  ``build/eco/pnr-{bank,engine}/6_eco.log`` and ``6_eco_hold.log`` ends at 0 violations in
+  all four (the bank's first stage from 170 at its first iteration); none holds DRT-1231
+  or another pin-access message.
+- Liberty: all 13 xp masters above are defined in the slow, typical and fast files that
+  ``flow/setup.tcl`` reads (AO, OA, SIMPLE 211120, INVBUF 220122; RVT and LVT): 13 of 13
+  at SS, TT and FF. The FF SIMPLE RVT file of that date links to the 250407 file, whose
+  XOR2/XNOR2 arcs (every size, release 1.1 as 1.2) the timer partly passes by (STA-1122).
+- Slew: ``ECO_MAX_SLEW`` is 256 ps (``flow/eco_release.mk``). ``flow/eco_release.tcl``
+  applies it to area recovery only: the bank's 436, with 0 slew violations after
+  (``build/eco/pnr-bank/6_eco.log``) and a sign-off worst of 244.0 ps at SS
+  (``report.json``, on a BUFx2's net). The engine's 19 INVxp67 came from the hold repair
+  (``slow_drivers``, ``flow/eco_common.tcl``), which does not apply it: the engine's
+  worst sign-off slew is 304.9 ps at SS, at ``_51675_/C2``, a load of INVxp67 ``_31974_``
+  (``wd_in[31]``), against 234.8 ps at 1.1 (``build/signoff-engine/report.json``); 15.1 ps
+  inside the library's 320 ps (``build/eco/signoff-engine/timing/func/SS/max_slew.rpt``),
+  48.9 ps over the ECO's bound.
+- Congestion: no cell moved: the ``frozen`` check gives cells_moved 0 at both levels (588
+  and 19 resized), and every common instance keeps its origin in
+  ``build/eco/pnr-LEVEL/6_final.def`` against ``build/pnr-LEVEL/6_final.def``. The bank's
+  436 got narrower (AOI21 0.432 to 0.270 um, cell LEF), which only frees room; the 3
+  HB1xp67 took free room; the engine's 19 keep their 0.162 um.
+
+The platform's reason concerns placement packing many small cells; an in-place resize of a
+routed layout moves none, and every ECO route closed at 0 with no pin-access message, so it
+does not apply here. The use stands on routing, Liberty and placement; the 256 ps slew
+bound holds in the bank only, and the engine's worst slew is at an INVxp67 load.
+
+Release 1.3 keeps these cells. The engine's 19 INVxp67 are what closes hold into the
+context SRAM with its hold time 10% longer; an INVx1 there brings back the eight short
+ends of section 1. The slew at their loads stays inside the library's limit, which
+sign-off's electrical check judges at every corner. The resizes that pay for release 1.3's
+spares take the same sizes under the ECO's slew bound (``runs/spare-release-1.3.rst``).

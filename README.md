@@ -10,33 +10,39 @@ engine partition (`trex_engine`, one 64x256 SRAM) and four copies of a bank part
 ties aside, by sign-off's count), 28,180 scan flops and 17 SRAMs on a die of
 310.4 x 238.7 um.
 
-<img src="runs/release-1.2-top.png" width="480" alt="Routed top level, release 1.2">
+<img src="runs/release-1.3-top.png" width="480" alt="Routed top level, release 1.3">
 
-**Status: release 1.2, signed off, nothing in `tb/pending`** (the weaknesses that remain
-are under "Open" below). Every level is routed to GDS and `signoff run` gives SIGNOFF PASS
-for the release configurations `trex_bank_eco`, `trex_engine_eco` and `trex_eco`. The
-project's own checks pass on the same layouts: flat timing, the clock report, the layout
-targets, the SRAM margin, the scan shift simulation, the four-state reset check and the
-gate access test. `tb/pending` lists nothing.
+**Status: release 1.3, signed off, nothing in `tb/pending`** (the weaknesses that remain
+are under "Open" below). Every level is routed to GDS and `signoff run --release` gives
+SIGNOFF PASS for the release configurations `trex_bank_r13`, `trex_engine_r13` and
+`trex_r13`. The project's own checks pass on the same layouts: flat timing, the clock
+report, the layout targets, the SRAM margin, the scan shift simulation, the four-state
+reset check and the gate access test. `tb/pending` lists nothing.
 
-Release 1.2 is an ECO on the routed databases of release 1.1 (`runs/eco-release-1.2.rst`):
-the RTL, constraints, synthesis and the stages that build release 1.1 are unchanged, and
-a two-stage script on those databases (`flow/eco_release.tcl`, then `flow/eco_hold.tcl`)
-gives cells new sizes where they stand and routes the changed nets again. In the engine,
-19 inverters that drive the context SRAM's write data and chip enable take the slower
-INVxp67, so hold into the SRAM now closes with its hold time 10% longer (it closed to 3.0%
-before). In the bank, 588 cells take a smaller size and 3 hold cells are added, which
-brings it from 54.2% to 53.8%. No cell moved, no pin, outline, layer or clock tree cell
-changed, and the top's own layout is release 1.1's. Its figures come from `make signoff`
-and `make handoff` on a clean checkout of commit `6f738ef` (`runs/release.rst`); later
-commits add records, documents, the rule that draws the layout pictures and the removal of
-the SRAM margin row from `tb/pending`, which that run closed.
+Release 1.3 adds spare cells to the base layers of every level of release 1.2 and changes
+no function, so that a later change can be made in metal and vias alone
+(`doc/floorplan.rst`, "Spare cells"; run record `runs/spare-release-1.3.rst`). A cluster
+holds a `BUFx2`, `INVx2`, `NAND2x1`, `NOR2x1`, `AND2x2`, `OR2x2`, `AOI21x1` and `OAI21x1`
+with its inputs tied low through one `TIELOx1` and its outputs open, off the clock tree and
+the scan chains and marked don't-touch. Clusters stand on a 36.18 um grid (a detour to a
+spare and back costs at most 5% of the period) and beside every interface's port
+registers: 14 in each bank, 16 in the engine and 34 at the top, among them one beside
+each hit link's valid register for a later change on bit 28. The partitions paid for
+their spares by giving cells with setup slack a smaller size where they stand and are at
+53.9%; a second stage on sign-off's extraction gave seven drivers slower cells of the same
+or a smaller width where rerouted neighbours had cost hold. No start cell moved, and no pin, outline,
+layer or clock tree cell changed. Its figures come from `make signoff` with `--release` on
+a clean checkout of commit `RELEASE_COMMIT` (`runs/release.rst`).
 
-Release 1.1 is commit `b98e23b` (RTL `f2a0078`) and release 1.0 commit `6be0ad8` (RTL
-`2c000dc`); both records stand in `runs/release.rst`. The stages of `flow/flow.mk` still
+Release 1.2 (commit `6f738ef`, an ECO on release 1.1's layouts, `runs/eco-release-1.2.rst`),
+release 1.1 (commit `b98e23b`, RTL `f2a0078`) and release 1.0 (commit `6be0ad8`, RTL
+`2c000dc`) have their records in `runs/release.rst`. The stages of `flow/flow.mk` still
 build release 1.1's databases under `build/pnr-LEVEL`, the release 1.2 ECO works from them
-into `build/eco/`, and `make signoff-1.1` signs off release 1.1 with its own
-configurations (`signoff/trex*.toml` without `_eco`) and views (`views/1.1/`).
+into `build/eco/`, and the spare stage from those into `build/spare/`. `make signoff-1.2`
+and `make signoff-1.1` sign off the earlier releases with their own configurations
+(`signoff/*_eco.toml`, and `signoff/trex*.toml` without a suffix), their views
+(`views/1.2/`, `views/1.1/`) and the items open at each (`runs/pending-1.2`,
+`runs/pending-1.1`).
 
 | target | specification | measured (release 1.2) | run |
 |---|---|---|---|
@@ -82,21 +88,39 @@ Closed:
   (`runs/eco-release-1.2.rst`): the SRAM inputs short of the 10% margin traced and
   repaired, the bank brought to 53.8%, every ECO'd level signed off against its release
   1.1 start with `[frozen]` and goals on what the ECO may change;
+- the spare cells of release 1.3 (`runs/spare-release-1.3.rst`): planned in
+  `doc/floorplan.rst`, placed by a scripted stage on the release 1.2 databases, paid for
+  in area by in-place resizes, every level signed off against its release 1.2 start with
+  `[frozen]` keeping ports, pins, pin order, outline, clock tree, placement and logic, and
+  goals of the release 1.2 hold and no more added cells than the planned spares and ties;
+  releases 1.1 and 1.2 still build and sign off with their own configurations;
 - flat timing, insertion, skew, station hold, utilization, channels, layers, SLVT share
   and the SRAM margin by the project's scripts, with a planted fault for each of the first
   in the top's sign-off configuration;
 - the hand-off views of all three levels (`make handoff`), with the text views committed
-  in `views/` (release 1.2; release 1.1's in `views/1.1/`) and checked by sign-off
-  against the ones just built, and the integration notes (`doc/integration.rst`);
+  in `views/` (release 1.3; release 1.2's in `views/1.2/`, release 1.1's in `views/1.1/`)
+  and checked by sign-off against the ones just built, the list of spare cells of each
+  level, and the integration notes (`doc/integration.rst`);
 - `make handoff` and `make views` no longer run a layout stage again: a layout stage
   depends on its scripts and constraints by content, and no file that a stage writes
   beside its database is a second target of the stage's rule.
 
 Open (none of it in `tb/pending`):
 
-- hold margins are thin: the ECO holds every level at or above its release 1.1 figure,
-  and the SRAM margin only just clears 10% (10.2%): routing the ECO's nets again moves
-  clock wires by a picosecond or two;
+- hold margins are thin: release 1.3 holds every level at or above its release 1.2
+  figure, and routing new wires beside old ones moves their coupling by a fraction of a
+  femtofarad, which only an extraction of the routed result shows; the spare stage's
+  second stage repairs what that costs in the partitions, and sign-off's goal alone
+  guards the top;
+- the flow's timer reads the top's input-port hold ends about 1.3 ps under sign-off (the
+  reference pin's clock arrival), so the spare stage can't repair the top by its own
+  figures; the top's cells keep their sizes and sign-off judges it;
+- the ECOs and the spare stage's resizes use `xp` cells and hold buffers that the flow's
+  own stages keep on their don't-use list; `runs/eco-release-1.2.rst` (section 4) gives
+  why that use stands and where the engine's worst slew (304.9 ps against the library's
+  320) lies;
+- there is no spare flop: a plain flop with a tied clock was not tried against sign-off's
+  clock checks;
 - the engine has 29,106 cells against the estimate of 24,000; `doc/plan.rst` (section
   "Planned and measured size") gives the reasons. No function was cut and nothing was
   padded;
@@ -106,10 +130,8 @@ Open (none of it in `tb/pending`):
   where the specification was silent, are written down in `doc/verification.rst` and
   `doc/interface.rst`;
 - the SRAMs have typical-only timing views;
-- release 1.1's top configuration, run on release 1.1's layouts, fails its own
-  layout-target fault now: the bank's utilization row has left `tb/pending`, so
-  `make check-targets LAYOUTS=build` reports the release 1.1 bank at 54.2% as a miss on
-  the unplanted copy too.
+- the design review's rows E1 and E2 belong to release 1.4 (masked hits) and stand open
+  until then.
 
 ## Using it
 
@@ -121,11 +143,14 @@ Open (none of it in `tb/pending`):
 | `make bench` | runs the bench in the simulator |
 | `make synth` | synthesizes every level |
 | `make pnr-route-bank`, `pnr-route-engine`, `build/pnr-top/6_final.gds` | a level from floorplan to GDS |
-| `make signoff` | release 1.2: release 1.1's layouts, the ECO, the sign-off runs of `signoff/*_eco.toml` (partitions first), then flat timing, the clock report, the layout targets, the scan shift simulation, the reset check, the access test and the SRAM margin; `SIGNOFF_ARGS=--release` (or `--record`) passes options to every run |
-| `make signoff-1.1` | release 1.1: its layouts, its sign-off runs and checks (`LAYOUTS=build`) |
+| `make signoff` | release 1.3: release 1.1's layouts, the release 1.2 ECO, the spare stage, the sign-off runs of `signoff/*_r13.toml` (partitions first), then flat timing, the clock report, the layout targets, the scan shift simulation, the reset check, the access test and the SRAM margin; `SIGNOFF_ARGS=--release` (or `--record`) passes options to every run |
+| `make signoff-1.2` | release 1.2: its layouts, its sign-off runs (`signoff/*_eco.toml`) and checks (`LAYOUTS=build/eco`, `PENDING=runs/pending-1.2`) |
+| `make signoff-1.1` | release 1.1: its layouts, its sign-off runs and checks (`LAYOUTS=build`, `PENDING=runs/pending-1.1`) |
 | `make eco-layouts` | the release 1.2 ECO of both partitions, the top's copy, GDS and timing views under `build/eco` |
-| `make handoff` | after `make signoff`: gathers GDS, LEF, Liberty at three corners, netlists, SPEF at three corners, SDC for both modes, pin orders and port budgets of every level under `build/handoff` |
-| `make views` | rebuilds the text views from release 1.2's layouts and copies them into `views/` (`LAYOUTS=build VIEWS_DIR=views/1.1` for release 1.1's) |
+| `make spare-layouts` | the release 1.3 spare stage of every level, GDS and timing views under `build/spare` |
+| `make spare-maps` | `runs/spares-1.3-LEVEL.png`: each level with its spare clusters ringed |
+| `make handoff` | after `make signoff`: gathers GDS, LEF, Liberty at three corners, netlists, SPEF at three corners, SDC for both modes, pin orders, port budgets and the spare list of every level under `build/handoff` |
+| `make views` | rebuilds the text views from release 1.3's layouts and copies them into `views/` (`LAYOUTS=build/eco VIEWS_DIR=views/1.2` for release 1.2's, `LAYOUTS=build VIEWS_DIR=views/1.1` for release 1.1's) |
 | `make margins` | the SRAM derate margin (with every SRAM input short of it listed) and the clock margins that integration asks about |
 | `make area-table` | each routed partition's cell area by kind of cell and by unit |
 
