@@ -72,8 +72,7 @@ $(SPARE_DIR)/pnr-%/settings.stamp: FORCE
 # START
 # Sign-off's extraction of a level's release 1.2 layout, from a run of its release 1.2
 # configuration that extracts and times it and judges nothing else.
-$(SPARE_DIR)/start-%/parasitics/FF.spef: $(ECO_DIR)/pnr-%/6_final.gds $(ECO_DIR)/pnr-%/6_final.def $(ECO_DIR)/pnr-%/7_abstract.stamp \
-  $(ECO_DIR)/views/$$(DESIGN_NAME_$$*)/views.stamp
+$(SPARE_DIR)/start-%/parasitics/FF.spef: $(ECO_DIR)/pnr-%/6_final.gds $(ECO_DIR)/pnr-%/6_final.def $(ECO_DIR)/pnr-%/7_abstract.stamp
 	mkdir -p $(SPARE_DIR)
 	signoff run signoff/$(DESIGN_NAME_$*)_eco.toml --only parasitics --out $(SPARE_DIR)/start-$* > $(SPARE_DIR)/start-$*.log 2>&1 \
 	  || { tail -n 20 $(SPARE_DIR)/start-$*.log; exit 1; }
@@ -92,6 +91,9 @@ $(SPARE_DIR)/route-%/6_final.odb: $(ECO_DIR)/pnr-%/6_final.odb $(SPARE_DIR)/star
   constraints/$$(DESIGN_NAME_$$*).shift.sdc) $(SPARE_DIR)/pnr-%/settings.stamp
 	$(call spare_stage,flow/spare.tcl,6_spare,CORNERS="$(TREE_CORNERS)" RESULTS_DIR=$(SPARE_DIR)/route-$*)
 	grep -E '^spare: [0-9]|^spare: start|^spare: grid|^spare: port|^spare: slew|^spare: logic|^spare: cell|^spare: hold|^final' $(SPARE_DIR)/pnr-$*/6_spare.log
+
+# The top's extraction reads the partitions' final layouts.
+$(SPARE_DIR)/mid-top/parasitics/FF.spef: $(SPARE_DIR)/pnr-bank/6_final.gds $(SPARE_DIR)/pnr-engine/6_final.gds
 
 $(SPARE_DIR)/mid-%/parasitics/FF.spef: $(SPARE_DIR)/route-%/6_final.odb
 	signoff run signoff/$(DESIGN_NAME_$*)_r13.toml -D layout=$(SPARE_DIR)/route-$* --only parasitics --out $(SPARE_DIR)/mid-$* \
