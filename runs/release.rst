@@ -1,6 +1,70 @@
 Release runs
 ============
 
+Release 1.3 run
+---------------
+
+Release 1.3 takes its figures from one run on a clean clone of commit ``8e34e47`` with an
+empty ``build/``: ``make -j2 signoff THREADS=4 SIGNOFF_ARGS=--release``, which builds
+release 1.1's databases from synthesis, runs the release 1.2 ECO on them and the spare
+stage of ``runs/spare-release-1.3.rst`` on those, signs off the three release 1.3
+configurations with ``signoff run --release`` (partitions first, side by side) and then
+runs the project's checks on the release 1.3 layouts. It ended with exit status 0 after 2 h 0 min 47 s (7,247 s), beside ``make signoff-1.2`` and ``make signoff-1.1`` runs in another checkout.
+Closing lines (log kept outside the repository)::
+
+    SIGNOFF PASS trex_bank_r13: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS trex_engine_r13: 31 passed; not applicable: antenna, levels, faults
+    PASS  faults       9 of 9 items passed, 546 s
+    SIGNOFF PASS trex_r13: 33 passed; not applicable: antenna
+    RESET CHECK PASS
+    targets: PASS
+    flat: PASS timing
+    flat: PASS clock
+    SCAN PASS: 2 chains, 8516 cycles      (bank)
+    SCAN PASS: 2 chains, 15976 cycles     (engine)
+    SCAN PASS: 6 chains, 31924 cycles     (top)
+    ACCESS PASS
+    margins: PASS sram
+
+Every ``record`` check passed (17 of 17 figures at each of the three runs): the
+clean build reproduces the figures of the ``--record`` runs in ``runs/signoff.csv``, and
+every ``rebuilt`` check found the committed views in ``views/`` equal to those just built.
+The top's faults, 9 of 9, include the two planted only at a release (flat timing and the
+clock report, on the release 1.3 layouts). Figures of this run: setup +33.2, +20.5 and
++118.8 ps and hold +3.6, +3.1 and +6.1 ps (bank, engine, top); flat setup +20.6 ps and
+hold +3.6 ps (FF) (``build/flat/timing.txt``); insertion 437.8 ps at SS, skew 29.9 ps
+(``build/flat/clock.txt``); utilization 53.9% in both partitions
+(``build/flat/targets.txt``); SRAM margin 14.8% (the engine's context SRAM at FF, hold; 67.5% in the banks; ``build/margins/sram.txt``); top power 109.4 mW at TT, IR drop 0.41%,
+0.18% and 0.70%.
+
+Earlier releases on the same machine, in the working build of ``/work/main``'s checkout
+(the layouts of releases 1.1 and 1.2 are built by the same unchanged stages and ECO
+scripts, and the release run above rebuilt them on its way):
+
+- ``make -j2 signoff-1.2 THREADS=4`` at ``f228ba9`` gave ``SIGNOFF PASS trex_bank_eco``
+  and ``SIGNOFF PASS trex_engine_eco`` (31 checks each) and ``SIGNOFF PASS trex_eco`` (33,
+  its faults 7 of 7; the two faults that are planted only at a release were not run, as
+  the run had no ``--release``), every record check 17 of 17 figures equal to release
+  1.2's rows, and then ``targets: PASS`` against ``runs/pending-1.2``, ``flat: PASS
+  timing``, ``flat: PASS clock``, ``SCAN PASS`` at every level, ``RESET CHECK PASS``,
+  ``ACCESS PASS`` and ``margins: PASS sram`` (10.2%, as recorded). The views it compared
+  are those now in ``views/1.2/``. It took about 99 min beside the other runs.
+- ``make signoff-trex LAYOUTS=build THREADS=4``, the three release 1.1 configurations of
+  ``make signoff-1.1``, at ``8e34e47``, gave ``SIGNOFF PASS trex_engine`` and ``SIGNOFF PASS
+  trex_bank`` (29 checks each) and ``SIGNOFF PASS trex`` (32, its faults 7 of 7, the
+  ``bank_pin_on_m6`` fault among them, which had failed since release 1.2), each record
+  check 17 of 17; then ``make check-targets LAYOUTS=build PENDING=runs/pending-1.1``
+  gave ``targets: OPEN 1 listed in runs/pending-1.1, the rest pass`` (release 1.1's bank
+  at 54.2%). The rest of ``make signoff-1.1`` (flat timing, clock report, scan shift,
+  reset check, access test on release 1.1's layouts) was not run this time; it last
+  passed in the rebuild on the new machine below.
+
+``make handoff`` then ran twice in the release run's checkout, 4.6 s and 4.1 s, and ran no
+layout stage and no tool; it gathered each level's list of spares (``LEVEL.spares.csv``)
+with the other files, and the text views that it gathered equal those in ``views/``.
+CI (``make ci``) ran on clean clones of ``f228ba9`` and ``7709913`` with an empty
+``HOME``: ``10 passed, 0 failed``, the second in 19 min 34 s, beside the release run.
+
 Release 1.2 run
 ---------------
 

@@ -111,3 +111,6 @@ spare-083f142-engine-hold,083f142,f2a0078,engine,second spare stage stopped on i
 spare-083f142-top-hold,083f142,f2a0078,top,"second spare stage stopped: the flow's timer read the top's input-port ends (rst_stage1, track input entries) under +4.2 ps, with both corners loaded and with the fast corner alone; on release 1.2's own layout it reads rst_stage1 at +2.8 ps where sign-off gives +4.2, the launch counting from a reference pin whose arrival it takes 1.3 ps earlier; the top has no second stage since, and sign-off's goal judges its hold",105.5,0.0,2.8,,0,2554.9,runs/spare-release-1.3.rst
 spare-76ec6ef-top-signoff,76ec6ef,f2a0078,top,"signoff trex_r13 --record on the top with no second stage: FAIL goals, hold +4.114 ps against +4.176 (rst_stage1; the input delay's reference pin, the register nearest the mean clock arrival, moved to another register 0.1 ps earlier); every other check up to drc PASS; the top gets a second stage since",118.8,0.0,4.1,0,0,,runs/spare-release-1.3.rst
 spare-b424507-top-record,b424507,f2a0078,top,"signoff trex_r13 --record --only bench,size,placement,routing,power,slack,constrained,exceptions,rebuilt,levels,frozen,goals on the two-stage top (one hold buffer BUFx2 to HB2xp67 before rst_stage1): 12 checks PASS, goals 9 of 9, hold +6.1 ps (u_track_input.entries[1][20]); the whole run is the release run",118.8,0.0,6.1,0,0,2437.3,runs/spare-release-1.3.rst
+release-8e34e47,8e34e47,f2a0078,all,"make -j2 signoff THREADS=4 SIGNOFF_ARGS=--release on a clean clone with an empty build: SIGNOFF PASS trex_bank_r13 (31), trex_engine_r13 (31), trex_r13 (33, faults 9 of 9), record 17/17 each; flat timing and clock, targets, scan, reset, access and SRAM margin (14.8%) PASS; 7,247 s",20.6,0.0,3.6,0,0,,runs/release.rst
+rel12-configs-f228ba9,fd20fff,f2a0078,all,"make -j2 signoff-1.2: trex_bank_eco, trex_engine_eco, trex_eco SIGNOFF PASS, record 17/17 each; every project check PASS with runs/pending-1.2 (SRAM margin 10.2%)",20.1,0.0,3.5,0,0,,runs/release.rst
+rel11-configs-8e34e47,d1eeef9,f2a0078,all,"make signoff-trex LAYOUTS=build: trex_bank, trex_engine, trex SIGNOFF PASS (faults 7 of 7 with bank_pin_on_m6), record 17/17 each; check-targets with runs/pending-1.1 OPEN 1 (bank 54.2%), the rest pass",20.1,0.0,1.6,0,0,,runs/release.rst

@@ -1,6 +1,64 @@
 Sign-off runs
 =============
 
+Release 1.3
+-----------
+
+The runs of the release 1.3 configurations (``signoff/*_r13.toml``) on the spare stage's
+layouts (``runs/spare-release-1.3.rst``, RTL ``f2a0078``), with ``--record``, which wrote
+their rows of ``runs/signoff.csv`` (``trex_bank_r13``, ``trex_engine_r13``, ``trex_r13``).
+The partitions ran whole, side by side, on their two-stage layouts (``make -j2
+signoff-trex_r13 THREADS=4 SIGNOFF_ARGS=--record``, the stage scripts of ``76ec6ef``); the
+top's figures come from a ``--record --only`` run of the checks that give them, after its
+whole run on the one-stage top had failed its hold goal (below). The release run of
+``runs/release.rst`` then ran every configuration whole with ``--release``. Closing lines,
+with figures from each run's ``report.json``:
+
+Bank (``signoff run signoff/trex_bank_r13.toml --record``)::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  rtl          7 of 7 items passed
+          note: not a full proof: 485 of 13349 compare points rest on 20000 random cycles
+    PASS  goals        5 of 5 items passed
+    figures: cell_area_um2=3383.7 power_mw=22.002 setup_slack_ns=0.033175 hold_slack_ns=0.003592
+             cells_added=126 cells_removed=0 cells_resized=108 cells_moved=0 nets_rerouted=330
+             ir_drop_pct=0.409 clock_skew_ns=0.0290
+    SIGNOFF PASS trex_bank_r13: 30 passed; not applicable: antenna, levels, faults, record
+
+Engine (``signoff run signoff/trex_engine_r13.toml --record``)::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  rtl          7 of 7 items passed
+          note: not a full proof: 668 of 24364 compare points rest on 20000 random cycles
+    PASS  goals        5 of 5 items passed
+    figures: cell_area_um2=5411.1 power_mw=14.217 setup_slack_ns=0.020508 hold_slack_ns=0.003068
+             cells_added=144 cells_removed=0 cells_resized=369 cells_moved=0 nets_rerouted=953
+             ir_drop_pct=0.180 clock_skew_ns=0.0151
+    SIGNOFF PASS trex_engine_r13: 30 passed; not applicable: antenna, levels, faults, record
+
+Top, whole run on the one-stage top (``signoff run signoff/trex_r13.toml --record``)::
+
+    PASS  frozen       7 of 7 items passed
+    FAIL  goals        8 of 9 items passed
+          fail hold_slack_ns: 0.004114 (at least 0.004176)
+    PASS  faults       7 of 7 items passed
+    SIGNOFF FAIL trex_r13 (not signed off): 31 passed; failed: goals; not applicable: antenna, record
+
+Top, two-stage (``signoff run signoff/trex_r13.toml --record --only bench,size,placement,
+routing,power,slack,constrained,exceptions,rebuilt,levels,frozen,goals``)::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  levels       2 of 2 items passed
+    PASS  goals        9 of 9 items passed
+    figures: cell_area_um2=2437.3 power_mw=109.36 setup_slack_ns=0.118755 hold_slack_ns=0.00613
+             cells_added=306 cells_removed=0 cells_resized=1 cells_moved=0 nets_rerouted=38
+    SIGNOFF PARTIAL trex_r13 (not signed off): 12 passed; not applicable: record
+
+``[frozen]`` keeps ports, pins, pin order, outline, clock tree, placement and logic against
+each level's release 1.2 DEF at every level, and no check named a spare or a tie cell, so
+no configuration excepts them. The partitions' counts of resized cells are the first
+stage's (105 and 366) and the second's (3 and 3).
+
 Release 1.2
 -----------
 

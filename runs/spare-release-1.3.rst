@@ -151,3 +151,37 @@ Rows ``spare-*`` in ``runs/runs.csv``:
   changed, 0.1 ps earlier. The top gets the second stage since, repairing by the flow's
   reading without stopping on it, and its one resize takes ``rst_stage1`` out of the
   list; the top's hold is then +6.1 ps (``spare-b424507-top-record``).
+
+3. Before and after
+-------------------
+
+Release 1.2 from its sign-off rows (``*_eco`` in ``runs/signoff.csv``) and the project's
+checks on its layouts; release 1.3 from the release run of ``runs/release.rst`` (sign-off
+with ``--release``, whose record check found every figure within 2% of the ``*_r13`` rows)
+and the project's checks in the same run. Setup at the slow corner, hold at the fast one,
+functional mode; utilization by ``make check-targets`` (spares and ties counted); cell
+area by sign-off's count (taps aside); power at TT on the bench's workload.
+
+======================= ===================== =====================
+figure                  release 1.2           release 1.3
+======================= ===================== =====================
+bank setup, hold        +33.2 ps, +3.5 ps     +33.2 ps, +3.6 ps
+engine setup, hold      +20.1 ps, +2.8 ps     +20.5 ps, +3.1 ps
+top setup, hold         +118.8 ps, +4.2 ps    +118.8 ps, +6.1 ps
+flat setup, hold        +20.1 ps, +3.5 ps     +20.6 ps, +3.6 ps
+SRAM margin             10.2%                 14.8%
+bank utilization        53.8%                 53.9%
+engine utilization      54.0% (53.95%)        53.9%
+bank cell area          3,377.5 um2           3,383.7 um2
+engine cell area        5,416.6 um2           5,411.1 um2
+top cell area           2,411.5 um2           2,437.3 um2
+bank power              22.0 mW               22.0 mW
+engine power            14.24 mW              14.22 mW
+block power             109.38 mW             109.36 mW
+======================= ===================== =====================
+
+The spares leak (RVT, inputs low) and switch nothing; the resized cells save a little
+leakage. The SRAM margin rose because the second stage gave three more of the context
+SRAM's write-data inverters the slower cell. The top's hold rose because its one resize
+took ``rst_stage1`` out of the worst list; its next end, a track-input register, has
++6.1 ps.

@@ -32,7 +32,7 @@ their spares by giving cells with setup slack a smaller size where they stand an
 53.9%; a second stage on sign-off's extraction gave seven drivers slower cells of the same
 or a smaller width where rerouted neighbours had cost hold. No start cell moved, and no pin, outline,
 layer or clock tree cell changed. Its figures come from `make signoff` with `--release` on
-a clean checkout of commit `RELEASE_COMMIT` (`runs/release.rst`).
+a clean checkout of commit `8e34e47` (`runs/release.rst`); later commits add records, documents and pictures.
 
 Release 1.2 (commit `6f738ef`, an ECO on release 1.1's layouts, `runs/eco-release-1.2.rst`),
 release 1.1 (commit `b98e23b`, RTL `f2a0078`) and release 1.0 (commit `6be0ad8`, RTL
@@ -44,28 +44,28 @@ and `make signoff-1.1` sign off the earlier releases with their own configuratio
 (`views/1.2/`, `views/1.1/`) and the items open at each (`runs/pending-1.2`,
 `runs/pending-1.1`).
 
-| target | specification | measured (release 1.2) | run |
+| target | specification | measured (release 1.3) | run |
 |---|---|---|---|
 | clock | 961.92 MHz (1039.58 ps) | met at every level | sign-off of each level |
-| setup, SS 0.63 V 100 C, 5% OCV, 31 ps | slack at least 0 | bank +33.2, engine +20.1, top +118.8 ps; flat +20.1 ps | sign-off; `make flat-timing` |
-| hold, SS and FF, 8 ps | slack at least 0 | bank +3.5, engine +2.8, top +4.2 ps; flat +3.5 ps (FF) | sign-off; `make flat-timing` |
-| hold into the SRAMs with their hold times 10% longer | closes (`make sram-margin`) | closes up to 10.2% (the engine's context SRAM, FF); 3.0% at release 1.1 | `make sram-margin` |
+| setup, SS 0.63 V 100 C, 5% OCV, 31 ps | slack at least 0 | bank +33.2, engine +20.5, top +118.8 ps; flat +20.6 ps | sign-off; `make flat-timing` |
+| hold, SS and FF, 8 ps | slack at least 0 | bank +3.6, engine +3.1, top +6.1 ps; flat +3.6 ps (FF); release 1.2: +3.5, +2.8, +4.2, flat +3.5 ps | sign-off; `make flat-timing` |
+| hold into the SRAMs with their hold times 10% longer | closes (`make sram-margin`) | closes up to 14.8% (the engine's context SRAM, FF); 10.2% at release 1.2, 3.0% at release 1.1 | `make sram-margin` |
 | step cadence | a step every 2 cycles | 2.000 cycles a step | bench `test=workload` |
 | step gap of a track | at most 32 cycles | 24 cycles, the largest gap between two steps | bench `test=workload` |
 | tracks an event | 24 | 24 (least over 8 events) | bench `test=workload` |
 | gate access | 14 cycles, equal at every bank | 14 at each of the four banks | `make access` |
 | fill close | gate pulse by `H(N+1) + 36`, first issue by `+ 44` | +36 and +39 with every link queue full at the close | bench `test=linkfull` |
-| insertion delay | at most 595 ps to any flop or SRAM | 437.4 ps at SS (a bank flop), 276.2 ps at FF | `make clock-report` |
-| skew over both levels | at most 100 ps | 29.7 ps at SS between late arrivals; 86.3 ps from the earliest derated arrival | `make clock-report` |
-| hold at the crossbar stations | against the earliest and latest bank | at least +69.6 ps (request) and +40.1 ps (response) at FF | `make clock-report` |
-| partition utilization | 54% | engine 54.0%, bank 53.8% | `make check-targets` |
+| insertion delay | at most 595 ps to any flop or SRAM | 437.8 ps at SS (a bank flop), 276.9 ps at FF | `make clock-report` |
+| skew over both levels | at most 100 ps | 29.9 ps at SS between late arrivals; 86.6 ps from the earliest derated arrival | `make clock-report` |
+| hold at the crossbar stations | against the earliest and latest bank | at least +69.5 ps (request) and +40.4 ps (response) at FF | `make clock-report` |
+| partition utilization | 54%, spares counted | engine 53.9%, bank 53.9% (spares and ties 12.1 and 10.6 um2) | `make check-targets` |
 | channels | at most 12 um | 11.88 um | `make check-targets` |
 | die | at most 74,085 um2 (outline at RTL freeze) | 310.392 x 238.680 um, 74,084 um2 | sign-off goals |
 | layers | banks M1-M5, engine M1-M6, top to M7 | as specified | `make check-targets`, sign-off routing |
-| static IR drop | 2.5% a rail: 1.0% in each partition, 1.5% at the top | bank 0.41%, engine 0.19%, top 0.70% fed at the chip's M8 landing points | sign-off ir |
+| static IR drop | 2.5% a rail: 1.0% in each partition, 1.5% at the top | bank 0.41%, engine 0.18%, top 0.70% fed at the chip's M8 landing points | sign-off ir |
 | SLVT share | at most 25% of cells | 0% (RVT and LVT only) | `make check-targets` |
 | power | no level above release 1.0 | bank 22.0 mW, engine 14.2 mW, 109.4 mW for the whole subsystem at TT | sign-off power, bench workload |
-| cells | bank 20,000, engine 24,000, top 11,000 | bank 18,506, engine 29,106, top 11,405 (synthesized) | sign-off size |
+| cells | bank 20,000, engine 24,000, top 11,000 | bank 18,506, engine 29,106, top 11,405 (synthesized); spares and ties added: 126 a bank, 144 in the engine, 306 at the top | sign-off size, `[frozen]` |
 
 Figures through the SRAMs rest on their typical-only timing views with a doubled derate,
 so they are estimates.
