@@ -110,11 +110,10 @@ Open (none of it in `tb/pending`):
 - hold margins are thin: release 1.3 holds every level at or above its release 1.2
   figure, and routing new wires beside old ones moves their coupling by a fraction of a
   femtofarad, which only an extraction of the routed result shows; the spare stage's
-  second stage repairs what that costs in the partitions, and sign-off's goal alone
-  guards the top;
+  second stage repairs what that costs;
 - the flow's timer reads the top's input-port hold ends about 1.3 ps under sign-off (the
-  reference pin's clock arrival), so the spare stage can't repair the top by its own
-  figures; the top's cells keep their sizes and sign-off judges it;
+  reference pin's clock arrival), so at the top the second stage repairs by its own
+  reading and only sign-off's goal holds the top to its release 1.2 figure;
 - the ECOs and the spare stage's resizes use `xp` cells and hold buffers that the flow's
   own stages keep on their don't-use list; `runs/eco-release-1.2.rst` (section 4) gives
   why that use stands and where the engine's worst slew (304.9 ps against the library's
