@@ -185,3 +185,29 @@ leakage. The SRAM margin rose because the second stage gave three more of the co
 SRAM's write-data inverters the slower cell. The top's hold rose because its one resize
 took ``rst_stage1`` out of the worst list; its next end, a track-input register, has
 +6.1 ps.
+
+4. Review of the stage's scripts
+--------------------------------
+
+Read after the release run: ``flow/spare.mk``, ``flow/spare_hold.tcl`` and
+``signoff/trex_r13.toml`` as they changed after ``c3a8901``. Found, and left as they are,
+since the release 1.2 ECO scripts (``flow/eco_common.tcl``, ``flow/eco_hold.tcl``,
+``flow/eco_release.tcl``) stay unchanged in this release and any edit to a stage script
+reruns that stage on the next build:
+
+- ``hold_ends`` in ``flow/spare_hold.tcl`` is a copy of the procedure of the same name in
+  ``flow/eco_hold.tcl``; ``slow_down`` there does what ``slow_drivers`` in
+  ``flow/eco_common.tcl`` does, with hold buffers and narrower cells among the choices; the
+  resize loop of ``flow/spare.tcl`` repeats the area recovery of ``flow/eco_release.tcl``
+  with a wider hold guard. Shared procedures belong in ``flow/eco_common.tcl`` once the
+  release 1.2 scripts may change.
+- The second stage's settings (``HOLD_FLOOR``, ``HOLD_FLOOR_FAILS``, ``HOLD_MARGIN``,
+  ``SRAM_HOLD_MARGIN``) are part of ``spare_env`` and so of the first stage's settings
+  stamp: changing one redoes the first stage too, which it does not read. Nothing is
+  built too little, only too much.
+- The header of ``flow/spare_hold.tcl`` says that an end left under the release 1.2
+  figure stops the stage; since the top's second stage it does so only where
+  ``HOLD_FLOOR_FAILS`` is 1 (the partitions), as the comment at the check and
+  ``flow/spare.mk`` say.
+- The release 1.2 hold figures stand twice, in ``flow/spare.mk`` (``HOLD_FLOOR_R12_*``) and
+  in the goals of the ``*_r13`` configurations.
