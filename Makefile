@@ -61,6 +61,7 @@ synthesis-record: synth
 -include flow/margins.mk
 -include flow/eco_release.mk
 -include flow/spare.mk
+-include flow/r14.mk
 
 # The placed layout as DEF and netlist, for the early sign-off run and for equivalence.
 build/pnr-%/4_place.def: build/pnr-%/4_place.odb $$(call sum,scripts/export_layout.tcl)
@@ -183,6 +184,10 @@ signoff-trex_r13: signoff-trex_engine_r13 signoff-trex_bank_r13 $(SPARE_DIR)/pnr
 signoff-trex_engine_r13: $(SPARE_DIR)/pnr-engine/6_final.gds build/synth/trex_engine/synth.v $(SPARE_DIR)/views/trex_engine/views.stamp
 signoff-trex_bank_r13: $(SPARE_DIR)/pnr-bank/6_final.gds build/synth/trex_bank/synth.v $(SPARE_DIR)/views/trex_bank/views.stamp
 
+signoff-1.3:
+	$(MAKE) --no-print-directory signoff-trex_r13 LAYOUTS=$(SPARE_DIR)
+	$(MAKE) --no-print-directory $(project_checks) LAYOUTS=$(SPARE_DIR) PENDING=runs/pending-1.3
+
 signoff_out_trex_eco := $(ECO_DIR)/signoff-top
 signoff_out_trex_engine_eco := $(ECO_DIR)/signoff-engine
 signoff_out_trex_bank_eco := $(ECO_DIR)/signoff-bank
@@ -275,4 +280,4 @@ ci:
 FORCE:
 
 .PRECIOUS: build/synth/%/synth.v build/synth/%/inputs.stamp build/pnr-%/4_place.def build/pnr-%/4_place.v $(VIEWS_BUILD)/%/views.stamp
-.PHONY: all synth synthesis-record early signoff signoff-1.1 signoff-1.2 design-check bench-check lock test unit-tests reset-check views-build views port-slack handoff handoff-files ci FORCE
+.PHONY: all synth synthesis-record early signoff signoff-1.1 signoff-1.2 signoff-1.3 design-check bench-check lock test unit-tests reset-check views-build views port-slack handoff handoff-files ci FORCE
