@@ -10,12 +10,17 @@ include tools/tools.mk
 # RELEASES
 # Release 1.1 is the flow's layouts (flow/flow.mk, under build/pnr-LEVEL); release 1.2 an
 # ECO on them (flow/eco_release.mk, under ECO_DIR/pnr-LEVEL); release 1.3 release 1.2 with
-# spare cells (flow/spare.mk, under SPARE_DIR/pnr-LEVEL). LAYOUTS names the folder whose
-# layouts and sign-off runs the views, checks and hand-off read: release 1.3's by default,
-# release 1.2's with LAYOUTS=$(ECO_DIR), release 1.1's with LAYOUTS=build.
+# spare cells (flow/spare.mk, under SPARE_DIR/pnr-LEVEL); release 1.4 release 1.3 with a
+# change of the top in metal alone (flow/r14.mk, under R14_DIR). LAYOUTS names the folder
+# whose layouts and sign-off runs the views, checks and hand-off read: release 1.4's by
+# default, release 1.3's with LAYOUTS=$(SPARE_DIR), release 1.2's with LAYOUTS=$(ECO_DIR),
+# release 1.1's with LAYOUTS=build. RELEASE_DESIGN is the top's design description of the
+# release judged, whose RTL the reset check and the access test simulate.
 ECO_DIR ?= build/eco
 SPARE_DIR ?= build/spare
-LAYOUTS ?= $(SPARE_DIR)
+R14_DIR ?= build/r14
+LAYOUTS ?= $(R14_DIR)
+RELEASE_DESIGN ?= designs/trex_r14.json
 
 # LEVELS
 # The top is built with the partitions as black boxes, and each partition on its own.
@@ -105,7 +110,7 @@ VIEW_CORNERS := slow typical fast
 layout_of = $(LAYOUTS)/pnr-$(short_$(1))
 
 $(VIEWS_BUILD)/%/views.stamp: $$(call layout_of,$$*)/7_abstract.stamp \
-  $$(call sum,constraints/$$*.func.sdc constraints/$$*.shift.sdc flow/setup.tcl scripts/write_constraints.tcl scripts/views.py)
+  $$(call sum,constraints/$$*.func.sdc constraints/$$*.shift.sdc flow/setup.tcl scripts/write_constraints.tcl scripts/views.py scripts/spare_list.py)
 	rm -rf $(@D)
 	mkdir -p $(@D)/timer
 	for mode in func shift; do \
@@ -115,12 +120,16 @@ $(VIEWS_BUILD)/%/views.stamp: $$(call layout_of,$$*)/7_abstract.stamp \
 	    || { tail -n 30 $(@D)/timer/$$mode.log; exit 1; }; \
 	done
 	python3 scripts/views.py --design $* --layout $(call layout_of,$*) --timer $(@D)/timer --out $(@D)
+	[ ! -f $(call layout_of,$*)/spares.csv ] || python3 scripts/spare_list.py --def $(call layout_of,$*)/6_final.def \
+	  --spares $(call layout_of,$*)/spares.csv --out $(@D)/$*.spares.csv
 	touch $@
 
 views-build: $(foreach level,$(LEVELS),$(VIEWS_BUILD)/$(level)/views.stamp)
 
-# views/ holds release 1.3's views, views/1.2 and views/1.1 the earlier releases':
-# make views LAYOUTS=build/eco VIEWS_DIR=views/1.2, make views LAYOUTS=build VIEWS_DIR=views/1.1.
+# views/ holds release 1.4's views, views/1.3, views/1.2 and views/1.1 the earlier releases':
+# make views LAYOUTS=build/spare VIEWS_DIR=views/1.3, make views LAYOUTS=build/eco
+# VIEWS_DIR=views/1.2, make views LAYOUTS=build VIEWS_DIR=views/1.1. From release 1.3 on, each
+# level's views include its list of spare cells, each free, taken or a tie cell.
 VIEWS_DIR ?= views
 
 views: views-build
@@ -167,26 +176,31 @@ early-%: build/synth/%/synth.v
 # Whole runs, partitions first, since the top's level check needs their passes, then the
 # project's own scripts: flat timing and clock figures over both levels, the layout targets,
 # the scan shift simulation, the reset check, the access test and the SRAM margin. `make
-# signoff` judges release 1.3, the layouts with spares, with the configurations
-# NAME_r13.toml; `make signoff-1.2` and `make signoff-1.1` judge the earlier releases'
+# signoff` judges release 1.4, the top of trex_r14.toml with release 1.3's partitions;
+# `make signoff-1.3`, `make signoff-1.2` and `make signoff-1.1` judge the earlier releases'
 # layouts with their own configurations, and their targets against the items open at each
 # release (runs/pending-RELEASE).
 project_checks := flat-timing clock-report check-targets scan-sim reset-check access sram-margin
 
+signoff_out_trex_r14 := $(R14_DIR)/signoff-top
 signoff_out_trex_r13 := $(SPARE_DIR)/signoff-top
 signoff_out_trex_engine_r13 := $(SPARE_DIR)/signoff-engine
 signoff_out_trex_bank_r13 := $(SPARE_DIR)/signoff-bank
 
-signoff: signoff-trex_r13
+signoff: signoff-trex_r14
 	$(MAKE) --no-print-directory $(project_checks)
 
-signoff-trex_r13: signoff-trex_engine_r13 signoff-trex_bank_r13 $(SPARE_DIR)/pnr-top/6_final.gds $(SPARE_DIR)/pnr-top/7_abstract.stamp $(SPARE_DIR)/views/trex/views.stamp
-signoff-trex_engine_r13: $(SPARE_DIR)/pnr-engine/6_final.gds build/synth/trex_engine/synth.v $(SPARE_DIR)/views/trex_engine/views.stamp
-signoff-trex_bank_r13: $(SPARE_DIR)/pnr-bank/6_final.gds build/synth/trex_bank/synth.v $(SPARE_DIR)/views/trex_bank/views.stamp
+signoff-trex_r14: signoff-trex_engine_r13 signoff-trex_bank_r13 $(R14_DIR)/pnr-top/6_final.gds $(R14_DIR)/pnr-top/7_abstract.stamp \
+  build/synth/trex_r14/synth.v $(VIEWS_BUILD)/trex/views.stamp
+
+# Release 1.4's partitions are release 1.3's, judged by the same configurations.
+signoff-trex_r13: signoff-trex_engine_r13 signoff-trex_bank_r13 $(SPARE_DIR)/pnr-top/6_final.gds $(SPARE_DIR)/pnr-top/7_abstract.stamp $(VIEWS_BUILD)/trex/views.stamp
+signoff-trex_engine_r13: $(SPARE_DIR)/pnr-engine/6_final.gds build/synth/trex_engine/synth.v $(VIEWS_BUILD)/trex_engine/views.stamp
+signoff-trex_bank_r13: $(SPARE_DIR)/pnr-bank/6_final.gds build/synth/trex_bank/synth.v $(VIEWS_BUILD)/trex_bank/views.stamp
 
 signoff-1.3:
 	$(MAKE) --no-print-directory signoff-trex_r13 LAYOUTS=$(SPARE_DIR)
-	$(MAKE) --no-print-directory $(project_checks) LAYOUTS=$(SPARE_DIR) PENDING=runs/pending-1.3
+	$(MAKE) --no-print-directory $(project_checks) LAYOUTS=$(SPARE_DIR) PENDING=runs/pending-1.3 RELEASE_DESIGN=design.json
 
 signoff_out_trex_eco := $(ECO_DIR)/signoff-top
 signoff_out_trex_engine_eco := $(ECO_DIR)/signoff-engine
@@ -194,7 +208,7 @@ signoff_out_trex_bank_eco := $(ECO_DIR)/signoff-bank
 
 signoff-1.2:
 	$(MAKE) --no-print-directory signoff-trex_eco LAYOUTS=$(ECO_DIR)
-	$(MAKE) --no-print-directory $(project_checks) LAYOUTS=$(ECO_DIR) PENDING=runs/pending-1.2
+	$(MAKE) --no-print-directory $(project_checks) LAYOUTS=$(ECO_DIR) PENDING=runs/pending-1.2 RELEASE_DESIGN=design.json
 
 signoff-trex_eco: signoff-trex_engine_eco signoff-trex_bank_eco $(ECO_DIR)/pnr-top/6_final.gds $(ECO_DIR)/pnr-top/7_abstract.stamp $(ECO_DIR)/views/trex/views.stamp
 signoff-trex_engine_eco: $(ECO_DIR)/pnr-engine/6_final.gds build/synth/trex_engine/synth.v $(ECO_DIR)/views/trex_engine/views.stamp
@@ -206,7 +220,7 @@ signoff_out_trex_bank := build/signoff-bank
 
 signoff-1.1:
 	$(MAKE) --no-print-directory signoff-trex LAYOUTS=build
-	$(MAKE) --no-print-directory flat-timing clock-report check-targets scan-sim reset-check access LAYOUTS=build PENDING=runs/pending-1.1
+	$(MAKE) --no-print-directory flat-timing clock-report check-targets scan-sim reset-check access LAYOUTS=build PENDING=runs/pending-1.1 RELEASE_DESIGN=design.json
 
 signoff-trex: signoff-trex_engine signoff-trex_bank build/pnr-top/6_final.gds $(VIEWS_BUILD)/trex/views.stamp
 signoff-trex_engine: build/pnr-engine/6_final.gds build/synth/trex_engine/synth.v $(VIEWS_BUILD)/trex_engine/views.stamp
@@ -238,7 +252,6 @@ handoff-files: views-build
 	  cp $(LAYOUTS)/signoff-$$short/layout/final.v $(HANDOFF)/$$level/$$level.v; \
 	  for corner in SS TT FF; do cp $(LAYOUTS)/signoff-$$short/parasitics/$$corner.spef $(HANDOFF)/$$level/$$level.$$corner.spef; done; \
 	  cp $(VIEWS_BUILD)/$$level/*.lef $(VIEWS_BUILD)/$$level/*.lib $(VIEWS_BUILD)/$$level/*.sdc $(VIEWS_BUILD)/$$level/*.csv $(HANDOFF)/$$level/; \
-	  $(if $(filter $(SPARE_DIR),$(LAYOUTS)),cp $(LAYOUTS)/pnr-$$short/spares.csv $(HANDOFF)/$$level/$$level.spares.csv;) \
 	done
 	ls -l $(HANDOFF)/*
 
@@ -264,7 +277,7 @@ test: access unit-tests reset-check
 # unknown once the reset has acted.
 reset-check:
 	mkdir -p build/reset-check
-	$(call rtl,trex) && $(call simulate,trex_reset_tb,tests/reset/trex_reset_tb.sv $$files tb/models/*.sv,) > build/reset-check/run.log 2>&1 \
+	files=$$(python3 scripts/design_files.py $(RELEASE_DESIGN)) && $(call simulate,trex_reset_tb,tests/reset/trex_reset_tb.sv $$files tb/models/*.sv,) > build/reset-check/run.log 2>&1 \
 	  || { tail -n 20 build/reset-check/run.log; exit 1; }
 	tail -n 2 build/reset-check/run.log
 

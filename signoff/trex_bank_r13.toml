@@ -10,8 +10,8 @@ synth = "build/synth/trex_bank/synth.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
-# Folder of release 1.3's views just built from the spare stage's layouts, which `make views`
-# copies into views/.
+# Folder of release 1.3's views just built from the spare stage's layouts, which `make views
+# LAYOUTS=build/spare VIEWS_DIR=views/1.3` copies into views/1.3.
 [vars]
 views_build = "build/spare/views"
 # Folder of the layout judged: the spare stage's final one, or with -D its first stage's
@@ -47,19 +47,19 @@ names = ["evt_gate_num[1]", "evt_gate_num[2]", "evt_gate_num[3]"]
 reason = "a bank picks the event's copy of its cuts by bit 0 of the event number alone; the gate bus carries the whole number because the engine, on the same bus, needs it"
 
 [[rebuilt]]
-committed = "views/trex_bank/*.lef"
+committed = "views/1.3/trex_bank/*.lef"
 built = "$views_build/trex_bank/*.lef"
 
 [[rebuilt]]
-committed = "views/trex_bank/*.lib"
+committed = "views/1.3/trex_bank/*.lib"
 built = "$views_build/trex_bank/*.lib"
 
 [[rebuilt]]
-committed = "views/trex_bank/*.sdc"
+committed = "views/1.3/trex_bank/*.sdc"
 built = "$views_build/trex_bank/*.sdc"
 
 [[rebuilt]]
-committed = "views/trex_bank/*.csv"
+committed = "views/1.3/trex_bank/*.csv"
 built = "$views_build/trex_bank/*.csv"
 
 # The spare stage adds spare cells and their tie cells in sites freed from fill, gives

@@ -10,8 +10,8 @@ synth = "build/synth/trex_engine/synth.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
-# Folder of release 1.3's views just built from the spare stage's layouts, which `make views`
-# copies into views/.
+# Folder of release 1.3's views just built from the spare stage's layouts, which `make views
+# LAYOUTS=build/spare VIEWS_DIR=views/1.3` copies into views/1.3.
 [vars]
 views_build = "build/spare/views"
 # Folder of the layout judged: the spare stage's final one, or with -D its first stage's
@@ -42,19 +42,19 @@ stage = "layout"
 reason = "scan flops replace the functional flops after the floorplan, and placement stitches the chains"
 
 [[rebuilt]]
-committed = "views/trex_engine/*.lef"
+committed = "views/1.3/trex_engine/*.lef"
 built = "$views_build/trex_engine/*.lef"
 
 [[rebuilt]]
-committed = "views/trex_engine/*.lib"
+committed = "views/1.3/trex_engine/*.lib"
 built = "$views_build/trex_engine/*.lib"
 
 [[rebuilt]]
-committed = "views/trex_engine/*.sdc"
+committed = "views/1.3/trex_engine/*.sdc"
 built = "$views_build/trex_engine/*.sdc"
 
 [[rebuilt]]
-committed = "views/trex_engine/*.csv"
+committed = "views/1.3/trex_engine/*.csv"
 built = "$views_build/trex_engine/*.csv"
 
 # The spare stage adds spare cells and their tie cells in sites freed from fill, gives
