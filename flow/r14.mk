@@ -52,7 +52,7 @@ $(R14_DIR)/pnr-top/6_final.odb: $(SPARE_DIR)/pnr-top/6_final.odb $(R14_DIR)/pnr-
 	$(r14_env) CORNERS="slow fast" $(PNR) -threads $(THREADS) -exit flow/r14.tcl > $(R14_DIR)/pnr-top/6_masked.log 2>&1 \
 	  || { tail -n 30 $(R14_DIR)/pnr-top/6_masked.log; exit 1; }
 	grep -E '^masked: |^final' $(R14_DIR)/pnr-top/6_masked.log
-	cp -p $(SPARE_DIR)/pnr-top/1_floorplan_pins.csv $(@D)/
+	cp -p $(SPARE_DIR)/pnr-top/1_floorplan_pins.csv $(SPARE_DIR)/pnr-top/spares.csv $(@D)/
 
 $(R14_DIR)/pnr-top/6_final.def $(R14_DIR)/pnr-top/6_final.v: $(R14_DIR)/pnr-top/6_final.odb ;
 

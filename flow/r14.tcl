@@ -163,29 +163,6 @@ write_db $results/6_final.odb
 write_def $results/6_final.def
 write_verilog -remove_cells $physical $results/6_final.v
 
-# SPARE LIST
-# Release 1.3's list with each spare's state: free with its inputs tied low, taken by this
-# release, or the cluster's tie cell.
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set channel [open $results/spares.csv w]
-puts $channel "cluster,cell,kind,master,x_um,y_um,state"
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
-  if {![regexp {^spare_(.+)_([a-z]+)$} [$inst getName] -> cluster kind]} continue
-  set state free
-  if {$kind eq "tie"} {
-    set state tie
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] ne "spare_${cluster}_lo"} {
-      set state "release 1.4"
-    }
-  }
-  set box [$inst getBBox]
-  puts $channel [format "%s,%s,%s,%s,%.3f,%.3f,%s" $cluster [$inst getName] $kind [[$inst getMaster] getName] \
-    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $state]
-}
-close $channel
-
 # REPORTS
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_final.spef
