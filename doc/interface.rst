@@ -41,15 +41,28 @@ Hit word
 bits      field
 ========= ======================================================
 [31:29]   layer, 0 to 7
-[28]      reserved, ignored
+[28]      ``masked`` from release 1.4; reserved and ignored before
 [27:14]   x, unsigned 14-bit hit coordinate
 [13:0]    y, unsigned 14-bit hit coordinate
 ========= ======================================================
 
-Bit 28 is reserved and ignored by releases 1.1, 1.2 and 1.3: no register reads it, and
-``hit*_data[28]`` stands on sign-off's list of unread inputs. Release 1.3 places spare
-cells beside each link's valid register for a later release that may give the bit a
-meaning by a change in metal alone (``doc/floorplan.rst``, "Spare cells").
+From release 1.4, bit 28 is ``masked``. The front end sets it on every hit from a
+calorimeter cell that it has masked, and drives it 0 on all other hits. A masked hit is
+dropped at the link input register as if the link had been idle that cycle. It is not
+received, queued, written to a bank or counted by any status field. The other bits of a
+masked hit are free.
+
+======== ===================================================================
+release  bit 28
+======== ===================================================================
+1.1      reserved, ignored: no register reads it
+1.2      reserved, ignored
+1.3      reserved, ignored; spare cells stand beside each link's valid register
+1.4      ``masked``: the hit is dropped at the link input register
+======== ===================================================================
+
+A front end that sets bit 28 on a hit for a release up to 1.3 has that hit received as
+any other.
 
 A hit coordinate ``h`` stands for the track position ``4 h`` (two more fraction bits),
 and the bin of a hit is ``{x[13:10], y[13:10]}``, 256 bins a layer.

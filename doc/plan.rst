@@ -400,3 +400,77 @@ Planning Methodology for Rapid Chip Deployment" (sections "High-level Floorplann
 and "Clock Planning and Detailed Floorplanning"), the floorplan, pin placement and
 clock structure are drawn from the data flow before the blocks are placed, and the
 bank's pins are placed once for all four instances.
+
+Release 1.4: masked hits
+------------------------
+
+Release 1.4 gives bit 28 of the hit word its meaning (``masked``, ``doc/interface.rst``,
+"Hit word"): the top drops a masked hit at its link input register, as if the link had
+been idle that cycle. Every other behaviour, record and port is that of release 1.3. The
+change is made in metal and vias alone on release 1.3's top, whose spare cells were
+placed for it (``doc/floorplan.rst``, "Spare cells"), so the partitions and every base
+layer stay as released.
+
+**RTL.** ``rtl/r14/trex_hit_links.sv`` is ``rtl/top/trex_hit_links.sv`` with one term on
+the D input of the valid registers, ``hit_valid & ~hit_data[k][28]``;
+``rtl/r14/trex_hit_links.diff`` is the whole difference, and ``make r14-diff`` fails if
+the two disagree. ``designs/trex_r14.json`` names this file in place of the base one, and
+the base RTL, testbench and cases stay as they are, since releases 1.1 to 1.3 are built
+from them.
+
+**Cases.** The bench takes twelve runs, so release 1.4 has twelve of its own, the base
+workloads with masked hits mixed in (``tests/cases/r14_*``, written by
+``model/cases.py --release 1.4``). The base cases draw bit 28 at random on every hit;
+the 1.4 cases still draw it, so that the random sequence and every base case file stay
+as they are, but write it as 0, and set it only on the masked hits that they add. The
+directed masked cases are folded into those runs: a masked fifth hit into a full bin
+(``r14_reuse``), a masked hit into a full link queue (``r14_linkfull``), masked hits on
+both sides of an event boundary (``r14_evtfault``), and a link that carries only masked
+hits for a whole event.
+
+**Netlist.** In release 1.3's top netlist each port ``hitK_valid`` has exactly one reader
+past its port buffer, the AND2 that clears the link's valid register at reset, which
+drives the register's D through one hold buffer. ``hitK_data[28]`` has no reader and
+no port buffer. Each link takes five spares of its own cluster ``spare_hitK``, which
+stands beside the register, and the cluster's AND2:
+
+====== ============================================================= ===================
+stage  cell and connection                                            function
+====== ============================================================= ===================
+1      ``buf``: A from ``hitK_data[28]``                               port buffer
+2      ``or``: A from stage 1, B left on the tie net                   delay
+3      ``nor``: A from stage 2, B left on the tie net                  inversion
+4      ``aoi``: A1 and A2 from stage 3, B left on the tie net          inversion
+5      ``inv``: A from stage 4                                         ``~masked``
+6      ``and``: A from the hold buffer's output, B from stage 5        D of the register
+====== ============================================================= ===================
+
+The D pin is cut from the hold buffer's net and joined to the AND2's output. Eight
+inputs leave the cluster's tie net (``spare_hitK_lo``), which keeps the NAND2, the OAI21,
+and the tied inputs of stages 2 to 4. Nine nets a link are routed again: the port net,
+the four nets between stages 1 and 5, the inverter's output, the AND2's output, the old D
+net and the tie net, 36 in all. A buffer and an inverter alone would do the function, but the
+new path would then run from the port to the register with three cells, while the other
+hit bits pass through hold buffers; the flow's timer read its hold at -9.2 ps (link 0) to
+-3.2 ps (link 3) at the fast corner. Stages 2 to 4 add about 30 ps there, and no cell can
+be added.
+
+**Wires.** The ports are on M7 on the north edge, at x = 191.2, 199.7, 208.1 and 216.6 um
+for links 0 to 3, and the four clusters and registers lie together near (194, 199) um, so
+each new port net runs about 40 um down and 3 to 23 um across, some 41 to 61 um; the
+chain and the D net stay within the cluster, under 3 um each.
+
+**Timing.** ``hitK_data[28]`` is constrained like the other hit bits (input delay 540 ps
+at most and 0 at least) and leaves sign-off's list of unread inputs. We expected setup to
+stay near 190 ps at the valid registers at the slow corner and hold at +20 ps or more at
+the fast corner, well above the top's floor of +4.2 ps (release 1.2's figure, which
+release 1.3 kept). The valid path gains one AND2, which costs it about 30 ps of setup and
+adds to its hold.
+
+**Sign-off.** ``signoff/trex_r14.toml`` judges the top with release 1.4's design
+description and release 1.3's partitions, with ``[frozen]`` on release 1.3's top keeping
+ports, pins, pin order, outline, clock tree, placement and base layers. Its goals are no
+cell added, removed, moved or resized, the 36 planned nets at most routed again, and hold
+at least +4.176 ps. The masks that change are listed by a per-layer comparison of the two
+GDS files (``make masks``); only metal and via layers may differ. The sign-off deck asks
+for no metal fill, so none is added.

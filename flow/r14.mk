@@ -27,6 +27,15 @@ build/synth/trex_r14/synth.v: build/synth/trex_r14/inputs.stamp
 	rm -f $@.before
 	grep -E 'FLOW-04[0-2]|PROOF-001' build/synth/trex_r14/synth.log
 
+# The 1.4 RTL must differ from the base RTL by the committed diff alone.
+R14_HIT_LINKS ?= rtl/r14/trex_hit_links.sv
+r14-diff:
+	mkdir -p build/r14-diff
+	status=0; diff -u --label rtl/top/trex_hit_links.sv --label rtl/r14/trex_hit_links.sv rtl/top/trex_hit_links.sv $(R14_HIT_LINKS) \
+	  > build/r14-diff/trex_hit_links.diff || status=$$?; [ $$status -eq 1 ]
+	cmp build/r14-diff/trex_hit_links.diff rtl/r14/trex_hit_links.diff
+	@echo "r14-diff: $(R14_HIT_LINKS) differs from rtl/top/trex_hit_links.sv by rtl/r14/trex_hit_links.diff alone"
+
 # PARTITIONS
 # Links to release 1.3's partition layouts and sign-off runs.
 R14_PARTITION_FILES := 6_final.odb 6_final.def 6_final.v 6_final.gds 6_final.spef 7_abstract.stamp
@@ -79,4 +88,4 @@ r14-layouts: $(R14_DIR)/pnr-top/6_final.gds $(R14_DIR)/pnr-top/7_abstract.stamp
 
 .PRECIOUS: $(R14_DIR)/pnr-top/settings.stamp $(R14_DIR)/pnr-top/6_final.odb $(R14_DIR)/pnr-top/6_final.def \
   $(R14_DIR)/pnr-top/6_final.v $(R14_DIR)/pnr-top/6_final.gds $(R14_DIR)/pnr-top/7_abstract.stamp build/synth/trex_r14/synth.v
-.PHONY: r14-layouts
+.PHONY: r14-layouts r14-diff

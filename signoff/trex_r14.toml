@@ -159,8 +159,9 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Six nets a link: the port net of bit 28, the three nets of the spare chain, the valid
-# register's old D net and the cluster's tie net (doc/plan.rst, "Release 1.4").
+# Nine nets a link: the port net of bit 28, the five nets of the spare chain, the AND2's
+# output to D, the valid register's old D net and the cluster's tie net (doc/plan.rst,
+# "Release 1.4: masked hits").
 [[goal]]
 figure = "nets_rerouted"
-max = 24
+max = 36
