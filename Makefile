@@ -67,6 +67,7 @@ synthesis-record: synth
 -include flow/eco_release.mk
 -include flow/spare.mk
 -include flow/r14.mk
+-include flow/r14_pictures.mk
 
 # The placed layout as DEF and netlist, for the early sign-off run and for equivalence.
 build/pnr-%/4_place.def: build/pnr-%/4_place.odb $$(call sum,scripts/export_layout.tcl)
