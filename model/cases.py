@@ -7,6 +7,7 @@ import random
 import sys
 
 import kalman
+import masking
 import stimulus
 import trex_model as tm
 
@@ -38,11 +39,13 @@ class Run:
 
     def __init__(self, name, seed, end):
         self.scenario = tm.Scenario(name=name, end=end, resets=[(0, 16)])
+        self.seed = seed
         self.rng = random.Random(seed)
         self.slots = stimulus.HitSlots(self.rng)
         self.next_track = 0
         self.hit_plans = {}
         self.hooks = []
+        self.masked_hooks = []
         self.traps = {}
 
     # TIMELINE
@@ -140,6 +143,11 @@ class Run:
                                  gating.get(window.serial, []))
         for hook in self.hooks:
             hook(self, windows, gating)
+        if scenario.drop_masked:
+            masked = masking.MaskedHits(self)
+            for hook in self.masked_hooks:
+                hook(self, windows, masked)
+            masked.mix(windows)
         return tm.evaluate(scenario)
 
     def fill_window(self, window, plan, tracks):
@@ -405,7 +413,18 @@ def run_evtfault():
     run.tracks(3200, 8, 8)
     run.tracks(3300, 9, 12)
     run.tracks(3700, 10, 12)
+    run.masked_hooks.append(evtfault_masked)
     return run
+
+
+def evtfault_masked(run, windows, masked):
+    # masked hits on every free link in the last two edges before each pulse and the
+    # first two from it, the early and doubled pulses included
+    for pulse, _ in run.scenario.pulses:
+        for edge in range(pulse - 2, pulse + 2):
+            for link in range(4):
+                if masked.free(edge, link):
+                    masked.add(edge, link, *masked.anywhere())
 
 
 def run_reset():
@@ -641,7 +660,22 @@ def run_zeronoise():
         run.config(offer, address, value)
     run.tracks(offer + 40, 10, 1, seeds=[CLAMP_SEED])
     run.hooks.append(clamp_hits)
+    run.masked_hooks.append(zeronoise_masked)
     return run
+
+
+def zeronoise_masked(run, windows, masked):
+    # Link 0 carries nothing but masked hits through window 8, the first ones on the
+    # predictions of its two tracks, and link 2 through window 9, which has no other hit.
+    window = [item for item in windows if item.number == 8][-1]
+    aimed = []
+    for _, seed, _ in run.edge_cases:
+        for layer in range(tm.LAYERS):
+            x_pred, y_pred, _, _ = straight_prediction(seed, window.registers, layer)
+            aimed.append((layer, x_pred.p // 4, y_pred.p // 4))
+    masked.link_only(0, window.open_edge, window.close_edge, aimed)
+    following = [item for item in windows if item.number == 9][-1]
+    masked.link_only(2, following.open_edge, following.close_edge)
 
 
 # dy = 32 with dx = 0 gives (dx^2 S_y + dy^2 S_x) * 256 = EDGE_CHI * S_x
@@ -775,7 +809,17 @@ def run_reuse():
     run.tracks(1858, 9, 1, seeds=[seeds["row"]])
     run.tracks(1868, 10, 1, seeds=[seeds["four"]])
     run.hooks.append(reuse_hits)
+    run.masked_hooks.append(reuse_masked)
     return run
+
+
+def reuse_masked(run, windows, masked):
+    # two masked hits in the bin that four hits fill, one between the first two and one
+    # after the fourth, each nearer the prediction than every hit that the bin keeps
+    target = straight_prediction(run.bin_seeds["four"], dict(tm.REGISTER_RESET), 3)
+    first = windows[0].open_edge
+    masked.add(first + 26, 2, 3, *offset_hit(target, 4, -4))
+    masked.add(first + 62, 2, 3, *offset_hit(target, 0, 4))
 
 
 # FILL CLOSE UNDER FULL QUEUES
@@ -815,8 +859,29 @@ def run_linkfull():
         if event <= 5:
             run.tracks(edge + 40, event, 20 if event == 2 else 24)
     run.hooks.append(same_bin_hits)
+    run.masked_hooks.append(linkfull_masked)
     run.scenario.settings.update(first_issue_most=44, gate_most=36)
     return run
+
+
+def linkfull_masked(run, windows, masked):
+    # every link on every edge it may for 32 edges from H(3), while the flood still holds
+    # the link queues full
+    flooded = [item for item in windows if item.number == 2][-1]
+    for edge in range(flooded.close_edge, flooded.close_edge + 32):
+        for link in range(edge % 2, 4, 2):
+            masked.add(edge, link, 0, masked.rng.randrange(1 << 14), masked.rng.randrange(1 << 14))
+
+    # links 2 and 3 into the bin of layer 3 that the last 16 edges of window 4 fill
+    window = [item for item in windows if item.number == 4][-1]
+    same_bin = [hit for hit in masked.base
+                if hit.layer == 3 and window.close_edge - 16 <= hit.edge < window.close_edge]
+    x_low, y_low = same_bin[0].x & ~0x3FF, same_bin[0].y & ~0x3FF
+    for edge in range(window.close_edge - 16, window.close_edge):
+        link = 2 + edge % 2
+        if masked.free(edge, link):
+            masked.add(edge, link, 3, x_low | masked.rng.randrange(1024),
+                       y_low | masked.rng.randrange(1024))
 
 
 # CLAMP OF S AT THE REQUEST
@@ -961,11 +1026,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
     parser.add_argument("--trace", help="folder for the quickest schedule's records")
+    parser.add_argument("--release", choices=("1.3", "1.4"), default="1.3",
+                        help="1.4 makes the runs r14_NAME with masked hits mixed in")
     parser.add_argument("runs", nargs="*", help="runs to make, all when none are named")
     arguments = parser.parse_args()
     failures = 0
     for maker in RUNS:
         run = maker()
+        if arguments.release == "1.4":
+            run.scenario.name = "r14_" + run.scenario.name
+            run.scenario.drop_masked = True
         name = run.scenario.name
         if arguments.runs and name not in arguments.runs:
             continue
@@ -978,7 +1048,10 @@ def main():
         counts = write_case(run, result, pathlib.Path(arguments.out) / name)
         if arguments.trace:
             write_trace(run, result, pathlib.Path(arguments.trace) / name)
-        print(f"{name}: {counts['words']} words, {counts['hits']} hits, "
+        masked = ""
+        if run.scenario.drop_masked:
+            masked = f" ({sum(hit.reserved for hit in run.scenario.hits)} masked)"
+        print(f"{name}: {counts['words']} words, {counts['hits']} hits{masked}, "
               f"{counts['expected']} expected records, end at edge {run.scenario.end}")
     return 1 if failures else 0
 

@@ -114,7 +114,7 @@ class Hit:
     layer: int
     x: int
     y: int
-    reserved: int = 0
+    reserved: int = 0        # bit 28, masked from release 1.4
     burst: int = -1          # index in its event's burst, -2 in a flood, else -1
 
 
@@ -139,6 +139,7 @@ class Scenario:
     burst_events: set = field(default_factory=set)  # pulse edges that open an event with a burst
     settings: dict = field(default_factory=dict)    # run words for the bench
     twins: list = field(default_factory=list)       # pulse edges of two windows with one flood
+    drop_masked: bool = False                       # release 1.4: a hit with bit 28 set is dropped
 
 
 class ModelError(Exception):
@@ -247,6 +248,8 @@ def window_at(windows, epoch, edge):
 
 def assign_hits(scenario, epochs, windows):
     for hit in sorted(scenario.hits, key=lambda item: (item.edge, item.link)):
+        if scenario.drop_masked and hit.reserved:
+            continue
         epoch = epoch_of(epochs, hit.edge)
         if epoch is None:
             continue

@@ -11,7 +11,7 @@ VERIF_RTL ?= $(wildcard rtl/common/*.sv) $(wildcard rtl/engine/*.sv) $(wildcard 
 VERIF_MODELS ?= $(wildcard tb/models/*.sv)
 VERILATE = $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(VERIF_JOBS)
 
-.PHONY: model bench access
+.PHONY: model bench access model-1.4 bench-1.4 bench-1.4-base
 
 # CASES
 model:
@@ -27,7 +27,7 @@ bench: $(VERIF_DIR)/bench/trex_tb
 	@passed=0; failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  start=$$(date +%s%N); \
-	  $< +test=$$run +period_ns=$(VERIF_PERIOD_NS) > $(VERIF_DIR)/bench/$$run.log 2>&1; \
+	  $< +test=$$run +period_ns=$(VERIF_PERIOD_NS) > $(VERIF_DIR)/bench/$$run.log 2>&1 || true; \
 	  milliseconds=$$((($$(date +%s%N) - start) / 1000000)); \
 	  if [ "$$(grep -v '^- ' $(VERIF_DIR)/bench/$$run.log | grep -v '^%\|^Aborting' | tail -n 1)" = "BENCH PASS" ]; then \
 	    passed=$$((passed + 1)); printf '%-14s pass  %6d ms\n' $$run $$milliseconds; \
@@ -40,10 +40,29 @@ bench: $(VERIF_DIR)/bench/trex_tb
 	[ $$failed -eq 0 ]
 
 # ACCESS TEST
-$(VERIF_DIR)/access/trex_access_tb: tests/access/trex_access_tb.sv $(VERIF_RTL) $(VERIF_MODELS)
+# On the RTL of the release judged (RELEASE_DESIGN, the top's design description).
+ACCESS_RTL = $(shell python3 scripts/design_files.py $(RELEASE_DESIGN))
+ACCESS_DIR = $(VERIF_DIR)/access-$(basename $(notdir $(RELEASE_DESIGN)))
+
+$(ACCESS_DIR)/trex_access_tb: tests/access/trex_access_tb.sv $$(ACCESS_RTL) $(VERIF_MODELS)
 	@mkdir -p $(@D)
 	$(VERILATE) --top-module trex_access_tb -Mdir $(@D) -o trex_access_tb $^ > $(@D)/build.log 2>&1 \
 	  || { tail -n 30 $(@D)/build.log; exit 1; }
 
-access: $(VERIF_DIR)/access/trex_access_tb
+access: $(ACCESS_DIR)/trex_access_tb
 	$< +period_ns=$(VERIF_PERIOD_NS)
+
+# RELEASE 1.4
+# Its runs are the base runs with masked hits mixed in, named r14_NAME. On the base RTL,
+# which still takes masked hits, they must fail.
+R14_RUNS := $(addprefix r14_,workload burst jitter reuse evtfault reset overrun deadline config zeronoise backpressure linkfull)
+R14_RTL := $(filter-out rtl/top/trex_hit_links.sv,$(VERIF_RTL)) rtl/r14/trex_hit_links.sv
+
+model-1.4:
+	$(PYTHON) model/cases.py --release 1.4
+
+bench-1.4:
+	$(MAKE) --no-print-directory bench VERIF_DIR=build/verif-r14 VERIF_RTL="$(R14_RTL)" BENCH_RUNS="$(R14_RUNS)"
+
+bench-1.4-base:
+	$(MAKE) --no-print-directory bench VERIF_DIR=build/verif-base-r14 BENCH_RUNS="$(R14_RUNS)"
