@@ -263,6 +263,10 @@ design-check:
 bench-check:
 	signoff run signoff/trex.toml --only lock,design,bench,coverage,mutants
 
+# The same for release 1.4's RTL and its twelve runs.
+bench-check-1.4:
+	signoff run signoff/trex_r14.toml --only lock,design,bench,coverage,mutants --out build/bench-check-1.4
+
 lock:
 	signoff lock
 
@@ -294,4 +298,4 @@ ci:
 FORCE:
 
 .PRECIOUS: build/synth/%/synth.v build/synth/%/inputs.stamp build/pnr-%/4_place.def build/pnr-%/4_place.v $(VIEWS_BUILD)/%/views.stamp
-.PHONY: all synth synthesis-record early signoff signoff-1.1 signoff-1.2 signoff-1.3 design-check bench-check lock test unit-tests reset-check views-build views port-slack handoff handoff-files ci FORCE
+.PHONY: all synth synthesis-record early signoff signoff-1.1 signoff-1.2 signoff-1.3 design-check bench-check bench-check-1.4 lock test unit-tests reset-check views-build views port-slack handoff handoff-files ci FORCE

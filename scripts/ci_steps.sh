@@ -5,6 +5,9 @@ cd "$(dirname "$0")/.."
 
 steps=(
   "bench-check"
+  "r14-diff"
+  "bench-1.4"
+  "bench-check-1.4"
   "test"
   "synth"
   "pnr-place-bank"
