@@ -68,6 +68,7 @@ synthesis-record: synth
 -include flow/spare.mk
 -include flow/r14.mk
 -include flow/r14_pictures.mk
+-include flow/masks.mk
 
 # The placed layout as DEF and netlist, for the early sign-off run and for equivalence.
 build/pnr-%/4_place.def: build/pnr-%/4_place.odb $$(call sum,scripts/export_layout.tcl)
@@ -189,7 +190,7 @@ signoff_out_trex_engine_r13 := $(SPARE_DIR)/signoff-engine
 signoff_out_trex_bank_r13 := $(SPARE_DIR)/signoff-bank
 
 signoff: signoff-trex_r14
-	$(MAKE) --no-print-directory $(project_checks)
+	$(MAKE) --no-print-directory $(project_checks) masks
 
 signoff-trex_r14: signoff-trex_engine_r13 signoff-trex_bank_r13 $(R14_DIR)/pnr-top/6_final.gds $(R14_DIR)/pnr-top/7_abstract.stamp \
   build/synth/trex_r14/synth.v $(VIEWS_BUILD)/trex/views.stamp
