@@ -129,8 +129,7 @@ The plan's sections on release 1.3 (spare cells in the base layers) and release 
 (masked hits, a metal-only change at the top) were read against the requirements, the
 interface specification, the hit-link RTL, the release 1.2 ECO scripts, the sign-off
 configurations and the case generator. Each finding below changed the plan; the last
-column names the run or test that covers it, or says that it stands open. E1 and E2
-belong to release 1.4 and stand open until then.
+column names the run or test that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -145,22 +144,22 @@ belong to release 1.4 and stand open until then.
      - The case generator draws bit 28 at random on every hit, so about half the hits of every released case have it set: with masked hits mixed in, the base tests would lose half their hits (linkfull no longer fills the link queues, reuse no longer reaches a full bin), and the base cases would fail on any 1.4 netlist.
      - serious
      - Release 1.4's generator option writes bit 28 as 0 on every base hit, still drawing the bit so that the base files stay byte-equal, and sets it only on the masked hits that it adds.
-     - open: release 1.4 (``make model`` leaving every base case byte-equal; the 1.4 linkfull and reuse runs)
+     - ``make model`` leaves every base case byte-equal; ``r14_linkfull`` and ``r14_reuse`` still report full link queues (76 crossbar drops in event 2) and a full bin (2 drops in event 6), with their masked hits neither received nor counted (``runs/eco-release-1.4.rst``)
    * - E2
      - The bench takes twelve runs at most and ``design.json`` has twelve, so directed masked cases can't be added as runs, and the 1.4 configuration would replay the base cases against the base RTL.
      - serious
      - Release 1.4 has its own design description naming the changed RTL and twelve 1.4 runs, with the directed cases folded into them.
-     - open: release 1.4 (``signoff/trex_r14.toml`` bench, gate-level and rtl checks; the 1.4 cases failing once on the base RTL)
+     - ``designs/trex_r14.json`` and ``signoff/trex_r14.toml`` (bench, gate-level and rtl checks on the twelve ``r14_*`` runs); ``make bench-1.4-base``: all twelve fail on the base RTL (``runs/eco-release-1.4.rst``)
    * - E3
      - ``hit*_data[28]`` has no load, so placement gave it no port buffer; wired straight into a spare gate it would fail sign-off's electrical check, and the spare kinds first planned had no buffer, while ASAP7 has no single gate for valid AND NOT bit 28.
      - serious
      - Spares include buffers; a cluster with a buffer, an inverter, an AND2 and an OR2 stands beside each hit link's valid register.
-     - release 1.3: the four clusters ``spare_hit0`` to ``spare_hit3`` listed in ``runs/spare-release-1.3.rst`` beside ``u_hit_links.link_valid[k]``; release 1.4's electrical check stands open until then
+     - release 1.3: the four clusters ``spare_hit0`` to ``spare_hit3`` beside ``u_hit_links.link_valid[k]``; release 1.4: each link's spare buffer takes ``hitK_data[28]``, and ``trex_r14``'s electrical check passes
    * - E4
      - "Metal and vias alone" was false against release 1.2: spares, ties and resized cells all change base layers, and the base-layer check could only prove a metal-only change against a spare base that was released.
      - serious
      - Release 1.3 is the spare base, released and signed off on its own; release 1.4 is the metal-only change on it.
-     - release 1.3 record in ``runs/release.rst``; ``trex_r13`` goals of no cell removed or moved and one in-place resize at the top, the hold buffer of the spare stage's second stage; release 1.4's goals stand open until then
+     - release 1.3 record in ``runs/release.rst``; ``trex_r14``'s ``[frozen]`` keeping base layers and its goals of no cell added, removed, moved or resized; the per-layer comparison of release 1.3's and release 1.4's top GDS (``make masks``), in which only metal and via layers differ
    * - E5
      - The engine had 4.7 um2 of room under 54.0% and had never been resized, while a cluster is about 0.9 um2.
      - minor
@@ -180,4 +179,4 @@ belong to release 1.4 and stand open until then.
      - The committed views were release 1.2's, which release 1.3's replace and against which ``trex_eco`` compares; redefining bit 28 in the one interface specification would make it wrong for earlier releases.
      - minor
      - Release 1.2's views move to ``views/1.2/`` and its configurations read them; the interface specification says which releases read bit 28.
-     - ``make signoff-1.2`` after release 1.3 (``runs/release.rst``); ``doc/interface.rst``, "Hit word"
+     - ``make signoff-1.2`` after release 1.3 (``runs/release.rst``); release 1.3's views in ``views/1.3/``, read by ``make signoff-1.3``; ``doc/interface.rst``, "Hit word", with a table of which releases read bit 28

@@ -88,4 +88,18 @@ r14-layouts: $(R14_DIR)/pnr-top/6_final.gds $(R14_DIR)/pnr-top/7_abstract.stamp
 
 .PRECIOUS: $(R14_DIR)/pnr-top/settings.stamp $(R14_DIR)/pnr-top/6_final.odb $(R14_DIR)/pnr-top/6_final.def \
   $(R14_DIR)/pnr-top/6_final.v $(R14_DIR)/pnr-top/6_final.gds $(R14_DIR)/pnr-top/7_abstract.stamp build/synth/trex_r14/synth.v
-.PHONY: r14-layouts r14-diff
+.PHONY: r14-layouts r14-diff r14-ends
+
+# SLACK AT THE CHANGED ENDS
+# Setup and hold at the four valid registers' D pins, on release 1.3's and release 1.4's top
+# with each sign-off run's extraction, one corner a session.
+r14-ends:
+	mkdir -p $(R14_DIR)
+	for layouts in $(SPARE_DIR) $(R14_DIR); do \
+	  for corner in slow:SS fast:FF; do \
+	    LEVEL=top DESIGN_NAME=trex RESULTS_DIR=$$layouts/pnr-top CORNER=$${corner%%:*} SPEF=$$layouts/signoff-top/parasitics/$${corner##*:}.spef \
+	      SDC=constraints/trex.func.sdc PINS='u_hit_links.link_valid*/D' $(PNR) -threads $(THREADS) -exit scripts/end_slack.tcl \
+	      > $(R14_DIR)/ends.log 2>&1 || { tail -n 20 $(R14_DIR)/ends.log; exit 1; }; \
+	    grep '^end_slack' $(R14_DIR)/ends.log | sed "s|^|$$layouts |"; \
+	  done; \
+	done | tee $(R14_DIR)/ends.txt

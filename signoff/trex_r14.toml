@@ -76,7 +76,7 @@ built = "$views_build/trex/*.csv"
 [[fault]]
 name = "flat_hit_budget"
 patch = "tests/faults/flat_hit_budget.patch"
-command = "sh tests/faults/flat_layouts.sh build/spare && make flat-timing TOP_SIGNOFF=build/flat-layouts/top ENGINE_SIGNOFF=build/flat-layouts/engine BANK_SIGNOFF=build/flat-layouts/bank"
+command = "sh tests/faults/flat_layouts.sh build/r14 && make flat-timing TOP_SIGNOFF=build/flat-layouts/top ENGINE_SIGNOFF=build/flat-layouts/engine BANK_SIGNOFF=build/flat-layouts/bank"
 says = "flat: MISS flat_timing setup in func mode at slow"
 release = true
 needs = ["build/r14/pnr-top/6_final.v", "build/r14/pnr-engine/6_final.v", "build/r14/pnr-bank/6_final.v", "build/r14/pnr-top/6_final.spef", "build/r14/pnr-engine/6_final.spef", "build/r14/pnr-bank/6_final.spef"]
@@ -84,22 +84,22 @@ needs = ["build/r14/pnr-top/6_final.v", "build/r14/pnr-engine/6_final.v", "build
 [[fault]]
 name = "clock_source_latency"
 patch = "tests/faults/clock_source_latency.patch"
-command = "sh tests/faults/flat_layouts.sh build/spare && make clock-report TOP_SIGNOFF=build/flat-layouts/top ENGINE_SIGNOFF=build/flat-layouts/engine BANK_SIGNOFF=build/flat-layouts/bank"
+command = "sh tests/faults/flat_layouts.sh build/r14 && make clock-report TOP_SIGNOFF=build/flat-layouts/top ENGINE_SIGNOFF=build/flat-layouts/engine BANK_SIGNOFF=build/flat-layouts/bank"
 says = "flat: MISS clock_insertion"
 release = true
 needs = ["build/r14/pnr-top/6_final.v", "build/r14/pnr-engine/6_final.v", "build/r14/pnr-bank/6_final.v", "build/r14/pnr-top/6_final.spef", "build/r14/pnr-engine/6_final.spef", "build/r14/pnr-bank/6_final.spef"]
 
 [[fault]]
 name = "bank_pin_on_m6"
-build = "python3 tests/faults/bank_pin_on_m6.py build/spare"
-command = "make check-targets LAYOUTS=build/spare"
+build = "python3 tests/faults/bank_pin_on_m6.py build/r14"
+command = "make check-targets LAYOUTS=build/r14"
 says = "targets: MISS layers bank uses M6"
 needs = ["build/r14/pnr-bank/6_final.def", "build/r14/pnr-engine/6_final.def", "build/r14/pnr-top/6_final.def"]
 
 [[fault]]
 name = "scan_enable_tied"
-build = "python3 tests/faults/scan_enable_tied.py build/spare"
-command = "make scan-sim LAYOUTS=build/spare"
+build = "python3 tests/faults/scan_enable_tied.py build/r14"
+command = "make scan-sim LAYOUTS=build/r14"
 says = "SCAN FAIL: 1 of 2 chains"
 needs = ["build/r14/pnr-bank/6_final.v", "build/r14/pnr-engine/6_final.v", "build/r14/pnr-top/6_final.v"]
 
