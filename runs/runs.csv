@@ -114,3 +114,11 @@ spare-b424507-top-record,b424507,f2a0078,top,"signoff trex_r13 --record --only b
 release-8e34e47,8e34e47,f2a0078,all,"make -j2 signoff THREADS=4 SIGNOFF_ARGS=--release on a clean clone with an empty build: SIGNOFF PASS trex_bank_r13 (31), trex_engine_r13 (31), trex_r13 (33, faults 9 of 9), record 17/17 each; flat timing and clock, targets, scan, reset, access and SRAM margin (14.8%) PASS; 7,247 s",20.6,0.0,3.6,0,0,,runs/release.rst
 rel12-configs-f228ba9,fd20fff,f2a0078,all,"make -j2 signoff-1.2: trex_bank_eco, trex_engine_eco, trex_eco SIGNOFF PASS, record 17/17 each; every project check PASS with runs/pending-1.2 (SRAM margin 10.2%)",20.1,0.0,3.5,0,0,,runs/release.rst
 rel11-configs-8e34e47,d1eeef9,f2a0078,all,"make signoff-trex LAYOUTS=build: trex_bank, trex_engine, trex SIGNOFF PASS (faults 7 of 7 with bank_pin_on_m6), record 17/17 each; check-targets with runs/pending-1.1 OPEN 1 (bank 54.2%), the rest pass",20.1,0.0,1.6,0,0,,runs/release.rst
+rel11-checks-7c691f5,d1eeef9,f2a0078,all,"make flat-timing clock-report check-targets scan-sim reset-check access LAYOUTS=build PENDING=runs/pending-1.1 (release 1.1's project checks, last run at 34897c9): flat PASS timing (setup +20.2 ps, hold +1.6 ps FF into the engine's SRAM), PASS clock (433.9 ps, skew 26.2 ps), targets OPEN 1 listed in runs/pending-1.1 (bank 54.2%), the rest pass; SCAN PASS at each level; RESET CHECK PASS; ACCESS PASS; 9 min 47 s",20.2,0.0,1.6,0,0,,runs/release.rst
+r14-first-chain,c883503,96db94e,top,"flow/r14.tcl before c883503 (not committed): each link's spare buffer and inverter into the cluster's AND2 before the valid register; 24 nets routed again, 0 router violations; flow timer hold at the valid registers -9.2 (link 0) to -3.2 ps (link 3) at FF, from hitK_data[28]; the chain takes three more spares as delay since",99.8,0.0,-9.2,0,0,,runs/eco-release-1.4.rst
+r14-chain-c883503,c883503,96db94e,top,"flow/r14.tcl: buffer, OR2, NOR2, AOI21 and inverter of each link's cluster into its AND2; 36 nets routed again, 0 router violations; flow timer hold at the valid registers +21.3 to +28.1 ps at FF, setup over 184 ps; the top's worst +99.8 setup (SS) and +5.8 hold (FF) elsewhere, as before",99.8,0.0,5.8,0,0,,runs/eco-release-1.4.rst
+r14-signoff-cda4326,c883503,96db94e,top,"signoff run trex_r14 (whole, no --release): 30 checks PASS incl. frozen (base layers), equiv, rtl, drc, lvs, electrical, slack; FAIL goals (nets_rerouted 36 against a bound of 24 written for the first chain), faults (scan_enable_tied read release 1.3's layouts, absent from the copy), record (no row); setup +118.8, hold +6.2 ps FF, power 109.4 mW, IR 0.70%",118.8,0.0,6.2,0,0,2437.3,runs/eco-release-1.4.rst
+r14-faults-f04d175,c883503,96db94e,top,"signoff run trex_r14 --only faults with the faults on build/r14: 7 of 7 (the 2 release-only faults not run)",,,,,,,runs/eco-release-1.4.rst
+r14-record-f04d175,c883503,96db94e,top,"signoff run trex_r14 --record --only bench,placement,exceptions,slack,power,size,routing, then --only constrained --record: the trex_r14 rows of runs/signoff.csv",118.8,0.0,6.2,0,0,2437.3,runs/signoff.csv
+r14-masks-1238c09,c883503,96db94e,top,"make masks (release 1.3 top against release 1.4 top): MASKS PASS, 12 layers differ, M2-M7 and V1-V6; make masks-fault: a square on 7/0 fails and is named, one on 20/0 passes; release 1.2 against 1.3 FAIL on 7 base layers",,,,,,,runs/eco-release-1.4.rst
+r14-cases-61f0031,,96db94e,top,"make bench-1.4: 12 of 12 r14 runs pass on the 1.4 RTL; make bench-1.4-base: 0 of 12 on the base RTL (e.g. r14_reuse event 6 9 full-bin drops against 2); make model leaves the base cases byte-equal; signoff trex_r14 --only design,bench,coverage,mutants: mutants 30/30 and 18/20",,,,,,,runs/eco-release-1.4.rst

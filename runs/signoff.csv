@@ -134,3 +134,18 @@ trex_r13,setup_slack_ns,0.118755
 trex_r13,synth_cells,11405
 trex_r13,timed_endpoints,14490
 trex_r13,wire_length_um,169585
+trex_r14,bench_cycles_per_step,2
+trex_r14,bench_step_gap_max,24
+trex_r14,bench_tracks_per_event,24
+trex_r14,cell_area_um2,2437.32
+trex_r14,core_area_um2,73543.9
+trex_r14,die_area_um2,74084.4
+trex_r14,excepted_endpoints,0
+trex_r14,exceptions,2
+trex_r14,hold_slack_ns,0.006176
+trex_r14,period_ns,1.03958
+trex_r14,power_mw,109.36
+trex_r14,setup_slack_ns,0.118755
+trex_r14,synth_cells,11407
+trex_r14,timed_endpoints,14490
+trex_r14,wire_length_um,169818
