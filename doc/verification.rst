@@ -439,6 +439,41 @@ top's appeared at release 1.1, when the engine's RTL changed and moved the top's
   cleared. Only a source that repeats a window's number could show it, which the
   interface leaves undetected (section "Event windows and the schedule").
 
+Release 1.4 runs
+----------------
+
+Release 1.4 drops masked hits (bit 28 of the hit word). Its RTL differs from the base RTL
+in one term of ``trex_hit_links`` (``rtl/r14/``), and it has twelve runs of its own,
+``r14_NAME``, named by ``designs/trex_r14.json``. Each is the base run ``NAME`` with masked
+hits mixed in. The generator (``model/cases.py --release 1.4``) still draws bit 28 for
+every base hit, so that the random sequence, and with it every base case file, stays as
+it is, but writes it as 0. The masked hits come from a random generator of their own
+(``model/masking.py``), after every base hit is placed, and keep the link rule of one hit
+every second cycle. The model drops them, so each 1.4 run expects exactly its base run's
+records.
+
+Every run has at least 12 masked hits and one in eight of its hits, with one on each side
+of every event pulse, most of them in the bins of nearby base hits. The directed cases
+are folded in:
+
+================== =====================================================================
+run                directed masked hits
+================== =====================================================================
+``r14_reuse``      one while four hits fill a bin, and a fifth into the full bin, both
+                   nearer the prediction than any kept hit
+``r14_linkfull``   64 on every link for 32 cycles from H(3) while the link queues are
+                   full, and 16 into the one-bin burst of window 4
+``r14_evtfault``   every free link two cycles before to one after each of the 11 pulses,
+                   the early and doubled ones too
+``r14_zeronoise``  link 0 carries only masked hits for all of event 8, link 2 for all
+                   of event 9
+================== =====================================================================
+
+``make bench-1.4`` runs them on the 1.4 RTL, and ``make bench-1.4-base`` on the base RTL,
+where every one of them must fail. ``make bench-check-1.4`` runs sign-off's bench,
+coverage and mutant checks on release 1.4. The results are in ``runs/eco-release-1.4.rst``,
+section 6.
+
 Last run
 --------
 
