@@ -169,7 +169,7 @@ column names the run or test that covers it.
      - The release 1.2 ECO's hold repair aimed at release 1.1's figures plus 0.5 ps, below release 1.2's, and a metal-only step can add no hold cell.
      - minor
      - No level ends below its release 1.2 hold; the top keeps its hold for release 1.4.
-     - goals on ``hold_slack_ns`` in ``trex_bank_r13``, ``trex_engine_r13`` and ``trex_r13``; ``make flat-timing`` on release 1.3
+     - goals on ``hold_slack_ns`` in ``trex_bank_r13``, ``trex_engine_r13``, ``trex_r13`` and ``trex_r14``; ``make flat-timing`` on releases 1.3 and 1.4
    * - E7
      - A scan flop off the chains fails the project's chain check, and a tied clock may read as an unclocked register.
      - minor
