@@ -11,7 +11,9 @@ MASKS_TOP ?= trex
 mask_layers = $(KLAYOUT_PYTHON) scripts/mask_layers.py $(1) $(2) --top $(MASKS_TOP) \
   --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --report $(3)
 
-masks:
+# Both files are prerequisites, so that a build of release 1.4 alone streams release 1.3's top
+# too; release 1.4's stage reads release 1.3's database and never needed its GDS.
+masks: $(OLD_GDS) $(NEW_GDS)
 	mkdir -p $(MASKS_OUT)
 	$(call mask_layers,$(OLD_GDS),$(NEW_GDS),$(MASKS_OUT)/layers.txt)
 
