@@ -1,6 +1,35 @@
 Sign-off runs
 =============
 
+Release 1.4
+-----------
+
+The runs of ``signoff/trex_r14.toml`` on release 1.4's top (``runs/eco-release-1.4.rst``,
+RTL ``96db94e``) with release 1.3's partitions, whose own runs are those of release 1.3's
+configurations. The first whole run (at ``cda4326``) failed three checks: ``goals``
+(``nets_rerouted`` 36 against a bound of 24 written for an earlier chain), ``faults``
+(``scan_enable_tied`` still named release 1.3's layouts) and ``record`` (no row). After
+the fixes of ``f04d175``, ``--only faults`` gave 7 of 7, and ``--record`` runs of the checks
+that give the main figures (``bench,placement,exceptions,slack,power,size,routing`` and
+then ``constrained``) wrote the ``trex_r14`` rows of ``runs/signoff.csv``. The release run
+of ``runs/release.rst`` ran it whole with ``--release``. Closing lines of the first whole
+run, with its figures from ``report.json`` (the frozen check's base_layers item read "0
+changes")::
+
+    PASS  equiv        6 of 6 items passed, 143 s
+    PASS  electrical   13 of 13 items passed, 160 s
+    PASS  slack        36 of 36 items passed, 162 s
+    PASS  rtl          6 of 6 items passed, 197 s
+    PASS  frozen       7 of 7 items passed, 212 s
+    PASS  lvs          7 of 7 items passed, 1517 s
+    PASS  drc          3 of 3 items passed, 2532 s
+    FAIL  goals        9 of 10 items passed, 0 s
+          fail nets_rerouted: 36 (at most 24)
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=36
+             setup_slack_ns=0.118755 hold_slack_ns=0.006176 power_mw=109.36 ir_drop_pct=0.705
+             drc_violations=0 router_violations=0
+    SIGNOFF FAIL trex_r14 (not signed off): 30 passed; failed: goals, faults, record
+
 Release 1.3
 -----------
 
