@@ -1,6 +1,82 @@
 Release runs
 ============
 
+Release 1.4 run
+---------------
+
+Release 1.4 takes its figures from one run on a clean clone of commit ``af48dd0`` with an
+empty ``build/``: ``make -j2 signoff THREADS=4 SIGNOFF_ARGS=--release``, which builds
+release 1.1's databases from synthesis, runs the release 1.2 ECO, the spare stage of
+release 1.3 and the metal-only stage of ``runs/eco-release-1.4.rst`` on those, signs off
+``trex_bank_r13``, ``trex_engine_r13`` (side by side) and then ``trex_r14`` with ``signoff
+run --release``, and runs the project's checks and the mask list on the release 1.4
+layouts. It ended with exit status 0 after 1 h 51 min 13 s (6,673 s), beside sign-off
+runs of releases 1.1 and 1.3 in ``/work/main``'s working build. Closing lines (log kept
+outside the repository)::
+
+    SIGNOFF PASS trex_bank_r13: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS trex_engine_r13: 31 passed; not applicable: antenna, levels, faults
+    PASS  faults       9 of 9 items passed, 465 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS trex_r14: 33 passed; not applicable: antenna
+    RESET CHECK PASS
+    targets: PASS
+    flat: PASS timing
+    flat: PASS clock
+    SCAN PASS: 2 chains, 8516 cycles      (bank)
+    SCAN PASS: 2 chains, 15976 cycles     (engine)
+    SCAN PASS: 6 chains, 31924 cycles     (top)
+    ACCESS PASS
+    MASKS PASS: 12 layers differ, all metal, via or fill
+    margins: PASS sram
+
+Every ``record`` check passed (17 of 17 figures at each run), and every ``rebuilt`` check
+found the committed views in ``views/`` equal to those just built. ``trex_r14``'s
+``frozen`` check found no change to ports, pins, pin order, outline, clock tree,
+placement or base layers, and its goals passed: no cell added, removed, moved or
+resized, 36 nets routed again, hold +6.2 ps against +4.176. Its faults, 9 of 9, include
+the two planted only at a release. Figures of this run: setup +33.2, +20.5 and +118.8 ps
+and hold +3.6, +3.1 and +6.2 ps (bank, engine, top); flat setup +20.6 ps and hold +3.6 ps
+(FF) (``build/flat/timing.txt``); insertion 437.8 ps at SS, skew 29.9 ps
+(``build/flat/clock.txt``); SRAM margin 14.8% (``build/margins/sram.txt``); top power
+109.4 mW at TT, IR drop 0.41%, 0.18% and 0.70%; twelve masks changed, M2 to M7 and V1 to
+V6 (``build/masks/layers.txt``). The reset check and the access test ran on release
+1.4's RTL.
+
+The first clean run, at ``c13b98f``, gave the same three SIGNOFF PASS and then stopped at
+the mask list: a build of release 1.4 alone never streamed release 1.3's top GDS, which
+``make masks`` read without naming it. ``af48dd0`` makes both GDS files prerequisites.
+
+``make handoff`` then ran twice in the release run's checkout, 5.1 s and 4.8 s. It ran no
+layout stage and no tool, and the text views that it gathered, the spare lists among
+them, equal those in ``views/``.
+
+Earlier releases on the same machine, in the working build of ``/work/main``'s checkout:
+
+- ``make -j2 signoff-trex_r13 LAYOUTS=build/spare SIGNOFF_ARGS="-j 3"`` (the three
+  configurations of ``make signoff-1.3``) at ``af48dd0``: ``SIGNOFF PASS trex_bank_r13``
+  and ``trex_engine_r13`` (31 checks each) and ``SIGNOFF PASS trex_r13`` (33, its faults 7
+  of 7; the two faults planted only at a release were not run), record 17 of 17 each,
+  the views compared being those now in ``views/1.3/``. Then release 1.3's project checks
+  (``LAYOUTS=build/spare PENDING=runs/pending-1.3 RELEASE_DESIGN=design.json``): flat
+  PASS timing and clock, ``targets: PASS``, ``SCAN PASS`` at every level, ``RESET CHECK
+  PASS``, ``ACCESS PASS`` and ``margins: PASS sram`` (14.8%).
+- ``make -j2 signoff-trex_eco LAYOUTS=build/eco`` at ``ffd34ff`` and release 1.2's project
+  checks at ``af48dd0`` (``PENDING=runs/pending-1.2 RELEASE_DESIGN=design.json``):
+  ``SIGNOFF PASS`` for ``trex_bank_eco``, ``trex_engine_eco`` (31 each) and ``trex_eco``
+  (33, faults 7 of 7), record 17 of 17 each; flat PASS (+20.1 and +3.5 ps), clock PASS,
+  ``targets: PASS``, ``SCAN PASS`` at every level, ``RESET CHECK PASS``, ``ACCESS PASS``
+  and ``margins: PASS sram`` (10.2%).
+- Release 1.1's project checks on its own layouts (``make flat-timing clock-report
+  check-targets scan-sim reset-check access LAYOUTS=build PENDING=runs/pending-1.1`` with
+  the base RTL), at ``7c691f5``: ``flat: PASS timing`` (setup +20.2 ps, hold +1.6 ps at FF),
+  ``flat: PASS clock`` (433.9 ps, skew 26.2 ps), ``targets: OPEN 1 listed in
+  runs/pending-1.1, the rest pass`` (the bank at 54.2%), ``SCAN PASS`` at every level,
+  ``RESET CHECK PASS`` and ``ACCESS PASS``, in 9 min 47 s. The three release 1.1
+  configurations (``make -j2 signoff-trex LAYOUTS=build SIGNOFF_ARGS="-j 3"`` at ``51b3ab0``):
+  ``SIGNOFF PASS trex_bank`` and ``SIGNOFF PASS trex_engine`` (29 checks each, record 17 of
+  17); the top's run, ``trex``, had not ended when this was written.
+
 Release 1.3 run
 ---------------
 

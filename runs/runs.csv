@@ -122,3 +122,9 @@ r14-faults-f04d175,c883503,96db94e,top,"signoff run trex_r14 --only faults with 
 r14-record-f04d175,c883503,96db94e,top,"signoff run trex_r14 --record --only bench,placement,exceptions,slack,power,size,routing, then --only constrained --record: the trex_r14 rows of runs/signoff.csv",118.8,0.0,6.2,0,0,2437.3,runs/signoff.csv
 r14-masks-1238c09,c883503,96db94e,top,"make masks (release 1.3 top against release 1.4 top): MASKS PASS, 12 layers differ, M2-M7 and V1-V6; make masks-fault: a square on 7/0 fails and is named, one on 20/0 passes; release 1.2 against 1.3 FAIL on 7 base layers",,,,,,,runs/eco-release-1.4.rst
 r14-cases-61f0031,,96db94e,top,"make bench-1.4: 12 of 12 r14 runs pass on the 1.4 RTL; make bench-1.4-base: 0 of 12 on the base RTL (e.g. r14_reuse event 6 9 full-bin drops against 2); make model leaves the base cases byte-equal; signoff trex_r14 --only design,bench,coverage,mutants: mutants 30/30 and 18/20",,,,,,,runs/eco-release-1.4.rst
+release-c13b98f,c883503,96db94e,all,"make -j2 signoff THREADS=4 SIGNOFF_ARGS=--release on a clean clone: SIGNOFF PASS trex_bank_r13 (31), trex_engine_r13 (31), trex_r14 (33, faults 9 of 9, record 17 of 17); reset check and targets PASS; then make masks stopped: MASKS FAIL build/spare/pnr-top/6_final.gds not found (a release 1.4 build never streamed release 1.3's top); the run ended there; fixed in af48dd0",118.8,0.0,6.2,0,0,,runs/release.rst
+rel12-af48dd0,fd20fff,f2a0078,all,"make -j2 signoff-trex_eco LAYOUTS=build/eco at ffd34ff (views rebuilt for the spare list rule) and then release 1.2's project checks with PENDING=runs/pending-1.2 RELEASE_DESIGN=design.json at af48dd0: SIGNOFF PASS trex_bank_eco, trex_engine_eco (31 each), trex_eco (33, faults 7 of 7 without --release), record 17/17; flat PASS (+20.1/+3.5 ps), clock PASS, targets PASS, SCAN PASS at every level, RESET CHECK PASS, ACCESS PASS, SRAM margin 10.2%",20.1,0.0,3.5,0,0,,runs/release.rst
+ci-af48dd0,,,all,"env -i PATH=$PATH HOME=/tmp/nohome bash .ci/run on a clean clone of af48dd0: 13 passed, 0 failed (bench-check, r14-diff, bench-1.4, bench-check-1.4, test, synth, the bank's placement and checks, equivalence, early sign-off of every level, floorplan check), 1,401 s beside the release run",,,,,,,
+release-af48dd0,c883503,96db94e,all,"make -j2 signoff THREADS=4 SIGNOFF_ARGS=--release on a clean clone with an empty build: SIGNOFF PASS trex_bank_r13 (31), trex_engine_r13 (31), trex_r14 (33, faults 9 of 9, record 17/17, frozen base layers 0 changes, goals 10/10); flat +20.6/+3.6 ps, clock 437.8 ps skew 29.9 ps, targets, scan, reset, access, SRAM margin 14.8%, masks (12 metal and via layers) PASS; 6,673 s; make handoff twice 5.1 and 4.8 s, no tool",20.6,0.0,3.6,0,0,,runs/release.rst
+rel13-af48dd0,76ec6ef,f2a0078,all,"make -j2 signoff-trex_r13 LAYOUTS=build/spare SIGNOFF_ARGS=-j 3 (views from views/1.3) and release 1.3's project checks with PENDING=runs/pending-1.3 RELEASE_DESIGN=design.json: SIGNOFF PASS trex_bank_r13, trex_engine_r13 (31 each), trex_r13 (33, faults 7 of 7 without --release), record 17/17; flat, clock, targets, scan, reset, access PASS, SRAM margin 14.8%",20.6,0.0,3.6,0,0,,runs/release.rst
+ci-51b3ab0,,,all,"env -i PATH=$PATH HOME=/tmp/nohome bash .ci/run on a clean clone of 51b3ab0: 13 passed, 0 failed, 1,186 s",,,,,,,
