@@ -74,8 +74,9 @@ Earlier releases on the same machine, in the working build of ``/work/main``'s c
   runs/pending-1.1, the rest pass`` (the bank at 54.2%), ``SCAN PASS`` at every level,
   ``RESET CHECK PASS`` and ``ACCESS PASS``, in 9 min 47 s. The three release 1.1
   configurations (``make -j2 signoff-trex LAYOUTS=build SIGNOFF_ARGS="-j 3"`` at ``51b3ab0``):
-  ``SIGNOFF PASS trex_bank`` and ``SIGNOFF PASS trex_engine`` (29 checks each, record 17 of
-  17); the top's run, ``trex``, had not ended when this was written.
+  ``SIGNOFF PASS trex_bank`` and ``SIGNOFF PASS trex_engine`` (29 checks each) and
+  ``SIGNOFF PASS trex`` (32, its faults 7 of 7; the two faults planted only at a release
+  were not run), record 17 of 17 each.
 
 Release 1.3 run
 ---------------

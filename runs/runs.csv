@@ -128,3 +128,4 @@ ci-af48dd0,,,all,"env -i PATH=$PATH HOME=/tmp/nohome bash .ci/run on a clean clo
 release-af48dd0,c883503,96db94e,all,"make -j2 signoff THREADS=4 SIGNOFF_ARGS=--release on a clean clone with an empty build: SIGNOFF PASS trex_bank_r13 (31), trex_engine_r13 (31), trex_r14 (33, faults 9 of 9, record 17/17, frozen base layers 0 changes, goals 10/10); flat +20.6/+3.6 ps, clock 437.8 ps skew 29.9 ps, targets, scan, reset, access, SRAM margin 14.8%, masks (12 metal and via layers) PASS; 6,673 s; make handoff twice 5.1 and 4.8 s, no tool",20.6,0.0,3.6,0,0,,runs/release.rst
 rel13-af48dd0,76ec6ef,f2a0078,all,"make -j2 signoff-trex_r13 LAYOUTS=build/spare SIGNOFF_ARGS=-j 3 (views from views/1.3) and release 1.3's project checks with PENDING=runs/pending-1.3 RELEASE_DESIGN=design.json: SIGNOFF PASS trex_bank_r13, trex_engine_r13 (31 each), trex_r13 (33, faults 7 of 7 without --release), record 17/17; flat, clock, targets, scan, reset, access PASS, SRAM margin 14.8%",20.6,0.0,3.6,0,0,,runs/release.rst
 ci-51b3ab0,,,all,"env -i PATH=$PATH HOME=/tmp/nohome bash .ci/run on a clean clone of 51b3ab0: 13 passed, 0 failed, 1,186 s",,,,,,,
+rel11-configs-51b3ab0,d1eeef9,f2a0078,all,"make -j2 signoff-trex LAYOUTS=build SIGNOFF_ARGS=-j 3 (the three configurations of make signoff-1.1): SIGNOFF PASS trex_bank, trex_engine (29 each), trex (32, faults 7 of 7 without --release), record 17/17 each",20.1,0.0,1.6,0,0,,runs/release.rst
