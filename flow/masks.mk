@@ -25,9 +25,9 @@ MASKS_CHECK_GDS = $(SPARE_DIR)/pnr-top/6_final.gds
 MASKS_BASE_PLANT := 7/0
 MASKS_METAL_PLANT := 20/0
 
-# The copies are made afresh on every run and the source is no prerequisite, since naming
-# it would let make rebuild release 1.3 from its stamps.
-masks-fault:
+# The copies are made afresh on every run. Their source is a prerequisite, as for masks, so
+# that a build of release 1.4 alone streams it first.
+masks-fault: $(MASKS_CHECK_GDS)
 	$(KLAYOUT_PYTHON) scripts/plant_shape.py $(MASKS_CHECK_GDS) $(MASKS_CHECK)/planted.gds --top $(MASKS_TOP) --layer $(MASKS_BASE_PLANT)
 	$(KLAYOUT_PYTHON) scripts/plant_shape.py $(MASKS_CHECK_GDS) $(MASKS_CHECK)/planted_metal.gds --top $(MASKS_TOP) --layer $(MASKS_METAL_PLANT)
 	if $(call mask_layers,$(MASKS_CHECK_GDS),$(MASKS_CHECK)/planted.gds,$(MASKS_CHECK)/base.txt); then \
