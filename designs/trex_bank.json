@@ -32,18 +32,18 @@
     ],
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload",
-      "+test=burst",
-      "+test=jitter",
-      "+test=reuse",
-      "+test=evtfault",
-      "+test=reset",
-      "+test=overrun",
-      "+test=deadline",
-      "+test=config",
-      "+test=zeronoise",
-      "+test=backpressure",
-      "+test=linkfull"
+      "+test=r14_workload",
+      "+test=r14_burst",
+      "+test=r14_jitter",
+      "+test=r16_reuse",
+      "+test=r14_evtfault",
+      "+test=r14_reset",
+      "+test=r16_overrun",
+      "+test=r14_deadline",
+      "+test=r14_config",
+      "+test=r14_zeronoise",
+      "+test=r14_backpressure",
+      "+test=r16_linkfull"
     ]
   },
   "spec": "doc/interface.rst",

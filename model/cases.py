@@ -2,6 +2,7 @@
 """Generate the bench's case files in tests/cases/<run>/ from the reference model."""
 
 import argparse
+import dataclasses
 import pathlib
 import random
 import sys
@@ -47,6 +48,7 @@ class Run:
         self.hooks = []
         self.masked_hooks = []
         self.traps = {}
+        self.followers = []
 
     # TIMELINE
 
@@ -118,6 +120,33 @@ class Run:
         return hit
 
     def build(self):
+        self.place_hits()
+        for follower in self.followers:
+            follower.scenario.drop_masked = self.scenario.drop_masked
+            follower.place_hits()
+            self.append(follower.scenario)
+        return tm.evaluate(self.scenario)
+
+    def append(self, other):
+        """Another run's stimulus from this run's end on, behind its own first reset."""
+        scenario = self.scenario
+        start = scenario.end
+        if tm.ready_at(scenario, start) == 0:
+            raise tm.ModelError(f"{scenario.name}: res_out_ready is low where {other.name} starts")
+        if other.settings != scenario.settings:
+            raise tm.ModelError(f"{scenario.name}: {other.name} needs other bench settings")
+        scenario.resets += [(low + start, high + start) for low, high in other.resets]
+        scenario.pulses += [(edge + start, number) for edge, number in other.pulses]
+        scenario.ready += [(edge + start, level) for edge, level in other.ready]
+        scenario.hits += [dataclasses.replace(hit, edge=hit.edge + start) for hit in other.hits]
+        scenario.words += [dataclasses.replace(word, offer=word.offer + start,
+                                               latest=word.latest + start if word.latest else 0)
+                           for word in other.words]
+        scenario.burst_events |= {edge + start for edge in other.burst_events}
+        scenario.twins += [(first + start, second + start) for first, second in other.twins]
+        scenario.end = other.end + start
+
+    def place_hits(self):
         scenario = self.scenario
         scenario.pulses.sort()
         epochs = tm.reset_intervals(scenario)
@@ -148,7 +177,6 @@ class Run:
             for hook in self.masked_hooks:
                 hook(self, windows, masked)
             masked.mix(windows)
-        return tm.evaluate(scenario)
 
     def fill_window(self, window, plan, tracks):
         """Aimed and background hits of one window, and traps for its stale reads."""
@@ -928,6 +956,140 @@ RUNS = [run_workload, run_burst, run_jitter, run_reuse, run_evtfault, run_reset,
         run_overrun, run_deadline, run_config, run_zeronoise, run_backpressure, run_linkfull]
 
 
+# RELEASE 1.6 RUNS
+# Runs named r16_NAME, with masked hits mixed in as in the r14 runs.
+
+# Eighteen windows give every event number one or two status records. 300 cycles after
+# each pulse, 1 to 3 tracks of the event that it closed arrive, well past the deadline of
+# their first step. They are returned late at once, ahead of the status record, which
+# waits for the last of the event's 24 stepped tracks, so every record counts its own.
+def run_latecount():
+    run = Run("latecount", 1601, 0)
+    standard_config(run, 20)
+    windows = 18
+    for position in range(windows + 1):
+        edge = 100 + position * PERIOD
+        run.pulse(edge, position % 16)
+        if position >= 1:
+            previous = position - 1
+            run.tracks(edge + 300, previous % 16, 1 + previous % 3)
+        if position < windows:
+            run.plan_hits(edge)
+            run.tracks(edge + 320, position % 16, 24)
+    run.scenario.end = 100 + windows * PERIOD + 600
+    return run
+
+
+# Hits of the event now filling reach one bank on every edge for 120 edges from the pulse,
+# over links 0 and 1 and the bank's two layers in turn, so that a layer still takes one
+# hit every second edge. In every other such window, the last 8 edges before the pulse
+# send hits of the closing event to the same bank, which reach it after evt_open. Every
+# gate pulse must still come within 36 cycles of H(N+1).
+STREAM_EDGES = 120
+TAIL_EDGES = 8
+
+
+def stream_hits(run, first, count, bank):
+    for edge in range(first, first + count):
+        layer = 2 * bank + edge % 2
+        link = edge % 2
+        x = run.rng.randrange(1 << 14)
+        y = run.rng.randrange(1 << 14)
+        run.slots.take(edge, link, layer)
+        run.scenario.hits.append(tm.Hit(edge, link, layer, x, y, reserved=run.rng.getrandbits(1)))
+    # no other hit reaches the bank meanwhile
+    for edge in range(first - 2, first + count + 2):
+        run.slots.bank_count[(edge, bank)] = 2
+
+
+def run_closepush():
+    run = Run("closepush", 1602, 0)
+    standard_config(run, 20)
+    windows = 11
+    for position in range(windows + 1):
+        edge = 100 + position * PERIOD
+        run.pulse(edge, (position + 3) % 16)
+        if 2 <= position <= 9:
+            bank = (position - 2) % 4
+            stream_hits(run, edge, STREAM_EDGES, bank)
+            if position % 2:
+                stream_hits(run, edge - TAIL_EDGES, TAIL_EDGES, bank)
+        if position < windows:
+            run.plan_hits(edge, last=-40)
+            run.tracks(edge + 40, (position + 3) % 16, 12)
+    run.scenario.end = 100 + windows * PERIOD + 520
+    run.scenario.settings.update(first_issue_most=44, gate_most=36)
+    return run
+
+
+# res_out_ready is held low from the start. Late tracks of event 15, which never opens,
+# fill the result path first, so that every status record waits in the engine's store.
+# Windows number 0 to 13 in turn, and the records of windows 15 to 20 are made while
+# those of their numbers from 14 windows before still wait: each replaces the older one
+# in its place and carries its own counts. The last pulse opens event 14, and no other
+# pulse follows until everything has left.
+def run_holdwrap():
+    run = Run("holdwrap", 1604, 0)
+    run.ready(60, 0)
+    run.tracks(70, 15, 30)
+    windows = 20
+    for position in range(windows + 1):
+        edge = 100 + position * PERIOD
+        run.pulse(edge, position % 14 if position < windows else 14)
+        if position < windows:
+            run.plan_hits(edge, background=40 + 8 * (position % 7))
+    release = 100 + windows * PERIOD + 600
+    run.ready(release, 1)
+    run.scenario.end = release + 600
+    return run
+
+
+# res_out_ready is held low again, with 22 late tracks of event 15 ahead of the records of
+# nine windows of distinct events. The record of the ninth window is made while the
+# other eight wait, and res_out_ready rises for one cycle just before, so that one record
+# leaves the engine's store in the cycle after the ninth joins it. The pulses fall on odd
+# edges, which puts that departure on the next issue edge.
+HOLD_LATE = 22
+
+
+def run_holdorder():
+    run = Run("holdorder", 1605, 0)
+    edges = [101 + position * PERIOD for position in range(11)]
+    for number, edge in enumerate(edges):
+        run.pulse(edge, number)
+        if number < 10:
+            run.plan_hits(edge)
+    push = edges[9]
+    run.ready(60, 0)
+    run.tracks(70, 15, HOLD_LATE)
+    run.ready(push - 2, 1)
+    run.ready(push - 1, 0)
+    run.ready(push + 200, 1)
+    run.scenario.end = edges[10] + 520
+    return run
+
+
+R16_RUNS = [run_latecount, run_closepush, run_holdwrap, run_holdorder]
+
+
+# RELEASE 1.6 BENCH RUNS
+# A design description names twelve runs at most, so the release 1.6 runs follow r14 runs.
+# Each follower starts at the end of the run before it, with its own reset, so that every
+# part keeps its stimulus edge for edge. The hits of latecount fit the bench's 8,192 only
+# beside those of reuse, and closepush needs the gate and first-issue bounds of linkfull.
+def followed(maker, *followers):
+    def make():
+        run = maker()
+        run.followers = [follower() for follower in followers]
+        return run
+
+    return make
+
+
+R16_BENCH_RUNS = [followed(run_reuse, run_latecount), followed(run_linkfull, run_closepush),
+                  followed(run_overrun, run_holdwrap, run_holdorder)]
+
+
 # FILES
 
 def hex_width(value, digits):
@@ -1026,15 +1188,18 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
     parser.add_argument("--trace", help="folder for the quickest schedule's records")
-    parser.add_argument("--release", choices=("1.3", "1.4"), default="1.3",
-                        help="1.4 makes the runs r14_NAME with masked hits mixed in")
+    parser.add_argument("--release", choices=("1.3", "1.4", "1.6"), default="1.3",
+                        help="1.4 makes the runs r14_NAME with masked hits mixed in, 1.6 "
+                        "the runs r16_NAME")
     parser.add_argument("runs", nargs="*", help="runs to make, all when none are named")
     arguments = parser.parse_args()
     failures = 0
-    for maker in RUNS:
+    makers = R16_RUNS + R16_BENCH_RUNS if arguments.release == "1.6" else RUNS
+    prefix = {"1.4": "r14_", "1.6": "r16_"}.get(arguments.release)
+    for maker in makers:
         run = maker()
-        if arguments.release == "1.4":
-            run.scenario.name = "r14_" + run.scenario.name
+        if prefix:
+            run.scenario.name = prefix + run.scenario.name
             run.scenario.drop_masked = True
         name = run.scenario.name
         if arguments.runs and name not in arguments.runs:

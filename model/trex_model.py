@@ -331,6 +331,7 @@ class ScheduleResult:
     fates: dict
     status_produced: dict
     status_departed: dict
+    replaced: dict = field(default_factory=dict)    # serial of a window -> the older one it replaced
 
 
 def ready_at(scenario, edge):
@@ -348,6 +349,8 @@ def run_schedule(scenario, epochs, windows, timing):
     fates = {}
     status_produced = {}
     status_departed = {}
+    replaced = {}
+    by_serial = {window.serial: window for window in windows}
 
     def gate_edge(window):
         if window.close_edge is None:
@@ -399,6 +402,9 @@ def run_schedule(scenario, epochs, windows, timing):
                 fates[record[1]].departed = edge
             else:
                 status_departed[record[1]] = edge
+                for newer, older in replaced.items():
+                    if older == record[1]:
+                        status_departed[newer] = edge
         if normal and results and len(top_buffer) < TOP_RESULT_ENTRIES and results[0][2] < edge:
             record = results.popleft()
             top_buffer.append((record[0], record[1], edge))
@@ -427,7 +433,21 @@ def run_schedule(scenario, epochs, windows, timing):
                 status_done.add(window.serial)
                 produced = finish + timing.status
                 status_produced[window.serial] = produced
-                results.append(("status", window.serial, produced))
+                if window.serial not in replaced:
+                    results.append(("status", window.serial, produced))
+
+        # RECORDS REPLACED
+        # A record of the same number that is still waiting when the engine sees the
+        # pulse that closes this window takes this window's record in its place.
+        for window in windows:
+            if window.close_edge is None or window.close_edge + timing.event_lag != edge:
+                continue
+            held = [record[1] for record in list(results) + list(top_buffer)
+                    if record[0] == "status"]
+            older = [serial for serial in held if by_serial[serial].number == window.number
+                     and by_serial[serial].epoch == window.epoch]
+            if older:
+                replaced[window.serial] = replaced.get(older[0], older[0])
 
         # TRACK INPUT
         if normal and word_index < len(scenario.words) and epochs[epoch][2] + 4 <= edge:
@@ -501,7 +521,7 @@ def run_schedule(scenario, epochs, windows, timing):
                     if fate.window is not None:
                         last_result_of_window.setdefault(fate.window, 0)
 
-    return ScheduleResult(takes, fates, status_produced, status_departed)
+    return ScheduleResult(takes, fates, status_produced, status_departed, replaced)
 
 
 # STEP ARITHMETIC
@@ -654,13 +674,39 @@ def evaluate(scenario):
     status_index = {}
 
     # STATUS RECORDS
+    # A record still waiting when the engine sees the pulse that closes the next window
+    # of its number leaves once, in its place, with the newer window's counts. One taken
+    # after that window has opened but before then would carry part of its counts.
+    superseded = set()
+    for window in windows:
+        if fast.replaced.get(window.serial) != slow.replaced.get(window.serial):
+            raise ModelError(f"{scenario.name}: status of window {window.serial} "
+                             f"(event {window.number}) may or may not replace an older one")
+        older = [item for item in windows if item.epoch == window.epoch
+                 and item.number == window.number and item.serial < window.serial]
+        if not older:
+            continue
+        if window.serial in fast.replaced:
+            root = fast.replaced[window.serial]
+            superseded.update(item.serial for item in older
+                              if fast.replaced.get(item.serial, item.serial) == root)
+            for schedule in (fast, slow):
+                done = schedule.status_produced.get(window.serial, 0)
+                if schedule.status_departed.get(root, 0) <= done:
+                    raise ModelError(f"{scenario.name}: status of window {root} may leave "
+                                     f"before window {window.serial} that replaces it is done")
+        elif (fast.status_departed.get(older[-1].serial, 0) >= window.open_edge
+              or slow.status_departed.get(older[-1].serial, 0) >= window.open_edge):
+            raise ModelError(f"{scenario.name}: status of window {older[-1].serial} "
+                             f"(event {window.number}) may leave after window "
+                             f"{window.serial} opens")
     for window in windows:
         made_fast = window.serial in fast.status_departed
         made_slow = window.serial in slow.status_departed
         if made_fast != made_slow:
             raise ModelError(f"{scenario.name}: status of window {window.serial} "
                              f"(event {window.number}) may or may not leave")
-        if not made_fast:
+        if not made_fast or window.serial in superseded:
             continue
         status_index[window.serial] = len(entries)
         entries.append(None)

@@ -6,12 +6,13 @@ VERIF_PERIOD_NS ?= 1.03958
 VERILATOR ?= verilator
 PYTHON ?= python3
 
-BENCH_RUNS ?= workload burst jitter reuse evtfault reset overrun deadline config zeronoise backpressure linkfull
+# The runs that design.json names for sign-off's bench.
+BENCH_RUNS ?= $(shell $(PYTHON) -c "import json; print(' '.join(arg.split('=', 1)[1] for arg in json.load(open('design.json'))['bench']['plusargs']))")
 VERIF_RTL ?= $(wildcard rtl/common/*.sv) $(wildcard rtl/engine/*.sv) $(wildcard rtl/bank/*.sv) $(wildcard rtl/top/*.sv)
 VERIF_MODELS ?= $(wildcard tb/models/*.sv)
 VERILATE = $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(VERIF_JOBS)
 
-.PHONY: model bench access model-1.4 bench-1.4 bench-1.4-base
+.PHONY: model bench access model-1.4 model-1.6 bench-1.6
 
 # CASES
 model:
@@ -52,17 +53,19 @@ $(ACCESS_DIR)/trex_access_tb: tests/access/trex_access_tb.sv $$(ACCESS_RTL) $(VE
 access: $(ACCESS_DIR)/trex_access_tb
 	$< +period_ns=$(VERIF_PERIOD_NS)
 
-# RELEASE 1.4
-# Its runs are the base runs with masked hits mixed in, named r14_NAME. On the base RTL,
-# which still takes masked hits, they must fail.
-R14_RUNS := $(addprefix r14_,workload burst jitter reuse evtfault reset overrun deadline config zeronoise backpressure linkfull)
-R14_RTL := $(filter-out rtl/top/trex_hit_links.sv,$(VERIF_RTL)) rtl/r14/trex_hit_links.sv
-
+# MASKED-HIT RUNS
+# The base runs with masked hits mixed in, named r14_NAME, which the bench runs.
 model-1.4:
 	$(PYTHON) model/cases.py --release 1.4
 
-bench-1.4:
-	$(MAKE) --no-print-directory bench VERIF_DIR=build/verif-r14 VERIF_RTL="$(R14_RTL)" BENCH_RUNS="$(R14_RUNS)"
+# RELEASE 1.6
+# Runs named r16_NAME for the status records held by number, their late counts and the
+# bank's close rule, with masked hits mixed in as in the r14 runs. model-1.6 also writes
+# r16_reuse, r16_linkfull and r16_overrun, r14 runs followed by these, which the bench runs.
+R16_RUNS := $(addprefix r16_,latecount closepush holdwrap holdorder)
 
-bench-1.4-base:
-	$(MAKE) --no-print-directory bench VERIF_DIR=build/verif-base-r14 BENCH_RUNS="$(R14_RUNS)"
+model-1.6:
+	$(PYTHON) model/cases.py --release 1.6
+
+bench-1.6:
+	$(MAKE) --no-print-directory bench BENCH_RUNS="$(R16_RUNS)"

@@ -11,7 +11,10 @@ module trex_bank #(
   input  logic [13:0] fill_x,
   input  logic [13:0] fill_y,
   input  logic [3:0]  fill_evt,
+  input  logic        fill_hold,
   output logic [1:0]  fill_credit,
+  output logic [1:0]  fill_full,          // a hit of that layer dropped in a full bin
+  output logic [1:0]  fill_full_parity,   // buffer of that hit
 
   // CUT CONFIGURATION
   input  logic        cfg_valid,
@@ -25,7 +28,6 @@ module trex_bank #(
   input  logic [3:0]  evt_gate_num,
   output logic        evt_done,
   output logic [3:0]  evt_done_num,
-  output logic [7:0]  evt_drop_full,
   output logic [7:0]  evt_drop_late,
 
   // GATE REQUEST AND RESPONSE
@@ -63,6 +65,7 @@ module trex_bank #(
   logic [13:0] fill_x_q;
   logic [13:0] fill_y_q;
   logic [3:0]  fill_evt_q;
+  logic        fill_hold_q;
   logic        cfg_valid_q;
   logic        cfg_layer_q;
   logic [15:0] cfg_data_q;
@@ -74,11 +77,13 @@ module trex_bank #(
   always_ff @(posedge clk) begin
     if (reset) begin
       fill_valid_q <= 1'b0;
+      fill_hold_q <= 1'b0;
       cfg_valid_q <= 1'b0;
       evt_open_q <= 1'b0;
       evt_gate_q <= 1'b0;
     end else begin
       fill_valid_q <= fill_valid;
+      fill_hold_q <= fill_hold;
       cfg_valid_q <= cfg_valid;
       evt_open_q <= evt_open;
       evt_gate_q <= evt_gate;
@@ -121,12 +126,11 @@ module trex_bank #(
     .push             (fill_valid_q),
     .push_event       (fill_evt_q),
     .push_accept      (push_accept),
+    .hold             (fill_hold_q),
     .queued           (queued),
     .in_flight        (in_flight),
     .budget_empty     (budget_empty),
     .drop_late        (drop_late),
-    .drop_full        (drop_full),
-    .drop_full_parity (drop_full_parity),
     .filling          (filling),
     .closing          (closing),
     .closed           (closed),
@@ -137,7 +141,6 @@ module trex_bank #(
     .budget_load      (budget_load),
     .done             (evt_done),
     .done_number      (evt_done_num),
-    .done_full        (evt_drop_full),
     .done_late        (evt_drop_late)
   );
 
@@ -183,6 +186,17 @@ module trex_bank #(
       .gate_bin         (lookup_bin),
       .gate_written     (lookup_written[layer])
     );
+  end
+
+  // FULL-BIN DROPS
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_full <= 2'b00;
+      fill_full_parity <= 2'b00;
+    end else begin
+      fill_full <= drop_full;
+      fill_full_parity <= drop_full & drop_full_parity;
+    end
   end
 
   // GATE PIPELINE
@@ -245,6 +259,8 @@ module trex_bank #(
 
   trex_sram_256x128 u_sram_layer0_buffer0 (
     .clk        (clk),
+    .reset      (reset),
+    .scan_en    (scan_en),
     .enable     (sram_enable[0]),
     .write      (sram_write[0]),
     .address    (sram_address[0]),
@@ -254,6 +270,8 @@ module trex_bank #(
 
   trex_sram_256x128 u_sram_layer0_buffer1 (
     .clk        (clk),
+    .reset      (reset),
+    .scan_en    (scan_en),
     .enable     (sram_enable[1]),
     .write      (sram_write[1]),
     .address    (sram_address[1]),
@@ -263,6 +281,8 @@ module trex_bank #(
 
   trex_sram_256x128 u_sram_layer1_buffer0 (
     .clk        (clk),
+    .reset      (reset),
+    .scan_en    (scan_en),
     .enable     (sram_enable[2]),
     .write      (sram_write[2]),
     .address    (sram_address[2]),
@@ -272,6 +292,8 @@ module trex_bank #(
 
   trex_sram_256x128 u_sram_layer1_buffer1 (
     .clk        (clk),
+    .reset      (reset),
+    .scan_en    (scan_en),
     .enable     (sram_enable[3]),
     .write      (sram_write[3]),
     .address    (sram_address[3]),

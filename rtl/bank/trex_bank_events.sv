@@ -9,14 +9,13 @@ module trex_bank_events (
   input  logic                 push,
   input  logic [3:0]           push_event,
   output logic                 push_accept,
+  input  logic                 hold,         // hits of the closing event still at the crossbar
 
   // FILL ENGINES, INDEXED BY LAYER
   input  logic [1:0][1:0][4:0] queued,       // [layer][buffer]
   input  logic [1:0][1:0]      in_flight,    // [layer][buffer]
   input  logic [1:0]           budget_empty,
   input  logic [1:0]           drop_late,
-  input  logic [1:0]           drop_full,
-  input  logic [1:0]           drop_full_parity,
 
   // BUFFER STATE, INDEXED BY BUFFER
   output logic [1:0]           filling,
@@ -30,7 +29,6 @@ module trex_bank_events (
 
   output logic                 done,
   output logic [3:0]           done_number,
-  output logic [7:0]           done_full,
   output logic [7:0]           done_late
 );
 
@@ -50,13 +48,16 @@ module trex_bank_events (
   end
 
   // CLOSE AND REPORT
-  // A drained event is reported at the edge of its last write, which still
+  // A closing event is drained once the crossbar holds none of its hits and
+  // its last hit has left the layer queues, or the layer has spent its
+  // budget. It is reported at the edge of its last write, which still
   // completes. An open reports the closing event at once and cancels its
   // pending write; opening over a buffer that is still filling (a missing or
   // doubled event number) reports both events, the closing one first.
   logic       closing_any;
   logic       closing_parity;
   logic       open_parity;
+  logic       closing_push;
   logic [1:0] layer_drained;
   logic       drained;
   logic       report_old;
@@ -65,6 +66,7 @@ module trex_bank_events (
   assign closing_any = closing[0] | closing[1];
   assign closing_parity = closing[1];
   assign open_parity = open_number[0];
+  assign closing_push = push & (push_event[0] == closing_parity);
 
   always_comb begin
     for (int layer = 0; layer < 2; layer++) begin
@@ -72,7 +74,7 @@ module trex_bank_events (
     end
   end
 
-  assign drained = closing_any & layer_drained[0] & layer_drained[1];
+  assign drained = closing_any & !hold & !closing_push & layer_drained[0] & layer_drained[1];
   assign report_old = closing_any & (open | drained);
   assign report_new = open & filling[open_parity];
   assign budget_load = open & filling[!open_parity];
@@ -88,7 +90,6 @@ module trex_bank_events (
   // NEXT OWNERS
   logic [1:0] next_state [2];
   logic [2:0] next_tag   [2];
-  logic [1:0] next_filling;
 
   always_comb begin
     for (int parity = 0; parity < 2; parity++) begin
@@ -102,7 +103,6 @@ module trex_bank_events (
       end else if (open & filling[parity]) begin
         next_state[parity] = CLOSING;
       end
-      next_filling[parity] = next_state[parity] == FILLING;
     end
   end
 
@@ -127,25 +127,18 @@ module trex_bank_events (
     end
   end
 
-  // DROP RECORDS PER BUFFER
-  // A hit whose event owns no buffer is counted against the event now filling.
+  // LATE DROPS PER BUFFER
   logic [7:0] late_count [2];
-  logic [7:0] full_count [2];
   logic [1:0] late_add   [2];
-  logic [1:0] full_add   [2];
   logic [8:0] late_sum   [2];
-  logic [8:0] full_sum   [2];
 
   always_comb begin
     for (int parity = 0; parity < 2; parity++) begin
-      late_add[parity] = {1'b0, push & !push_accept & next_filling[parity]};
-      full_add[parity] = '0;
+      late_add[parity] = '0;
       for (int layer = 0; layer < 2; layer++) begin
         late_add[parity] = late_add[parity] + {1'b0, drop_late[layer] & (closing_parity == parity[0])};
-        full_add[parity] = full_add[parity] + {1'b0, drop_full[layer] & (drop_full_parity[layer] == parity[0])};
       end
       late_sum[parity] = (clear[parity] ? 9'd0 : {1'b0, late_count[parity]}) + {7'd0, late_add[parity]};
-      full_sum[parity] = (clear[parity] ? 9'd0 : {1'b0, full_count[parity]}) + {7'd0, full_add[parity]};
     end
   end
 
@@ -153,32 +146,26 @@ module trex_bank_events (
     if (reset) begin
       for (int parity = 0; parity < 2; parity++) begin
         late_count[parity] <= '0;
-        full_count[parity] <= '0;
       end
     end else begin
       for (int parity = 0; parity < 2; parity++) begin
         late_count[parity] <= late_sum[parity][8] ? 8'hFF : late_sum[parity][7:0];
-        full_count[parity] <= full_sum[parity][8] ? 8'hFF : full_sum[parity][7:0];
       end
     end
   end
 
   // REPORT SLOTS
   // Hits still queued for a reported event, and on an open its cancelled
-  // writes, are added to its late drops here. Its full-bin drops include a
-  // last write of this cycle.
-  logic [5:0] remaining   [2];
-  logic [7:0] report_full [2];
+  // writes and a hit of it refused in that cycle, are added to its late drops
+  // here.
+  logic [5:0] remaining [2];
 
   always_comb begin
     for (int parity = 0; parity < 2; parity++) begin
       remaining[parity] = {1'b0, queued[0][parity]} + {1'b0, queued[1][parity]};
       if (open) begin
-        remaining[parity] = remaining[parity] + {5'd0, in_flight[0][parity]} + {5'd0, in_flight[1][parity]};
-      end
-      report_full[parity] = full_sum[parity][8] ? 8'hFF : full_sum[parity][7:0];
-      if (clear[parity]) begin
-        report_full[parity] = full_count[parity];
+        remaining[parity] = remaining[parity] + {5'd0, in_flight[0][parity]} + {5'd0, in_flight[1][parity]}
+                            + {5'd0, push & !push_accept & (push_event[0] == parity[0])};
       end
     end
   end
@@ -187,7 +174,6 @@ module trex_bank_events (
   logic       first_parity;
   logic [1:0] slot_valid;
   logic [3:0] slot_number    [2];
-  logic [7:0] slot_full      [2];
   logic [7:0] slot_late      [2];
   logic [5:0] slot_remaining [2];
 
@@ -209,20 +195,16 @@ module trex_bank_events (
   always_ff @(posedge clk) begin
     if (slot_valid[1]) begin
       slot_number[0] <= slot_number[1];
-      slot_full[0] <= slot_full[1];
       slot_late[0] <= slot_late[1];
       slot_remaining[0] <= slot_remaining[1];
       slot_number[1] <= {tag[first_parity], first_parity};
-      slot_full[1] <= report_full[first_parity];
       slot_late[1] <= late_count[first_parity];
       slot_remaining[1] <= remaining[first_parity];
     end else begin
       slot_number[0] <= {tag[first_parity], first_parity};
-      slot_full[0] <= report_full[first_parity];
       slot_late[0] <= late_count[first_parity];
       slot_remaining[0] <= remaining[first_parity];
       slot_number[1] <= {tag[open_parity], open_parity};
-      slot_full[1] <= report_full[open_parity];
       slot_late[1] <= late_count[open_parity];
       slot_remaining[1] <= remaining[open_parity];
     end
@@ -237,13 +219,11 @@ module trex_bank_events (
     if (reset) begin
       done <= 1'b0;
       done_number <= '0;
-      done_full <= '0;
       done_late <= '0;
     end else begin
       done <= slot_valid[0];
       if (slot_valid[0]) begin
         done_number <= slot_number[0];
-        done_full <= slot_full[0];
         done_late <= late_total[8] ? 8'hFF : late_total[7:0];
       end
     end

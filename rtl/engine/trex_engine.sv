@@ -149,13 +149,13 @@ module trex_engine (
   logic [9:0] status_first;
   logic [9:0] status_last;
   logic [7:0] status_gap;
-  logic [7:0] status_gate;
 
   // Each step is measured at the odd edge 3, where its event, issue stamp and gap to
   // the track's previous step stand in registers.
   trex_engine_events u_events (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .open          (evt_open_q),
     .open_event    (evt_open_num_q),
     .gate          (evt_gate_q),
@@ -178,8 +178,7 @@ module trex_engine (
     .status_late   (status_late),
     .status_first  (status_first),
     .status_last   (status_last),
-    .status_gap    (status_gap),
-    .status_gate   (status_gate)
+    .status_gap    (status_gap)
   );
 
   // SCHEDULE
@@ -555,7 +554,7 @@ module trex_engine (
     end else if (late_return) begin
       record = {2'b01, front[67:64], front[75:68], 8'd0, 10'd0, front[63:0]};
     end else begin
-      record = {2'b11, status_event, 36'd0, status_late, 8'd0, status_first, status_last, status_gap, status_gate, 4'd0};
+      record = {2'b11, status_event, 36'd0, status_late, 8'd0, status_first, status_last, status_gap, 12'd0};
     end
   end
 

@@ -2,6 +2,7 @@
 module trex_engine_events (
   input  logic       clk,
   input  logic       reset,
+  input  logic       scan_en,
 
   input  logic       open,            // evt_open input register
   input  logic [3:0] open_event,
@@ -28,8 +29,7 @@ module trex_engine_events (
   output logic [5:0] status_late,
   output logic [9:0] status_first,    // first issue, cycles after H(N+1)
   output logic [9:0] status_last,     // last issue, cycles after H(N+1)
-  output logic [7:0] status_gap,      // largest step gap of one track, cycles
-  output logic [7:0] status_gate      // gate pulse, cycles after H(N+1), 0 for none
+  output logic [7:0] status_gap       // largest step gap of one track, cycles
 );
 
   // WINDOWS
@@ -75,181 +75,224 @@ module trex_engine_events (
   end
 
   // STATUS RECORDS
-  // An entry is made when an event starts gating, counts its late seeds and
-  // measures its steps until the record is sent. Only the newest entry can
-  // still be open.
-  localparam int DEPTH = 4;
+  // A record is made when an event starts gating and is kept until it is sent.
+  // The top keeps its counters by event number, so at most one record of a number
+  // can be held, and each field group of the record is kept in a slot of that
+  // number. The order of the records is a queue of event numbers.
+  localparam int SLOTS = 16;
 
   // The open edge is 3 edges after H(N+1), and a step is measured at the
   // odd edge 3 after its issue, where the count is 3 past the issue edge.
   localparam logic [9:0] OPEN_DELAY = 10'd3;
 
-  // The gate pulse is taken one edge after the top raises it.
-  localparam logic [9:0] GATE_DELAY = 10'd1;
-
-  logic       entry_valid [DEPTH];
-  logic [3:0] entry_event [DEPTH];
-  logic [5:0] entry_late [DEPTH];
-  logic [9:0] entry_open [DEPTH];      // count at the open edge
-  logic       entry_stepped [DEPTH];
-  logic [8:0] entry_first [DEPTH];
-  logic [8:0] entry_last [DEPTH];
-  logic [6:0] entry_gap [DEPTH];       // pairs of cycles, saturating
-  logic [7:0] entry_gate [DEPTH];      // saturating, 0 until the pulse
-  logic       entry_valid_next [DEPTH];
-  logic [3:0] entry_event_next [DEPTH];
-  logic [5:0] entry_late_next [DEPTH];
-  logic [9:0] entry_open_next [DEPTH];
-  logic       entry_stepped_next [DEPTH];
-  logic [8:0] entry_first_next [DEPTH];
-  logic [8:0] entry_last_next [DEPTH];
-  logic [6:0] entry_gap_next [DEPTH];
-  logic [7:0] entry_gate_next [DEPTH];
-  logic [DEPTH-1:0] gated;
-  logic [DEPTH-1:0] counted;
-  logic [DEPTH-1:0] measured;
-  logic [6:0] gap;
-  logic       push;
-  logic       placed;
+  logic push;
 
   assign push = open & filling;
-  assign status_event = entry_event[0];
-  assign status_late = entry_late[0];
-  assign status_ready = entry_valid[0] & (entry_valid[1] | ~deadline_open);
 
-  // An event without a step reports zero times.
-  assign status_first = entry_stepped[0] ? {entry_first[0], 1'b0} - entry_open[0] + OPEN_DELAY : 10'd0;
-  assign status_last = entry_stepped[0] ? {entry_last[0], 1'b0} - entry_open[0] + OPEN_DELAY : 10'd0;
-  assign status_gap = {entry_gap[0], 1'b0};
-  assign status_gate = entry_gate[0];
-  assign gap = (measure_gap > 9'd127) ? 7'd127 : measure_gap[6:0];
+  // NEWEST EVENTS
+  // A first step belongs to one of the two newest records, so their open edges
+  // are kept.
+  logic       previous_valid;
+  logic [3:0] previous_event;
+  logic [9:0] previous_open;
+  logic [9:0] newest_open;
 
-  // The newest of the entries that match: a late seed is counted once, a step
-  // is measured and a gate pulse is timed by the newest entry of its event (for
-  // the pulse, the newest that has none yet).
-  function automatic logic [DEPTH-1:0] newest(input logic [DEPTH-1:0] match);
-    newest = '0;
-    for (int i = DEPTH - 1; i >= 0; i--) begin
-      if (match[i] & (newest == '0)) begin
-        newest[i] = 1'b1;
-      end
-    end
-  endfunction
-
-  logic [DEPTH-1:0] late_match;
-  logic [DEPTH-1:0] measure_match;
-  logic [DEPTH-1:0] gate_match;
-
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      late_match[i] = late_return & entry_valid[i] & (entry_event[i] == late_event);
-      measure_match[i] = measure & entry_valid[i] & (entry_event[i] == measure_event);
-      gate_match[i] = gate & entry_valid[i] & (entry_event[i] == gate_event) & (entry_gate[i] == 8'd0);
-    end
-  end
-
-  assign counted = newest(late_match);
-  assign measured = newest(measure_match);
-  assign gated = newest(gate_match);
-
-  // The gate time is taken once, from the open edge of the entry that the
-  // pulse selects.
-  logic [9:0] gated_open;
-  logic [9:0] gate_time;
-  logic [7:0] gate_stamp;
-
-  always_comb begin
-    gated_open = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (gated[i]) begin
-        gated_open = entry_open[i];
-      end
-    end
-  end
-
-  assign gate_time = count - gated_open + OPEN_DELAY - GATE_DELAY;
-  assign gate_stamp = (gate_time > 10'd255) ? 8'd255 : gate_time[7:0];
-
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      entry_valid_next[i] = entry_valid[i];
-      entry_event_next[i] = entry_event[i];
-      entry_late_next[i] = entry_late[i];
-      entry_open_next[i] = entry_open[i];
-      entry_stepped_next[i] = entry_stepped[i];
-      entry_first_next[i] = entry_first[i];
-      entry_last_next[i] = entry_last[i];
-      entry_gap_next[i] = entry_gap[i];
-      entry_gate_next[i] = entry_gate[i];
-      if (gated[i]) begin
-        entry_gate_next[i] = gate_stamp;
-      end
-      if (counted[i] & (entry_late[i] != 6'h3F)) begin
-        entry_late_next[i] = entry_late[i] + 6'd1;
-      end
-      if (measured[i]) begin
-        entry_stepped_next[i] = 1'b1;
-        entry_last_next[i] = measure_stamp;
-        if (~entry_stepped[i]) begin
-          entry_first_next[i] = measure_stamp;
-        end
-        if (gap > entry_gap[i]) begin
-          entry_gap_next[i] = gap;
-        end
-      end
-    end
-    if (status_taken) begin
-      for (int i = 0; i < DEPTH - 1; i++) begin
-        entry_valid_next[i] = entry_valid_next[i + 1];
-        entry_event_next[i] = entry_event_next[i + 1];
-        entry_late_next[i] = entry_late_next[i + 1];
-        entry_open_next[i] = entry_open_next[i + 1];
-        entry_stepped_next[i] = entry_stepped_next[i + 1];
-        entry_first_next[i] = entry_first_next[i + 1];
-        entry_last_next[i] = entry_last_next[i + 1];
-        entry_gap_next[i] = entry_gap_next[i + 1];
-        entry_gate_next[i] = entry_gate_next[i + 1];
-      end
-      entry_valid_next[DEPTH - 1] = 1'b0;
-    end
-    placed = 1'b0;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (push & ~placed & ~entry_valid_next[i]) begin
-        entry_valid_next[i] = 1'b1;
-        entry_event_next[i] = filling_event;
-        entry_late_next[i] = 6'd0;
-        entry_open_next[i] = count;
-        entry_stepped_next[i] = 1'b0;
-        entry_gap_next[i] = 7'd0;
-        entry_gate_next[i] = 8'd0;
-        placed = 1'b1;
-      end
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      previous_valid <= 1'b0;
+    end else if (push) begin
+      previous_valid <= gating_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      entry_event[i] <= entry_event_next[i];
-      entry_late[i] <= entry_late_next[i];
-      entry_open[i] <= entry_open_next[i];
-      entry_stepped[i] <= entry_stepped_next[i];
-      entry_first[i] <= entry_first_next[i];
-      entry_last[i] <= entry_last_next[i];
-      entry_gap[i] <= entry_gap_next[i];
-      entry_gate[i] <= entry_gate_next[i];
+    if (push) begin
+      previous_event <= gating_event;
+      previous_open <= newest_open;
+      newest_open <= count;
+    end
+  end
+
+  // ORDER
+  logic [3:0]       order [SLOTS];
+  logic [3:0]       write_pointer;
+  logic [3:0]       read_pointer;
+  logic [3:0]       read_pointer_next;
+  logic [4:0]       queued;
+  logic [SLOTS-1:0] pending;
+  logic             append;
+  logic             head_valid;
+  logic [3:0]       head_event;
+
+  // A record still held when its number comes round again is replaced where it stands.
+  assign append = push & (~pending[filling_event] | (status_taken & (head_event == filling_event)));
+  assign read_pointer_next = read_pointer + 4'(status_taken);
+  assign head_valid = queued != 5'd0;
+
+  always_ff @(posedge clk) begin
+    if (append) begin
+      order[write_pointer] <= filling_event;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (append & (write_pointer == read_pointer_next)) begin
+      head_event <= filling_event;
+    end else begin
+      head_event <= order[read_pointer_next];
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        entry_valid[i] <= 1'b0;
-      end
+      write_pointer <= 4'd0;
+      read_pointer <= 4'd0;
+      queued <= 5'd0;
+      pending <= '0;
     end else begin
-      for (int i = 0; i < DEPTH; i++) begin
-        entry_valid[i] <= entry_valid_next[i];
+      write_pointer <= write_pointer + 4'(append);
+      read_pointer <= read_pointer_next;
+      queued <= queued + 5'(append) - 5'(status_taken);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (push & (filling_event == 4'(slot))) begin
+          pending[slot] <= 1'b1;
+        end else if (status_taken & (head_event == 4'(slot))) begin
+          pending[slot] <= 1'b0;
+        end
       end
     end
   end
+
+  assign status_ready = head_valid & ((queued != 5'd1) | ~deadline_open);
+  assign status_event = head_event;
+
+  // STEPS
+  // The schedule sends a ready record ahead of admitting a track, so the steps of
+  // an event start only once every older record has gone, and only the oldest held
+  // record can have steps. One set of registers follows the event that is stepping,
+  // and the record of that event reads its times from them.
+  logic       track_valid;
+  logic [3:0] track_event;
+  logic [9:0] track_open;
+  logic [9:0] track_first;
+  logic [9:0] track_last;
+  logic [6:0] track_gap;
+  logic       track_start;
+  logic [9:0] step_open;
+  logic [6:0] gap;
+
+  assign gap = (measure_gap > 9'd127) ? 7'd127 : measure_gap[6:0];
+  assign track_start = ~track_valid | (measure_event != track_event);
+
+  always_comb begin
+    if (~track_start) begin
+      step_open = track_open;
+    end else if (measure_event == gating_event) begin
+      step_open = newest_open;
+    end else begin
+      step_open = previous_open;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      track_valid <= 1'b0;
+    end else if (measure) begin
+      track_valid <= 1'b1;
+    end else if (push & (filling_event == track_event)) begin
+      track_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (measure) begin
+      track_event <= measure_event;
+      track_open <= step_open;
+      track_last <= {measure_stamp, 1'b0} - step_open + OPEN_DELAY;
+      if (track_start) begin
+        track_first <= {measure_stamp, 1'b0} - step_open + OPEN_DELAY;
+      end
+      if (track_start | (gap > track_gap)) begin
+        track_gap <= gap;
+      end
+    end
+  end
+
+  // LATE SEEDS
+  // Counted one edge after the return, which is an issue edge, so the count is
+  // in its slot before the next record can be sent.
+  logic       late_counted;
+  logic [3:0] late_counted_event;
+  logic [5:0] late_sum;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      late_counted <= 1'b0;
+    end else begin
+      late_counted <= late_return;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    late_counted_event <= late_event;
+  end
+
+  // SLOTS
+  // A slot's late count is written through its own clock gate from a shared bus.
+  // Opening a record clears only its flag.
+  logic [5:0]       slot_late [SLOTS];
+  logic [SLOTS-1:0] late_valid;
+  logic [SLOTS-1:0] late_enable;
+  logic [5:0]       late_now;
+
+  always_comb begin
+    late_now = late_valid[late_counted_event] ? slot_late[late_counted_event] : 6'd0;
+    late_sum = (late_now == 6'h3F) ? late_now : late_now + 6'd1;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      late_enable[slot] = late_counted & (late_counted_event == 4'(slot));
+    end
+  end
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic late_clk;
+    logic [5:0] late_count;
+
+    trex_clock_gate u_late_gate (
+      .clk         (clk),
+      .enable      (late_enable[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (late_clk)
+    );
+
+    always_ff @(posedge late_clk) begin
+      late_count <= late_sum;
+    end
+
+    assign slot_late[slot] = late_count;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      late_valid <= '0;
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (push & (filling_event == 4'(slot))) begin
+          late_valid[slot] <= 1'b0;
+        end else begin
+          late_valid[slot] <= late_valid[slot] | late_enable[slot];
+        end
+      end
+    end
+  end
+
+  // SENDING
+  // An event without a step reports zero times.
+  logic head_stepped;
+
+  assign head_stepped = track_valid & (track_event == head_event);
+  assign status_late = late_valid[head_event] ? slot_late[head_event] : 6'd0;
+  assign status_first = head_stepped ? track_first : 10'd0;
+  assign status_last = head_stepped ? track_last : 10'd0;
+  assign status_gap = head_stepped ? {track_gap, 1'b0} : 8'd0;
 
 endmodule

@@ -99,6 +99,7 @@ module trex_engine_schedule (
   logic       for_filling;
   logic       for_gating;
   logic       admit;
+  logic       status_wanted;
 
   assign room = ({1'b0, in_flight} + queued) < 5'd16;
   assign other_in_flight = (in_flight != 4'd0) & (last_event != head_event);
@@ -106,9 +107,12 @@ module trex_engine_schedule (
   assign for_gating = gating & (head_event == gating_event);
   assign admit_index = (head_event == last_event) ? admit_count : 5'd0;
 
-  assign admit = issue_edge & head_valid & ~for_filling & for_gating & gate_seen & ~current_busy & room & ~other_in_flight;
+  // A record that is ready goes ahead of a track's admission, so that the steps of
+  // one event at a time are waiting to be reported.
+  assign status_wanted = status_ready & ~((in_flight != 4'd0) & (last_event == status_event));
+  assign admit = issue_edge & head_valid & ~for_filling & for_gating & gate_seen & ~current_busy & room & ~other_in_flight & ~status_wanted;
   assign late_return = issue_edge & head_valid & ~for_filling & ~for_gating & room;
-  assign status_taken = issue_edge & status_ready & ~((in_flight != 4'd0) & (last_event == status_event)) & room & ~admit & ~late_return;
+  assign status_taken = issue_edge & status_wanted & room & ~late_return;
 
   assign issue_valid = current_busy | admit;
   assign issue_first = ~current_busy;

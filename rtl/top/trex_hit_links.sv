@@ -1,4 +1,4 @@
-// Hit link receivers, event tagging, link queues and the fill ports of the four banks.
+// Hit link receivers, event tagging and the queued fill ports of the four banks.
 module trex_hit_links (
   input  logic             clk,
   input  logic             reset,
@@ -12,12 +12,17 @@ module trex_hit_links (
   output logic [3:0][13:0] fill_x,
   output logic [3:0][13:0] fill_y,
   output logic [3:0][3:0]  fill_evt,
+  output logic [3:0]       fill_hold,
   output logic             evt_open,
   output logic [3:0]       evt_open_num,
   output logic             window_open,      // a hit_evt pulse takes effect
   output logic [3:0]       window_number,    // event of the hits received this cycle
   output logic [2:0]       received_count,
-  output logic [2:0]       overflow_count    // hits dropped at full link queues
+  output logic [2:0]       overflow_count,   // hits dropped at full bank queues
+  output logic [5:0]       stale_old_count,  // queued hits dropped at a pulse, of two events
+  output logic [3:0]       stale_old_number,
+  output logic [5:0]       stale_new_count,
+  output logic [3:0]       stale_new_number
 );
 
   // INPUT REGISTERS
@@ -31,7 +36,8 @@ module trex_hit_links (
       link_valid <= 4'b0000;
       pulse <= 1'b0;
     end else begin
-      link_valid <= hit_valid;
+      // A masked hit (bit 28) is dropped, as if the link had been idle
+      link_valid <= hit_valid & ~{hit_data[3][28], hit_data[2][28], hit_data[1][28], hit_data[0][28]};
       pulse <= hit_evt;
     end
   end
@@ -46,14 +52,17 @@ module trex_hit_links (
   // EVENT STATE
   logic       started;
   logic [3:0] current_event;
+  logic [3:0] closing_event;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       started <= 1'b0;
       current_event <= 4'd0;
+      closing_event <= 4'd0;
     end else if (pulse) begin
       started <= 1'b1;
       current_event <= pulse_number;
+      closing_event <= current_event;
     end
   end
 
@@ -73,30 +82,50 @@ module trex_hit_links (
     evt_open_num <= pulse_number;
   end
 
-  // LINK QUEUES
-  logic [3:0]       taken;
-  logic [3:0]       accepted;
-  logic [3:0]       overflow;
-  logic [3:0]       pop;
-  logic [3:0]       head_valid;
-  logic [3:0][36:0] head_data;
-  logic [3:0]       full;
+  // BANK QUEUES
+  // Each bank queues the hits taken for it in the order taken, edge first and link
+  // number second, and each queued hit keeps the event of the window that took it.
+  // Hits of a closed window drain to the bank behind its evt_open, and fill_hold tells
+  // the bank that more of them are queued. A pulse that repeats the parity of the
+  // filling event reopens its buffer in every bank, so its queued hits go too.
+  logic [3:0]      taken;
+  logic            reopen;
+  logic [3:0][3:0] overflow;
+  logic [3:0][3:0] stale_old;
+  logic [3:0][3:0] stale_new;
 
   // Hits before the first hit_evt after reset belong to no event and are not counted.
   assign taken = link_valid & {4{pulse || started}};
-  assign accepted = taken & ~full;
-  assign overflow = taken & ~accepted;
+  assign reopen = started && pulse_number[0] == current_event[0];
 
-  for (genvar link = 0; link < 4; link++) begin : g_link
-    trex_link_queue u_queue (
-      .clk        (clk),
-      .reset      (reset),
-      .push       (accepted[link]),
-      .push_data  ({window_number, link_hit[link]}),
-      .pop        (pop[link]),
-      .head_valid (head_valid[link]),
-      .head_data  (head_data[link]),
-      .full       (full[link])
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    logic [3:0]       push;
+    logic [3:0][32:0] push_data;
+
+    always_comb begin
+      for (int link = 0; link < 4; link++) begin
+        push[link] = taken[link] && link_hit[link][29 + bank];
+        push_data[link] = {window_number, link_hit[link][28:0]};
+      end
+    end
+
+    trex_fill_port u_fill (
+      .clk         (clk),
+      .reset       (reset),
+      .push        (push),
+      .push_data   (push_data),
+      .pulse       (pulse),
+      .reopen      (reopen),
+      .fill_credit (fill_credit[bank]),
+      .overflow    (overflow[bank]),
+      .stale_old   (stale_old[bank]),
+      .stale_new   (stale_new[bank]),
+      .fill_valid  (fill_valid[bank]),
+      .fill_layer  (fill_layer[bank]),
+      .fill_x      (fill_x[bank]),
+      .fill_y      (fill_y[bank]),
+      .fill_evt    (fill_evt[bank]),
+      .fill_hold   (fill_hold[bank])
     );
   end
 
@@ -104,65 +133,21 @@ module trex_hit_links (
   always_comb begin
     received_count = 3'd0;
     overflow_count = 3'd0;
+    stale_old_count = 6'd0;
+    stale_new_count = 6'd0;
     for (int link = 0; link < 4; link++) begin
       received_count = received_count + {2'b00, taken[link]};
-      overflow_count = overflow_count + {2'b00, overflow[link]};
     end
-  end
-
-  // LAYER ROUTER
-  // Each queued hit keeps the event of the window that took it, so hits of a closed
-  // window drain to the banks behind its evt_open; the bank counts them against the
-  // closing event's budget of 15. The bank of a hit is decoded before its queue, to
-  // keep the arbiters short.
-  logic [3:0][3:0]  request;
-  logic [3:0][3:0]  grant;
-  logic [3:0]       head_layer;
-  logic [3:0][3:0]  head_event;
-  logic [3:0][13:0] head_x;
-  logic [3:0][13:0] head_y;
-
-  always_comb begin
-    for (int link = 0; link < 4; link++) begin
-      head_event[link] = head_data[link][36:33];
-      head_layer[link] = head_data[link][28];
-      head_x[link] = head_data[link][27:14];
-      head_y[link] = head_data[link][13:0];
-    end
-  end
-
-  always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       for (int link = 0; link < 4; link++) begin
-        request[bank][link] = head_valid[link] && head_data[link][29 + bank];
+        overflow_count = overflow_count + {2'b00, overflow[bank][link]};
       end
+      stale_old_count = stale_old_count + {2'b00, stale_old[bank]};
+      stale_new_count = stale_new_count + {2'b00, stale_new[bank]};
     end
   end
 
-  always_comb begin
-    for (int link = 0; link < 4; link++) begin
-      pop[link] = grant[0][link] || grant[1][link] || grant[2][link] || grant[3][link];
-    end
-  end
-
-  // FILL PORTS
-  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-    trex_fill_port u_fill (
-      .clk          (clk),
-      .reset        (reset),
-      .request      (request[bank]),
-      .head_layer   (head_layer),
-      .head_x       (head_x),
-      .head_y       (head_y),
-      .head_event   (head_event),
-      .fill_credit  (fill_credit[bank]),
-      .grant        (grant[bank]),
-      .fill_valid   (fill_valid[bank]),
-      .fill_layer   (fill_layer[bank]),
-      .fill_x       (fill_x[bank]),
-      .fill_y       (fill_y[bank]),
-      .fill_evt     (fill_evt[bank])
-    );
-  end
+  assign stale_old_number = closing_event;
+  assign stale_new_number = current_event;
 
 endmodule

@@ -2,6 +2,7 @@
 module trex_result_path (
   input  logic        clk,
   input  logic        reset,
+  input  logic        port_reset,     // rst_n sampled low, until the logic leaves reset
 
   input  logic        res_valid,
   input  logic [95:0] res_data,
@@ -11,7 +12,8 @@ module trex_result_path (
   input  logic [11:0] read_received,
   input  logic [11:0] read_crossbar,
   input  logic [9:0]  read_late,
-  input  logic [9:0]  read_full,
+  input  logic [11:0] read_full,
+  input  logic [7:0]  read_gate,
   input  logic [3:0]  early_count,
   input  logic [3:0]  missing_count,
 
@@ -26,7 +28,8 @@ module trex_result_path (
   logic [11:0] arrival_received;
   logic [11:0] arrival_crossbar;
   logic [9:0]  arrival_late;
-  logic [9:0]  arrival_full;
+  logic [11:0] arrival_full;
+  logic [7:0]  arrival_gate;
 
   assign read_number = res_data[93:90];
 
@@ -44,6 +47,7 @@ module trex_result_path (
     arrival_crossbar <= read_crossbar;
     arrival_late <= read_late;
     arrival_full <= read_full;
+    arrival_gate <= read_gate;
   end
 
   // STATUS COMPLETION
@@ -59,9 +63,10 @@ module trex_result_path (
     if (arrival_record[95:94] == 2'b11) begin
       completed[89:78] = arrival_received;
       completed[77:66] = crossbar_field;
-      completed[65:54] = {2'b00, arrival_full};
+      completed[65:54] = arrival_full;
       completed[47:44] = early_count;
       completed[43:40] = missing_count;
+      completed[11:4] = arrival_gate;
     end
   end
 
@@ -124,14 +129,22 @@ module trex_result_path (
       slot_valid <= 2'b00;
       slot_select <= 1'b0;
       load_slot <= 1'b0;
-      res_out_valid <= 1'b0;
       res_credit <= 1'b0;
     end else begin
       slot_valid <= slot_valid_next;
       slot_select <= slot_select_next;
       load_slot <= load_slot ^ load;
-      res_out_valid <= slot_valid_next[slot_select_next];
       res_credit <= load;
+    end
+  end
+
+  // The port stops at the first edge that samples rst_n low, ahead of the reset of
+  // the slots, so that no record is taken while they are being reset.
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      res_out_valid <= 1'b0;
+    end else begin
+      res_out_valid <= slot_valid_next[slot_select_next];
     end
   end
 

@@ -2,6 +2,7 @@
 module trex_track_input (
   input  logic        clk,
   input  logic        reset,
+  input  logic        port_reset,     // rst_n sampled low, until the logic leaves reset
 
   input  logic        trk_in_valid,
   input  logic [95:0] trk_in_data,
@@ -22,19 +23,22 @@ module trex_track_input (
   localparam logic [2:0] CUT_KIND = 3'b011;
 
   // INPUT BUFFER
-  // Entry 0 is the head. An entry keeps the type and the fields that a track or a
-  // packet uses. A free entry samples the port in every cycle, so the late
-  // trk_in_valid moves only the count.
-  logic [77:0] entries [2];
-  logic [77:0] arriving;
+  // Tracks alone wait here, entry 0 at the head. A free entry samples the port in
+  // every cycle, so the late trk_in_valid moves only the count.
+  logic        arriving_track;
+  logic        arriving_config;
+  logic [75:0] entries [2];
+  logic [75:0] arriving;
   logic [1:0]  count;
   logic [1:0]  count_next;
   logic        push;
   logic        pop;
-  logic [77:0] head;
+  logic [75:0] head;
 
-  assign arriving = {trk_in_data[95:94], trk_in_data[91:80], trk_in_data[63:0]};
-  assign push = trk_in_valid && trk_in_ready;
+  assign arriving_track = trk_in_data[95:94] == TYPE_TRACK;
+  assign arriving_config = trk_in_data[95:94] == TYPE_CONFIG;
+  assign arriving = {trk_in_data[91:80], trk_in_data[63:0]};
+  assign push = trk_in_valid && trk_in_ready && arriving_track;
   assign head = entries[0];
   assign count_next = count + {1'b0, push} - {1'b0, pop};
 
@@ -50,32 +54,31 @@ module trex_track_input (
   always_ff @(posedge clk) begin
     if (reset) begin
       count <= 2'd0;
-      trk_in_ready <= 1'b0;
     end else begin
       count <= count_next;
+    end
+  end
+
+  // A reset stops the port from the first edge that samples rst_n low, ahead of
+  // the reset of the logic, so that no word is taken while it is being reset.
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      trk_in_ready <= 1'b0;
+    end else begin
       trk_in_ready <= count_next != 2'd2;
     end
   end
 
-  // DECODE
-  logic       head_track;
-  logic       head_config;
-  logic [1:0] credits;
-  logic       send_track;
-
-  assign head_track = count != 2'd0 && head[77:76] == TYPE_TRACK;
-  assign head_config = count != 2'd0 && head[77:76] == TYPE_CONFIG;
-  assign send_track = head_track && credits != 2'd0;
-
-  // Types 10 and 11 leave the buffer without effect.
-  assign pop = count != 2'd0 && (!head_track || send_track);
-
   // TRACK CREDITS
+  logic [1:0] credits;
+
+  assign pop = count != 2'd0 && credits != 2'd0;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       credits <= 2'd2;
     end else begin
-      credits <= credits + {1'b0, trk_credit} - {1'b0, send_track};
+      credits <= credits + {1'b0, trk_credit} - {1'b0, pop};
     end
   end
 
@@ -84,30 +87,48 @@ module trex_track_input (
     if (reset) begin
       trk_valid <= 1'b0;
     end else begin
-      trk_valid <= send_track;
+      trk_valid <= pop;
     end
   end
 
   always_ff @(posedge clk) begin
-    trk_data <= head[75:0];
+    trk_data <= head;
   end
 
   // CONFIGURATION BUS
+  // A packet passes the waiting tracks and goes straight to the bus, so that it is
+  // in the register set 3 edges after it is taken. Types 10 and 11 are taken and
+  // dropped.
+  logic        packet_valid;
+  logic [21:0] packet;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      packet_valid <= 1'b0;
+    end else begin
+      packet_valid <= trk_in_valid && trk_in_ready && arriving_config;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    packet <= trk_in_data[21:0];
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       cfg_valid <= 1'b0;
       cfg_bank_valid <= 4'b0000;
     end else begin
-      cfg_valid <= head_config;
+      cfg_valid <= packet_valid;
       for (int bank = 0; bank < 4; bank++) begin
-        cfg_bank_valid[bank] <= head_config && head[21:19] == CUT_KIND && head[18:17] == bank[1:0];
+        cfg_bank_valid[bank] <= packet_valid && packet[21:19] == CUT_KIND && packet[18:17] == bank[1:0];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    cfg_addr <= head[21:16];
-    cfg_data <= head[15:0];
+    cfg_addr <= packet[21:16];
+    cfg_data <= packet[15:0];
   end
 
 endmodule

@@ -15,7 +15,7 @@ CUT_RESET = 0x0900
 
 INPUT_DEFAULTS = {
     "rst_n": 1,
-    "fill_valid": 0, "fill_layer": 0, "fill_x": 0, "fill_y": 0, "fill_evt": 0,
+    "fill_valid": 0, "fill_layer": 0, "fill_x": 0, "fill_y": 0, "fill_evt": 0, "fill_hold": 0,
     "cfg_valid": 0, "cfg_layer": 0, "cfg_data": 0,
     "evt_open": 0, "evt_open_num": 0,
     "evt_gate": 0, "evt_gate_num": 0,
@@ -23,7 +23,7 @@ INPUT_DEFAULTS = {
     "req_evt": 0, "req_tag": 0,
 }
 
-OUTPUTS = ["fill_credit", "evt_done", "evt_done_num", "evt_drop_full", "evt_drop_late",
+OUTPUTS = ["fill_credit", "fill_full", "fill_full_parity", "evt_done", "evt_done_num", "evt_drop_late",
            "rsp_valid", "rsp_stale", "rsp_found", "rsp_x", "rsp_y", "rsp_tag"]
 
 
@@ -81,7 +81,6 @@ class Bank:
         self.state = [EMPTY, EMPTY]
         self.tag = [0, 0]
         self.late = [0, 0]
-        self.full = [0, 0]
         self.slots = []
         self.cut_set = [CUT_RESET, CUT_RESET]
         self.cut_copy = [[CUT_RESET, CUT_RESET], [CUT_RESET, CUT_RESET]]
@@ -118,7 +117,8 @@ class Bank:
         closing_parity = 1 if self.state[1] == CLOSING else 0
         queued = [[layer.queued(p) for p in (0, 1)] for layer in layers]
         in_flight = [[layer.in_flight(p) for p in (0, 1)] for layer in layers]
-        drained = closing_any and all(
+        closing_push = bool(held["fill_valid"]) and (held["fill_evt"] & 1) == closing_parity
+        drained = closing_any and not held["fill_hold"] and not closing_push and all(
             queued[l][closing_parity] == 0 or layers[l].budget == 0 for l in (0, 1))
         report_old = closing_any and (opening or drained)
         report_new = opening and self.state[open_parity] == FILLING
@@ -149,11 +149,8 @@ class Bank:
 
         # FILL ENGINES
         late_add = [0, 0]
-        full_add = [0, 0]
-        if pushing and not accept:
-            for p in (0, 1):
-                if next_state[p] == FILLING:
-                    late_add[p] += 1
+        full_flags = 0
+        full_parities = 0
         credits = 0
         for index, layer in enumerate(layers):
             head = layer.queue[0] if layer.queue else None
@@ -171,7 +168,8 @@ class Bank:
                     bin_number = hit_bin(x, y)
                     hits = layer.stored(parity, bin_number) if written else []
                     if len(hits) >= 4:
-                        full_add[parity] += 1
+                        full_flags |= 1 << index
+                        full_parities |= parity << index
                     else:
                         layer.words[parity][bin_number] = hits + [(x, y)]
                         layer.written[parity].add(bin_number)
@@ -201,11 +199,13 @@ class Bank:
             credits |= int(pop) << index
 
         # DROP RECORDS AND REPORT SLOTS
-        remaining = [queued[0][p] + queued[1][p] + (int(in_flight[0][p]) + int(in_flight[1][p]) if opening else 0)
+        refused = [int(pushing and not accept and (push_event & 1) == p) for p in (0, 1)]
+        remaining = [queued[0][p] + queued[1][p]
+                     + (int(in_flight[0][p]) + int(in_flight[1][p]) + refused[p] if opening else 0)
                      for p in (0, 1)]
 
         def record(p):
-            return (self.tag[p], min(255, self.full[p] + full_add[p]), self.late[p], remaining[p])
+            return (self.tag[p], self.late[p], remaining[p])
 
         reports = []
         if report_old:
@@ -214,17 +214,17 @@ class Bank:
             reports.append(record(open_parity))
         for p in (0, 1):
             self.late[p] = min(255, (0 if clear[p] else self.late[p]) + late_add[p])
-            self.full[p] = min(255, (0 if clear[p] else self.full[p]) + full_add[p])
         self.state = next_state
         self.tag = next_tag
 
         out["fill_credit"] = credits
+        out["fill_full"] = full_flags
+        out["fill_full_parity"] = full_parities
         out["evt_done"] = 0
         if self.slots:
-            number, full, late, rest = self.slots.pop(0)
+            number, late, rest = self.slots.pop(0)
             out["evt_done"] = 1
             out["evt_done_num"] = number
-            out["evt_drop_full"] = full
             out["evt_drop_late"] = min(255, late + rest)
         self.slots.extend(reports)
         assert len(self.slots) <= 2, "report slots overrun"

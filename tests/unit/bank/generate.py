@@ -10,14 +10,14 @@ from bank_model import Bank, hit_bin
 
 STIMULUS_FIELDS = [
     ("rst_n", 1), ("fill_valid", 1), ("fill_layer", 1), ("fill_x", 14), ("fill_y", 14), ("fill_evt", 4),
-    ("cfg_valid", 1), ("cfg_layer", 1), ("cfg_data", 16),
+    ("fill_hold", 1), ("cfg_valid", 1), ("cfg_layer", 1), ("cfg_data", 16),
     ("evt_open", 1), ("evt_open_num", 4), ("evt_gate", 1), ("evt_gate_num", 4),
     ("req_valid", 1), ("req_layer", 1), ("req_x", 16), ("req_y", 16), ("req_sx", 16), ("req_sy", 16),
     ("req_evt", 4), ("req_tag", 4),
 ]
 
 EXPECTED_FIELDS = [
-    ("check", 1), ("fill_credit", 2), ("evt_done", 1), ("evt_done_num", 4), ("evt_drop_full", 8),
+    ("check", 1), ("fill_credit", 2), ("fill_full", 2), ("fill_full_parity", 2), ("evt_done", 1), ("evt_done_num", 4),
     ("evt_drop_late", 8), ("rsp_valid", 1), ("rsp_stale", 1), ("rsp_found", 1), ("rsp_x", 14),
     ("rsp_y", 14), ("rsp_tag", 4),
 ]
@@ -42,6 +42,7 @@ class Driver:
         self.credits = [16, 16]
         self.responses = []
         self.reports = []
+        self.full_drops = []
         self.last_request = -10
         self.in_reset = True
         self.reset(4)
@@ -57,7 +58,10 @@ class Driver:
         if outputs["rsp_valid"]:
             self.responses.append(dict(outputs, cycle=self.now))
         if outputs["evt_done"]:
-            self.reports.append((outputs["evt_done_num"], outputs["evt_drop_full"], outputs["evt_drop_late"]))
+            self.reports.append((outputs["evt_done_num"], outputs["evt_drop_late"]))
+        for layer in (0, 1):
+            if (outputs["fill_full"] >> layer) & 1:
+                self.full_drops.append((layer, (outputs["fill_full_parity"] >> layer) & 1))
         if driven.get("fill_valid"):
             assert self.credits[driven.get("fill_layer", 0)] > 0, "hit sent without a credit"
             self.credits[driven.get("fill_layer", 0)] -= 1
@@ -137,7 +141,7 @@ def scenario_four_hits():
     # the edge that reports the event.
     drive.hit(0, *fifth, 2, evt_open=1, evt_open_num=3)
     drive.drain()
-    assert drive.reports[-1] == (2, 1, 0), drive.reports
+    assert drive.reports[-1] == (2, 0) and drive.full_drops == [(0, 0)], (drive.reports, drive.full_drops)
     drive.gate(2)
     start = drive.now
     x, y = hits[1]
@@ -214,7 +218,7 @@ def scenario_back_to_back():
     drive.idle(2)
     drive.open(9)
     drive.drain()
-    assert drive.reports[-1] == (8, 0, 0)
+    assert drive.reports[-1] == (8, 0) and not drive.full_drops
     drive.gate(8)
     start = drive.now
     drive.request(0, *prediction(*same, 1, 1), 200, 200, 8, 0)
@@ -281,7 +285,7 @@ def scenario_close_rule():
     send(evt_open=1, evt_open_num=2)
     drive.drain()
     done = [report for report in drive.reports if report[0] == 1]
-    assert done == [(1, 0, 1)], drive.reports
+    assert done == [(1, 1)], drive.reports
     drive.gate(1)
     start = drive.now
     for tag, (x, y) in enumerate(sent[-3:]):
@@ -388,6 +392,50 @@ def scenario_reset():
     return drive
 
 
+def scenario_hold():
+    # While fill_hold is high the closing event waits, so its hit that comes
+    # after the layer queues have drained is still written. An open during a
+    # close ends it, and a hit of the closing event that comes with that open
+    # is counted in the closing event's record.
+    drive = Driver()
+    drive.open(1)
+    drive.hit(0, *coordinates(1, 1, 10, 10), 1)
+    drive.open(2, fill_hold=1)
+    for _ in range(12):
+        drive.cycle(fill_hold=1)
+    late_hit = coordinates(2, 2, 20, 20)
+    drive.hit(1, *late_hit, 1)
+    drive.drain()
+    assert [report for report in drive.reports if report[0] == 1] == [(1, 0)], drive.reports
+    drive.gate(1)
+    start = drive.now
+    drive.request(1, *prediction(*late_hit), 16, 16, 1, 3)
+    drive.drain(16)
+    assert drive.answers(start)[0]["rsp_found"] == 1
+    drive.hit(0, *coordinates(3, 3, 30, 30), 2)
+    drive.open(3, fill_hold=1)
+    for _ in range(6):
+        drive.cycle(fill_hold=1)
+    drive.hit(1, *coordinates(4, 4, 40, 40), 2, evt_open=1, evt_open_num=4)
+    drive.drain()
+    assert [report for report in drive.reports if report[0] == 2] == [(2, 1)], drive.reports
+    return drive
+
+
+def scenario_full_count():
+    # Every full-bin drop of one event is flagged with its buffer.
+    drive = Driver()
+    drive.open(5)
+    for index in range(300):
+        while not drive.credits[0]:
+            drive.idle()
+        drive.hit(0, *coordinates(7, 7, index, index), 5)
+    drive.open(6)
+    drive.drain()
+    assert drive.reports[-1] == (5, 0) and drive.full_drops == [(0, 1)] * 296, (drive.reports, len(drive.full_drops))
+    return drive
+
+
 def scenario_random(seed):
     # Random traffic on every port: hits crowded into a few bins, opens at
     # random spacing with missing, doubled and repeated numbers, cut writes,
@@ -400,6 +448,7 @@ def scenario_random(seed):
     pending_gates = []
     bins = [(rng.randrange(16), rng.randrange(16)) for _ in range(20)]
     hits_of = {number: [] for number in range(16)}
+    hold_until = 0
     for _ in range(6000):
         driven = {}
         if drive.now == next_open:
@@ -412,6 +461,9 @@ def scenario_random(seed):
             hits_of[event] = []
             driven.update(evt_open=1, evt_open_num=event)
             next_open = drive.now + rng.choice([3, 20, 60, 120, 150, 200, 250, 300])
+            hold_until = drive.now + rng.choice([0, 0, 2, 6, 14])
+        if drive.now < hold_until:
+            driven.update(fill_hold=1)
         if pending_gates and pending_gates[0][0] <= drive.now:
             driven.update(evt_gate=1, evt_gate_num=pending_gates.pop(0)[1])
         layer = rng.randrange(2)
@@ -463,6 +515,8 @@ SCENARIOS = {
     "stale": scenario_stale,
     "close_rule": scenario_close_rule,
     "late_and_forced": scenario_late_and_forced,
+    "hold": scenario_hold,
+    "full_count": scenario_full_count,
     "cuts": scenario_cuts,
     "reset": scenario_reset,
     "random_1": lambda: scenario_random(1),

@@ -13,7 +13,10 @@ module tb_bank;
   logic [13:0] fill_x;
   logic [13:0] fill_y;
   logic [3:0]  fill_evt;
+  logic        fill_hold;
   logic [1:0]  fill_credit;
+  logic [1:0]  fill_full;
+  logic [1:0]  fill_full_parity;
   logic        cfg_valid = 1'b0;
   logic        cfg_layer;
   logic [15:0] cfg_data;
@@ -23,7 +26,6 @@ module tb_bank;
   logic [3:0]  evt_gate_num;
   logic        evt_done;
   logic [3:0]  evt_done_num;
-  logic [7:0]  evt_drop_full;
   logic [7:0]  evt_drop_late;
   logic        req_valid = 1'b0;
   logic        req_layer;
@@ -51,7 +53,10 @@ module tb_bank;
     .fill_x        (fill_x),
     .fill_y        (fill_y),
     .fill_evt      (fill_evt),
+    .fill_hold     (fill_hold),
     .fill_credit   (fill_credit),
+    .fill_full     (fill_full),
+    .fill_full_parity (fill_full_parity),
     .cfg_valid     (cfg_valid),
     .cfg_layer     (cfg_layer),
     .cfg_data      (cfg_data),
@@ -61,7 +66,6 @@ module tb_bank;
     .evt_gate_num  (evt_gate_num),
     .evt_done      (evt_done),
     .evt_done_num  (evt_done_num),
-    .evt_drop_full (evt_drop_full),
     .evt_drop_late (evt_drop_late),
     .req_valid     (req_valid),
     .req_layer     (req_layer),
@@ -98,8 +102,8 @@ module tb_bank;
     int          founds;
     int          reports;
     logic        check;
-    logic [57:0] wanted;
-    logic [57:0] seen;
+    logic [53:0] wanted;
+    logic [53:0] seen;
 
     if (!$value$plusargs("case=%s", folder)) begin
       $fatal(1, "no +case=FOLDER given");
@@ -119,19 +123,19 @@ module tb_bank;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(posedge clk);
       #1;
-      {rst_n, fill_valid, fill_layer, fill_x, fill_y, fill_evt, cfg_valid, cfg_layer, cfg_data,
+      {rst_n, fill_valid, fill_layer, fill_x, fill_y, fill_evt, fill_hold, cfg_valid, cfg_layer, cfg_data,
        evt_open, evt_open_num, evt_gate, evt_gate_num, req_valid, req_layer, req_x, req_y,
-       req_sx, req_sy, req_evt, req_tag} = stimulus[cycle][136:0];
+       req_sx, req_sy, req_evt, req_tag} = stimulus[cycle][137:0];
       #7;
-      {check, wanted} = expected[cycle][58:0];
-      seen = {fill_credit, evt_done, evt_done_num, evt_drop_full, evt_drop_late,
+      {check, wanted} = expected[cycle][54:0];
+      seen = {fill_credit, fill_full, fill_full_parity, evt_done, evt_done_num, evt_drop_late,
               rsp_valid, rsp_stale, rsp_found, rsp_x, rsp_y, rsp_tag};
       if (check && (seen !== wanted)) begin
         mismatches++;
         if (mismatches <= 10) begin
-          $display("cycle %0d: credit %b/%b done %b/%b num %0d/%0d full %0d/%0d late %0d/%0d", cycle,
-                   seen[57:56], wanted[57:56], seen[55], wanted[55], seen[54:51], wanted[54:51],
-                   seen[50:43], wanted[50:43], seen[42:35], wanted[42:35]);
+          $display("cycle %0d: credit %b/%b full %b/%b parity %b/%b done %b/%b num %0d/%0d late %0d/%0d", cycle,
+                   seen[53:52], wanted[53:52], seen[51:50], wanted[51:50], seen[49:48], wanted[49:48],
+                   seen[47], wanted[47], seen[46:43], wanted[46:43], seen[42:35], wanted[42:35]);
           $display("          rsp valid %b/%b stale %b/%b found %b/%b x %0d/%0d y %0d/%0d tag %0d/%0d",
                    seen[34], wanted[34], seen[33], wanted[33], seen[32], wanted[32],
                    seen[31:18], wanted[31:18], seen[17:4], wanted[17:4], seen[3:0], wanted[3:0]);
@@ -139,7 +143,7 @@ module tb_bank;
       end
       responses += int'(check & wanted[34]);
       founds += int'(check & wanted[34] & wanted[32]);
-      reports += int'(check & wanted[55]);
+      reports += int'(check & wanted[47]);
       if (scan_out !== 2'b00) begin
         mismatches++;
       end

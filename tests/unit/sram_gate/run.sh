@@ -5,14 +5,14 @@ set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 cd "$root"
-trace=${SRAM_GATE_TRACE:-build/trace/1.4/trace.hex}
-wrapper=${SRAM_GATE_WRAPPER:-rtl/r15/trex_sram_256x128.sv}
+trace=${SRAM_GATE_TRACE:-build/trace/trace.hex}
+wrapper=${SRAM_GATE_WRAPPER:-rtl/common/trex_sram_256x128.sv}
 fault=${SRAM_GATE_FAULT:-}
 out=build/unit/sram_gate${fault:+/$fault}
 mkdir -p "$out"
 
 if [[ ! -f $trace ]]; then
-  echo "FAIL tb_sram_gate: no trace at $trace (make trace-1.4 writes it)"
+  echo "FAIL tb_sram_gate: no trace at $trace (make trace writes it)"
   exit 1
 fi
 

@@ -12,12 +12,17 @@ module tb_hit_links;
   logic [3:0][13:0] fill_x;
   logic [3:0][13:0] fill_y;
   logic [3:0][3:0]  fill_evt;
+  logic [3:0]       fill_hold;
   logic             evt_open;
   logic [3:0]       evt_open_num;
   logic             window_open;
   logic [3:0]       window_number;
   logic [2:0]       received_count;
   logic [2:0]       overflow_count;
+  logic [5:0]       stale_old_count;
+  logic [3:0]       stale_old_number;
+  logic [5:0]       stale_new_count;
+  logic [3:0]       stale_new_number;
 
   always #5 clk = ~clk;
 
@@ -44,6 +49,7 @@ module tb_hit_links;
     logic [13:0] x;
     logic [13:0] y;
     logic [3:0] event_number;
+    bit         hold;
   } fill_t;
 
   fill_t fills[$];
@@ -63,7 +69,7 @@ module tb_hit_links;
     edge_number++;
     for (int bank = 0; bank < 4; bank++) begin
       if (fill_valid[bank]) begin
-        fills.push_back('{edge_number, bank, fill_layer[bank], fill_x[bank], fill_y[bank], fill_evt[bank]});
+        fills.push_back('{edge_number, bank, fill_layer[bank], fill_x[bank], fill_y[bank], fill_evt[bank], fill_hold[bank]});
         owed[bank][fill_layer[bank]]++;
       end
     end
@@ -97,7 +103,7 @@ module tb_hit_links;
   end
 
   function automatic logic [31:0] hit_word(input int layer, input int x, input int y);
-    return {3'(layer), 1'b1, 14'(x), 14'(y)};
+    return {3'(layer), 1'b0, 14'(x), 14'(y)};
   endfunction
 
   // Drives one cycle of the links from a falling edge to the next.
@@ -202,39 +208,28 @@ module tb_hit_links;
     clear_records();
 
     // LAYER CREDITS
-    // Without returns a bank layer takes 16 hits. Four more wait, one in each link
-    // queue, and a returned credit releases the lowest link's.
+    // Without returns a bank layer takes 16 hits. Four more wait in the bank's queue,
+    // and a returned credit releases the oldest, link 0's of the ninth edge.
     automatic_credit = 1'b0;
-    for (int index = 0; index < 5; index++) begin
-      words = {hit_word(0, 400 + index * 4 + 3, 0), hit_word(0, 400 + index * 4 + 2, 0), hit_word(0, 400 + index * 4 + 1, 0), hit_word(0, 400 + index * 4, 0)};
-      if (index == 4) begin
-        idle(16);
-      end
-      cycle(4'b1111, words);
+    for (int index = 0; index < 10; index++) begin
+      words = {hit_word(0, 0, 0), hit_word(0, 0, 0), hit_word(0, 400 + index * 2 + 1, 0), hit_word(0, 400 + index * 2, 0)};
+      cycle(4'b0011, words);
       idle(1);
     end
     idle(6);
     expect_true(fills.size() == 16, "sixteen hits on sixteen credits");
     expect_true(overflow_total == 0, "no overflow");
-    for (int link = 0; link < 4; link++) begin
-      int last;
-      last = -1;
-      foreach (fills[index]) begin
-        if ((int'(fills[index].x) - 400) % 4 == link) begin
-          expect_true(int'(fills[index].x) > last, "a link's hits stay in order");
-          last = int'(fills[index].x);
-        end
-      end
-      expect_true(last == 400 + 12 + link, "every hit of the first sixteen leaves");
+    foreach (fills[index]) begin
+      expect_true(int'(fills[index].x) == 400 + index, "hits leave in the order taken, edge first and link second");
     end
     extra_credit = 1'b1;
     idle(6);
     expect_true(fills.size() == 17, "a returned credit releases one hit");
     expect_true(fills[16].bank == 0 && fills[16].x == 14'd416, "the released hit is link 0's");
 
-    // LINK QUEUE OVERFLOW
-    // Link 2 holds its one waiting hit plus three, and two more are dropped.
-    for (int index = 0; index < 5; index++) begin
+    // BANK QUEUE OVERFLOW
+    // Bank 0's queue holds its three waiting hits plus five, and two more are dropped.
+    for (int index = 0; index < 7; index++) begin
       words = '0;
       words[2] = hit_word(0, 900 + index, 0);
       cycle(4'b0100, words);
@@ -245,19 +240,24 @@ module tb_hit_links;
 
     // DRAIN AT THE NEXT EVENT
     // Everything still queued drains behind the next hit_evt with the closed event's
-    // number. Link 1 and link 3 hold one hit each, link 2 four, and link 0 takes one
-    // two cycles before hit_evt.
+    // number, and fill_hold stays high with every hit of it but the bank's last. Bank 0
+    // holds eight hits, and link 0 takes one for bank 1 two cycles before hit_evt.
     fills.delete();
     words = '0;
-    words[0] = hit_word(1, 77, 0);
+    words[0] = hit_word(2, 77, 0);
     cycle(4'b0001, words);
     idle(1);
     cycle(4'b0000, words, 1'b1, 6);
     automatic_credit = 1'b1;
-    idle(8);
-    expect_true(fills.size() == 7, $sformatf("all seven queued hits reach a bank, counted %0d", fills.size()));
+    idle(14);
+    expect_true(fills.size() == 9, $sformatf("all nine queued hits reach a bank, counted %0d", fills.size()));
     foreach (fills[index]) begin
       expect_true(fills[index].event_number == 4'd5, "a drained hit keeps event 5");
+      if (fills[index].bank == 0) begin
+        expect_true(fills[index].hold == (fills[index].x != 14'd904), "fill_hold until bank 0's last hit of event 5");
+      end else begin
+        expect_true(!fills[index].hold, "no hold where a bank's last hit of event 5 leaves");
+      end
     end
     expect_true(overflow_total == 2, "nothing more is dropped");
     clear_records();

@@ -2,6 +2,7 @@ module tb_result_path;
 
   logic             clk = 1'b0;
   logic             reset = 1'b1;
+  logic             port_reset;
 
   // HIT SIDE
   logic [3:0]       hit_valid = '0;
@@ -14,18 +15,26 @@ module tb_result_path;
   logic [3:0][13:0] fill_x;
   logic [3:0][13:0] fill_y;
   logic [3:0][3:0]  fill_evt;
+  logic [3:0]       fill_hold;
   logic             evt_open;
   logic [3:0]       evt_open_num;
   logic             window_open;
   logic [3:0]       window_number;
   logic [2:0]       received_count;
   logic [2:0]       overflow_count;
+  logic [5:0]       stale_old_count;
+  logic [3:0]       stale_old_number;
+  logic [5:0]       stale_new_count;
+  logic [3:0]       stale_new_number;
 
   // BANK REPORTS
   logic [3:0]       done_valid = '0;
   logic [3:0][3:0]  done_number = '0;
-  logic [3:0][7:0]  done_full = '0;
   logic [3:0][7:0]  done_late = '0;
+  logic [3:0][1:0]  full_drop = '0;
+  logic [3:0][1:0]  full_parity = '0;
+  logic             gate = 1'b0;
+  logic [3:0]       gate_number = '0;
 
   // RESULTS
   logic             res_valid = 1'b0;
@@ -35,7 +44,8 @@ module tb_result_path;
   logic [11:0]      read_received;
   logic [11:0]      read_crossbar;
   logic [9:0]       read_late;
-  logic [9:0]       read_full;
+  logic [11:0]      read_full;
+  logic [7:0]       read_gate;
   logic [3:0]       early_count;
   logic [3:0]       missing_count;
   logic             res_out_valid;
@@ -43,6 +53,9 @@ module tb_result_path;
   logic             res_out_ready = 1'b1;
 
   always #5 clk = ~clk;
+
+  // The port stops with the logic here.
+  assign port_reset = reset;
 
   trex_hit_links u_hit_links (.*);
 
@@ -135,13 +148,27 @@ module tb_result_path;
     end
   endtask
 
-  task automatic report(input int number, input logic [3:0][7:0] full, input logic [3:0][7:0] late);
+  // Each bank reports the event, then flags its full-bin drops, one a cycle on layer 0.
+  task automatic report(input int number, input logic [3:0][11:0] full, input logic [3:0][7:0] late);
+    int most;
     done_valid = 4'b1111;
     done_number = {4{4'(number)}};
-    done_full = full;
     done_late = late;
     @(negedge clk);
     done_valid = 4'b0000;
+    most = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      most = int'(full[bank]) > most ? int'(full[bank]) : most;
+    end
+    for (int cycle = 0; cycle < most; cycle++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        full_drop[bank] = {1'b0, cycle < int'(full[bank])};
+        full_parity[bank] = {1'b0, full_drop[bank][0] && number % 2 == 1};
+      end
+      @(negedge clk);
+    end
+    full_drop = '0;
+    full_parity = '0;
   endtask
 
   function automatic logic [95:0] status(input int number, input int late_tracks);
@@ -191,30 +218,30 @@ module tb_result_path;
     sent_edges.delete();
 
     // EVENT 2
-    // 10 hits pass. Bank 3 takes 16 hits of layer 6 on its credits, 4 more wait in
-    // link 0's queue, and 2 are dropped there. The 4 drain once credits return.
+    // 10 hits pass. Bank 3 takes 16 hits of layer 6 on its credits, 8 more wait in
+    // its queue, and 2 are dropped there. The 8 drain once credits return.
     pulse(2);
     hits(5, 1, 4'b0011);
     bank_credits = 1'b0;
-    hits(22, 6, 4'b0001);
+    hits(26, 6, 4'b0001);
     idle(4);
     pulse(3);
     bank_credits = 1'b1;
-    report(2, {8'd4, 8'd3, 8'd2, 8'd1}, {8'd0, 8'd7, 8'd0, 8'd5});
+    report(2, {12'd4, 12'd3, 12'd2, 12'd1}, {8'd0, 8'd7, 8'd0, 8'd5});
     hits(3, 0, 4'b0100);
     idle(10);
     send(status(2, 5));
     send({2'b01, 94'd77});
     idle(8);
     expect_true(received_records.size() == 2, "two records");
-    expect_true(received_records[0] == expected_status(2, 32, 2 + 12, 10, 5, 1, 0), $sformatf("status of event 2: %h", received_records[0]));
+    expect_true(received_records[0] == expected_status(2, 36, 2 + 12, 10, 5, 1, 0), $sformatf("status of event 2: %h", received_records[0]));
     expect_true(received_records[1] == {2'b01, 94'd77}, "a late record passes unchanged");
     received_records.delete();
 
     // EVENT 3 AND A MISSING PULSE
     idle(450);
     pulse(4);
-    report(3, {8'd0, 8'd0, 8'd0, 8'd255}, {8'd255, 8'd255, 8'd255, 8'd255});
+    report(3, {12'd0, 12'd0, 12'd0, 12'd255}, {8'd255, 8'd255, 8'd255, 8'd255});
     idle(10);
     send(status(3, 0));
     send(status(12, 63));
@@ -235,23 +262,34 @@ module tb_result_path;
     received_records.delete();
 
     // REPORTS OF TWO EVENTS CLOSING TOGETHER
-    // After a doubled hit_evt the banks report events 6 and 7 in staggered cycles.
+    // Events 6 and 7 drop hits in full bins on the two buffers at once, and after a
+    // doubled hit_evt the banks report them in staggered cycles.
     pulse(6);
     pulse(7);
+    idle(5);
+    for (int cycle = 0; cycle < 100; cycle++) begin
+      full_drop[0] = {cycle < 100, cycle < 1};
+      full_drop[1] = {cycle < 40, cycle < 8};
+      full_drop[2] = {cycle < 30, cycle < 4};
+      full_drop[3] = {cycle < 20, cycle < 2};
+      for (int bank = 0; bank < 4; bank++) begin
+        full_parity[bank] = {full_drop[bank][1], 1'b0};
+      end
+      @(negedge clk);
+    end
+    full_drop = '0;
+    full_parity = '0;
     pulse(8);
     done_valid = 4'b0001;
     done_number = {4'd0, 4'd0, 4'd0, 4'd6};
-    done_full = {8'd0, 8'd0, 8'd0, 8'd1};
     done_late = {8'd0, 8'd0, 8'd0, 8'd16};
     @(negedge clk);
     done_valid = 4'b1111;
     done_number = {4'd6, 4'd6, 4'd6, 4'd7};
-    done_full = {8'd2, 8'd4, 8'd8, 8'd100};
     done_late = {8'd32, 8'd64, 8'd128, 8'd200};
     @(negedge clk);
     done_valid = 4'b1110;
     done_number = {4'd7, 4'd7, 4'd7, 4'd0};
-    done_full = {8'd20, 8'd30, 8'd40, 8'd0};
     done_late = {8'd2, 8'd3, 8'd4, 8'd0};
     @(negedge clk);
     done_valid = 4'b0000;

@@ -2,6 +2,7 @@ module tb_track_input;
 
   logic        clk = 1'b0;
   logic        reset = 1'b1;
+  logic        port_reset;
   logic        trk_in_valid = 1'b0;
   logic [95:0] trk_in_data = '0;
   logic        trk_in_ready;
@@ -14,6 +15,9 @@ module tb_track_input;
   logic [3:0]  cfg_bank_valid;
 
   always #5 clk = ~clk;
+
+  // The port stops with the logic here.
+  assign port_reset = reset;
 
   trex_track_input dut (.*);
 
@@ -186,19 +190,19 @@ module tb_track_input;
     void'(outputs.pop_front());
 
     // ORDER OF TRACKS AND PACKETS
-    // A packet behind a waiting track waits with it.
+    // A packet passes a track that waits for a credit.
     send(config_word(6'h19, 16'h0777));
     idle(4);
-    expect_true(outputs.size() == 0, "a packet never passes a waiting track");
+    expect_true(outputs.size() == 1, "the packet passes the waiting track");
+    result = outputs.pop_front();
+    expect_true(!result.is_track && result.address == 6'h19 && result.banks == 4'b0001, "the packet first");
+    expect_true(result.edge_number == taken_edges[taken_edges.size() - 1] + 2, "packet latency behind a waiting track");
+    expect_true(trk_in_ready == 1'b1, "the packet leaves room for a track");
     return_credit();
     idle(4);
-    expect_true(outputs.size() == 2, "track and packet out after the credit");
+    expect_true(outputs.size() == 1, "the track after the credit");
     result = outputs.pop_front();
-    expect_true(result.is_track && result.track[75:68] == 8'd4, "the track first");
-    first_edge = result.edge_number;
-    result = outputs.pop_front();
-    expect_true(!result.is_track && result.address == 6'h19 && result.banks == 4'b0001, "then the packet");
-    expect_true(result.edge_number == first_edge + 1, "the packet follows at once");
+    expect_true(result.is_track && result.track[75:68] == 8'd4, "then the track");
 
     // RESET IN MID-TRAFFIC
     send(track_word(5, 4, 500));

@@ -1,0 +1,465 @@
+// Directed runs of the whole design on status records, configuration packets, reset entry and the gate field.
+module tb_records;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        hit0_valid = 1'b0;
+  logic [31:0] hit0_data = '0;
+  logic        hit1_valid = 1'b0;
+  logic [31:0] hit1_data = '0;
+  logic        hit2_valid = 1'b0;
+  logic [31:0] hit2_data = '0;
+  logic        hit3_valid = 1'b0;
+  logic [31:0] hit3_data = '0;
+  logic        hit_evt = 1'b0;
+  logic [3:0]  hit_evt_num = '0;
+  logic        trk_in_valid = 1'b0;
+  logic [95:0] trk_in_data = '0;
+  logic        trk_in_ready;
+  logic        res_out_valid;
+  logic [95:0] res_out_data;
+  logic        res_out_ready = 1'b1;
+  logic        scan_en = 1'b0;
+  logic [5:0]  scan_in = '0;
+  logic [5:0]  scan_out;
+
+  always #5 clk = ~clk;
+
+  trex dut (.*);
+
+  // EDGES
+  // Inputs change after the falling edge; edge_number counts rising edges.
+  int edge_number = 0;
+  int errors = 0;
+  int checks = 0;
+  string case_name;
+
+  always @(posedge clk) edge_number <= edge_number + 1;
+
+  task automatic idle(input int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic check(input bit condition, input string what);
+    checks++;
+    if (!condition) begin
+      errors++;
+      if (errors <= 20) begin
+        $display("FAIL edge %0d: %s", edge_number, what);
+      end
+    end
+  endtask
+
+  // WORDS
+  function automatic logic [95:0] track_word(input int track, input int event_number);
+    logic [95:0] word;
+    word = '0;
+    word[95:94] = 2'b00;
+    word[91:84] = 8'(track);
+    word[83:80] = 4'(event_number);
+    word[63:0] = {16'(2000 + 37 * track), 16'(5 * track - 40), 16'(3000 + 29 * track), 16'(20 - 3 * track)};
+    return word;
+  endfunction
+
+  function automatic logic [95:0] config_word(input int address, input int value);
+    logic [95:0] word;
+    word = '0;
+    word[95:94] = 2'b01;
+    word[21:16] = 6'(address);
+    word[15:0] = 16'(value);
+    return word;
+  endfunction
+
+  function automatic logic [31:0] hit_word(input int layer, input int x, input int y);
+    return {3'(layer), 1'b0, 14'(x), 14'(y)};
+  endfunction
+
+  // WINDOWS
+  // pulse_edges[n] is the edge that takes hit_evt of window n, whose number is n mod 16.
+  int pulse_edges[$];
+
+  task automatic pulse_at(input int target, input int number);
+    while (edge_number < target - 1) begin
+      @(negedge clk);
+    end
+    hit_evt = 1'b1;
+    hit_evt_num = 4'(number);
+    @(negedge clk);
+    pulse_edges.push_back(edge_number);
+    hit_evt = 1'b0;
+  endtask
+
+  // TRACK PORT
+  logic [95:0] words[$];
+  int          word_taken_edges[$];
+
+  always @(negedge clk) begin
+    if (words.size() != 0) begin
+      trk_in_valid = 1'b1;
+      trk_in_data = words[0];
+    end else begin
+      trk_in_valid = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (trk_in_valid && trk_in_ready && words.size() != 0) begin
+      void'(words.pop_front());
+      word_taken_edges.push_back(edge_number + 1);
+    end
+  end
+
+  // RESULT PORT
+  // Each record taken, with the edge that took it.
+  logic [95:0] records[$];
+  int          record_edges[$];
+
+  always @(posedge clk) begin
+    if (res_out_valid && res_out_ready) begin
+      records.push_back(res_out_data);
+      record_edges.push_back(edge_number + 1);
+    end
+  end
+
+  // GATE PULSES
+  // The edge at which the top raised the gate pulse of each event number, last first.
+  int gate_edges[16];
+  int gate_expected[16];
+
+  initial begin
+    for (int number = 0; number < 16; number++) begin
+      gate_edges[number] = -1;
+    end
+  end
+
+  always @(posedge clk) begin
+    #1;
+    if (dut.evt_gate) begin
+      gate_edges[dut.evt_gate_num] = edge_number;
+    end
+  end
+
+  task automatic start;
+    rst_n = 1'b0;
+    idle(4);
+    rst_n = 1'b1;
+    idle(8);
+  endtask
+
+  // STATUS RECORDS
+  // Every event whose window closed gets exactly one record, in event order, after
+  // every stepped result of its tracks; its late count equals the late results of
+  // the event before it, and its step fields fit the stepped tracks.
+  task automatic check_records(input int closed, input int tracks[$]);
+    int next_event;
+    int stepped[int];
+    int late_before[int];
+    int seen[int];
+    int status_seen[int];
+    next_event = 0;
+    foreach (records[index]) begin
+      logic [95:0] record;
+      int number;
+      int key;
+      record = records[index];
+      number = int'(record[93:90]);
+      if (record[95:94] == 2'b11) begin
+        check(next_event < closed, $sformatf("status record of event %0d beyond the %0d closed windows", number, closed));
+        if (next_event < closed) begin
+          check(number == next_event % 16, $sformatf("status of event %0d expected, event %0d came", next_event % 16, number));
+          check(int'(record[53:48]) == (late_before.exists(next_event) ? late_before[next_event] : 0),
+                $sformatf("status of event %0d counts %0d late tracks, %0d came before it", number, record[53:48],
+                          late_before.exists(next_event) ? late_before[next_event] : 0));
+          if (stepped.exists(next_event) && stepped[next_event] != 0) begin
+            check(int'(record[29:20]) >= int'(record[39:30]) + 168 && int'(record[29:20]) <= 426,
+                  $sformatf("status of event %0d first issue %0d, last issue %0d", number, record[39:30], record[29:20]));
+            check(record[19:12] == 8'd24, $sformatf("status of event %0d step gap %0d", number, record[19:12]));
+          end else begin
+            check(record[39:12] == '0, $sformatf("status of event %0d without steps has step fields %h", number, record[39:12]));
+          end
+          status_seen[next_event] = 1;
+        end
+        next_event++;
+      end else begin
+        // Windows do not wrap in these runs, so the number names the window.
+        key = number * 256 + int'(record[89:82]);
+        check(!seen.exists(key), $sformatf("track %0d of event %0d returned twice", record[89:82], number));
+        seen[key] = 1;
+        if (record[95:94] == 2'b01) begin
+          late_before[number] = (late_before.exists(number) ? late_before[number] : 0) + 1;
+        end else begin
+          check(!status_seen.exists(number), $sformatf("stepped track %0d of event %0d after its status", record[89:82], number));
+          stepped[number] = (stepped.exists(number) ? stepped[number] : 0) + 1;
+        end
+      end
+    end
+    check(next_event == closed, $sformatf("%0d status records of %0d closed windows", next_event, closed));
+    foreach (tracks[number]) begin
+      for (int track = 0; track < tracks[number]; track++) begin
+        check(seen.exists(number * 256 + track), $sformatf("track %0d of event %0d never returned", track, number));
+      end
+    end
+  endtask
+
+  // CASES
+  // records_stall: the receiver holds res_out_ready low for 2,600 cycles from window 3.
+  // records_early: early pulses 44, 8, 57 and 45 cycles apart.
+  // records_hold: res_out_ready low from window 0 until 300 cycles into window 15, so
+  // that 14 records wait, and the first is taken before its number comes round.
+  task automatic run_records(input int gaps[$], input int stall_window, input int stall_cycles);
+    int tracks[$];
+    int edge_at;
+    int seed;
+    seed = 7;
+    start();
+    edge_at = edge_number + 10;
+    for (int window = 0; window <= gaps.size(); window++) begin
+      int count;
+      pulse_at(edge_at, window % 16);
+      seed = (seed * 1103515245 + 12345) & 32'h7fffffff;
+      count = 6 + (seed >> 8) % 19;
+      tracks.push_back(window < gaps.size() ? count : 0);
+      if (window < gaps.size()) begin
+        fork
+          automatic int number = window;
+          automatic int tracks_now = count;
+          begin
+            idle(20);
+            for (int track = 0; track < tracks_now; track++) begin
+              words.push_back(track_word(track, number));
+            end
+          end
+        join_none
+        if (window == stall_window) begin
+          fork
+            begin
+              idle(40);
+              res_out_ready = 1'b0;
+              idle(stall_cycles);
+              res_out_ready = 1'b1;
+            end
+          join_none
+        end
+        edge_at += gaps[window];
+      end
+    end
+    idle(3000);
+    check(words.size() == 0, "every track word was taken");
+    check_records(gaps.size(), tracks);
+  endtask
+
+  typedef struct {
+    int address;
+    int value;
+    int delay;                        // cycles after H(N), or after H(N+1) where below 70
+  } packet_t;
+
+  // config_bypass: a packet behind a track that waits for its event's gate pulse is
+  // in the register set of every level 3 edges after it is taken, and the port stays
+  // ready for tracks.
+  task automatic run_config;
+    int taken;
+    int ready_low;
+    packet_t packets[$];
+    packets = '{'{6'h02, 16'h1234, 200}, '{6'h0b, 16'h0042, 260}, '{6'h14, 16'h0033, 320},
+                '{6'h1d, 16'h0700, 370}, '{6'h20, 16'h0180, 300}, '{6'h21, 16'h0c00, 3}};
+    start();
+    pulse_at(edge_number + 10, 0);
+    for (int index = 0; index < packets.size(); index++) begin
+      int window_start;
+      window_start = pulse_edges[pulse_edges.size() - 1];
+      fork
+        automatic int number = index + 1;
+        begin
+          pulse_at(window_start + 432, number);
+        end
+      join_none
+      // Three tracks of the filling event, 70 cycles into the window.
+      while (edge_number < window_start + 70) @(negedge clk);
+      for (int track = 0; track < 3; track++) begin
+        words.push_back(track_word(track, index));
+      end
+      if (packets[index].delay < 70) begin
+        // Behind the same tracks, just after the next pulse.
+        while (pulse_edges.size() != index + 2) @(negedge clk);
+        idle(packets[index].delay - 1);
+      end else begin
+        while (edge_number < window_start + packets[index].delay - 1) @(negedge clk);
+      end
+      while (words.size() != 0) @(negedge clk);
+      word_taken_edges.delete();
+      words.push_back(config_word(packets[index].address, packets[index].value));
+      while (words.size() != 0) begin
+        @(posedge clk);
+        #1;
+      end
+      taken = word_taken_edges[0];
+      ready_low = 0;
+      for (int cycle = 0; cycle < 3; cycle++) begin
+        ready_low += !trk_in_ready;
+        @(posedge clk);
+        #1;
+      end
+      check(edge_number == taken + 3, "edge count");
+      case (packets[index].address >> 3)
+        0: check(dut.u_engine.u_config.dz_set[packets[index].address & 7] == 16'(packets[index].value),
+                 $sformatf("DZ[%0d] taken at edge %0d is not in the engine's set at edge %0d", packets[index].address & 7, taken, taken + 3));
+        1: check(dut.u_engine.u_config.q_set[packets[index].address & 7] == 16'(packets[index].value),
+                 $sformatf("Q[%0d] taken at edge %0d is not in the engine's set at edge %0d", packets[index].address & 7, taken, taken + 3));
+        2: check(dut.u_engine.u_config.r_set[packets[index].address & 7] == 16'(packets[index].value),
+                 $sformatf("R[%0d] taken at edge %0d is not in the engine's set at edge %0d", packets[index].address & 7, taken, taken + 3));
+        3: check(dut.u_bank2.u_gate.cut_set[1] == 16'(packets[index].value),
+                 $sformatf("CUT[5] taken at edge %0d is not in bank 2's set at edge %0d", taken, taken + 3));
+        default: begin
+          if (packets[index].address == 6'h20) begin
+            check(dut.u_engine.u_config.seed_c00_set == 16'(packets[index].value),
+                  $sformatf("SEED_C00 taken at edge %0d is not in the engine's set at edge %0d", taken, taken + 3));
+          end else begin
+            check(dut.u_engine.u_config.seed_c11_set == 16'(packets[index].value),
+                  $sformatf("SEED_C11 taken at edge %0d is not in the engine's set at edge %0d", taken, taken + 3));
+          end
+        end
+      endcase
+      check(ready_low == 0, $sformatf("trk_in_ready low in %0d of the 3 cycles after the packet taken at edge %0d", ready_low, taken));
+      while (pulse_edges.size() != index + 2) @(negedge clk);
+    end
+    idle(900);
+  endtask
+
+  // reset_entry: rst_n is sampled low at edge L, for one edge or for six. Both output
+  // registers are low after every edge from L until E+3, trk_in_ready is high after
+  // E+3, and from L+1 to E+3 no word or record moves.
+  task automatic run_reset;
+    int lengths[2];
+    lengths = '{1, 6};
+    start();
+    for (int round = 0; round < 2; round++) begin
+      int low_edge;
+      int high_edge;
+      int words_before;
+      int records_before;
+      // Results wait at a stalled res_out while trk_in is idle and ready.
+      pulse_edges.delete();
+      pulse_at(edge_number + 10, 0);
+      for (int track = 0; track < 6; track++) begin
+        words.push_back(track_word(track, 0));
+      end
+      res_out_ready = 1'b0;
+      pulse_at(pulse_edges[0] + 432, 1);
+      idle(300);
+      check(res_out_valid, "a record waits at res_out ahead of the reset");
+      check(trk_in_ready && words.size() == 0, "trk_in is idle and ready ahead of the reset");
+      for (int track = 0; track < 4; track++) begin
+        words.push_back(track_word(16 + track, 1));
+      end
+      rst_n = 1'b0;
+      res_out_ready = 1'b1;
+      @(posedge clk);
+      #1;
+      low_edge = edge_number;
+      words_before = word_taken_edges.size();
+      records_before = record_edges.size();
+      repeat (lengths[round] - 1) @(posedge clk);
+      #1;
+      rst_n = 1'b1;
+      high_edge = low_edge + lengths[round];
+      while (edge_number <= high_edge + 2) begin
+        check(!trk_in_ready, $sformatf("trk_in_ready high after edge %0d (L %0d, E %0d)", edge_number, low_edge, high_edge));
+        check(!res_out_valid, $sformatf("res_out_valid high after edge %0d (L %0d, E %0d)", edge_number, low_edge, high_edge));
+        @(posedge clk);
+        #1;
+      end
+      check(edge_number == high_edge + 3, "edge count");
+      check(trk_in_ready, $sformatf("trk_in_ready low after edge E+3 (%0d)", edge_number));
+      for (int index = words_before; index < word_taken_edges.size(); index++) begin
+        check(word_taken_edges[index] <= low_edge,
+              $sformatf("a word taken at edge %0d (L %0d, E %0d)", word_taken_edges[index], low_edge, high_edge));
+      end
+      for (int index = records_before; index < record_edges.size(); index++) begin
+        check(record_edges[index] <= low_edge,
+              $sformatf("a record taken at edge %0d (L %0d, E %0d)", record_edges[index], low_edge, high_edge));
+      end
+      idle(20);
+      words.delete();
+      idle(20);
+    end
+  endtask
+
+  // gate_field: status bits [11:4] give the cycles from H(N+1) to the edge at which
+  // the top raised event N's gate pulse. Hits late in some windows delay the close.
+  task automatic run_gate;
+    int windows;
+    int status_count;
+    windows = 8;
+    start();
+    pulse_at(edge_number + 10, 0);
+    for (int window = 1; window <= windows; window++) begin
+      int next_pulse;
+      next_pulse = pulse_edges[pulse_edges.size() - 1] + 432;
+      // A stream of hits to one layer of one bank over the window's last cycles.
+      while (edge_number < next_pulse - 2 * window - 1) @(negedge clk);
+      for (int cycle = 0; cycle < 2 * window; cycle++) begin
+        hit0_valid = 1'b1;
+        hit0_data = hit_word(0, 100 + 7 * cycle, 200 + 5 * cycle);
+        hit1_valid = 1'b1;
+        hit1_data = hit_word(0, 300 + 7 * cycle, 400 + 5 * cycle);
+        hit2_valid = 1'b1;
+        hit2_data = hit_word(0, 500 + 7 * cycle, 600 + 5 * cycle);
+        @(negedge clk);
+      end
+      hit0_valid = 1'b0;
+      hit1_valid = 1'b0;
+      hit2_valid = 1'b0;
+      // The gate edges of the previous event are read before its number comes again.
+      pulse_at(next_pulse, window % 16);
+      fork
+        automatic int number = window - 1;
+        automatic int opened = next_pulse;
+        begin
+          idle(60);
+          check(gate_edges[number] > opened, $sformatf("no gate pulse of event %0d", number));
+          gate_expected[number] = gate_edges[number] - opened;
+        end
+      join_none
+    end
+    idle(900);
+    status_count = 0;
+    foreach (records[index]) begin
+      if (records[index][95:94] == 2'b11) begin
+        int number;
+        number = int'(records[index][93:90]);
+        status_count++;
+        check(int'(records[index][11:4]) == gate_expected[number],
+              $sformatf("status of event %0d gate field %0d, the top raised the pulse %0d cycles after H(N+1)",
+                        number, records[index][11:4], gate_expected[number]));
+      end
+    end
+    check(status_count == windows, $sformatf("%0d status records of %0d", status_count, windows));
+  endtask
+
+  initial begin
+    if (!$value$plusargs("case=%s", case_name)) begin
+      $display("FAIL no +case");
+      $finish;
+    end
+    case (case_name)
+      "records_stall": run_records('{432, 432, 432, 432, 432, 432, 432, 432, 432, 432, 432, 432}, 3, 2600);
+      "records_early": run_records('{432, 432, 432, 44, 8, 57, 45, 432, 432, 432, 432, 432}, -1, 0);
+      "records_hold": run_records('{432, 432, 432, 432, 432, 432, 432, 432, 432, 432, 432, 432, 432, 432, 432, 432},
+                                  0, 15 * 432 + 260);
+      "config_bypass": run_config();
+      "reset_entry": run_reset();
+      "gate_field": run_gate();
+      default: check(1'b0, {"unknown case ", case_name});
+    endcase
+    check(checks > 1, "the case checked nothing");
+    $display("%s: %0d checks, %0d failed", case_name, checks, errors);
+    if (errors == 0) begin
+      $display("PASS %s", case_name);
+    end else begin
+      $display("FAIL %s", case_name);
+    end
+    $finish;
+  end
+
+endmodule
