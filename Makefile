@@ -8,22 +8,18 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 # RELEASES
-# Release 1.1 is the flow's layouts (flow/flow.mk, under build/pnr-LEVEL); release 1.2 an
-# ECO on them (flow/eco_release.mk, under ECO_DIR/pnr-LEVEL); release 1.3 release 1.2 with
-# spare cells (flow/spare.mk, under SPARE_DIR/pnr-LEVEL); release 1.4 release 1.3 with a
-# change of the top in metal alone (flow/r14.mk, under R14_DIR); release 1.5 release 1.4
-# with clock gates on the bank's SRAMs (flow/r15.mk, under R15_DIR). LAYOUTS names the
-# folder whose layouts and sign-off runs the views, checks and hand-off read: release 1.5's
-# by default, release 1.4's with LAYOUTS=$(R14_DIR), release 1.3's with
-# LAYOUTS=$(SPARE_DIR), release 1.2's with LAYOUTS=$(ECO_DIR), release 1.1's with
-# LAYOUTS=build. RELEASE_DESIGN is the top's design description of the release judged,
-# whose RTL the reset check and the access test simulate.
+# A release's layouts are built in three stages: the flow (flow/flow.mk, build/pnr-LEVEL),
+# the ECO that repairs hold into the SRAMs and recovers area (flow/eco_release.mk, ECO_DIR)
+# and the spare stage (flow/spare.mk, SPARE_DIR), whose layouts are the ones released.
+# LAYOUTS names the folder whose layouts and sign-off runs the views, checks and hand-off
+# read. RELEASE_DESIGN is the top's design description, whose RTL the reset check and the
+# access test simulate. Release 1.5 and the releases before it, with their ECO and
+# metal-only scripts (flow/r14.*, flow/r15*, flow/masks*.mk, tests/r15.mk), build and sign
+# off at commit 3808aa9.
 ECO_DIR ?= build/eco
 SPARE_DIR ?= build/spare
-R14_DIR ?= build/r14
-R15_DIR ?= build/r15
-LAYOUTS ?= $(R15_DIR)
-RELEASE_DESIGN ?= designs/trex_r15.json
+LAYOUTS ?= $(SPARE_DIR)
+RELEASE_DESIGN ?= design.json
 
 # LEVELS
 # The top is built with the partitions as black boxes, and each partition on its own.
@@ -69,12 +65,6 @@ synthesis-record: synth
 -include flow/margins.mk
 -include flow/eco_release.mk
 -include flow/spare.mk
--include flow/r14.mk
--include flow/r15.mk
--include flow/r14_pictures.mk
--include flow/r15_pictures.mk
--include flow/masks.mk
--include flow/masks_r15.mk
 
 # The placed layout as DEF and netlist, for the early sign-off run and for equivalence.
 build/pnr-%/4_place.def: build/pnr-%/4_place.odb $$(call sum,scripts/export_layout.tcl)
@@ -134,11 +124,8 @@ $(VIEWS_BUILD)/%/views.stamp: $$(call layout_of,$$*)/7_abstract.stamp \
 
 views-build: $(foreach level,$(LEVELS),$(VIEWS_BUILD)/$(level)/views.stamp)
 
-# views/ holds release 1.5's views, views/1.4 to views/1.1 the earlier releases': make views
-# LAYOUTS=build/r14 VIEWS_DIR=views/1.4, make views LAYOUTS=build/spare VIEWS_DIR=views/1.3,
-# make views LAYOUTS=build/eco VIEWS_DIR=views/1.2, make views LAYOUTS=build VIEWS_DIR=views/1.1.
-# From release 1.3 on, each level's views include its list of spare cells, each free, taken
-# or a tie cell.
+# views/ holds the release's views, views/1.5 to views/1.1 the earlier releases'. Each
+# level's views include its list of spare cells, each free, taken or a tie cell.
 VIEWS_DIR ?= views
 
 views: views-build
@@ -148,19 +135,6 @@ views: views-build
 	  cp $(VIEWS_BUILD)/$$level/*.lef $(VIEWS_BUILD)/$$level/*.lib $(VIEWS_BUILD)/$$level/*.sdc $(VIEWS_BUILD)/$$level/*.csv $(VIEWS_DIR)/$$level/; \
 	done
 	git status --short $(VIEWS_DIR)
-
-# PORT ARCS
-# The top's clock tree is balanced against the bank's port registers, so release 1.5's bank
-# must keep their clock arrival and its port arcs against release 1.3's views
-# (scripts/port_arcs.py). The band is 2 ps: the new reset wire couples 1.1 fF onto a trunk
-# net of the bank's tree, which delays every register by up to 1.1 ps at SS, and the top's
-# margins at the bank ports are tens of ps (doc/plan.rst, "Release 1.5").
-PORT_ARC_TOLERANCE := 2.0
-
-port-arcs-1.5: $(VIEWS_BUILD)/trex_bank/views.stamp
-	mkdir -p build/port-arcs
-	python3 scripts/port_arcs.py --design trex_bank --before views/1.3/trex_bank --after $(VIEWS_BUILD)/trex_bank \
-	  --tolerance $(PORT_ARC_TOLERANCE) | tee build/port-arcs/trex_bank.txt
 
 # PORT SLACK
 # Worst setup slack at the slow corner through each partition port group: inside each
@@ -190,89 +164,60 @@ port-slack-%: scripts/port_slack.tcl
 early: early-trex early-trex_engine early-trex_bank
 
 early-trex_bank: build/pnr-bank/4_place.def
-	signoff run signoff/trex_bank.toml --early $<
+	signoff run signoff/trex_bank_r16.toml --early $< --out build/early-trex_bank
 
 early-%: build/synth/%/synth.v
-	signoff run signoff/$*.toml --early $<
+	signoff run signoff/$*_r16.toml --early $< --out build/early-$*
 
 # Whole runs, partitions first, since the top's level check needs their passes, then the
 # project's own scripts: flat timing and clock figures over both levels, the layout targets,
-# the scan shift simulation, the reset check, the access test and the SRAM margin. `make
-# signoff` judges release 1.5: the top of trex_r15.toml with release 1.3's engine and
-# release 1.5's bank, with the unit test of the gated SRAM wrapper and the list of changed
-# masks. `make signoff-1.4` to `make signoff-1.1` judge the earlier releases' layouts with
-# their own configurations, and their targets against the items open at each release
-# (runs/pending-RELEASE).
-project_checks := flat-timing clock-report check-targets scan-sim reset-check access sram-margin
+# the scan shift simulation, the reset check, the access test, the SRAM margin and the
+# gated SRAM wrapper's unit test.
+project_checks := flat-timing clock-report check-targets scan-sim reset-check access sram-margin unit-sram-gate
 
-signoff_out_trex_r15 := $(R15_DIR)/signoff-top
-signoff_out_trex_bank_r15 := $(R15_DIR)/signoff-bank
-signoff_out_trex_r14 := $(R14_DIR)/signoff-top
-signoff_out_trex_r13 := $(SPARE_DIR)/signoff-top
-signoff_out_trex_engine_r13 := $(SPARE_DIR)/signoff-engine
-signoff_out_trex_bank_r13 := $(SPARE_DIR)/signoff-bank
+signoff_out_trex_r16 := $(SPARE_DIR)/signoff-top
+signoff_out_trex_engine_r16 := $(SPARE_DIR)/signoff-engine
+signoff_out_trex_bank_r16 := $(SPARE_DIR)/signoff-bank
 
-signoff: signoff-trex_r15
-	$(MAKE) --no-print-directory $(project_checks) unit-sram-gate port-arcs-1.5 masks-1.5
+signoff: signoff-trex_r16
+	$(MAKE) --no-print-directory $(project_checks)
 
-signoff-trex_r15: signoff-trex_engine_r13 signoff-trex_bank_r15 $(R15_DIR)/pnr-top/6_final.gds $(R15_DIR)/pnr-top/7_abstract.stamp \
-  build/synth/trex_r15/synth.v $(VIEWS_BUILD)/trex/views.stamp
-signoff-trex_bank_r15: $(R15_DIR)/pnr-bank/6_final.gds build/synth/trex_bank_r15/synth.v $(VIEWS_BUILD)/trex_bank/views.stamp
-
-# Release 1.4's partitions are release 1.3's, judged by the same configurations.
-signoff-1.4:
-	$(MAKE) --no-print-directory signoff-trex_r14 LAYOUTS=$(R14_DIR)
-	$(MAKE) --no-print-directory $(project_checks) masks LAYOUTS=$(R14_DIR) PENDING=runs/pending-1.4 RELEASE_DESIGN=designs/trex_r14.json
-
-signoff-trex_r14: signoff-trex_engine_r13 signoff-trex_bank_r13 $(R14_DIR)/pnr-top/6_final.gds $(R14_DIR)/pnr-top/7_abstract.stamp \
-  build/synth/trex_r14/synth.v $(VIEWS_BUILD)/trex/views.stamp
-signoff-trex_r13: signoff-trex_engine_r13 signoff-trex_bank_r13 $(SPARE_DIR)/pnr-top/6_final.gds $(SPARE_DIR)/pnr-top/7_abstract.stamp $(VIEWS_BUILD)/trex/views.stamp
-signoff-trex_engine_r13: $(SPARE_DIR)/pnr-engine/6_final.gds build/synth/trex_engine/synth.v $(VIEWS_BUILD)/trex_engine/views.stamp
-signoff-trex_bank_r13: $(SPARE_DIR)/pnr-bank/6_final.gds build/synth/trex_bank/synth.v $(VIEWS_BUILD)/trex_bank/views.stamp
-
-signoff-1.3:
-	$(MAKE) --no-print-directory signoff-trex_r13 LAYOUTS=$(SPARE_DIR)
-	$(MAKE) --no-print-directory $(project_checks) LAYOUTS=$(SPARE_DIR) PENDING=runs/pending-1.3 RELEASE_DESIGN=design.json
-
-signoff_out_trex_eco := $(ECO_DIR)/signoff-top
-signoff_out_trex_engine_eco := $(ECO_DIR)/signoff-engine
-signoff_out_trex_bank_eco := $(ECO_DIR)/signoff-bank
-
-signoff-1.2:
-	$(MAKE) --no-print-directory signoff-trex_eco LAYOUTS=$(ECO_DIR)
-	$(MAKE) --no-print-directory $(project_checks) LAYOUTS=$(ECO_DIR) PENDING=runs/pending-1.2 RELEASE_DESIGN=design.json
-
-signoff-trex_eco: signoff-trex_engine_eco signoff-trex_bank_eco $(ECO_DIR)/pnr-top/6_final.gds $(ECO_DIR)/pnr-top/7_abstract.stamp $(ECO_DIR)/views/trex/views.stamp
-signoff-trex_engine_eco: $(ECO_DIR)/pnr-engine/6_final.gds build/synth/trex_engine/synth.v $(ECO_DIR)/views/trex_engine/views.stamp
-signoff-trex_bank_eco: $(ECO_DIR)/pnr-bank/6_final.gds build/synth/trex_bank/synth.v $(ECO_DIR)/views/trex_bank/views.stamp
-
-signoff_out_trex := build/signoff-top
-signoff_out_trex_engine := build/signoff-engine
-signoff_out_trex_bank := build/signoff-bank
-
-signoff-1.1:
-	$(MAKE) --no-print-directory signoff-trex LAYOUTS=build
-	$(MAKE) --no-print-directory flat-timing clock-report check-targets scan-sim reset-check access LAYOUTS=build PENDING=runs/pending-1.1 RELEASE_DESIGN=design.json
-
-signoff-trex: signoff-trex_engine signoff-trex_bank build/pnr-top/6_final.gds $(VIEWS_BUILD)/trex/views.stamp
-signoff-trex_engine: build/pnr-engine/6_final.gds build/synth/trex_engine/synth.v $(VIEWS_BUILD)/trex_engine/views.stamp
-signoff-trex_bank: build/pnr-bank/6_final.gds build/synth/trex_bank/synth.v $(VIEWS_BUILD)/trex_bank/views.stamp
+signoff-trex_r16: signoff-trex_engine_r16 signoff-trex_bank_r16 $(SPARE_DIR)/pnr-top/6_final.gds $(SPARE_DIR)/pnr-top/7_abstract.stamp \
+  build/synth/trex/synth.v $(VIEWS_BUILD)/trex/views.stamp
+signoff-trex_engine_r16: $(SPARE_DIR)/pnr-engine/6_final.gds build/synth/trex_engine/synth.v $(VIEWS_BUILD)/trex_engine/views.stamp
+signoff-trex_bank_r16: $(SPARE_DIR)/pnr-bank/6_final.gds build/synth/trex_bank/synth.v $(VIEWS_BUILD)/trex_bank/views.stamp
 
 # SIGNOFF_ARGS adds options to every run, such as --release or --record.
 signoff-%:
 	signoff run signoff/$*.toml -D views_build=$(VIEWS_BUILD) --out $(signoff_out_$*) $(SIGNOFF_ARGS)
 
+# PICTURES
+# The release's layouts as routed.
+runs/release-1.6-%.png: $(SPARE_DIR)/pnr-%/6_final.def flow/image.tcl
+	$(call draw_layout,$(SPARE_DIR)/pnr-$*,6_final)
+
+release-images: $(foreach level,bank engine top,runs/release-1.6-$(level).png)
+
 # HAND-OFF
-# GDS, netlist and SPEF at each corner of every level from its sign-off run, beside the views,
-# and from release 1.3 on the list of spare cells.
-# The hand-off takes the runs that `make signoff` left and runs none again: each level's
-# report must say PASS and be newer than its GDS, or nothing is gathered.
+# GDS, netlist and SPEF at each corner of every level from its sign-off run, beside the
+# views, the list of spare cells, each level's static IR drop report, and the flat timing
+# and clock reports over both levels. The hand-off takes the runs that `make signoff` left
+# and runs none again: each level's report must say PASS and be newer than its GDS, and
+# each flat report must end in PASS and be newer than every level's GDS, or nothing is
+# gathered.
 handoff_ready = python3 -c "import json, sys; sys.exit(json.load(open(sys.argv[1]))['verdict'] != 'PASS')" $(1) \
   || { echo "handoff: $(1) is missing or does not say PASS"; exit 1; }; \
   [ $(1) -nt $(2) ] || { echo "handoff: $(1) is older than $(2), the layout it judged"; exit 1; }
 
+flat_ready = tail -n 1 $(1) 2>/dev/null | grep -q '^flat: PASS' || { echo "handoff: $(1) is missing or does not end in PASS"; exit 1; }; \
+  $(foreach level,$(LEVELS),[ $(1) -nt $(LAYOUTS)/pnr-$(short_$(level))/6_final.gds ] \
+    || { echo "handoff: $(1) is older than $(LAYOUTS)/pnr-$(short_$(level))/6_final.gds"; exit 1; };)
+
+FLAT_REPORTS := build/flat/timing.txt build/flat/clock.txt
+
 handoff:
 	$(foreach level,$(LEVELS),$(call handoff_ready,$(LAYOUTS)/signoff-$(short_$(level))/report.json,$(LAYOUTS)/pnr-$(short_$(level))/6_final.gds);)
+	$(foreach report,$(FLAT_REPORTS),$(call flat_ready,$(report));)
 	$(MAKE) --no-print-directory handoff-files
 
 handoff-files: views-build
@@ -284,37 +229,34 @@ handoff-files: views-build
 	  cp $(LAYOUTS)/signoff-$$short/layout/final.v $(HANDOFF)/$$level/$$level.v; \
 	  for corner in SS TT FF; do cp $(LAYOUTS)/signoff-$$short/parasitics/$$corner.spef $(HANDOFF)/$$level/$$level.$$corner.spef; done; \
 	  cp $(VIEWS_BUILD)/$$level/*.lef $(VIEWS_BUILD)/$$level/*.lib $(VIEWS_BUILD)/$$level/*.sdc $(VIEWS_BUILD)/$$level/*.csv $(HANDOFF)/$$level/; \
+	  python3 scripts/ir_report.py $(LAYOUTS)/signoff-$$short > $(HANDOFF)/$$level/$$level.ir.txt; \
 	done
+	mkdir -p $(HANDOFF)/flat
+	cp build/flat/timing.txt $(HANDOFF)/flat/flat_timing.txt
+	cp build/flat/clock.txt $(HANDOFF)/flat/clock.txt
 	ls -l $(HANDOFF)/*
 
 design-check:
-	signoff run signoff/trex.toml --only lock,design
+	signoff run signoff/trex_r16.toml --only lock,design --out build/design-check
 
 # The sources alone: the bench, its coverage and its mutants.
 bench-check:
-	signoff run signoff/trex.toml --only lock,design,bench,coverage,mutants
-
-# The same for release 1.4's RTL and its twelve runs.
-bench-check-1.4:
-	signoff run signoff/trex_r14.toml --only lock,design,bench,coverage,mutants --out build/bench-check-1.4
-
-# Release 1.5's two descriptions: the bank with the base top and its twelve base runs, and
-# the whole design with release 1.4's runs.
-bench-check-1.5:
-	signoff run signoff/trex_bank_r15.toml --only lock,design,bench --out build/bench-check-bank-1.5
-	signoff run signoff/trex_r15.toml --only lock,design,bench --out build/bench-check-1.5
+	signoff run signoff/trex_r16.toml --only lock,design,bench,coverage,mutants --out build/bench-check
 
 lock:
 	signoff lock
 
 # TESTS
 -include tests/tests.mk
--include tests/r15.mk
+-include tests/unit/sram_gate/rules.mk
+-include tests/records/rules.mk
+-include tests/crossbar/rules.mk
 -include tests/scan/scan.mk
 
-# The project's own tests beside the sign-off bench: the gate access of every bank and
-# the unit tests of each level.
-test: access unit-tests reset-check unit-sram-gate
+# The project's own tests beside the sign-off bench: the gate access of every bank, the
+# unit tests of each level, the four-state reset check, the gated SRAM wrapper's unit test
+# and the directed runs of the whole design.
+test: access unit-tests reset-check unit-sram-gate records-tests crossbar-tests
 
 # Four-state simulation from an unknown start: no control output of any level may be
 # unknown once the reset has acted.
@@ -336,4 +278,4 @@ ci:
 FORCE:
 
 .PRECIOUS: build/synth/%/synth.v build/synth/%/inputs.stamp build/pnr-%/4_place.def build/pnr-%/4_place.v $(VIEWS_BUILD)/%/views.stamp
-.PHONY: all synth synthesis-record early signoff signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 port-arcs-1.5 design-check bench-check bench-check-1.4 bench-check-1.5 lock test unit-tests reset-check views-build views port-slack handoff handoff-files ci FORCE
+.PHONY: all synth synthesis-record early signoff release-images design-check bench-check lock test unit-tests reset-check views-build views port-slack handoff handoff-files ci FORCE

@@ -34,10 +34,10 @@ set_input_delay {*}$outside -max $input_max [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # hit fill
-set_input_delay {*}$outside -max $input_max [get_ports {fill_valid fill_layer fill_x[*] fill_y[*] fill_evt[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {fill_valid fill_layer fill_x[*] fill_y[*] fill_evt[*]}]
-set_output_delay {*}$outside -max $output_max [get_ports fill_credit[*]]
-set_output_delay {*}$outside -min 0 [get_ports fill_credit[*]]
+set_input_delay {*}$outside -max $input_max [get_ports {fill_valid fill_layer fill_x[*] fill_y[*] fill_evt[*] fill_hold}]
+set_input_delay {*}$outside -min 0 [get_ports {fill_valid fill_layer fill_x[*] fill_y[*] fill_evt[*] fill_hold}]
+set_output_delay {*}$outside -max $output_max [get_ports {fill_credit[*] fill_full[*] fill_full_parity[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {fill_credit[*] fill_full[*] fill_full_parity[*]}]
 
 # configuration
 set_input_delay {*}$outside -max $input_max [get_ports cfg_*]
@@ -46,8 +46,8 @@ set_input_delay {*}$outside -min 0 [get_ports cfg_*]
 # events
 set_input_delay {*}$outside -max $input_max [get_ports {evt_open evt_open_num[*] evt_gate evt_gate_num[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {evt_open evt_open_num[*] evt_gate evt_gate_num[*]}]
-set_output_delay {*}$outside -max $output_max [get_ports {evt_done evt_done_num[*] evt_drop_full[*] evt_drop_late[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {evt_done evt_done_num[*] evt_drop_full[*] evt_drop_late[*]}]
+set_output_delay {*}$outside -max $output_max [get_ports {evt_done evt_done_num[*] evt_drop_late[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {evt_done evt_done_num[*] evt_drop_late[*]}]
 
 # gate requests and responses
 set_input_delay {*}$outside -max $input_max [get_ports req_*]

@@ -25,6 +25,17 @@ set margin $::env(HOLD_ECO_MARGIN)
 set worst [sta::worst_slack -min]
 puts [format "eco: worst hold slack %.1f ps before the ECO, margin %s ps" $worst $margin]
 
+# SETUP ECO
+# Detailed routing can also lose setup that global routing had met: in the repaired bank
+# one written-flag end came out 35.2 ps short at SS, the next worst at +18.2 ps. Ends
+# under SETUP_MARGIN in functional mode are repaired on the routed database, ahead of the
+# hold repair and in the same incremental round, so that few nets are routed again.
+set setup_margin $::env(SETUP_MARGIN)
+read_sdc $::env(FUNC_SDC_FILE)
+set setup_worst [sta::worst_slack -max]
+read_sdc $::env(SDC_FILE)
+puts [format "eco: worst setup slack %.1f ps before the ECO, margin %s ps" $setup_worst $setup_margin]
+
 # Each net's pins, to find the nets that the repair changes.
 proc net_pins {} {
   set pins [dict create]
@@ -59,16 +70,53 @@ proc unbuffered_inputs {} {
   }
   return $ports
 }
+# USEFUL SKEW
+# An end short of setup takes its register's clock later, through buffers on its clock
+# pin, where every path that the register launches has twice the time to give. The hold
+# repair that follows covers the paths into it.
+proc skew_short_ends {margin} {
+  set buffer_delay 20.0
+  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 20 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    set short [expr {$margin - [get_property $path slack]}]
+    set register [get_cells -of_objects $end]
+    set clock_pin [get_pins -of_objects $register -filter "is_clock==1"]
+    if {[llength $clock_pin] != 1} {
+      continue
+    }
+    set launched [find_timing_paths -path_delay max -from $clock_pin]
+    set spare [expr {[llength $launched] ? [get_property [lindex $launched 0] slack] : 1e6}]
+    if {$spare < 2 * $short} {
+      puts [format "eco: %s %.1f ps short, launches with %.1f ps, left" [get_full_name $end] $short $spare]
+      continue
+    }
+    set count [expr {int(ceil($short / $buffer_delay))}]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $clock_pin -buffer_name skew_buffer -net_name skew_net
+    }
+    puts [format "eco: %s %.1f ps short, launches with %.1f ps, %d clock buffers" [get_full_name $end] $short $spare $count]
+  }
+}
+
 set unbuffered [unbuffered_inputs]
 puts "eco: [llength $unbuffered] input ports meet logic with no buffer: $unbuffered"
 
-if {$worst < $margin || [llength $unbuffered] > 0} {
+if {$worst < $margin || $setup_worst < $setup_margin || [llength $unbuffered] > 0} {
   set before [net_pins]
   remove_fillers
   global_route -start_incremental
   foreach port $unbuffered {
     insert_buffer -buffer_cell BUFx3_ASAP7_75t_R -net [get_nets -of_objects [get_ports $port]] \
       -buffer_name port_buffer
+  }
+  # Only the short ends' clocks change, so that no data net is routed again: a full
+  # setup repair touched 277 nets for one end of the bank, and sizing alone resized the
+  # driver of a 16-load net, whose wire was then routed round the SRAMs (436 ps of slew
+  # at sign-off against the library's 320).
+  if {$setup_worst < $setup_margin} {
+    read_sdc $::env(FUNC_SDC_FILE)
+    skew_short_ends $setup_margin
+    read_sdc $::env(SDC_FILE)
   }
   repair_timing -hold -hold_margin $margin -hold_missed_only
   detailed_placement
@@ -117,7 +165,18 @@ write_spef $results/6_final.spef
 foreach view $corners {
   read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $view] : {}}] $results/6_final.spef
 }
+# The route stage's lines stay, and those of an earlier run of this stage go.
 set summary $results/6_route_summary.rpt
+set channel [open $summary]
+set kept [read $channel]
+close $channel
+set first [string first "final, extracted" $kept]
+if {$first >= 0} {
+  set kept [string range $kept 0 [expr {$first - 1}]]
+}
+set channel [open $summary w]
+puts -nonewline $channel $kept
+close $channel
 summarize $summary "final, extracted"
 
 # The report is in functional mode, with scan_en held low, as sign-off's first mode.

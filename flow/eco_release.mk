@@ -17,10 +17,10 @@ ECO_DIR ?= build/eco
 SRAM_HOLD_MARGIN := 1
 # Resizing keeps this much setup slack (ps) on every path through a changed cell.
 ECO_SETUP_GUARD := 10
-# The bank takes smaller cells until it fills this share (%) of its outline less the SRAMs;
-# the engine, at 54.0%, takes none.
+# Each partition takes smaller cells until it fills this share (%) of its outline less the
+# SRAMs. The engine's status record store brought its routed cells over 54%.
 AREA_RECOVERY_bank := 1
-AREA_RECOVERY_engine := 0
+AREA_RECOVERY_engine := 1
 ECO_UTILIZATION := 53.8
 # A smaller cell's outputs keep their slew (ps) under 80% of the library's 320 ps, for the
 # gap between the rerouted nets' extraction and sign-off's. The first ECO, without this,

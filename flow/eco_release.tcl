@@ -98,7 +98,6 @@ puts "eco: $swapped drivers resized, $delay_cells hold cells added, [llength [sr
 # so that the tree and the level's timing views stay as they are. The cells with the most
 # setup slack go first.
 if {$::env(AREA_RECOVERY)} {
-  set floor [sta::worst_slack -min]
   set max_slew $::env(ECO_MAX_SLEW)
   set hold_guard $::env(ECO_HOLD_GUARD)
   # Slew and capacitance are counted with the flow's constraints, which leave scan_en free:
@@ -110,6 +109,10 @@ if {$::env(AREA_RECOVERY)} {
     return $count
   }
   lassign [electrical_violations] slew_violations capacitance_violations
+  # The floor is taken under the constraints that the trials are judged by, which the
+  # count above leaves loaded: taken before it, under the flow's constraints, it read
+  # 4.27 ps against 4.05 ps, and the repaired bank gave up every candidate.
+  set floor [sta::worst_slack -min]
   set kept {}
   foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK"} {

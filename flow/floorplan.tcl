@@ -176,7 +176,13 @@ switch $level {
       error "floorplan: a bank needs four fakeram_256x128, found [llength $srams]"
     }
     set sram_width 16.72
-    set sram_y [snap_down [expr {$core_uy - 84.0}] $track]
+    # The middle pair closes M2 to M4 between the two channels, so nets that join the
+    # channels near the north edge cross in a strip above the SRAMs. Flush with the core
+    # edge, one clock net of the gated-SRAM bank was routed round the pair's south end
+    # (275 um against 92); with a strip of 2.16 um, a chi-square unit split between the
+    # channel tops overflowed it (153% of its tracks). At 4.32 um both route.
+    set north_strip 4.32
+    set sram_y [snap_down [expr {$core_uy - 84.0 - $north_strip}] $track]
     # The middle two abut exactly: snapped apart, they left 20 nm between their M4
     # obstructions, which the router reported as a spacing fault along the whole edge.
     set gap [expr {($core_ux - $core_lx - 4 * $sram_width) / 2}]

@@ -176,7 +176,7 @@ build/pnr-%/6_route.odb: build/pnr-%/5_cts.odb $$(call sum,flow/route.tcl)
 	grep -E '^global route|^routed' build/pnr-$*/6_route.log
 
 build/pnr-%/6_final.odb: build/pnr-%/6_route.odb $$(call sum,flow/eco.tcl)
-	$(call pnr_stage,flow/eco.tcl,6_eco,CORNERS="$(TREE_CORNERS)" HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN))
+	$(call pnr_stage,flow/eco.tcl,6_eco,CORNERS="$(TREE_CORNERS)" HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN) SETUP_MARGIN=$(SETUP_MARGIN))
 	grep -E '^eco:|^final' build/pnr-$*/6_eco.log
 
 build/pnr-%/6_final.def build/pnr-%/6_final.v: build/pnr-%/6_final.odb ;

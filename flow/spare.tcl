@@ -213,7 +213,6 @@ set area_start [area_of]
 set area $area_start
 set resized 0
 if {$area > $goal} {
-  set floor [sta::worst_slack -min]
   set guard $::env(SETUP_GUARD)
   set hold_guard $::env(HOLD_GUARD)
   set max_slew $::env(ECO_MAX_SLEW)
@@ -224,6 +223,9 @@ if {$area > $goal} {
     return $count
   }
   lassign [electrical_violations] slew_violations capacitance_violations
+  # The floor is taken under the constraints that the trials are judged by, as in the
+  # release ECO.
+  set floor [sta::worst_slack -min]
   set kept {}
   foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK"} {

@@ -233,7 +233,7 @@ def check_macros(checker, design, sizes, macro_boxes, lef_pins):
         orients = [components[name]["orient"] for name in srams]
         checker.expect(orients == ["MY", "R0", "MY", "R0"], f"macro: SRAM orientations west to east are {orients}, not MY R0 MY R0")
         for name in srams:
-            checker.expect(abs(macro_boxes[name][3] - uy) < 1.2, f"macro: {name} does not stand on the north edge")
+            checker.expect(abs(macro_boxes[name][3] - uy) < 5.0, f"macro: {name} does not stand on the north edge")
     elif level == "engine":
         srams = [name for name in macro_boxes if components[name]["master"] == "fakeram7_64x256"]
         if checker.expect(len(srams) == 1, f"macro: the engine holds {len(srams)} fakeram7_64x256, not 1"):

@@ -41,19 +41,19 @@ names = ["evt_gate_num[1]", "evt_gate_num[2]", "evt_gate_num[3]"]
 reason = "a bank picks the event's copy of its cuts by bit 0 of the event number alone; the gate bus carries the whole number because the engine, on the same bus, needs it"
 
 [[rebuilt]]
-committed = "views/trex_bank/*.lef"
+committed = "views/1.5/trex_bank/*.lef"
 built = "$views_build/trex_bank/*.lef"
 
 [[rebuilt]]
-committed = "views/trex_bank/*.lib"
+committed = "views/1.5/trex_bank/*.lib"
 built = "$views_build/trex_bank/*.lib"
 
 [[rebuilt]]
-committed = "views/trex_bank/*.sdc"
+committed = "views/1.5/trex_bank/*.sdc"
 built = "$views_build/trex_bank/*.sdc"
 
 [[rebuilt]]
-committed = "views/trex_bank/*.csv"
+committed = "views/1.5/trex_bank/*.csv"
 built = "$views_build/trex_bank/*.csv"
 
 # The gate stage (flow/r15.tcl) takes out the four leaf buffers of the SRAMs' clock pins and

@@ -54,19 +54,19 @@ names = ["trk_in_data[93]", "trk_in_data[92]", "trk_in_data[79]", "trk_in_data[7
 reason = "reserved bits of the track word, which the specification ignores"
 
 [[rebuilt]]
-committed = "views/trex/*.lef"
+committed = "views/1.5/trex/*.lef"
 built = "$views_build/trex/*.lef"
 
 [[rebuilt]]
-committed = "views/trex/*.lib"
+committed = "views/1.5/trex/*.lib"
 built = "$views_build/trex/*.lib"
 
 [[rebuilt]]
-committed = "views/trex/*.sdc"
+committed = "views/1.5/trex/*.sdc"
 built = "$views_build/trex/*.sdc"
 
 [[rebuilt]]
-committed = "views/trex/*.csv"
+committed = "views/1.5/trex/*.csv"
 built = "$views_build/trex/*.csv"
 
 # The project's own checks, each seen to fail on a planted bad input. Flat timing and the
