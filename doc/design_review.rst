@@ -109,7 +109,7 @@ shows, so the design was left alone there.
    * - S4
      - All four links send layer 0 hits for the last 60 cycles of a window, so the link queues still hold hits of the closing event at ``H(N+1)``, which the 36-cycle bound did not count. Separately, 15 hits to one bin might wait for each other's writes.
      - serious
-     - None needed. The bank's close budget counts every hit of the closing event that reaches it after ``H(N+1)``, from its layer queue or from the link queues behind it: at most 15 more are written, and the rest are dropped and counted as crossbar drops. A layer writes one hit every 2 cycles whatever its bin. In the run the gate pulse came at ``H(N+1) + 36`` and the first issue at ``+ 39`` after the flood, with 76 of its 120 hits dropped, and at ``+ 22`` after 15 hits to one bin.
+     - The bank closes an event only once the crossbar holds none of its hits for that bank (``fill_hold``), and its close budget counts every hit of the closing event that reaches it after ``H(N+1)``, from its layer queue or from the crossbar's queue behind it: at most 15 more are written, and the rest are dropped and counted as crossbar drops. A layer writes one hit every 2 cycles whatever its bin. In the run the gate pulse came at ``H(N+1) + 36`` and the first issue at ``+ 39`` after the flood, with 76 of its 120 hits dropped, and at ``+ 22`` after 15 hits to one bin.
      - ``test=linkfull``
    * - S5
      - Results carried no event number, so a late track of event N could not be told from event N+1's track of the same number. The stamps gave only a mean step gap: a track that missed one turn read 27.4 against the limit of 32.

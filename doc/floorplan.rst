@@ -122,8 +122,11 @@ The four SRAMs stand along the north edge, which is outer for every copy, in two
 pairs: MY and R0 for layer 0, MY and R0 for layer 1, by instance name. The pins of a pair
 face each other across a logic channel that holds that layer's fill and read logic, and
 the rest of the logic lies in the strip south of the SRAMs, toward the port corner. The
-SRAMs are placed 0.54 um below the north edge, snapped down to the M4 track grid so
-their pins are on track.
+SRAMs are placed 4.9 um below the north edge, snapped down to the M4 track grid so their
+pins are on track. The middle pair abuts and blocks M2 to M4, so nets that join the two
+channels near the north edge cross in the strip above the SRAMs, which must hold them:
+with the SRAMs 0.54 um from the edge a clock net was routed round the south end of the
+pair, and with 2.7 um a chi-square unit split between the channel tops overflowed it.
 
 Rows are cut 2.16 um beside and 1.08 um above and below every macro at every level,
 which keeps cells off the SRAM pin edges and leaves the router room to reach them. The
@@ -490,14 +493,15 @@ a smaller size where they stand until the cells with the spares fill at most 53.
 level   grid nodes    port         spare    tie      spare area   utilization
         (kept)        clusters     cells    cells
 ======= ============= ============ ======== ======== ============ =========================
-bank    3 x 4 (9)     5            112      14       10.6 um2     53.80% to 53.90%
+bank    3 x 4 (10)    5            120      15       11.4 um2     53.80% to 53.90%
 engine  2 x 5 (10)    6            128      16       12.1 um2     53.95% to 53.90%
 top     9 x 7 (26)    8            272      34       25.8 um2     17.49% to 17.67% (not
                                                                   held to the band)
 ======= ============= ============ ======== ======== ============ =========================
 
-That is 14, 16 and 34 clusters: 126, 144 and 306 cells added, the bound that each level's
-release 1.3 configuration sets on ``cells_added``. The four banks' copies are one layout,
+That is 15, 16 and 34 clusters: 135, 144 and 306 cells added, the bound that each level's
+configuration sets on ``cells_added``. The bank's strip north of its SRAMs holds the
+tenth grid node; before it, nine nodes gave 14 clusters and 126 cells. The four banks' copies are one layout,
 so the top holds 4 x 14 bank clusters as well.
 
 **Timing.** Spares and tie cells are on no timing path. A cell resized to pay for spares

@@ -29,10 +29,14 @@ port                             dir width meaning
 ``scan_out``                     out 6     scan chain outputs
 ================================ === ===== ======================================================
 
-The hit links are valid-only: a link carries at most one hit every second cycle, and
-nothing pushes back on it. ``trk_in`` and ``res_out`` are valid/ready ports: the
-sender holds valid and data until the transfer, and ``trk_in_ready`` and
-``res_out_valid`` are driven by registers.
+The hit links are valid-only: a link carries at most one hit every second cycle, masked
+hits counted, and nothing pushes back on it. The crossbar keeps a queue of 8 hits for
+each bank, which takes the hits for that bank in the order taken, edge first and link
+number second, and sends them on in that order. A hit that finds its bank's queue full,
+counting the hits of lower links taken at the same edge, is dropped and counted as a
+crossbar drop. ``trk_in`` and ``res_out`` are valid/ready ports: the sender holds valid
+and data until the transfer, and ``trk_in_ready`` and ``res_out_valid`` are driven by
+registers.
 
 Hit word
 ~~~~~~~~
@@ -157,9 +161,9 @@ bits      field
 [95:94]   kind, 11
 [93:90]   event number
 [89:78]   hits received in the event's window (saturating)
-[77:66]   hits dropped at the crossbar: link queue full, beyond 15 in a layer queue
-          at the window's end, or after the fill close (saturating)
-[65:54]   hits dropped in full bins (saturating)
+[77:66]   hits dropped at the crossbar: bank queue full, beyond 15 in a layer at the
+          window's end, or unwritten where a pulse ends the close (saturating)
+[65:54]   hits dropped in full bins, in all banks (saturating)
 [53:48]   tracks of the event returned late (saturating)
 [47:44]   ``hit_evt`` pulses that came early, since reset (saturating)
 [43:40]   ``hit_evt`` pulses that were missing, since reset (saturating)
@@ -172,17 +176,27 @@ bits      field
 [3:0]     zero
 ========= ======================================================
 
-The engine measures the step fields at its issue edges and the gate field where the
-pulse reaches it, counting from the edge at which ``hit_evt`` of window N+1 is taken at
-the port. An event whose tracks were all returned late reports 0 in the three step
-fields. The gate pulse comes at most 36 cycles after ``H(N+1)``. Every stepped track issues its steps exactly 24 cycles apart,
-so the gap reads 24, and the last issue is at most 426. The event's cycles per step are
-``(last - first + 2) / (8 x stepped tracks)``, where the stepped tracks are the results of
-kind 00 and 10 that carry the event's number.
+The engine measures the step fields at its issue edges, counting from the edge at which
+``hit_evt`` of window N+1 is taken at the port. The top times the gate pulse of the two
+events that the latest two pulses closed; the pulse of an earlier event is not timed, and
+its field reads 0. An event whose tracks were all returned late reports 0 in the three
+step fields. The gate
+pulse comes at most 36 cycles after ``H(N+1)``. Every stepped track issues its steps
+exactly 24 cycles apart, so the gap reads 24, and the last issue is at most 426. The
+event's cycles per step are ``(last - first + 2) / (8 x stepped tracks)``, where the
+stepped tracks are the results of kind 00 and 10 that carry the event's number.
 
 The status record of event N follows every result of a track of event N that was
 stepped or returned before event N's gating closed. A track of event N that arrives
 later is returned late after it.
+
+Status records wait for ``res_out`` in event order, one for each event number, since the
+top keeps its counters by event number. The record of event N must therefore be taken
+before ``hit_evt`` opens the next window numbered N (window N+16 where the numbers run
+in turn). The top completes a record with the counters as the record reaches it from the
+engine, so a record that reaches it after that opening carries counts of the new window.
+While the engine still holds the older record, the new window's own record replaces it in
+its place in the order; a record that has left the engine is sent as it is.
 
 Event windows and the schedule
 ------------------------------
@@ -190,9 +204,11 @@ Event windows and the schedule
 ``hit_evt`` at edge ``H(N)`` opens window N: every hit taken from that edge until the
 next pulse belongs to event N, whose number is ``hit_evt_num``. The pulse is checked
 against a count of 432 cycles since the previous one. A pulse after fewer than 424
-cycles is counted as early; where 440 cycles pass with no pulse, one missing pulse is
-counted, and another for every further 432 cycles. Either way the pulse that does
-arrive opens its window, and none is made up.
+cycles is counted as early. A pulse up to 440 cycles after the one before is on time;
+where none has come by then, one missing pulse is counted, and another at each further
+432 cycles (872, 1304 and so on). Either way the pulse that does arrive opens its
+window, and none is made up. Hits taken before the first pulse after reset belong to no
+event: they are not written and are counted nowhere.
 
 The source of ``hit_evt`` must give every window a number different from the one before it.
 A pulse that repeats the number of the window it closes is not an error that the design
@@ -200,25 +216,33 @@ detects: the tracks of that number are returned late, and the status record of t
 number counts the hits of both windows, since the counters are kept by event number.
 
 Event N is filled during window N and gated during window N+1. Hits of event N still
-in the crossbar's link queues at ``H(N+1)`` drain to their banks behind the window's
-end, and each bank writes at most 15 more hits of event N from each of its layer
-queues; the rest are dropped and counted. When every bank has
+queued at the crossbar at ``H(N+1)`` drain to their banks behind the window's end. From
+its ``evt_open`` a bank writes the hits of event N that it still holds and those the
+crossbar still sends it, at most 15 in each layer: the first 15 in the order taken are
+kept, and the rest are dropped and counted in event N's record. A bank closes event N
+once the crossbar holds none of its hits (``fill_hold`` low) and each layer has written
+its last hit of event N or its 15. A pulse that comes while a bank still closes event N
+ends the close: the hits of event N not yet written, in the bank or at the crossbar,
+are dropped and counted in event N's record. When every bank has
 written its last hit of event N (within 36 cycles of ``H(N+1)``), the top raises the
 gate pulse of event N, and the engine may issue event N's steps.
 
-A track of event N is admitted only if its eighth step can issue by ``H(N+1) + 426``;
-its first step must then issue by ``H(N+1) + 258``. A track is returned at once as
-late, without steps, when it misses that deadline, when its event is neither the event
-now gating (the one before the latest ``hit_evt``) nor the event now filling, and
-every track before the first ``hit_evt`` after reset. A track of the event now filling
-waits in the seed register until that event's gate pulse, and holds back the tracks
-behind it. An event's status record is sent once its deadline has passed and its last
-admitted track has finished.
+A track of event N is admitted only if its eighth step can issue by ``H(N+1) + 426``; its
+first step must then issue by ``H(N+1) + 258``. A track is returned at once as late,
+without steps, when it misses that deadline, when its event is neither the event now
+gating (the one before the latest ``hit_evt``) nor the event now filling, and every track
+before the first ``hit_evt`` after reset. Until the second ``hit_evt`` after a reset no
+event is gating, so a track of an earlier event is returned late at once. A track of the
+event now filling waits in the seed register until that event's gate pulse, and holds
+back the tracks behind it but not the configuration packets. An event's status record is
+sent once ``H(N+1) + 258`` has passed, or ``H(N+2)`` has come if that is earlier, and its
+last admitted track has finished.
 
 The engine holds 12 tracks in 12 slots. Slot s issues on the edges where the engine's
 cycle count is ``2 s`` modulo 24, so every track steps exactly every 24 cycles and the
 engine issues a step every 2 cycles. A free slot takes the seed register's track at its
-next issue edge when the track is admitted and a result entry is free.
+next issue edge when the track is admitted, a result entry is free and no status record
+is ready to be sent.
 
 Gate access
 ~~~~~~~~~~~
@@ -255,7 +279,7 @@ two hits to one bin in consecutive cycles       both are stored, in the order ta
                                                 completes before the next read of the same layer, so
                                                 a layer writes one hit every 2 cycles, whatever its
                                                 bin
-hits of two links to one layer in one cycle     both are queued; the lower link number goes first
+hits of two links to one bank in one cycle      both are queued; the lower link number goes first
 a gate read and a fill of one layer             never on one buffer: a request for the event that is
                                                 filling is answered stale, and the filling buffer is
                                                 written by the fill alone
@@ -263,8 +287,9 @@ a fifth hit in a bin                            dropped and counted as a full-bi
 a configuration write and an in-flight step     the step keeps its event's copy; the write reaches
                                                 events whose gating starts later
 two tracks gating one bin                       both read the same closed buffer; order is free
-a track and a configuration packet back to back both are taken in order; the packet is in the
-                                                register set 3 edges after it is taken
+a track and a configuration packet back to back both are taken; the packet is in the register
+                                                set 3 edges after it is taken, also where the
+                                                track waits for its event's gate pulse
 reset against every interface                   see below
 =============================================== =====================================================
 
@@ -273,9 +298,11 @@ Reset
 
 ``rst_n`` is registered twice in the top and once more inside each partition, so every
 level leaves reset at the same edge. With ``rst_n`` first sampled high at edge E, the
-logic runs normally from edge E+3. During reset and until then:
+logic runs normally from edge E+3. ``trk_in_ready`` and ``res_out_valid`` are low in
+every cycle after the first edge that samples ``rst_n`` low, until edge E+3, so a
+transfer at that first edge is the last one taken. During reset and until edge E+3:
 
-- ``trk_in_ready`` and ``res_out_valid`` are low, and hits and ``hit_evt`` are ignored;
+- hits and ``hit_evt`` are ignored;
 - tracks in flight, queued hits, queued results and counters are cleared;
 - configuration registers return to their reset values;
 - every clock gate is open, so each gated register takes its reset.
@@ -321,7 +348,7 @@ port                   dir width meaning
 ``rsp_x``, ``rsp_y``   in  14    the nearest passing hit
 ``rsp_tag``            in  4     slot of the request
 ``res_valid``          out 1     result or end-of-event record, as at ``res_out``
-``res_data``           out 96    an end-of-event record carries kind 11, the event and its late count; the top fills the other counters
+``res_data``           out 96    an end-of-event record carries kind 11, the event, its late count and step fields; the top fills the other counters and the gate field
 ``res_credit``         in  1     one entry freed in the top's result buffer; 4 credits at reset
 ``scan_en``            in  1
 ``scan_in``            in  2
@@ -335,27 +362,29 @@ Bank k holds layers 2k (local layer 0) and 2k+1 (local layer 1). All four banks 
 one design with one pin placement, so the top tells a bank its layers by routing
 alone.
 
-====================== === ===== ================================================================
+====================== === ===== ================================================================================================================================================================================================================================
 port                   dir width meaning
-====================== === ===== ================================================================
+====================== === ===== ================================================================================================================================================================================================================================
 ``clk``, ``rst_n``     in  1
 ``fill_valid``         in  1     a hit for one of the bank's layer queues
 ``fill_layer``         in  1     local layer
 ``fill_x``, ``fill_y`` in  14    hit coordinates
 ``fill_evt``           in  4     event of the hit
+``fill_hold``          in  1     the crossbar still holds hits of the closing event for this bank
 ``fill_credit``        out 2     one entry freed in the layer queue of that bit; 16 each at reset
-``cfg_valid``          in  1     write of a local layer's ``CUT``
+``fill_full``          out 2     a hit of the layer of that bit was dropped in a full bin
+``fill_full_parity``   out 2     bit 0 of the event number of that hit
+``cfg_valid``          in  1     write of a local layer's ``CUT``: a write sampled at edge C is in the copy that a gate pulse sampled at edge P loads when C < P
 ``cfg_layer``          in  1     local layer
 ``cfg_data``           in  16    value
-``evt_open``           in  1     window opened: close the previous event and start a fill
+``evt_open``           in  1     window opened: close the previous event and start a fill; hits of the closing event that arrive until the bank reports it closed are written, at most 15 a layer from ``evt_open``, and the rest are counted in ``evt_drop_late``
 ``evt_open_num``       in  4
 ``evt_gate``           in  1     gate pulse: load the event's copy of the cuts
 ``evt_gate_num``       in  4
-``evt_done``           out 1     the event closed by the latest ``evt_open`` is written
-``evt_done_num``       out 4
-``evt_drop_full``      out 8     its hits dropped in full bins (saturating)
-``evt_drop_late``      out 8     its hits dropped beyond 15 at the close or after it
-``req_valid``          in  1     gate request
+``evt_done``           out 1     a one-cycle pulse for each closed event; none at the first open after reset
+``evt_done_num``       out 4     its event number
+``evt_drop_late``      out 8     its hits dropped beyond 15 at the close or when a pulse ended it (saturating)
+``req_valid``          in  1     gate request; the top sends none for an event before its gate pulse, and the answer to one is free
 ``req_layer``          in  1     local layer
 ``req_x``, ``req_y``   in  16
 ``req_sx``, ``req_sy`` in  16
@@ -369,4 +398,4 @@ port                   dir width meaning
 ``scan_en``            in  1
 ``scan_in``            in  2
 ``scan_out``           out 2
-====================== === ===== ================================================================
+====================== === ===== ================================================================================================================================================================================================================================

@@ -206,8 +206,9 @@ Top (``trex``):
 
 - track input buffer and configuration decoder, with a registered configuration bus to
   the engine and the banks;
-- four hit link receivers, link queues, the layer router and a per-bank arbiter, drop
-  counters, the event pulse distribution and its 432-cycle check, the gate pulse;
+- four hit link receivers, the layer router and a queue for each bank that keeps the
+  order taken, drop counters, the event pulse distribution and its 432-cycle check, the
+  gate pulse;
 - request and response stations at the crossbar centre;
 - result buffer toward the east edge, credit-based, which completes each event status
   record with the event's counters;
@@ -404,6 +405,9 @@ bank's pins are placed once for all four instances.
 Release 1.4: masked hits
 ------------------------
 
+Release 1.4 was made as a metal-only ECO, and its scripts build and sign off at commit
+``3808aa9``. From release 1.6 the term below is part of ``rtl/top/trex_hit_links.sv``.
+
 Release 1.4 gives bit 28 of the hit word its meaning (``masked``, ``doc/interface.rst``,
 "Hit word"): the top drops a masked hit at its link input register, as if the link had
 been idle that cycle. Every other behaviour, record and port is that of release 1.3. The
@@ -477,6 +481,10 @@ for no metal fill, so none is added.
 
 Release 1.5: SRAM clock gates
 -----------------------------
+
+Release 1.5 was made as an ECO on release 1.3's bank, and its scripts build and sign off
+at commit ``3808aa9``. From release 1.6 the gated wrapper is
+``rtl/common/trex_sram_256x128.sv``, and synthesis places the gates.
 
 Release 1.5 lowers the subsystem's power on the workload and changes no behaviour, record
 or port of release 1.4. The aim is at most 80 mW at TT, against release 1.4's 109.4 mW.
@@ -592,3 +600,43 @@ removed, moved or resized, hold at least +4.176 ps and at most 80 mW, and releas
 planted faults. The engine is judged by ``trex_engine_r13``. The masks that change are
 listed cell by cell (``make masks-1.5``): the bank's base layers and metals change, and
 the top's and the engine's do not.
+
+Release 1.6: repairs at the ports
+---------------------------------
+
+Release 1.6 repairs seven behaviours at the ports that broke the interface
+specification, and is laid out anew from its RTL, which holds release 1.4's masked hits
+and release 1.5's SRAM clock gates. The layouts are built by the flow, the ECO that repairs
+hold into the SRAMs and recovers area, and the spare stage, as for release 1.3.
+
+================================ =========================================================
+repair                           design
+================================ =========================================================
+crossbar order and load          one queue of 8 hits for each bank, filled in the order
+                                 taken (edge, then link number) and read in that order; a
+                                 hit meets a full queue only above the links' rated load
+close with hits at the crossbar  the top holds a bank's close (``fill_hold``) while the
+                                 bank's queue holds hits of the closing event, and a hit
+                                 that is dropped is counted in its own event's record
+status records                   one slot for each event number holds a record's late
+                                 count, a queue of numbers keeps their order, and one set
+                                 of step registers follows the event that is stepping
+configuration packets            packets pass tracks waiting at the track input
+reset entry                      the port registers of ``trk_in_ready`` and
+                                 ``res_out_valid`` clear at the first edge that samples
+                                 ``rst_n`` low
+gate field                       timed at the top, where the pulse is raised, and kept
+                                 with the event's counters
+full-bin drops                   flagged by the banks one a hit and counted at the top to
+                                 4,095
+================================ =========================================================
+
+The bank's ports change: ``fill_hold`` (in, 1), ``fill_full`` and ``fill_full_parity``
+(out, 2 each) are added and ``evt_drop_full`` is gone. The top's ports do not change.
+
+Synthesis gives the top 20,550 cells (11,410 before), most of the growth in the four
+bank queues, which take up to four hits in one cycle; the engine 28,862 and a bank 18,178.
+The engine's record store first held a gate time in every slot, which brought its routed
+cells to 54.1% of its outline, over the specification's 54%; with the gate timed at the
+top, the engine's ECO recovers area to 53.8%, and its cells with spares fill 53.9%.
+

@@ -19,8 +19,8 @@ The bench runs as the sign-off command runs it: one build, one run for each
 ``+test=NAME``, with ``+period_ns=1.03958`` last. A run passes only when its last line
 is ``BENCH PASS``; any mismatch prints ``MISMATCH`` with the run, the edge, the record,
 the field and the expected and received values, and the run ends with ``BENCH FAIL``
-and ``$error``. All twelve runs together take about 1.9 s with ``make bench``, after a
-build of about 16 s.
+and ``$error``. All twelve runs together take about 1.8 s of simulation, after a build
+of about 16 s.
 
 Reference model
 ---------------
@@ -38,7 +38,11 @@ at the ports:
   everything in flight, and the pulse check (early below 424 cycles, one missing pulse
   after 440 and another every further 432);
 - the status record of every event with its counters and its place after the event's
-  results.
+  results;
+- a status record that has not left when the engine sees the pulse that closes the next
+  window of its number, which that window's record replaces in its place. The model
+  refuses a case where a record may leave after that window opens and before then,
+  since it would carry part of the new window's counts.
 
 Cycle details that the specification leaves to the design are bounded, not guessed.
 The model runs the schedule twice, with the quickest and the slowest timing that we
@@ -275,18 +279,8 @@ or checked the field by rule:
 - A track returned late for an event that has not opened yet is counted in no status
   record, including that of a later event with the same number. A track of an opened
   event whose status record has not left is counted in it, whatever made it late.
-- Which ``H(N+1)`` deadline gates the status record (``+258`` or ``+426``) is open, so no
-  case returns a late track near it.
-- Which of more than 15 queued hits a layer keeps at the close is open; see the burst
-  rule above.
 - An extra pulse in the middle of a window counts two early pulses, itself and the
   next regular one, because each pulse is checked against the one before it.
-- The bench never sends a track of the event now gating when that event has not been
-  filled since a reset, since its outcome is not specified.
-- No run sends a hit of event N in the last edges before a pulse that skips a number
-  and so reopens the buffer of N at once. The interface does not say which record
-  counts such a hit. The design drops it at the bank against the event now filling, so
-  the status record of N+2 would count it.
 - The interface does not say what a ``hit_evt`` does that repeats the number of the
   window it closes. The counters of a status record are kept by event number, and
   which of the two windows a track of that number gates against is not stated. The
@@ -439,18 +433,89 @@ top's appeared at release 1.1, when the engine's RTL changed and moved the top's
   cleared. Only a source that repeats a window's number could show it, which the
   interface leaves undetected (section "Event windows and the schedule").
 
-Release 1.4 runs
-----------------
+Release 1.6 mutants
+~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 drops masked hits (bit 28 of the hit word). Its RTL differs from the base RTL
-in one term of ``trex_hit_links`` (``rtl/r14/``), and it has twelve runs of its own,
-``r14_NAME``, named by ``designs/trex_r14.json``. Each is the base run ``NAME`` with masked
-hits mixed in. The generator (``model/cases.py --release 1.4``) still draws bit 28 for
-every base hit, so that the random sequence, and with it every base case file, stays as
-it is, but writes it as 0. The masked hits come from a random generator of their own
-(``model/masking.py``), after every base hit is placed, and keep the link rule of one hit
-every second cycle. The model drops them, so each 1.4 run expects exactly its base run's
-records.
+The repairs of the record store, the gate field and the bank's close moved the draw. On
+the repaired RTL the top's check caught 29 of 30 mutants over all modules and 11 of 20 in
+control logic with the r14 runs alone. With the bench's runs, which carry the release 1.6
+runs (see "Release 1.6 runs"), it catches 30 of 30 and 14 of 20, which meets the bar of
+70%. Lines are covered to 98.0% and branches to 95.2%. The release 1.6 parts catch:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - mutant
+     - what it changes at the ports
+     - caught by
+   * - ``trex_engine_events.sv:252``, ``late_counted_event == slot`` stuck at 0 for one
+       slot
+     - the late count of that event number is never written, so its record reads 0
+     - ``r16_reuse`` (``r16_latecount``), every number has late tracks
+   * - ``trex_engine_events.sv:128``, ``pending[filling_event]`` stuck at 0
+     - a record whose number comes round while it waits is queued a second time, and
+       the store sends an extra record
+     - ``r16_overrun`` (``r16_holdwrap``), unexpected records of events 2, 4 and 5
+   * - ``trex_bank_events.sv:69``, ``u_bank0``, event parity test stuck at 1 in
+       ``closing_push``
+     - any hit reaching the bank holds the close, so a stream of the filling event's
+       hits delays the gate pulse until it stops
+     - ``r16_linkfull`` (``r16_closepush``), gate pulse of event 4 at 127 cycles
+   * - ``trex_engine_events.sv:139``, bit 3 of ``read_pointer_next`` stuck at 1 (over
+       all modules)
+     - with eight records waiting and the ninth joining as one leaves, the head takes
+       the new record's number, which leaves early and again in its place, while the
+       oldest never leaves
+     - ``r16_overrun`` (``r16_holdorder``), an extra record of event 8 and none of
+       event 0
+
+Six control survivors are left at the top, none of which a run at the ports can show:
+
+- ``trex_bank_events.sv:79``, ``u_bank2``, ``filling[1]`` inverted in ``report_new``.
+  Every odd open reports again the event that held buffer 1, with that buffer's late
+  count. The count holds only hits dropped over the budget while the close still waits
+  for the other layer or for ``fill_hold``. Both layers write one hit every second cycle
+  from ``evt_open`` with a budget of 15, and the crossbar's 8 entries reach the layer
+  queues within 16 cycles, so both budgets run out at the same edge, which reports the
+  event. A flood of both layers of bank 2 read after the next odd open gives 46
+  crossbar drops with the mutant and without it.
+- ``trex_bank_gate.sv:110``, ``u_bank2`` and ``u_bank1``, the buffer select of
+  ``read_enable`` stuck at 1. A request then also reads the other SRAMs of its bank.
+  A buffer that fills or closes belongs to the fill engine, whose port the gate never
+  drives, and a read of any other buffer changes no word and is used by nothing.
+- ``trex_sram_256x128.sv:20``, the SRAM clock gate's enable stuck at 1. The macro is
+  clocked in idle cycles, which costs power only; the unit test of the wrapper catches
+  it.
+- ``trex_event_gate.sv:48``, ``window_open`` inverted or stuck at 1 in the clear of the
+  fill-done masks, as above.
+
+We ran the partitions' checks once with the r16 runs added to their design
+descriptions, which the design check refuses for more than twelve runs. The bank caught
+28 of 30 and 18 of 20, with mutant 23 (``trex_bank_fill.sv:141``, ``removed`` inverted)
+caught by ``r16_closepush`` alone, and the same four survivors as the bank section above
+describes (``late_count`` and ``slot_late``, and ``merge_valid`` set by reset). The engine
+caught 28 of 30 and 19 of 20, with three mutants caught by the r16 runs alone: the late
+count's slot select and the clock gate of slot 11 (``r16_latecount``) and the pending
+flag's set (``r16_holdwrap``). Its survivors are ``position_sum[24]`` (above), bit 2 of
+``track_first``, which the step fields' rules leave free and the figures of these runs
+do not show, and
+``filling_event == track_event`` stuck at 0 in the clear of ``track_valid``. That one
+shows only where a number comes round with no stepped track in between, so that its new
+record takes the old step fields, and no run does that yet.
+
+Masked-hit runs
+---------------
+
+The r14 runs, ``r14_NAME``, are the bench's runs or their first parts (see "Release 1.6
+runs" below). Each is the base run ``NAME`` with masked hits (bit 28 of the hit word)
+mixed in. The generator (``model/cases.py --release 1.4``) still draws bit 28 for every
+base hit, so that the random sequence, and with it every base case file, stays as it is,
+but writes it as 0. The masked hits come from a random generator of their own
+(``model/masking.py``), after every base hit is placed, and keep the link rule of one
+hit every second cycle. The model drops them, so each run expects exactly its base run's
+records. The base runs set bit 28 on about half their hits, so the design, which drops
+masked hits, no longer fits them.
 
 Every run has at least 12 masked hits and one in eight of its hits, with one on each side
 of every event pulse, most of them in the bins of nearby base hits. The directed cases
@@ -461,47 +526,130 @@ run                directed masked hits
 ================== =====================================================================
 ``r14_reuse``      one while four hits fill a bin, and a fifth into the full bin, both
                    nearer the prediction than any kept hit
-``r14_linkfull``   64 on every link for 32 cycles from H(3) while the link queues are
-                   full, and 16 into the one-bin burst of window 4
+``r14_linkfull``   64 on every link for 32 cycles from H(3), and 16 into the one-bin
+                   burst of window 4
 ``r14_evtfault``   every free link two cycles before to one after each of the 11 pulses,
                    the early and doubled ones too
 ``r14_zeronoise``  link 0 carries only masked hits for all of event 8, link 2 for all
                    of event 9
 ================== =====================================================================
 
-``make bench-1.4`` runs them on the 1.4 RTL, and ``make bench-1.4-base`` on the base RTL,
-where every one of them must fail. ``make bench-check-1.4`` runs sign-off's bench,
-coverage and mutant checks on release 1.4. The results are in ``runs/eco-release-1.4.rst``,
-section 6.
-
-Release 1.5 runs
+Release 1.6 runs
 ----------------
 
-Release 1.5 gates the clock of each 256x128 SRAM in the bank (``rtl/r15/``) and changes
-nothing at the ports, so it has no cases of its own. The base cases set bit 28 on about
-half the hits, so they run on the bank's description, which pairs the release 1.5 bank
-with the base top (``designs/trex_bank_r15.json``, ``make bench-1.5-base``), and release
-1.4's twelve runs run on the whole release 1.5 design (``designs/trex_r15.json``, ``make
-bench-1.5``). Sign-off runs both sets on the RTL and on the synthesized and final
-netlists. ``make bench-check-1.5`` runs sign-off's lock, design and bench checks on both
-descriptions.
+Four runs drive the status records held by event number, their late counts and the
+bank's close rule. ``make model-1.6`` writes them (``model/cases.py --release 1.6``) and
+``make bench-1.6`` runs them. They are named ``r16_NAME`` and mix in masked hits as the
+r14 runs do.
 
-A gate that opens too often changes no output, and one that never opens in reset changes
-none either, since the macro has no reset. The bench can't see either, so a unit test of
-the wrapper (``tests/unit/sram_gate``, ``make unit-sram-gate``) replays the selects of the
-16 bank SRAMs in the release 1.4 workload (``make trace-1.4``, which records every SRAM's
-select in every cycle of the bench's ``r14_workload`` run) and counts the macro's clock
-edges. Every cycle with a select or reset must bring exactly one edge and no other cycle
-any; reads are checked against a model of the macro, and with ``scan_en`` high every cycle
-must bring an edge. ``make unit-sram-gate-fault`` runs three faulty copies of the wrapper
-and passes only if each fails: the enable held at 1 (59,878 cycles with a wrong count of
-edges), the reset term left out (288) and the macro clocked on writes alone (every read
-wrong).
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
 
-Sign-off's mutant draw on the bank put one mutant on the changed term, ``reset`` stuck at
-0 in ``reset | enable``, and the bench did not catch it; the faulty copy without the reset
-term is that mutant, and the unit test fails on it. The draw's other survivors lie in
-logic that release 1.5 does not change.
+   * - run
+     - drives
+     - checks beyond the common ones
+   * - ``r16_latecount``
+     - 18 windows numbered 0 to 15 and then 0 and 1, each with 24 tracks; 300 cycles
+       after each pulse, 1 to 3 tracks of the event that it closed, past the deadline of
+       their first step
+     - the late tracks of every event number returned ahead of its status record and
+       counted in it
+   * - ``r16_closepush``
+     - 11 windows of 12 tracks; in windows 2 to 9, one bank in turn gets a hit of the
+       filling event on every edge for 120 edges from the pulse (links 0 and 1, its two
+       layers in turn), and in every other one of them the 8 edges before the pulse send
+       it hits of the closing event
+     - every gate pulse within 36 cycles of ``H(N+1)`` and every first issue within 44
+   * - ``r16_holdwrap``
+     - ``res_out_ready`` low for 20 windows numbered 0 to 13 in turn; 30 tracks of event
+       15, which never opens, returned late ahead of every record; the last pulse opens
+       event 14
+     - the records of windows 15 to 20 replace those of windows 1 to 6 in their places,
+       each with its own window's counts, so 14 records leave for 20 windows
+   * - ``r16_holdorder``
+     - the same hold with 22 late tracks and nine windows of events 0 to 8;
+       ``res_out_ready`` high for one cycle two edges before the pulse that closes the
+       ninth window
+     - every record leaves once, in event order
+
+The late tracks of the two hold runs fill the result path, so that every status record
+waits in the engine's store of records by number. A record that has already passed to
+the engine's result queue or the top's buffer is not replaced, since the top completes
+its counters as it arrives. In ``r16_holdorder`` the one-cycle rise of ``res_out_ready``
+lets one record leave the store in the cycle after the ninth joins it, while eight wait.
+That is the edge at which the store's head is chosen between its queue and the new
+record, and the pulses fall on odd edges to put the departure on an issue edge.
+
+The sign-off design check allows twelve runs in a design description, so the bench
+carries the r16 runs as the later part of three r14 runs, which ``design.json`` names in
+place of those r14 runs. ``make model-1.6`` writes them too:
+
+================== ==========================================================
+run                parts
+================== ==========================================================
+``r16_reuse``      ``r14_reuse``, then ``r16_latecount``
+``r16_linkfull``   ``r14_linkfull``, then ``r16_closepush``
+``r16_overrun``    ``r14_overrun``, then ``r16_holdwrap`` and ``r16_holdorder``
+================== ==========================================================
+
+Each part starts at the end of the part before it, with the reset that opens its own
+run, so every part keeps its stimulus edge for edge and the model expects the records of
+the separate runs. The testbench holds 8,192 hits, which the 6,841 of ``r16_latecount``
+fit only beside the 107 of ``r14_reuse``. ``r16_closepush`` shares the gate and
+first-issue bounds of ``r14_linkfull`` (36 and 44 cycles), and the two hold runs follow
+another run whose records wait at a held ``res_out_ready``. The sign-off runs of the bank
+and the engine keep the r14 runs.
+
+Directed runs
+-------------
+
+Some rules at the ports need inputs that the cases do not hold, so two testbenches of our
+own drive the whole design and check those rules by edge. Each run below failed on the
+RTL before the repair that it covers (commit ``76c58b5``) and passes now.
+
+``make records-tests`` (``tests/records``):
+
+================== ===================================================================
+run                what it checks
+================== ===================================================================
+``records_stall``  workload tracks with ``res_out_ready`` low for 2,600 cycles: one
+                   status record a window, in event order, after the event's results,
+                   with its late count and step fields
+``records_early``  the same with early pulses 44, 8, 57 and 45 cycles apart
+``records_hold``   a stall from window 0 to window 15, so that 15 records wait at once
+``config_bypass``  a packet behind three waiting tracks is in every level's register set
+                   at ``A + 3``, and ``trk_in_ready`` stays high
+``reset_entry``    ``rst_n`` low for 1 and for 6 edges: both port outputs low from the
+                   first low sample to ``E + 3``, ``trk_in_ready`` high after ``E + 3``,
+                   and no word taken in between
+``gate_field``     bits [11:4] of every status record equal the edge at which the top's
+                   gate register rose less ``H(N+1)``
+================== ===================================================================
+
+``make crossbar-tests`` (``tests/crossbar``, whose README gives the runs): the close of
+an event whose hits wait at the crossbar, the order in which hits reach each bank, the
+links' rated load without a crossbar drop, and the full-bin field past 255.
+
+Both testbenches read a few internal signals by name (the top's gate register, the
+engine's configuration registers, the banks' fill ports), and check the step fields only
+loosely (first plus 168 at most the last, at most 426, gap 24). They are directed, not
+driven by the reference model.
+
+Gated SRAM wrapper
+------------------
+
+Each 256x128 SRAM of the bank is clocked through a clock gate in its wrapper. A gate that
+opens too often changes no output, and one that never opens in reset changes none either,
+since the macro has no reset. The bench can't see either, so a unit test of the wrapper
+(``tests/unit/sram_gate``, ``make unit-sram-gate``) replays the selects of the 16 bank
+SRAMs in the workload (``make trace``, which records every SRAM's select in every cycle of
+the bench's ``r14_workload`` run) and counts the macro's clock edges. Every cycle with a
+select or reset must bring exactly one edge and no other cycle any; reads are checked
+against a model of the macro, and with ``scan_en`` high every cycle must bring an edge.
+``make unit-sram-gate-fault`` runs three faulty copies of the wrapper and passes only if
+each fails: the enable held at 1, the reset term left out and the macro clocked on writes
+alone.
 
 Last run
 --------
