@@ -182,9 +182,12 @@ and the minimum period at SS stays 1,014.9 ps.
 7. Open
 -------
 
-- The request stations' hold at FF is +69.3 ps against release 1.4's +69.5 ps, and the
-  skew from the earliest derated arrival 104.3 ps. Both come from the reset wire's
-  coupling onto the bank's clock trunk. Routing it clear of the trunk, or from the north
-  end of the reset tree, was not tried.
+- The spread from the earliest derated arrival is 104.3 ps against release 1.4's 86.6 ps.
+  It comes from the gates: the latest sink is now a bank SRAM's clock pin, 24 to 30 ps
+  later than before, since a gate is slower than the leaf buffer that it replaced.
+- The request stations' hold at FF is +69.3 ps against release 1.4's +69.5 ps. That
+  0.2 ps comes from the reset wire's coupling onto the bank's clock trunk, which clocks
+  the bank's registers about 0.7 ps later at FF. Routing the wire clear of the trunk, or
+  from the north end of the reset tree, was not tried.
 - Two hold buffers at ``u_chi`` registers were needed for the same reason.
 - The saving is an estimate on the SRAMs' placeholder views.

@@ -141,3 +141,24 @@ r15-checks-455f81e,,,all,"make flat-timing clock-report sram-margin LAYOUTS=buil
 ci-24bf625,,,all,"env -i PATH=$PATH HOME=/tmp/nohome bash .ci/run on a clean clone of 24bf625: 17 passed, 0 failed (adds r15-diff, bench-1.5, bench-1.5-base, bench-check-1.5; the gated wrapper's unit test in test), 1,673 s beside the release run and make signoff-1.4",,,,,,,
 release-6034289,91fc32f,13a6245,all,"make -j2 signoff THREADS=4 SIGNOFF_ARGS=--release on a clean clone with an empty build: SIGNOFF PASS trex_bank_r15 (31), trex_engine_r13 (31), trex_r15 (33, faults 9 of 9, record 17/17); flat +20.6/+3.9 ps, clock 456.2 ps skew 48.3 ps, targets, scan, reset, access, unit-sram-gate, port arcs (1.30 ps), SRAM margin 14.8%, masks by cell PASS; power 12.59 mW a bank, 71.73 mW for the subsystem; 6,166 s; make handoff twice 3.6 s, no tool, views equal",20.6,0.0,3.9,0,0,,runs/release.rst
 rel14-configs-254be2b,c883503,96db94e,all,"make signoff-1.4 THREADS=4 SIGNOFF_ARGS=--release -j 3 in the working build (views from views/1.4): SIGNOFF PASS trex_engine_r13, trex_bank_r13 (31 each), trex_r14 (33, faults 9 of 9, record 17/17); its project checks had not ended at the end of the session",118.8,0.0,6.2,0,0,,runs/release.rst
+r16-bank-gated-flush,76c58b5,76c58b5,bank,route,-164.0,-360.4,3.3,0,0,3547,runs/repair-release-1.6.rst
+r16-bank-strip216,638c7ae,76c58b5,bank,route,8.0,0.0,3.0,0,0,3444,runs/repair-release-1.6.rst
+r16-bank-strip216-repaired,638c7ae,b6a73a2,bank,"global route: 621 nets across the middle SRAM pair against 604 tracks, overflow",,,,2306,,,runs/repair-release-1.6.rst
+r16-bank-strip216-adj020,638c7ae,b6a73a2,bank,"global route at a layer adjustment of 0.20: overflow, 151% near the strip",,,,2187,,,runs/repair-release-1.6.rst
+r16-bank-strip216-adj015,638c7ae,b6a73a2,bank,"global route at a layer adjustment of 0.15: overflow, 149% near the strip",,,,1550,,,runs/repair-release-1.6.rst
+r16-bank-fence-registers,0ee0148,b6a73a2,bank,"detailed placement failed: a fence of the gate's 1,988 registers south of the SRAMs left 2,117 sites short",,,,,,,runs/repair-release-1.6.rst
+r16-bank-fence-cones,0ee0148,b6a73a2,bank,"global route: a fence of the gate's registers and cones (10,855 cells) south of the SRAMs put 973 nets through a channel mouth of 714 tracks",,,,,,,runs/repair-release-1.6.rst
+r16-bank-flush,0ee0148,b6a73a2,bank,route,-34.4,-109.4,3.7,0,0,,runs/repair-release-1.6.rst
+r16-bank-flush-density063,0ee0148,b6a73a2,bank,route,-190.7,-905.5,2.4,0,0,,runs/repair-release-1.6.rst
+r16-bank-strip324,0ee0148,b6a73a2,bank,route,-41.7,-186.1,4.0,0,0,,runs/repair-release-1.6.rst
+r16-bank-strip432,0ee0148,b6a73a2,bank,route,-35.2,-35.2,4.9,0,0,,runs/repair-release-1.6.rst
+r16-bank-strip432-eco-full,5cd5ee5,b6a73a2,bank,"routed-database ECO with a full setup repair: 277 nets routed again, +17.6 ps, but 36 slew violations up to 523 ps",17.6,0.0,5.5,0,,3467,runs/repair-release-1.6.rst
+r16-bank-strip432-eco-size,5cd5ee5,b6a73a2,bank,"routed-database ECO sizing alone: 14 nets routed again",-25.1,-25.1,4.9,0,,,runs/repair-release-1.6.rst
+r16-bank-strip432-eco-skew,5cd5ee5,b6a73a2,bank,"routed-database ECO sizing and two clock buffers on u_gate.written_1 (31.2 ps short, +569 ps launched): 19 nets routed again; sign-off read 436 ps of slew on a resized driver's 16-load net",17.8,0.0,4.9,0,,,runs/repair-release-1.6.rst
+r16-engine-slots,28760b2,1a244f6,engine,"ECO area recovery stopped at 5,480.1 um2 (54.1%) against the 53.8% goal; the spare stage failed at 5,477.8 against 5,448.6",19.6,0.0,1.6,0,0,5480,runs/repair-release-1.6.rst
+r16-engine,5cd5ee5,b6a73a2,engine,"gate times at the top: ECO to 5,450.6 um2 (53.8%), spares to 53.9%",27.8,0.0,1.3,0,0,5461,runs/repair-release-1.6.rst
+r16-top,5cd5ee5,b6a73a2,top,route,22.0,0.0,3.1,0,0,,runs/repair-release-1.6.rst
+r16-bank-strip432-eco-skew3,511e01f,b6a73a2,bank,"routed-database ECO by clock skew alone: three BUFx2 on u_gate.written_1 (40.2 ps short of the 5 ps margin, +569 ps launched), 9 nets routed again; sign-off electrical PASS",18.2,0.0,4.9,0,,,runs/repair-release-1.6.rst
+release16-660776b,511e01f,b6a73a2,all,"make -j2 signoff THREADS=4 SIGNOFF_ARGS=--release on a clean clone (layouts of 9bfaf6e, equal DEFs): SIGNOFF PASS trex_bank_r16 (31), trex_engine_r16 (31); SIGNOFF FAIL trex_r16 (faults: the flat faults' clean runs fail; record: power 77.43 against 13.49 recorded); then flat hold -54.5 ps, setup -41.1 ps, skew 147.3 ps at SS, targets PASS, scan, reset, access, unit-sram-gate PASS, SRAM margin FAIL at the top",-41.1,,-54.5,0,0,,runs/release.rst
+ci-660776b,,,all,".ci/run on a clean clone of 84eab95: 11 passed, 0 failed in 717 s",,,,,,,
+ci-9ce71ca,,,all,"env -i PATH=$PATH bash .ci/run on a clean clone of 9ce71ca: 11 passed, 0 failed in 462 s",,,,,,,

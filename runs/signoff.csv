@@ -74,6 +74,21 @@ trex_bank_r15,setup_slack_ns,0.033162
 trex_bank_r15,synth_cells,18382
 trex_bank_r15,timed_endpoints,18316
 trex_bank_r15,wire_length_um,147943
+trex_bank_r16,bench_cycles_per_step,2
+trex_bank_r16,bench_step_gap_max,24
+trex_bank_r16,bench_tracks_per_event,24
+trex_bank_r16,cell_area_um2,3383.54
+trex_bank_r16,core_area_um2,11773.6
+trex_bank_r16,die_area_um2,11985
+trex_bank_r16,excepted_endpoints,0
+trex_bank_r16,exceptions,2
+trex_bank_r16,hold_slack_ns,0.003969
+trex_bank_r16,period_ns,1.03958
+trex_bank_r16,power_mw,12.4015
+trex_bank_r16,setup_slack_ns,0.025716
+trex_bank_r16,synth_cells,18174
+trex_bank_r16,timed_endpoints,18168
+trex_bank_r16,wire_length_um,153652
 trex_eco,bench_cycles_per_step,2
 trex_eco,bench_step_gap_max,24
 trex_eco,bench_tracks_per_event,24
@@ -134,6 +149,21 @@ trex_engine_r13,setup_slack_ns,0.020508
 trex_engine_r13,synth_cells,29106
 trex_engine_r13,timed_endpoints,32678
 trex_engine_r13,wire_length_um,157443
+trex_engine_r16,bench_cycles_per_step,2
+trex_engine_r16,bench_step_gap_max,24
+trex_engine_r16,bench_tracks_per_event,24
+trex_engine_r16,cell_area_um2,5411.12
+trex_engine_r16,core_area_um2,11470.4
+trex_engine_r16,die_area_um2,11687.3
+trex_engine_r16,excepted_endpoints,0
+trex_engine_r16,exceptions,2
+trex_engine_r16,hold_slack_ns,0.003447
+trex_engine_r16,period_ns,1.03958
+trex_engine_r16,power_mw,14.3362
+trex_engine_r16,setup_slack_ns,0.028005
+trex_engine_r16,synth_cells,28861
+trex_engine_r16,timed_endpoints,32934
+trex_engine_r16,wire_length_um,161725
 trex_r13,bench_cycles_per_step,2
 trex_r13,bench_step_gap_max,24
 trex_r13,bench_tracks_per_event,24
@@ -179,3 +209,18 @@ trex_r15,setup_slack_ns,0.118755
 trex_r15,synth_cells,11407
 trex_r15,timed_endpoints,14490
 trex_r15,wire_length_um,169818
+trex_r16,bench_cycles_per_step,2
+trex_r16,bench_step_gap_max,24
+trex_r16,bench_tracks_per_event,24
+trex_r16,cell_area_um2,4128.22
+trex_r16,core_area_um2,73543.9
+trex_r16,die_area_um2,74084.4
+trex_r16,excepted_endpoints,0
+trex_r16,exceptions,2
+trex_r16,hold_slack_ns,0.001816
+trex_r16,period_ns,1.03958
+trex_r16,power_mw,13.4893
+trex_r16,setup_slack_ns,0.020506
+trex_r16,synth_cells,20545
+trex_r16,timed_endpoints,17466
+trex_r16,wire_length_um,368288
