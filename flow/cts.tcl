@@ -244,6 +244,71 @@ if {$level ne "top"} {
   puts "scan: [llength [lsort -unique $hop_buffers]] buffers stood on the old hops, $removed of them now unloaded and removed"
 }
 
+# PARTITION CLOCK ENTRIES
+# The tree builder balances a partition's clock pin against the latest register inside it
+# (the longest clock tree path of its view). With the banks' registers spread over 35 ps
+# and one of them later still, the banks' registers came 110 ps on average before the
+# top's at SS, which broke the skew over both levels and the ports' budgets, since those
+# count from the mean arrival over both levels. So each partition's pin now takes delay
+# buffers until the mean arrival at its registers (the pin's arrival plus the partition's
+# own mean from the clock port, written by its abstract stage) is within half a buffer of
+# the mean at the top's flops, at the slow corner. A pin that is already late keeps its
+# arrival.
+if {$level eq "top"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  estimate_parasitics -placement
+  proc top_register_mean {} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -edge_triggered -rise_clock clk -clock_pins] {
+      if {![get_property [$pin instance] is_macro]} {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+      }
+    }
+    if {!$count} {
+      error "cts: the top has no flops on clk"
+    }
+    return [expr {$total / $count}]
+  }
+  set views [file dirname $results]
+  # A BUFx4 of the faster flavor, about 25 ps at SS before a partition's clock pin; the
+  # slower flavor took 36 ps a step, too coarse for the balance.
+  set delay_cell BUFx4_ASAP7_75t_L
+  foreach instance [get_cells -filter "ref_name =~ trex_*"] {
+    set partition [string range [get_property $instance ref_name] 5 end]
+    set source $views/pnr-$partition/trex_${partition}_slow.clock
+    set channel [open $source]
+    set line [read $channel]
+    close $channel
+    if {![regexp {mean_register_clock_ps ([0-9.]+)} $line -> inside]} {
+      error "cts: $source holds no mean clock arrival"
+    }
+    set name [get_full_name $instance]
+    set pin [get_pins $name/clk]
+    set added 0
+    set step 25.0
+    while 1 {
+      set top_mean [top_register_mean]
+      set arrival [get_property $pin arrival_max_rise]
+      set gap [expr {$top_mean - ($arrival + $inside)}]
+      if {$added == 0} {
+        puts [format "cts: %s registers at %.1f ps on average, the top's at %.1f ps" $name [expr {$arrival + $inside}] $top_mean]
+      }
+      if {$gap < $step / 2 || $added >= 12} {
+        break
+      }
+      insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+      estimate_parasitics -placement
+      set step [expr {[get_property $pin arrival_max_rise] - $arrival}]
+      incr added
+    }
+    puts [format "cts: %s clock pin delayed by %d buffers, its registers %.1f ps from the top's on average" \
+      $name $added [expr {[get_property $pin arrival_max_rise] + $inside - [top_register_mean]}]]
+  }
+}
+
 # TIMING REPAIR
 # Port budgets follow the tree once it stands, so the constraints are read again. Setup is
 # repaired in functional mode, design rules and hold with scan_en free (see flow/place.tcl).
