@@ -38,14 +38,8 @@ are the specification's limits, and both modes keep the same uncertainty.
 - Every input, the clock included, is driven by a ``BUFx4_ASAP7_75t_R``, and every output
   drives 10 fF.
 
-Besides the case analysis on ``scan_en``, one exception stands, in the bank's functional
-constraints: the setup paths from the layer queues' heads to the gate's ``written_1`` are
-false. Each buffer's written flags have one read port, which takes the queue head's bin
-while the buffer fills or closes and the gate's bin otherwise, and the gate's flag is read
-only for a request that holds its event, which needs the buffer closed. Hold on those paths
-stays checked. The bank's unit test asserts the fact at every edge
-(``tests/unit/bank/README.rst``, "Lookup check"), and the flat timing applies the same
-exception in each bank. There are no multicycle paths or clock groups.
+The only exception is the case analysis on ``scan_en``. There are no false paths,
+multicycle paths or clock groups.
 
 The layout flow leaves ``scan_en`` free. The shift paths from one flop to the scan input of
 the next then get hold repair at every corner, and ``scan_en`` gets a buffer tree, because
