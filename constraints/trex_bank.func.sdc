@@ -60,16 +60,3 @@ set_input_delay {*}$outside -max $input_max [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max $output_max [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
-
-# EXCEPTIONS
-# Each buffer's written flags have one read port, shared by the fill engine and the gate
-# (trex_bank_flags.sv): while the buffer fills or closes, the port takes the bin of the head
-# of a layer queue, and otherwise the gate's bin. The gate reads the flag into written_1,
-# whose only reader, stored_present, loads one edge later only if the request held its
-# event, which needs that buffer closed. So no value that reaches written_1 from the queue
-# head's registers is ever read, and these setup paths are false; hold stays checked. The
-# bank's unit test asserts at every edge that a request that holds its event never finds its
-# buffer filling or closing (tests/unit/bank/tb_bank.sv, check "lookup").
-set_false_path -setup \
-  -from [get_cells {gen_layer*.u_fill.read_pointer* gen_layer*.u_fill.gen_entry*.stored_x* gen_layer*.u_fill.gen_entry*.stored_y*}] \
-  -to [get_cells u_gate.written_1*]

@@ -39,19 +39,6 @@ set ::clock_tree_built 1
 read_sdc [need constraints/trex.$mode.sdc]
 if {[llength [all_clocks]] != 1} { fail "the $mode constraints define [llength [all_clocks]] clocks" }
 
-# PARTITION EXCEPTIONS
-# The bank's functional constraints declare the setup paths from its queue heads into the
-# gate's written_1 false (constraints/trex_bank.func.sdc, "EXCEPTIONS", where the reason is
-# given). The same exception holds in each bank here.
-if {$mode eq "func"} {
-  foreach bank $banks {
-    set heads [get_cells -quiet [lmap pattern {read_pointer* gen_entry*.stored_x* gen_entry*.stored_y*} { string cat $bank/gen_layer*.u_fill. $pattern }]]
-    set written [get_cells -quiet $bank/u_gate.written_1*]
-    if {![llength $heads] || [llength $written] != 1} { fail "the bank exception matches no cells in $bank" }
-    set_false_path -setup -from $heads -to $written
-  }
-}
-
 # SLACK
 set summary [open $out/summary.txt w]
 puts $summary "corner $corner"

@@ -88,34 +88,6 @@ module tb_bank;
 
   always #5 clk = !clk;
 
-  // LOOKUP CHECK
-  // The flags' read port of a buffer takes the fill engine's bin while the buffer fills or
-  // closes, and the bank's constraints declare the setup paths from the queue heads into the
-  // gate's written_1 false, because a request reads the flag only from a closed buffer. At
-  // every edge, a request that holds its event must find both layers' flags of its buffer
-  // neither filling nor closing; the count of stale lookups shows the opposite case was met.
-  int lookup_errors = 0;
-  int lookups_read = 0;
-  int lookups_stale = 0;
-
-  always @(posedge clk) begin
-    if (dut.u_gate.request_valid) begin
-      if (dut.u_gate.request_read) begin
-        lookups_read++;
-        if (dut.gen_layer[0].u_fill.u_flags.active[dut.u_gate.lookup_parity] ||
-            dut.gen_layer[1].u_fill.u_flags.active[dut.u_gate.lookup_parity]) begin
-          lookup_errors++;
-          if (lookup_errors <= 5) begin
-            $display("lookup: a request that holds its event reads buffer %0d while it fills or closes",
-                     dut.u_gate.lookup_parity);
-          end
-        end
-      end else if (dut.gen_layer[0].u_fill.u_flags.active[dut.u_gate.lookup_parity]) begin
-        lookups_stale++;
-      end
-    end
-  end
-
   logic [143:0] stimulus [MAX_CYCLES];
   logic [63:0]  expected [MAX_CYCLES];
 
@@ -178,12 +150,10 @@ module tb_bank;
     end
 
     // A case that compared no response and no report checked nothing.
-    if (mismatches == 0 && lookup_errors == 0 && (responses + reports) > 0) begin
-      $display("CASE %s PASS cycles %0d responses %0d found %0d reports %0d lookups %0d stale %0d", folder, cycles,
-               responses, founds, reports, lookups_read, lookups_stale);
+    if (mismatches == 0 && (responses + reports) > 0) begin
+      $display("CASE %s PASS cycles %0d responses %0d found %0d reports %0d", folder, cycles, responses, founds, reports);
     end else begin
-      $display("CASE %s FAIL mismatches %0d lookup errors %0d cycles %0d responses %0d reports %0d", folder,
-               mismatches, lookup_errors, cycles, responses, reports);
+      $display("CASE %s FAIL mismatches %0d cycles %0d responses %0d reports %0d", folder, mismatches, cycles, responses, reports);
     end
     $finish;
   end
