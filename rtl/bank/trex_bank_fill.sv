@@ -87,7 +87,6 @@ module trex_bank_fill (
   logic        head_killed;
   logic        head_over_budget;
   logic        head_needs_engine;
-  logic        head_written;
   logic        pop;
   logic        pop_engine;
   logic [3:0]  budget;
@@ -190,10 +189,13 @@ module trex_bank_fill (
       merge_parity <= head_parity;
       merge_x <= head_x;
       merge_y <= head_y;
-      merge_written <= head_written;
     end
   end
 
+  // The merged hit's flag is read in the merge cycle, from the merge registers, and equals
+  // the flag at its pop: no merge is in flight at a pop, so none sets a flag at that edge,
+  // and a buffer is cleared only by an open that kills the live hits of its parity at the
+  // head, which then take no engine.
   assign old_word = sram_read_data[merge_parity];
   assign old_count = merge_written ? old_word[114:112] : 3'd0;
   assign merge_cancel = cancel[merge_parity];
@@ -236,9 +238,9 @@ module trex_bank_fill (
     .set_bin      ({merge_x[13:10], merge_y[13:10]}),
     .clear        (clear),
     .active       (filling | closing),
-    .fill_parity  (head_parity),
-    .fill_bin     ({head_x[13:10], head_y[13:10]}),
-    .fill_written (head_written),
+    .fill_parity  (merge_parity),
+    .fill_bin     ({merge_x[13:10], merge_y[13:10]}),
+    .fill_written (merge_written),
     .gate_parity  (gate_parity),
     .gate_bin     (gate_bin),
     .gate_written (gate_written)
