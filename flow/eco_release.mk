@@ -31,8 +31,11 @@ ECO_MAX_SLEW := 256
 # +2.4 ps to +0.4 ps at sign-off, once the shared net was routed again.
 ECO_HOLD_GUARD := 2
 # The second stage repairs hold to each level's release 1.1 sign-off figure (ps) and this
-# margin beyond it, on sign-off's extraction of the first stage's routed result.
-HOLD_FLOOR_bank := 2.4
+# margin beyond it, on sign-off's extraction of the first stage's routed result. The bank
+# is repaired to the spare stage's floor instead (HOLD_FLOOR_R12_bank, 3.491 ps), since that
+# stage can only slow a driver and adds no cell: at 2.4 ps here, release 1.6's bank kept a
+# scan hop driven by a flop at +3.38 ps, and the spare stage stopped on it.
+HOLD_FLOOR_bank := 3.5
 HOLD_FLOOR_engine := 1.6
 ECO_HOLD_MARGIN := 0.5
 
