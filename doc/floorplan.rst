@@ -248,8 +248,15 @@ share a clock net and need no hold buffer.
 The SRAMs are ordinary sinks of their partition's tree. Fed by a branch of their own
 from the tree's nets, they came out late at the fast corner and missed hold
 (``runs/route-bank.rst``). The top's tree reaches the partitions' clock pins and the
-top's own flops, and balances the flops against the partitions' internal latency,
-which their views state.
+top's own flops. The tree builder balances a partition's pin against the latest register
+inside it, the longest clock tree path of its view, which puts the partition's other
+registers early, and most registers of the design are in the partitions. So each
+partition's abstract stage also writes the mean late clock arrival at its flops
+(``trex_PART_CORNER.clock`` beside its views), and once the top's tree stands each
+partition's clock pin takes ``BUFx4`` delay buffers (faster flavor, about 25 ps each at
+SS) until the mean at its flops is within half a buffer of the mean at the top's flops at
+the slow corner. In release 1.6 each bank's pin takes one buffer and the engine's one,
+and the means at placement lie within -1.0 to +10.7 ps of the top's.
 
 The figures in this part are those of the first routed layouts (flow ``985aea4``,
 ``runs/route-bank.rst``, ``runs/route-engine.rst`` and ``runs/route-top.rst``), which

@@ -640,3 +640,12 @@ The engine's record store first held a gate time in every slot, which brought it
 cells to 54.1% of its outline, over the specification's 54%; with the gate timed at the
 top, the engine's ECO recovers area to 53.8%, and its cells with spares fill 53.9%.
 
+Two changes came from the layout. In the bank, the fill engine reads the merged hit's
+written flag in the merge cycle, from the merge registers, rather than at the pop with the
+queue head's bin: the value is the same (``runs/repair-release-1.6.rst``, section 2), and
+the queue head leaves the flag mux's paths, which the gate shares, so the bank meets setup
+at routing with no ECO. At the top, each partition's clock pin takes delay buffers until
+the mean clock arrival at its flops meets the top's (``doc/floorplan.rst``, "Clock"), so
+that the flops of both levels arrive together and the top's port budgets, which count from
+the mean over both levels in flat timing, hold there too.
+

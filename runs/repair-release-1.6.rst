@@ -79,23 +79,59 @@ strip of 3.24 um                    routes                                     -
 strip of 4.32 um                    routes, one end short, the next at +18.2   -35.2 ps
 =================================== ========================================== =========
 
-The 4.32 um strip stays, and the routed-database ECO (``flow/eco.tcl``) now repairs setup
-too. A full setup repair brought the bank to +17.6 ps but routed 277 nets again, and its
-buffers' wires came out of detailed routing at up to 523 ps of slew against 320. Sizing
-alone reached -25.1 ps, and with two clock buffers +17.8 ps, but it had resized the driver
-of a 16-load net, whose wire was routed again round the SRAMs: sign-off read 436 ps of slew
-there. The stage now changes only the short end's clock: an end short of setup takes its
-register's clock later through buffers on its clock pin, where every path that the
-register launches has twice the time. ``u_gate.written_1`` was 40.2 ps short of the 5 ps
-margin and launches with +569 ps, so three ``BUFx2`` stand on its clock pin. The bank
-then reads +18.2 ps at SS and +4.9 ps of hold at FF on the flow's timer, with 9 nets routed
-again, and sign-off's electrical check passes.
+The 4.32 um strip stays. The end short of setup was the gate's ``u_gate.written_1``, and
+its path began at a layer queue's read pointer: each buffer's written flags have one read
+port, which takes the queue head's bin while the buffer fills or closes, so the head's bin
+(read pointer, 16-entry mux) fed the 256-bin flag mux into the gate's register as well as
+into the fill engine's own ``merge_written``, about 980 ps at SS before routing.
 
-The ECO's area recovery then refused all 3,325 candidates. Its hold floor was taken under
-the flow's constraints (4.27 ps) and each trial judged under the functional ones (4.05 ps),
-so no trial could pass. Taken under the same constraints, 813 cells take a smaller size and
-the bank reaches 53.8%; the spare stage's resize had the same fault and takes the same
-mend. The engine and the top needed no change to the flow.
+The first release run took this end by useful skew: the routed-database ECO
+(``flow/eco.tcl``) put three ``BUFx2`` on ``written_1``'s clock pin. That raised the
+bank's latest clock arrival (its view's longest clock tree path from 253.0 to 295.8 ps at
+SS), and the top's tree, which balances a partition's pin against that path, clocked the
+banks' flops 110 ps on average ahead of the top's. Flat timing and the clock spread over
+both levels failed on it (runs/release.rst, "Release 1.6 run"). What followed:
+
+=================================== ========================================== =========
+change                              result                                     slack
+=================================== ========================================== =========
+setup paths from the queue heads    the fill's own ``merge_written`` (a true   -34.5 ps
+to ``written_1`` declared false     path) short after routing; the ECO's area  routed,
+(bank constraints, with a check in  recovery then let the router detour the    -223.1 ps
+the bank's unit test)               head's bin net (13.9 to 55.8 fF)           ECO
+the same, area recovery kept off    the router detoured the same kind of net   -163.6 ps
+nets under 60 ps of setup slack     with no cell on it changed (13.6 to        ECO
+                                    53.6 fF)
+the merged hit's flag read in the   the queue head leaves both paths; routed   +19.5 ps
+merge cycle (RTL), exception        with no setup ECO; the spare stage stopped routed
+removed                             on a scan hop at +3.38 ps of hold
+... and the ECO's hold repair to    every stage passes                         +19.4 ps
+3.5 ps in the bank                                                             flat
+=================================== ========================================== =========
+
+The flag read moved to the merge cycle gives the same value as the read at the pop: no
+merge is in flight at a pop, so no flag is set at that edge, and a buffer is cleared only
+by an open that kills the live hits of its parity at the head, which then take no engine.
+The bank's unit tests (42 runs), the bench (12 runs) and the four r16 runs pass on it,
+and sign-off proves the netlists equivalent to it.
+
+At the top, each partition's clock pin now takes delay buffers after the tree is built
+until the mean clock arrival at its flops meets the mean at the top's (``flow/cts.tcl``,
+with the mean from each partition's abstract stage; ``doc/floorplan.rst``, "Clock"). With
+the first form (``BUFx4`` of the slower flavor, 36 ps a step) the banks' means landed
+-15 to +15 ps from the top's; with the faster flavor one buffer a bank and one for the
+engine put them within -1.0 to +10.7 ps at placement.
+
+The ECO's area recovery had refused all 3,325 candidates in the first layout: its hold
+floor was taken under the flow's constraints (4.27 ps) and each trial judged under the
+functional ones (4.05 ps), so no trial could pass. Taken under the same constraints, the
+bank reaches 53.8%; the spare stage's resize had the same fault and takes the same mend.
+The ECO's second stage repairs the bank's hold to the spare stage's floor (3.5 ps), since
+that stage adds no cell.
+
+With the flow's own extraction, flat timing over both levels read setup +19.4 ps at SS,
+hold +9.2 ps at SS and +4.3 ps at FF, and every flop and SRAM between 451.9 and 488.6 ps
+at SS (36.7 ps of spread; 25.4 ps at TT and 23.9 ps at FF).
 
 3. Sign-off
 -----------

@@ -162,3 +162,8 @@ r16-bank-strip432-eco-skew3,511e01f,b6a73a2,bank,"routed-database ECO by clock s
 release16-660776b,511e01f,b6a73a2,all,"make -j2 signoff THREADS=4 SIGNOFF_ARGS=--release on a clean clone (layouts of 9bfaf6e, equal DEFs): SIGNOFF PASS trex_bank_r16 (31), trex_engine_r16 (31); SIGNOFF FAIL trex_r16 (faults: the flat faults' clean runs fail; record: power 77.43 against 13.49 recorded); then flat hold -54.5 ps, setup -41.1 ps, skew 147.3 ps at SS, targets PASS, scan, reset, access, unit-sram-gate PASS, SRAM margin FAIL at the top",-41.1,,-54.5,0,0,,runs/release.rst
 ci-660776b,,,all,".ci/run on a clean clone of 84eab95: 11 passed, 0 failed in 717 s",,,,,,,
 ci-9ce71ca,,,all,"env -i PATH=$PATH bash .ci/run on a clean clone of 9ce71ca: 11 passed, 0 failed in 462 s",,,,,,,
+r16-bank-falsepath,0844df5,7e66ea8,bank,"setup paths from the layer queues' heads to u_gate.written_1 declared false; routed: gen_layer[1].u_fill.merge_written 34.5 ps short at SS, so the flow's ECO put 2 BUFx2 on its clock and 1 on written_1; the release ECO's area recovery (1,276 cells, 2,923 nets routed again) detoured the head's bin net (13.9 to 55.8 fF), ECO result on the flow's extraction",-223.1,,16.1,0,,3425.5,runs/repair-release-1.6.rst
+r16-top-balance-bufx4r,0844df5,7e66ea8,top,"partition clock pins take BUFx4_ASAP7_75t_R delay buffers until the mean at their flops meets the top's (flow/cts.tcl as at 46f9c8b with the slower flavor): 36 ps a step, 2 to 3 a bank, banks -15 to +15 ps from the top's mean at placement; flat timing on the flow's extraction: hold +17.9 ps at SS, +4.3 at FF, setup -223.6 ps (the bank above), spread 127.5 ps (the bank's skewed flops)",-223.6,,4.3,,,,runs/repair-release-1.6.rst
+r16-bank-rerouteguard,0844df5,7e66ea8,bank,"as r16-bank-falsepath, and the release ECO resizes no cell on a net under 60 ps of setup slack (2,573 candidates, 1,273 resized): the router still detoured a head's bin net with no cell on it changed (13.6 to 53.6 fF); guard removed",-163.6,,16.1,0,,3425.5,runs/repair-release-1.6.rst
+r16-bank-mergeread,46f9c8b,59cf79d,bank,"merged hit's flag read in the merge cycle, exception removed: global route +24.4 ps, routed +19.5 ps at SS, no setup ECO; the spare stage stopped on a scan hop at +3.38 ps of hold under its 3.491 ps floor",19.5,0.0,12.2,0,,3425.5,runs/repair-release-1.6.rst
+r16-layouts-2b08dc7,2b08dc7,59cf79d,all,"make -j3 THREADS=4 spare-layouts with the bank's ECO hold repaired to 3.5 ps: every stage passes; top tree: one delay buffer at each partition pin; flat timing on the flow's extraction: setup +19.4 ps at SS, hold +9.2 ps at SS and +4.3 ps at FF, spread 36.7 ps at SS (25.4 TT, 23.9 FF)",19.4,0.0,4.3,0,,,runs/repair-release-1.6.rst
