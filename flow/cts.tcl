@@ -129,10 +129,24 @@ if {$level ne "top"} {
       lappend members $following
       set inst $following
     }
-    # The chain's end: the first of the buffers that lead from the last flop to scan_out.
+    # The chain's end: the input of the buffer nearest the last flop among those that lead
+    # from it to scan_out and drive nothing else. The walk stops at a net with other loads:
+    # a buffer that also feeds logic stays on its flop. Walked through such a buffer, the
+    # restitch moved the buffer's input to the new last flop, and so the logic behind it
+    # (a layer's merge registers into its written flags, in release 1.6's bank).
     set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set end_iterm ""
     while {$net ne $qn} {
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+      }
+      if {$end_iterm eq "" && $loads > 0} {
+        error "scan: the net of scan_out\[$chain\] also feeds logic"
+      }
+      if {$end_iterm ne "" && $loads > 1} {
+        break
+      }
       set driver ""
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] && [string match "BUF*" [[[$iterm getInst] getMaster] getName]]} {
