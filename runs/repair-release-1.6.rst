@@ -129,6 +129,14 @@ bank reaches 53.8%; the spare stage's resize had the same fault and takes the sa
 The ECO's second stage repairs the bank's hold to the spare stage's floor (3.5 ps), since
 that stage adds no cell.
 
+The first sign-off of these layouts failed the bank's equivalence: its final netlist
+differed from the synthesized one in 260 registers and 231 SRAM inputs, all behind layer
+1's merge registers, and the bench on the final netlist counted a full-bin drop too many.
+eqcheck on the tree stage's netlist found the cause: the scan restitch (``flow/cts.tcl``)
+took the first buffer after a chain's old last flop as the chain's end and moved its
+input to the new last flop, and that buffer also fed the written flags' lookup. The walk
+now stops at a net with other loads, and the tree stage's netlist is equivalent again.
+
 With the flow's own extraction, flat timing over both levels read setup +19.4 ps at SS,
 hold +9.2 ps at SS and +4.3 ps at FF, and every flop and SRAM between 451.9 and 488.6 ps
 at SS (36.7 ps of spread; 25.4 ps at TT and 23.9 ps at FF).

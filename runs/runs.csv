@@ -166,4 +166,4 @@ r16-bank-falsepath,0844df5,7e66ea8,bank,"setup paths from the layer queues' head
 r16-top-balance-bufx4r,0844df5,7e66ea8,top,"partition clock pins take BUFx4_ASAP7_75t_R delay buffers until the mean at their flops meets the top's (flow/cts.tcl as at 46f9c8b with the slower flavor): 36 ps a step, 2 to 3 a bank, banks -15 to +15 ps from the top's mean at placement; flat timing on the flow's extraction: hold +17.9 ps at SS, +4.3 at FF, setup -223.6 ps (the bank above), spread 127.5 ps (the bank's skewed flops)",-223.6,,4.3,,,,runs/repair-release-1.6.rst
 r16-bank-rerouteguard,0844df5,7e66ea8,bank,"as r16-bank-falsepath, and the release ECO resizes no cell on a net under 60 ps of setup slack (2,573 candidates, 1,273 resized): the router still detoured a head's bin net with no cell on it changed (13.6 to 53.6 fF); guard removed",-163.6,,16.1,0,,3425.5,runs/repair-release-1.6.rst
 r16-bank-mergeread,46f9c8b,59cf79d,bank,"merged hit's flag read in the merge cycle, exception removed: global route +24.4 ps, routed +19.5 ps at SS, no setup ECO; the spare stage stopped on a scan hop at +3.38 ps of hold under its 3.491 ps floor",19.5,0.0,12.2,0,,3425.5,runs/repair-release-1.6.rst
-r16-layouts-2b08dc7,2b08dc7,59cf79d,all,"make -j3 THREADS=4 spare-layouts with the bank's ECO hold repaired to 3.5 ps: every stage passes; top tree: one delay buffer at each partition pin; flat timing on the flow's extraction: setup +19.4 ps at SS, hold +9.2 ps at SS and +4.3 ps at FF, spread 36.7 ps at SS (25.4 TT, 23.9 FF)",19.4,0.0,4.3,0,,,runs/repair-release-1.6.rst
+r16-layouts-2b08dc7,2b08dc7,59cf79d,all,"make -j3 THREADS=4 spare-layouts with the bank's ECO hold repaired to 3.5 ps: every stage passes; top tree: one delay buffer at each partition pin; flat timing on the flow's extraction: setup +19.4 ps at SS, hold +9.2 ps at SS and +4.3 ps at FF, spread 36.7 ps at SS (25.4 TT, 23.9 FF); sign-off with --record then failed the bank's equiv and rtl (260 registers, 231 SRAM inputs of layer 1 differ) and gatesim on its final netlist: the tree stage's scan restitch had moved a buffer that also fed the merge registers' logic (eqcheck of the tree stage's netlist: not equivalent after the restitch, equivalent before it); run stopped",19.4,0.0,4.3,0,,,runs/repair-release-1.6.rst
