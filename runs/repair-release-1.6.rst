@@ -137,9 +137,11 @@ took the first buffer after a chain's old last flop as the chain's end and moved
 input to the new last flop, and that buffer also fed the written flags' lookup. The walk
 now stops at a net with other loads, and the tree stage's netlist is equivalent again.
 
-With the flow's own extraction, flat timing over both levels read setup +19.4 ps at SS,
-hold +9.2 ps at SS and +4.3 ps at FF, and every flop and SRAM between 451.9 and 488.6 ps
-at SS (36.7 ps of spread; 25.4 ps at TT and 23.9 ps at FF).
+With the flow's own extraction, flat timing over both levels of the layouts that were
+signed off read setup +19.0 ps at SS, hold +11.8 ps at SS and +3.1 ps at FF, and every
+flop and SRAM between 381.6 and 428.5 ps at SS (46.9 ps of spread; 34.1 ps at TT and
+27.8 ps at FF). There the banks' pins took no delay buffer (their flops came 11 ps ahead
+of the top's mean at placement) and the engine's one.
 
 3. Sign-off
 -----------

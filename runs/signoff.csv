@@ -77,18 +77,18 @@ trex_bank_r15,wire_length_um,147943
 trex_bank_r16,bench_cycles_per_step,2
 trex_bank_r16,bench_step_gap_max,24
 trex_bank_r16,bench_tracks_per_event,24
-trex_bank_r16,cell_area_um2,3383.54
+trex_bank_r16,cell_area_um2,3360.59
 trex_bank_r16,core_area_um2,11773.6
 trex_bank_r16,die_area_um2,11985
 trex_bank_r16,excepted_endpoints,0
 trex_bank_r16,exceptions,2
-trex_bank_r16,hold_slack_ns,0.003969
+trex_bank_r16,hold_slack_ns,0.005008
 trex_bank_r16,period_ns,1.03958
-trex_bank_r16,power_mw,12.4015
-trex_bank_r16,setup_slack_ns,0.025716
-trex_bank_r16,synth_cells,18174
-trex_bank_r16,timed_endpoints,18168
-trex_bank_r16,wire_length_um,153652
+trex_bank_r16,power_mw,12.2513
+trex_bank_r16,setup_slack_ns,0.034753
+trex_bank_r16,synth_cells,18724
+trex_bank_r16,timed_endpoints,18160
+trex_bank_r16,wire_length_um,143331
 trex_eco,bench_cycles_per_step,2
 trex_eco,bench_step_gap_max,24
 trex_eco,bench_tracks_per_event,24
