@@ -77,18 +77,18 @@ trex_bank_r15,wire_length_um,147943
 trex_bank_r16,bench_cycles_per_step,2
 trex_bank_r16,bench_step_gap_max,24
 trex_bank_r16,bench_tracks_per_event,24
-trex_bank_r16,cell_area_um2,3360.59
+trex_bank_r16,cell_area_um2,3369.22
 trex_bank_r16,core_area_um2,11773.6
 trex_bank_r16,die_area_um2,11985
 trex_bank_r16,excepted_endpoints,0
 trex_bank_r16,exceptions,2
-trex_bank_r16,hold_slack_ns,0.005008
+trex_bank_r16,hold_slack_ns,0.005642
 trex_bank_r16,period_ns,1.03958
-trex_bank_r16,power_mw,12.2513
-trex_bank_r16,setup_slack_ns,0.034753
+trex_bank_r16,power_mw,12.2587
+trex_bank_r16,setup_slack_ns,0.02694
 trex_bank_r16,synth_cells,18724
 trex_bank_r16,timed_endpoints,18160
-trex_bank_r16,wire_length_um,143331
+trex_bank_r16,wire_length_um,143054
 trex_eco,bench_cycles_per_step,2
 trex_eco,bench_step_gap_max,24
 trex_eco,bench_tracks_per_event,24
@@ -212,15 +212,15 @@ trex_r15,wire_length_um,169818
 trex_r16,bench_cycles_per_step,2
 trex_r16,bench_step_gap_max,24
 trex_r16,bench_tracks_per_event,24
-trex_r16,cell_area_um2,4128.22
+trex_r16,cell_area_um2,4012.49
 trex_r16,core_area_um2,73543.9
 trex_r16,die_area_um2,74084.4
 trex_r16,excepted_endpoints,0
 trex_r16,exceptions,2
-trex_r16,hold_slack_ns,0.001816
+trex_r16,hold_slack_ns,0.000826
 trex_r16,period_ns,1.03958
-trex_r16,power_mw,13.4893
-trex_r16,setup_slack_ns,0.020506
+trex_r16,power_mw,76.6182
+trex_r16,setup_slack_ns,0.013006
 trex_r16,synth_cells,20545
 trex_r16,timed_endpoints,17466
-trex_r16,wire_length_um,368288
+trex_r16,wire_length_um,361198

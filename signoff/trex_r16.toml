@@ -154,9 +154,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The second stage repairs hold by slower sizes of the drivers where they stand (no cell
+# added): in release 1.6 the top's input-port ends at u_track_input read down to -4.6 ps
+# on sign-off's extraction of the ECO's top, and 48 drivers took a slower size.
 [[goal]]
 figure = "cells_resized"
-max = 1
+max = 48
 
 # The subsystem on the workload at TT, with each partition's own run: release 1.5's aim,
 # which the SRAM clock gates met.
