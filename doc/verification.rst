@@ -606,7 +606,7 @@ Directed runs
 
 Some rules at the ports need inputs that the cases do not hold, so two testbenches of our
 own drive the whole design and check those rules by edge. Each run below failed on the
-RTL before the repair that it covers (commit ``76c58b5``) and passes now.
+RTL before the repair that it covers (the RTL of commit ``3808aa9``) and passes now.
 
 ``make records-tests`` (``tests/records``):
 

@@ -12,8 +12,10 @@ needed, then the sign-off figures.
 --------------------------
 
 Each test below is a run of our own testbenches (``make crossbar-tests``, ``make
-records-tests``), and each failed on the RTL before the repairs (commit ``76c58b5``) with
-the line quoted. All pass on the repaired RTL.
+records-tests``), and each failed on the RTL before the repairs with the line quoted:
+first at a commit that was not kept (``76c58b5``, see the note below), and again in this
+record's last round on the RTL of commit ``3808aa9`` (records 0 of 6, crossbar 0 of 7
+passed, with the same lines). All pass on the repaired RTL.
 
 ================================ ============================================= ==================================================
 defect                           cause and repair                              test, and what it printed before
@@ -38,6 +40,13 @@ gate field one cycle high        the engine stamped the pulse two edges after  `
 full-bin drops stop at 255       eight bits a bank; now flagged per hit and    ``full``: field 255 for 326 drops, 1,020 for 4,568
                                  counted at the top to 4,095
 ================================ ============================================= ==================================================
+
+A note on commits: the first rounds of this work ran at commits that were not kept when
+their session's machine was stopped (``76c58b5``, ``638c7ae``, ``0ee0148``, ``5cd5ee5``,
+``511e01f``, ``b6a73a2``, ``9bfaf6e``, ``660776b``, ``84eab95``, ``9ce71ca``, named in
+``runs.csv`` and ``runs/release.rst``). Their content came back as uncommitted changes and
+is in commits ``7e66ea8`` to ``336ff5e``; the hashes stay in the records as the runs
+named them.
 
 The gate field first moved to the engine's new record store, with a gate time in each of
 its 16 slots. That brought the engine's routed cells to 54.1% of its outline (the ECO's
