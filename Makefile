@@ -211,7 +211,7 @@ handoff_ready = python3 -c "import json, sys; sys.exit(json.load(open(sys.argv[1
 
 flat_ready = tail -n 1 $(1) 2>/dev/null | grep -q '^flat: PASS' || { echo "handoff: $(1) is missing or does not end in PASS"; exit 1; }; \
   $(foreach level,$(LEVELS),[ $(1) -nt $(LAYOUTS)/pnr-$(short_$(level))/6_final.gds ] \
-    || { echo "handoff: $(1) is older than $(LAYOUTS)/pnr-$(short_$(level))/6_final.gds"; exit 1; };)
+    || { echo "handoff: $(1) is older than $(LAYOUTS)/pnr-$(short_$(level))/6_final.gds"; exit 1; };) true
 
 FLAT_REPORTS := build/flat/timing.txt build/flat/clock.txt
 
