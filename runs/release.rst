@@ -1,6 +1,75 @@
 Release runs
 ============
 
+Release 1.6 run
+---------------
+
+Release 1.6 takes its figures from one run on a clean clone of commit ``b5a35a2``:
+``make -j2 signoff THREADS=4 SIGNOFF_ARGS=--release``. Before it, ``make -j2 THREADS=4
+spare-layouts`` had built every level from synthesis through the flow, the ECO stage and
+the spare stage in that clone's empty ``build/``, at commit ``71d8cd1``, whose layout
+inputs equal ``b5a35a2``'s (the pull to ``b5a35a2`` redid no stage, and the DEFs equal the
+working build's). The run signs off ``trex_bank_r16`` and ``trex_engine_r16`` side by
+side, then ``trex_r16``, with ``signoff run --release``, and runs the project's checks on
+the same layouts. It ended with exit status 0 after about 46 minutes (06:36 to 07:23 by the
+machine's clock), beside the working build's own project checks.
+Closing lines (log kept outside the repository)::
+
+    SIGNOFF PASS trex_bank_r16: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS trex_engine_r16: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS trex_r16: 33 passed; not applicable: antenna
+    RESET CHECK PASS
+    targets: PASS
+    flat: PASS timing
+    flat: PASS clock
+    SCAN PASS: 2 chains, 8440 cycles      (bank)
+    SCAN PASS: 2 chains, 16088 cycles     (engine)
+    SCAN PASS: 6 chains, 32148 cycles     (top)
+    ACCESS PASS
+    PASS tb_sram_gate
+    margins: PASS sram
+
+Every ``record`` check passed (17 of 17 figures at each level), and every ``rebuilt``
+check found the committed views in ``views/`` equal to those just built. ``trex_r16``'s
+goals passed (306 cells added, none removed or moved, 48 resized against 48, 76.62 mW
+against 80), and its faults, 9 of 9, include the two planted only at a release. Figures of
+this run: setup +26.9, +28.0 and +13.0 ps and hold +5.6, +3.4 and +0.8 ps (bank, engine,
+top); flat setup +19.2 ps at SS, hold +12.6 ps at SS and +1.5 ps at FF, +1.2 ps at FF in
+shift mode (``build/flat/timing.txt``); insertion 438.1 ps at SS, spread 46.9 ps at SS,
+33.8 ps at TT and 27.0 ps at FF, 101.6 ps at SS from the earliest derated arrival; station
+hold at FF at least +128.5 ps (request) and +16.6 ps (response) (``build/flat/clock.txt``);
+SRAM margin 14.7%, set by the engine's context SRAM at FF (``build/margins/sram.txt``);
+power 12.26 mW a bank, 14.34 mW the engine and 76.62 mW for the subsystem at TT; IR drop
+0.20%, 0.18% and 0.80%; mutants 27 and 18 (bank), 28 and 19 (engine), 30 and 14 (top) of
+30 and of 20 in control logic. Every figure equals the working build's on the same
+layouts.
+
+``make handoff`` first stopped at once in that clone: the check of the flat reports that
+release 1.6 added had a shell syntax error. Mended (commit after ``b5a35a2``), it gathered
+every level's files with their IR reports and the flat timing and clock reports (exit 0),
+and it was seen to fail with a flat timing report whose last line was not a PASS and with
+a clock report older than the top's GDS.
+
+The record that the run compared against came from ``make -j2 signoff THREADS=4
+SIGNOFF_ARGS=--record`` in the working build on the same layouts (commit ``b5a35a2``):
+SIGNOFF PASS for both partitions, and for the top every check but its goal on resized
+cells (48 against the 1 that release 1.5's run had needed) and the two pending rows of the
+first run, which nothing failed any more; the goal now allows 48, with the reason, and the
+rows went. The project's checks passed in that build too (flat timing, clock report,
+targets, scan, reset, access, SRAM margin, wrapper test).
+
+The first release run of release 1.6 (a clean clone of commit ``660776b``, one of the
+commits that were not kept, see ``runs/repair-release-1.6.rst``) gave SIGNOFF PASS for
+``trex_bank_r16`` (31; setup +25.7 ps, hold +4.0 ps, 12.40 mW, IR 0.27%) and
+``trex_engine_r16`` (31; +28.0 and +3.4 ps, 14.34 mW, IR 0.18%), and SIGNOFF FAIL for
+``trex_r16``: the clean runs of its two flat faults failed, and its recorded power
+(13.49 mW, from a record run without the levels check) was not the 77.43 mW measured. The
+project's checks then gave flat hold -54.5 ps at SS and -37.7 ps at FF (``trk_in`` into
+``u_track_input``), flat setup -41.1 ps (``res_out_data``), a clock spread of 147.3 ps at
+SS and 106.8 ps at TT, and an SRAM margin that failed at the top; targets, scan, reset,
+access and the wrapper test passed. The causes and the repairs are in
+``runs/repair-release-1.6.rst``, section 2.
+
 Release 1.5 run
 ---------------
 

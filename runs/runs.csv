@@ -168,3 +168,6 @@ r16-bank-rerouteguard,0844df5,7e66ea8,bank,"as r16-bank-falsepath, and the relea
 r16-bank-mergeread,46f9c8b,59cf79d,bank,"merged hit's flag read in the merge cycle, exception removed: global route +24.4 ps, routed +19.5 ps at SS, no setup ECO; the spare stage stopped on a scan hop at +3.38 ps of hold under its 3.491 ps floor",19.5,0.0,12.2,0,,3425.5,runs/repair-release-1.6.rst
 r16-layouts-2b08dc7,2b08dc7,59cf79d,all,"make -j3 THREADS=4 spare-layouts with the bank's ECO hold repaired to 3.5 ps: every stage passes; top tree: one delay buffer at each partition pin; flat timing on the flow's extraction: setup +19.4 ps at SS, hold +9.2 ps at SS and +4.3 ps at FF, spread 36.7 ps at SS (25.4 TT, 23.9 FF); sign-off with --record then failed the bank's equiv and rtl (260 registers, 231 SRAM inputs of layer 1 differ) and gatesim on its final netlist: the tree stage's scan restitch had moved a buffer that also fed the merge registers' logic (eqcheck of the tree stage's netlist: not equivalent after the restitch, equivalent before it); run stopped",19.4,0.0,4.3,0,,,runs/repair-release-1.6.rst
 r16-layouts-315d481,315d481,59cf79d,all,"make -j3 THREADS=4 spare-layouts with the restitch mended: bank routed +18.8 ps at SS; top tree: no delay buffer at the banks' pins (their flops 11 ps ahead of the top's mean at placement), one at the engine's; flat timing on the flow's extraction: setup +19.0 ps at SS, hold +11.8 ps at SS and +3.1 ps at FF, spread 46.9 ps at SS (34.1 TT, 27.8 FF)",19.0,0.0,3.1,0,,,runs/repair-release-1.6.rst
+record-b5a35a2,315d481,59cf79d,all,"make -j2 signoff THREADS=4 SIGNOFF_ARGS=--record in the working build: SIGNOFF PASS trex_bank_r16 (30) and trex_engine_r16 (30); trex_r16 failed only its goal on resized cells (48 against 1) and two pending rows that nothing failed; then flat timing, clock report, targets, scan, reset, access, SRAM margin (14.7%) and the wrapper test PASS",13.0,0.0,0.8,0,0,,runs/release.rst
+release16-b5a35a2,315d481,59cf79d,all,"make -j2 signoff THREADS=4 SIGNOFF_ARGS=--release on a clean clone of b5a35a2 (layouts equal the working build's): SIGNOFF PASS trex_bank_r16 (31), trex_engine_r16 (31), trex_r16 (33, faults 9 of 9, record 17/17); flat setup +19.2 ps, hold +1.5 ps at FF, spread 46.9 ps at SS, SRAM margin 14.7%, every project check PASS; exit 0 after about 46 min",19.2,0.0,1.5,0,0,,runs/release.rst
+ci-71d8cd1,,,all,"env -i PATH=$PATH HOME=(empty) bash .ci/run on a clean clone of 71d8cd1: 11 passed, 0 failed",,,,,,,
