@@ -255,8 +255,10 @@ partition's abstract stage also writes the mean late clock arrival at its flops
 (``trex_PART_CORNER.clock`` beside its views), and once the top's tree stands each
 partition's clock pin takes ``BUFx4`` delay buffers (faster flavor, about 25 ps each at
 SS) until the mean at its flops is within half a buffer of the mean at the top's flops at
-the slow corner. In release 1.6 each bank's pin takes one buffer and the engine's one,
-and the means at placement lie within -1.0 to +10.7 ps of the top's.
+the slow corner. In release 1.6 the banks' pins take none (their flops' mean lies 11 ps
+ahead of the top's at placement, under half a buffer) and the engine's one (14 ps behind
+after it). Routed and extracted, the flat clock report puts every flop and SRAM of both
+levels between 391.2 and 438.1 ps at SS (``runs/release.rst``, "Release 1.6 run").
 
 The figures in this part are those of the first routed layouts (flow ``985aea4``,
 ``runs/route-bank.rst``, ``runs/route-engine.rst`` and ``runs/route-top.rst``), which
