@@ -26,10 +26,10 @@ set worst [sta::worst_slack -min]
 puts [format "eco: worst hold slack %.1f ps before the ECO, margin %s ps" $worst $margin]
 
 # SETUP ECO
-# Detailed routing can also lose setup that global routing had met: in the repaired bank
-# one written-flag end came out 35.2 ps short at SS, the next worst at +18.2 ps. Ends
-# under SETUP_MARGIN in functional mode are repaired on the routed database, ahead of the
-# hold repair and in the same incremental round, so that few nets are routed again.
+# Detailed routing can lose setup that global routing had met. Ends under SETUP_MARGIN in
+# functional mode are repaired on the routed database, ahead of the hold repair and in the
+# same incremental round, so that few nets are routed again. In release 1.6 no level had
+# such an end, so this repair changed nothing.
 set setup_margin $::env(SETUP_MARGIN)
 read_sdc $::env(FUNC_SDC_FILE)
 set setup_worst [sta::worst_slack -max]
@@ -73,7 +73,9 @@ proc unbuffered_inputs {} {
 # USEFUL SKEW
 # An end short of setup takes its register's clock later, through buffers on its clock
 # pin, where every path that the register launches has twice the time to give. The hold
-# repair that follows covers the paths into it.
+# repair that follows covers the paths into it. The buffers raise the level's latest clock
+# arrival, which its timing view gives the top's tree, and spread the clock over both
+# levels (runs/repair-release-1.6.rst, section 2).
 proc skew_short_ends {margin} {
   set buffer_delay 20.0
   foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 20 -endpoint_path_count 1] {
