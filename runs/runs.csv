@@ -171,3 +171,4 @@ r16-layouts-315d481,315d481,59cf79d,all,"make -j3 THREADS=4 spare-layouts with t
 record-b5a35a2,315d481,59cf79d,all,"make -j2 signoff THREADS=4 SIGNOFF_ARGS=--record in the working build: SIGNOFF PASS trex_bank_r16 (30) and trex_engine_r16 (30); trex_r16 failed only its goal on resized cells (48 against 1) and two pending rows that nothing failed; then flat timing, clock report, targets, scan, reset, access, SRAM margin (14.7%) and the wrapper test PASS",13.0,0.0,0.8,0,0,,runs/release.rst
 release16-b5a35a2,315d481,59cf79d,all,"make -j2 signoff THREADS=4 SIGNOFF_ARGS=--release on a clean clone of b5a35a2 (layouts equal the working build's): SIGNOFF PASS trex_bank_r16 (31), trex_engine_r16 (31), trex_r16 (33, faults 9 of 9, record 17/17); flat setup +19.2 ps, hold +1.5 ps at FF, spread 46.9 ps at SS, SRAM margin 14.7%, every project check PASS; exit 0 after about 46 min",19.2,0.0,1.5,0,0,,runs/release.rst
 ci-71d8cd1,,,all,"env -i PATH=$PATH HOME=(empty) bash .ci/run on a clean clone of 71d8cd1: 11 passed, 0 failed",,,,,,,
+ci-51a254e,,,all,"env -i PATH=$PATH HOME=(empty) bash .ci/run on a clean clone of 51a254e: 11 passed, 0 failed in 666 s",,,,,,,
