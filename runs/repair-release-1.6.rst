@@ -42,7 +42,7 @@ full-bin drops stop at 255       eight bits a bank; now flagged per hit and    `
 ================================ ============================================= ==================================================
 
 A note on commits: the first rounds of this work ran at commits that were not kept when
-their session's machine was stopped (``76c58b5``, ``638c7ae``, ``0ee0148``, ``5cd5ee5``,
+the machine they ran on was stopped (``76c58b5``, ``638c7ae``, ``0ee0148``, ``5cd5ee5``,
 ``511e01f``, ``b6a73a2``, ``9bfaf6e``, ``660776b``, ``84eab95``, ``9ce71ca``, named in
 ``runs.csv`` and ``runs/release.rst``). Their content came back as uncommitted changes and
 is in commits ``7e66ea8`` to ``336ff5e``; the hashes stay in the records as the runs
