@@ -172,3 +172,4 @@ record-b5a35a2,315d481,59cf79d,all,"make -j2 signoff THREADS=4 SIGNOFF_ARGS=--re
 release16-b5a35a2,315d481,59cf79d,all,"make -j2 signoff THREADS=4 SIGNOFF_ARGS=--release on a clean clone of b5a35a2 (layouts equal the working build's): SIGNOFF PASS trex_bank_r16 (31), trex_engine_r16 (31), trex_r16 (33, faults 9 of 9, record 17/17); flat setup +19.2 ps, hold +1.5 ps at FF, spread 46.9 ps at SS, SRAM margin 14.7%, every project check PASS; exit 0 after about 46 min",19.2,0.0,1.5,0,0,,runs/release.rst
 ci-71d8cd1,,,all,"env -i PATH=$PATH HOME=(empty) bash .ci/run on a clean clone of 71d8cd1: 11 passed, 0 failed",,,,,,,
 ci-51a254e,,,all,"env -i PATH=$PATH HOME=(empty) bash .ci/run on a clean clone of 51a254e: 11 passed, 0 failed in 666 s",,,,,,,
+ci-dbefa8b,,,all,"env -i PATH=$PATH HOME=(empty) bash .ci/run on a clean clone of dbefa8b: 11 passed, 0 failed in 630 s",,,,,,,
