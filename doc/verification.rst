@@ -281,12 +281,6 @@ or checked the field by rule:
   event whose status record has not left is counted in it, whatever made it late.
 - An extra pulse in the middle of a window counts two early pulses, itself and the
   next regular one, because each pulse is checked against the one before it.
-- The interface does not say what a ``hit_evt`` does that repeats the number of the
-  window it closes. The counters of a status record are kept by event number, and
-  which of the two windows a track of that number gates against is not stated. The
-  design gates each number once a window, so the tracks of the second window are
-  returned late, and the status record of the first window counts the hits of the
-  second. No run repeats a number.
 
 Mutants
 -------
@@ -339,7 +333,7 @@ leave them. They are ``trex_event_gate.sv:48`` with ``window_open`` inverted, an
 ``window_open`` stuck at 1, in the term that clears ``done_mask``. Both clear the mask of
 the event now filling all through its window instead of only at its pulse. A bank
 reports the event now filling only when ``hit_evt`` repeats the number of the window
-that it closes, which the interface leaves open (see the choices above). A scratch case
+that it closes (interface, "Event windows and the schedule"). A scratch case
 with pulses of events 3, 4, 4 and 5 shows the difference: the design returns the six
 tracks of event 4 late, and both mutants step them against the second window of event
 4. Design and mutants alike send the status record of the first window with the hits of
