@@ -1,4 +1,5 @@
-// Directed runs of the whole design on status records, configuration packets, reset entry and the gate field.
+// Directed runs of the whole design on status records, configuration packets, reset entry, the gate field,
+// packets behind a full input buffer, closes ended by a pulse and the origin of the step fields.
 module tb_records;
 
   logic        clk = 1'b0;
@@ -437,6 +438,255 @@ module tb_records;
     check(status_count == windows, $sformatf("%0d status records of %0d", status_count, windows));
   endtask
 
+  // config_full: four tracks of the filling event are taken 70 cycles into its window;
+  // two move to the engine and two wait at the top until the event's gate pulse, so
+  // the input buffer is full. A packet offered later is taken within 2 cycles, is in
+  // the register set of every level 3 edges after it is taken, and so in the event's
+  // own copy, which its gate pulse loads after H(N+1).
+  task automatic run_config_full;
+    packet_t packets[$];
+    packets = '{'{6'h03, 16'h1357, 305}, '{6'h0c, 16'h0021, 74}, '{6'h16, 16'h0044, 150},
+                '{6'h1a, 16'h0600, 420}, '{6'h20, 16'h0140, 305}, '{6'h21, 16'h0d00, 230}};
+    start();
+    pulse_at(edge_number + 10, 0);
+    for (int index = 0; index < packets.size(); index++) begin
+      int window_start;
+      int offered;
+      int taken;
+      window_start = pulse_edges[pulse_edges.size() - 1];
+      fork
+        automatic int number = index + 1;
+        begin
+          pulse_at(window_start + 432, number);
+        end
+      join_none
+      while (edge_number < window_start + 69) @(negedge clk);
+      for (int track = 0; track < 4; track++) begin
+        words.push_back(track_word(track, index));
+      end
+      while (words.size() != 0) @(negedge clk);
+      while (edge_number < window_start + packets[index].delay - 1) @(negedge clk);
+      check(!trk_in_ready, $sformatf("trk_in_ready high with four tracks of event %0d waiting (edge %0d)", index, edge_number));
+      word_taken_edges.delete();
+      offered = edge_number + 1;
+      words.push_back(config_word(packets[index].address, packets[index].value));
+      while (words.size() != 0 && edge_number < offered + 600) begin
+        @(posedge clk);
+        #1;
+      end
+      check(word_taken_edges.size() == 1, $sformatf("packet offered at edge %0d never taken", offered));
+      if (word_taken_edges.size() != 1) begin
+        break;
+      end
+      taken = word_taken_edges[0];
+      check(taken - offered <= 2, $sformatf("packet offered at edge %0d, H(N) + %0d, taken at edge %0d, H(N) + %0d",
+                                            offered, offered - window_start, taken, taken - window_start));
+      check(taken + 3 < window_start + 432, $sformatf("packet taken at edge %0d is not in the set before H(N+1) at %0d",
+                                                      taken, window_start + 432));
+      while (edge_number < taken + 3) begin
+        @(posedge clk);
+        #1;
+      end
+      case (packets[index].address >> 3)
+        0: check(dut.u_engine.u_config.dz_set[packets[index].address & 7] == 16'(packets[index].value),
+                 $sformatf("DZ[%0d] taken at edge %0d is not in the engine's set at edge %0d", packets[index].address & 7, taken, taken + 3));
+        1: check(dut.u_engine.u_config.q_set[packets[index].address & 7] == 16'(packets[index].value),
+                 $sformatf("Q[%0d] taken at edge %0d is not in the engine's set at edge %0d", packets[index].address & 7, taken, taken + 3));
+        2: check(dut.u_engine.u_config.r_set[packets[index].address & 7] == 16'(packets[index].value),
+                 $sformatf("R[%0d] taken at edge %0d is not in the engine's set at edge %0d", packets[index].address & 7, taken, taken + 3));
+        3: check(dut.u_bank1.u_gate.cut_set[0] == 16'(packets[index].value),
+                 $sformatf("CUT[2] taken at edge %0d is not in bank 1's set at edge %0d", taken, taken + 3));
+        default: begin
+          if (packets[index].address == 6'h20) begin
+            check(dut.u_engine.u_config.seed_c00_set == 16'(packets[index].value),
+                  $sformatf("SEED_C00 taken at edge %0d is not in the engine's set at edge %0d", taken, taken + 3));
+          end else begin
+            check(dut.u_engine.u_config.seed_c11_set == 16'(packets[index].value),
+                  $sformatf("SEED_C11 taken at edge %0d is not in the engine's set at edge %0d", taken, taken + 3));
+          end
+        end
+      endcase
+      while (pulse_edges.size() != index + 2) @(negedge clk);
+    end
+    idle(900);
+    check(words.size() == 0, "every word was taken");
+  endtask
+
+  // records_close: in the last cycles of a window, links 0 and 1 send one hit each
+  // every second edge to one layer; hit_evt of N+1 comes on time and that of N+2 a few
+  // cycles later, so it ends event N's close. Every hit of event N is written to a
+  // bin or counted as dropped in event N's record: received = stored + crossbar field
+  // + full-bin field, and the later windows, which take no hits, count none.
+  typedef struct {
+    int gap;                          // cycles to the next pulse
+    int hits;                         // hits in the window's last edges
+    int layer;
+    int per_bin;                      // hits to each bin
+  } window_t;
+
+  int stored_hits = 0;
+
+  always @(posedge clk) begin
+    #1;
+    stored_hits += int'(dut.u_bank0.gen_layer[0].u_fill.merge_store) + int'(dut.u_bank0.gen_layer[1].u_fill.merge_store)
+                 + int'(dut.u_bank1.gen_layer[0].u_fill.merge_store) + int'(dut.u_bank1.gen_layer[1].u_fill.merge_store)
+                 + int'(dut.u_bank2.gen_layer[0].u_fill.merge_store) + int'(dut.u_bank2.gen_layer[1].u_fill.merge_store)
+                 + int'(dut.u_bank3.gen_layer[0].u_fill.merge_store) + int'(dut.u_bank3.gen_layer[1].u_fill.merge_store);
+  end
+
+  task automatic run_close;
+    window_t windows[$];
+    int stored[int];
+    int start_count[int];
+    int status_count;
+    windows = '{'{432, 0, 0, 1},
+                '{432, 30, 0, 1}, '{2, 0, 0, 1}, '{432, 0, 0, 1},
+                '{432, 34, 3, 1}, '{2, 0, 0, 1}, '{432, 0, 0, 1},
+                '{432, 30, 5, 1}, '{16, 0, 0, 1}, '{432, 0, 0, 1},
+                '{432, 30, 2, 6}, '{8, 0, 0, 1}, '{432, 0, 0, 1},
+                '{432, 22, 6, 1}, '{1, 0, 0, 1}, '{432, 0, 0, 1}};
+    start();
+    pulse_at(edge_number + 10, 0);
+    for (int window = 0; window < windows.size(); window++) begin
+      int next_pulse;
+      next_pulse = pulse_edges[window] + windows[window].gap;
+      if (windows[window].hits != 0) begin
+        start_count[window] = stored_hits;
+        while (edge_number < next_pulse - windows[window].hits - 1) @(negedge clk);
+        for (int hit = 0; hit < windows[window].hits; hit++) begin
+          int bin;
+          bin = hit / windows[window].per_bin;
+          hit0_valid = hit % 2 == 0;
+          hit1_valid = hit % 2 == 1;
+          hit0_data = hit_word(windows[window].layer, (bin % 16) * 1024 + 11 * hit, (bin / 16) * 1024 + 300 + 7 * hit);
+          hit1_data = hit0_data;
+          @(negedge clk);
+        end
+        hit0_valid = 1'b0;
+        hit1_valid = 1'b0;
+      end
+      pulse_at(next_pulse, (window + 1) % 16);
+      if (window >= 1 && windows[window - 1].hits != 0) begin
+        // Event window - 1 closed at the pulse before this one, which ends any close
+        // that is left. Windows without hits follow, so the stores since its first
+        // hit are its own.
+        fork
+          automatic int number = window - 1;
+          begin
+            idle(60);
+            stored[number] = stored_hits - start_count[number];
+          end
+        join_none
+      end
+    end
+    idle(900);
+    status_count = 0;
+    foreach (records[index]) begin
+      if (records[index][95:94] == 2'b11) begin
+        int number;
+        int received;
+        int dropped;
+        number = int'(records[index][93:90]);
+        received = int'(records[index][89:78]);
+        dropped = int'(records[index][77:66]) + int'(records[index][65:54]);
+        status_count++;
+        check(received == windows[number].hits,
+              $sformatf("status of event %0d: %0d hits received, %0d sent", number, received, windows[number].hits));
+        if (windows[number].hits == 0) begin
+          check(dropped == 0, $sformatf("status of event %0d, which took no hits, counts %0d drops (crossbar %0d, full-bin %0d)",
+                                        number, dropped, records[index][77:66], records[index][65:54]));
+        end else begin
+          check(stored.exists(number), $sformatf("stores of event %0d not counted", number));
+          check(stored[number] < received, $sformatf("event %0d: all %0d hits stored, the close was not cut", number, received));
+          check(received == stored[number] + dropped,
+                $sformatf("status of event %0d: %0d received, %0d stored, %0d dropped (crossbar %0d, full-bin %0d)",
+                          number, received, stored[number], dropped, records[index][77:66], records[index][65:54]));
+        end
+      end
+    end
+    check(status_count == windows.size(), $sformatf("%0d status records of %0d", status_count, windows.size()));
+  endtask
+
+  // step_origin: event N's tracks step from its gate pulse after H(N+1); hit_evt of N+2
+  // and N+3 follow within a few cycles, before the first step is measured. The step
+  // fields count from H(N+1) at the port to the engine's issue edges, and the first
+  // issue follows the gate pulse.
+  int first_issue[int];
+  int last_issue[int];
+  int issue_window[16];
+
+  always @(posedge clk) begin
+    if (dut.u_engine.issue_edge && dut.u_engine.issue_valid) begin
+      automatic int window = issue_window[dut.u_engine.issue_event];
+      if (!first_issue.exists(window)) begin
+        first_issue[window] = edge_number + 1;
+      end
+      last_issue[window] = edge_number + 1;
+    end
+  end
+
+  task automatic run_origin;
+    int gaps[$];
+    int tracks[$];
+    int status_count;
+    int seed;
+    // Window N of 432 cycles, then N+1 of 8 to 14 and N+2 of 1 to 3, then 432.
+    gaps = '{432, 8, 1, 432, 10, 2, 432, 12, 3, 432, 14, 1, 432};
+    seed = 11;
+    start();
+    pulse_at(edge_number + 10, 0);
+    for (int window = 0; window <= gaps.size(); window++) begin
+      int count;
+      if (window > 0) begin
+        pulse_at(pulse_edges[window - 1] + gaps[window - 1], window % 16);
+      end
+      issue_window[window % 16] = window;
+      seed = (seed * 1103515245 + 12345) & 32'h7fffffff;
+      count = (window < gaps.size() && gaps[window] == 432) ? 6 + (seed >> 8) % 9 : 0;
+      tracks.push_back(count);
+      if (count != 0) begin
+        fork
+          automatic int number = window;
+          automatic int tracks_now = count;
+          begin
+            idle(20);
+            for (int track = 0; track < tracks_now; track++) begin
+              words.push_back(track_word(track, number));
+            end
+          end
+        join_none
+      end
+    end
+    idle(900);
+    status_count = 0;
+    foreach (records[index]) begin
+      if (records[index][95:94] == 2'b11) begin
+        int number;
+        int first;
+        int last;
+        int gate;
+        number = int'(records[index][93:90]);
+        first = int'(records[index][39:30]);
+        last = int'(records[index][29:20]);
+        gate = int'(records[index][11:4]);
+        status_count++;
+        if (tracks[number] != 0) begin
+          check(first_issue.exists(number), $sformatf("event %0d issued no step", number));
+          check(first == first_issue[number] - pulse_edges[number + 1],
+                $sformatf("status of event %0d first issue %0d, the engine issued it %0d cycles after H(N+1)",
+                          number, first, first_issue[number] - pulse_edges[number + 1]));
+          check(last == last_issue[number] - pulse_edges[number + 1],
+                $sformatf("status of event %0d last issue %0d, the engine issued it %0d cycles after H(N+1)",
+                          number, last, last_issue[number] - pulse_edges[number + 1]));
+          check(first > gate, $sformatf("status of event %0d first issue %0d is not after its gate pulse at %0d", number, first, gate));
+        end else begin
+          check(records[index][39:12] == '0, $sformatf("status of event %0d without steps has step fields %h", number, records[index][39:12]));
+        end
+      end
+    end
+    check(status_count == gaps.size(), $sformatf("%0d status records of %0d", status_count, gaps.size()));
+  endtask
+
   initial begin
     if (!$value$plusargs("case=%s", case_name)) begin
       $display("FAIL no +case");
@@ -450,6 +700,9 @@ module tb_records;
       "config_bypass": run_config();
       "reset_entry": run_reset();
       "gate_field": run_gate();
+      "config_full": run_config_full();
+      "records_close": run_close();
+      "step_origin": run_origin();
       default: check(1'b0, {"unknown case ", case_name});
     endcase
     check(checks > 1, "the case checked nothing");
