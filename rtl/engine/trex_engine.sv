@@ -144,6 +144,8 @@ module trex_engine (
   logic [3:0] gating_event;
   logic       gate_seen;
   logic       status_ready;
+  logic       status_settled;
+  logic [9:0] issue_open;
   logic [3:0] status_event;
   logic [5:0] status_late;
   logic [9:0] status_first;
@@ -168,12 +170,15 @@ module trex_engine (
     .measure_event (step_event[1]),
     .measure_stamp (track_stamp),
     .measure_gap   (step_gap_1),
+    .measure_open  (step_open[1]),
     .filling       (filling),
     .filling_event (filling_event),
     .gating        (gating),
     .gating_event  (gating_event),
     .gate_seen     (gate_seen),
+    .issue_open    (issue_open),
     .status_ready  (status_ready),
+    .status_settled (status_settled),
     .status_event  (status_event),
     .status_late   (status_late),
     .status_first  (status_first),
@@ -199,6 +204,7 @@ module trex_engine (
   logic [3:0]  step_slot [11];
   logic [2:0]  step_layer [11];
   logic [3:0]  step_event [11];
+  logic [9:0]  step_open [2];          // open edge of the gating event at the issue
   logic        step_first;
 
   trex_engine_schedule u_schedule (
@@ -212,6 +218,7 @@ module trex_engine (
     .gating_event    (gating_event),
     .gate_seen       (gate_seen),
     .status_ready    (status_ready),
+    .status_settled  (status_settled),
     .status_event    (status_event),
     .queued          (queued),
     .result_push     (result_push),
@@ -255,6 +262,8 @@ module trex_engine (
     step_slot[0] <= issue_slot;
     step_layer[0] <= issue_layer;
     step_event[0] <= issue_event;
+    step_open[0] <= issue_open;
+    step_open[1] <= step_open[0];
     for (int i = 1; i < 11; i++) begin
       step_slot[i] <= step_slot[i - 1];
       step_layer[i] <= step_layer[i - 1];

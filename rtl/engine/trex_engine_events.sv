@@ -18,13 +18,16 @@ module trex_engine_events (
   input  logic [3:0] measure_event,
   input  logic [8:0] measure_stamp,   // issue edge, in pairs of cycles
   input  logic [8:0] measure_gap,     // pairs of cycles since the track's previous step
+  input  logic [9:0] measure_open,    // open edge of the gating event at the step's issue
 
   output logic       filling,         // an event is filling
   output logic [3:0] filling_event,
   output logic       gating,          // an event is gating and its deadline has not passed
   output logic [3:0] gating_event,
   output logic       gate_seen,       // the gate pulse of the gating event has come
-  output logic       status_ready,    // the oldest status record may be sent
+  output logic [9:0] issue_open,      // open edge of the gating event
+  output logic       status_ready,    // the oldest status record is due
+  output logic       status_settled,  // and every count of its event has reached the top
   output logic [3:0] status_event,
   output logic [5:0] status_late,
   output logic [9:0] status_first,    // first issue, cycles after H(N+1)
@@ -89,27 +92,13 @@ module trex_engine_events (
 
   assign push = open & filling;
 
-  // NEWEST EVENTS
-  // A first step belongs to one of the two newest records, so their open edges
-  // are kept.
-  logic       previous_valid;
-  logic [3:0] previous_event;
-  logic [9:0] previous_open;
-  logic [9:0] newest_open;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      previous_valid <= 1'b0;
-    end else if (push) begin
-      previous_valid <= gating_valid;
-    end
-  end
-
+  // GATING EVENT'S OPEN EDGE
+  // A track is admitted only for the gating event, so the open edge of that event at
+  // a step's issue is the origin of its times. It travels with the step to its
+  // measurement, since more pulses may come in between.
   always_ff @(posedge clk) begin
     if (push) begin
-      previous_event <= gating_event;
-      previous_open <= newest_open;
-      newest_open <= count;
+      issue_open <= count;
     end
   end
 
@@ -166,6 +155,16 @@ module trex_engine_events (
   assign status_ready = head_valid & ((queued != 5'd1) | ~deadline_open);
   assign status_event = head_event;
 
+  // A pulse that ends a close makes the banks report that event's late drops, and the
+  // crossbar its queued hits, some edges after the pulse; the top completes a record
+  // from its counters as the record arrives. A record therefore leaves no earlier
+  // than SETTLE edges after the latest open, where the latest count has reached the
+  // top's counters with a margin (doc/interface.rst, "Event windows and the
+  // schedule"). A record that is due but not settled still holds back admission.
+  localparam logic [8:0] SETTLE = 9'd16;
+
+  assign status_settled = since_open >= SETTLE;
+
   // STEPS
   // The schedule sends a ready record ahead of admitting a track, so the steps of
   // an event start only once every older record has gone, and only the oldest held
@@ -183,16 +182,7 @@ module trex_engine_events (
 
   assign gap = (measure_gap > 9'd127) ? 7'd127 : measure_gap[6:0];
   assign track_start = ~track_valid | (measure_event != track_event);
-
-  always_comb begin
-    if (~track_start) begin
-      step_open = track_open;
-    end else if (measure_event == gating_event) begin
-      step_open = newest_open;
-    end else begin
-      step_open = previous_open;
-    end
-  end
+  assign step_open = track_start ? measure_open : track_open;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -12,6 +12,7 @@ module trex_engine_schedule (
   input  logic [3:0] gating_event,
   input  logic       gate_seen,
   input  logic       status_ready,
+  input  logic       status_settled,
   input  logic [3:0] status_event,
 
   input  logic [4:0] queued,            // result queue entries in use
@@ -107,12 +108,12 @@ module trex_engine_schedule (
   assign for_gating = gating & (head_event == gating_event);
   assign admit_index = (head_event == last_event) ? admit_count : 5'd0;
 
-  // A record that is ready goes ahead of a track's admission, so that the steps of
-  // one event at a time are waiting to be reported.
+  // A record that is due goes ahead of a track's admission, so that the steps of
+  // one event at a time are waiting to be reported; it leaves once it has settled.
   assign status_wanted = status_ready & ~((in_flight != 4'd0) & (last_event == status_event));
   assign admit = issue_edge & head_valid & ~for_filling & for_gating & gate_seen & ~current_busy & room & ~other_in_flight & ~status_wanted;
   assign late_return = issue_edge & head_valid & ~for_filling & ~for_gating & room;
-  assign status_taken = issue_edge & status_wanted & room & ~late_return;
+  assign status_taken = issue_edge & status_wanted & status_settled & room & ~late_return;
 
   assign issue_valid = current_busy | admit;
   assign issue_first = ~current_busy;

@@ -61,11 +61,18 @@ module trex_track_input (
 
   // A reset stops the port from the first edge that samples rst_n low, ahead of
   // the reset of the logic, so that no word is taken while it is being reset.
+  // Waiting tracks hold back tracks only: a packet that the port refused is still
+  // offered in the next cycle, since the sender holds valid and data until the
+  // transfer, so ready rises for it while the buffer is full.
+  logic packet_held;
+
+  assign packet_held = trk_in_valid && !trk_in_ready && arriving_config;
+
   always_ff @(posedge clk) begin
     if (port_reset) begin
       trk_in_ready <= 1'b0;
     end else begin
-      trk_in_ready <= count_next != 2'd2;
+      trk_in_ready <= count_next != 2'd2 || packet_held;
     end
   end
 
