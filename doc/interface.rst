@@ -36,7 +36,8 @@ number second, and sends them on in that order. A hit that finds its bank's queu
 counting the hits of lower links taken at the same edge, is dropped and counted as a
 crossbar drop. ``trk_in`` and ``res_out`` are valid/ready ports: the sender holds valid
 and data until the transfer, and ``trk_in_ready`` and ``res_out_valid`` are driven by
-registers.
+registers. ``trk_in_ready`` is low while two tracks wait at the top for their event's gate
+pulse; a configuration packet offered then raises it, and is taken at the next edge.
 
 Hit word
 ~~~~~~~~
@@ -235,14 +236,15 @@ before the first ``hit_evt`` after reset. Until the second ``hit_evt`` after a r
 event is gating, so a track of an earlier event is returned late at once. A track of the
 event now filling waits in the seed register until that event's gate pulse, and holds
 back the tracks behind it but not the configuration packets. An event's status record is
-sent once ``H(N+1) + 258`` has passed, or ``H(N+2)`` has come if that is earlier, and its
-last admitted track has finished.
+due once ``H(N+1) + 258`` has passed, or ``H(N+2)`` has come if that is earlier, and its
+last admitted track has finished. It is sent no earlier than 19 cycles after the latest
+pulse, so that every count of event N that a pulse ends reaches its record.
 
 The engine holds 12 tracks in 12 slots. Slot s issues on the edges where the engine's
 cycle count is ``2 s`` modulo 24, so every track steps exactly every 24 cycles and the
 engine issues a step every 2 cycles. A free slot takes the seed register's track at its
 next issue edge when the track is admitted, a result entry is free and no status record
-is ready to be sent.
+is due.
 
 Gate access
 ~~~~~~~~~~~

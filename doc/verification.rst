@@ -600,7 +600,9 @@ Directed runs
 
 Some rules at the ports need inputs that the cases do not hold, so two testbenches of our
 own drive the whole design and check those rules by edge. Each run below failed on the
-RTL before the repair that it covers (the RTL of commit ``3808aa9``) and passes now.
+RTL before the repair that it covers and passes now: the first six and the crossbar runs
+on the RTL of commit ``3808aa9``, the last three on that of commit ``8b0395c`` (12, 5 and
+3 checks failed).
 
 ``make records-tests`` (``tests/records``):
 
@@ -619,6 +621,18 @@ run                what it checks
                    and no word taken in between
 ``gate_field``     bits [11:4] of every status record equal the edge at which the top's
                    gate register rose less ``H(N+1)``
+``config_full``    four tracks of the filling event, two of them waiting at the top, and
+                   a packet of each register kind offered later (at ``H(N)`` + 74 to
+                   + 420): the packet is taken at the edge after it is offered and is in
+                   the register set at ``A + 3``, before ``H(N+1)``
+``records_close``  hits on one layer in a window's last 22 to 34 edges (one bin each, or
+                   six to a bin), then ``hit_evt`` of N+2 1 to 16 cycles after ``H(N+1)``:
+                   event N's record counts every hit as received, and the hits not
+                   stored (counted at the banks' fill engines) as crossbar or full-bin
+                   drops; the later windows count none
+``step_origin``    ``hit_evt`` of N+2 and N+3 8 to 14 and 9 to 15 cycles after ``H(N+1)``:
+                   the first and last issue of event N equal the engine's issue edges less
+                   ``H(N+1)``, and the first issue follows the gate pulse
 ================== ===================================================================
 
 ``make crossbar-tests`` (``tests/crossbar``, whose README gives the runs): the close of
@@ -626,9 +640,10 @@ an event whose hits wait at the crossbar, the order in which hits reach each ban
 links' rated load without a crossbar drop, and the full-bin field past 255.
 
 Both testbenches read a few internal signals by name (the top's gate register, the
-engine's configuration registers, the banks' fill ports), and check the step fields only
-loosely (first plus 168 at most the last, at most 426, gap 24). They are directed, not
-driven by the reference model.
+engine's configuration registers and issue edges, the banks' fill ports and stores), and
+check the step fields exactly only in ``step_origin``; elsewhere loosely (first plus 168
+at most the last, at most 426, gap 24). They are directed, not driven by the reference
+model.
 
 Gated SRAM wrapper
 ------------------

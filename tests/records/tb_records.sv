@@ -440,7 +440,7 @@ module tb_records;
 
   // config_full: four tracks of the filling event are taken 70 cycles into its window;
   // two move to the engine and two wait at the top until the event's gate pulse, so
-  // the input buffer is full. A packet offered later is taken within 2 cycles, is in
+  // the input buffer is full. A packet offered later is taken at the next edge, is in
   // the register set of every level 3 edges after it is taken, and so in the event's
   // own copy, which its gate pulse loads after H(N+1).
   task automatic run_config_full;
@@ -479,7 +479,7 @@ module tb_records;
         break;
       end
       taken = word_taken_edges[0];
-      check(taken - offered <= 2, $sformatf("packet offered at edge %0d, H(N) + %0d, taken at edge %0d, H(N) + %0d",
+      check(taken - offered <= 1, $sformatf("packet offered at edge %0d, H(N) + %0d, taken at edge %0d, H(N) + %0d",
                                             offered, offered - window_start, taken, taken - window_start));
       check(taken + 3 < window_start + 432, $sformatf("packet taken at edge %0d is not in the set before H(N+1) at %0d",
                                                       taken, window_start + 432));
