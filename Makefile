@@ -124,7 +124,7 @@ $(VIEWS_BUILD)/%/views.stamp: $$(call layout_of,$$*)/7_abstract.stamp \
 
 views-build: $(foreach level,$(LEVELS),$(VIEWS_BUILD)/$(level)/views.stamp)
 
-# views/ holds the release's views, views/1.5 to views/1.1 the earlier releases'. Each
+# views/ holds the release's views, views/1.6 to views/1.1 the earlier releases'. Each
 # level's views include its list of spare cells, each free, taken or a tie cell.
 VIEWS_DIR ?= views
 
