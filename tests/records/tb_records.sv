@@ -687,6 +687,57 @@ module tb_records;
     check(status_count == gaps.size(), $sformatf("%0d status records of %0d", status_count, gaps.size()));
   endtask
 
+  // SETTLING
+  // The edges between the latest update of an event number's counters at the top and
+  // the edge at which a status record of that number reads them, and the cycles from the
+  // latest pulse to the edge at which the engine sends a record: the interface sends a
+  // record no earlier than 19 cycles after the latest pulse.
+  int last_update[16];
+  int last_pulse = -1000000;
+  int least_settle = 1000000;
+  int least_send = 1000000;
+
+  always @(posedge clk) begin
+    automatic int now = edge_number + 1;
+    if (hit_evt && rst_n) begin
+      last_pulse = now;
+    end
+    if (dut.u_event_counters.lane_valid) begin
+      last_update[dut.u_event_counters.lane_number] = now;
+    end
+    if (dut.u_event_counters.crossbar_enable) begin
+      last_update[dut.u_event_counters.crossbar_number] = now;
+    end
+    for (int index = 0; index < 2; index++) begin
+      if (dut.u_event_counters.stale_enable[index]) begin
+        last_update[dut.u_event_counters.stale_number[index]] = now;
+      end
+      if (dut.u_event_counters.drop_add[index] != 0) begin
+        last_update[dut.u_event_counters.owner[index]] = now;
+      end
+    end
+    if (dut.u_event_counters.clear_stage) begin
+      last_update[dut.u_event_counters.clear_number] = -1000000;
+    end
+    if (dut.u_result_path.res_valid && dut.u_result_path.res_data[95:94] == 2'b11
+        && now - last_update[dut.u_result_path.res_data[93:90]] < least_settle) begin
+      least_settle = now - last_update[dut.u_result_path.res_data[93:90]];
+    end
+    if (dut.u_engine.status_taken && now - last_pulse < least_send) begin
+      least_send = now - last_pulse;
+    end
+  end
+
+  task automatic report_settling;
+    if (least_send < 1000000) begin
+      check(least_send >= 19, $sformatf("a status record left the engine %0d cycles after the latest pulse", least_send));
+      if (least_settle < 1000000) begin
+        $display("%s: counters last updated at least %0d edges before a record read them", case_name, least_settle);
+      end
+      $display("%s: records left at least %0d cycles after the latest pulse", case_name, least_send);
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("case=%s", case_name)) begin
       $display("FAIL no +case");
@@ -705,6 +756,7 @@ module tb_records;
       "step_origin": run_origin();
       default: check(1'b0, {"unknown case ", case_name});
     endcase
+    report_settling();
     check(checks > 1, "the case checked nothing");
     $display("%s: %0d checks, %0d failed", case_name, checks, errors);
     if (errors == 0) begin
