@@ -39,9 +39,11 @@ SPARE_HOLD_MARGIN_top := 0.5
 HOLD_FLOOR_FAILS_bank := 1
 HOLD_FLOOR_FAILS_engine := 1
 HOLD_FLOOR_FAILS_top := 0
-# The second stage loads the fast corner alone, where hold binds, so its setup guard is a
-# fast-corner figure: 200 ps there kept 230 ps or more at the slow corner on every driver
-# that the first runs changed.
+# The second stage loads the slow and the fast corner: hold binds at the fast one, and a
+# slower driver keeps SPARE_SETUP_GUARD of setup slack and ECO_MAX_SLEW at the slow one.
+# (Loaded alone, the fast corner let an SRAM input's driver of the engine take INVxp33,
+# whose 370 ps of slew at the slow corner broke the library's 320 ps at sign-off.) Release
+# 1.5's stage (flow/r15.mk) kept the fast corner alone, with this fast-corner guard.
 SPARE_FAST_SETUP_GUARD := 200
 
 # Port clusters: NAME:ports:PATTERN beside the registers that the matching ports feed or
@@ -103,7 +105,7 @@ $(SPARE_DIR)/mid-%/parasitics/FF.spef: $(SPARE_DIR)/route-%/6_final.odb
 
 $(SPARE_DIR)/pnr-%/6_final.odb: $(SPARE_DIR)/route-%/6_final.odb $(SPARE_DIR)/mid-%/parasitics/FF.spef \
   $$(call sum,flow/spare_hold.tcl flow/eco_common.tcl) $(SPARE_DIR)/pnr-%/settings.stamp
-	$(call spare_stage,flow/spare_hold.tcl,6_spare_hold,CORNERS=fast SETUP_GUARD=$(SPARE_FAST_SETUP_GUARD) \
+	$(call spare_stage,flow/spare_hold.tcl,6_spare_hold,CORNERS="$(TREE_CORNERS)" \
 	  START_DB=$(SPARE_DIR)/route-$*/6_final.odb START_PARASITICS=$(SPARE_DIR)/mid-$*/parasitics)
 	grep -E '^spare: routed|^spare: [0-9]|^spare: nothing|^spare: hold|^final' $(SPARE_DIR)/pnr-$*/6_spare_hold.log
 	cp -p $(ECO_DIR)/pnr-$*/1_floorplan_pins.csv $(@D)/

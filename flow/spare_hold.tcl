@@ -5,7 +5,8 @@
 # end whose hold slack lies under HOLD_FLOOR plus HOLD_MARGIN (ps) gets a slower driver
 # where it stands: a slower size or threshold of the same kind, or for a buffer a hold
 # buffer, no wider than the cell it replaces, while every path through it keeps
-# SETUP_GUARD (ps) of setup slack at the corner loaded; sign-off judges setup at the slow one. HOLD_FLOOR is the level's release 1.2 sign-off figure;
+# SETUP_GUARD (ps) of setup slack and its outputs' slew stays under ECO_MAX_SLEW (ps), both
+# at the slow corner, where sign-off judges them. HOLD_FLOOR is the level's release 1.2 sign-off figure;
 # an end that stays under it fails the stage, one between it and the margin is reported.
 # The same is done for every SRAM input whose hold, with the SRAMs' setup and hold times
 # SRAM_DERATE percent longer, lies under SRAM_HOLD_MARGIN (ps): rerouted neighbours change
@@ -15,7 +16,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
 
-foreach name {START_DB START_PARASITICS SRAM_DERATE SRAM_HOLD_MARGIN HOLD_FLOOR HOLD_FLOOR_FAILS HOLD_MARGIN SETUP_GUARD SHIFT_SDC_FILE} {
+foreach name {START_DB START_PARASITICS SRAM_DERATE SRAM_HOLD_MARGIN HOLD_FLOOR HOLD_FLOOR_FAILS HOLD_MARGIN SETUP_GUARD ECO_MAX_SLEW SHIFT_SDC_FILE} {
   if {![info exists ::env($name)]} {
     puts "spare: $name is not set"
     exit 1
@@ -32,8 +33,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # PARASITICS
-# The session loads the fast corner alone, where hold binds, as sign-off times each corner
-# alone.
+# The session loads the slow and the fast corner, each with its own extraction: hold binds
+# at the fast one, setup and slew at the slow one.
 foreach view $corners {
   read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $view] : {}}] \
     $::env(START_PARASITICS)/[dict get {slow SS typical TT fast FF} $view].spef
@@ -45,6 +46,7 @@ set memories [get_lib_cells */fakeram*]
 set derate [expr {$::env(SRAM_DERATE) / 100.0}]
 set target [expr {$::env(HOLD_FLOOR) + $::env(HOLD_MARGIN)}]
 set guard $::env(SETUP_GUARD)
+set max_slew $::env(ECO_MAX_SLEW)
 
 proc hold_ends {limit} {
   set ends {}
@@ -77,11 +79,20 @@ proc slower_fits {inst} {
   return $found
 }
 
+# The worst slew at a cell's outputs over the corners loaded (ps).
+proc output_slew {name} {
+  set slew 0.0
+  foreach output [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+    set slew [expr {max($slew, [get_property $output slew_max])}]
+  }
+  return $slew
+}
+
 # Each end under its target gets the slower driver that reaches the target with the least
 # change, or else the one that gains most, while every path through it keeps the setup
-# guard. Returns the number of drivers changed.
+# guard and its outputs' slew stays under the bound. Returns the number of drivers changed.
 proc slow_down {ends target} {
-  global block guard
+  global block guard max_slew
   set swapped 0
   foreach end $ends {
     set pin [lindex $end 0]
@@ -98,8 +109,9 @@ proc slow_down {ends target} {
       replace_cell [$inst getName] $name
       set hold [hold_at $pin]
       set setup [setup_through [$inst getName]]
+      set slew [output_slew [$inst getName]]
       replace_cell [$inst getName] $original
-      if {$setup < $guard || $hold <= $start} continue
+      if {$setup < $guard || $slew > $max_slew || $hold <= $start} continue
       if {$best eq "" || ($hold >= $target && ([lindex $best 1] < $target || $hold < [lindex $best 1]))
           || ([lindex $best 1] < $target && $hold > [lindex $best 1])} {
         set best [list $name $hold $setup]
