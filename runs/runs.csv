@@ -173,3 +173,10 @@ release16-b5a35a2,315d481,59cf79d,all,"make -j2 signoff THREADS=4 SIGNOFF_ARGS=-
 ci-71d8cd1,,,all,"env -i PATH=$PATH HOME=(empty) bash .ci/run on a clean clone of 71d8cd1: 11 passed, 0 failed",,,,,,,
 ci-51a254e,,,all,"env -i PATH=$PATH HOME=(empty) bash .ci/run on a clean clone of 51a254e: 11 passed, 0 failed in 666 s",,,,,,,
 ci-dbefa8b,,,all,"env -i PATH=$PATH HOME=(empty) bash .ci/run on a clean clone of dbefa8b: 11 passed, 0 failed in 630 s",,,,,,,
+r17-engine-route,d932728,d932728,engine,"route (flow's extraction, before the flow's ECO)",8.6,0.0,-1.3,0,0,,runs/repair-release-1.7.rst
+r17-engine-eco,d932728,d932728,engine,"ECO stage: 17 drivers resized and 5 hold cells for the SRAM inputs, 1206 cells smaller, then 8 hold drivers resized",9.7,0.0,3.3,0,0,5450.6,runs/repair-release-1.7.rst
+r17-engine-spare-fastonly,d932728,d932728,engine,"spare stage, hold repair with the fast corner alone: wd_in[37]'s driver INVxp67 to INVxp33; sign-off electrical FAIL, 370.2 ps of slew at SS (at most 320)",10.1,0.0,3.2,0,0,5460.7,runs/repair-release-1.7.rst
+r17-top-route,d932728,d932728,top,"route (flow's extraction); ECO nothing to repair",17.5,0.0,7.4,0,0,,runs/repair-release-1.7.rst
+r17-engine-spare,b2aaf5d,d932728,engine,"spare stage, hold repair at the slow and fast corners with the slew bound: wd_in[58]'s driver INVx1 to INVxp67, wd_in[37] left at 0.99 ps",10.1,0.0,3.3,0,0,5460.7,runs/repair-release-1.7.rst
+record-r17,b2aaf5d,d932728,all,"make -j2 signoff THREADS=4 SIGNOFF_ARGS=--record in the working build at 994eaf5: SIGNOFF PASS trex_bank_r17 (30), trex_engine_r17 (30), trex_r17 (32; goals 9 of 9, faults 7 of 7); flat setup +20.4 ps, hold +22.1 ps at SS and +3.9 ps at FF; spread 36.3 ps at SS, 89.6 ps from the earliest derated arrival",35.5,0.0,4.5,0,0,,runs/repair-release-1.7.rst
+ci-994eaf5,,,all,"env -i PATH=$PATH HOME=(empty) bash .ci/run on a clean clone of 994eaf5: 11 passed, 0 failed in 750 s",,,,,,,

@@ -89,6 +89,21 @@ trex_bank_r16,setup_slack_ns,0.02694
 trex_bank_r16,synth_cells,18724
 trex_bank_r16,timed_endpoints,18160
 trex_bank_r16,wire_length_um,143054
+trex_bank_r17,bench_cycles_per_step,2
+trex_bank_r17,bench_step_gap_max,24
+trex_bank_r17,bench_tracks_per_event,24
+trex_bank_r17,cell_area_um2,3369.22
+trex_bank_r17,core_area_um2,11773.6
+trex_bank_r17,die_area_um2,11985
+trex_bank_r17,excepted_endpoints,0
+trex_bank_r17,exceptions,2
+trex_bank_r17,hold_slack_ns,0.005642
+trex_bank_r17,period_ns,1.03958
+trex_bank_r17,power_mw,12.2587
+trex_bank_r17,setup_slack_ns,0.02694
+trex_bank_r17,synth_cells,18724
+trex_bank_r17,timed_endpoints,18160
+trex_bank_r17,wire_length_um,143054
 trex_eco,bench_cycles_per_step,2
 trex_eco,bench_step_gap_max,24
 trex_eco,bench_tracks_per_event,24
@@ -164,6 +179,21 @@ trex_engine_r16,setup_slack_ns,0.028005
 trex_engine_r16,synth_cells,28861
 trex_engine_r16,timed_endpoints,32934
 trex_engine_r16,wire_length_um,161725
+trex_engine_r17,bench_cycles_per_step,2
+trex_engine_r17,bench_step_gap_max,24
+trex_engine_r17,bench_tracks_per_event,24
+trex_engine_r17,cell_area_um2,5411.1
+trex_engine_r17,core_area_um2,11470.4
+trex_engine_r17,die_area_um2,11687.3
+trex_engine_r17,excepted_endpoints,0
+trex_engine_r17,exceptions,2
+trex_engine_r17,hold_slack_ns,0.003886
+trex_engine_r17,period_ns,1.03958
+trex_engine_r17,power_mw,14.3483
+trex_engine_r17,setup_slack_ns,0.020412
+trex_engine_r17,synth_cells,28930
+trex_engine_r17,timed_endpoints,32974
+trex_engine_r17,wire_length_um,160647
 trex_r13,bench_cycles_per_step,2
 trex_r13,bench_step_gap_max,24
 trex_r13,bench_tracks_per_event,24
@@ -224,3 +254,18 @@ trex_r16,setup_slack_ns,0.013006
 trex_r16,synth_cells,20545
 trex_r16,timed_endpoints,17466
 trex_r16,wire_length_um,361198
+trex_r17,bench_cycles_per_step,2
+trex_r17,bench_step_gap_max,24
+trex_r17,bench_tracks_per_event,24
+trex_r17,cell_area_um2,4015.36
+trex_r17,core_area_um2,73543.9
+trex_r17,die_area_um2,74084.4
+trex_r17,excepted_endpoints,0
+trex_r17,exceptions,2
+trex_r17,hold_slack_ns,0.004504
+trex_r17,period_ns,1.03958
+trex_r17,power_mw,76.677
+trex_r17,setup_slack_ns,0.035491
+trex_r17,synth_cells,20461
+trex_r17,timed_endpoints,17466
+trex_r17,wire_length_um,366875
