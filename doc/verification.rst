@@ -498,6 +498,27 @@ do not show, and
 shows only where a number comes round with no stepped track in between, so that its new
 record takes the old step fields, and no run does that yet.
 
+Release 1.7 mutants
+~~~~~~~~~~~~~~~~~~~
+
+The repairs of release 1.7 change the engine's record logic and the top's track input,
+which moved the top's draw. The top's check catches 29 of 30 mutants over all modules
+and 14 of 20 in control logic, the bar (``signoff run --record`` at commit ``994eaf5``).
+The control survivors are the six above. The survivor over all modules is
+``trex_engine_events.sv:128``, bit 3 of ``read_pointer_next`` stuck at 1 in the compare
+that loads ``head_event`` straight from an append to an empty order queue. With it,
+``head_event`` holds a stale number for one cycle after such an append, and the next edge
+loads it from the queue. Nothing reads it in that cycle: the queue then holds one
+record, which is due only once its deadline has passed, and the append comes with an
+open, which restarts the deadline count; a due record also waits 16 edges after an open.
+By that reasoning, not by a proof, no input at the ports shows this mutant, so no test
+was added for it.
+
+The bank's RTL is release 1.6's, and its check catches 27 of 30 and 18 of 20 as before.
+The engine's catches 28 of 30 and 19 of 20, with the three survivors named above
+(``position_sum[24]``, bit 2 of ``track_first`` and ``filling_event == track_event`` in
+the clear of ``track_valid``).
+
 Masked-hit runs
 ---------------
 
@@ -601,8 +622,8 @@ Directed runs
 Some rules at the ports need inputs that the cases do not hold, so two testbenches of our
 own drive the whole design and check those rules by edge. Each run below failed on the
 RTL before the repair that it covers and passes now: the first six and the crossbar runs
-on the RTL of commit ``3808aa9``, the last three on that of commit ``8b0395c`` (12, 5 and
-3 checks failed).
+on the RTL of commit ``3808aa9``, the last four on that of commit ``8b0395c`` (12, 6, 3
+and 3 checks failed).
 
 ``make records-tests`` (``tests/records``):
 
@@ -630,6 +651,9 @@ run                what it checks
                    event N's record counts every hit as received, and the hits not
                    stored (counted at the banks' fill engines) as crossbar or full-bin
                    drops; the later windows count none
+``records_double`` the same where the pulse that ends the close also reopens the
+                   buffer of the event now filling, so that every bank reports two
+                   events at once
 ``step_origin``    ``hit_evt`` of N+2 and N+3 8 to 14 and 9 to 15 cycles after ``H(N+1)``:
                    the first and last issue of event N equal the engine's issue edges less
                    ``H(N+1)``, and the first issue follows the gate pulse

@@ -517,6 +517,9 @@ module tb_records;
   // cycles later, so it ends event N's close. Every hit of event N is written to a
   // bin or counted as dropped in event N's record: received = stored + crossbar field
   // + full-bin field, and the later windows, which take no hits, count none.
+  // records_double: the same where the pulse that ends the close also reopens the buffer
+  // of the event now filling (its number has that event's parity), so every bank reports
+  // two events at once.
   typedef struct {
     int gap;                          // cycles to the next pulse
     int hits;                         // hits in the window's last edges
@@ -525,6 +528,14 @@ module tb_records;
   } window_t;
 
   int stored_hits = 0;
+  bit double_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (dut.u_bank0.u_events.slot_valid[1] || dut.u_bank1.u_events.slot_valid[1]
+        || dut.u_bank2.u_events.slot_valid[1] || dut.u_bank3.u_events.slot_valid[1]) begin
+      double_seen = 1'b1;
+    end
+  end
 
   always @(posedge clk) begin
     #1;
@@ -534,19 +545,17 @@ module tb_records;
                  + int'(dut.u_bank3.gen_layer[0].u_fill.merge_store) + int'(dut.u_bank3.gen_layer[1].u_fill.merge_store);
   end
 
-  task automatic run_close;
-    window_t windows[$];
+  // numbers[w] is the number of window w; the last entry opens the window after the last.
+  task automatic run_close(input window_t windows[$], input int numbers[$]);
     int stored[int];
     int start_count[int];
+    int index_of[int];
     int status_count;
-    windows = '{'{432, 0, 0, 1},
-                '{432, 30, 0, 1}, '{2, 0, 0, 1}, '{432, 0, 0, 1},
-                '{432, 34, 3, 1}, '{2, 0, 0, 1}, '{432, 0, 0, 1},
-                '{432, 30, 5, 1}, '{16, 0, 0, 1}, '{432, 0, 0, 1},
-                '{432, 30, 2, 6}, '{8, 0, 0, 1}, '{432, 0, 0, 1},
-                '{432, 22, 6, 1}, '{1, 0, 0, 1}, '{432, 0, 0, 1}};
+    foreach (windows[window]) begin
+      index_of[numbers[window]] = window;
+    end
     start();
-    pulse_at(edge_number + 10, 0);
+    pulse_at(edge_number + 10, numbers[0]);
     for (int window = 0; window < windows.size(); window++) begin
       int next_pulse;
       next_pulse = pulse_edges[window] + windows[window].gap;
@@ -565,7 +574,7 @@ module tb_records;
         hit0_valid = 1'b0;
         hit1_valid = 1'b0;
       end
-      pulse_at(next_pulse, (window + 1) % 16);
+      pulse_at(next_pulse, numbers[window + 1]);
       if (window >= 1 && windows[window - 1].hits != 0) begin
         // Event window - 1 closed at the pulse before this one, which ends any close
         // that is left. Windows without hits follow, so the stores since its first
@@ -586,25 +595,31 @@ module tb_records;
         int number;
         int received;
         int dropped;
+        int window;
         number = int'(records[index][93:90]);
         received = int'(records[index][89:78]);
         dropped = int'(records[index][77:66]) + int'(records[index][65:54]);
         status_count++;
-        check(received == windows[number].hits,
-              $sformatf("status of event %0d: %0d hits received, %0d sent", number, received, windows[number].hits));
-        if (windows[number].hits == 0) begin
+        check(index_of.exists(number), $sformatf("status of event %0d, whose window did not close", number));
+        window = index_of.exists(number) ? index_of[number] : 0;
+        check(received == windows[window].hits,
+              $sformatf("status of event %0d: %0d hits received, %0d sent", number, received, windows[window].hits));
+        if (windows[window].hits == 0) begin
           check(dropped == 0, $sformatf("status of event %0d, which took no hits, counts %0d drops (crossbar %0d, full-bin %0d)",
                                         number, dropped, records[index][77:66], records[index][65:54]));
         end else begin
-          check(stored.exists(number), $sformatf("stores of event %0d not counted", number));
-          check(stored[number] < received, $sformatf("event %0d: all %0d hits stored, the close was not cut", number, received));
-          check(received == stored[number] + dropped,
+          check(stored.exists(window), $sformatf("stores of event %0d not counted", number));
+          check(stored[window] < received, $sformatf("event %0d: all %0d hits stored, the close was not cut", number, received));
+          check(received == stored[window] + dropped,
                 $sformatf("status of event %0d: %0d received, %0d stored, %0d dropped (crossbar %0d, full-bin %0d)",
-                          number, received, stored[number], dropped, records[index][77:66], records[index][65:54]));
+                          number, received, stored[window], dropped, records[index][77:66], records[index][65:54]));
         end
       end
     end
     check(status_count == windows.size(), $sformatf("%0d status records of %0d", status_count, windows.size()));
+    if (case_name == "records_double") begin
+      check(double_seen, "no bank reported two events at once");
+    end
   endtask
 
   // step_origin: event N's tracks step from its gate pulse after H(N+1); hit_evt of N+2
@@ -752,7 +767,19 @@ module tb_records;
       "reset_entry": run_reset();
       "gate_field": run_gate();
       "config_full": run_config_full();
-      "records_close": run_close();
+      "records_close": run_close('{'{432, 0, 0, 1},
+                                   '{432, 30, 0, 1}, '{2, 0, 0, 1}, '{432, 0, 0, 1},
+                                   '{432, 34, 3, 1}, '{2, 0, 0, 1}, '{432, 0, 0, 1},
+                                   '{432, 30, 5, 1}, '{16, 0, 0, 1}, '{432, 0, 0, 1},
+                                   '{432, 30, 2, 6}, '{8, 0, 0, 1}, '{432, 0, 0, 1},
+                                   '{432, 22, 6, 1}, '{1, 0, 0, 1}, '{432, 0, 0, 1}},
+                                 '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 0});
+      // A pulse of the filling event's parity reopens its buffer while the event before
+      // it still closes, so every bank reports two events at that pulse.
+      "records_double": run_close('{'{432, 0, 0, 1},
+                                    '{432, 30, 0, 1}, '{2, 0, 0, 1}, '{432, 0, 0, 1}, '{432, 0, 0, 1},
+                                    '{432, 34, 7, 1}, '{3, 0, 0, 1}, '{432, 0, 0, 1}, '{432, 0, 0, 1}},
+                                  '{0, 1, 2, 4, 5, 6, 7, 9, 10, 11});
       "step_origin": run_origin();
       default: check(1'b0, {"unknown case ", case_name});
     endcase
