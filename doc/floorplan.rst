@@ -255,10 +255,11 @@ partition's abstract stage also writes the mean late clock arrival at its flops
 (``trex_PART_CORNER.clock`` beside its views), and once the top's tree stands each
 partition's clock pin takes ``BUFx4`` delay buffers (faster flavor, about 25 ps each at
 SS) until the mean at its flops is within half a buffer of the mean at the top's flops at
-the slow corner. In release 1.6 the banks' pins take none (their flops' mean lies 11 ps
-ahead of the top's at placement, under half a buffer) and the engine's one (14 ps behind
-after it). Routed and extracted, the flat clock report puts every flop and SRAM of both
-levels between 391.2 and 438.1 ps at SS (``runs/release.rst``, "Release 1.6 run").
+the slow corner. In release 1.7 each partition's pin takes one: at placement the banks'
+flops lie 18.2 to 20.5 ps and the engine's 14.9 ps ahead of the top's mean of 422.9 ps,
+and 6.8 to 12.3 ps after the buffer (``build/pnr-top/5_cts.log``). Routed and extracted, the flat clock report puts every flop
+and SRAM of both levels between 410.7 and 447.0 ps at SS (``runs/release.rst``,
+"Release 1.7 run").
 
 The figures in this part are those of the first routed layouts (flow ``985aea4``,
 ``runs/route-bank.rst``, ``runs/route-engine.rst`` and ``runs/route-top.rst``), which

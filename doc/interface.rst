@@ -36,8 +36,9 @@ number second, and sends them on in that order. A hit that finds its bank's queu
 counting the hits of lower links taken at the same edge, is dropped and counted as a
 crossbar drop. ``trk_in`` and ``res_out`` are valid/ready ports: the sender holds valid
 and data until the transfer, and ``trk_in_ready`` and ``res_out_valid`` are driven by
-registers. ``trk_in_ready`` is low while two tracks wait at the top for their event's gate
-pulse; a configuration packet offered then raises it, and is taken at the next edge.
+registers. ``trk_in_ready`` is low while two tracks wait in the top's input buffer (the engine
+holds two more); a configuration packet offered then raises it, and is taken at the next
+edge.
 
 Hit word
 ~~~~~~~~

@@ -649,3 +649,29 @@ the mean clock arrival at its flops meets the top's (``doc/floorplan.rst``, "Clo
 that the flops of both levels arrive together and the top's port budgets, which count from
 the mean over both levels in flat timing, hold there too.
 
+
+Release 1.7: repairs at the ports
+---------------------------------
+
+Release 1.7 repairs three behaviours at the ports that broke the interface specification
+(``runs/repair-release-1.7.rst``). The engine and the top are laid out again from their
+RTL by the flow, the ECO and the spare stage; the bank's RTL and layout are release 1.6's.
+No port of any level changes.
+
+================================ =========================================================
+repair                           design
+================================ =========================================================
+packets behind a full buffer     ``trk_in_ready`` also rises for a configuration packet
+                                 that the port refused while two tracks waited; the sender
+                                 holds it, so it is taken at the next edge
+counts of an ended close         a status record that is due leaves the engine 16 edges
+                                 after the engine's latest open, 19 cycles after the pulse,
+                                 once the banks' late reports and the crossbar's drops of a
+                                 close that the pulse ended are in the top's counters; it
+                                 holds back admission while it waits
+step fields                      the gating event's open edge is taken at a first step's
+                                 issue and travels with the step to its measurement, in
+                                 place of a choice between the two newest records there
+================================ =========================================================
+
+Synthesis gives the engine 28,931 cells and the top 20,466.

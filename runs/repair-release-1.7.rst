@@ -73,8 +73,65 @@ mutant check on the top's bench passed with the new RTL (``make bench-check``).
 2. Layout
 ---------
 
-``make -j3 THREADS=4 spare-layouts`` rebuilt the engine and the top from synthesis through
-the flow, the ECO stage and the spare stage in 11 min 37 s; the bank's stages were not
-redone, since their inputs are unchanged. Synthesis: engine 28,931 cells (28,861 in
-release 1.6), top 20,466 (20,545). Flow and ECO figures of each stage are in
-``runs/runs.csv`` (rows ``r17-*``).
+``make -j3 THREADS=4 spare-layouts`` at commit ``d932728`` rebuilt the engine and the top
+from synthesis through the flow, the ECO stage and the spare stage in 11 min 37 s. In the
+working build the bank's stages ran again from the flow's ECO on, since that build held
+an earlier state; its final DEF equals, byte for byte, the one of release 1.6's release
+run. Synthesis (sign-off's count): engine 28,930 cells (28,861 in release 1.6), top
+20,461 (20,545). The stages' figures are in ``runs/runs.csv`` (rows ``r17-*``).
+
+- Engine: routed at +8.6 ps of setup and -1.3 ps of hold on the flow's extraction; the
+  flow's ECO mended hold, and the release ECO repaired 18 SRAM input ends (17 drivers
+  resized, 5 hold cells), recovered area to 53.8% (1,206 cells smaller) and repaired 9
+  hold ends. The spare stage added 16 clusters (128 spares) at 53.9%.
+- Top: routed at +17.5 ps and +7.4 ps, nothing for the ECO to repair; 34 spare clusters
+  (272 spares). The top's tree gave each partition's clock pin one delay buffer.
+
+The first sign-off run of the engine failed its electrical check: one pin over the slew
+limit, ``_31822_/Y`` at 370.2 ps at SS against the library's 320 ps, in both modes. The
+spare stage's hold repair had slowed that driver of the context SRAM's ``wd_in[37]``
+from ``INVxp67`` to ``INVxp33`` (hold into the SRAM with its checks 10% longer from 0.99
+to 26.44 ps). That stage loaded the fast corner alone, with a fast-corner setup guard,
+and did not look at slew. It now loads the slow and the fast corner, keeps the setup
+guard of the spare stage's first part at the slow corner, and takes a slower size only
+where the cell's outputs stay under ``ECO_MAX_SLEW`` (256 ps) (commit ``b2aaf5d``). Run
+again (2 min 5 s), it gave ``wd_in[58]``'s driver ``INVxp67`` (from ``INVx1``; 0.42 to
+7.73 ps) and left ``wd_in[37]`` at 0.99 ps, above the stage's floor of 0. The bank's stage
+found nothing to repair and its DEF is unchanged; the top's found one end under its aim
+and no slower size for it, as before. The sign-off run was stopped and started again on
+these layouts.
+
+3. Sign-off
+-----------
+
+``make -j2 signoff THREADS=4 SIGNOFF_ARGS=--record`` in the working build (commit
+``994eaf5``) took 38 min 29 s: SIGNOFF PASS for ``trex_bank_r17`` (30 checks),
+``trex_engine_r17`` (30) and ``trex_r17`` (32; goals 9 of 9, faults 7 of 7, the two
+release-only faults not run), and every project check passed. Its figures:
+
+====================== ============ ============ ============ ============================
+figure                 bank         engine       top          release 1.6 (bank, engine,
+                                                              top)
+====================== ============ ============ ============ ============================
+setup slack, SS        +26.9 ps     +20.4 ps     +35.5 ps     +26.9, +28.0, +13.0 ps
+hold slack, FF         +5.6 ps      +3.9 ps      +4.5 ps      +5.6, +3.4, +0.8 ps
+power, TT              12.26 mW     14.35 mW     76.68 mW     12.26, 14.34, 76.62 mW
+IR drop                0.20%        0.18%        0.69%        0.20%, 0.18%, 0.80%
+mutants (of 30, 20)    27, 18       28, 19       29, 14       27/18, 28/19, 30/14
+cells resized (goal)                             0 (48)       48
+====================== ============ ============ ============ ============================
+
+Flat timing (``make flat-timing``): setup +20.4 ps at SS, hold +22.1 ps at SS and
++3.9 ps at FF in both modes. Clock (``make clock-report``): latest sink 447.0 ps at SS,
+spread 36.3, 34.5 and 33.9 ps at SS, TT and FF, 89.6 ps at SS from the earliest derated
+arrival; station hold at FF at least +132.4 ps (request) and +22.1 ps (response). SRAM
+margin (``make sram-margin``): 10.2%, the engine's context SRAM at FF (14.7% in release
+1.6). Targets: bank 53.7%, engine 53.9%, channels 11.88 um, no SLVT, layers as
+specified.
+
+The top's hold rose from +0.8 to +4.5 ps with no resize in the spare stage's second
+part: its worst ends are now between registers (``u_hit_links.g_bank[3].u_fill.fill_x``,
++4.5 ps, then the fill-done masks of ``u_event_gate``), no longer the ``trk_in`` inputs
+of ``u_track_input`` (sign-off's ``timing/func/FF/hold.rpt``).
+The top's mutant draw moved with the RTL; its one survivor over all modules is in
+``doc/verification.rst``, "Release 1.7 mutants".

@@ -155,8 +155,9 @@ figure = "cells_moved"
 max = 0
 
 # The second stage repairs hold by slower sizes of the drivers where they stand (no cell
-# added): in release 1.6 the top's input-port ends at u_track_input read down to -4.6 ps
-# on sign-off's extraction of the ECO's top, and 48 drivers took a slower size.
+# added). The bound is what release 1.6's top needed, where its input-port ends at
+# u_track_input read down to -4.6 ps on sign-off's extraction of the ECO's top; release
+# 1.7's top needed no resize.
 [[goal]]
 figure = "cells_resized"
 max = 48

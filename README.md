@@ -16,7 +16,7 @@ ties aside, by sign-off's count), 28,830 scan flops and 17 SRAMs on a die of
 PASS for `trex_bank_r17`, `trex_engine_r17` and `trex_r17`, and flat timing, the clock
 report, the layout targets, the scan shift simulation, the reset check, the access test,
 the SRAM margin and the gated wrapper's unit test pass on the same layouts. The figures
-below come from `make signoff` with `--release` on a clean checkout of commit `RELCOMMIT`
+below come from `make signoff` with `--release` on a clean checkout of commit `bacec01`
 (`runs/release.rst`, "Release 1.7 run"); later commits add records and documents.
 `tb/pending` is empty.
 
@@ -45,7 +45,7 @@ are not part of the build or CI). Their records are in `runs/release.rst`.
 | clock | 961.92 MHz (1039.58 ps) | met at every level and flat | sign-off of each level; `make flat-timing` |
 | setup, SS 0.63 V 100 C, 5% OCV, 31 ps | slack at least 0 | bank +26.9, engine +20.4, top +35.5 ps; flat +20.4 ps | sign-off; `make flat-timing` |
 | hold, SS and FF, 8 ps | slack at least 0 | bank +5.6, engine +3.9, top +4.5 ps; flat +22.1 ps at SS, +3.9 ps at FF (in both modes) | sign-off; `make flat-timing` |
-| hold into the SRAMs with their hold times 10% longer | closes (`make sram-margin`) | closes up to 14.7%, set by the engine's context SRAM at FF; the banks' SRAMs close up to 26.1% | `make sram-margin` |
+| hold into the SRAMs with their hold times 10% longer | closes (`make sram-margin`) | closes up to 10.2%, set by the engine's context SRAM at FF; the banks' SRAMs close up to 26.1% | `make sram-margin` |
 | step cadence | a step every 2 cycles | 2.000 cycles a step | bench `test=r14_workload` |
 | step gap of a track | at most 32 cycles | 24 cycles | bench `test=r14_workload` |
 | tracks an event | 24 | 24 | bench `test=r14_workload` |
