@@ -1,6 +1,46 @@
 Release runs
 ============
 
+Release 1.7 run
+---------------
+
+Release 1.7 takes its figures from one run on a clean clone of commit ``bacec01``, with an
+empty ``build/``: ``make -j2 THREADS=4 spare-layouts`` (674 s) built every level from
+synthesis through the flow, the ECO stage and the spare stage, then ``make -j2 signoff
+THREADS=4 SIGNOFF_ARGS=--release`` (2,070 s) signed off ``trex_bank_r17`` and
+``trex_engine_r17`` side by side, then ``trex_r17``, and ran the project's checks on the
+same layouts, and ``make handoff`` gathered the hand-off. All three ended with exit
+status 0 (10:03 to 11:35 by the machine's clock). Every level's final DEF equals the
+working build's, and the bank's equals release 1.6's. Closing lines (log kept outside
+the repository)::
+
+    SIGNOFF PASS trex_bank_r17: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS trex_engine_r17: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS trex_r17: 33 passed; not applicable: antenna
+    flat: PASS timing
+    flat: PASS clock
+    targets: PASS
+    SCAN PASS: 2 chains, 8440 cycles      (bank)
+    SCAN PASS: 2 chains, 16108 cycles     (engine)
+    SCAN PASS: 6 chains, 32188 cycles     (top)
+    RESET CHECK PASS
+    ACCESS PASS
+    PASS tb_sram_gate
+    margins: PASS sram
+
+Every ``record`` check passed (17 of 17 figures at each level, against the record of
+``runs/repair-release-1.7.rst``, section 3), and every ``rebuilt`` check found the
+committed views equal to those just built. ``trex_r17``'s goals passed (306 cells added,
+none removed, moved or resized, 76.68 mW against 80), and its faults, 9 of 9, include the
+two planted only at a release. Figures: setup +26.9, +20.4 and +35.5 ps and hold +5.6,
++3.9 and +4.5 ps (bank, engine, top); flat setup +20.4 ps at SS, hold +22.1 ps at SS and
++3.9 ps at FF in both modes; latest sink 447.0 ps at SS, spread 36.3, 34.5 and 33.9 ps at
+SS, TT and FF, 89.6 ps at SS from the earliest derated arrival; station hold at FF at
+least +132.4 ps (request) and +22.1 ps (response); SRAM margin 10.2%; power 12.26 mW a
+bank, 14.35 mW the engine and 76.68 mW the subsystem at TT; IR drop 0.20%, 0.18% and
+0.69%; mutants 27 and 18 (bank), 28 and 19 (engine), 29 and 14 (top). The flat timing,
+clock and SRAM margin reports equal the working build's.
+
 Release 1.6 run
 ---------------
 

@@ -135,3 +135,7 @@ part: its worst ends are now between registers (``u_hit_links.g_bank[3].u_fill.f
 of ``u_track_input`` (sign-off's ``timing/func/FF/hold.rpt``).
 The top's mutant draw moved with the RTL; its one survivor over all modules is in
 ``doc/verification.rst``, "Release 1.7 mutants".
+
+The release run on a clean clone of ``bacec01`` (``runs/release.rst``, "Release 1.7
+run") rebuilt the same layouts and gave SIGNOFF PASS at every level with ``--release``,
+with every figure above.
