@@ -181,3 +181,4 @@ r17-engine-spare,b2aaf5d,d932728,engine,"spare stage, hold repair at the slow an
 record-r17,b2aaf5d,d932728,all,"make -j2 signoff THREADS=4 SIGNOFF_ARGS=--record in the working build at 994eaf5: SIGNOFF PASS trex_bank_r17 (30), trex_engine_r17 (30), trex_r17 (32; goals 9 of 9, faults 7 of 7); flat setup +20.4 ps, hold +22.1 ps at SS and +3.9 ps at FF; spread 36.3 ps at SS, 89.6 ps from the earliest derated arrival",35.5,0.0,4.5,0,0,,runs/repair-release-1.7.rst
 ci-994eaf5,,,all,"env -i PATH=$PATH HOME=(empty) bash .ci/run on a clean clone of 994eaf5: 11 passed, 0 failed in 750 s",,,,,,,
 release17-bacec01,b2aaf5d,d932728,all,"clean clone of bacec01: make -j2 THREADS=4 spare-layouts (674 s; DEFs equal the working build's), make -j2 signoff THREADS=4 SIGNOFF_ARGS=--release (2070 s): SIGNOFF PASS trex_bank_r17 (31), trex_engine_r17 (31), trex_r17 (33, faults 9 of 9, record 17/17); every project check PASS; make handoff exit 0",35.5,0.0,4.5,0,0,,runs/release.rst
+ci-f94a09d,,,all,"env -i PATH=$PATH HOME=(empty) bash .ci/run on a clean clone of f94a09d: 11 passed, 0 failed in 497 s",,,,,,,
