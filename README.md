@@ -17,7 +17,8 @@ PASS for `trex_bank_r17`, `trex_engine_r17` and `trex_r17`, and flat timing, the
 report, the layout targets, the scan shift simulation, the reset check, the access test,
 the SRAM margin and the gated wrapper's unit test pass on the same layouts. The figures
 below come from `make signoff` with `--release` on a clean checkout of commit `bacec01`
-(`runs/release.rst`, "Release 1.7 run"); later commits add records and documents.
+(`runs/release.rst`, "Release 1.7 run"); later commits add the directed run
+`records_double` and records and documents, and change no input of the layouts.
 `tb/pending` is empty.
 
 Release 1.7 repairs three behaviours at the ports that broke the interface specification
@@ -99,6 +100,9 @@ Closed:
 
 Open:
 
+- hold into the SRAMs closes up to 10.2% longer checks, just over the 10% asked, set by
+  the engine's context SRAM at FF (`wd_in[37]` at +0.99 ps in the spare stage's reading):
+  the one slower size of its driver broke the slew limit at SS;
 - the bank's floorplan keeps a 4.32 um strip north of its SRAMs, and the bank's routed
   setup slack is +26.9 ps; the top grew to 20,461 cells (estimate 11,000) for the bank
   queues, and the engine has 28,930 against 24,000 (`doc/plan.rst`);
