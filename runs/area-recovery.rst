@@ -172,18 +172,26 @@ trial change                                             bank      engine    ban
 1     E1 to E3, hold margin 4 ps, no placement repair    56.3%     55.1%     -5.5, +6.7 ps         +30.7, +7.4 ps
 2     chains stitched again by clock leaf; the bank      55.1%     54.6%     +40.2, +7.2 ps        +28.1, +8.8 ps
       keeps its placement repair
-2a    power recovery after global routing                same      same      no cell changed: the setup repair already sizes all cells
+2a    power recovery after global routing                same      same      no change             no change
 3     hold repair without padding                        54.8%     54.3%     +42.8, +5.6 ps        +27.6, -0.3 ps
 4     trial 3, bank without placement repair             55.1%               +30.5, +2.3 ps
-5     scan_en given the shift allowance as an input      no figures: the timer took the negative maximum, under the minimum of 0,
-      delay of -4,960 ps in the flow's constraints       as the minimum, and hold read -4,920 ps
+5     scan_en given the shift allowance as an input      none      none      hold -4,920 ps        none
+      delay of -4,960 ps in the flow's constraints
 6     setup repaired in functional mode; hold ECO        54.2%     54.0%     +22.4, +3.6 ps func   +13.1, +2.7 ps func
-7     no DC clock gates in the tree                      54.5%               gates -29.4 um2, tree +18.6, hold +22.8
+7     no DC clock gates in the tree                      54.5%               gates -29.4 um2,
+                                                                             tree +18.6,
+                                                                             hold +22.8
 8     hold margin 2 ps                                   54.2%     53.9%     -225.0, +3.3 ps       +9.6, +1.9 ps
-9     flag rows gated in pairs (RTL)                     54.5%               -90.6, +5.8 ps; 568 fewer cells synthesized
+9     flag rows gated in pairs (RTL)                     54.5%               -90.6, +5.8 ps; 568
+                                                                             fewer cells
+                                                                             synthesized
 10    bank keeps only the placer's second repair pass    54.2%               +25.8, +4.8 ps func
 11    density 0.65 in the bank                           54.8%               -83.1, +4.9 ps
 ===== ================================================== ========= ========= ===================== =====================
+
+Trial 2a changed no cell: the setup repair already sizes all cells. Trial 5 gave no
+area or setup figures: the timer took the negative maximum, under the minimum of 0, as
+the minimum, and hold read -4,920 ps.
 
 Kept: trials 1 to 3, 6 and 10 (without trial 1's bank placement change). Trial 10 is
 kept for its reason, that the placer's first repair pass buffers wires between cells that

@@ -23,8 +23,8 @@ defect                           cause and repair                              t
 a closing event's hit that       the bank judged the close from its own layer  ``close``: ``event 1: received 6 = written 5 +
 waits at the crossbar is lost    queues; the top now holds a bank's close      crossbar 0 + full 0``, 7 of 16 checks failed
                                  (``fill_hold``) while its queue holds hits of
-                                 the closing event, and a refused hit counts in
-                                 its own event
+                                 the closing event, and a refused hit counts
+                                 in its own event
 crossbar order and starvation    lowest link first in every cycle; now one     ``order``: ``bank 1 received hit 3 after hit 4``,
                                  queue of 8 hits a bank in the order taken     289 out of order; ``rate_1`` to ``rate_4``: 25,
                                                                                35, 33 and 30 of 7,400 hits dropped

@@ -23,17 +23,17 @@ tracks misses its event          buffer's count alone, so with two tracks      H
                                  too; the ready register now also rises for a
                                  packet that the port refused, which the
                                  sender holds until the transfer
-a pulse that ends a close leaves the engine sent event N's record as soon    ``records_close``: ``status of event 1: 30
+a pulse that ends a close leaves the engine sent event N's record as soon      ``records_close``: ``status of event 1: 30
 the dropped hits out of every    as ``H(N+2)`` came, and the banks' late       received, 15 stored, 0 dropped (crossbar 0,
 record                           reports reached the top's counters an edge    full-bin 0)``, and so for each of the five
                                  after the record had read them; a due record  windows; 5 of 44 checks failed
                                  now leaves 16 edges after the engine's latest
                                  open, and holds back admission meanwhile
-step fields measured from the    a first step took its origin from the two     ``step_origin``: ``status of event 0 first issue
-wrong pulse when two pulses      newest records at its measurement, 3 edges    2, the engine issued it 10 cycles after H(N+1)``,
-follow a gate pulse              after its issue; the gating event's open      the last issue 8 cycles short, and the first
-                                 edge is now taken at the issue and travels    issue before the gate pulse at 7; 3 of 30 checks
-                                 with the step to its measurement              failed
+step fields measured from the    a first step took its origin from the two     ``step_origin``: event 0's record put its first
+wrong pulse when two pulses      newest records at its measurement, 3 edges    step at 2 cycles after H(N+1) where the engine
+follow a gate pulse              after the step began; the gating event's open stepped at 10, its last step 8 cycles short, and
+                                 edge is now taken at the step and travels     its first step before the gate pulse at 7; 3 of
+                                 with the step to its measurement              30 checks failed
 ================================ ============================================= ==================================================
 
 In ``config_full`` the check on the packet's wait then allowed 2 cycles; it now asks for
