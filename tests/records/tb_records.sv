@@ -255,6 +255,44 @@ module tb_records;
     int delay;                        // cycles after H(N), or after H(N+1) where below 70
   } packet_t;
 
+  // check_register_set: 3 edges after a packet is taken at edge `taken`, the register
+  // that it addresses holds its value in the level that keeps it: DZ, Q, R and the seed
+  // registers in the engine, CUT[k] in bank k / 2 as that bank's layer k % 2.
+  task automatic check_register_set(input logic [5:0] address, input logic [15:0] value, input int taken);
+    logic [15:0] cut;
+    case (address >> 3)
+      0: check(dut.u_engine.u_config.dz_set[address & 7] == value,
+               $sformatf("DZ[%0d] taken at edge %0d is not in the engine's set at edge %0d", address & 7, taken, taken + 3));
+      1: check(dut.u_engine.u_config.q_set[address & 7] == value,
+               $sformatf("Q[%0d] taken at edge %0d is not in the engine's set at edge %0d", address & 7, taken, taken + 3));
+      2: check(dut.u_engine.u_config.r_set[address & 7] == value,
+               $sformatf("R[%0d] taken at edge %0d is not in the engine's set at edge %0d", address & 7, taken, taken + 3));
+      3: begin
+        case (address & 7)
+          0: cut = dut.u_bank0.u_gate.cut_set[0];
+          1: cut = dut.u_bank0.u_gate.cut_set[1];
+          2: cut = dut.u_bank1.u_gate.cut_set[0];
+          3: cut = dut.u_bank1.u_gate.cut_set[1];
+          4: cut = dut.u_bank2.u_gate.cut_set[0];
+          5: cut = dut.u_bank2.u_gate.cut_set[1];
+          6: cut = dut.u_bank3.u_gate.cut_set[0];
+          default: cut = dut.u_bank3.u_gate.cut_set[1];
+        endcase
+        check(cut == value, $sformatf("CUT[%0d] taken at edge %0d is not in bank %0d's set at edge %0d",
+                                      address & 7, taken, (address & 7) / 2, taken + 3));
+      end
+      default: begin
+        if (address == 6'h20) begin
+          check(dut.u_engine.u_config.seed_c00_set == value,
+                $sformatf("SEED_C00 taken at edge %0d is not in the engine's set at edge %0d", taken, taken + 3));
+        end else begin
+          check(dut.u_engine.u_config.seed_c11_set == value,
+                $sformatf("SEED_C11 taken at edge %0d is not in the engine's set at edge %0d", taken, taken + 3));
+        end
+      end
+    endcase
+  endtask
+
   // config_bypass: a packet behind a track that waits for its event's gate pulse is
   // in the register set of every level 3 edges after it is taken, and the port stays
   // ready for tracks.
@@ -302,25 +340,7 @@ module tb_records;
         #1;
       end
       check(edge_number == taken + 3, "edge count");
-      case (packets[index].address >> 3)
-        0: check(dut.u_engine.u_config.dz_set[packets[index].address & 7] == 16'(packets[index].value),
-                 $sformatf("DZ[%0d] taken at edge %0d is not in the engine's set at edge %0d", packets[index].address & 7, taken, taken + 3));
-        1: check(dut.u_engine.u_config.q_set[packets[index].address & 7] == 16'(packets[index].value),
-                 $sformatf("Q[%0d] taken at edge %0d is not in the engine's set at edge %0d", packets[index].address & 7, taken, taken + 3));
-        2: check(dut.u_engine.u_config.r_set[packets[index].address & 7] == 16'(packets[index].value),
-                 $sformatf("R[%0d] taken at edge %0d is not in the engine's set at edge %0d", packets[index].address & 7, taken, taken + 3));
-        3: check(dut.u_bank2.u_gate.cut_set[1] == 16'(packets[index].value),
-                 $sformatf("CUT[5] taken at edge %0d is not in bank 2's set at edge %0d", taken, taken + 3));
-        default: begin
-          if (packets[index].address == 6'h20) begin
-            check(dut.u_engine.u_config.seed_c00_set == 16'(packets[index].value),
-                  $sformatf("SEED_C00 taken at edge %0d is not in the engine's set at edge %0d", taken, taken + 3));
-          end else begin
-            check(dut.u_engine.u_config.seed_c11_set == 16'(packets[index].value),
-                  $sformatf("SEED_C11 taken at edge %0d is not in the engine's set at edge %0d", taken, taken + 3));
-          end
-        end
-      endcase
+      check_register_set(packets[index].address, packets[index].value, taken);
       check(ready_low == 0, $sformatf("trk_in_ready low in %0d of the 3 cycles after the packet taken at edge %0d", ready_low, taken));
       while (pulse_edges.size() != index + 2) @(negedge clk);
     end
@@ -487,25 +507,7 @@ module tb_records;
         @(posedge clk);
         #1;
       end
-      case (packets[index].address >> 3)
-        0: check(dut.u_engine.u_config.dz_set[packets[index].address & 7] == 16'(packets[index].value),
-                 $sformatf("DZ[%0d] taken at edge %0d is not in the engine's set at edge %0d", packets[index].address & 7, taken, taken + 3));
-        1: check(dut.u_engine.u_config.q_set[packets[index].address & 7] == 16'(packets[index].value),
-                 $sformatf("Q[%0d] taken at edge %0d is not in the engine's set at edge %0d", packets[index].address & 7, taken, taken + 3));
-        2: check(dut.u_engine.u_config.r_set[packets[index].address & 7] == 16'(packets[index].value),
-                 $sformatf("R[%0d] taken at edge %0d is not in the engine's set at edge %0d", packets[index].address & 7, taken, taken + 3));
-        3: check(dut.u_bank1.u_gate.cut_set[0] == 16'(packets[index].value),
-                 $sformatf("CUT[2] taken at edge %0d is not in bank 1's set at edge %0d", taken, taken + 3));
-        default: begin
-          if (packets[index].address == 6'h20) begin
-            check(dut.u_engine.u_config.seed_c00_set == 16'(packets[index].value),
-                  $sformatf("SEED_C00 taken at edge %0d is not in the engine's set at edge %0d", taken, taken + 3));
-          end else begin
-            check(dut.u_engine.u_config.seed_c11_set == 16'(packets[index].value),
-                  $sformatf("SEED_C11 taken at edge %0d is not in the engine's set at edge %0d", taken, taken + 3));
-          end
-        end
-      endcase
+      check_register_set(packets[index].address, packets[index].value, taken);
       while (pulse_edges.size() != index + 2) @(negedge clk);
     end
     idle(900);
