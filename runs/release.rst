@@ -41,6 +41,14 @@ bank, 14.35 mW the engine and 76.68 mW the subsystem at TT; IR drop 0.20%, 0.18%
 0.69%; mutants 27 and 18 (bank), 28 and 19 (engine), 29 and 14 (top). The flat timing,
 clock and SRAM margin reports equal the working build's.
 
+The run was made again on another machine, on a clean clone of commit ``f37c06c`` (later
+commits change the directed testbench, records and documents only) with an empty
+``build/``: ``make -j2 THREADS=4 spare-layouts`` (563 s), ``make -j2 signoff THREADS=4
+SIGNOFF_ARGS=--release`` (2,117 s) and ``make handoff``, all with exit status 0 (12:14 to
+12:59 by the machine's clock). It gave the same closing lines, every ``record`` and
+``rebuilt`` check passed again, and the sign-off figures, the flat timing table and the
+clock report read the same values as above.
+
 Release 1.6 run
 ---------------
 

@@ -18,7 +18,8 @@ report, the layout targets, the scan shift simulation, the reset check, the acce
 the SRAM margin and the gated wrapper's unit test pass on the same layouts. The figures
 below come from `make signoff` with `--release` on a clean checkout of commit `bacec01`
 (`runs/release.rst`, "Release 1.7 run"); later commits add the directed run
-`records_double` and records and documents, and change no input of the layouts.
+`records_double` and records and documents, and change no input of the layouts. The same
+run on another machine, on a clean checkout of commit `f37c06c`, gave the same figures.
 `tb/pending` is empty.
 
 Release 1.7 repairs three behaviours at the ports that broke the interface specification
