@@ -1,4 +1,5 @@
-# Procedures shared by the ECO stages (flow/eco_release.tcl, flow/eco_hold.tcl).
+# Procedures shared by the ECO stages (flow/eco_release.tcl, flow/eco_hold.tcl) and the
+# spare stages (flow/spare.tcl, flow/spare_hold.tcl).
 
 # Cell area as the specification counts it for utilization: standard cells with buffers,
 # clock tree and taps, fill and decap aside, over the outline less the SRAMs.
@@ -38,6 +39,25 @@ proc setup_through {inst} {
     }
   }
   return $worst
+}
+
+# The worst slew at a cell's outputs over the corners loaded (ps).
+proc output_slew {name} {
+  set slew 0.0
+  foreach output [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+    set slew [expr {max($slew, [get_property $output slew_max])}]
+  }
+  return $slew
+}
+
+# Slew and capacitance violations, counted with the flow's constraints, which leave scan_en
+# free: under either sign-off mode its nets are constant, and the timer gives them no slew.
+# The functional constraints, by which the ECOs judge their trials, are loaded again after.
+proc electrical_violations {} {
+  read_sdc $::env(SDC_FILE)
+  set count [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  read_sdc $::env(FUNC_SDC_FILE)
+  return $count
 }
 
 # Each net's pins with their cells' places and masters, to find the nets that the ECO changes.

@@ -100,14 +100,6 @@ puts "eco: $swapped drivers resized, $delay_cells hold cells added, [llength [sr
 if {$::env(AREA_RECOVERY)} {
   set max_slew $::env(ECO_MAX_SLEW)
   set hold_guard $::env(ECO_HOLD_GUARD)
-  # Slew and capacitance are counted with the flow's constraints, which leave scan_en free:
-  # under either sign-off mode its nets are constant, and the timer gives them no slew.
-  proc electrical_violations {} {
-    read_sdc $::env(SDC_FILE)
-    set count [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-    read_sdc $::env(FUNC_SDC_FILE)
-    return $count
-  }
   lassign [electrical_violations] slew_violations capacitance_violations
   # The floor is taken under the constraints that the trials are judged by, which the
   # count above leaves loaded: taken before it, under the flow's constraints, it read
@@ -151,7 +143,6 @@ if {$::env(AREA_RECOVERY)} {
     set name [lindex $candidate 0]
     set inst [$block findInst $name]
     set original [$inst getMaster]
-    set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
     # The drivers of the cell's inputs, whose other loads speed up when the cell gets smaller.
     set drivers {}
     foreach input [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
@@ -161,10 +152,7 @@ if {$::env(AREA_RECOVERY)} {
     }
     foreach other [smaller $inst] {
       replace_cell $name $other
-      set slew 0.0
-      foreach output $outputs {
-        set slew [expr {max($slew, [get_property $output slew_max])}]
-      }
+      set slew [output_slew $name]
       set held 1
       foreach {driver was} $drivers {
         if {[driver_hold $driver] < min($was, $floor + $hold_guard)} { set held 0 }

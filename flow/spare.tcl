@@ -216,12 +216,6 @@ if {$area > $goal} {
   set guard $::env(SETUP_GUARD)
   set hold_guard $::env(HOLD_GUARD)
   set max_slew $::env(ECO_MAX_SLEW)
-  proc electrical_violations {} {
-    read_sdc $::env(SDC_FILE)
-    set count [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-    read_sdc $::env(FUNC_SDC_FILE)
-    return $count
-  }
   lassign [electrical_violations] slew_violations capacitance_violations
   # The floor is taken under the constraints that the trials are judged by, as in the
   # release ECO.
@@ -265,7 +259,6 @@ if {$area > $goal} {
     if {![hold_clear $name [expr {$floor + $hold_guard}]]} continue
     set inst [$block findInst $name]
     set original [$inst getMaster]
-    set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
     set drivers {}
     foreach input [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
       foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"] {
@@ -279,10 +272,7 @@ if {$area > $goal} {
     if {!$clear} continue
     foreach other [smaller $inst] {
       replace_cell $name $other
-      set slew 0.0
-      foreach output $outputs {
-        set slew [expr {max($slew, [get_property $output slew_max])}]
-      }
+      set slew [output_slew $name]
       set held [hold_clear $name [expr {$floor + $hold_guard}]]
       foreach driver $drivers {
         if {[driver_hold $driver] < $floor + $hold_guard} { set held 0 }

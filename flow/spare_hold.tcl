@@ -79,15 +79,6 @@ proc slower_fits {inst} {
   return $found
 }
 
-# The worst slew at a cell's outputs over the corners loaded (ps).
-proc output_slew {name} {
-  set slew 0.0
-  foreach output [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
-    set slew [expr {max($slew, [get_property $output slew_max])}]
-  }
-  return $slew
-}
-
 # Each end under its target gets the slower driver that reaches the target with the least
 # change, or else the one that gains most, while every path through it keeps the setup
 # guard and its outputs' slew stays under the bound. Returns the number of drivers changed.
