@@ -619,9 +619,6 @@ module tb_records;
       end
     end
     check(status_count == windows.size(), $sformatf("%0d status records of %0d", status_count, windows.size()));
-    if (case_name == "records_double") begin
-      check(double_seen, "no bank reported two events at once");
-    end
   endtask
 
   // step_origin: event N's tracks step from its gate pulse after H(N+1); hit_evt of N+2
@@ -746,6 +743,7 @@ module tb_records;
   end
 
   task automatic report_settling;
+    check(least_send < 1000000, "no status record left the engine, so its time after the latest pulse was not checked");
     if (least_send < 1000000) begin
       check(least_send >= 19, $sformatf("a status record left the engine %0d cycles after the latest pulse", least_send));
       if (least_settle < 1000000) begin
@@ -778,10 +776,13 @@ module tb_records;
                                  '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 0});
       // A pulse of the filling event's parity reopens its buffer while the event before
       // it still closes, so every bank reports two events at that pulse.
-      "records_double": run_close('{'{432, 0, 0, 1},
-                                    '{432, 30, 0, 1}, '{2, 0, 0, 1}, '{432, 0, 0, 1}, '{432, 0, 0, 1},
-                                    '{432, 34, 7, 1}, '{3, 0, 0, 1}, '{432, 0, 0, 1}, '{432, 0, 0, 1}},
-                                  '{0, 1, 2, 4, 5, 6, 7, 9, 10, 11});
+      "records_double": begin
+        run_close('{'{432, 0, 0, 1},
+                  '{432, 30, 0, 1}, '{2, 0, 0, 1}, '{432, 0, 0, 1}, '{432, 0, 0, 1},
+                  '{432, 34, 7, 1}, '{3, 0, 0, 1}, '{432, 0, 0, 1}, '{432, 0, 0, 1}},
+                  '{0, 1, 2, 4, 5, 6, 7, 9, 10, 11});
+        check(double_seen, "no bank reported two events at once");
+      end
       "step_origin": run_origin();
       default: check(1'b0, {"unknown case ", case_name});
     endcase
