@@ -257,8 +257,9 @@ partition's clock pin takes ``BUFx4`` delay buffers (faster flavor, about 25 ps 
 SS) until the mean at its flops is within half a buffer of the mean at the top's flops at
 the slow corner. In release 1.7 each partition's pin takes one: at placement the banks'
 flops lie 18.2 to 20.5 ps and the engine's 14.9 ps ahead of the top's mean of 422.9 ps,
-and 6.8 to 12.3 ps after the buffer (``build/pnr-top/5_cts.log``). Routed and extracted, the flat clock report puts every flop
-and SRAM of both levels between 410.7 and 447.0 ps at SS (``runs/release.rst``,
+and 6.8 to 12.3 ps after the buffer, as the top's clock tree stage (``flow/cts.tcl``)
+logged it in the release 1.7 run. Routed and extracted, the flat clock report puts every
+flop and SRAM of both levels between 410.7 and 447.0 ps at SS (``runs/release.rst``,
 "Release 1.7 run").
 
 The figures in this part are those of the first routed layouts (flow ``985aea4``,

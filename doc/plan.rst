@@ -674,4 +674,5 @@ step fields                      the gating event's open edge is taken at a firs
                                  place of a choice between the two newest records there
 ================================ =========================================================
 
-Synthesis gives the engine 28,931 cells and the top 20,466.
+Synthesis gives the engine 28,931 cells and the top 20,466 by its own count; sign-off's
+synthesis figure (``synth_cells``) reads 28,930 and 20,461.
