@@ -49,6 +49,13 @@ SIGNOFF_ARGS=--release`` (2,117 s) and ``make handoff``, all with exit status 0 
 ``rebuilt`` check passed again, and the sign-off figures, the flat timing table and the
 clock report read the same values as above.
 
+Commit ``0113562`` moves the procedures ``output_slew`` and ``electrical_violations`` of
+the ECO and spare stages into ``flow/eco_common.tcl``. In the build of the run above, the
+ECO, spare and spare-hold stages ran again (``make -j2 THREADS=4 spare-layouts``, 415 s)
+and gave byte-equal DEF, netlist, GDS, LEF and Liberty files at every level (112 of 112
+by SHA-256). ``make -j2 signoff THREADS=4 SIGNOFF_ARGS=--release`` on them (1,965 s,
+exit status 0) gave the same closing lines and figures.
+
 Release 1.6 run
 ---------------
 

@@ -20,6 +20,9 @@ below come from `make signoff` with `--release` on a clean checkout of commit `b
 (`runs/release.rst`, "Release 1.7 run"); later commits add the directed run
 `records_double` and records and documents, and change no input of the layouts. The same
 run on another machine, on a clean checkout of commit `f37c06c`, gave the same figures.
+Commit `0113562` moves two procedures of the ECO and spare stages into their shared file;
+those stages, run again, give byte-equal layouts, and `make signoff` with `--release` on
+them passes with the same figures.
 `tb/pending` is empty.
 
 Release 1.7 repairs three behaviours at the ports that broke the interface specification
