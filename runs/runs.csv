@@ -187,3 +187,4 @@ release17-f37c06c,b2aaf5d,d932728,all,"another machine, clean clone of f37c06c: 
 ci-f37c06c,,,all,"env -i PATH=$PATH HOME=(empty) bash .ci/run on a clean clone of f37c06c, beside the release run: 11 passed, 0 failed in 814 s",,,,,,,
 ci-eb98b58,,,all,"env -i PATH=$PATH HOME=(empty) bash .ci/run on a clean clone of eb98b58: 11 passed, 0 failed in 540 s",,,,,,,
 procs-0113562,0113562,d932728,all,"output_slew and electrical_violations moved to flow/eco_common.tcl: ECO, spare and spare-hold stages rerun (make -j2 THREADS=4 spare-layouts, 415 s), 112 of 112 DEF/netlist/GDS/LEF/Liberty files byte-equal; make -j2 signoff THREADS=4 SIGNOFF_ARGS=--release (1965 s): SIGNOFF PASS trex_bank_r17 (31), trex_engine_r17 (31), trex_r17 (33, faults 9 of 9, record 17/17 each); every project check PASS with the same figures",35.5,0.0,4.5,0,0,,runs/release.rst
+ci-d55b95c,,,all,"env -i PATH=$PATH HOME=(empty) bash .ci/run on a clean clone of d55b95c: 11 passed, 0 failed in 559 s",,,,,,,
