@@ -45,9 +45,11 @@ module trex_engine_events (
   logic       gating_valid;
   logic [8:0] since_open;
   logic       deadline_open;
+  logic       gate_now;                 // the gating event's gate pulse at this edge
 
   assign deadline_open = (since_open <= LAST_FIRST_ISSUE);
   assign gating = gating_valid & deadline_open;
+  assign gate_now = gate & gating_valid & (gate_event == gating_event);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -61,7 +63,7 @@ module trex_engine_events (
       gate_seen <= gate & (gate_event == filling_event);
       since_open <= 9'd1;
     end else begin
-      if (gate & gating_valid & (gate_event == gating_event)) begin
+      if (gate_now) begin
         gate_seen <= 1'b1;
       end
       if (since_open != 9'h1FF) begin
@@ -155,21 +157,56 @@ module trex_engine_events (
   assign status_ready = head_valid & ((queued != 5'd1) | ~deadline_open);
   assign status_event = head_event;
 
-  // A pulse that ends a close makes the banks report that event's late drops, and the
-  // crossbar its queued hits, some edges after the pulse; the top completes a record
-  // from its counters as the record arrives. A record therefore leaves no earlier
-  // than SETTLE edges after the latest open, where the latest count has reached the
-  // top's counters with a margin (doc/interface.rst, "Event windows and the
-  // schedule"). A record that is due but not settled still holds back admission.
-  localparam logic [8:0] SETTLE = 9'd16;
+  // SETTLING
+  // A pulse that comes before the gating event's gate pulse ends that event's close:
+  // the banks report its late drops, and the crossbar its queued hits, some edges after
+  // the pulse, and the top completes a record from its counters as the record arrives.
+  // The record of that event therefore leaves no earlier than SETTLE edges after that
+  // pulse, where its latest count has reached the top's counters with a margin
+  // (doc/interface.rst, "Event windows and the schedule"). Every other record leaves
+  // once it is due: its gate pulse came, so every bank had reported the event closed
+  // before it took the pulse. A line keeps the number of each event whose close a
+  // pulse ended, stage s holding the pulse taken s + 1 edges ago, and the oldest record
+  // is settled while its number is in no stage.
+  localparam int SETTLE = 16;
+  localparam int STAGES = SETTLE - 1;
 
-  assign status_settled = since_open >= SETTLE;
+  logic              close_ended;
+  logic [STAGES-1:0] ended_valid;
+  logic [3:0]        ended_event [STAGES];
+  logic [STAGES-1:0] ended_head;
+
+  assign close_ended = push & gating_valid & ~gate_seen & ~gate_now;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ended_valid <= '0;
+    end else begin
+      ended_valid <= {ended_valid[STAGES-2:0], close_ended};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ended_event[0] <= gating_event;
+    for (int stage = 1; stage < STAGES; stage++) begin
+      ended_event[stage] <= ended_event[stage - 1];
+    end
+  end
+
+  always_comb begin
+    for (int stage = 0; stage < STAGES; stage++) begin
+      ended_head[stage] = ended_valid[stage] & (ended_event[stage] == head_event);
+    end
+  end
+
+  assign status_settled = ended_head == '0;
 
   // STEPS
-  // The schedule sends a ready record ahead of admitting a track, so the steps of
-  // an event start only once every older record has gone, and only the oldest held
-  // record can have steps. One set of registers follows the event that is stepping,
-  // and the record of that event reads its times from them.
+  // The schedule sends a ready record ahead of admitting a track. A record that waits
+  // to settle has no steps: admission waits for the event's gate pulse, which had not
+  // come when its gating ended. So an event's steps start only once every older record
+  // with steps has gone, and one set of registers follows the event that is stepping;
+  // the record of that event reads its times from them.
   logic       track_valid;
   logic [3:0] track_event;
   logic [9:0] track_open;

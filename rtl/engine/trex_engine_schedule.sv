@@ -108,10 +108,12 @@ module trex_engine_schedule (
   assign for_gating = gating & (head_event == gating_event);
   assign admit_index = (head_event == last_event) ? admit_count : 5'd0;
 
-  // A record that is due goes ahead of a track's admission, so that the steps of
-  // one event at a time are waiting to be reported; it leaves once it has settled.
+  // A record that is due and settled goes ahead of a track's admission, so that the
+  // steps of one event at a time are waiting to be reported. A record that waits to
+  // settle has no steps, and tracks are admitted meanwhile.
   assign status_wanted = status_ready & ~((in_flight != 4'd0) & (last_event == status_event));
-  assign admit = issue_edge & head_valid & ~for_filling & for_gating & gate_seen & ~current_busy & room & ~other_in_flight & ~status_wanted;
+  assign admit = issue_edge & head_valid & ~for_filling & for_gating & gate_seen & ~current_busy & room & ~other_in_flight
+               & ~(status_wanted & status_settled);
   assign late_return = issue_edge & head_valid & ~for_filling & ~for_gating & room;
   assign status_taken = issue_edge & status_wanted & status_settled & room & ~late_return;
 
