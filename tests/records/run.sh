@@ -6,7 +6,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 out=${RECORDS_TEST_DIR:-$root/build/records}
 threads=${THREADS:-2}
-cases=${CASES:-"records_stall records_early records_hold config_bypass reset_entry gate_field config_full records_close records_double step_origin"}
+cases=${CASES:-"records_stall records_early records_hold config_bypass reset_entry gate_field config_full records_close records_double step_origin records_train first_issue admit_ended records_sweep"}
 
 cd "$root"
 mkdir -p "$out"

@@ -78,6 +78,7 @@ module tb_records;
   // WINDOWS
   // pulse_edges[n] is the edge that takes hit_evt of window n, whose number is n mod 16.
   int pulse_edges[$];
+  int pulse_numbers[$];
 
   task automatic pulse_at(input int target, input int number);
     while (edge_number < target - 1) begin
@@ -87,8 +88,19 @@ module tb_records;
     hit_evt_num = 4'(number);
     @(negedge clk);
     pulse_edges.push_back(edge_number);
+    pulse_numbers.push_back(number);
     hit_evt = 1'b0;
   endtask
+
+  // The latest window numbered `number` that a pulse has closed, or -1.
+  function automatic int closed_window(input int number);
+    for (int window = pulse_numbers.size() - 2; window >= 0; window--) begin
+      if (pulse_numbers[window] == number) begin
+        return window;
+      end
+    end
+    return -1;
+  endfunction
 
   // TRACK PORT
   logic [95:0] words[$];
@@ -111,14 +123,25 @@ module tb_records;
   end
 
   // RESULT PORT
-  // Each record taken, with the edge that took it.
+  // Each record taken, with the edge that took it and the first edge that sampled it
+  // offered.
   logic [95:0] records[$];
   int          record_edges[$];
+  int          record_offers[$];
+  int          offered_since = -1;
 
   always @(posedge clk) begin
+    if (res_out_valid && offered_since < 0) begin
+      offered_since = edge_number + 1;
+    end
     if (res_out_valid && res_out_ready) begin
       records.push_back(res_out_data);
       record_edges.push_back(edge_number + 1);
+      record_offers.push_back(offered_since);
+      offered_since = -1;
+    end
+    if (!res_out_valid) begin
+      offered_since = -1;
     end
   end
 
@@ -361,6 +384,7 @@ module tb_records;
       int records_before;
       // Results wait at a stalled res_out while trk_in is idle and ready.
       pulse_edges.delete();
+      pulse_numbers.delete();
       pulse_at(edge_number + 10, 0);
       for (int track = 0; track < 6; track++) begin
         words.push_back(track_word(track, 0));
@@ -548,7 +572,7 @@ module tb_records;
   end
 
   // numbers[w] is the number of window w; the last entry opens the window after the last.
-  task automatic run_close(input window_t windows[$], input int numbers[$]);
+  task automatic run_close(input window_t windows[$], input int numbers[$], input bit cut_required = 1'b1);
     int stored[int];
     int start_count[int];
     int index_of[int];
@@ -562,8 +586,8 @@ module tb_records;
       int next_pulse;
       next_pulse = pulse_edges[window] + windows[window].gap;
       if (windows[window].hits != 0) begin
-        start_count[window] = stored_hits;
         while (edge_number < next_pulse - windows[window].hits - 1) @(negedge clk);
+        start_count[window] = stored_hits;
         for (int hit = 0; hit < windows[window].hits; hit++) begin
           int bin;
           bin = hit / windows[window].per_bin;
@@ -611,7 +635,8 @@ module tb_records;
                                         number, dropped, records[index][77:66], records[index][65:54]));
         end else begin
           check(stored.exists(window), $sformatf("stores of event %0d not counted", number));
-          check(stored[window] < received, $sformatf("event %0d: all %0d hits stored, the close was not cut", number, received));
+          check(!cut_required || stored[window] < received,
+                $sformatf("event %0d: all %0d hits stored, the close was not cut", number, received));
           check(received == stored[window] + dropped,
                 $sformatf("status of event %0d: %0d received, %0d stored, %0d dropped (crossbar %0d, full-bin %0d)",
                           number, received, stored[window], dropped, records[index][77:66], records[index][65:54]));
@@ -701,55 +726,320 @@ module tb_records;
     check(status_count == gaps.size(), $sformatf("%0d status records of %0d", status_count, gaps.size()));
   endtask
 
+  // records_train: window 0 of 432 cycles takes 12 tracks; window 1 of 432 cycles takes
+  // 32 hits to one layer in its last cycles and no track; then 21 pulses 12 cycles
+  // apart, numbers in turn, the first of them closing window 1, and the last opening a
+  // window of 432 cycles that one more pulse closes. Every window gets its record in
+  // event order, after its tracks' results; window 1's counts its 32 hits, each stored
+  // or dropped, and the train's windows count none.
+  task automatic run_train;
+    int gaps[$];
+    int tracks[$];
+    int first_store;
+    int received[$];
+    int dropped[$];
+    int status_count;
+    gaps = '{432, 432};
+    for (int pulse = 0; pulse < 20; pulse++) begin
+      gaps.push_back(12);
+    end
+    gaps.push_back(432);
+    start();
+    pulse_at(edge_number + 10, 0);
+    for (int window = 0; window < gaps.size(); window++) begin
+      int next_pulse;
+      next_pulse = pulse_edges[window] + gaps[window];
+      tracks.push_back(window == 0 ? 12 : 0);
+      if (window == 0) begin
+        idle(20);
+        for (int track = 0; track < 12; track++) begin
+          words.push_back(track_word(track, 0));
+        end
+      end
+      if (window == 1) begin
+        while (edge_number < next_pulse - 33) @(negedge clk);
+        first_store = stored_hits;
+        for (int hit = 0; hit < 32; hit++) begin
+          hit0_valid = hit % 2 == 0;
+          hit1_valid = hit % 2 == 1;
+          hit0_data = hit_word(0, (hit % 16) * 1024 + 11 * hit, 300 + 7 * hit);
+          hit1_data = hit0_data;
+          @(negedge clk);
+        end
+        hit0_valid = 1'b0;
+        hit1_valid = 1'b0;
+      end
+      pulse_at(next_pulse, (window + 1) % 16);
+    end
+    idle(900);
+    check(words.size() == 0, "every track word was taken");
+    check_records(gaps.size(), tracks);
+    status_count = 0;
+    foreach (records[index]) begin
+      if (records[index][95:94] == 2'b11) begin
+        received.push_back(int'(records[index][89:78]));
+        dropped.push_back(int'(records[index][77:66]) + int'(records[index][65:54]));
+        status_count++;
+      end
+    end
+    if (status_count == gaps.size()) begin
+      // The train's windows take no hits, so every store since window 1's first hit is its own.
+      check(received[1] == 32, $sformatf("status of event 1: %0d hits received, 32 sent", received[1]));
+      check(received[1] == stored_hits - first_store + dropped[1],
+            $sformatf("status of event 1: %0d received, %0d stored, %0d dropped", received[1], stored_hits - first_store, dropped[1]));
+      for (int window = 0; window < gaps.size(); window++) begin
+        if (window != 1) begin
+          check(received[window] == 0 && dropped[window] == 0,
+                $sformatf("status of window %0d (event %0d), which took no hits, counts %0d received and %0d dropped",
+                          window, window % 16, received[window], dropped[window]));
+        end
+      end
+    end
+  endtask
+
+  // first_issue: windows of 432 cycles. Window 1 takes 20 tracks of event 1 early; at
+  // H(2) + 240 one more track of event 1 is offered, admitted at the deadline so that
+  // its last issue is at H(2) + 412, and behind it 24 tracks of event 2. Event 1's
+  // record falls due when that track finishes, after H(3); each event's first issue
+  // follows its gate pulse within 8 cycles, as its record's fields give them.
+  task automatic run_first_issue;
+    int tracks[$];
+    bit late_stepped;
+    int last_result_offer;
+    tracks = '{0, 21, 24, 0};
+    start();
+    pulse_at(edge_number + 10, 0);
+    pulse_at(pulse_edges[0] + 432, 1);
+    idle(20);
+    for (int track = 0; track < 20; track++) begin
+      words.push_back(track_word(track, 1));
+    end
+    pulse_at(pulse_edges[1] + 432, 2);
+    while (edge_number < pulse_edges[2] + 239) @(negedge clk);
+    check(words.size() == 0, "the tracks of event 1 were taken before H(2) + 240");
+    words.push_back(track_word(20, 1));
+    for (int track = 0; track < 24; track++) begin
+      words.push_back(track_word(track, 2));
+    end
+    pulse_at(pulse_edges[2] + 432, 3);
+    pulse_at(pulse_edges[3] + 432, 4);
+    idle(900);
+    check(words.size() == 0, "every track word was taken");
+    check_records(4, tracks);
+    late_stepped = 1'b0;
+    foreach (records[index]) begin
+      if (records[index][95:94] != 2'b11 && records[index][95:94] != 2'b01
+          && records[index][93:90] == 4'd1 && records[index][89:82] == 8'd20) begin
+        late_stepped = 1'b1;
+      end
+    end
+    check(late_stepped, "track 20 of event 1, offered at H(2) + 240, was not stepped");
+    // The banks closed event 1 long before H(3), so its record leaves as soon as it is due.
+    last_result_offer = -1000000;
+    foreach (records[index]) begin
+      if (records[index][95:94] == 2'b11 && records[index][93:90] == 4'd1) begin
+        check(record_offers[index] - last_result_offer <= 4,
+              $sformatf("status of event 1 offered %0d cycles after its last result", record_offers[index] - last_result_offer));
+        $display("%s: event 1's record offered %0d cycles after its last result, H(3) + %0d", case_name,
+                 record_offers[index] - last_result_offer, record_offers[index] - pulse_edges[3]);
+      end else if (records[index][95:94] != 2'b11 && records[index][93:90] == 4'd1) begin
+        last_result_offer = record_offers[index];
+      end
+    end
+    foreach (records[index]) begin
+      if (records[index][95:94] == 2'b11 && records[index][39:30] != '0) begin
+        int number;
+        int first;
+        int gate;
+        number = int'(records[index][93:90]);
+        first = int'(records[index][39:30]);
+        gate = int'(records[index][11:4]);
+        check(gate != 0 && first > gate && first - gate <= 8,
+              $sformatf("status of event %0d: first issue %0d, gate pulse %0d after H(N+1)", number, first, gate));
+        if (number == 1) begin
+          check(int'(records[index][29:20]) >= 411,
+                $sformatf("event 1's last issue at H(2) + %0d, so its record fell due before H(3)", records[index][29:20]));
+          check(record_offers[index] > pulse_edges[3],
+                $sformatf("status of event 1 offered at edge %0d, before H(3) at %0d", record_offers[index], pulse_edges[3]));
+        end
+      end
+    end
+  endtask
+
+  // admit_ended: window 1 of 432 cycles takes 30 hits to one layer in its last cycles;
+  // window 2 lasts 12 cycles, so its pulse ends event 1's close, and 12 tracks of event
+  // 2 wait for its gate pulse. While event 1's record waits for the counts of its
+  // ended close, event 2's tracks are admitted: the first issue follows event 2's
+  // gate pulse within 8 cycles.
+  task automatic run_admit_ended;
+    int tracks[$];
+    int status_count;
+    tracks = '{0, 0, 12, 0};
+    start();
+    pulse_at(edge_number + 10, 0);
+    pulse_at(pulse_edges[0] + 432, 1);
+    while (edge_number < pulse_edges[1] + 432 - 31) @(negedge clk);
+    for (int hit = 0; hit < 30; hit++) begin
+      hit0_valid = hit % 2 == 0;
+      hit1_valid = hit % 2 == 1;
+      hit0_data = hit_word(2, (hit % 16) * 1024 + 11 * hit, 300 + 7 * hit);
+      hit1_data = hit0_data;
+      @(negedge clk);
+    end
+    hit0_valid = 1'b0;
+    hit1_valid = 1'b0;
+    pulse_at(pulse_edges[1] + 432, 2);
+    for (int track = 0; track < 12; track++) begin
+      words.push_back(track_word(track, 2));
+    end
+    pulse_at(pulse_edges[2] + 12, 3);
+    pulse_at(pulse_edges[3] + 432, 4);
+    idle(900);
+    check(words.size() == 0, "every track word was taken");
+    check(ended_by.exists(1) && ended_by[1] == 3, "the pulse of window 3 did not end event 1's close");
+    check_records(4, tracks);
+    status_count = 0;
+    foreach (records[index]) begin
+      if (records[index][95:94] == 2'b11 && records[index][93:90] == 4'd2) begin
+        int first;
+        int gate;
+        first = int'(records[index][39:30]);
+        gate = int'(records[index][11:4]);
+        status_count++;
+        check(gate != 0 && first > gate && first - gate <= 8,
+              $sformatf("status of event 2: first issue %0d, gate pulse %0d after H(N+1)", first, gate));
+        $display("%s: event 2's first issue %0d cycles after its gate pulse", case_name, first - gate);
+      end
+    end
+    check(status_count == 1, $sformatf("%0d status records of event 2", status_count));
+  endtask
+
   // SETTLING
-  // The edges between the latest update of an event number's counters at the top and
-  // the edge at which a status record of that number reads them, and the cycles from the
-  // latest pulse to the edge at which the engine sends a record: the interface sends a
-  // record no earlier than 19 cycles after the latest pulse.
+  // A pulse that a bank takes while it still closes event N ends that close, and the
+  // interface offers event N's record at res_out no earlier than OFFER_AFTER_END cycles
+  // after that pulse, so that it counts every hit that the pulse drops. The banks take
+  // a pulse BANK_DELAY edges after the port. Apart from that rule, every count of an
+  // event number must reach the top's counters before a status record of that number
+  // reads them, and none may follow until a new window of the number clears them: a
+  // count after the read is missing from the record.
+  localparam int OFFER_AFTER_END = 24;
+  localparam int BANK_DELAY = 3;
+
+  int ended_by[int];                  // window: the pulse that ended its close
   int last_update[16];
-  int last_pulse = -1000000;
+  bit read_done[16];
+  int read_edge[16];
+  bit status_expected = 1'b1;         // the case sends a status record to the top
+  int status_reads = 0;
   int least_settle = 1000000;
-  int least_send = 1000000;
+
+  task automatic bank_close(input bit open, input logic [1:0] closing, input logic [1:0][2:0] tag, input int now);
+    if (open && closing != 2'b00) begin
+      automatic int number = {tag[closing[1]], closing[1]};
+      automatic int window = closed_window(number);
+      automatic int pulse = pulse_edges.size() - 1;
+      check(pulse >= 0 && pulse_edges[pulse] == now - BANK_DELAY,
+            $sformatf("a bank took a pulse at edge %0d that came at no port edge %0d", now, now - BANK_DELAY));
+      check(window >= 0, $sformatf("a bank closed event %0d, whose window did not close", number));
+      if (window >= 0 && !ended_by.exists(window)) begin
+        ended_by[window] = pulse;
+      end
+    end
+  endtask
+
+  task automatic count_update(input int number, input int now);
+    check(!read_done[number], $sformatf("a count of event %0d reached the top at edge %0d, after its record read the counters at edge %0d",
+                                        number, now, read_edge[number]));
+    last_update[number] = now;
+  endtask
 
   always @(posedge clk) begin
     automatic int now = edge_number + 1;
-    if (hit_evt && rst_n) begin
-      last_pulse = now;
-    end
+    bank_close(dut.u_bank0.u_events.open, dut.u_bank0.u_events.closing, dut.u_bank0.u_events.tag, now);
+    bank_close(dut.u_bank1.u_events.open, dut.u_bank1.u_events.closing, dut.u_bank1.u_events.tag, now);
+    bank_close(dut.u_bank2.u_events.open, dut.u_bank2.u_events.closing, dut.u_bank2.u_events.tag, now);
+    bank_close(dut.u_bank3.u_events.open, dut.u_bank3.u_events.closing, dut.u_bank3.u_events.tag, now);
     if (dut.u_event_counters.lane_valid) begin
-      last_update[dut.u_event_counters.lane_number] = now;
+      count_update(dut.u_event_counters.lane_number, now);
+    end
+    if (dut.u_event_counters.received_enable) begin
+      count_update(dut.u_event_counters.clear_number, now);
     end
     if (dut.u_event_counters.crossbar_enable) begin
-      last_update[dut.u_event_counters.crossbar_number] = now;
+      count_update(dut.u_event_counters.crossbar_number, now);
     end
     for (int index = 0; index < 2; index++) begin
       if (dut.u_event_counters.stale_enable[index]) begin
-        last_update[dut.u_event_counters.stale_number[index]] = now;
+        count_update(dut.u_event_counters.stale_number[index], now);
       end
       if (dut.u_event_counters.drop_add[index] != 0) begin
-        last_update[dut.u_event_counters.owner[index]] = now;
+        count_update(dut.u_event_counters.owner[index], now);
+      end
+    end
+    if (dut.evt_gate) begin
+      count_update(dut.evt_gate_num, now);
+    end
+    // A read at the edge of an update misses it.
+    if (dut.u_result_path.res_valid && dut.u_result_path.res_data[95:94] == 2'b11) begin
+      automatic int number = dut.u_result_path.res_data[93:90];
+      status_reads++;
+      read_done[number] = 1'b1;
+      read_edge[number] = now;
+      check(last_update[number] < now, $sformatf("a count of event %0d reached the top at the edge its record read the counters", number));
+      if (now - last_update[number] < least_settle) begin
+        least_settle = now - last_update[number];
       end
     end
     if (dut.u_event_counters.clear_stage) begin
       last_update[dut.u_event_counters.clear_number] = -1000000;
+      read_done[dut.u_event_counters.clear_number] = 1'b0;
     end
-    if (dut.u_result_path.res_valid && dut.u_result_path.res_data[95:94] == 2'b11
-        && now - last_update[dut.u_result_path.res_data[93:90]] < least_settle) begin
-      least_settle = now - last_update[dut.u_result_path.res_data[93:90]];
-    end
-    if (dut.u_engine.status_taken && now - last_pulse < least_send) begin
-      least_send = now - last_pulse;
+  end
+
+  initial begin
+    for (int number = 0; number < 16; number++) begin
+      last_update[number] = -1000000;
     end
   end
 
   task automatic report_settling;
-    check(least_send < 1000000, "no status record left the engine, so its time after the latest pulse was not checked");
-    if (least_send < 1000000) begin
-      check(least_send >= 19, $sformatf("a status record left the engine %0d cycles after the latest pulse", least_send));
-      if (least_settle < 1000000) begin
-        $display("%s: counters last updated at least %0d edges before a record read them", case_name, least_settle);
+    int ended_records;
+    int least_offer;
+    check(!status_expected || status_reads > 0, "no status record was read at the top, so no count was checked against it");
+    ended_records = 0;
+    least_offer = 1000000;
+    foreach (records[index]) begin
+      if (records[index][95:94] == 2'b11) begin
+        int number;
+        int window;
+        number = int'(records[index][93:90]);
+        // The latest window of that number closed before the record was offered.
+        window = -1;
+        for (int candidate = pulse_numbers.size() - 2; candidate >= 0; candidate--) begin
+          if (window < 0 && pulse_numbers[candidate] == number && pulse_edges[candidate + 1] < record_offers[index]) begin
+            window = candidate;
+          end
+        end
+        if (window >= 0 && ended_by.exists(window)) begin
+          int after;
+          after = record_offers[index] - pulse_edges[ended_by[window]];
+          ended_records++;
+          check(after >= OFFER_AFTER_END,
+                $sformatf("status of event %0d offered at res_out %0d cycles after the pulse that ended its close", number, after));
+          if (after < least_offer) begin
+            least_offer = after;
+          end
+        end
       end
-      $display("%s: records left at least %0d cycles after the latest pulse", case_name, least_send);
+    end
+    if (least_settle < 1000000) begin
+      $display("%s: counters last updated at least %0d edges before a record read them", case_name, least_settle);
+    end
+    if (ended_records != 0) begin
+      $display("%s: %0d records of ended closes offered at least %0d cycles after the pulse that ended them",
+               case_name, ended_records, least_offer);
+    end else begin
+      $display("%s: no close was ended by a pulse", case_name);
     end
   endtask
 
@@ -764,7 +1054,11 @@ module tb_records;
       "records_hold": run_records('{432, 432, 432, 432, 432, 432, 432, 432, 432, 432, 432, 432, 432, 432, 432, 432},
                                   0, 15 * 432 + 260);
       "config_bypass": run_config();
-      "reset_entry": run_reset();
+      // Its records wait at a stalled res_out until the reset ends them.
+      "reset_entry": begin
+        status_expected = 1'b0;
+        run_reset();
+      end
       "gate_field": run_gate();
       "config_full": run_config_full();
       "records_close": run_close('{'{432, 0, 0, 1},
@@ -784,6 +1078,23 @@ module tb_records;
         check(double_seen, "no bank reported two events at once");
       end
       "step_origin": run_origin();
+      "records_train": run_train();
+      "first_issue": run_first_issue();
+      "admit_ended": run_admit_ended();
+      // Closes of 30 hits to one layer, with the next pulse 2 to 32 cycles after
+      // H(N+1), so that some end by a pulse and some close before it.
+      "records_sweep": begin
+        window_t windows[$];
+        int numbers[$];
+        for (int pair = 0; pair < 8; pair++) begin
+          windows.push_back('{432, 30, pair % 8, 1});
+          windows.push_back('{2 + 4 * pair, 0, 0, 1});
+        end
+        for (int window = 0; window <= 16; window++) begin
+          numbers.push_back(window % 16);
+        end
+        run_close(windows, numbers, 1'b0);
+      end
       default: check(1'b0, {"unknown case ", case_name});
     endcase
     report_settling();
