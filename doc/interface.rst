@@ -238,14 +238,15 @@ event is gating, so a track of an earlier event is returned late at once. A trac
 event now filling waits in the seed register until that event's gate pulse, and holds
 back the tracks behind it but not the configuration packets. An event's status record is
 due once ``H(N+1) + 258`` has passed, or ``H(N+2)`` has come if that is earlier, and its
-last admitted track has finished. It is sent no earlier than 19 cycles after the latest
-pulse, so that every count of event N that a pulse ends reaches its record.
+last admitted track has finished; where the pulse at ``H(N+2)`` ended event N's close,
+the record is offered at ``res_out`` no earlier than ``H(N+2) + 24``, so that it counts
+every hit that the pulse dropped.
 
 The engine holds 12 tracks in 12 slots. Slot s issues on the edges where the engine's
 cycle count is ``2 s`` modulo 24, so every track steps exactly every 24 cycles and the
 engine issues a step every 2 cycles. A free slot takes the seed register's track at its
 next issue edge when the track is admitted, a result entry is free and no status record
-is due.
+is due, other than one that waits for the counts of its ended close.
 
 Gate access
 ~~~~~~~~~~~
