@@ -164,10 +164,10 @@ port-slack-%: scripts/port_slack.tcl
 early: early-trex early-trex_engine early-trex_bank
 
 early-trex_bank: build/pnr-bank/4_place.def
-	signoff run signoff/trex_bank_r17.toml --early $< --out build/early-trex_bank
+	signoff run signoff/trex_bank_r18.toml --early $< --out build/early-trex_bank
 
 early-%: build/synth/%/synth.v
-	signoff run signoff/$*_r17.toml --early $< --out build/early-$*
+	signoff run signoff/$*_r18.toml --early $< --out build/early-$*
 
 # Whole runs, partitions first, since the top's level check needs their passes, then the
 # project's own scripts: flat timing and clock figures over both levels, the layout targets,
@@ -175,17 +175,17 @@ early-%: build/synth/%/synth.v
 # gated SRAM wrapper's unit test.
 project_checks := flat-timing clock-report check-targets scan-sim reset-check access sram-margin unit-sram-gate
 
-signoff_out_trex_r17 := $(SPARE_DIR)/signoff-top
-signoff_out_trex_engine_r17 := $(SPARE_DIR)/signoff-engine
-signoff_out_trex_bank_r17 := $(SPARE_DIR)/signoff-bank
+signoff_out_trex_r18 := $(SPARE_DIR)/signoff-top
+signoff_out_trex_engine_r18 := $(SPARE_DIR)/signoff-engine
+signoff_out_trex_bank_r18 := $(SPARE_DIR)/signoff-bank
 
-signoff: signoff-trex_r17
+signoff: signoff-trex_r18
 	$(MAKE) --no-print-directory $(project_checks)
 
-signoff-trex_r17: signoff-trex_engine_r17 signoff-trex_bank_r17 $(SPARE_DIR)/pnr-top/6_final.gds $(SPARE_DIR)/pnr-top/7_abstract.stamp \
+signoff-trex_r18: signoff-trex_engine_r18 signoff-trex_bank_r18 $(SPARE_DIR)/pnr-top/6_final.gds $(SPARE_DIR)/pnr-top/7_abstract.stamp \
   build/synth/trex/synth.v $(VIEWS_BUILD)/trex/views.stamp
-signoff-trex_engine_r17: $(SPARE_DIR)/pnr-engine/6_final.gds build/synth/trex_engine/synth.v $(VIEWS_BUILD)/trex_engine/views.stamp
-signoff-trex_bank_r17: $(SPARE_DIR)/pnr-bank/6_final.gds build/synth/trex_bank/synth.v $(VIEWS_BUILD)/trex_bank/views.stamp
+signoff-trex_engine_r18: $(SPARE_DIR)/pnr-engine/6_final.gds build/synth/trex_engine/synth.v $(VIEWS_BUILD)/trex_engine/views.stamp
+signoff-trex_bank_r18: $(SPARE_DIR)/pnr-bank/6_final.gds build/synth/trex_bank/synth.v $(VIEWS_BUILD)/trex_bank/views.stamp
 
 # SIGNOFF_ARGS adds options to every run, such as --release or --record.
 signoff-%:
@@ -193,10 +193,10 @@ signoff-%:
 
 # PICTURES
 # The release's layouts as routed.
-runs/release-1.7-%.png: $(SPARE_DIR)/pnr-%/6_final.def flow/image.tcl
+runs/release-1.8-%.png: $(SPARE_DIR)/pnr-%/6_final.def flow/image.tcl
 	$(call draw_layout,$(SPARE_DIR)/pnr-$*,6_final)
 
-release-images: $(foreach level,bank engine top,runs/release-1.7-$(level).png)
+release-images: $(foreach level,bank engine top,runs/release-1.8-$(level).png)
 
 # HAND-OFF
 # GDS, netlist and SPEF at each corner of every level from its sign-off run, beside the
@@ -237,11 +237,11 @@ handoff-files: views-build
 	ls -l $(HANDOFF)/*
 
 design-check:
-	signoff run signoff/trex_r17.toml --only lock,design --out build/design-check
+	signoff run signoff/trex_r18.toml --only lock,design --out build/design-check
 
 # The sources alone: the bench, its coverage and its mutants.
 bench-check:
-	signoff run signoff/trex_r17.toml --only lock,design,bench,coverage,mutants --out build/bench-check
+	signoff run signoff/trex_r18.toml --only lock,design,bench,coverage,mutants --out build/bench-check
 
 lock:
 	signoff lock

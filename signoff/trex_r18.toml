@@ -1,5 +1,5 @@
 include = "signoff/trex.limits.toml"
-name = "trex_r17"
+name = "trex_r18"
 design = "design.json"
 
 [files]
