@@ -15,8 +15,17 @@ ECO_DIR ?= build/eco
 # is repaired SRAM_HOLD_MARGIN (ps) beyond that, for the rerouted nets whose extraction is
 # the flow's and no longer sign-off's.
 SRAM_HOLD_MARGIN := 1
-# Resizing keeps this much setup slack (ps) on every path through a changed cell.
-ECO_SETUP_GUARD := 10
+# Resizing keeps this much setup slack (ps) on every path through a changed cell, judged on
+# sign-off's extraction of the start. The timing views are written from the flow's own
+# extraction of the result, which reads the engine's datapath slower: its recovery of
+# release 1.8, which takes 94 um2 where release 1.7's took 43, gave +10.9 ps at sign-off
+# with a guard of 10 ps, but -5.2 ps on the flow's extraction, and the engine's view
+# carried that to the top as a minimum period 5.3 ps over the clock's. With 25 ps it
+# reaches the same area and reads +8.2 ps there after the spare stage (+23.9 ps on
+# sign-off's extraction).
+ECO_SETUP_GUARD_bank := 10
+ECO_SETUP_GUARD_engine := 25
+ECO_SETUP_GUARD_top := 10
 # Each partition takes smaller cells until it fills this share (%) of its outline less the
 # SRAMs. The engine's status record store brought its routed cells over 54%.
 AREA_RECOVERY_bank := 1
@@ -42,7 +51,7 @@ ECO_HOLD_MARGIN := 0.5
 eco_env = LEVEL=$* DESIGN_NAME=$(DESIGN_NAME_$*) RESULTS_DIR=$(ECO_DIR)/pnr-$* \
   START_DB=build/pnr-$*/6_final.odb START_PARASITICS=$(ECO_DIR)/start-$*/parasitics \
   SDC_FILE=$(SDC_FILE_$*) FUNC_SDC_FILE=$(FUNC_SDC_FILE_$*) SHIFT_SDC_FILE=constraints/$(DESIGN_NAME_$*).shift.sdc \
-  SRAM_DERATE=$(SRAM_DERATE) SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN) SETUP_GUARD=$(ECO_SETUP_GUARD) \
+  SRAM_DERATE=$(SRAM_DERATE) SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN) SETUP_GUARD=$(ECO_SETUP_GUARD_$*) \
   AREA_RECOVERY=$(AREA_RECOVERY_$*) AREA_UTILIZATION=$(ECO_UTILIZATION) ECO_MAX_SLEW=$(ECO_MAX_SLEW) ECO_HOLD_GUARD=$(ECO_HOLD_GUARD) \
   HOLD_FLOOR=$(HOLD_FLOOR_$*) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER_$*)

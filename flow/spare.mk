@@ -17,7 +17,10 @@ SPARE_UTILIZATION := 53.9
 # Resizing to pay for the spares keeps this much setup slack (ps) on every path through a
 # changed cell, and this much hold slack (ps) over the level's worst on every pin of the
 # cell and of its inputs' drivers, so that no rerouted net lies near the level's hold figure.
-SPARE_SETUP_GUARD := 10
+# The engine keeps the guard of its area recovery (flow/eco_release.mk).
+SPARE_SETUP_GUARD_bank := 10
+SPARE_SETUP_GUARD_engine := $(ECO_SETUP_GUARD_engine)
+SPARE_SETUP_GUARD_top := 10
 SPARE_HOLD_GUARD := 10
 
 # The second stage repairs hold, by slower drivers where they stand and no added cell, to
@@ -40,7 +43,7 @@ HOLD_FLOOR_FAILS_bank := 1
 HOLD_FLOOR_FAILS_engine := 1
 HOLD_FLOOR_FAILS_top := 0
 # The second stage loads the slow and the fast corner: hold binds at the fast one, and a
-# slower driver keeps SPARE_SETUP_GUARD of setup slack and ECO_MAX_SLEW at the slow one.
+# slower driver keeps its level's SPARE_SETUP_GUARD of setup slack and ECO_MAX_SLEW at the slow one.
 # (Loaded alone, the fast corner let an SRAM input's driver of the engine take INVxp33,
 # whose 370 ps of slew at the slow corner broke the library's 320 ps at sign-off.) Release
 # 1.5's stage (flow/r15.mk) kept the fast corner alone, with this fast-corner guard.
@@ -59,7 +62,7 @@ spare_env = LEVEL=$* DESIGN_NAME=$(DESIGN_NAME_$*) RESULTS_DIR=$(SPARE_DIR)/pnr-
   START_DB=$(ECO_DIR)/pnr-$*/6_final.odb START_PARASITICS=$(SPARE_DIR)/start-$*/parasitics \
   SDC_FILE=$(SDC_FILE_$*) FUNC_SDC_FILE=$(FUNC_SDC_FILE_$*) SHIFT_SDC_FILE=constraints/$(DESIGN_NAME_$*).shift.sdc \
   SRAM_DERATE=$(SRAM_DERATE) SPARE_PITCH=$(SPARE_PITCH) SPARE_UTILIZATION=$(SPARE_UTILIZATION) \
-  SETUP_GUARD=$(SPARE_SETUP_GUARD) HOLD_GUARD=$(SPARE_HOLD_GUARD) ECO_MAX_SLEW=$(ECO_MAX_SLEW) \
+  SETUP_GUARD=$(SPARE_SETUP_GUARD_$*) HOLD_GUARD=$(SPARE_HOLD_GUARD) ECO_MAX_SLEW=$(ECO_MAX_SLEW) \
   PORT_CLUSTERS='$(PORT_CLUSTERS_$*)' HOLD_FLOOR=$(HOLD_FLOOR_R12_$*) HOLD_FLOOR_FAILS=$(HOLD_FLOOR_FAILS_$*) HOLD_MARGIN=$(SPARE_HOLD_MARGIN_$*) \
   SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN) \
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER_$*)
