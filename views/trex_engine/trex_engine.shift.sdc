@@ -1004,6 +1004,6 @@ set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_64x256/faker
 # -reference_pin u_result_queue.g_entry[13].stored[41]$_DFF_P_/CLK: the register clock pin nearest the mean clock
 # arrival over the level's registers, which the port budgets count from. Its arrival,
 # midway between early and late:
-#   slow: 185.5 ps (mean over all registers 185.4 ps)
+#   slow: 185.6 ps (mean over all registers 185.5 ps)
 #   typical: 135.2 ps (mean over all registers 135.1 ps)
 #   fast: 107.7 ps (mean over all registers 107.8 ps)
