@@ -188,3 +188,16 @@ ci-f37c06c,,,all,"env -i PATH=$PATH HOME=(empty) bash .ci/run on a clean clone o
 ci-eb98b58,,,all,"env -i PATH=$PATH HOME=(empty) bash .ci/run on a clean clone of eb98b58: 11 passed, 0 failed in 540 s",,,,,,,
 procs-0113562,0113562,d932728,all,"output_slew and electrical_violations moved to flow/eco_common.tcl: ECO, spare and spare-hold stages rerun (make -j2 THREADS=4 spare-layouts, 415 s), 112 of 112 DEF/netlist/GDS/LEF/Liberty files byte-equal; make -j2 signoff THREADS=4 SIGNOFF_ARGS=--release (1965 s): SIGNOFF PASS trex_bank_r17 (31), trex_engine_r17 (31), trex_r17 (33, faults 9 of 9, record 17/17 each); every project check PASS with the same figures",35.5,0.0,4.5,0,0,,runs/release.rst
 ci-d55b95c,,,all,"env -i PATH=$PATH HOME=(empty) bash .ci/run on a clean clone of d55b95c: 11 passed, 0 failed in 559 s",,,,,,,
+r18-engine-route,ff61852,aaf7c7b,engine,"route (flow's extraction, before the flow's ECO); synthesis 29161 cells",36.0,0.0,1.1,0,0,,runs/repair-release-1.8.rst
+r18-engine-eco-g10,ff61852,aaf7c7b,engine,"ECO stage, setup guard 10 ps: 15 SRAM drivers resized, 2401 cells smaller (area 5544.7 to 5450.6 um2, 94 um2 where release 1.7 took 43); flow's extraction",-3.7,,2.9,0,0,5450.6,runs/repair-release-1.8.rst
+r18-engine-spare-g10,ff61852,aaf7c7b,engine,"spare stage, guard 10 ps: flow's extraction -5.2 ps (sign-off's +10.5); sign-off PASS trex_engine_r18 at +10.9/+3.1 ps, but the engine's view gave the top a minimum period 5.3 ps over the clock's",-5.2,,3.1,0,0,5460.7,runs/repair-release-1.8.rst
+r18-top-first,ff61852,aaf7c7b,top,"top against the g10 engine views: sign-off FAIL, min_period at u_engine/clk -5.3 ps and hold -0.1 ps at trk_in_data[6] into u_track_input (flow's reading +5.0 ps)",-5.3,,-0.1,0,0,,runs/repair-release-1.8.rst
+r18-engine-eco-g15,ff61852,aaf7c7b,engine,"trial (ECO_SETUP_GUARD=15): ECO stage alone, 2406 cells smaller, same area; flow's extraction",4.2,,2.6,0,0,5450.6,runs/repair-release-1.8.rst
+r18-engine-g20,ff61852,aaf7c7b,engine,"trial (ECO guard 20, spare guard 10): ECO +7.9 ps, after the spare stage -5.7 ps on the flow's extraction (+6.4 on sign-off's)",-5.7,,3.8,0,0,5460.7,runs/repair-release-1.8.rst
+r18-engine-g20s20,ff61852,aaf7c7b,engine,"trial (guards 20 and 20): after the spare stage -2.0 ps on the flow's extraction at u_y_plane.u_predict.c01_low_2[11], behind an inverter of 38 loads that the recovery took from INVx6 to INVx2",-2.0,,3.8,0,0,5460.7,runs/repair-release-1.8.rst
+r18-engine-keep16,ff61852,aaf7c7b,engine,"trial, not kept: cells of more than 16 loads keep their size in the recovery; area goal missed (5468.9 against 5450.6 um2), -7.0 ps on the flow's extraction, spare stage failed",-7.0,,,0,0,5468.9,runs/repair-release-1.8.rst
+r18-engine-keep8,ff61852,aaf7c7b,engine,"trial, not kept: the same with 8 loads; area 5471.6 um2, -2.5 ps, spare stage failed",-2.5,,,0,0,5471.6,runs/repair-release-1.8.rst
+r18-engine-e3,ff61852,aaf7c7b,engine,"trial: guards 20 and 20 with the spare stage's keep of 16 loads: +7.0 ps on the flow's extraction (+19.2 on sign-off's); not kept, as the guard alone serves",7.0,,3.8,0,0,5460.7,runs/repair-release-1.8.rst
+r18-engine-g25,fdb78ad,aaf7c7b,engine,"ECO and spare guard 25 ps (kept): 2397 cells smaller, 77 in the spare stage, 53.90%; flow's extraction +8.2 ps, sign-off's +23.9 ps",8.2,,2.9,0,0,5460.7,runs/repair-release-1.8.rst
+r18-top-margin,fdb78ad,aaf7c7b,top,"trial, not kept: the top's spare-hold margin 2.5 ps: 3 drivers slowed, 8 trk_in ends left (no slower driver within the guards); sign-off still -0.1 ps at trk_in_data[6]",19.1,,-0.1,0,0,,runs/repair-release-1.8.rst
+r18-top-inputs,f7e82da,aaf7c7b,top,"flow constraints repair input hold 8 ps beyond the budget: routed +16.7/+0.4 ps (flow's extraction), ECO +9.8 ps hold; signoff --only timing +19.1 ps setup, +8.5 ps hold",16.7,0.0,9.8,0,0,,runs/repair-release-1.8.rst
