@@ -668,7 +668,8 @@ counts of an ended close         a status record that is due leaves the engine 1
                                  after the engine's latest open, 19 cycles after the pulse,
                                  once the banks' late reports and the crossbar's drops of a
                                  close that the pulse ended are in the top's counters; it
-                                 holds back admission while it waits
+                                 holds back admission while it waits (release 1.8
+                                 replaces this hold)
 step fields                      the gating event's open edge is taken at a first step's
                                  issue and travels with the step to its measurement, in
                                  place of a choice between the two newest records there
@@ -676,3 +677,33 @@ step fields                      the gating event's open edge is taken at a firs
 
 Synthesis gives the engine 28,931 cells and the top 20,466 by its own count; sign-off's
 synthesis figure (``synth_cells``) reads 28,930 and 20,461.
+
+Release 1.8: status records of ended closes
+-------------------------------------------
+
+Release 1.8 repairs the hold of release 1.7's status records (``runs/repair-release-1.8.rst``),
+which waited 16 edges after every open: a train of short windows held every record until
+its number came round, and a record whose close had ended normally held back admission
+after the next pulse. The engine is laid out again from its RTL by the flow, the ECO and
+the spare stage, and the top from its unchanged netlist against the engine's new timing
+views; the bank's RTL and layout are release 1.7's. No port of any level changes.
+
+================================ =========================================================
+repair                           design
+================================ =========================================================
+counts of an ended close         a pulse that comes before the gating event's gate pulse
+                                 ended that event's close; a line of 15 stages keeps the
+                                 number of each such event for the 15 edges after its
+                                 pulse, and the oldest record waits while its number is in
+                                 the line, 16 edges after the engine's open of that pulse
+                                 (``H(N+2) + 19`` at the engine, ``+ 24`` at ``res_out``).
+                                 Every other record leaves once it is due, since its gate
+                                 pulse came after every bank had reported the event closed
+admission                        a record that waits for its counts holds back no track:
+                                 its event had no gate pulse while it gated, so it has no
+                                 steps, and the step registers may follow the next event
+================================ =========================================================
+
+Synthesis gives the engine 29,161 cells by its own count (28,931 in release 1.7); the
+line and its compares take 75 flops. The engine's ECO recovers area to the same 53.8% of
+its outline with more cells made smaller (2,401 against 1,206).

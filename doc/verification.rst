@@ -510,14 +510,41 @@ that loads ``head_event`` straight from an append to an empty order queue. With 
 ``head_event`` holds a stale number for one cycle after such an append, and the next edge
 loads it from the queue. Nothing reads it in that cycle: the queue then holds one
 record, which is due only once its deadline has passed, and the append comes with an
-open, which restarts the deadline count; a due record also waits 16 edges after an open.
-By that reasoning, not by a proof, no input at the ports shows this mutant, so no test
+open, which restarts the deadline count. By that reasoning, not by a proof, no input at the ports shows this mutant, so no test
 was added for it.
 
 The bank's RTL is release 1.6's, and its check catches 27 of 30 and 18 of 20 as before.
 The engine's catches 28 of 30 and 19 of 20, with the three survivors named above
 (``position_sum[24]``, bit 2 of ``track_first`` and ``filling_event == track_event`` in
 the clear of ``track_valid``).
+
+Release 1.8 mutants
+~~~~~~~~~~~~~~~~~~~
+
+The engine's record logic of release 1.8 moved the draws of the engine and the top
+(``signoff run --record`` at commit ``f41f30e``). The top's check catches 30 of 30 over
+all modules and 15 of 20 in control logic; its survivors are of the kinds named under
+"Release 1.6 mutants" (``filling[1]`` in ``report_new``, the buffer select of
+``read_enable`` in banks 1 and 2, the SRAM clock gate's enable, ``window_open`` in the
+clear of the fill-done masks), and two more were proved equivalent. The bank's check
+catches 27 of 30 and 18 of 20, as before.
+
+The engine's catches 27 of 30 and 19 of 20. Three survivors are those of release 1.7
+(``position_sum[24]``, bit 2 of ``track_first`` and ``filling_event == track_event`` in
+the clear of ``track_valid``). The new one is ``trex_engine_events.sv:192``, bit 3 of
+``ended_event[stage - 1]`` inverted in the line of ended closes, so that a record whose
+close a pulse ended is taken for another number on alternate stages and leaves before its
+counts. The bench's cases end no close with dropped hits that a record then misses, so
+they do not show it. The directed runs ``records_close`` and ``records_double`` fail with
+it (a count reaches the top after its record read the counters), built by hand from a
+copy of the RTL; the sign-off draw itself is not changed.
+
+Four faults of the new logic, each built by hand from a copy of the RTL and not kept,
+were run against the directed runs (``runs/repair-release-1.8.rst``, section 2): a line
+of 7 stages, admission held by a waiting record, every record held from the pulse after
+its gating, and a gate pulse at the open's edge not counted. The first three fail runs;
+the last survives every run, since no run brings the gate pulse to the engine at the
+edge of its open, where the record then waits 16 edges more than it needs.
 
 Masked-hit runs
 ---------------
@@ -620,10 +647,13 @@ Directed runs
 -------------
 
 Some rules at the ports need inputs that the cases do not hold, so two testbenches of our
-own drive the whole design and check those rules by edge. Each run below failed on the
-RTL before the repair that it covers and passes now: the first six and the crossbar runs
-on the RTL of commit ``3808aa9``, the last four on that of commit ``8b0395c`` (12, 6, 3
-and 3 checks failed).
+own drive the whole design and check those rules by edge. Each run below but
+``records_sweep`` failed on the RTL before the repair that it covers and passes now: the
+first six and the crossbar runs on the RTL of commit ``3808aa9``, ``config_full`` to
+``step_origin`` on that of commit ``8b0395c`` (12, 6, 3 and 3 checks failed), and
+``records_train``, ``first_issue`` and ``admit_ended`` on that of commit ``70c42e5``
+(release 1.7's RTL; 7, 1 and 1 checks failed). ``records_sweep`` passes on both of the
+last two.
 
 ``make records-tests`` (``tests/records``):
 
@@ -657,14 +687,36 @@ run                what it checks
 ``step_origin``    ``hit_evt`` of N+2 and N+3 8 to 14 and 9 to 15 cycles after ``H(N+1)``:
                    the first and last issue of event N equal the engine's issue edges less
                    ``H(N+1)``, and the first issue follows the gate pulse
+``records_train``  a window with 12 tracks, a window with 32 hits in its last cycles,
+                   then 21 pulses 12 cycles apart, numbers in turn: every window's record
+                   in event order with its own counts (32 received, each stored or
+                   dropped, and none in the train's windows)
+``first_issue``    20 tracks of event N, then one more offered at ``H(N+1) + 240`` and
+                   admitted at the deadline, behind it 24 tracks of N+1: every first
+                   issue within 8 cycles of its gate pulse, and event N's record within
+                   4 cycles of its last result
+``admit_ended``    a window of 30 hits whose close the pulse after a 12-cycle window
+                   ends, with tracks of that window waiting: they issue within 8 cycles
+                   of their gate pulse while the ended close's record waits
+``records_sweep``  closes of 30 hits on each layer in turn, with the next pulse 2 to 30
+                   cycles after ``H(N+1)``, so that some are ended and some close before
+                   it; counts as in ``records_close``
 ================== ===================================================================
+
+Every case also checks that no count of an event number reaches the top's counters after
+a status record of that number has read them, until a new window of the number clears
+them, and that a record of a close that a pulse ended (a bank took the pulse while it
+still closed the event) is offered at ``res_out`` no earlier than 24 cycles after that
+pulse. It prints the least edges between a counter's last update and the read: 7 in
+``records_train``, 8 in ``records_close`` and more elsewhere.
 
 ``make crossbar-tests`` (``tests/crossbar``, whose README gives the runs): the close of
 an event whose hits wait at the crossbar, the order in which hits reach each bank, the
 links' rated load without a crossbar drop, and the full-bin field past 255.
 
-Both testbenches read a few internal signals by name (the top's gate register, the
-engine's configuration registers and issue edges, the banks' fill ports and stores), and
+Both testbenches read a few internal signals by name (the top's gate register, counter
+updates and record reads, the engine's configuration registers and issue edges, the banks'
+fill ports, stores and close state), and
 check the step fields exactly only in ``step_origin``; elsewhere loosely (first plus 168
 at most the last, at most 426, gap 24). They are directed, not driven by the reference
 model.
@@ -687,34 +739,37 @@ alone.
 Last run
 --------
 
-The RTL last changed in commit ``f2a0078`` (the area recovery of
-``runs/area-recovery.rst``), and the bench and its cases not since ``0649195``; they are
-held equal to the lock. ``make bench``, ``make access``, the unit tests and the reset
-check ran on the RTL of ``f2a0078``. The sign-off figures are those of the sign-off runs on
-the layouts of release 1.1 (``runs/signoff.rst``), which ran the same RTL and bench.
+The RTL last changed in commit ``aaf7c7b`` (release 1.8's status records), and the bench
+and its cases are held equal to the lock. On that RTL ``make test`` (the access test, the
+unit tests, the reset check, the gated wrapper's unit test, ``make records-tests`` and
+``make crossbar-tests``), ``make bench`` and ``make bench-1.6`` pass, and the sign-off
+runs of release 1.8 (``runs/repair-release-1.8.rst``, section 4, at commit ``f41f30e``)
+give the figures below.
 
 ========================== ===============================================================
 check                      result
 ========================== ===============================================================
-``make bench``             all 12 runs pass, 1.2 s together
+``make bench``             all 12 runs pass
+``make bench-1.6``         all 4 runs pass
+``make records-tests``     14 of 14
+``make crossbar-tests``    7 of 7
 ``make access``            14 cycles at every bank
-``make unit-tests``        top 7 of 7 (lint and six unit benches); bank 36 of 36 (lint
-                           and 11 cases at 2, 3 and 4 comparators); engine 200,000
-                           datapath vectors, three traffic and two reset cases, and two
-                           of them again in four states, all with 0 failed
-``make reset-check``       936 cycles, 0 errors
-sign-off bench, top        15 of 15 items, 1.9 s of simulation; ``cycles_per_step`` 2,
-                           ``step_gap_max`` 24, ``tracks_per_event`` 24
-sign-off mutants, top      30 of 30 caught over all modules, 18 of 20 in control logic
-sign-off mutants, bank     28 of 30 caught over all modules, 18 of 20 in control logic
-sign-off mutants, engine   29 of 30 caught over all modules, 19 of 20 in control logic
-sign-off gatesim, top      24 of 24 items, all 12 runs from three random starts and from
-                           all ones on the top's synthesized and final netlists
-sign-off gatesim,          22 of 22 items each, 11 runs from three random starts and from
-bank and engine            all ones on the partition's own synthesized and final netlists
-sign-off coverage, top     98.0% of lines (1,272 of 1,298) and 95.7% of branches (400 of
-                           418)
+``make unit-tests``        top 7 of 7 (lint and six unit benches); bank lint at 2, 3 and 4
+                           comparators and its cases; engine traffic and reset cases, all
+                           passing
+``make reset-check``       RESET CHECK PASS
+sign-off bench             15 of 15 items at each level
+sign-off mutants           top 30 of 30 and 15 of 20, bank 27 and 18, engine 27 and 19
+sign-off gatesim           24 of 24 items at each level, from three random starts and
+                           from all ones, on the synthesized and final netlists
+sign-off coverage, top     98.0% of lines (1,375 of 1,403) and 95.2% of branches (452 of
+                           475)
+sign-off equivalence       final netlist equal to the synthesized one at every level (top
+                           3,967 registers, engine 8,116, bank 4,212)
 ========================== ===============================================================
+
+The two paragraphs below describe the runs of release 1.1; they were not checked again
+for later releases.
 
 ``make reset-check`` writes into a fixed folder, so we ran its simulation command by hand
 with the log in the scratch folder. The top's gate-level runs hold the top alone, and the
