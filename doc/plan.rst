@@ -706,4 +706,13 @@ admission                        a record that waits for its counts holds back n
 
 Synthesis gives the engine 29,161 cells by its own count (28,931 in release 1.7); the
 line and its compares take 75 flops. The engine's ECO recovers area to the same 53.8% of
-its outline with more cells made smaller (2,401 against 1,206).
+its outline with more cells made smaller (2,397 against 1,206).
+
+Two changes came from the layout (``runs/repair-release-1.8.rst``, section 3). The
+engine's area recovery and the spare stage's resizing keep 25 ps of setup slack on every
+path through a smaller cell (10 ps at the other levels): they judge on sign-off's
+extraction, but the engine's timing view is written from the flow's, which read the paths
+behind downsized drivers of many loads up to 16 ps slower, and the view's minimum period
+failed the top's sign-off. At the top, the flow's constraints repair hold at the inputs as
+if each arrived 8 ps before its budget, since the flow's timer takes the mean clock
+arrival, from which the budgets count, 5.3 ps later at FF than sign-off does.
