@@ -201,3 +201,4 @@ r18-engine-e3,ff61852,aaf7c7b,engine,"trial: guards 20 and 20 with the spare sta
 r18-engine-g25,fdb78ad,aaf7c7b,engine,"ECO and spare guard 25 ps (kept): 2397 cells smaller, 77 in the spare stage, 53.90%; flow's extraction +8.2 ps, sign-off's +23.9 ps",8.2,,2.9,0,0,5460.7,runs/repair-release-1.8.rst
 r18-top-margin,fdb78ad,aaf7c7b,top,"trial, not kept: the top's spare-hold margin 2.5 ps: 3 drivers slowed, 8 trk_in ends left (no slower driver within the guards); sign-off still -0.1 ps at trk_in_data[6]",19.1,,-0.1,0,0,,runs/repair-release-1.8.rst
 r18-top-inputs,f7e82da,aaf7c7b,top,"flow constraints repair input hold 8 ps beyond the budget: routed +16.7/+0.4 ps (flow's extraction), ECO +9.8 ps hold; signoff --only timing +19.1 ps setup, +8.5 ps hold",16.7,0.0,9.8,0,0,,runs/repair-release-1.8.rst
+ci-ea55e54,f7e82da,aaf7c7b,all,".ci/run on a clean clone of ea55e54 with an empty HOME: 11 of 11 steps passed in 710 s (records-tests 14 of 14), beside the release run",,,,,,,runs/release.rst
