@@ -1,6 +1,47 @@
 Release runs
 ============
 
+Release 1.8 run
+---------------
+
+Release 1.8 takes its figures from one run on a clean clone of commit ``ea55e54``, with an
+empty ``build/``: ``make -j2 THREADS=4 spare-layouts`` (951 s) built every level from
+synthesis through the flow, the ECO stage and the spare stage, then ``make -j2 signoff
+THREADS=4 SIGNOFF_ARGS=--release`` (2,924 s) signed off ``trex_bank_r18`` and
+``trex_engine_r18`` side by side, then ``trex_r18``, and ran the project's checks on the
+same layouts, and ``make handoff`` gathered the hand-off. All three ended with exit
+status 0 (18:56 to 20:00 by the machine's clock), beside a CI run on another clean clone
+of the same commit. Every level's final DEF equals the working build's, and the bank's
+equals release 1.7's. Closing lines (log kept outside the repository)::
+
+    SIGNOFF PASS trex_bank_r18: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS trex_engine_r18: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS trex_r18: 33 passed; not applicable: antenna
+    RESET CHECK PASS
+    targets: PASS
+    flat: PASS timing
+    flat: PASS clock
+    SCAN PASS: 2 chains, 8440 cycles      (bank)
+    SCAN PASS: 2 chains, 16256 cycles     (engine)
+    SCAN PASS: 6 chains, 32488 cycles     (top)
+    ACCESS PASS
+    PASS tb_sram_gate
+    margins: PASS sram
+
+Every ``record`` check passed (17 of 17 figures at each level, against the record of
+``runs/repair-release-1.8.rst``, section 4), and every ``rebuilt`` check (9 of 9 at each
+level) found the committed views equal to those just built. ``trex_r18``'s goals passed
+(306 cells added, none removed, moved or resized, 76.96 mW against 80), and its faults,
+9 of 9, include the two planted only at a release. Figures: setup +26.9, +24.3 and
++19.1 ps and hold +5.6, +2.9 and +8.5 ps (bank, engine, top); flat setup +19.1 ps at SS,
+hold +20.3 ps at SS and +2.9 ps at FF in functional mode, +7.3 ps at FF in shift; latest
+sink 449.9 ps at SS, spread 29.8, 23.2 and 23.3 ps at SS, TT and FF, 87.5 ps at SS from
+the earliest derated arrival; station hold at FF at least +131.7 ps (request) and
++19.0 ps (response); SRAM margin 13.8%; power 12.26 mW a bank, 14.54 mW the engine and
+76.96 mW the subsystem at TT; IR drop 0.20%, 0.18% and 0.62%; mutants 27 and 18 (bank),
+27 and 19 (engine), 30 and 15 (top). The flat timing, clock and SRAM margin reports equal
+the working build's.
+
 Release 1.7 run
 ---------------
 
