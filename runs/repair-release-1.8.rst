@@ -189,3 +189,7 @@ which left one end between that floor and its margin. The top's setup fell from 
 ``u_event_counters.crossbar_enable``), in the layout that the flow gave with its new
 input constraints. The mutant draws moved with the
 engine's RTL; ``doc/verification.rst``, "Release 1.8 mutants", gives the survivors.
+
+The release run on a clean clone of ``ea55e54`` (``runs/release.rst``, "Release 1.8
+run") rebuilt the same layouts and gave SIGNOFF PASS at every level with ``--release``,
+with every figure above.
