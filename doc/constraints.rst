@@ -14,10 +14,9 @@ bank      ``trex_bank.func.sdc``     ``trex_bank.shift.sdc``     ``trex_bank.flo
 The files are in ps and fF, as the ASAP7 libraries are. Synthesis reads the functional
 file, the sign-off runs both modes, and the layout flow reads its own file, which is the
 functional one with ``scan_en`` left free. At the top the flow's file also repairs hold at
-the inputs as if each arrived 8 ps before its budget: the flow's timer takes the mean
-clock arrival, from which the budgets count, at another reference register than sign-off
-does, 5.3 ps later at FF in release 1.8's layout, where an input end that the flow had
-repaired to +5.0 ps read -0.1 ps at sign-off.
+the inputs as if each arrived 8 ps before its budget, since the flow's timer takes the
+mean clock arrival, from which the budgets count, at another reference register than
+sign-off does (``constraints/trex.flow.sdc`` gives the figures).
 
 Clock and variation
 -------------------

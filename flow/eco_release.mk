@@ -16,16 +16,12 @@ ECO_DIR ?= build/eco
 # the flow's and no longer sign-off's.
 SRAM_HOLD_MARGIN := 1
 # Resizing keeps this much setup slack (ps) on every path through a changed cell, judged on
-# sign-off's extraction of the start. The timing views are written from the flow's own
-# extraction of the result, which reads the engine's datapath slower: its recovery of
-# release 1.8, which takes 94 um2 where release 1.7's took 43, gave +10.9 ps at sign-off
-# with a guard of 10 ps, but -5.2 ps on the flow's extraction, and the engine's view
-# carried that to the top as a minimum period 5.3 ps over the clock's. With 25 ps it
-# reaches the same area and reads +8.2 ps there after the spare stage (+23.9 ps on
-# sign-off's extraction).
+# sign-off's extraction of the start. The engine keeps more: its timing view is written
+# from the flow's own extraction, which reads the paths behind its downsized drivers of
+# many loads up to 16 ps slower, and the top's sign-off checks the view's minimum period
+# (runs/repair-release-1.8.rst, section 3).
 ECO_SETUP_GUARD_bank := 10
 ECO_SETUP_GUARD_engine := 25
-ECO_SETUP_GUARD_top := 10
 # Each partition takes smaller cells until it fills this share (%) of its outline less the
 # SRAMs. The engine's status record store brought its routed cells over 54%.
 AREA_RECOVERY_bank := 1
