@@ -17,7 +17,9 @@ PASS for `trex_bank_r18`, `trex_engine_r18` and `trex_r18`, and flat timing, the
 report, the layout targets, the scan shift simulation, the reset check, the access test,
 the SRAM margin and the gated wrapper's unit test pass on the same layouts. The figures
 below come from `make signoff` with `--release` on a clean checkout of commit `ea55e54`
-(`runs/release.rst`, "Release 1.8 run"); later commits change records and documents only.
+(`runs/release.rst`, "Release 1.8 run"); later commits change records and documents, and
+a comment and an unread setting of `flow/eco_release.mk`, after which `make spare-layouts`
+reruns no stage.
 `tb/pending` is empty.
 
 Release 1.8 repairs the hold of release 1.7's status records (`runs/repair-release-1.8.rst`).
