@@ -204,3 +204,4 @@ r18-top-inputs,f7e82da,aaf7c7b,top,"flow constraints repair input hold 8 ps beyo
 ci-ea55e54,f7e82da,aaf7c7b,all,".ci/run on a clean clone of ea55e54 with an empty HOME: 11 of 11 steps passed in 710 s (records-tests 14 of 14), beside the release run",,,,,,,runs/release.rst
 release18-ea55e54,f7e82da,aaf7c7b,all,"clean clone of ea55e54: make -j2 THREADS=4 spare-layouts (951 s; DEFs equal the working build's, the bank's release 1.7's), make -j2 signoff THREADS=4 SIGNOFF_ARGS=--release (2924 s): SIGNOFF PASS trex_bank_r18 (31), trex_engine_r18 (31), trex_r18 (33, faults 9 of 9, record 17/17 each, rebuilt 9/9); every project check PASS; make handoff exit 0",19.1,0.0,8.5,0,0,,runs/release.rst
 ci-4d9f0ab,f7e82da,aaf7c7b,all,".ci/run on a clean clone of 4d9f0ab with an empty HOME: 11 of 11 steps passed in 684 s",,,,,,,runs/release.rst
+ci-4702890,18cd661,aaf7c7b,all,".ci/run on a clean clone of 4702890 with an empty HOME: 11 of 11 steps passed in 652 s",,,,,,,runs/release.rst
