@@ -310,7 +310,7 @@ have no GDS and stay black boxes. The GDS is written without time stamps, so a r
 partition keeps the digest that its sign-off run recorded.
 
 The routed layouts of release 1.1 (flow ``d1eeef9``, RTL ``f2a0078``), with cell area and wire as the
-sign-off runs recorded them (``runs/signoff.csv``) and faults and capacity from the
+sign-off runs recorded them (``runs/signoff-earlier.csv``) and faults and capacity from the
 router's log (``6_route.log``):
 
 =========== ================ ============== =========== ================

@@ -72,7 +72,7 @@ reach logic with no buffer::
 
 Placement now puts a buffer on every port (135 inputs, 58 outputs), and the check
 passes. The record check asked for the row in ``runs/signoff.csv``, which the second
-run wrote. The second run (flow ``985aea4``, GDS written without time stamps) ends::
+run wrote (that row is now in ``runs/signoff-earlier.csv``). The second run (flow ``985aea4``, GDS written without time stamps) ends::
 
     PASS  slack        36 of 36 items passed
     PASS  clocks       10 of 10 items passed

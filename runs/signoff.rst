@@ -1,6 +1,12 @@
 Sign-off runs
 =============
 
+Each release's ``--record`` runs wrote its rows into ``runs/signoff.csv``. That file now
+holds the rows of the configurations that ``make signoff`` signs off at this commit
+(``trex_bank_r18``, ``trex_engine_r18``, ``trex_r18``); the rows of releases 1.1 to 1.7
+stand, as their runs wrote them, in ``runs/signoff-earlier.csv``, and each of those
+releases signs off at the commit that the README names for it.
+
 Release 1.5
 -----------
 

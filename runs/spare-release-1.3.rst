@@ -155,7 +155,7 @@ Rows ``spare-*`` in ``runs/runs.csv``:
 3. Before and after
 -------------------
 
-Release 1.2 from its sign-off rows (``*_eco`` in ``runs/signoff.csv``) and the project's
+Release 1.2 from its sign-off rows (``*_eco`` in ``runs/signoff-earlier.csv``) and the project's
 checks on its layouts; release 1.3 from the release run of ``runs/release.rst`` (sign-off
 with ``--release``, whose record check found every figure within 2% of the ``*_r13`` rows)
 and the project's checks in the same run. Setup at the slow corner, hold at the fast one,

@@ -158,7 +158,11 @@ Open:
 | `make area-table` | each routed partition's cell area by kind of cell and by unit |
 
 Sign-off is the installed `signoff` command, configured in `signoff/`; the limits in
-`signoff/*.limits.toml` are the specification's and are never edited. Synthesis, the
+`signoff/*.limits.toml` are the specification's and are never edited. `make signoff`
+signs off the `*_r18` configurations; the ECO and spare stages run the configurations of
+releases 1.1 to 1.3 (`trex_bank`, `trex_engine`, `*_eco`, `*_r13`) only to extract their
+layouts; `trex`, `trex_r14`, `trex_r15` and `trex_bank_r15` are those of releases 1.1, 1.4
+and 1.5, which build and sign off at commit `3808aa9`. Synthesis, the
 router, the simulator and the equivalence checker are named only in `tools/`, whose
 README gives their versions and which one runs each step. Build results go to `build/`,
 which is not part of the repository.
@@ -178,5 +182,8 @@ which is not part of the repository.
   are measured
 - `doc/verification.rst`: the reference model, the test plan, the directed runs, the
   mutants and the access test
-- `runs/`: the table of runs (`runs.csv`), the sign-off figures (`signoff.csv`), the
+- `runs/`: the table of runs (`runs.csv`), the sign-off figures of the configurations
+  that `make signoff` signs off (`signoff.csv`, which sign-off's record check reads), the
+  figures of releases 1.1 to 1.7 as their `--record` runs wrote them
+  (`signoff-earlier.csv`, each release signed off at the commit that builds it), the
   records and the pictures
