@@ -48,6 +48,40 @@ the earliest derated arrival; station hold at FF at least +131.7 ps (request) an
 27 and 19 (engine), 30 and 15 (top). The flat timing, clock and SRAM margin reports equal
 the working build's.
 
+Serial ``make signoff`` on a clean checkout
+-------------------------------------------
+
+A plain ``make signoff`` (one job, the default ``THREADS=4``, no ``SIGNOFF_ARGS``) on a
+clean clone of commit ``74a8fb5``, with an empty ``build/`` and an empty ``HOME``, built
+every level from synthesis through the flow, the ECO stage and the spare stage, signed
+off ``trex_engine_r18``, ``trex_bank_r18`` and ``trex_r18`` in that order and ran the
+project's checks, with exit status 0 in 7,190 s (15:57 to 17:57 by the machine's clock,
+beside other runs); ``make handoff`` then ended with exit status 0. An earlier run of
+the same command on a clean clone of ``57fd6ee``, the commit before, ended the same way
+in 7,899 s. Closing lines (log kept outside the repository)::
+
+    SIGNOFF PASS trex_engine_r18: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS trex_bank_r18: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS trex_r18: 33 passed; not applicable: antenna
+    flat: PASS timing
+    flat: PASS clock
+    targets: PASS
+    SCAN PASS: 2 chains, 8440 cycles      (bank)
+    SCAN PASS: 2 chains, 16256 cycles     (engine)
+    SCAN PASS: 6 chains, 32488 cycles     (top)
+    RESET CHECK PASS
+    ACCESS PASS
+    margins: PASS sram
+    PASS tb_sram_gate
+
+Each level's ``record`` check passed 17 of 17 against ``runs/signoff.csv`` and its
+``rebuilt`` check 9 of 9; the top's faults passed 7 of 7 (the two planted only at a
+release are not planted without ``--release``). Both runs' final DEFs of every level are
+byte-equal to each other and to those of a ``make -j2 THREADS=4 spare-layouts`` in the
+working build, and setup, hold and power of every level equal those of the release 1.8
+run above (+26.9, +24.3, +19.1 ps; +5.6, +2.9, +8.5 ps; 12.26, 14.54, 76.96 mW). The
+flat timing, clock, targets and SRAM margin reports of the two runs are equal.
+
 Release 1.7 run
 ---------------
 

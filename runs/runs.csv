@@ -205,3 +205,6 @@ ci-ea55e54,f7e82da,aaf7c7b,all,".ci/run on a clean clone of ea55e54 with an empt
 release18-ea55e54,f7e82da,aaf7c7b,all,"clean clone of ea55e54: make -j2 THREADS=4 spare-layouts (951 s; DEFs equal the working build's, the bank's release 1.7's), make -j2 signoff THREADS=4 SIGNOFF_ARGS=--release (2924 s): SIGNOFF PASS trex_bank_r18 (31), trex_engine_r18 (31), trex_r18 (33, faults 9 of 9, record 17/17 each, rebuilt 9/9); every project check PASS; make handoff exit 0",19.1,0.0,8.5,0,0,,runs/release.rst
 ci-4d9f0ab,f7e82da,aaf7c7b,all,".ci/run on a clean clone of 4d9f0ab with an empty HOME: 11 of 11 steps passed in 684 s",,,,,,,runs/release.rst
 ci-4702890,18cd661,aaf7c7b,all,".ci/run on a clean clone of 4702890 with an empty HOME: 11 of 11 steps passed in 652 s",,,,,,,runs/release.rst
+serial-57fd6ee,57fd6ee,aaf7c7b,all,"clean clone of 57fd6ee, empty build and HOME: make signoff (one job, THREADS=4) exit 0 in 7899 s: SIGNOFF PASS trex_engine_r18 (31), trex_bank_r18 (31), trex_r18 (33, faults 7 of 7, record 17/17 each, rebuilt 9/9); every project check PASS; make handoff exit 0; DEFs equal the working build's",19.1,0.0,8.5,0,0,,runs/release.rst
+ci-74a8fb5,57fd6ee,aaf7c7b,all,".ci/run on a clean clone of 74a8fb5 with an empty HOME: 11 of 11 steps passed in 1027 s, beside two sign-off runs",,,,,,,runs/release.rst
+serial-74a8fb5,57fd6ee,aaf7c7b,all,"clean clone of 74a8fb5, empty build and HOME: make signoff (one job, THREADS=4) exit 0 in 7190 s: SIGNOFF PASS trex_engine_r18 (31), trex_bank_r18 (31), trex_r18 (33, faults 7 of 7, record 17/17 each, rebuilt 9/9); every project check PASS; make handoff exit 0; DEFs, flat, clock, targets and SRAM reports equal the 57fd6ee run's",19.1,0.0,8.5,0,0,,runs/release.rst

@@ -17,9 +17,12 @@ PASS for `trex_bank_r18`, `trex_engine_r18` and `trex_r18`, and flat timing, the
 report, the layout targets, the scan shift simulation, the reset check, the access test,
 the SRAM margin and the gated wrapper's unit test pass on the same layouts. The figures
 below come from `make signoff` with `--release` on a clean checkout of commit `ea55e54`
-(`runs/release.rst`, "Release 1.8 run"); later commits change records and documents, and
-a comment and an unread setting of `flow/eco_release.mk`, after which `make spare-layouts`
-reruns no stage.
+(`runs/release.rst`, "Release 1.8 run"); later commits change records and documents, a
+comment and an unread setting of `flow/eco_release.mk`, and the ECO and spare stages'
+extraction rules, which now make their folder first; none of them changes a layout. A
+plain `make signoff` (one job, default settings) on a clean checkout of `74a8fb5` ends
+with exit status 0, SIGNOFF PASS at every level and the same layouts and figures
+(`runs/release.rst`, "Serial `make signoff` on a clean checkout").
 `tb/pending` is empty.
 
 Release 1.8 repairs the hold of release 1.7's status records (`runs/repair-release-1.8.rst`).
