@@ -58,11 +58,11 @@ offered at ``res_out`` no earlier than 24 cycles after that pulse.
   windows``.
 - ``first_issue``: 20 tracks of event N early; at ``H(N+1) + 240`` one more of event N,
   admitted at the deadline (last issue at ``H(N+1) + 412``), behind it 24 tracks of N+1.
-  Release 1.7: 1 of 187 failed, ``status of event 2: first issue 22, gate pulse 7 after
-  H(N+1)``.
+  Release 1.7: 1 of 187 failed: event 2's status record read 22 cycles from ``H(N+1)`` to
+  its first step and 7 to its gate pulse.
 - ``admit_ended``: 30 hits at a window's end, then a 12-cycle window whose pulse ends that
-  close, with 12 tracks of it waiting. Release 1.7: 1 of 117 failed, event 2's first issue
-  22 with its gate pulse at 7.
+  close, with 12 tracks of it waiting. Release 1.7: 1 of 117 failed, event 2's status record
+  reading 22 cycles to its first step with its gate pulse at 7.
 - ``records_sweep``: closes of 30 hits, one layer each, with the next pulse 2 to 30 cycles
   after ``H(N+1)``. It passes on release 1.7's RTL too (424 checks).
 
@@ -92,7 +92,7 @@ the line holds 7 stages (``SETTLE`` 8)                 ``records_close``, ``reco
                                                        ``records_train``, ``records_sweep`` fail
                                                        (offered 16 or 17 cycles after the pulse; a
                                                        count at the edge of the read)
-admission held by a record that waits (release 1.7's   ``admit_ended`` fails (first issue 22, gate 7)
+admission held by a record that waits (release 1.7's   ``admit_ended`` fails (first step 22, gate 7)
 schedule)
 every record held 16 edges from the pulse after its    ``first_issue`` fails: event N's record lost its
 gating, ended or not                                   step fields to event N+1's steps, and was offered
