@@ -81,7 +81,6 @@ $(ECO_DIR)/route-bank/6_final.odb $(ECO_DIR)/route-engine/6_final.odb: $(ECO_DIR
 	grep -E '^eco: [0-9]|^eco: start|^eco: slew|^eco: cell|^final' $(ECO_DIR)/pnr-$*/6_eco.log
 
 $(ECO_DIR)/mid-%/parasitics/FF.spef: $(ECO_DIR)/route-%/6_final.odb
-	mkdir -p $(ECO_DIR)
 	signoff run signoff/$(DESIGN_NAME_$*)_eco.toml -D layout=$(ECO_DIR)/route-$* --only parasitics --out $(ECO_DIR)/mid-$* \
 	  > $(ECO_DIR)/mid-$*.log 2>&1 || { tail -n 20 $(ECO_DIR)/mid-$*.log; exit 1; }
 	tail -n 1 $(ECO_DIR)/mid-$*.log

@@ -101,7 +101,6 @@ $(SPARE_DIR)/route-%/6_final.odb: $(ECO_DIR)/pnr-%/6_final.odb $(SPARE_DIR)/star
 $(SPARE_DIR)/mid-top/parasitics/FF.spef: $(SPARE_DIR)/pnr-bank/6_final.gds $(SPARE_DIR)/pnr-engine/6_final.gds
 
 $(SPARE_DIR)/mid-%/parasitics/FF.spef: $(SPARE_DIR)/route-%/6_final.odb
-	mkdir -p $(SPARE_DIR)
 	signoff run signoff/$(DESIGN_NAME_$*)_r13.toml -D layout=$(SPARE_DIR)/route-$* --only parasitics --out $(SPARE_DIR)/mid-$* \
 	  > $(SPARE_DIR)/mid-$*.log 2>&1 || { tail -n 20 $(SPARE_DIR)/mid-$*.log; exit 1; }
 	tail -n 1 $(SPARE_DIR)/mid-$*.log

@@ -1,11 +1,8 @@
 Release runs
 ============
 
-Each release's ``--record`` runs wrote its rows into ``runs/signoff.csv``. That file now
-holds the rows of the configurations that ``make signoff`` signs off at this commit
-(``trex_bank_r18``, ``trex_engine_r18``, ``trex_r18``); the rows of releases 1.1 to 1.7
-stand, as their runs wrote them, in ``runs/signoff-earlier.csv``, and each of those
-releases signs off at the commit that the README names for it.
+The rows of ``runs/signoff.csv`` that the runs of releases 1.1 to 1.7 name are now in
+``runs/signoff-earlier.csv`` (``runs/signoff.rst``).
 
 Release 1.8 run
 ---------------

@@ -18,8 +18,8 @@ report, the layout targets, the scan shift simulation, the reset check, the acce
 the SRAM margin and the gated wrapper's unit test pass on the same layouts. The figures
 below come from `make signoff` with `--release` on a clean checkout of commit `ea55e54`
 (`runs/release.rst`, "Release 1.8 run"); later commits change records and documents, a
-comment and an unread setting of `flow/eco_release.mk`, and the ECO and spare stages'
-extraction rules, which now make their folder first; none of them changes a layout. A
+comment and an unread setting of `flow/eco_release.mk`, and the ECO stage's start
+extraction rule, which now makes its folder first; none of them changes a layout. A
 plain `make signoff` (one job, default settings) on a clean checkout of `74a8fb5` ends
 with exit status 0, SIGNOFF PASS at every level and the same layouts and figures
 (`runs/release.rst`, "Serial `make signoff` on a clean checkout").
