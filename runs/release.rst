@@ -79,6 +79,11 @@ working build, and setup, hold and power of every level equal those of the relea
 run above (+26.9, +24.3, +19.1 ps; +5.6, +2.9, +8.5 ps; 12.26, 14.54, 76.96 mW). The
 flat timing, clock, targets and SRAM margin reports of the two runs are equal.
 
+After ``23efe34``, which leaves the folder to the ECO's start extraction alone, a plain
+``make spare-layouts`` (one job) on a clean clone of that commit built every level with
+exit status 0 in 2,137 s, and its final DEFs are byte-equal to those above; sign-off was
+not run again on that clone.
+
 Release 1.7 run
 ---------------
 

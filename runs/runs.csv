@@ -209,3 +209,5 @@ serial-57fd6ee,57fd6ee,aaf7c7b,all,"clean clone of 57fd6ee, empty build and HOME
 ci-74a8fb5,57fd6ee,aaf7c7b,all,".ci/run on a clean clone of 74a8fb5 with an empty HOME: 11 of 11 steps passed in 1027 s, beside two sign-off runs",,,,,,,runs/release.rst
 serial-74a8fb5,57fd6ee,aaf7c7b,all,"clean clone of 74a8fb5, empty build and HOME: make signoff (one job, THREADS=4) exit 0 in 7190 s: SIGNOFF PASS trex_engine_r18 (31), trex_bank_r18 (31), trex_r18 (33, faults 7 of 7, record 17/17 each, rebuilt 9/9); every project check PASS; make handoff exit 0; DEFs, flat, clock, targets and SRAM reports equal the 57fd6ee run's",19.1,0.0,8.5,0,0,,runs/release.rst
 ci-9946d85,57fd6ee,aaf7c7b,all,".ci/run on a clean clone of 9946d85 with an empty HOME: 11 of 11 steps passed in 876 s (records-tests 14 of 14)",,,,,,,runs/release.rst
+spare-23efe34,23efe34,aaf7c7b,all,"clean clone of 23efe34, empty build and HOME: make spare-layouts (one job, THREADS=4) exit 0 in 2137 s; final DEFs of every level byte-equal to the serial-74a8fb5 run's; sign-off not run",,,,,,,runs/release.rst
+ci-23efe34,23efe34,aaf7c7b,all,".ci/run on a clean clone of 23efe34 with an empty HOME: 11 of 11 steps passed in 845 s",,,,,,,runs/release.rst

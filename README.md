@@ -22,7 +22,9 @@ comment and an unread setting of `flow/eco_release.mk`, and the ECO stage's star
 extraction rule, which now makes its folder first; none of them changes a layout. A
 plain `make signoff` (one job, default settings) on a clean checkout of `74a8fb5` ends
 with exit status 0, SIGNOFF PASS at every level and the same layouts and figures
-(`runs/release.rst`, "Serial `make signoff` on a clean checkout").
+(`runs/release.rst`, "Serial `make signoff` on a clean checkout"); at `23efe34` a plain
+`make spare-layouts` on a clean checkout builds the same layouts, and sign-off was not
+run again there.
 `tb/pending` is empty.
 
 Release 1.8 repairs the hold of release 1.7's status records (`runs/repair-release-1.8.rst`).
